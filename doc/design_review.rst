@@ -1,0 +1,99 @@
+Weever-DDC design review
+========================
+
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. Every run and check listed is planned and none has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run (status)
+   * - R1
+     - The packet buffer's pointers were reset per side. ``rd_rst_n`` alone with a few hundred words stored restarted the reader at address 0 and resent stale words, and the writer's Gray copy jumped by several bits. ``smp_rst_n`` alone mid-event gave the mirror case and an event without ``rd_last``.
+     - high
+     - One reset island. Either reset clears both pointer sets, their synchronizers, the end-address queue, the sequencer's event and the readout registers, and ``rd_valid`` stays low until both sides are out of reset.
+     - ``+test=reset_alone_mid_event`` and ``+test=reset_in_pointer_crossing``, checking that no stale or repeated word leaves (planned)
+   * - R2
+     - ``rd_last`` had nowhere to come from. Every bit of the buffer is packed code, an event can be eight times the buffer, and the header is written before the length is known.
+     - high
+     - A four-entry end-address queue, written at each flush, with its count crossing to rd_clk as a Gray pointer. ``rd_last`` rises when the read address equals the head entry, and the sequencer waits while the queue is full.
+     - ``+test=short_events_throttled``, checking ``rd_last`` on every flush word, and the sign-off crossing check with the queue as a qualified crossing (planned)
+   * - R3
+     - The ADC data were captured inside their switching window. The ADC changes its data 0.4 to 3.5 ns after the clock edge at our pin, and our tree delays that clock 1 to 4 ns. A rising-edge capture lands inside the switching window at the fast corner and misses setup at the slow corner.
+     - high
+     - Capture on the falling edge at the partition pins and retime on the next rising edge. The ADC budget is held against the pin and the capture registers are clocked apart.
+     - Sign-off timing of the ``adc*`` ports against the pin at slow and fast, and the flat timing script (planned)
+   * - R4
+     - A trigger soon after a release, or a software trigger just after ``smp_rst_n``, froze a ring holding unwritten or already-sent samples. A second trigger during the post-trigger count overwrote the first event's time stamp.
+     - high
+     - The sequencer arms only when every ring holds 2,048 - ``POST_TRIG`` samples written since the last release or reset. Time stamp, masks and event number are latched from the accepted trigger alone, and every other trigger is dropped and counted.
+     - ``+test=trigger_after_release``, ``+test=sw_trigger_after_reset``, ``+test=second_trigger_post`` and the four-state reset simulation (planned)
+   * - R5
+     - The first AHB transfer after ``hresetn`` was lost behind a two-flop release and answered OKAY. A transfer waiting on the bridge when ``smp_rst_n`` fell hung the bus for the whole reset.
+     - high
+     - The AHB front end runs directly on ``hresetn``, timed as an AHB input. Accesses to the smp_clk domain in reset or leaving it, a waiting one included, end with ERROR, and either domain's reset clears the bridge handshake.
+     - ``+test=access_after_reset``, ``+test=smp_reset_bridge_wait`` and ``+test=hreset_bridge_transfer`` (planned)
+   * - R6
+     - In shift, hclk and rd_clk registers got ``scan_clk`` about 2 ns before the smp_clk registers, against the 0.8 ns window that sign-off holds on scan port paths. Every functional crossing is timed in shift too.
+     - high
+     - A scan-only delay ahead of the hclk and rd_clk scan clock muxes, sized so that every register of both levels sees ``scan_clk`` within 0.8 ns of the mean at every corner. Functional insertion is unchanged.
+     - Sign-off clocks and slack in shift at every corner, and the insertion and skew script in shift (planned)
+   * - R7
+     - Four separate return buses and the shared lines needed about 235 wires in the 60 um strip above the partitions, against about 190 usable tracks.
+     - medium
+     - Each partition drives zeros unless selected, and OR stages at the partitions' top edges merge the buses, so about 100 wires cross the strip.
+     - Global-route overflow of the top and the floorplan check script (planned)
+   * - R8
+     - A table reload mid-event made the rest of the event undecodable, a coefficient reload could fire a false trigger, and a code length of 17 or more pushed the bit pointer past 127.
+     - medium
+     - Table writes during an event, coefficient and threshold writes to an enabled channel and lengths outside 1 to 16 end with ERROR. Code bits above the length are ignored and the trigger is blanked after an enable.
+     - ``+test=refused_writes``, checking the ERROR response and an unchanged event (planned)
+   * - R9
+     - SRAM input hold was taken as 1.0 ns, but the slow Liberty reaches 1.09 ns at normal slews and 1.38 ns at the table's edge, so a flop's clock-to-Q misses by about 0.5 ns. An early macro clock to cover it breaks the skew limits.
+     - medium
+     - Macros stay on the balanced tree, every macro input is registered in its own domain, and hold is fixed with delay cells (about 1% of area).
+     - Sign-off hold at slow, typical and fast in both modes, and the hold-buffer area script (planned)
+   * - R10
+     - A rectangular fallback for the L put the ADC pins inside a blocked rectangle, and the abstract would have covered the ADC.
+     - medium
+     - The outline is a rectilinear L from the first floorplan on. A stage that cannot handle it is listed as a tool fault.
+     - The top's floorplan and placement in CI, its abstract, and sign-off placement, routing and DRC (planned)
+   * - R11
+     - The 52% utilization could be read as sign-off's figure, which counts the macros and reads about 65% on the same outline.
+     - low
+     - The 52% is standard-cell utilization, measured by our own script, and the outlines are sized from it.
+     - The floorplan check script in CI (planned)
+   * - R12
+     - The 8,192-cycle event holds only while the readout keeps up, because rd_clk drains at most 0.8 words per smp_clk cycle.
+     - low
+     - The bound (about 59 coded bits a sample) is stated, and the flow control loses nothing beyond it.
+     - ``+test=workload`` (``FIGURE event_cycles``) and ``+test=incompressible_throttled``, checking that no word is lost (planned)
+   * - S1
+     - ``rd_last`` could be missed, because the end address and the data write pointer cross to rd_clk separately and the data pointer can arrive a clock before the queue count.
+     - high
+     - The end-address entry is published at least two smp_clk cycles before the write pointer exposes the last word, and the SDC bounds the skew between the two crossings to less than one smp_clk period.
+     - ``+test=back_to_back_nearly_empty``, checking ``rd_last`` on every flush word, and the bound in sign-off timing (planned)
+   * - S2
+     - Arming ignored the channel enable, so an event could hold samples of an old or half-loaded filter, and a station with one channel disabled never armed.
+     - high
+     - Every ring is written whatever its enable, and the fill count restarts while any channel's trigger is blanked. Disabled channels are left out by the read mask latched at acceptance, and coefficient and threshold writes are refused while the channel is enabled or an event is in progress.
+     - ``+test=reload_while_armed`` and ``+test=one_channel_disabled`` (planned)
+   * - S3
+     - A reset of one domain cleared registers asynchronously while their neighbours in other domains were still running. The readout word changed outside its output budget, the freeze dropped mid-cycle and a register write was left half done.
+     - high
+     - Each foreign reset's assertion and release pass a two-stage synchronizer and act as a synchronous clear. Crossed pointers pass three stages, so the clear arrives first.
+     - ``+test=reset_alone_mid_traffic`` for each reset, checking that the readout word stays stable until taken (planned)
+   * - S4
+     - ``smp_rst_n`` alone cut an event short without ``rd_last``, and the next event was merged into it.
+     - high
+     - The readout keeps an event-open bit in rd_clk that ``smp_rst_n`` does not clear, and sends the abort word 0xA5E1_0000_0000_0000 with ``rd_last`` before any new event.
+     - ``+test=smp_reset_mid_readout`` (planned)
+   * - S5
+     - The place where ``smp_rst_n`` is synchronized was open, and a synchronizer per partition could release the channels a clock apart and invert one channel's mixer phase.
+     - medium
+     - One synchronizer in the top drives all partitions and the top's smp_clk logic, with recovery and removal timed. The mixer and decimator phase starts from it alone.
+     - ``+test=channel_phase_match`` with the same ADC data on all four channels after releases at several phases, and sign-off recovery and removal timing (planned)
