@@ -1,7 +1,7 @@
 Weever-DDC interface
 ====================
 
-Weever-DDC takes four ADC streams of 200 MS/s, down-converts each to 50 MS/s complex, triggers on their envelopes and, for every accepted station trigger, codes the four 2,048-sample pre-trigger rings into a packet stream that the readout controller drains. This note gives what is seen at the ports and registers of both levels, with the exact arithmetic, event format and reset behaviour that the testbench and the reference model check. Sizes, floorplan and clocking are in the plan.
+Weever-DDC takes four ADC streams of 200 MS/s, down-converts each to 50 MS/s complex, triggers on their envelopes and, for every accepted station trigger, codes the four 2,048-sample pre-trigger rings into a packet stream that the readout controller drains. This note gives what is seen at the ports and registers of both levels, with the exact arithmetic, event format and reset behavior that the testbench and the reference model check. Sizes, floorplan and clocking are in the plan.
 
 Conventions
 -----------
@@ -327,14 +327,16 @@ The coded samples are the channels of the read mask in ascending order, 2,048 sa
 
 For each of I and Q, the difference ``d = x[n] - x[n-1]`` is taken modulo 2^16 and read as signed, where ``x[n-1]`` is zero for the first sample of each window of 512 (samples 0, 512, 1024 and 1536 of each channel). The category ``c`` is the number of bits of ``|d|`` (0 for d = 0, 16 for d = -32768). The coded value is the table entry ``HUFF[c]``, its ``LENGTH`` code bits sent from bit ``LENGTH-1`` down (code bits at and above ``LENGTH`` are ignored), then ``c`` amplitude bits, the low ``c`` bits of ``d`` when ``d`` is positive and of ``d - 1`` when it is negative, most significant first. A coded value is at most 32 bits, and a sample at most 64.
 
-``rd_last`` is high on the last word of every event. An event of the 4 x 2,048 workload takes about 8,192 smp_clk cycles from its first ring read to its last word in the packet buffer. That holds while the readout keeps up: rd_clk drains at most 0.8 words per smp_clk cycle, so an event of more than about 1,024 + 0.8 x 8,192 words (about 59 coded bits a sample) is slowed by the buffer's flow control, and nothing is lost.
+``rd_last`` is high on the last word of every event. An event with an empty read mask has only its two header words, and ``rd_last`` is on word 1. An event of the 4 x 2,048 workload takes about 8,192 smp_clk cycles from its first ring read to its last word in the packet buffer. That holds while the readout keeps up: rd_clk drains at most 0.8 words per smp_clk cycle, so an event of more than about 1,024 + 0.8 x 8,192 words (about 59 coded bits a sample) is slowed by the buffer's flow control, and nothing is lost.
 
-An event cut short by ``smp_rst_n`` ends with the abort word 0xA5E1_0000_0000_0000 with ``rd_last`` high (see resets). A controller recognises it as an abort because its event has fewer coded samples than the header's read mask calls for.
+An event cut short by ``smp_rst_n`` ends with the abort word 0xA5E1_0000_0000_0000 with ``rd_last`` high (see resets). A controller recognizes it as an abort because its event has fewer coded samples than the header's read mask calls for.
 
 Packet buffer and readout
 -------------------------
 
 The packet buffer holds 1,024 words of 64 bits. The sequencer issues no ring read while its free space, as seen in smp_clk, is under 32 words, which covers the read, coder and packer pipeline. Because every sample codes to at most 64 bits, no stage needs a stall.
+
+The end of an event crosses beside the data. At each flush the write side pushes the last word's address into the end-address queue (four entries), whose count crosses to rd_clk as a Gray pointer. The entry is published at least two smp_clk cycles before the write pointer exposes the last word, and the two crossings are bounded to less than one smp_clk period of skew, so the read side always holds the entry when it reaches the word. ``rd_last`` is high when the read address equals the head entry.
 
 A word is transferred at a rising edge of rd_clk at which ``rd_valid`` and ``rd_ready`` are both high. Once ``rd_valid`` is high, it and ``rd_data`` and ``rd_last`` hold until the transfer, except at a reset. Words leave in the order in which they were written.
 
