@@ -199,7 +199,7 @@ Capture and mixer
 
 Each ADC pair is captured on the falling edge of smp_clk and retimed on the next rising edge. Pairs are numbered from the release of ``smp_rst_n``: pair 0 is the pair present at the falling edge that follows the second rising edge at which the top samples ``smp_rst_n`` high (the top's synchronizer has two stages). Pair ``k`` is then captured half a cycle after the rising edge that follows pair ``k-1``.
 
-For pair ``k`` with even sample ``e_k`` (bits 11:0) and odd sample ``o_k`` (bits 23:12), the mixer gives
+Samples are 12-bit two's complement. For pair ``k`` with even sample ``e_k`` (bits 11:0) and odd sample ``o_k`` (bits 23:12), the mixer gives
 
 - ``I_k = e_k`` for even ``k`` and ``-e_k`` for odd ``k``,
 - ``Q_k = -o_k`` for even ``k`` and ``o_k`` for odd ``k``.
@@ -215,7 +215,7 @@ With coefficients ``h[0]`` to ``h[TAPS-1]`` (16-bit signed), output ``m`` (m = 0
 - ``accQ[m] = sum over j = 0 to TAPS/2-1 of h[2j+1] * Q_(2m-j)``
 - ``zI[m] = sat16((accI[m] + 1024) >> 11)`` and ``zQ[m]`` alike, with an arithmetic shift.
 
-The sums need at most 31 bits and are exact. A coefficient write takes effect whole, for every output computed after it.
+The sums need at most 31 bits and are exact. An output that is being computed while a coefficient is written may use the old or the new value of that coefficient, and every later output uses the new one. Coefficients are written only while the channel is disabled, and the blanking below covers such outputs.
 
 Envelope and channel trigger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,12 +233,12 @@ Output ``m`` is written as the word ``{zI[m], zQ[m]}`` (I in bits 31:16) into a 
 
 The write of output ``m`` takes place in cycle ``w(m)``, in which ``ring_wr`` is high. Writes follow each other exactly two cycles apart, and ``trig_hit`` for output ``m`` is high in cycle ``w(m) + 2``. A write is suppressed, and ``ring_wr`` stays low, when ``ring_freeze`` is high in cycle ``w(m) - 1``. Suppressed outputs are lost and do not advance the write address. The trigger keeps running while the ring is frozen.
 
-The latency from the falling edge that captures pair ``2m+1`` to the rising edge that begins cycle ``w(m)`` depends on ``TAPS`` and is at most 12 cycles.
+The latency from the falling edge that captures pair ``2m+1`` to the rising edge that begins cycle ``w(m)`` is 5.5 cycles for every ``TAPS`` from 16 to 28, and must stay at most 12 cycles.
 
 Ring read
 ~~~~~~~~~
 
-A read is issued by holding ``ring_rd_en`` high for one cycle with ``ring_rd_addr``. The data appear on ``ring_rd_data`` exactly three cycles later, for one cycle, and ``ring_rd_data`` is zero in every other cycle. The top reads only frozen rings, one read per cycle at most, and reads only one partition at a time, so it ORs the four buses.
+A read is issued by holding ``ring_rd_en`` high for one cycle with ``ring_rd_addr``. The data appear on ``ring_rd_data`` exactly three cycles later, for one cycle, and ``ring_rd_data`` is zero in every other cycle. Reads are defined only while the ring is frozen. The top reads only frozen rings, one read per cycle at most, and reads only one partition at a time, so it ORs the four buses.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
