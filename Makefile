@@ -1,0 +1,105 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
+SIGNOFF   ?= signoff
+THREADS   ?= 4
+
+BUILD = build/flow
+ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+        WORK_HOME=$(BUILD)/orfs NUM_CORES=$(THREADS)
+SYNTH = $(BUILD)/orfs/results/ihp-sg13g2
+
+# Each stage runs in its own openroad session and leaves its database in
+# build/flow/LEVEL. A stage fails on any Tcl error, and on a constraint that
+# matched nothing, which openroad reports only as a warning.
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log; \
+	    test $${PIPESTATUS[0]} -eq 0
+	@! grep -E "STA-[0-9]+\].*(not found|no valid objects)" $(BUILD)/$(1)/$(2).log
+	@! grep -E "^Error" $(BUILD)/$(1)/$(2).log
+endef
+
+SHELL = /bin/bash
+
+.PHONY: synth-chan floorplan-chan pins-chan macros-chan pdn-chan place-chan abstract-chan \
+        synth-top floorplan-top pins-top macros-top pdn-top place-top \
+        check-floorplan early-chan early-top ci-flow scan cts route eco signoff clean-flow
+
+# PARTITION
+CHAN = $(BUILD)/ddc_channel
+
+synth-chan: $(SYNTH)/ddc_channel/base/1_2_yosys.v
+floorplan-chan: $(CHAN)/2_1_floorplan.odb
+pins-chan: $(CHAN)/2_2_pins.odb
+macros-chan: $(CHAN)/2_3_macros.odb
+pdn-chan: $(CHAN)/2_4_pdn.odb
+place-chan: $(CHAN)/3_place.odb
+abstract-chan: $(CHAN)/abstract/ddc_channel.lef
+
+$(SYNTH)/ddc_channel/base/1_2_yosys.v: flow/ddc_channel.mk flow/sdc/ddc_channel_func.sdc $(wildcard rtl/*.sv rtl/*/*.sv)
+	$(ORFS) DESIGN_CONFIG=flow/ddc_channel.mk synth
+
+$(CHAN)/2_1_floorplan.odb: $(SYNTH)/ddc_channel/base/1_2_yosys.v flow/ddc_channel/floorplan.tcl
+	$(call stage,ddc_channel,floorplan)
+
+$(CHAN)/2_2_pins.odb: $(CHAN)/2_1_floorplan.odb flow/ddc_channel/pins.tcl
+	$(call stage,ddc_channel,pins)
+
+$(CHAN)/2_3_macros.odb: $(CHAN)/2_2_pins.odb flow/ddc_channel/macros.tcl
+	$(call stage,ddc_channel,macros)
+
+$(CHAN)/2_4_pdn.odb: $(CHAN)/2_3_macros.odb flow/ddc_channel/pdn.tcl
+	$(call stage,ddc_channel,pdn)
+
+$(CHAN)/3_place.odb: $(CHAN)/2_4_pdn.odb flow/ddc_channel/place.tcl flow/scripts/checks.tcl flow/sdc/ddc_channel_func.sdc flow/sdc/ddc_channel_shift.sdc
+	$(call stage,ddc_channel,place)
+
+$(CHAN)/abstract/ddc_channel.lef: $(CHAN)/3_place.odb flow/ddc_channel/abstract.tcl
+	$(call stage,ddc_channel,abstract)
+
+# TOP
+TOP = $(BUILD)/weever_ddc
+
+synth-top: $(SYNTH)/weever_ddc/base/1_2_yosys.v
+floorplan-top: $(TOP)/2_1_floorplan.odb
+pins-top: $(TOP)/2_2_pins.odb
+macros-top: $(TOP)/2_3_macros.odb
+pdn-top: $(TOP)/2_4_pdn.odb
+place-top: $(TOP)/3_place.odb
+
+$(SYNTH)/weever_ddc/base/1_2_yosys.v: flow/weever_ddc.mk flow/sdc/weever_ddc_func.sdc $(wildcard rtl/*.sv rtl/*/*.sv)
+	$(ORFS) DESIGN_CONFIG=flow/weever_ddc.mk synth
+
+$(TOP)/2_1_floorplan.odb: $(SYNTH)/weever_ddc/base/1_2_yosys.v $(CHAN)/abstract/ddc_channel.lef flow/weever_ddc/floorplan.tcl
+	$(call stage,weever_ddc,floorplan)
+
+$(TOP)/2_2_pins.odb: $(TOP)/2_1_floorplan.odb flow/weever_ddc/pins.tcl
+	$(call stage,weever_ddc,pins)
+
+$(TOP)/2_3_macros.odb: $(TOP)/2_2_pins.odb flow/weever_ddc/macros.tcl
+	$(call stage,weever_ddc,macros)
+
+$(TOP)/2_4_pdn.odb: $(TOP)/2_3_macros.odb flow/weever_ddc/pdn.tcl
+	$(call stage,weever_ddc,pdn)
+
+$(TOP)/3_place.odb: $(TOP)/2_4_pdn.odb flow/weever_ddc/place.tcl flow/scripts/checks.tcl flow/sdc/weever_ddc_func.sdc flow/sdc/weever_ddc_shift.sdc
+	$(call stage,weever_ddc,place)
+
+# CHECKS
+check-floorplan: $(CHAN)/3_place.odb
+	$(call stage,ddc_channel,check)
+
+early-chan: $(CHAN)/3_place.odb
+	$(SIGNOFF) run signoff/ddc_channel.toml --early $(BUILD)/ddc_channel/3_place.odb
+
+early-top: $(SYNTH)/weever_ddc/base/1_2_yosys.v
+	$(SIGNOFF) run signoff/weever_ddc.toml --early $(SYNTH)/weever_ddc/base/1_2_yosys.v
+
+ci-flow: place-chan check-floorplan early-chan synth-top early-top
+
+# LATER STAGES
+scan cts route eco signoff:
+	@echo "$@ is not written yet" >&2; exit 1
+
+clean-flow:
+	rm -rf $(BUILD)
