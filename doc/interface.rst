@@ -259,7 +259,7 @@ An access is one cycle with ``cfg_sel`` high. A write takes effect at the end of
    * - TAPS to 30
      - none
      -
-     - reads 0, writes are ignored
+     - reads 0, writes are ignored; the top answers OKAY even while the channel is enabled
    * - 31
      - ``THRESH``
      - 0xFFFF
@@ -272,7 +272,7 @@ Station trigger and time stamp
 
 Each channel's hit, counted only while its ``CHAN_EN`` bit is set, starts or restarts a stretch of ``WINDOW`` cycles (``WINDOW`` = 0 acts as 1): a hit sampled at the end of cycle ``c`` makes the stretch active in cycles ``c+1`` to ``c+WINDOW``. The coincidence condition holds in a cycle when at least ``MIN_COUNT`` stretches are active and ``MIN_COUNT`` is not zero. A station coincidence is a cycle in which the condition holds and did not hold in the cycle before. ``trig_out`` is high in the cycle that follows each coincidence cycle, whether or not an event is captured. For a hit of output ``m`` in a coincidence that it completes, ``trig_out`` is therefore high in cycle ``w(m) + 4``.
 
-``pps`` passes a two-flop synchronizer and a rising-edge detector. The seconds counter ``SECONDS`` increments and the cycle counter ``CYCLES`` is cleared in the cycle in which the edge is detected, and ``CYCLES`` increments in every other cycle. The edge is detected three or four smp_clk cycles after it reaches the pin.
+``pps`` passes a two-flop synchronizer and a rising-edge detector. The seconds counter ``SECONDS`` increments and the cycle counter ``CYCLES`` is cleared in the cycle in which the edge is detected, and ``CYCLES`` increments in every other cycle. The edge is detected three or four smp_clk cycles after it reaches the pin. The synchronizer leaves reset high, so a pulse that is already high when ``smp_rst_n`` is released is not counted.
 
 Event sequencer
 ---------------
@@ -280,7 +280,7 @@ Event sequencer
 A trigger is a station coincidence (in the cycle in which ``trig_out`` rises) or a software trigger (a write of ``SW_TRIG`` with bit 0 set, in the cycle in which it reaches the smp_clk domain). The sequencer has four states.
 
 - Idle. The fill count counts ``ring_wr`` cycles of partition 0, saturating at 2,048. It restarts from zero after reset, after each release and in every cycle in which any ``trig_blank`` is high. The sequencer is armed while ``CAPTURE_EN`` is set, the fill count is at least 2,048 - ``POST_TRIG``, and the end-address queue is not full.
-- Post-trigger. The first trigger while armed is accepted. The event number (``EVENT_COUNT``), the read mask (``CHAN_EN``), the trigger mask (the channels whose stretch is active in the acceptance cycle, zero for a software trigger) and the time stamp (``SECONDS`` and ``CYCLES`` in the acceptance cycle) are latched from it alone. ``EVENT_COUNT`` increments. The sequencer then counts ``ring_wr`` cycles, the acceptance cycle included. In the cycle that follows the ``(POST_TRIG+1)``-th, ``ring_freeze`` rises on all four partitions. For a coincidence completed by output ``m``, every ring therefore holds outputs ``m + POST_TRIG + 2 - 2047`` to ``m + POST_TRIG + 2``.
+- Post-trigger. The first trigger while armed is accepted. The event number (``EVENT_COUNT``), the read mask (``CHAN_EN``), the trigger mask (the channels whose stretch is active in the coincidence cycle, the cycle before ``trig_out`` rises, and zero for a software trigger) and the time stamp (``SECONDS`` and ``CYCLES`` in the acceptance cycle) are latched from it alone. ``EVENT_COUNT`` increments. The sequencer then counts ``ring_wr`` cycles, the acceptance cycle included. In the cycle that follows the ``(POST_TRIG+1)``-th, ``ring_freeze`` rises on all four partitions. For a coincidence completed by output ``m``, every ring therefore holds outputs ``m + POST_TRIG + 2 - 2047`` to ``m + POST_TRIG + 2``.
 - Read. The rings of the read mask are read in ascending channel order, each from its oldest word to its newest, one word per cycle while the packet buffer has room (below). The two header words go to the packer first.
 - Flush. After the last sample is coded, the packer pads the event to a word boundary and pushes the last word's address into the end-address queue. ``ring_freeze`` falls once the last ring read has returned data, and the sequencer is back in idle when the flush word is written.
 
@@ -447,7 +447,8 @@ Where requests meet
 - A trigger in the cycle of a ``CHAN_CTRL`` write sees the old ``CHAN_EN``.
 - A software trigger and a coincidence in the same cycle are one trigger, recorded as a coincidence with the software flag set.
 - A trigger while the sequencer is busy, or not armed, is dropped and counted, and changes nothing of the event in progress.
-- ``SECONDS`` written in the cycle of a pps edge takes the written value; the edge is lost.
+- ``SECONDS`` written in the cycle of a pps edge takes the written value. The edge is lost, so ``CYCLES`` is not cleared.
+- An access that the smp_clk domain acknowledges just before ``smp_rst_n`` reaches the bridge ends OKAY. It was carried out, and the reset then clears its effect.
 - A ``CYCLES`` or counter read returns the value of the cycle in which the request reaches the smp_clk domain.
 
 Resets
@@ -473,6 +474,6 @@ The packet buffer's pointers, their synchronizers, the end-address queue, the se
    * - ``rd_rst_n``
      - The readout registers and the buffer's read side return to reset. The smp_clk side of the island is cleared: the event in flight is lost, the rings are released and the fill count restarts, and the configuration is kept. No abort word is sent, because the controller shares this reset.
    * - ``hresetn``
-     - The AHB slave and the bridge's hclk side return to reset, and the bridge's smp_clk side clears its request. A write already passed to the smp_clk domain when the clear arrives completes whole, and otherwise it has no effect. Software must treat its outcome as unknown. Registers of the smp_clk domain keep their values.
+     - ``BRIDGE_STATUS`` bit 0 reads 0 for the first two hclk cycles after the release, and an access from 0x010 up in those cycles ends with ERROR. The AHB slave and the bridge's hclk side return to reset, and the bridge's smp_clk side clears its request. A write already passed to the smp_clk domain when the clear arrives completes whole, and otherwise it has no effect. Software must treat its outcome as unknown. Registers of the smp_clk domain keep their values.
 
 ``rd_valid`` stays low until both ``smp_rst_n`` and ``rd_rst_n`` are released and the island is clear. No port accepts a transfer while the logic behind it is in reset: the AHB slave answers only once ``hresetn`` is high, and ``rd_ready`` is ignored while ``rd_valid`` is low.
