@@ -11,7 +11,7 @@ set core_left [expr {[[$block getCoreArea] xMin] / double($micron)}]
 # CLOCK
 # The top's trunk reaches the clock pin at the middle of the bottom edge.
 set middle [expr {round($die_width / 2 / 0.48) * 0.48}]
-place_pin -pin_name smp_clk -layer Metal2 -location [list $middle 0] -pin_size {0.30 1.00}
+place_pin -pin_name smp_clk -layer Metal2 -location [list $middle 0] -pin_size {0.30 1.00} -force_to_die_boundary
 
 # BOTTOM EDGE
 # The ADC pairs enter to the left of the clock, under the filter, and the

@@ -5,11 +5,8 @@ source flow/scripts/parasitics.tcl
 
 # CONSTRAINTS
 # Every endpoint must be timed before placement is worth judging.
-with_output_to_variable setup_report { check_setup -verbose }
-if {[string trim $setup_report] ne ""} {
-    puts $setup_report
-    error "check_setup found unconstrained or unclocked logic"
-}
+source flow/scripts/constrained.tcl
+check_constrained {}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1

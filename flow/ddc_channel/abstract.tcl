@@ -1,0 +1,24 @@
+source flow/scripts/open.tcl
+read_db $build/3_place.odb
+read_sdc flow/sdc/ddc_channel_func.sdc
+source flow/scripts/parasitics.tcl
+estimate_parasitics -placement
+
+# TRIAL TREE
+# The model counts the clock pin's tree into every arc, and the placed
+# partition's clock is still one net of every flop. A trial tree, kept out of
+# the saved database, gives the arcs a latency near the real one.
+clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100
+set ::clock_tree_built 1
+read_sdc flow/sdc/ddc_channel_func.sdc
+estimate_parasitics -placement
+
+# PLACED VIEWS
+# These views carry estimated wires and the trial tree until the routed views
+# replace them. The port driver is taken off, because the model would count
+# it into every arc.
+set_input_transition 0.0 [all_inputs]
+file mkdir $build/abstract
+write_timing_model -library_name ddc_channel_slow $build/abstract/ddc_channel_slow.lib
+write_abstract_lef -bloat_occupied_layers $build/abstract/ddc_channel.lef
