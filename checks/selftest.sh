@@ -1,0 +1,50 @@
+#!/bin/bash
+
+set -u
+here=$(cd "$(dirname "$0")/.." && pwd)
+cases=$here/tests/cases/checks
+work=$here/build/checks/selftest
+failures=0
+
+# A failure counts only with the line that the planted fault must give, so a
+# check that cannot run does not pass here either.
+expect() {
+    local name=$1 pattern=$2
+    shift 2
+    local log=$work/$name.log
+    "$@" >"$log" 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -Eq "$pattern" "$log"; then
+        echo "PASS selftest $name: $(grep -E "$pattern" "$log" | head -1)"
+    else
+        echo "FAIL selftest $name: status $status, expected /$pattern/ (log: $log)"
+        tail -3 "$log"
+        failures=$((failures + 1))
+    fi
+}
+
+rm -rf "$work"
+mkdir -p "$work" || exit 1
+
+# RESET SIMULATION
+# A copy of the RTL with one patch applied each time.
+for patch in "$cases"/reset_x_*.patch; do
+    name=$(basename "$patch" .patch)
+    copy=$work/$name
+    mkdir -p "$copy"
+    cp -r "$here/rtl" "$copy/"
+    if ! patch -s -d "$copy" -p1 <"$patch"; then
+        echo "FAIL selftest $name: patch does not apply"
+        failures=$((failures + 1))
+        continue
+    fi
+    expect "$name" "^FAIL reset_x: [0-9]+ of [0-9]+ output samples unknown" \
+        env RESET_X_WORK="$copy/sim" "$here/checks/reset_x.sh" "$copy"
+done
+
+# VERDICT
+if [ $failures -ne 0 ]; then
+    echo "FAIL selftest: $failures checks did not fail as planted"
+    exit 1
+fi
+echo "PASS selftest: every check failed on its bad input"
