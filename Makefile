@@ -13,7 +13,7 @@ SYNTH = $(BUILD)/orfs/results/ihp-sg13g2
 # matched nothing, which openroad reports only as a warning.
 define stage
 	@mkdir -p $(BUILD)/$(1)
-	LEVEL=$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log; \
+	$(3) LEVEL=$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log; \
 	    test $${PIPESTATUS[0]} -eq 0
 	@! grep -E "STA-[0-9]+\].*(not found|no valid objects)" $(BUILD)/$(1)/$(2).log
 	@! grep -E "^Error" $(BUILD)/$(1)/$(2).log
@@ -23,7 +23,7 @@ SHELL = /bin/bash
 
 .PHONY: synth-chan floorplan-chan pins-chan macros-chan pdn-chan place-chan abstract-chan \
         synth-top floorplan-top pins-top macros-top pdn-top place-top \
-        check-floorplan early-chan early-top ci-flow scan cts route eco signoff clean-flow
+        check-floorplan check-floorplan-bad early-chan early-top ci-flow scan cts route eco signoff clean-flow
 
 # PARTITION
 CHAN = $(BUILD)/ddc_channel
@@ -38,6 +38,7 @@ abstract-chan: $(CHAN)/abstract/ddc_channel.lef
 
 $(SYNTH)/ddc_channel/base/1_2_yosys.v: flow/ddc_channel.mk flow/sdc/ddc_channel_func.sdc $(wildcard rtl/*.sv rtl/*/*.sv)
 	$(ORFS) DESIGN_CONFIG=flow/ddc_channel.mk synth
+	touch $@
 
 $(CHAN)/2_1_floorplan.odb: $(SYNTH)/ddc_channel/base/1_2_yosys.v flow/ddc_channel/floorplan.tcl
 	$(call stage,ddc_channel,floorplan)
@@ -55,7 +56,9 @@ $(CHAN)/3_place.odb: $(CHAN)/2_4_pdn.odb flow/ddc_channel/place.tcl flow/scripts
 	$(call stage,ddc_channel,place)
 
 $(CHAN)/abstract/ddc_channel.lef: $(CHAN)/3_place.odb flow/ddc_channel/abstract.tcl
-	$(call stage,ddc_channel,abstract)
+	$(call stage,ddc_channel,abstract,CORNER=fast)
+	$(call stage,ddc_channel,abstract,CORNER=typ)
+	$(call stage,ddc_channel,abstract,CORNER=slow)
 
 # TOP
 TOP = $(BUILD)/weever_ddc
@@ -67,8 +70,9 @@ macros-top: $(TOP)/2_3_macros.odb
 pdn-top: $(TOP)/2_4_pdn.odb
 place-top: $(TOP)/3_place.odb
 
-$(SYNTH)/weever_ddc/base/1_2_yosys.v: flow/weever_ddc.mk flow/sdc/weever_ddc_func.sdc $(wildcard rtl/*.sv rtl/*/*.sv)
+$(SYNTH)/weever_ddc/base/1_2_yosys.v: $(CHAN)/abstract/ddc_channel.lef flow/weever_ddc.mk flow/sdc/weever_ddc_func.sdc $(wildcard rtl/*.sv rtl/*/*.sv)
 	$(ORFS) DESIGN_CONFIG=flow/weever_ddc.mk synth
+	touch $@
 
 $(TOP)/2_1_floorplan.odb: $(SYNTH)/weever_ddc/base/1_2_yosys.v $(CHAN)/abstract/ddc_channel.lef flow/weever_ddc/floorplan.tcl
 	$(call stage,weever_ddc,floorplan)
@@ -89,13 +93,18 @@ $(TOP)/3_place.odb: $(TOP)/2_4_pdn.odb flow/weever_ddc/place.tcl flow/scripts/ch
 check-floorplan: $(CHAN)/3_place.odb
 	$(call stage,ddc_channel,check)
 
+# The check must fail on the deliberately wrong floorplan of the test case.
+check-floorplan-bad: $(CHAN)/3_place.odb
+	LEVEL=ddc_channel $(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl
+	! LEVEL=ddc_channel CHECK_DB=$(CHAN)/floorplan_bad.odb $(OPENROAD) -exit -no_init flow/ddc_channel/check.tcl
+
 early-chan: $(CHAN)/3_place.odb
 	$(SIGNOFF) run signoff/ddc_channel.toml --early $(BUILD)/ddc_channel/3_place.odb
 
 early-top: $(SYNTH)/weever_ddc/base/1_2_yosys.v
 	$(SIGNOFF) run signoff/weever_ddc.toml --early $(SYNTH)/weever_ddc/base/1_2_yosys.v
 
-ci-flow: place-chan check-floorplan early-chan synth-top early-top
+ci-flow: place-chan check-floorplan check-floorplan-bad early-chan synth-top early-top
 
 # LATER STAGES
 scan cts route eco signoff:

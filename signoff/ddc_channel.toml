@@ -5,6 +5,10 @@ design = "designs/ddc_channel.json"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 
+# The packet buffer of the top, simulated where the partition is tested in the top's bench
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
 # MODES
 [[mode]]
 name = "func"

@@ -16,3 +16,75 @@ sdc = ["flow/sdc/weever_ddc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/weever_ddc_shift.sdc"]
+
+# IMPLEMENTATION
+[files]
+synth = "build/flow/orfs/results/ihp-sg13g2/weever_ddc/base/1_2_yosys.v"
+odb = "build/flow/weever_ddc/3_place.odb"
+
+# The partition enters through the abstract that its placed flow writes,
+# until its routed views replace it.
+[[macro]]
+name = "ddc_channel"
+lef = "build/flow/ddc_channel/abstract/ddc_channel.lef"
+lib = { slow = "build/flow/ddc_channel/abstract/ddc_channel_slow.lib", typical = "build/flow/ddc_channel/abstract/ddc_channel_typ.lib", fast = "build/flow/ddc_channel/abstract/ddc_channel_fast.lib" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["pps"]
+reason = "the GPS pulse per second is an outside pin with no relation to smp_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n", "rd_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["smp_rst_n", "rd_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester holds the pins inactive while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn", "smp_reset_n", "rd_reset_n"]
+modes = ["func"]
+reason = "each domain's reset state enters the other domains through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["bridge_request", "bridge_acknowledge"]
+modes = ["func"]
+reason = "request and acknowledge of the register bridge between hclk and smp_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_packet_buffer.u_writer.write_gray", "u_packet_buffer.u_writer.queue_write_gray", "u_packet_buffer.u_reader.read_gray", "u_packet_buffer.u_reader.queue_read_gray"]
+modes = ["func"]
+reason = "Gray-coded pointers of the packet buffer and of its end-address queue"
+
+# SCAN AND TESTER BUDGETS
+# In functional mode the scan ports are timed on their chain's clock with a
+# 3 ns budget. In shift the tester drives every input up to 10 ns after its
+# scan_clk edge and strobes every output 10 ns before the next one.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [1.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["adc*", "hresetn", "hsel", "haddr*", "htrans*", "hwrite", "hsize*", "hwdata*", "hready", "rd_ready", "scan_en", "scan_in*"]
+modes = ["shift"]
+input_ns = [1.0, 10.0]
+
+[[timing.port]]
+name = ["trig_out", "hreadyout", "hresp", "hrdata*", "rd_data*", "rd_valid", "rd_last", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]

@@ -20,5 +20,5 @@ estimate_parasitics -placement
 # it into every arc.
 set_input_transition 0.0 [all_inputs]
 file mkdir $build/abstract
-write_timing_model -library_name ddc_channel_slow $build/abstract/ddc_channel_slow.lib
+write_timing_model -library_name ddc_channel_$corner $build/abstract/ddc_channel_$corner.lib
 write_abstract_lef -bloat_occupied_layers $build/abstract/ddc_channel.lef

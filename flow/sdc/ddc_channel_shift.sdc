@@ -50,4 +50,5 @@ set_output_delay {*}$at_scan -min 0.0 $outputs
 # port, and the tester holds it inactive. Its arrival is unrelated to
 # scan_clk, so its removal check is dropped and its delay bounded.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports smp_rst_n]
+# the raw reset has no hold
 set_false_path -hold -from [get_ports smp_rst_n]

@@ -95,12 +95,17 @@ set_output_delay {*}$at_rd -min 0.0 [get_ports {scan_out[11]}]
 # removal checks are dropped and their delay is bounded by one period of the
 # clock that samples them.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports pps]
+# pps removal and hold are meaningless
 set_false_path -hold -from [get_ports pps]
 
+# smp_rst_n is bounded like pps
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports smp_rst_n]
+# smp_rst_n hold and removal dropped
 set_false_path -hold -from [get_ports smp_rst_n]
 
+# rd_rst_n is bounded by rd_clk
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports rd_rst_n]
+# rd_rst_n hold and removal dropped
 set_false_path -hold -from [get_ports rd_rst_n]
 
 # CLOCK DOMAIN CROSSINGS
@@ -109,11 +114,36 @@ set_false_path -hold -from [get_ports rd_rst_n]
 # qualifies, so hold between the domains is meaningless and is dropped, and
 # the data delay is bounded by the faster period of each pair.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks hclk]
+# smp_clk to hclk hold dropped
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks hclk]
+# hclk to smp_clk bounded alike
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks smp_clk]
+# hclk to smp_clk hold dropped
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks smp_clk]
 
+# smp_clk to rd_clk bounded alike
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks rd_clk]
+# smp_clk to rd_clk hold dropped
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks rd_clk]
+# rd_clk to smp_clk bounded alike
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rd_clk] -to [get_clocks smp_clk]
+# rd_clk to smp_clk hold dropped
 set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks smp_clk]
+
+# PACKET BUFFER POINTERS
+# The read side takes the end-address queue's count as a sign that the
+# event's last word is already covered by the write pointer, so the two
+# Gray pointers must arrive within one smp_clk period of each other. Both
+# are bounded to 5 ns, well inside the 10 ns clock-pair bound above.
+set_max_delay 5.0 -ignore_clock_latency \
+    -from [get_cells {u_packet_buffer.u_writer.write_gray*}] \
+    -to [get_pins {u_packet_buffer.g_pointer_sync*.u_write_sync.stage[0]*/D}]
+# the queue count pointer gets the same bound
+set_max_delay 5.0 -ignore_clock_latency \
+    -from [get_cells {u_packet_buffer.u_writer.queue_write_gray*}] \
+    -to [get_pins {u_packet_buffer.g_queue_sync*.u_write_sync.stage[0]*/D}]
+
+# hresetn also enters the smp_clk domain through a synchronizer. Its AHB
+# budget already takes 11 ns of the hclk period, so this crossing is bounded
+# from the pin at 14 ns, which leaves 3 ns of wire to the synchronizer.
+set_max_delay 14.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks smp_clk]

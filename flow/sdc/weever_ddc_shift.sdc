@@ -51,10 +51,15 @@ set_output_delay {*}$at_scan -min 0.0 $outputs
 # scan_clk, and the tester holds the resets inactive while it shifts, so
 # their hold and removal checks are dropped and their delay is bounded.
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports pps]
+# pps hold and removal dropped
 set_false_path -hold -from [get_ports pps]
 
+# smp_rst_n is bounded like pps
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports smp_rst_n]
+# smp_rst_n hold and removal dropped
 set_false_path -hold -from [get_ports smp_rst_n]
 
+# rd_rst_n is bounded like pps
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports rd_rst_n]
+# rd_rst_n hold and removal dropped
 set_false_path -hold -from [get_ports rd_rst_n]
