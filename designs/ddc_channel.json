@@ -31,7 +31,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/weever_ddc.py",
-  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/ddc_channel.mk", "sdc": ["flow/sdc/ddc_channel_func.sdc", "flow/sdc/ddc_channel_shift.sdc"]},
   "goal": {"figure": "bench_event_cycles", "claimed": null},
