@@ -42,6 +42,22 @@ for patch in "$cases"/reset_x_*.patch; do
         env RESET_X_WORK="$copy/sim" "$here/checks/reset_x.sh" "$copy"
 done
 
+# HOLD-BUFFER AREA
+# A generated database of ten inverters and two hold buffers.
+odb=$work/hold_case.odb
+HOLD_CASE_ODB=$odb openroad -exit -no_init -no_splash "$cases/hold_area_case.tcl" >"$work/hold_case.log" 2>&1
+expect hold_buffer_area "^FAIL hold_buffer_area: hold buffers at or over" \
+    env HOLD_LEVELS="hold_case=$odb" openroad -exit -no_init -no_splash "$here/checks/hold_buffer_area.tcl"
+
+# FLAT TIMING
+# Two instances of a small block, each with its own SPEF, at a period that
+# its internal path misses.
+flat=$cases/flat_timing
+expect flat_timing "^FAIL flat_timing: .*setup func slow -" \
+    "$here/checks/flat_timing.py" --top flat_case_top --netlist "$flat/top.v" --spef "slow=$flat/top.spef" \
+    --block "flat_case_block=$flat/block.v" --block-spef "flat_case_block:slow=$flat/block.spef" \
+    --sdc "func=$flat/case.sdc" --corners slow --out "$work/flat_timing"
+
 # VERDICT
 if [ $failures -ne 0 ]; then
     echo "FAIL selftest: $failures checks did not fail as planted"
