@@ -37,7 +37,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/weever_ddc.py",
-  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_1024x32_c2_bm_bist", "ddc_channel"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/weever_ddc.mk", "sdc": ["flow/sdc/weever_ddc_func.sdc", "flow/sdc/weever_ddc_shift.sdc"]},
   "goal": {"figure": "bench_event_cycles", "claimed": null},

@@ -8,7 +8,7 @@ Conventions
 
 - A cycle is one period of the named clock. "Cycle c" is the interval that follows rising edge c.
 - Signed values are two's complement. ``sat16(v)`` limits ``v`` to -32768 to 32767.
-- ``TAPS`` is the partition's filter length, a parameter of ``ddc_channel`` (even, 16 to 28, default 24). Every figure below that depends on it names it.
+- ``TAPS`` is the partition's filter length, a parameter of ``ddc_channel`` (even, 16 to 28, set to 20). Every figure below that depends on it names it.
 - Bit 63 of a 64-bit word is sent first in the packed stream.
 
 Top ports
@@ -259,7 +259,7 @@ An access is one cycle with ``cfg_sel`` high. A write takes effect at the end of
    * - TAPS to 30
      - none
      -
-     - reads 0, writes are ignored; the top answers OKAY even while the channel is enabled
+     - reads 0, writes are ignored
    * - 31
      - ``THRESH``
      - 0xFFFF
@@ -438,7 +438,7 @@ These end with the two-cycle ERROR response (``hreadyout`` low with ``hresp`` hi
 - a transfer of another size, or an unaligned one;
 - a write of ``HUFF[c]`` with ``LENGTH`` outside 1 to 16;
 - a write of ``HUFF[c]`` while the sequencer is busy (from acceptance to the flush word);
-- a write of ``COEF`` or ``THRESH`` of a channel whose ``CHAN_EN`` bit is set, or while the sequencer is busy;
+- a write to any register of a channel (0x400 + 0x100ch to 0x47C + 0x100ch) whose ``CHAN_EN`` bit is set, or while the sequencer is busy;
 - any access from 0x010 up while the smp_clk domain is in reset or leaving it (``BRIDGE_STATUS`` bit 0 low), including an access that is already waiting on the bridge when ``smp_rst_n`` is asserted.
 
 Where requests meet
