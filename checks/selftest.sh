@@ -58,6 +58,13 @@ expect flat_timing "^FAIL flat_timing: .*setup func slow -" \
     --block "flat_case_block=$flat/block.v" --block-spef "flat_case_block:slow=$flat/block.spef" \
     --sdc "func=$flat/case.sdc" --corners slow --out "$work/flat_timing"
 
+# CLOCK TREE
+clock=$work/clock_tree
+python3 "$cases/clock_tree/generate.py" "$clock" >"$work/clock_case.log" 2>&1
+expect clock_tree "^FAIL clock_tree: .*smp_clk skew 1\.[0-9]+ ns > 0\.8" \
+    "$here/checks/clock_tree.py" --top clock_case --partition clock_case --netlist "$clock/clock_case.v" \
+    --spef "slow=$clock/clock_case.spef" --sdc "func=$cases/clock_tree/case.sdc" --corners slow --out "$clock/out"
+
 # VERDICT
 if [ $failures -ne 0 ]; then
     echo "FAIL selftest: $failures checks did not fail as planted"

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+import sta_levels
+
+# Limits of the specification (ns), by mode and clock: the latest sink at the
+# top and in a partition, the spread within a partition and within the clock,
+# and for shift the distance of every sink from the mean.
+LIMITS = {
+    ("func", "smp_clk"): {"top": 3.0, "partition": 5.0, "partition_skew": 0.6, "skew": 0.8},
+    ("func", "hclk"): {"top": 2.7, "skew": 0.5},
+    ("func", "rd_clk"): {"top": 2.7, "skew": 0.5},
+    ("shift", "scan_clk"): {"window": 0.8},
+}
+
+
+def judge(mode, corner, clock, groups, alone, problems):
+    limits = LIMITS.get((mode, clock))
+    if limits is None:
+        return
+    every = groups["all"]
+    where = f"{mode} {corner} {clock}"
+
+    def over(what, value, limit, pin):
+        if value > limit:
+            problems.append(f"{where} {what} {value:.3f} ns > {limit} ({pin})")
+
+    if "window" in limits:
+        over("late of mean", every["max"] - every["mean"], limits["window"], every["last"])
+        over("early of mean", every["mean"] - every["min"], limits["window"], every["first"])
+        return
+    over("skew", every["max"] - every["min"], limits["skew"], every["last"])
+    for group, figures in groups.items():
+        if group == "all":
+            continue
+        if group == "top" and not alone:
+            over("top insertion", figures["max"], limits["top"], figures["last"])
+        elif "partition" in limits:
+            over(f"{group} insertion", figures["max"], limits["partition"], figures["last"])
+            over(f"{group} skew", figures["max"] - figures["min"], limits["partition_skew"], figures["last"])
+        else:
+            over(f"{group} insertion", figures["max"], limits["top"], figures["last"])
+
+
+def body():
+    parse = sta_levels.parser("Clock insertion and skew per clock, mode and corner, flat across both levels.")
+    parse.add_argument("--partition", default="ddc_channel",
+                       help="module of the partition; run on it alone, every sink is a partition sink")
+    args = parse.parse_args()
+    alone = args.top == args.partition
+
+    problems = []
+    print(f"{'mode':6} {'corner':6} {'clock':9} {'group':12} {'sinks':>6} {'min':>7} {'max':>7} {'mean':>7} {'skew':>7}")
+    for mode, corner, environment in sta_levels.sessions(args):
+        results = sta_levels.run("clock_tree.tcl", mode, corner, environment, args.out, args.timeout)
+        clocks = {}
+        for words in results:
+            if words[0] == "sinks":
+                clock, group = words[1], words[2]
+                if alone and group == "top":
+                    group = args.partition
+                low, high, mean = (float(value) for value in words[4:7])
+                clocks.setdefault(clock, {})[group] = {"count": int(words[3]), "min": low, "max": high,
+                                                       "mean": mean, "first": words[7], "last": words[8]}
+            elif words[0] == "unannotated" and int(words[1]) > 0:
+                problems.append(f"{mode} {corner}: {words[1]} drivers without parasitics ({' '.join(words[2:])})")
+            elif words[0] == "unclocked" and int(words[1]) > 0:
+                print(f"{mode} {corner}: {words[1]} of {words[2]} clock pins see no clock")
+        if not clocks:
+            raise sta_levels.CannotRun(f"{mode} {corner}: no clock reaches a sink")
+        for clock in sorted(clocks):
+            for group in sorted(clocks[clock], key=lambda name: (name != "all", name)):
+                figures = clocks[clock][group]
+                print(f"{mode:6} {corner:6} {clock:9} {group:12} {figures['count']:6d} {figures['min']:7.3f} "
+                      f"{figures['max']:7.3f} {figures['mean']:7.3f} {figures['max'] - figures['min']:7.3f}")
+            judge(mode, corner, clock, clocks[clock], alone, problems)
+
+    if problems:
+        print(f"FAIL clock_tree: {len(problems)} limits missed: " + "; ".join(problems[:12]))
+        return 1
+    print("PASS clock_tree: insertion, skew and the shift window within the specification's limits")
+    return 0
+
+
+if __name__ == "__main__":
+    sta_levels.main("clock_tree", body)
