@@ -65,6 +65,20 @@ expect clock_tree "^FAIL clock_tree: .*smp_clk skew 1\.[0-9]+ ns > 0\.8" \
     "$here/checks/clock_tree.py" --top clock_case --partition clock_case --netlist "$clock/clock_case.v" \
     --spef "slow=$clock/clock_case.spef" --sdc "func=$cases/clock_tree/case.sdc" --corners slow --out "$clock/out"
 
+# PARTITION CHANNELS
+channels=$work/channel_case.odb
+CHANNELS_CASE_ODB=$channels openroad -exit -no_init -no_splash "$cases/partition_channels/channel_case.tcl" \
+    >"$work/channel_case.log" 2>&1
+expect partition_channels "^FAIL partition_channels: .*u_chan1 to u_chan2 is 50\.00 um" \
+    env CHANNELS_DB="$channels" CHANNELS_PARTITION=channel_case_partition \
+    openroad -exit -no_init -no_splash "$here/checks/partition_channels.tcl"
+
+# TOPMETAL2 SPACING
+python=${PYTHON_EXE:-python3}
+"$python" "$cases/topmetal2/generate.py" "$work/topmetal2_case.gds" >"$work/topmetal2_case.log" 2>&1
+expect topmetal2_spacing "^FAIL topmetal2_spacing: 2 places under 5\.0 um" \
+    "$python" "$here/checks/topmetal2_spacing.py" "$work/topmetal2_case.gds"
+
 # VERDICT
 if [ $failures -ne 0 ]; then
     echo "FAIL selftest: $failures checks did not fail as planted"
