@@ -79,6 +79,13 @@ python=${PYTHON_EXE:-python3}
 expect topmetal2_spacing "^FAIL topmetal2_spacing: 2 places under 5\.0 um" \
     "$python" "$here/checks/topmetal2_spacing.py" "$work/topmetal2_case.gds"
 
+# SCAN SHIFT
+scan=$work/scan_shift
+python3 "$cases/scan_shift/generate.py" "$scan" broken >"$work/scan_case.log" 2>&1
+expect scan_shift "^FAIL scan_shift: [0-9]+ bits wrong" \
+    python3 "$here/checks/scan_shift.py" --netlist "$scan/scan_case.v" --top scan_case --chains 2 \
+    --clock scan_clk --hold "scan_en=1'b1" --hold "reset_n=1'b1" --out "$scan/out"
+
 # VERDICT
 if [ $failures -ne 0 ]; then
     echo "FAIL selftest: $failures checks did not fail as planted"
