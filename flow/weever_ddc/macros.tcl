@@ -33,7 +33,8 @@ set x $leg
 foreach pair [lsort -index 0 $partitions] {
     set inst [lindex $pair 1]
     set master [$inst getMaster]
-    set left [expr {[$core xMin] + ($x - [$core xMin] + $site - 1) / $site * $site}]
+    # Round down to the site grid, so no channel grows past 40 um.
+    set left [expr {[$core xMin] + ($x - [$core xMin]) / $site * $site}]
     set bottom [expr {[$core yMin] + ($notch + $strip_below - [$core yMin] + $row - 1) / $row * $row}]
     $inst setOrient R0
     $inst setLocation $left $bottom
