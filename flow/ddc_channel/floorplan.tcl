@@ -6,12 +6,17 @@ read_lef $sram/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef
 
 read_verilog build/flow/orfs/results/ihp-sg13g2/ddc_channel/base/1_2_yosys.v
 link_design ddc_channel
-read_sdc flow/sdc/ddc_channel_func.sdc
 
 # SYNTHESIS BUFFERS
 # ABC sizes its buffers for loads that it guesses, so they are removed and
 # placement repairs the nets against the wires that it sees.
 remove_buffers
+
+# SCAN FLOPS
+# The outline is sized with the scan flops in place.
+source flow/scripts/scan_swap.tcl
+scan_swap scan_en
+read_sdc flow/sdc/ddc_channel_func.sdc
 
 # OUTLINE
 # The two ring macros stand side by side along the top edge with a channel

@@ -3,13 +3,38 @@ read_db $build/2_4_pdn.odb
 read_sdc flow/sdc/ddc_channel_func.sdc
 source flow/scripts/parasitics.tcl
 
-# CONSTRAINTS
-# Every endpoint must be timed before placement is worth judging.
-source flow/scripts/constrained.tcl
-check_constrained {}
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# Two chains, split at the middle of the flops' spread. The falling-edge ADC
+# capture flops lead chain 0, nearest the scan pins first, so that no chain
+# passes from a rising-edge flop to a falling-edge one.
+source flow/scripts/scan_stitch.tcl
+set falling {}
+set rising {}
+foreach flop [scan_flops] {
+    if {[scan_falling $flop]} {
+        lappend falling [list [lindex [$flop getLocation] 0] $flop]
+    } else {
+        lappend rising [list [lindex [$flop getLocation] 0] $flop]
+    }
+}
+set falling [lmap item [lsort -integer -decreasing -index 0 $falling] {lindex $item 1}]
+set rising [lmap item [lsort -integer -index 0 $rising] {lindex $item 1}]
+set split [expr {([llength $falling] + [llength $rising]) / 2 - [llength $falling]}]
+set chain0 [concat $falling [scan_order [lrange $rising 0 [expr {$split - 1}]] right]]
+set chain1 [scan_order [lrange $rising $split end] left]
+
+scan_stitch 0 {scan_in[0]} {scan_out[0]} $chain0
+scan_stitch 1 {scan_in[1]} {scan_out[1]} $chain1
+scan_report $build/scan_chains.txt [list 0 {scan_in[0]} {scan_out[0]} $chain0 1 {scan_in[1]} {scan_out[1]} $chain1]
+
+# CONSTRAINTS
+# Every endpoint must be timed, scan inputs included, before placement is
+# worth judging.
+source flow/scripts/constrained.tcl
+check_constrained {}
 
 # ELECTRICAL REPAIR
 # Fanout 8 and the transition limit come from the SDC; ports get buffers so

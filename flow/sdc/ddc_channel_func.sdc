@@ -52,3 +52,12 @@ set_input_delay {*}$at_smp -min 1.0 $from_top
 set to_top [get_ports {cfg_rdata* trig_hit trig_blank ring_wr ring_rd_data* scan_out*}]
 set_output_delay {*}$at_smp -max 6.0 $to_top
 set_output_delay {*}$at_smp -min 0.0 $to_top
+
+# SCAN CHAINS
+# Chain 0 starts on the falling-edge capture flops, so that no chain passes
+# from a rising to a falling edge. scan_en is held at 0 in this mode, so
+# their scan inputs never reach Q, and shift mode times the same path
+# against scan_clk with a whole half period to spare. Setup is dropped here,
+# hold stays.
+set_false_path -setup -from [get_ports {scan_in[0]}] -to [get_pins u_capture.captured*/SCD]
+
