@@ -360,7 +360,7 @@ def case_storm():
     hits = ddc.channel_hits(outputs, 500)
     assert all(m % 2 == 0 for m in hits) and len(hits) > 100
     trigs = ddc.station([hits, [], [], []], 0x1, 2, 1, 2 * len(outputs))
-    assert all(t % 4 == 0 and mask == 1 for t, mask in trigs[1:-1])
+    assert all(t % 4 == 0 and mask == 1 for t, mask in trigs[1:])
     accept, trig_mask = trigs[len(trigs) // 2]
     rings, oldest, newest = rings_for([outputs] * 4, accept, post)
     table = short_table()

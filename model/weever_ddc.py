@@ -83,7 +83,7 @@ def channel_hits(outputs, thresh, first=0):
 def station(hits_by_channel, chan_en, window, min_count, horizon):
     """Coincidences on a cycle scale with w(0) = 0, so a hit of output m is high in cycle 2m+2.
 
-    Returns a list of (trig_out cycle, trigger mask)."""
+    Returns a list of (trig_out cycle, trigger mask), the mask taken in the coincidence cycle."""
     window = max(window, 1)
     hit_cycles = {}
     for ch, hits in enumerate(hits_by_channel):
@@ -105,7 +105,7 @@ def station(hits_by_channel, chan_en, window, min_count, horizon):
         held = holds
         for ch in hit_cycles.get(cycle, []):
             stretch_end[ch] = cycle + window
-    return [(c + 1, active_log.get(c + 1, 0)) for c in coincidences]
+    return [(c + 1, active_log[c]) for c in coincidences]
 
 
 def ring_window(accept_cycle, post_trig):
