@@ -2,6 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
 SIGNOFF   ?= signoff
 THREADS   ?= 4
+PNR_THREADS ?= 8
+KLAYOUT   ?= klayout
 
 BUILD = build/flow
 ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
@@ -22,7 +24,9 @@ endef
 SHELL = /bin/bash
 
 .PHONY: synth-chan floorplan-chan pins-chan macros-chan pdn-chan place-chan abstract-chan \
+        cts-chan grt-chan route-chan final-chan gds-chan views-chan \
         synth-top floorplan-top pins-top macros-top pdn-top place-top \
+        cts-top grt-top route-top final-top gds-top \
         check-floorplan check-floorplan-bad early-chan early-top ci-flow scan cts route eco signoff clean-flow
 
 # PARTITION
@@ -60,13 +64,51 @@ $(CHAN)/abstract/ddc_channel.lef: $(CHAN)/3_place.odb flow/ddc_channel/abstract.
 	$(call stage,ddc_channel,abstract,CORNER=typ)
 	$(call stage,ddc_channel,abstract,CORNER=slow)
 
+# PARTITION TO GDS
+# The later stages run with a pinned count of 8 threads.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHAN_SDC     = flow/sdc/ddc_channel_func.sdc flow/sdc/ddc_channel_shift.sdc
+
+cts-chan: $(CHAN)/4_cts.odb
+grt-chan: $(CHAN)/5_1_grt.odb
+route-chan: $(CHAN)/5_2_route.odb
+final-chan: $(CHAN)/6_final.odb
+gds-chan: $(CHAN)/6_final.gds
+views-chan: $(CHAN)/views/ddc_channel.lef
+
+$(CHAN)/4_cts.odb: $(CHAN)/3_place.odb flow/ddc_channel/cts.tcl flow/scripts/clock_macros.tcl flow/scripts/reports.tcl $(CHAN_SDC)
+	$(call stage,ddc_channel,cts,THREADS=$(PNR_THREADS))
+
+$(CHAN)/5_1_grt.odb: $(CHAN)/4_cts.odb flow/ddc_channel/grt.tcl
+	$(call stage,ddc_channel,grt,THREADS=$(PNR_THREADS))
+
+$(CHAN)/5_2_route.odb: $(CHAN)/5_1_grt.odb flow/ddc_channel/route.tcl
+	$(call stage,ddc_channel,route,THREADS=$(PNR_THREADS))
+
+$(CHAN)/6_final.odb: $(CHAN)/5_2_route.odb flow/ddc_channel/finish.tcl flow/scripts/finish.tcl
+	$(call stage,ddc_channel,finish,THREADS=$(PNR_THREADS))
+
+$(CHAN)/6_final.gds: $(CHAN)/6_final.odb flow/scripts/stream.py
+	$(KLAYOUT) -b -r flow/scripts/stream.py -rd design=ddc_channel -rd def_file=$(CHAN)/6_final.def \
+	    -rd out_file=$@ \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x32_c2_bm_bist.lef" \
+	    -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x32_c2_bm_bist.gds" \
+	    2>&1 | tee $(CHAN)/stream.log; test $${PIPESTATUS[0]} -eq 0
+
+# One corner a session, so that no view takes another corner's figures.
+$(CHAN)/views/ddc_channel.lef: $(CHAN)/6_final.odb flow/ddc_channel/views.tcl
+	$(call stage,ddc_channel,views,CORNER=fast)
+	$(call stage,ddc_channel,views,CORNER=typ)
+	$(call stage,ddc_channel,views,CORNER=slow)
+
 # TOP
 TOP = $(BUILD)/weever_ddc
 
 synth-top: $(SYNTH)/weever_ddc/base/1_2_yosys.v
 floorplan-top: $(TOP)/2_1_floorplan.odb
-pins-top: $(TOP)/2_2_pins.odb
-macros-top: $(TOP)/2_3_macros.odb
+macros-top: $(TOP)/2_2_macros.odb
+pins-top: $(TOP)/2_3_pins.odb
 pdn-top: $(TOP)/2_4_pdn.odb
 place-top: $(TOP)/3_place.odb
 
@@ -77,17 +119,45 @@ $(SYNTH)/weever_ddc/base/1_2_yosys.v: $(CHAN)/abstract/ddc_channel.lef flow/weev
 $(TOP)/2_1_floorplan.odb: $(SYNTH)/weever_ddc/base/1_2_yosys.v $(CHAN)/abstract/ddc_channel.lef flow/weever_ddc/floorplan.tcl
 	$(call stage,weever_ddc,floorplan)
 
-$(TOP)/2_2_pins.odb: $(TOP)/2_1_floorplan.odb flow/weever_ddc/pins.tcl
-	$(call stage,weever_ddc,pins)
-
-$(TOP)/2_3_macros.odb: $(TOP)/2_2_pins.odb flow/weever_ddc/macros.tcl
+$(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb flow/weever_ddc/macros.tcl
 	$(call stage,weever_ddc,macros)
 
-$(TOP)/2_4_pdn.odb: $(TOP)/2_3_macros.odb flow/weever_ddc/pdn.tcl
+$(TOP)/2_3_pins.odb: $(TOP)/2_2_macros.odb flow/weever_ddc/pins.tcl
+	$(call stage,weever_ddc,pins)
+
+$(TOP)/2_4_pdn.odb: $(TOP)/2_3_pins.odb flow/weever_ddc/pdn.tcl
 	$(call stage,weever_ddc,pdn)
 
 $(TOP)/3_place.odb: $(TOP)/2_4_pdn.odb flow/weever_ddc/place.tcl flow/scripts/checks.tcl flow/sdc/weever_ddc_func.sdc flow/sdc/weever_ddc_shift.sdc
 	$(call stage,weever_ddc,place)
+
+# TOP TO GDS
+TOP_SDC = flow/sdc/weever_ddc_func.sdc flow/sdc/weever_ddc_shift.sdc
+
+cts-top: $(TOP)/4_cts.odb
+grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_2_route.odb
+final-top: $(TOP)/6_final.odb
+gds-top: $(TOP)/6_final.gds
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/weever_ddc/cts.tcl flow/scripts/clock_macros.tcl flow/scripts/reports.tcl $(TOP_SDC)
+	$(call stage,weever_ddc,cts,THREADS=$(PNR_THREADS))
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/weever_ddc/grt.tcl
+	$(call stage,weever_ddc,grt,THREADS=$(PNR_THREADS))
+
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/weever_ddc/route.tcl
+	$(call stage,weever_ddc,route,THREADS=$(PNR_THREADS))
+
+$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/weever_ddc/finish.tcl flow/scripts/finish.tcl
+	$(call stage,weever_ddc,finish,THREADS=$(PNR_THREADS))
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHAN)/6_final.gds flow/scripts/stream.py
+	$(KLAYOUT) -b -r flow/scripts/stream.py -rd design=weever_ddc -rd def_file=$(TOP)/6_final.def \
+	    -rd out_file=$@ \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(CHAN)/views/ddc_channel.lef" \
+	    -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds $(CHAN)/6_final.gds" \
+	    2>&1 | tee $(TOP)/stream.log; test $${PIPESTATUS[0]} -eq 0
 
 # CHECKS
 check-floorplan: $(CHAN)/3_place.odb

@@ -21,7 +21,15 @@ sdc = ["flow/sdc/ddc_channel_shift.sdc"]
 # IMPLEMENTATION
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/ddc_channel/base/1_2_yosys.v"
-odb = "build/flow/ddc_channel/3_place.odb"
+odb = "build/flow/ddc_channel/6_final.odb"
+gds = "build/flow/ddc_channel/6_final.gds"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop before the power grid and stitches the two chains after global placement, so the synthesized netlist has plain flops and scan_out tied low"
 
 # PORT BUDGETS
 # The ADC pins carry the top's pin budget. Every other port faces a register

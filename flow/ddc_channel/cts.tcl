@@ -1,0 +1,43 @@
+set corners {slow fast}
+source flow/scripts/open.tcl
+read_db $build/3_place.odb
+read_sdc flow/sdc/ddc_channel_func.sdc
+source flow/scripts/parasitics.tcl
+source flow/scripts/clock_macros.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too, which sets the leaf
+# clusters. The ring macros join the register tree afterwards.
+clock_split_inverters 8
+set rings [clock_macros_detach RM_IHPSG13_1P_* {A_CLK}]
+clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 100 -balance_levels -apply_ndr none
+clock_macros_attach $rings
+repair_clock_nets
+estimate_parasitics -placement
+
+# TIMING
+# Port budgets follow the built tree, so the constraints are read again.
+# scan_en is left free here, so that shift paths get their hold repair in
+# the same pass.
+set ::clock_tree_built 1
+read_sdc flow/sdc/ddc_channel_func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# REPAIR
+# Setup first, then hold with 0.1 ns to spare for the routed wires. Delay
+# cells are allowed for hold, because the ring macros' inputs need about a
+# nanosecond more at the slow corner.
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+detailed_placement
+global_connect
+check_placement -verbose
+
+# REPORTS
+source flow/scripts/reports.tcl
+timing_reports 4_cts
+
+write_db $build/4_cts.odb

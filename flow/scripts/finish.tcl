@@ -1,0 +1,30 @@
+# FINAL DATABASE
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+read_db $build/5_2_route.odb
+global_connect
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+write_verilog -include_pwr_gnd $build/6_final_pg.v
+
+# PARASITICS
+# The kit's extraction rules are nominal. The slow and fast corners take
+# them 11% up and down, as sign-off's own extraction does.
+define_process_corner -ext_model_index 0 nominal
+foreach {view factor} {slow 1.11 typ 1.0 fast 0.89} {
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    if {$factor != 1.0} {
+        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    }
+    write_spef $build/6_final_$view.spef
+}
+
+# ROUTED TIMING
+# Slow with its own parasitics, for the run log; sign-off times every
+# corner afresh.
+set ::clock_tree_built 1
+read_sdc flow/sdc/${level}_func.sdc
+read_spef $build/6_final_slow.spef
+source flow/scripts/reports.tcl
+timing_reports 6_final
