@@ -448,7 +448,8 @@ Where requests meet
 - A software trigger and a coincidence in the same cycle are one trigger, recorded as a coincidence with the software flag set.
 - A trigger while the sequencer is busy, or not armed, is dropped and counted, and changes nothing of the event in progress.
 - ``SECONDS`` written in the cycle of a pps edge takes the written value. The edge is lost, so ``CYCLES`` is not cleared.
-- An access that the smp_clk domain acknowledges just before ``smp_rst_n`` reaches the bridge ends OKAY. It was carried out, and the reset then clears its effect.
+- An access that the smp_clk domain acknowledges just before ``smp_rst_n`` reaches the bridge ends OKAY. It was carried out, and the reset then clears its effect. This window is at most three hclk cycles before the response, and every access still waiting when it closes ends with ERROR.
+- A write to a read-only register ends OKAY and has no effect. Bits that a register does not define read 0 and are ignored on write, ``HUFF`` bits 31:21 among them.
 - A ``CYCLES`` or counter read returns the value of the cycle in which the request reaches the smp_clk domain.
 
 Resets
@@ -472,7 +473,7 @@ The packet buffer's pointers, their synchronizers, the end-address queue, the se
    * - ``smp_rst_n``
      - All smp_clk state, the configuration included, returns to reset. The event in flight is lost and the rings restart empty. The readout side is cleared, ``rd_valid`` falls, and words still in the buffer are lost. If the readout controller has taken words of an event but not its last, the readout sends the abort word with ``rd_last`` once both domains are out of reset, before any new event. AHB accesses to the smp_clk domain end with ERROR until ``BRIDGE_STATUS`` bit 0 is set again.
    * - ``rd_rst_n``
-     - The readout registers and the buffer's read side return to reset. The smp_clk side of the island is cleared: the event in flight is lost, the rings are released and the fill count restarts, and the configuration is kept. No abort word is sent, because the controller shares this reset.
+     - The readout registers and the buffer's read side return to reset. The smp_clk side of the island is cleared: the event in flight is lost, the rings are released and the fill count restarts, and the configuration is kept. No abort word is sent, because the controller shares this reset. The same holds when ``smp_rst_n`` and ``rd_rst_n`` are asserted together.
    * - ``hresetn``
      - ``BRIDGE_STATUS`` bit 0 reads 0 for the first two hclk cycles after the release, and an access from 0x010 up in those cycles ends with ERROR. The AHB slave and the bridge's hclk side return to reset, and the bridge's smp_clk side clears its request. A write already passed to the smp_clk domain when the clear arrives completes whole, and otherwise it has no effect. Software must treat its outcome as unknown. Registers of the smp_clk domain keep their values.
 
