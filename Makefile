@@ -103,7 +103,11 @@ $(CHAN)/views/ddc_channel.lef: $(CHAN)/6_final.odb flow/ddc_channel/views.tcl
 	$(call stage,ddc_channel,views,CORNER=slow)
 
 # TOP
+# The top reads the partition through its routed views. CI, which stops at
+# placement, gives it the placed abstract instead.
 TOP = $(BUILD)/weever_ddc
+CHANNEL_VIEWS ?= $(CHAN)/views
+export CHANNEL_VIEWS
 
 synth-top: $(SYNTH)/weever_ddc/base/1_2_yosys.v
 floorplan-top: $(TOP)/2_1_floorplan.odb
@@ -112,11 +116,11 @@ pins-top: $(TOP)/2_3_pins.odb
 pdn-top: $(TOP)/2_4_pdn.odb
 place-top: $(TOP)/3_place.odb
 
-$(SYNTH)/weever_ddc/base/1_2_yosys.v: $(CHAN)/abstract/ddc_channel.lef flow/weever_ddc.mk flow/sdc/weever_ddc_func.sdc $(wildcard rtl/*.sv rtl/*/*.sv)
+$(SYNTH)/weever_ddc/base/1_2_yosys.v: $(CHANNEL_VIEWS)/ddc_channel.lef flow/weever_ddc.mk flow/sdc/weever_ddc_func.sdc $(wildcard rtl/*.sv rtl/*/*.sv)
 	$(ORFS) DESIGN_CONFIG=flow/weever_ddc.mk synth
 	touch $@
 
-$(TOP)/2_1_floorplan.odb: $(SYNTH)/weever_ddc/base/1_2_yosys.v $(CHAN)/abstract/ddc_channel.lef flow/weever_ddc/floorplan.tcl
+$(TOP)/2_1_floorplan.odb: $(SYNTH)/weever_ddc/base/1_2_yosys.v $(CHANNEL_VIEWS)/ddc_channel.lef flow/weever_ddc/floorplan.tcl
 	$(call stage,weever_ddc,floorplan)
 
 $(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb flow/weever_ddc/macros.tcl
@@ -174,7 +178,8 @@ early-chan: $(CHAN)/3_place.odb
 early-top: $(SYNTH)/weever_ddc/base/1_2_yosys.v
 	$(SIGNOFF) run signoff/weever_ddc.toml --early $(SYNTH)/weever_ddc/base/1_2_yosys.v
 
-ci-flow: place-chan check-floorplan check-floorplan-bad early-chan synth-top early-top
+ci-flow: place-chan check-floorplan check-floorplan-bad early-chan
+	$(MAKE) synth-top early-top CHANNEL_VIEWS=$(CHAN)/abstract
 
 # LATER STAGES
 scan cts route eco signoff:
@@ -182,3 +187,21 @@ scan cts route eco signoff:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# CI
+# The bench, mutants and the project's own check self-tests run beside the
+# partition flow, each at four threads.
+CI_OUT = build/signoff/ci
+
+ci-bench:
+	$(SIGNOFF) run signoff/weever_ddc.toml --only lock,design,bench,mutants --out $(CI_OUT)/weever_ddc -j $(THREADS)
+	$(SIGNOFF) run signoff/ddc_channel.toml --only lock,design,bench,mutants --out $(CI_OUT)/ddc_channel -j $(THREADS)
+
+ci-checks:
+	bash checks/selftest.sh
+	bash checks/reset_x.sh
+
+ci: 
+	$(MAKE) --no-print-directory -j 3 ci-bench ci-checks ci-flow
+
+.PHONY: ci ci-bench ci-checks

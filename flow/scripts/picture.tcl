@@ -1,0 +1,2 @@
+read_db $::env(PICTURE_DB)
+gui::show "source flow/scripts/picture_view.tcl" false
