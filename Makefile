@@ -205,3 +205,14 @@ ci:
 	$(MAKE) --no-print-directory -j 3 ci-bench ci-checks ci-flow
 
 .PHONY: ci ci-bench ci-checks
+
+# PICTURES
+# Layout pictures for the README, drawn by the OpenROAD GUI without a display.
+picture:
+	mkdir -p doc/images
+	PICTURE_DB=$(TOP)/3_place.odb PICTURE_PNG=doc/images/weever_ddc_placed.png PICTURE_WIDTH=1400 \
+	    PICTURE_WIRES=false QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+	PICTURE_DB=$(CHAN)/3_place.odb PICTURE_PNG=doc/images/ddc_channel_placed.png PICTURE_WIDTH=600 \
+	    PICTURE_WIRES=false QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
+
+.PHONY: picture
