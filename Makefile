@@ -189,22 +189,24 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # CI
-# The bench, mutants and the project's own check self-tests run beside the
-# partition flow, each at four threads.
+# The benches with their mutants, the project's own check self-tests and the
+# partition flow run side by side, each at four threads.
 CI_OUT = build/signoff/ci
 
-ci-bench:
+ci-bench-top:
 	$(SIGNOFF) run signoff/weever_ddc.toml --only lock,design,bench,mutants --out $(CI_OUT)/weever_ddc -j $(THREADS)
+
+ci-bench-chan:
 	$(SIGNOFF) run signoff/ddc_channel.toml --only lock,design,bench,mutants --out $(CI_OUT)/ddc_channel -j $(THREADS)
 
 ci-checks:
 	bash checks/selftest.sh
 	bash checks/reset_x.sh
 
-ci: 
-	$(MAKE) --no-print-directory -j 3 ci-bench ci-checks ci-flow
+ci:
+	$(MAKE) --no-print-directory -j 4 ci-bench-top ci-bench-chan ci-checks ci-flow
 
-.PHONY: ci ci-bench ci-checks
+.PHONY: ci ci-bench-top ci-bench-chan ci-checks
 
 # PICTURES
 # Layout pictures for the README, drawn by the OpenROAD GUI without a display.
