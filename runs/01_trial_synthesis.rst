@@ -24,5 +24,5 @@ The multipliers scale with ``TAPS`` at about 860 placed cells per tap, estimated
      - 22,140
      - this run
    * - 20
-     - about 18,700
-     - estimate, replaced by run 03
+     - 18,503 (19,452 with 949 buffers)
+     - run 03
