@@ -4,10 +4,10 @@ export DESIGN_NICKNAME = weever_ddc
 
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 BUFFER   = RM_IHPSG13_2P_1024x32_c2_bm_bist
-CHANNEL  = build/flow/ddc_channel/abstract
+CHANNEL  = $(if $(CHANNEL_VIEWS),$(CHANNEL_VIEWS),build/flow/ddc_channel/views)
 
 # SOURCES
-# The partitions are hardened apart and come in through their abstract, whose
+# The partitions are hardened apart and come in through their views, whose
 # Liberty cell stands for ddc_channel here, so its RTL is left out.
 export VERILOG_FILES = $(sort $(wildcard rtl/lib/*.sv)) \
                        $(sort $(wildcard rtl/top/*.sv)) \

@@ -20,14 +20,24 @@ sdc = ["flow/sdc/weever_ddc_shift.sdc"]
 # IMPLEMENTATION
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/weever_ddc/base/1_2_yosys.v"
-odb = "build/flow/weever_ddc/3_place.odb"
+odb = "build/flow/weever_ddc/6_final.odb"
+gds = "build/flow/weever_ddc/6_final.gds"
 
-# The partition enters through the abstract that its placed flow writes,
-# until its routed views replace it.
+# The partition enters through the views that its routed flow writes, one
+# Liberty view a corner, and its own GDS, which its own run checks.
 [[macro]]
 name = "ddc_channel"
-lef = "build/flow/ddc_channel/abstract/ddc_channel.lef"
-lib = { slow = "build/flow/ddc_channel/abstract/ddc_channel_slow.lib", typical = "build/flow/ddc_channel/abstract/ddc_channel_typ.lib", fast = "build/flow/ddc_channel/abstract/ddc_channel_fast.lib" }
+lef = "build/flow/ddc_channel/views/ddc_channel.lef"
+lib = { slow = "build/flow/ddc_channel/views/ddc_channel_slow.lib", typical = "build/flow/ddc_channel/views/ddc_channel_typ.lib", fast = "build/flow/ddc_channel/views/ddc_channel_fast.lib" }
+gds = "build/flow/ddc_channel/6_final.gds"
+report = "build/signoff/ddc_channel/report.json"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop before the power grid and stitches the top's four chains after global placement, so the synthesized netlist has plain flops and scan_out[11:8] tied low"
 
 # CROSSINGS
 [[crossing]]

@@ -12,7 +12,7 @@ clock_split_inverters 8
 set rings [clock_macros_detach RM_IHPSG13_1P_* {A_CLK}]
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -balance_levels -apply_ndr none
+    -distance_between_buffers 100 -apply_ndr none
 clock_macros_attach $rings
 repair_clock_nets
 estimate_parasitics -placement

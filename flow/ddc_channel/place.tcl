@@ -38,8 +38,11 @@ check_constrained {}
 
 # ELECTRICAL REPAIR
 # Fanout 8 and the transition limit come from the SDC; ports get buffers so
-# the partition's pins see one known cell each.
+# the partition's pins see one known cell each. scan_en is released from
+# its case analysis first, because repair leaves a constant net alone and
+# this one reaches every scan flop.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design
 

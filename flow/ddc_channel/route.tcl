@@ -19,7 +19,7 @@ detailed_route \
 # makes way for the diodes and comes back after them.
 if {[check_antennas -report_file $build/5_2_antenna.rpt] > 0} {
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     detailed_placement
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect

@@ -120,3 +120,95 @@ proc clock_split_inverters {limit} {
         puts "CLOCK [$net getName] split into $groups groups behind copies of [$inverter getName]"
     }
 }
+
+# A trunk of buffers from a root net to each given clock pin, one buffer
+# every spacing um along the run, first across and then up or down. Each
+# trunk starts with one buffer beside the root driver, where padding goes.
+proc clock_trunk {root pins master spacing} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set buffer [[ord::get_db] findMaster $master]
+    set driver [lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    lassign [pin_center $driver] sx sy
+    set starts {}
+    foreach pin $pins {
+        lassign [pin_center $pin] px py
+        set run [expr {abs($px - $sx) + abs($py - $sy)}]
+        set stages [expr {max(1, int(ceil($run / ($spacing * $micron))))}]
+        set net $root
+        set name "clktrunk_[string map {/ _ \\ {} [ _ ] _} [[$pin getInst] getName]]"
+        for {set i 0} {$i < $stages} {incr i} {
+            set along [expr {$run * $i / double($stages)}]
+            set across [expr {abs($px - $sx)}]
+            if {$along <= $across} {
+                set x [expr {$sx + ($px > $sx ? 1 : -1) * $along}]
+                set y $sy
+            } else {
+                set x $px
+                set y [expr {$sy + ($py > $sy ? 1 : -1) * ($along - $across)}]
+            }
+            set inst [odb::dbInst_create $block $buffer "${name}_$i"]
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+            set net [odb::dbNet_create $block "${name}_${i}_clock"]
+            $net setSigType CLOCK
+            [$inst findITerm X] connect $net
+            if {$i == 0} {
+                lappend starts $inst
+            }
+        }
+        $pin connect $net
+        puts [format "CLOCK trunk to [[$pin getInst] getName] %.0f um in %d stages" [expr {$run / double($micron)}] $stages]
+    }
+    return $starts
+}
+
+# One more buffer ahead of a trunk's first stage, beside it.
+proc clock_trunk_pad {start master index} {
+    set block [ord::get_db_block]
+    set input [$start findITerm A]
+    set root [$input getNet]
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$start getName]_pad$index"]
+    lassign [$start getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    $input disconnect
+    [$pad findITerm A] connect $root
+    set net [odb::dbNet_create $block "[$pad getName]_clock"]
+    $net setSigType CLOCK
+    [$pad findITerm X] connect $net
+    $input connect $net
+}
+
+# Moves the loads of a clock net that lie in a box onto a new tap buffer,
+# placed at their centre, and returns the tap's input pin and output net.
+proc clock_tap {net name box} {
+    set block [ord::get_db_block]
+    lassign $box left bottom right top
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_center $iterm] x y
+        if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+            lappend loads $iterm
+        }
+    }
+    if {[llength $loads] == 0} {
+        return {}
+    }
+    set xs [lmap iterm $loads {lindex [pin_center $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [pin_center $iterm] 1}]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    $tap setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $tap setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_clock"]
+    $output setSigType CLOCK
+    [$tap findITerm X] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts "CLOCK tap $name takes [llength $loads] loads"
+    return [list [$tap findITerm A] $output]
+}

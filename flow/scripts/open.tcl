@@ -3,7 +3,10 @@ set build build/flow/$level
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 file mkdir $build
-set channel_views build/flow/ddc_channel/abstract
+set channel_views build/flow/ddc_channel/views
+if {[info exists ::env(CHANNEL_VIEWS)]} {
+    set channel_views $::env(CHANNEL_VIEWS)
+}
 
 set threads 4
 if {[info exists ::env(THREADS)]} {

@@ -32,9 +32,12 @@ result.dbu = layout.dbu
 top = result.create_cell(design)
 top.copy_tree(layout.cell(design))
 
+# Every cell that the DEF places must have come with a layout. Cells inside
+# the SRAM layouts may be empty by design.
 errors = 0
+placed = set(top.each_child_cell())
 for cell in result.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.cell_index() in placed:
         print(f"ERROR cell {cell.name} has no layout")
         errors += 1
     elif cell.name != design and cell.parent_cells() == 0:

@@ -3,7 +3,7 @@ source flow/scripts/open.tcl
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
-read_lef build/flow/ddc_channel/abstract/ddc_channel.lef
+read_lef $channel_views/ddc_channel.lef
 
 read_verilog build/flow/orfs/results/ihp-sg13g2/weever_ddc/base/1_2_yosys.v
 link_design weever_ddc
@@ -11,6 +11,10 @@ read_sdc flow/sdc/weever_ddc_func.sdc
 
 # SYNTHESIS BUFFERS
 remove_buffers
+
+# SCAN FLOPS
+source flow/scripts/scan_swap.tcl
+scan_swap scan_en
 
 # OUTLINE
 # An L around the ADC, which fills the notch at the lower right. The four

@@ -1,0 +1,160 @@
+set corners {slow fast}
+source flow/scripts/open.tcl
+read_db $build/3_place.odb
+read_sdc flow/sdc/weever_ddc_func.sdc
+source flow/scripts/parasitics.tcl
+source flow/scripts/clock_macros.tcl
+set block [ord::get_db_block]
+
+# CLOCK TREES
+# The smp_clk mux stands at the pin on the notch, 2 mm from the left leg
+# where most of the top's registers are, and a stock tree over the whole L
+# comes out 1.4 ns wide and past 3 ns deep. The top's registers are
+# therefore split into two taps, the left leg and the strip above the
+# partitions, each reached by a trunk of its own and given its own tree.
+# The partitions and the packet buffer macros come off the trees first:
+# the partitions get a trunk of their own below, and the macros join the
+# register trees afterwards, like the rings inside the partition.
+clock_split_inverters 8
+set buffers [clock_macros_detach RM_IHPSG13_2P_* {A_CLK B_CLK}]
+set partitions [clock_macros_detach ddc_channel {smp_clk}]
+
+set micron [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set leg [expr {round(870.0 * $micron)}]
+set root [[[$block findInst u_smp_clk_mux.u_mux] findITerm X] getNet]
+set taps {}
+foreach {name box} [list \
+        clktap_leg [list [$die xMin] [$die yMin] $leg [$die yMax]] \
+        clktap_strip [list $leg [$die yMin] [$die xMax] [$die yMax]]] {
+    set tap [clock_tap $root $name $box]
+    if {[llength $tap]} {
+        lappend taps $tap
+    }
+}
+set tap_starts [clock_trunk $root [lmap tap $taps {lindex $tap 0}] sg13g2_buf_16 300]
+
+# The clock gates of a tap move to a buffer of their own beside it, so
+# that their gated trees start one tree depth earlier than the registers
+# and end with them.
+set gate_nets {}
+foreach tap $taps {
+    lassign $tap input output
+    set gates [lmap iterm [$output getITerms] {expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" ? $iterm : [continue]}}]
+    if {[llength $gates] == 0} continue
+    set name "[[$input getInst] getName]_gates"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+    $buffer setLocation {*}[[$input getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$input getNet]
+    set net [odb::dbNet_create $block "${name}_clock"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach iterm $gates {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend gate_nets [$net getName]
+    puts "CLOCK [llength $gates] clock gates on $name"
+}
+
+# Only the tap nets, the nets behind clock gates and the hclk and rd_clk
+# roots are given trees, so the trunks stay as they are built.
+set tree_nets [concat [lmap tap $taps {[lindex $tap 1] getName}] $gate_nets]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+foreach mux {u_hclk_mux.u_mux u_rd_clk_mux.u_mux} {
+    lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 250 -apply_ndr none
+clock_macros_attach $buffers
+
+# PARTITION TRUNK
+# A buffer every 300 um from the smp_clk mux to each partition's clock pin,
+# along the strip below the partitions. The partitions' own trees add the
+# insertion that their timing views give, so each pin is driven that much
+# before the mean of the top's registers.
+set starts [clock_trunk $root [lmap pair $partitions {lindex $pair 0}] sg13g2_buf_16 300]
+
+set ::clock_tree_built 1
+read_sdc flow/sdc/weever_ddc_func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+source flow/scripts/reports.tcl
+
+set view [open $channel_views/ddc_channel_slow.lib]
+set text [read $view]
+close $view
+regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> earliest
+regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latest
+set inside [expr {($earliest + $latest) / 2}]
+
+set padding 0
+for {set round 0} {$round < 5} {incr round} {
+    set figures [clock_arrivals 4_cts_round$round]
+    set times [lmap item [dict get $figures "slow smp_clk"] {lindex $item 0}]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $inside}]
+    set changed 0
+
+    # The strip tap is padded to the leg tap's mean, or the other way round.
+    set groups [dict create clktap_leg {} clktap_strip {}]
+    foreach item [dict get $figures "slow smp_clk"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $item 1]]]]
+        set group [expr {[lindex [$inst getLocation] 0] < $leg ? "clktap_leg" : "clktap_strip"}]
+        dict lappend groups $group [lindex $item 0]
+    }
+    set means {}
+    foreach group {clktap_leg clktap_strip} {
+        set values [dict get $groups $group]
+        lappend means [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
+    }
+    lassign $means leg_mean strip_mean
+    puts [format "CLOCK round $round leg tap mean %.3f ns, strip tap mean %.3f ns" $leg_mean $strip_mean]
+    if {[llength $tap_starts] == 2 && abs($leg_mean - $strip_mean) > 0.12} {
+        set early [expr {$leg_mean < $strip_mean ? 0 : 1}]
+        for {set i 0} {$i < int(abs($leg_mean - $strip_mean) / 0.12)} {incr i} {
+            clock_trunk_pad [lindex $tap_starts $early] sg13g2_buf_4 [incr padding]
+        }
+        set changed 1
+        estimate_parasitics -placement
+        continue
+    }
+    foreach start $starts pair $partitions {
+        set pin [lindex $pair 0]
+        set name "[[$pin getInst] getName]/smp_clk"
+        set arrival 0.0
+        set vertex [lindex [[get_pins $name] vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\S+ slow } [$path tag]]} {
+                set arrival [expr {1e9 * [$path arrival]}]
+            }
+        }
+        $paths finish
+        set missing [expr {int(floor(($target - $arrival) / 0.12))}]
+        puts [format "CLOCK round $round $name at %.3f ns, target %.3f ns, %d buffers to add" $arrival $target [expr {max(0, $missing)}]]
+        for {set i 0} {$i < $missing} {incr i} {
+            clock_trunk_pad $start sg13g2_buf_4 [incr padding]
+            set changed 1
+        }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+clock_arrivals 4_cts_tree
+
+# REPAIR
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+detailed_placement
+global_connect
+check_placement -verbose
+
+timing_reports 4_cts
+write_db $build/4_cts.odb

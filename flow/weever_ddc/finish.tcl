@@ -1,0 +1,2 @@
+source flow/scripts/open.tcl
+source flow/scripts/finish.tcl

@@ -1,0 +1,70 @@
+set corners {slow fast}
+source flow/scripts/open.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc flow/sdc/weever_ddc_func.sdc
+unset_case_analysis [get_ports scan_en]
+source flow/scripts/parasitics.tcl
+source flow/scripts/clock_macros.tcl
+
+# PARTITION ANTENNAS
+# The partition's abstract has no antenna figures, so the router cannot see
+# the gates behind its inputs or the drivers behind its outputs. Every net
+# that crosses a partition's edge gets a diode beside the partition pin,
+# and every top gate that a partition drives gets one beside its input.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set micron [$block getDbUnitsPerMicron]
+set count 0
+proc place_diode {net x y} {
+    global block diode count
+    set inst [odb::dbInst_create $block $diode "partition_antenna_[incr count]"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ddc_channel"} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        lassign [pin_center $iterm] x y
+        set y [expr {$y > ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + 2 * $micron : [$box yMin] - 6 * $micron}]
+        if {[$iterm isInputSignal]} {
+            place_diode $net $x $y
+        } else {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    lassign [[$load getInst] getLocation] lx ly
+                    place_diode $net $lx $ly
+                }
+            }
+        }
+    }
+}
+puts "ANTENNA $count diodes beside partition pins and their loads"
+detailed_placement
+global_connect
+check_placement
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+global_route -congestion_iterations 100 -congestion_report_file $build/5_1_congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement
+
+# TIMING
+estimate_parasitics -global_routing
+source flow/scripts/reports.tcl
+timing_reports 5_1_grt
+
+write_db $build/5_1_grt.odb
+write_guides $build/5_1_grt.guide
