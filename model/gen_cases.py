@@ -397,6 +397,18 @@ def case_constant():
             print("const %s %d: %d words" % (name, nch, len(body)))
 
 
+# SINGLE PULSE
+
+def case_pulse():
+    """Channel 0 ring of zeros with one output (1000, 0), for POST_TRIG 0 and 1024."""
+    for post in (0, 1024):
+        ring = [(0, 0)] * 2048
+        ring[2045 - post] = (1000, 0)
+        body = ddc.event_body([ring, [], [], []], 0x1, ddc.RESET_TABLE)
+        write_words("pulse_%d_body.hex" % post, body)
+        print("pulse at POST_TRIG %d: %d words" % (post, len(body)))
+
+
 def main():
     os.makedirs(OUT, exist_ok=True)
     case_workload()
@@ -405,6 +417,7 @@ def main():
     case_phase()
     case_storm()
     case_constant()
+    case_pulse()
 
 
 if __name__ == "__main__":

@@ -98,3 +98,9 @@ input_ns = [1.0, 10.0]
 name = ["trig_out", "hreadyout", "hresp", "hrdata*", "rd_data*", "rd_valid", "rd_last", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ahb_slave"
+text = ["default: begin"]
+reason = "the response state only takes its five named codes, and no input leads to the other three"
