@@ -1,7 +1,7 @@
 Weever-DDC design review
 ========================
 
-Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. Every run and check listed is planned and none has run yet.
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked planned needs the routed layout or the sign-off flow and has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,12 +16,12 @@ Before design work the plan was worked through concrete cases of normal operatio
      - The packet buffer's pointers were reset per side. ``rd_rst_n`` alone with a few hundred words stored restarted the reader at address 0 and resent stale words, and the writer's Gray copy jumped by several bits. ``smp_rst_n`` alone mid-event gave the mirror case and an event without ``rd_last``.
      - high
      - One reset island. Either reset clears both pointer sets, their synchronizers, the end-address queue, the sequencer's event and the readout registers, and ``rd_valid`` stays low until both sides are out of reset.
-     - ``+test=reset_alone_mid_event`` and ``+test=reset_in_pointer_crossing``, checking that no stale or repeated word leaves (planned)
+     - ``+test=resets_alone`` (each reset alone in mid-readout, with about 200 words in the buffer at ``rd_rst_n``), ``+test=sweep_pointer`` (ten resets of alternating sides stepped across the pointer crossing) and ``+test=resets_all`` at two seeds, each checking that no stale or repeated word leaves (passing)
    * - R2
      - ``rd_last`` had nowhere to come from. Every bit of the buffer is packed code, an event can be eight times the buffer, and the header is written before the length is known.
      - high
      - A four-entry end-address queue, written at each flush, with its count crossing to rd_clk as a Gray pointer. ``rd_last`` rises when the read address equals the head entry, and the sequencer waits while the queue is full.
-     - ``+test=short_events_throttled``, checking ``rd_last`` on every flush word, and the sign-off crossing check with the queue as a qualified crossing (planned)
+     - ``+test=events`` (four short events queued behind a stalled readout, arming held off while the queue is full, a header-only event), with ``rd_last`` checked on every word of every run (passing). The sign-off crossing check with the queue as a qualified crossing (planned)
    * - R3
      - The ADC data were captured inside their switching window. The ADC changes its data 0.4 to 3.5 ns after the clock edge at our pin, and our tree delays that clock 1 to 4 ns. A rising-edge capture lands inside the switching window at the fast corner and misses setup at the slow corner.
      - high
@@ -31,17 +31,17 @@ Before design work the plan was worked through concrete cases of normal operatio
      - A trigger soon after a release, or a software trigger just after ``smp_rst_n``, froze a ring holding unwritten or already-sent samples. A second trigger during the post-trigger count overwrote the first event's time stamp.
      - high
      - The sequencer arms only when every ring holds 2,048 - ``POST_TRIG`` samples written since the last release or reset. Time stamp, masks and event number are latched from the accepted trigger alone, and every other trigger is dropped and counted.
-     - ``+test=trigger_after_release``, ``+test=sw_trigger_after_reset``, ``+test=second_trigger_post`` and the four-state reset simulation (planned)
+     - ``+test=events`` (software triggers in the first accesses after reset, a trigger storm that meets the first cycles after every release, second triggers dropped and counted), ``+test=reload`` (trigger before the refill dropped) and ``+test=regs`` (POST_TRIG latched at acceptance) (passing). The four-state reset simulation (passing)
    * - R5
      - The first AHB transfer after ``hresetn`` was lost behind a two-flop release and answered OKAY. A transfer waiting on the bridge when ``smp_rst_n`` fell hung the bus for the whole reset.
      - high
      - The AHB front end runs directly on ``hresetn``, timed as an AHB input. Accesses to the smp_clk domain in reset or leaving it, a waiting one included, end with ERROR, and either domain's reset clears the bridge handshake.
-     - ``+test=access_after_reset``, ``+test=smp_reset_bridge_wait`` and ``+test=hreset_bridge_transfer`` (planned)
+     - ``+test=resets_alone`` (first transfer after ``hresetn`` and after ``smp_rst_n``, a transfer waiting on the bridge at ``smp_rst_n``), ``+test=sweep_bridge`` (``smp_rst_n`` over a bridge read at 34 offsets and ``hresetn`` over a bridge write at 12) and ``+test=resets_all`` (passing)
    * - R6
      - In shift, hclk and rd_clk registers got ``scan_clk`` about 2 ns before the smp_clk registers, against the 0.8 ns window that sign-off holds on scan port paths. Every functional crossing is timed in shift too.
      - high
      - A scan-only delay ahead of the hclk and rd_clk scan clock muxes, sized so that every register of both levels sees ``scan_clk`` within 0.8 ns of the mean at every corner. Functional insertion is unchanged.
-     - Sign-off clocks and slack in shift at every corner, and the insertion and skew script in shift (planned)
+     - ``+test=scan_reset`` (resets, register accesses and an event on ``scan_clk`` alone, passing). Sign-off clocks and slack in shift at every corner, and the insertion and skew script in shift (planned)
    * - R7
      - Four separate return buses and the shared lines needed about 235 wires in the 60 um strip above the partitions, against about 190 usable tracks.
      - medium
@@ -51,7 +51,7 @@ Before design work the plan was worked through concrete cases of normal operatio
      - A table reload mid-event made the rest of the event undecodable, a coefficient reload could fire a false trigger, and a code length of 17 or more pushed the bit pointer past 127.
      - medium
      - Table writes during an event, coefficient and threshold writes to an enabled channel and lengths outside 1 to 16 end with ERROR. Code bits above the length are ignored and the trigger is blanked after an enable.
-     - ``+test=refused_writes``, checking the ERROR response and an unchanged event (planned)
+     - ``+test=regs`` (lengths outside 1 to 16, coefficient and threshold writes to an enabled channel, table and coefficient writes while busy and frozen) and ``+test=reload`` (refused writes during an event, whose body is unchanged) (passing)
    * - R9
      - SRAM input hold was taken as 1.0 ns, but the slow Liberty reaches 1.09 ns at normal slews and 1.38 ns at the table's edge, so a flop's clock-to-Q misses by about 0.5 ns. An early macro clock to cover it breaks the skew limits.
      - medium
@@ -71,29 +71,29 @@ Before design work the plan was worked through concrete cases of normal operatio
      - The 8,192-cycle event holds only while the readout keeps up, because rd_clk drains at most 0.8 words per smp_clk cycle.
      - low
      - The bound (about 59 coded bits a sample) is stated, and the flow control loses nothing beyond it.
-     - ``+test=workload`` (``FIGURE event_cycles``) and ``+test=incompressible_throttled``, checking that no word is lost (planned)
+     - ``+test=workload`` (``FIGURE event_cycles`` 8218) and ``+test=incompressible`` (60 coded bits a sample with the readout throttled, no word lost) (passing)
    * - S1
      - ``rd_last`` could be missed, because the end address and the data write pointer cross to rd_clk separately and the data pointer can arrive a clock before the queue count.
      - high
      - The end-address entry is published at least two smp_clk cycles before the write pointer exposes the last word, and the SDC bounds the skew between the two crossings to less than one smp_clk period.
-     - ``+test=back_to_back_nearly_empty``, checking ``rd_last`` on every flush word, and the bound in sign-off timing (planned)
+     - ``+test=events`` (an event with the readout keeping up, so the buffer runs nearly empty) with ``rd_last`` checked on every flush word of every run (passing). The skew bound in sign-off timing (planned)
    * - S2
      - Arming ignored the channel enable, so an event could hold samples of an old or half-loaded filter, and a station with one channel disabled never armed.
      - high
      - Every ring is written whatever its enable, and the fill count restarts while any channel's trigger is blanked. Disabled channels are left out by the read mask latched at acceptance, and coefficient and threshold writes are refused while the channel is enabled or an event is in progress.
-     - ``+test=reload_while_armed`` and ``+test=one_channel_disabled`` (planned)
+     - ``+test=reload`` (channel 1 disabled for one event, then reloaded and enabled while armed) (passing)
    * - S3
      - A reset of one domain cleared registers asynchronously while their neighbours in other domains were still running. The readout word changed outside its output budget, the freeze dropped mid-cycle and a register write was left half done.
      - high
      - Each foreign reset's assertion and release pass a two-stage synchronizer and act as a synchronous clear. Crossed pointers pass three stages, so the clear arrives first.
-     - ``+test=reset_alone_mid_traffic`` for each reset, checking that the readout word stays stable until taken (planned)
+     - ``+test=resets_alone``, ``+test=sweep_pointer`` and ``+test=resets_all``, with the sink checking in every run that a valid word holds until it is taken (passing)
    * - S4
      - ``smp_rst_n`` alone cut an event short without ``rd_last``, and the next event was merged into it.
      - high
      - The readout keeps an event-open bit in rd_clk that ``smp_rst_n`` does not clear, and sends the abort word 0xA5E1_0000_0000_0000 with ``rd_last`` before any new event.
-     - ``+test=smp_reset_mid_readout`` (planned)
+     - ``+test=resets_alone`` and ``+test=sweep_pointer`` (abort word after ``smp_rst_n`` in mid-readout, then a whole event) (passing)
    * - S5
      - The place where ``smp_rst_n`` is synchronized was open, and a synchronizer per partition could release the channels a clock apart and invert one channel's mixer phase.
      - medium
      - One synchronizer in the top drives all partitions and the top's smp_clk logic, with recovery and removal timed. The mixer and decimator phase starts from it alone.
-     - ``+test=channel_phase_match`` with the same ADC data on all four channels after releases at several phases, and sign-off recovery and removal timing (planned)
+     - ``+test=phase +seed=3`` (the same ADC data on all four channels after releases at two random phases) (passing). Sign-off recovery and removal timing (planned)
