@@ -181,9 +181,29 @@ early-top: $(SYNTH)/weever_ddc/base/1_2_yosys.v
 ci-flow: place-chan check-floorplan check-floorplan-bad early-chan
 	$(MAKE) synth-top early-top CHANNEL_VIEWS=$(CHAN)/abstract
 
-# LATER STAGES
-scan cts route eco signoff:
-	@echo "$@ is not written yet" >&2; exit 1
+# STAGE GROUPS
+# Scan flops go in before each level's outline and the chains are stitched
+# in placement, so scan is reached with placement.
+scan: place-chan place-top
+cts: cts-chan cts-top
+route: route-chan route-top
+
+eco:
+	@echo "no ECO is defined" >&2; exit 1
+
+# SIGN-OFF
+# Both levels to GDS, then the command on each level, the partition first
+# because the top's run reads its report, then the project's own checks.
+# Every step runs even when an earlier one fails, and the target fails if
+# any did. It takes hours and stays out of CI.
+SIGNOFF_CHECKS ?=
+
+signoff: gds-chan views-chan gds-top
+	status=0; \
+	$(SIGNOFF) run signoff/ddc_channel.toml --out build/signoff/ddc_channel -j $(PNR_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/weever_ddc.toml --out build/signoff/weever_ddc -j $(PNR_THREADS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

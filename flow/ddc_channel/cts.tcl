@@ -32,6 +32,11 @@ estimate_parasitics -placement
 # nanosecond more at the slow corner.
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+
+# The hold delay cells ahead of the ring macros drive their inputs with slow
+# edges, and one address pin came out at 0.615 ns against the macro's
+# 0.595 ns limit once routed, so slew is repaired again with a margin.
+repair_design -slew_margin 20 -cap_margin 30
 detailed_placement
 global_connect
 check_placement -verbose

@@ -124,7 +124,7 @@ proc clock_split_inverters {limit} {
 # A trunk of buffers from a root net to each given clock pin, one buffer
 # every spacing um along the run, first across and then up or down. Each
 # trunk starts with one buffer beside the root driver, where padding goes.
-proc clock_trunk {root pins master spacing} {
+proc clock_trunk {root pins master spacing {via {}}} {
     set block [ord::get_db_block]
     set micron [$block getDbUnitsPerMicron]
     set buffer [[ord::get_db] findMaster $master]
@@ -133,6 +133,11 @@ proc clock_trunk {root pins master spacing} {
     set starts {}
     foreach pin $pins {
         lassign [pin_center $pin] px py
+        if {[llength $via]} {
+            set start [clock_trunk_path $root $pin $master $spacing $via]
+            lappend starts $start
+            continue
+        }
         set run [expr {abs($px - $sx) + abs($py - $sy)}]
         set stages [expr {max(1, int(ceil($run / ($spacing * $micron))))}]
         set net $root
@@ -211,4 +216,72 @@ proc clock_tap {net name box} {
     }
     puts "CLOCK tap $name takes [llength $loads] loads"
     return [list [$tap findITerm A] $output]
+}
+
+# A trunk along given points, first across and then up or down between
+# each pair. Buffers go every spacing um and at every point, except inside
+# the boxes to skip (the channels between partitions, which take no cells),
+# so a run across a channel is one wire between buffers at its two ends.
+proc clock_trunk_path {root pin master spacing points {skip {}}} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set buffer [[ord::get_db] findMaster $master]
+    set driver [lindex [lmap iterm [$root getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set corners [list [pin_center $driver]]
+    foreach point $points {
+        lappend corners $point
+    }
+    lappend corners [pin_center $pin]
+    set places {}
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set run [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set stages [expr {max(1, int(ceil($run / ($spacing * $micron))))}]
+        for {set i 0} {$i < $stages} {incr i} {
+            set along [expr {$run * $i / double($stages)}]
+            set across [expr {abs($x1 - $x0)}]
+            if {$along <= $across} {
+                lappend places [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}] $y0]
+            } else {
+                lappend places [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $across)}]]
+            }
+        }
+    }
+    set name "clktrunk_[string map {/ _ \\ {} [ _ ] _} [[$pin getInst] getName]]"
+    set net $root
+    set first ""
+    set i 0
+    foreach place $places {
+        lassign $place x y
+        if {[clock_in_channel $x $y]} continue
+        set inst [odb::dbInst_create $block $buffer "${name}_$i"]
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $net
+        set net [odb::dbNet_create $block "${name}_${i}_clock"]
+        $net setSigType CLOCK
+        [$inst findITerm X] connect $net
+        if {$first eq ""} {
+            set first $inst
+        }
+        incr i
+    }
+    $pin connect $net
+    puts "CLOCK trunk to [[$pin getInst] getName] along [llength $points] points in $i stages"
+    return $first
+}
+
+# True where a point lies on a partition or in the channel beside one.
+proc clock_in_channel {x y} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "ddc_channel"} continue
+        set box [$inst getBBox]
+        set reach [expr {45 * $micron}]
+        if {$x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] && $y < [$box yMax]} {
+            return 1
+        }
+    }
+    return 0
 }

@@ -32,7 +32,31 @@ foreach {name box} [list \
         lappend taps $tap
     }
 }
-set tap_starts [clock_trunk $root [lmap tap $taps {lindex $tap 0}] sg13g2_buf_16 300]
+# The leg's trunk runs along the strip below the partitions and up into the
+# leg. The strip tap's trunk crosses to the strip above through the channel
+# between the two partitions nearest to it, as one wire on the channel's
+# free tracks.
+set tap_starts {}
+foreach tap $taps {
+    lassign $tap input output
+    if {[[$input getInst] getName] eq "clktap_leg"} {
+        lappend tap_starts [clock_trunk $root [list $input] sg13g2_buf_16 300]
+        continue
+    }
+    set sorted [lmap pair [lsort -integer -index 0 [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq "ddc_channel" ? [list [[$inst getBBox] xMin] $inst] : [continue]}}]] {lindex $pair 1}]
+    lassign [pin_center $input] tap_x tap_y
+    lassign [pin_center [$root getFirstOutput]] root_x root_y
+    set best ""
+    foreach left [lrange $sorted 0 end-1] right [lrange $sorted 1 end] {
+        set gap_x [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
+        if {$best eq "" || abs($gap_x - $tap_x) < abs($best - $tap_x)} {
+            set best $gap_x
+            set above [expr {[[$left getBBox] yMax] + 20 * $micron}]
+        }
+    }
+    lappend tap_starts [clock_trunk $root [list $input] sg13g2_buf_16 300 [list [list $best $root_y] [list $best $above]]]
+}
 
 # The clock gates of a tap move to a buffer of their own beside it, so
 # that their gated trees start one tree depth earlier than the registers
@@ -73,6 +97,16 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg1
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 250 -apply_ndr none
 clock_macros_attach $buffers
+
+# SCAN CLOCK TRUNK
+# In shift, scan_clk reaches the smp_clk mux at the notch from its pin in
+# the left leg, 2.5 mm away. Buffered as data, that run took 3.5 ns at the
+# slow corner, so it gets a trunk like the clock's own.
+set scan_buffer [[lindex [lmap iterm [[[$block findBTerm scan_clk] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+set scan_root [[$scan_buffer getFirstOutput] getNet]
+set scan_pin [[$block findInst u_smp_clk_mux.u_mux] findITerm A1]
+$scan_pin disconnect
+clock_trunk $scan_root [list $scan_pin] sg13g2_buf_16 300
 
 # PARTITION TRUNK
 # A buffer every 300 um from the smp_clk mux to each partition's clock pin,
@@ -152,6 +186,10 @@ clock_arrivals 4_cts_tree
 # REPAIR
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
+
+# Hold delay cells ahead of the packet buffer macros drive slow edges, so
+# slew is repaired again with a margin, as in the partition.
+repair_design -slew_margin 20 -cap_margin 30
 detailed_placement
 global_connect
 check_placement -verbose

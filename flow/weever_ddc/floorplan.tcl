@@ -10,7 +10,13 @@ link_design weever_ddc
 read_sdc flow/sdc/weever_ddc_func.sdc
 
 # SYNTHESIS BUFFERS
+# The scan-only clock delay is a line of delay cells, which are buffers by
+# function, so they are kept out of the removal. The mark goes again after
+# it, because global_connect passes over a cell so marked.
+set scan_delay [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
+set_dont_touch $scan_delay
 remove_buffers
+unset_dont_touch $scan_delay
 
 # SCAN FLOPS
 source flow/scripts/scan_swap.tcl

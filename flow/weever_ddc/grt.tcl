@@ -49,10 +49,13 @@ global_connect
 check_placement
 
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# The partitions leave only the strips and the leg for signals, so the top
+# keeps more of Metal2 and Metal3 than the partition does: with 0.65 and
+# 0.5 the first try overflowed by 6615 after ten rounds, with these by 642.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 set_global_routing_layer_adjustment TopMetal1 0.15
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 global_route -congestion_iterations 100 -congestion_report_file $build/5_1_congestion.rpt -verbose

@@ -62,6 +62,14 @@ foreach {chain members first} [list \
 }
 scan_report $build/scan_chains.txt $chains
 
+# TIE CELLS
+# One tie cell drives every tied macro pin, some 190 BIST, mask and trim
+# pins, which breaks the slew limit at every corner. Each pin gets its own.
+foreach {cell pin} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 5 $library/$cell/$pin
+}
+
 # CONSTRAINTS
 # Every endpoint must be timed before placement is worth judging. The
 # partition's scan outputs have no arc in its abstract until its chains are
@@ -73,11 +81,12 @@ check_constrained {pps smp_rst_n rd_rst_n} {scan_out[0] scan_out[1] scan_out[2] 
 # Fanout 8 and the transition limit come from the SDC; ports get buffers so
 # the partition's pins see one known cell each. scan_en is released from
 # its case analysis first, because repair leaves a constant net alone and
-# this one reaches every scan flop.
+# this one reaches every scan flop. The SRAM outputs allow 64 fF, which
+# routed wires exceeded by half on a few pins, so repair keeps 30% in hand.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports
-repair_design
+repair_design -cap_margin 30
 
 # LEGALIZATION
 detailed_placement
