@@ -277,12 +277,12 @@ Each channel's hit, counted only while its ``CHAN_EN`` bit is set, starts or res
 Event sequencer
 ---------------
 
-A trigger is a station coincidence (in the cycle in which ``trig_out`` rises) or a software trigger (a write of ``SW_TRIG`` with bit 0 set, in the cycle in which it reaches the smp_clk domain). The sequencer has four states.
+A trigger is a station coincidence (in the cycle in which ``trig_out`` rises) or a software trigger (a write of ``SW_TRIG`` with bit 0 set, in the cycle after the one in which the write reaches the smp_clk domain). The sequencer has four states.
 
 - Idle. The fill count counts ``ring_wr`` cycles of partition 0, saturating at 2,048. It restarts from zero after reset, after each release and in every cycle in which any ``trig_blank`` is high. The sequencer is armed while ``CAPTURE_EN`` is set, the fill count is at least 2,048 - ``POST_TRIG``, and the end-address queue is not full.
 - Post-trigger. The first trigger while armed is accepted. The event number (``EVENT_COUNT``), the read mask (``CHAN_EN``), the trigger mask (the channels whose stretch is active in the coincidence cycle, the cycle before ``trig_out`` rises, and zero for a software trigger) and the time stamp (``SECONDS`` and ``CYCLES`` in the acceptance cycle) are latched from it alone. ``EVENT_COUNT`` increments. The sequencer then counts ``ring_wr`` cycles, the acceptance cycle included. In the cycle that follows the ``(POST_TRIG+1)``-th, ``ring_freeze`` rises on all four partitions. For a coincidence completed by output ``m``, every ring therefore holds outputs ``m + POST_TRIG + 2 - 2047`` to ``m + POST_TRIG + 2``.
 - Read. The rings of the read mask are read in ascending channel order, each from its oldest word to its newest, one word per cycle while the packet buffer has room (below). The two header words go to the packer first.
-- Flush. After the last sample is coded, the packer pads the event to a word boundary and pushes the last word's address into the end-address queue. ``ring_freeze`` falls once the last ring read has returned data, and the sequencer is back in idle when the flush word is written.
+- Flush. After the last sample is coded, the packer pads the event to a word boundary and pushes the last word's address into the end-address queue. When the last ring read is issued in cycle ``c``, its data return in cycle ``c+3`` and ``ring_freeze`` is low from cycle ``c+4``, which restarts the fill count. The sequencer is back in idle when the flush word is written.
 
 Every trigger that is not accepted, in any state and also while ``CAPTURE_EN`` is clear, increments ``DROP_COUNT``. ``POST_TRIG`` is latched at acceptance, so a later write changes only the next event.
 
