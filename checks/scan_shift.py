@@ -16,8 +16,13 @@ SRAM_MODELS = [KIT / "sg13g2_sram/verilog" / name for name in (
 # Cells that a chain passes through: scan flops shift one bit, lockup latches
 # and buffers none, inverters none but flip the bit.
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
-PASS_THROUGH = {"A": re.compile(r"^sg13g2_(buf|dlygate|inv)"), "D": re.compile(r"^sg13g2_dllrq")}
+PASS_THROUGH = {"A": re.compile(r"^sg13g2_(buf|dlygate|inv)"), "D": re.compile(r"^sg13g2_dl[lh]")}
 CLOCK_TO_Q_NS = 0.1
+
+# Cells between a clock port and a register's clock pin
+CLOCK_BUFFER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
+CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
+CLOCK_MUX = re.compile(r"^sg13g2_mux2")
 
 
 class CannotRun(Exception):
@@ -50,17 +55,58 @@ def read_netlist(path, top):
     return instances
 
 
-def trace(instances, chains):
-    """Walks each chain from scan_out back to scan_in: its length and its inversion."""
+def clock_edges(instances, clocks):
+    """For every net of the clock trees, whether it carries the scan clock inverted."""
     drivers = {}
     for cell, instance, pins in instances:
-        output = "Q" if SCAN_FLOP.match(cell) or cell.startswith("sg13g2_dllrq") else "X" if "X" in pins else "Y"
+        for output in ("GCLK", "X", "Y"):
+            if output in pins:
+                drivers[pins[output]] = (cell, instance, pins)
+                break
+    known = {}
+
+    def inverted(net, depth=0):
+        if net in clocks:
+            return {False}
+        if net in known:
+            return known[net]
+        if depth > 200 or net not in drivers:
+            return set()
+        cell, instance, pins = drivers[net]
+        if cell == "assign" or CLOCK_BUFFER.match(cell):
+            found = {flip ^ cell.startswith("sg13g2_inv") for flip in inverted(pins["A"], depth + 1)}
+        elif CLOCK_GATE.match(cell):
+            found = inverted(pins["CLK"], depth + 1)
+        elif CLOCK_MUX.match(cell):
+            found = inverted(pins["A0"], depth + 1) | inverted(pins["A1"], depth + 1)
+        else:
+            found = set()
+        known[net] = found
+        return found
+
+    def edge(instance, net):
+        found = inverted(net)
+        if len(found) != 1:
+            reason = "no clock port named by --clock" if not found else "both phases of the scan clock"
+            raise CannotRun(f"the clock of {instance} (net {net}) reaches {reason}")
+        return next(iter(found))
+
+    return edge
+
+
+def trace(instances, chains, clocks):
+    """Walks each chain from scan_out back to scan_in: its stages from scan_in
+    on, each with its clock phase, and its inversion."""
+    drivers = {}
+    for cell, instance, pins in instances:
+        output = "Q" if SCAN_FLOP.match(cell) or PASS_THROUGH["D"].match(cell) else "X" if "X" in pins else "Y"
         if output in pins:
             drivers[pins[output]] = (cell, instance, pins)
+    edge = clock_edges(instances, clocks)
     found = {}
     for chain in range(chains):
         net = f"scan_out[{chain}]"
-        length = 0
+        stages = []
         inverted = False
         for _ in range(1_000_000):
             if net == f"scan_in[{chain}]":
@@ -69,19 +115,40 @@ def trace(instances, chains):
                 raise CannotRun(f"chain {chain} stops at net {net}, which no traced cell drives")
             cell, instance, pins = drivers[net]
             if SCAN_FLOP.match(cell):
-                length += 1
+                stages.append(("flop", edge(instance, pins["CLK"])))
                 net = pins["SCD"]
             elif cell == "assign" or PASS_THROUGH["A"].match(cell):
                 inverted ^= cell.startswith("sg13g2_inv")
                 net = pins["A"]
             elif PASS_THROUGH["D"].match(cell):
+                gate = "GATE_N" if "GATE_N" in pins else "GATE"
+                stages.append(("latch", edge(instance, pins[gate]) ^ (gate == "GATE_N")))
                 net = pins["D"]
             else:
                 raise CannotRun(f"chain {chain} passes {cell} {instance}, which is no scan cell")
         else:
             raise CannotRun(f"chain {chain} loops")
-        found[chain] = (length, inverted)
+        found[chain] = (stages[::-1], inverted)
     return found
+
+
+def latency(stages):
+    """Cycles from a bit at scan_in to the same bit at scan_out.
+
+    Time counts half periods from the rising edge after which scan_in
+    changes, so rising edges fall on even counts and falling edges on odd
+    ones. A flop takes the bit at the next edge of its own phase, and a
+    latch passes it at once if open, else when it opens. The check before
+    the next rising edge sees everything up to the falling edge.
+    """
+    time = 0
+    for kind, falling in stages:
+        phase = 1 if falling else 0
+        if kind == "flop":
+            time += 1 if (time + 1) % 2 == phase else 2
+        elif time % 2 != phase:
+            time += 1
+    return time // 2
 
 
 def write_sdf(instances, path, top):
@@ -90,7 +157,7 @@ def write_sdf(instances, path, top):
     cells = ["(DELAYFILE", '(SDFVERSION "3.0")', f'(DESIGN "{top}")', "(TIMESCALE 1ns)"]
     for cell, instance, pins in instances:
         if SCAN_FLOP.match(cell) or re.match(r"^sg13g2_(dfrbp|dllrq|dlh|dll)", cell):
-            edge = "(negedge GATE_N)" if "GATE_N" in pins else "(posedge CLK)"
+            edge = "(negedge GATE_N)" if "GATE_N" in pins else "(posedge GATE)" if "GATE" in pins else "(posedge CLK)"
             if "Q" in pins:
                 escaped = instance.replace("[", r"\[").replace("]", r"\]").replace(".", r"\.").replace("$", r"\$")
                 cells.append(f'(CELL (CELLTYPE "{cell}") (INSTANCE {escaped}) (DELAY (ABSOLUTE '
@@ -100,7 +167,7 @@ def write_sdf(instances, path, top):
 
 
 def write_bench(path, chains, sdf, pattern_bits):
-    longest = max(length for length, _ in chains.values())
+    longest = max(delay for delay, _ in chains.values())
     cycles = longest + pattern_bits
     count = len(chains)
     lines = [
@@ -119,17 +186,19 @@ def write_bench(path, chains, sdf, pattern_bits):
         '    $readmemb("pattern.txt", pattern);',
     ]
 
-    # Each input bit is applied after a falling edge, and each chain's output
-    # is compared before the rising edge, once the chain has filled.
+    # Each input bit is applied 10 ns after a rising edge, as the tester
+    # drives it, so that it never changes on the edge of a falling-edge flop
+    # at the head of a chain. Each chain's output is compared 5 ns before the
+    # next rising edge, once the chain has filled.
     for cycle in range(cycles):
-        lines.append(f"    @(negedge scan_clk) scan_in = pattern[{cycle}];")
+        lines.append(f"    @(posedge scan_clk) #10.0 scan_in = pattern[{cycle}];")
         checks = []
-        for chain, (length, inverted) in chains.items():
-            if cycle - length >= 0:
-                expect = f"pattern[{cycle - length}][{chain}]"
+        for chain, (delay, inverted) in chains.items():
+            if cycle - delay >= 0:
+                expect = f"pattern[{cycle - delay}][{chain}]"
                 checks.append(f"check({chain}, {cycle}, {'~' if inverted else ''}{expect});")
         if checks:
-            lines.append("    #15.0 " + " ".join(checks))
+            lines.append("    #25.0 " + " ".join(checks))
     lines += [
         f'    $display("SCAN_SHIFT errors %0d unknown %0d cycles %0d", errors, unknown, {cycles});',
         "    $finish;",
@@ -165,11 +234,20 @@ def main():
             raise CannotRun(f"no file {path}")
 
     # CHAINS
+    # A falling-edge flop ahead of a rising-edge one takes the bit half a
+    # period before it, so such a chain shifts in fewer cycles than it has flops.
     instances = read_netlist(args.netlist, args.top)
-    chains = trace(instances, args.chains)
-    for chain, (length, inverted) in chains.items():
-        print(f"chain {chain}: {length} flops{' inverted' if inverted else ''}")
-    if min(length for length, _ in chains.values()) == 0:
+    traced = trace(instances, args.chains, set(args.clock))
+    chains = {}
+    lengths = {}
+    for chain, (stages, inverted) in traced.items():
+        lengths[chain] = sum(kind == "flop" for kind, _ in stages)
+        falling = sum(kind == "flop" and phase for kind, phase in stages)
+        latches = sum(kind == "latch" for kind, _ in stages)
+        chains[chain] = (latency(stages), inverted)
+        print(f"chain {chain}: {lengths[chain]} flops ({falling} on the falling edge, {latches} latches),"
+              f" {chains[chain][0]} cycles{' inverted' if inverted else ''}")
+    if min(lengths.values()) == 0:
         raise CannotRun("a chain holds no flop")
 
     # BENCH
@@ -214,7 +292,7 @@ def main():
 
     # VERDICT
     errors = int(summary.group(1))
-    total = sum(length for length, _ in chains.values())
+    total = sum(lengths.values())
     if errors > 0:
         print(f"FAIL scan_shift: {errors} bits wrong at scan_out over {len(chains)} chains of {total} flops")
         return 1
