@@ -42,7 +42,8 @@ foreach sdc $::env(LEVELS_SDC) {
 set_propagated_clock [all_clocks]
 
 # A driver without parasitics means a missing or mismatched SPEF, so the
-# figures would be optimistic. Input ports and tie cells are exempt.
+# figures would be optimistic. Input ports, tie cells and drivers with no
+# load (the tree's dummy loads) are exempt.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated {}
 set listing 0
@@ -52,6 +53,8 @@ foreach line [split $annotation \n] {
     } elseif {$listing && [string trim $line] ne ""} {
         set name [string trim $line]
         if {[llength [get_ports -quiet $name]] > 0} continue
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] <= 1} continue
         set cell [get_cells -quiet [file dirname $name]]
         if {[llength $cell] > 0 && [string match *_tie* [get_property $cell ref_name]]} continue
         lappend unannotated $name
