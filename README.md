@@ -4,43 +4,48 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Placed top: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_placed.png)
 
-**State: not signed off.** Both levels are placed on their designed floorplans at full size. Routing, GDS and the first full sign-off run are in progress and not yet recorded here.
+**State: not signed off.** The partition is routed to GDS and its second `signoff` run failed only `electrical` (one SRAM address pin 19 ps over its slew limit) and `record`. The top is placed on its L outline with its clock trees built and is being routed. RTL is not frozen yet.
 
 ## Targets and results
 
-Figures from commit 5e5eb6f unless noted. "Bench" is `signoff run --only bench` on the RTL; "placed" is the slow corner with ideal clocks and placement parasitics, so it is an estimate.
+"Bench" is `signoff run --only bench,mutants,coverage` on the RTL at commit e503859. "Partition sign-off" is the second full `signoff run signoff/ddc_channel.toml` (run 04, commit 3c29a82, routed layout with extracted parasitics). "Top, global route" is run 05 of the flow at commit 3c29a82 with global-route parasitics, so its figures are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles | 8,218 | bench, run `test=workload` |
 | Station trigger latency | <= 30 smp_clk cycles | 10 | bench, run `test=workload` |
-| Testbench runs | all pass | 12 of 12 | bench, commit ee7b952 |
-| Mutants caught, all modules | >= 26 of 30 | 21 of 30 (open) | `signoff --only mutants`, commit ee7b952 |
-| Mutants caught, control logic | >= 14 of 20 | passed | same run |
-| Partition cells | about 18,000 | about 18,700 at 20 taps (estimate), 22,140 at 24 taps | runs 01 and 03 |
-| Partition standard-cell utilization | 52% | 51.9% as synthesized, 53.8% placed (24 taps) | run 02 |
-| Channels between partitions | <= 40 um | 40.32 um (run 02), fixed to 39.84 um by commit 5e5eb6f | `checks/partition_channels.tcl` |
-| Setup at placement, smp_clk | WNS >= -0.5 ns | partition +0.65 ns, top +0.32 ns | run 02, scan run |
-| Hold, every corner and mode | met | not yet measured | |
-| Hold buffers | < 8% of cell area per level | not yet measured | `checks/hold_buffer_area.tcl` |
-| smp_clk insertion and skew | top <= 3.0 ns, partition <= 5.0 ns, skew 0.6 / 0.8 ns | not yet measured | `checks/clock_tree.py` |
-| hclk, rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | not yet measured | `checks/clock_tree.py` |
-| Static IR drop | 1.5% per level | not yet measured | `signoff` check `ir` |
-| Four-state reset simulation | no unknown control output | pass, 0 unknown in 1,403,832 samples | `checks/reset_x.sh` |
+| Testbench runs | all pass | 12 of 12 | bench |
+| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 27 / 19, partition 29 / 20 | bench |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | bench |
+| Partition cells | about 18,000 | 18,499 logic cells after synthesis, 20,691 placed | partition sign-off |
+| Partition standard-cell utilization | 52% | 52.0% as synthesized, 53.9% placed | floorplan check, run 03 |
+| Channels between partitions | <= 40 um | 40.32 um in run 02, rounding fixed since | `checks/partition_channels.tcl` |
+| Partition setup, func slow | >= 0 | +0.135 ns | partition sign-off |
+| Partition hold, every corner and mode | >= 0 | +0.101 ns (fast) | partition sign-off |
+| Partition hold buffers | < 8% of cell area | 0.36% (61 cells, 996 um2) | `checks/hold_buffer_area.tcl` |
+| smp_clk in the partition | insertion <= 5.0 ns, skew <= 0.6 ns | 1.40 to 1.81 ns, skew 0.41 ns (slow) | `checks/clock_tree.py --partition` |
+| Partition scan shift | every chain | 2 chains, 1,351 flops, no error | `checks/scan_shift.py` |
+| Partition IR drop | <= 1.5% | 0.038% | partition sign-off |
+| Partition DRC, LVS, routing | clean | clean, 0 router violations | partition sign-off |
+| Top smp_clk insertion and skew | top sinks <= 3.0 ns, domain skew <= 0.8 ns | 2.36 to 3.30 ns, skew 0.94 ns (open) | top, global route |
+| hclk, rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | hclk 0.85 to 1.05 ns; rd_clk 1.45 to 2.73 ns, skew 1.28 ns (open) | top, global route |
+| Top setup and hold | >= 0 | setup +0.275 ns; hold -0.574 ns fast (open, repair next) | top, global route |
+| Top hold buffers | < 8% of cell area | 1.88% | top, global route |
+| Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh` |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), design review table (`doc/design_review.rst`) and integration notes.
-- Full RTL of both levels at the sizes of the requirements: 8 single-port and 2 two-port SRAMs.
-- Bit-exact reference model and self-checking testbench: all 12 runs pass against the model.
+- Full RTL of both levels at the sizes of the requirements: 8 single-port and 2 two-port SRAMs, 20 filter taps.
+- Bit-exact reference model and self-checking testbench with mutants and coverage above their bars at both levels.
 - Constraints for both levels in both modes, passing `signoff run --early`.
-- Flow through global placement at both levels, on the rectilinear L outline at the top.
+- Partition to GDS with scan, clock tree, routing, views and a sign-off run that fails only the items below.
 
 Open:
-- Mutants: 21 of 30 caught over all modules, under the bar of 26. The survivors are listed in `signoff/pending`.
-- Clock trees, routing, GDS, views and the first full `signoff` run at both levels.
-- Coverage in CI, and RTL freeze.
+- Partition: one slew violation on an SRAM address pin, and no recorded `runs/signoff.csv` row yet.
+- Top: routing, hold repair, smp_clk domain skew (0.94 ns against 0.8 ns), rd_clk skew, GDS and its first sign-off run.
+- Flat timing across both levels, top scan shift through the partitions, and RTL freeze.
 
 ## Running
 
