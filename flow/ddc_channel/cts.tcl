@@ -34,8 +34,31 @@ repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 
 # The hold delay cells ahead of the ring macros drive their inputs with slow
-# edges, and one address pin came out at 0.615 ns against the macro's
-# 0.595 ns limit once routed, so slew is repaired again with a margin.
+# edges: address pins came out at 0.60 to 0.65 ns against the macro's
+# 0.595 ns limit once routed. A buffer beside the macro pin takes over
+# from every delay cell that drives one, and slew is repaired again with a
+# margin.
+set block [ord::get_db_block]
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match "sg13g2_dlygate*" [[[$driver getInst] getMaster] getName]]} continue
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "macro_input_[incr count]"]
+        lassign [pin_center $iterm] x y
+        $buffer setLocation $x [expr {$y - 4 * [$block getDbUnitsPerMicron]}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block "macro_input_${count}_net"]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $iterm connect $branch
+    }
+}
+puts "HOLD $count macro inputs buffered after their delay cells"
 repair_design -slew_margin 20 -cap_margin 30
 detailed_placement
 global_connect

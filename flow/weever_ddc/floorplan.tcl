@@ -24,11 +24,11 @@ scan_swap scan_en
 
 # OUTLINE
 # An L around the ADC, which fills the notch at the lower right. The four
-# partitions stand in a row above the notch, 40 um apart, with a 40 um strip
-# of top rows below them and a 60 um strip above. The left leg is 850 um
-# wide and as tall as the partitions and strips, which leaves it room for
-# the two packet buffer macros stacked under the readout pins and for the
-# top's own logic at about 40% utilization.
+# partitions stand in a row above the notch, 40 um apart and 40 um from the
+# leg, with a 40 um strip of top rows below them and a 60 um strip above.
+# The left leg is 850 um wide and as tall as the partitions and strips,
+# which leaves it room for the two packet buffer macros stacked under the
+# readout pins and for the top's own logic at about 40% utilization.
 set micron [[ord::get_db_block] getDbUnitsPerMicron]
 set channel [[ord::get_db] findMaster ddc_channel]
 set channel_width [expr {[$channel getWidth] / double($micron)}]
@@ -41,7 +41,7 @@ set strip_above 60.0
 set margin_x 4.8
 set margin_y 7.56
 
-set width [expr {$leg + 4 * $channel_width + 3 * $gap + 20.0 + $margin_x}]
+set width [expr {$leg + $gap + 4 * $channel_width + 3 * $gap + 20.0 + $margin_x}]
 set notch [expr {ceil((1400.0 - $strip_below - $channel_height - $strip_above) / 3.78) * 3.78}]
 set height [expr {$notch + $strip_below + $channel_height + $strip_above}]
 puts [format "OUTLINE %.2f x %.2f um, notch %.2f x %.2f um" $width $height [expr {$width - $leg}] $notch]

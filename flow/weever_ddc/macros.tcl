@@ -26,10 +26,13 @@ if {[llength $partitions] != 4 || [llength $buffers] != 2} {
 }
 
 # PARTITIONS
-# u_chan0 to u_chan3 from left to right, unrotated, above the notch.
+# u_chan0 to u_chan3 from left to right, unrotated, above the notch. The
+# 40 um channel between the leg and u_chan0 joins the strips above and
+# below the partitions to the leg; without it the strip below reached the
+# leg only across the notch's corner, where global routing overflowed.
 set channel [[ord::get_db] findMaster ddc_channel]
 set notch [expr {[[$block getDieArea] yMax] - $strip_above - [$channel getHeight] - $strip_below}]
-set x $leg
+set x [expr {$leg + $gap}]
 foreach pair [lsort -index 0 $partitions] {
     set inst [lindex $pair 1]
     set master [$inst getMaster]
