@@ -214,10 +214,10 @@ clean-flow:
 CI_OUT = build/signoff/ci
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/weever_ddc.toml --only lock,design,bench,mutants --out $(CI_OUT)/weever_ddc -j $(THREADS)
+	$(SIGNOFF) run signoff/weever_ddc.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/weever_ddc -j $(THREADS)
 
 ci-bench-chan:
-	$(SIGNOFF) run signoff/ddc_channel.toml --only lock,design,bench,mutants --out $(CI_OUT)/ddc_channel -j $(THREADS)
+	$(SIGNOFF) run signoff/ddc_channel.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ddc_channel -j $(THREADS)
 
 ci-checks:
 	bash checks/selftest.sh

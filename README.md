@@ -55,7 +55,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the testbench and mutants of both levels, the project's check self-tests and the four-state reset simulation, the partition's flow through global placement with the floorplan check, and `signoff run --early` on both levels.
+It runs the testbench, mutants and coverage of both levels, the project's check self-tests and the four-state reset simulation, the partition's flow through global placement with the floorplan check, and `signoff run --early` on both levels.
 
 Other targets:
 
