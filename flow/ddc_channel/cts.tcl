@@ -33,20 +33,22 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 
-# The hold delay cells ahead of the ring macros drive their inputs with slow
-# edges: address pins came out at 0.60 to 0.65 ns against the macro's
-# 0.595 ns limit once routed. A buffer beside the macro pin takes over
-# from every delay cell that drives one, and slew is repaired again with a
-# margin.
+# MACRO PINS
+# Routed, the ring macros' address and data inputs saw 0.60 to 0.68 ns edges
+# against their 0.595 ns limit: the address runs to both macros, 500 um
+# apart, and some nets end on a hold delay cell. Every macro input that a
+# cell drives, the clock aside, therefore gets a buffer of its own beside
+# the pin, and the outputs, one of which drove 72 fF against 64, are
+# repaired with a wider capacitance margin.
 set block [ord::get_db_block]
 set count 0
 foreach inst [$block getInsts] {
     if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match "sg13g2_dlygate*" [[[$driver getInst] getMaster] getName]]} continue
+        if {$driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "macro_input_[incr count]"]
         lassign [pin_center $iterm] x y
         $buffer setLocation $x [expr {$y - 4 * [$block getDbUnitsPerMicron]}]
@@ -58,8 +60,8 @@ foreach inst [$block getInsts] {
         $iterm connect $branch
     }
 }
-puts "HOLD $count macro inputs buffered after their delay cells"
-repair_design -slew_margin 20 -cap_margin 30
+puts "MACRO $count macro inputs buffered beside their pins"
+repair_design -slew_margin 20 -cap_margin 50
 detailed_placement
 global_connect
 check_placement -verbose
