@@ -34,25 +34,110 @@ def name(text):
     return text[1:].strip() if text.startswith("\\") else text
 
 
-def read_netlist(path, top):
-    """Instances of the top module as (cell, instance, {pin: net}), with assigns as buffers."""
+def read_modules(path):
+    """Every module of a netlist as its bus widths and its instances, each as
+    (cell, instance, {pin: connection}), with assigns kept apart."""
     text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(path).read_text(), flags=re.S)
-    match = re.search(r"\bmodule\s+" + re.escape(top) + r"\b(.*?)\bendmodule\b", text, re.S)
-    if not match:
-        raise CannotRun(f"no module {top} in {path}")
-    instances = []
-    for statement in match.group(1).split(";"):
-        statement = statement.strip()
-        assign = re.match(r"^assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
-        if assign:
-            instances.append(("assign", "assign", {"X": name(assign.group(1)), "A": name(assign.group(2))}))
+    modules = {}
+    for module, body in re.findall(r"\bmodule\s+(\S+?)\s*(?:\([^()]*\))?\s*;(.*?)\bendmodule\b", text, re.S):
+        widths = {}
+        instances = []
+        assigns = []
+        for statement in body.split(";"):
+            statement = statement.strip()
+            declaration = re.match(r"^(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(.+)$", statement, re.S)
+            if declaration:
+                if declaration.group(2):
+                    for net in declaration.group(4).split(","):
+                        widths[name(net)] = (int(declaration.group(2)), int(declaration.group(3)))
+                continue
+            assign = re.match(r"^assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
+            if assign:
+                assigns.append((assign.group(1), assign.group(2)))
+                continue
+            cell = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+            if cell:
+                pins = dict(re.findall(r"\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^()\s]+)\s*\)", cell.group(3)))
+                instances.append((cell.group(1), name(cell.group(2)), pins))
+            elif statement:
+                raise CannotRun(f"unparsed statement in {module} of {path}: {' '.join(statement.split())[:80]}")
+        modules[module] = (widths, instances, assigns)
+    return modules
+
+
+def bits(expression, widths):
+    """The nets of a connection, most significant first."""
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [bit for item in expression[1:-1].split(",") for bit in bits(item, widths)]
+    constant = re.match(r"^(\d+)'([bh])([0-9a-fA-FxXzZ_]+)$", expression)
+    if constant:
+        size = int(constant.group(1))
+        value = constant.group(3).replace("_", "")
+        if constant.group(2) == "h":
+            value = "".join(digit if digit in "xXzZ" else f"{int(digit, 16):04b}" for digit in value)
+        value = value.rjust(size, "0")[-size:]
+        return [f"1'b{digit}" for digit in value]
+    if expression.startswith("\\"):
+        return [name(expression)]
+    select = re.match(r"^(\S+?)\s*\[(\d+)(?::(\d+))?\]$", expression)
+    if select:
+        first = int(select.group(2))
+        last = int(select.group(3)) if select.group(3) else first
+        step = -1 if first >= last else 1
+        return [f"{select.group(1)}[{index}]" for index in range(first, last + step, step)]
+    if expression in widths:
+        first, last = widths[expression]
+        step = -1 if first >= last else 1
+        return [f"{expression}[{index}]" for index in range(first, last + step, step)]
+    return [expression]
+
+
+def flatten(modules, top, scope="", ports=None):
+    """The cells of a module and of every module below it, as (cell,
+    instance, {pin: net}) with assigns as buffers. Nets below the level get
+    the instance path as prefix unless they reach a port of the module."""
+    if top not in modules:
+        raise CannotRun(f"no module {top} in the netlists read")
+    widths, instances, assigns = modules[top]
+    ports = ports or {}
+
+    def net(bit):
+        return bit if bit.startswith("1'b") else ports.get(bit, scope + bit)
+
+    cells = []
+    for target, source in assigns:
+        targets = bits(target, widths)
+        sources = bits(source, widths)
+        if len(targets) != len(sources):
+            raise CannotRun(f"assign {target} = {source} in {top} joins buses of different width")
+        cells += [("assign", "assign", {"X": net(a), "A": net(b)}) for a, b in zip(targets, sources)]
+    for cell, instance, pins in instances:
+        if cell not in modules:
+            cells.append((cell, scope + instance, {pin: net(name(value)) for pin, value in pins.items()
+                                                   if not value.startswith("{")}))
             continue
-        cell = re.match(r"^(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
-        if not cell or cell.group(1) in {"input", "output", "wire", "inout"}:
-            continue
-        pins = {pin: name(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", cell.group(3))}
-        instances.append((cell.group(1), name(cell.group(2)), pins))
-    return instances
+        inner = {}
+        block_widths = modules[cell][0]
+        for pin, value in pins.items():
+            outside = bits(value, widths)
+            inside = bits(pin, block_widths)
+            if len(outside) != len(inside):
+                raise CannotRun(f"{scope}{instance} connects {len(outside)} bits to the {len(inside)} of {cell} port {pin}")
+            inner.update((bit, net(other)) for bit, other in zip(inside, outside))
+        cells += flatten(modules, cell, f"{scope}{instance}/", inner)
+    return cells
+
+
+def placements(modules, top, path=()):
+    """Each module below the top with the instance paths that hold it."""
+    found = {}
+    for cell, instance, _ in modules[top][1]:
+        if cell in modules:
+            found.setdefault(cell, []).append(path + (instance,))
+            for inner, paths in placements(modules, cell, path + (instance,)).items():
+                found.setdefault(inner, []).extend(paths)
+    return found
 
 
 def clock_edges(instances, clocks):
@@ -166,7 +251,11 @@ def write_sdf(instances, path, top):
     Path(path).write_text("\n".join(cells) + "\n")
 
 
-def write_bench(path, chains, sdf, pattern_bits):
+def scope(instance):
+    return instance if re.match(r"^[A-Za-z_]\w*$", instance) else f"\\{instance} "
+
+
+def write_bench(path, chains, annotations, pattern_bits):
     longest = max(delay for delay, _ in chains.values())
     cycles = longest + pattern_bits
     count = len(chains)
@@ -181,7 +270,7 @@ def write_bench(path, chains, sdf, pattern_bits):
         "  int unknown = 0;",
         "  scan_top dut (.*);",
         "  always #20.0 scan_clk = ~scan_clk;",
-        f'  initial $sdf_annotate("{sdf}", dut.u_level);',
+    ] + [f'  initial $sdf_annotate("{sdf}", {where});' for sdf, where in annotations] + [
         "  initial begin",
         '    $readmemb("pattern.txt", pattern);',
     ]
@@ -221,7 +310,7 @@ def main():
     parse.add_argument("--netlist", required=True, help="the scan-stitched netlist of the level")
     parse.add_argument("--top", required=True)
     parse.add_argument("--chains", type=int, required=True, help="scan_in and scan_out width")
-    parse.add_argument("--block", action="append", default=[], help="netlist of a hardened block inside the level")
+    parse.add_argument("--block", action="append", default=[], help="MODULE=NETLIST of a hardened block inside the level")
     parse.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the shift")
     parse.add_argument("--clock", action="append", required=True, help="clock port driven by the scan clock")
     parse.add_argument("--out", required=True)
@@ -229,14 +318,36 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    for path in [args.netlist, *args.block, *CELL_MODELS, *SRAM_MODELS]:
+    blocks = {}
+    for block in args.block:
+        module, separator, path = block.partition("=")
+        if not separator:
+            raise CannotRun(f"--block {block} names no module")
+        blocks[module] = path
+    for path in [args.netlist, *blocks.values(), *CELL_MODELS, *SRAM_MODELS]:
         if not Path(path).is_file():
             raise CannotRun(f"no file {path}")
+
+    # NETLISTS
+    # Each block netlist is read once and stands for every instance of its
+    # module, so the chains are traced through the hierarchy.
+    modules = read_modules(args.netlist)
+    for module, path in blocks.items():
+        found = read_modules(path)
+        if module not in found:
+            raise CannotRun(f"no module {module} in {path}")
+        modules.update(found)
+    if args.top not in modules:
+        raise CannotRun(f"no module {args.top} in {args.netlist}")
+    instances = flatten(modules, args.top)
+    nested = placements(modules, args.top)
+    for module in blocks:
+        if module not in nested:
+            raise CannotRun(f"{args.top} holds no instance of {module}")
 
     # CHAINS
     # A falling-edge flop ahead of a rising-edge one takes the bit half a
     # period before it, so such a chain shifts in fewer cycles than it has flops.
-    instances = read_netlist(args.netlist, args.top)
     traced = trace(instances, args.chains, set(args.clock))
     chains = {}
     lengths = {}
@@ -253,9 +364,12 @@ def main():
     # BENCH
     # The wrapper holds scan_mode, scan_en and the resets, and drives the
     # clock ports named with the scan clock.
-    sdf = out / "clock_to_q.sdf"
-    write_sdf(instances, sdf, args.top)
-    cycles = write_bench(out / "scan_shift_tb.sv", chains, sdf.resolve(), 64)
+    annotations = []
+    for module, paths in [(args.top, [()]), *nested.items()]:
+        sdf = out / f"clock_to_q_{module}.sdf"
+        write_sdf(modules[module][1], sdf, module)
+        annotations += [(sdf.resolve(), ".".join(["dut", "u_level", *map(scope, path)])) for path in paths]
+    cycles = write_bench(out / "scan_shift_tb.sv", chains, annotations, 64)
     generator = random.Random(1)
     (out / "pattern.txt").write_text("".join(
         "".join(generator.choice("01") for _ in range(args.chains)) + "\n" for _ in range(cycles)))
@@ -271,7 +385,7 @@ def main():
 
     # SIMULATION
     command = ["iverilog", "-g2012", "-gspecify", "-o", str(out / "scan_shift.vvp"), "-s", "scan_shift_tb",
-               str(out / "scan_shift_tb.sv"), str(wrapper), args.netlist, *args.block,
+               str(out / "scan_shift_tb.sv"), str(wrapper), args.netlist, *blocks.values(),
                *map(str, CELL_MODELS), *map(str, SRAM_MODELS)]
     done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (out / "compile.log").write_text(done.stdout)
