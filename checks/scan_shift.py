@@ -123,7 +123,8 @@ def flatten(modules, top, scope="", ports=None):
             outside = bits(value, widths)
             inside = bits(pin, block_widths)
             if len(outside) != len(inside):
-                raise CannotRun(f"{scope}{instance} connects {len(outside)} bits to the {len(inside)} of {cell} port {pin}")
+                raise CannotRun(f"{scope}{instance} connects {len(outside)} bits"
+                                f" to the {len(inside)} of {cell} port {pin}")
             inner.update((bit, net(other)) for bit, other in zip(inside, outside))
         cells += flatten(modules, cell, f"{scope}{instance}/", inner)
     return cells
@@ -244,15 +245,28 @@ def write_sdf(instances, path, top):
         if SCAN_FLOP.match(cell) or re.match(r"^sg13g2_(dfrbp|dllrq|dlh|dll)", cell):
             edge = "(negedge GATE_N)" if "GATE_N" in pins else "(posedge GATE)" if "GATE" in pins else "(posedge CLK)"
             if "Q" in pins:
-                escaped = instance.replace("[", r"\[").replace("]", r"\]").replace(".", r"\.").replace("$", r"\$")
-                cells.append(f'(CELL (CELLTYPE "{cell}") (INSTANCE {escaped}) (DELAY (ABSOLUTE '
+                cells.append(f'(CELL (CELLTYPE "{cell}") (INSTANCE {plain(instance)}) (DELAY (ABSOLUTE '
                              f"(IOPATH {edge} Q ({CLOCK_TO_Q_NS}) ({CLOCK_TO_Q_NS})))))")
     cells.append(")")
     Path(path).write_text("\n".join(cells) + "\n")
 
 
-def scope(instance):
-    return instance if re.match(r"^[A-Za-z_]\w*$", instance) else f"\\{instance} "
+def plain(instance):
+    if re.match(r"^[A-Za-z_]\w*$", instance):
+        return instance
+    return "x_" + "".join(character if character.isalnum() else f"_{ord(character):02x}" for character in instance)
+
+
+def simulation_copy(source, target):
+    """The netlist with every escaped instance name made plain.
+
+    Icarus splits an SDF instance name at every dot, escaped or not, so a
+    flop named after its RTL path (u_ahb_slave.address[0]$_DFFE_PN0P_) would
+    take no delay at all."""
+    text = re.sub(r"(?m)^(\s*[A-Za-z_]\w*\s+)\\(\S+)(\s+\()",
+                  lambda match: match.group(1) + plain(match.group(2)) + match.group(3), Path(source).read_text())
+    Path(target).write_text(text)
+    return str(target)
 
 
 def write_bench(path, chains, annotations, pattern_bits):
@@ -368,7 +382,7 @@ def main():
     for module, paths in [(args.top, [()]), *nested.items()]:
         sdf = out / f"clock_to_q_{module}.sdf"
         write_sdf(modules[module][1], sdf, module)
-        annotations += [(sdf.resolve(), ".".join(["dut", "u_level", *map(scope, path)])) for path in paths]
+        annotations += [(sdf.resolve(), ".".join(["dut", "u_level", *map(plain, path)])) for path in paths]
     cycles = write_bench(out / "scan_shift_tb.sv", chains, annotations, 64)
     generator = random.Random(1)
     (out / "pattern.txt").write_text("".join(
@@ -384,8 +398,10 @@ def main():
         + "".join(f", .{port}(scan_clk)" for port in args.clock) + ");\nendmodule\n")
 
     # SIMULATION
+    netlists = [simulation_copy(path, out / f"netlist_{index}.v")
+                for index, path in enumerate([args.netlist, *blocks.values()])]
     command = ["iverilog", "-g2012", "-gspecify", "-o", str(out / "scan_shift.vvp"), "-s", "scan_shift_tb",
-               str(out / "scan_shift_tb.sv"), str(wrapper), args.netlist, *blocks.values(),
+               str(out / "scan_shift_tb.sv"), str(wrapper), *netlists,
                *map(str, CELL_MODELS), *map(str, SRAM_MODELS)]
     done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (out / "compile.log").write_text(done.stdout)
@@ -403,6 +419,9 @@ def main():
     summary = re.search(r"^SCAN_SHIFT errors (\d+) unknown (\d+) cycles (\d+)", done.stdout, re.M)
     if done.returncode != 0 or not summary:
         raise CannotRun(f"no summary from the simulation (log: {out}/run.log)")
+    annotation = re.search(r"^SDF ERROR.*", done.stdout, re.M)
+    if annotation:
+        raise CannotRun(f"clock-to-output delays not annotated: {annotation.group(0)}")
 
     # VERDICT
     errors = int(summary.group(1))

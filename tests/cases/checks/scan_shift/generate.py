@@ -4,8 +4,9 @@ from pathlib import Path
 # Two chains of scan flops behind clock buffers of different depth, one with
 # an inverter in the chain. Each chain starts in its own instance of a block
 # whose two flops take the inverted clock, as a partition's capture flops
-# do. With "broken", one flop of chain 0 has its scan enable tied low, so it
-# takes its functional input while the chain shifts.
+# do, and are named after their RTL path. With "broken", one flop of chain 0
+# has its scan enable tied low, so it takes its functional input while the
+# chain shifts.
 out = Path(sys.argv[1])
 broken = len(sys.argv) > 2 and sys.argv[2] == "broken"
 out.mkdir(parents=True, exist_ok=True)
@@ -16,9 +17,9 @@ lines = ["module scan_case_block (clock, scan_en, reset_n, scan_in, scan_out);",
          "  input [0:0] scan_in;", "  output [0:0] scan_out;",
          "  wire clock_n;", "  wire head;",
          "  sg13g2_inv_1 u_clock_n (.A(clock), .Y(clock_n));",
-         "  sg13g2_sdfrbpq_1 u_capture0 (.CLK(clock_n), .D(1'b0), .RESET_B(reset_n),"
+         "  sg13g2_sdfrbpq_1 \\u_capture.data[0]$_DFF_N_  (.CLK(clock_n), .D(1'b0), .RESET_B(reset_n),"
          " .SCD(scan_in[0]), .SCE(scan_en), .Q(head));",
-         "  sg13g2_sdfrbpq_1 u_capture1 (.CLK(clock_n), .D(1'b0), .RESET_B(reset_n),"
+         "  sg13g2_sdfrbpq_1 \\u_capture.data[1]$_DFF_N_  (.CLK(clock_n), .D(1'b0), .RESET_B(reset_n),"
          " .SCD(head), .SCE(scan_en), .Q(scan_out[0]));",
          "endmodule", ""]
 
