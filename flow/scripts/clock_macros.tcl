@@ -25,7 +25,9 @@ proc clock_macros_attach {detached} {
         lassign $pair pin root
         lassign [pin_center $pin] px py
 
-        # Nearest leaf buffer whose input net has room for one more load.
+        # Nearest leaf buffer of the pin's own tree whose input net has room
+        # for one more load. A macro with two clocks must not take the other
+        # clock's tree.
         set best ""
         set best_distance 1e30
         foreach inst [$block getInsts] {
@@ -42,6 +44,7 @@ proc clock_macros_attach {detached} {
             if {!$leaf} continue
             set input [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
             if {[llength [[$input getNet] getITerms]] > 8} continue
+            if {![clock_descends $input $root]} continue
             lassign [$inst getLocation] x y
             set distance [expr {abs($x - $px) + abs($y - $py)}]
             if {$distance < $best_distance} {
@@ -67,6 +70,27 @@ proc clock_macros_attach {detached} {
         puts [format "CLOCK [[$pin getInst] getName] on a copy of [$leaf getName], %.1f um away" \
             [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     }
+}
+
+# True where the net at a buffer's input comes from the given root net
+# through buffers only.
+proc clock_descends {input root} {
+    set net [$input getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq $root} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set next [[$driver getInst] findITerm A]
+        if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+            return 0
+        }
+        set net [$next getNet]
+    }
+    return 0
 }
 
 proc pin_center {iterm} {
