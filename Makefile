@@ -40,7 +40,10 @@ pdn-chan: $(CHAN)/2_4_pdn.odb
 place-chan: $(CHAN)/3_place.odb
 abstract-chan: $(CHAN)/abstract/ddc_channel.lef
 
-$(SYNTH)/ddc_channel/base/1_2_yosys.v: flow/ddc_channel.mk flow/sdc/ddc_channel_func.sdc $(wildcard rtl/*.sv rtl/*/*.sv)
+# The partition reads only its own sources and the two wrappers it uses.
+CHAN_RTL = rtl/ddc_channel.sv $(wildcard rtl/channel/*.sv) rtl/lib/clock_gate.sv rtl/lib/sram_ring.sv
+
+$(SYNTH)/ddc_channel/base/1_2_yosys.v: flow/ddc_channel.mk flow/sdc/ddc_channel_func.sdc $(CHAN_RTL)
 	$(ORFS) DESIGN_CONFIG=flow/ddc_channel.mk synth
 	touch $@
 
