@@ -75,6 +75,30 @@ from = ["u_packet_buffer.u_writer.write_gray", "u_packet_buffer.u_writer.queue_w
 modes = ["func"]
 reason = "Gray-coded pointers of the packet buffer and of its end-address queue"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_address", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata"]
+modes = ["func"]
+reason = "holding registers of the register bridge, written in hclk before the request rises and read in smp_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bank.bridge_rdata", "u_register_bank.bridge_error"]
+modes = ["func"]
+reason = "read data and error of the register bridge, set in smp_clk before the acknowledge rises and taken in hclk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet_buffer.u_writer.queue_entry"]
+modes = ["func"]
+reason = "end-address queue entries, written in smp_clk two cycles before the queue's Gray count moves and read in rd_clk only while that count holds them"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite's htrans[0] separates SEQ from NONSEQ, and this slave answers both alike"
+
 # SCAN AND TESTER BUDGETS
 # In functional mode the scan ports are timed on their chain's clock with a
 # 3 ns budget. In shift the tester drives every input up to 10 ns after its
