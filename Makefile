@@ -235,7 +235,7 @@ ci:
 # Layout pictures for the README, drawn by the OpenROAD GUI without a display.
 picture:
 	mkdir -p doc/images
-	PICTURE_DB=$(TOP)/3_place.odb PICTURE_PNG=doc/images/weever_ddc_placed.png PICTURE_WIDTH=1400 \
+	PICTURE_DB=$(TOP)/6_final.odb PICTURE_PNG=doc/images/weever_ddc_routed.png PICTURE_WIDTH=1400 \
 	    PICTURE_WIRES=false QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
 	PICTURE_DB=$(CHAN)/6_final.odb PICTURE_PNG=doc/images/ddc_channel_routed.png PICTURE_WIDTH=500 \
 	    PICTURE_WIRES=true QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
