@@ -199,7 +199,8 @@ eco:
 # because the top's run reads its report, then the project's own checks.
 # Every step runs even when an earlier one fails, and the target fails if
 # any did. It takes hours and stays out of CI.
-SIGNOFF_CHECKS ?=
+SIGNOFF_CHECKS ?= check-hold-area check-clock-tree check-flat-timing check-scan-chan check-scan-top \
+                  check-channels check-topmetal2 check-reset-x check-hold-report
 
 signoff: gds-chan views-chan gds-top
 	status=0; \
@@ -207,6 +208,50 @@ signoff: gds-chan views-chan gds-top
 	$(SIGNOFF) run signoff/weever_ddc.toml --out build/signoff/weever_ddc -j $(PNR_THREADS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
+
+# PROJECT CHECKS ON THE FINAL LAYOUT
+CHECKS_OUT = build/checks
+LEVEL_SPEF = --spef slow=$(TOP)/6_final_slow.spef --spef typ=$(TOP)/6_final_typ.spef --spef fast=$(TOP)/6_final_fast.spef
+BLOCK_SPEF = --block ddc_channel=$(CHAN)/6_final.v --block-spef ddc_channel:slow=$(CHAN)/6_final_slow.spef \
+             --block-spef ddc_channel:typ=$(CHAN)/6_final_typ.spef --block-spef ddc_channel:fast=$(CHAN)/6_final_fast.spef
+TOP_SDC    = --sdc func=flow/sdc/weever_ddc_func.sdc --sdc shift=flow/sdc/weever_ddc_shift.sdc
+
+check-hold-area:
+	HOLD_LEVELS="ddc_channel=$(CHAN)/6_final.odb weever_ddc=$(TOP)/6_final.odb" \
+	    $(OPENROAD) -exit -no_init checks/hold_buffer_area.tcl
+
+check-clock-tree:
+	python3 checks/clock_tree.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(TOP_SDC) \
+	    --out $(CHECKS_OUT)/clock_tree
+
+check-flat-timing:
+	python3 checks/flat_timing.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(TOP_SDC) \
+	    --out $(CHECKS_OUT)/flat_timing
+
+check-hold-report:
+	python3 checks/hold_report.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(TOP_SDC) \
+	    --odb weever_ddc=$(TOP)/6_final.odb --odb ddc_channel=$(CHAN)/6_final.odb --out $(CHECKS_OUT)/hold_report
+
+check-scan-chan:
+	python3 checks/scan_shift.py --netlist $(CHAN)/6_final.v --top ddc_channel --chains 2 --clock smp_clk \
+	    --hold "scan_en=1'b1" --hold "smp_rst_n=1'b1" --out $(CHECKS_OUT)/scan_chan
+
+check-scan-top:
+	python3 checks/scan_shift.py --netlist $(TOP)/6_final.v --top weever_ddc --chains 12 --clock scan_clk \
+	    --block ddc_channel=$(CHAN)/6_final.v --hold "scan_mode=1'b1" --hold "scan_en=1'b1" \
+	    --hold "smp_rst_n=1'b1" --hold "rd_rst_n=1'b1" --hold "hresetn=1'b1" --out $(CHECKS_OUT)/scan_top
+
+check-channels:
+	CHANNELS_DB=$(TOP)/6_final.odb $(OPENROAD) -exit -no_init checks/partition_channels.tcl
+
+check-topmetal2:
+	$(PYTHON_EXE) checks/topmetal2_spacing.py $(TOP)/6_final.gds
+
+check-reset-x:
+	bash checks/reset_x.sh
+
+.PHONY: check-hold-area check-clock-tree check-flat-timing check-hold-report check-scan-chan check-scan-top \
+        check-channels check-topmetal2 check-reset-x
 
 clean-flow:
 	rm -rf $(BUILD)
