@@ -59,7 +59,7 @@ reason = "scan_mode bypasses the reset synchronizers, and the tester holds the p
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["hresetn", "smp_reset_n", "rd_reset_n"]
+from = ["hresetn", "u_smp_reset_sync.stage[1]", "u_rd_reset_sync.stage[1]"]
 modes = ["func"]
 reason = "each domain's reset state enters the other domains through two-flop synchronizers"
 
