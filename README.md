@@ -4,33 +4,35 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: not signed off.** The partition is routed to GDS and its second `signoff` run failed only `electrical` (one SRAM address pin 19 ps over its slew limit) and `record`. The top is placed on its L outline with its clock trees built and is being routed. RTL is not frozen yet.
+**State: not signed off.** The partition `ddc_channel` gives SIGNOFF PASS (run 05, commit 4e1a358). The top `weever_ddc` is routed to GDS on its L outline, with DRC and LVS clean, but its first whole sign-off run (run 07) failed on hold, slew, clock slew, antennas and the domain's clock skew. Everything open stands in `signoff/pending` with its figure. The RTL is not frozen.
 
 ## Targets and results
 
-"Bench" is `signoff run --only bench,mutants,coverage` on the RTL at commit e503859. "Partition sign-off" is the second full `signoff run signoff/ddc_channel.toml` (run 04, commit 3c29a82, routed layout with extracted parasitics). "Top, global route" is run 05 of the flow at commit 3c29a82 with global-route parasitics, so its figures are estimates.
+"Bench" is `signoff run --only bench,mutants,coverage` on the RTL. "Partition" is run 05, the partition's passing `signoff` run. "Top" is run 07: the top rebuilt at commit 4a270f9, its `signoff` run and the project's checks on the same layout, flat across both levels where the check says so.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles | 8,218 | bench, run `test=workload` |
 | Station trigger latency | <= 30 smp_clk cycles | 10 | bench, run `test=workload` |
-| Testbench runs | all pass | 12 of 12 | bench |
+| Testbench runs | all pass | 12 of 12, also on both netlists (gatesim) | bench, partition, top |
 | Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 27 / 19, partition 29 / 20 | bench |
 | Line and branch coverage | >= 90% | 100% and 100% at both levels | bench |
-| Partition cells | about 18,000 | 18,499 logic cells after synthesis, 20,691 placed | partition sign-off |
+| Cells | about 86,000 | 86,867 (partition 18,499 logic cells, 20,691 placed) | top, partition |
 | Partition standard-cell utilization | 52% | 52.0% as synthesized, 53.9% placed | floorplan check, run 03 |
-| Channels between partitions | <= 40 um | 40.32 um in run 02, rounding fixed since | `checks/partition_channels.tcl` |
-| Partition setup, func slow | >= 0 | +0.135 ns | partition sign-off |
-| Partition hold, every corner and mode | >= 0 | +0.101 ns (fast) | partition sign-off |
-| Partition hold buffers | < 8% of cell area | 0.36% (61 cells, 996 um2) | `checks/hold_buffer_area.tcl` |
-| smp_clk in the partition | insertion <= 5.0 ns, skew <= 0.6 ns | 1.40 to 1.81 ns, skew 0.41 ns (slow) | `checks/clock_tree.py --partition` |
-| Partition scan shift | every chain | 2 chains, 1,351 flops, no error | `checks/scan_shift.py` |
-| Partition IR drop | <= 1.5% | 0.038% | partition sign-off |
-| Partition DRC, LVS, routing | clean | clean, 0 router violations | partition sign-off |
-| Top smp_clk insertion and skew | top sinks <= 3.0 ns, domain skew <= 0.8 ns | 2.36 to 3.30 ns, skew 0.94 ns (open) | top, global route |
-| hclk, rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | hclk 0.85 to 1.05 ns; rd_clk 1.45 to 2.73 ns, skew 1.28 ns (open) | top, global route |
-| Top setup and hold | >= 0 | setup +0.275 ns; hold -0.574 ns fast (open, repair next) | top, global route |
-| Top hold buffers | < 8% of cell area | 1.88% | top, global route |
+| Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, top |
+| Setup, every mode and corner | >= 0 | partition +0.070 ns, top +0.279 ns | partition, top |
+| Setup, flat across levels | >= 0 | -1.335 ns (open: scan_in into the capture flops) | `checks/flat_timing.py`, top |
+| Hold, every corner and mode | >= 0 | partition +0.006 ns; top -0.334 ns func, -0.872 ns shift (open) | partition, top |
+| Hold buffers | < 8% of cell area per level | partition 0.36%, top 1.49% | `checks/hold_buffer_area.tcl`, top |
+| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | 1.97 to 2.97 ns, 2.62 to 3.15 ns | `checks/clock_tree.py`, top |
+| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | at most 0.45 ns; 1.185 ns (open) | `checks/clock_tree.py`, top |
+| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 0.89 to 0.92 ns, 0.03 ns | `checks/clock_tree.py`, top |
+| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.37 to 1.97 ns, 0.597 ns (open) | `checks/clock_tree.py`, top |
+| Shift window | every register within 0.8 ns of the scan_clk mean | 0.889 ns (open) | `checks/clock_tree.py`, top |
+| Scan shift | every chain | 12 chains, 7,713 flops, no error | `checks/scan_shift.py`, top |
+| Static IR drop | 1.5% per level | partition 0.038%, top 0.154% | partition, top |
+| DRC, LVS, routing | clean | clean at both levels | partition, top |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, top |
 | Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh` |
 
 ## What is closed and what is open
@@ -38,14 +40,17 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`), design review table (`doc/design_review.rst`) and integration notes.
 - Full RTL of both levels at the sizes of the requirements: 8 single-port and 2 two-port SRAMs, 20 filter taps.
-- Bit-exact reference model and self-checking testbench with mutants and coverage above their bars at both levels.
-- Constraints for both levels in both modes, passing `signoff run --early`.
-- Partition to GDS with scan, clock tree, routing, views and a sign-off run that fails only the items below.
+- Bit-exact reference model and self-checking testbench, with mutants and coverage above their bars at both levels, in CI.
+- Constraints for both levels in both modes.
+- The partition, signed off.
+- The top routed to GDS with DRC, LVS, equivalence, crossings, power and IR drop passing.
 
-Open:
-- Partition: one slew violation on an SRAM address pin, and no recorded `runs/signoff.csv` row yet.
-- Top: routing, hold repair, smp_clk domain skew (0.94 ns against 0.8 ns), rd_clk skew, GDS and its first sign-off run.
-- Flat timing across both levels, top scan shift through the partitions, and RTL freeze.
+Open (see `signoff/pending` and runs 06 and 07):
+- Top hold after routing, in both modes: a scripted hold ECO on the routed database is the next step.
+- Top slew at the packet buffer's pins, clock-pin slew at three coder registers, and two antenna nets.
+- smp_clk skew across the domain (1.185 ns against 0.8 ns), rd_clk skew (0.597 ns against 0.5 ns) and the shift window (0.889 ns against 0.8 ns).
+- Flat timing: the scan_in paths into the partitions' capture flops need the partition's exception at the top, and flat hold misses as above.
+- RTL freeze, declared once the top's layout calls for no more RTL change.
 
 ## Running
 
