@@ -35,6 +35,10 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, top |
 | Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh` |
 
+The routed partition, with its two ring SRAMs along the top edge and the channel between them for the `cfg_*` and `ring_*` pins:
+
+![Routed partition](doc/images/ddc_channel_routed.png)
+
 ## What is closed and what is open
 
 Closed:
