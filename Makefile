@@ -86,7 +86,7 @@ $(CHAN)/4_cts.odb: $(CHAN)/3_place.odb flow/ddc_channel/cts.tcl flow/scripts/clo
 $(CHAN)/5_1_grt.odb: $(CHAN)/4_cts.odb flow/ddc_channel/grt.tcl
 	$(call stage,ddc_channel,grt,THREADS=$(PNR_THREADS))
 
-$(CHAN)/5_2_route.odb: $(CHAN)/5_1_grt.odb flow/ddc_channel/route.tcl
+$(CHAN)/5_2_route.odb: $(CHAN)/5_1_grt.odb flow/ddc_channel/route.tcl flow/scripts/route.tcl
 	$(call stage,ddc_channel,route,THREADS=$(PNR_THREADS))
 
 $(CHAN)/6_final.odb: $(CHAN)/5_2_route.odb flow/ddc_channel/finish.tcl flow/scripts/finish.tcl
@@ -153,7 +153,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/weever_ddc/cts.tcl flow/scripts/clock_
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/weever_ddc/grt.tcl
 	$(call stage,weever_ddc,grt,THREADS=$(PNR_THREADS))
 
-$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/weever_ddc/route.tcl
+$(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/weever_ddc/route.tcl flow/scripts/route.tcl
 	$(call stage,weever_ddc,route,THREADS=$(PNR_THREADS))
 
 $(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/weever_ddc/finish.tcl flow/scripts/finish.tcl
