@@ -16,7 +16,7 @@ What failed, and why:
 - ``clocks``: three coder registers see 303 ps of clock slew at typical, against 150 ps.
 - ``antenna``: two Metal3 nets at ratios of 278 and 494 after two repair rounds.
 - ``crossings``: the reset-state synchronizers were listed under names that matched nothing. Listed by their source registers, ``crossings`` passes (11 of 11) on the same netlist.
-- ``levels``: the partition's passing report predates the scan-delay change in ``rtl/weever_ddc.sv``, which the partition's bench also reads. The partition is signed off again on the current RTL.
+- ``levels``: the partition's passing report predates the scan-delay change in ``rtl/weever_ddc.sv``, which the partition's bench also reads. The partition then gave SIGNOFF PASS again on the current RTL with the same figures, and ``signoff run --only levels`` on the top passes.
 - ``record``: no row is written until the top is clean.
 
 The project's checks on the same layout:
