@@ -56,3 +56,43 @@ One row for each run that decided something. Setup is the worst slack at the slo
      -
      - 274,524 um2
      - detailed routing started
+   * - 04
+     - ddc_channel
+     - GDS and sign-off, two runs
+     - +0.135 ns
+     - 0
+     - +0.101 ns
+     - 0
+     - 0
+     - 278,304 um2
+     - electrical: 194, then 1 SRAM pin over the slew limit
+   * - 05
+     - ddc_channel
+     - sign-off
+     - +0.070 ns
+     - 0
+     - +0.006 ns
+     - 0
+     - 0
+     - 279,258 um2
+     - SIGNOFF PASS
+   * - 06
+     - weever_ddc
+     - GDS, first sign-off (partial)
+     - +0.361 ns
+     - 0
+     - -0.214 ns (slow)
+     - 0
+     - not run
+     - 312,641 um2
+     - SRAM clock pins on the wrong tree, rebuilt
+   * - 07
+     - weever_ddc
+     - GDS and sign-off
+     - +0.279 ns
+     - 0
+     - -0.872 ns (shift, slow)
+     - 0
+     - 0
+     - 309,709 um2
+     - not signed off: hold, slew, clock slew, antennas, skew
