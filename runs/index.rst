@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Setup is the worst slack at the slow corner and hold the worst at the fast corner, both of the stage's own timing (ideal clocks before the tree, estimated wires before routing). Area is standard-cell area without fill.
+One row for each run that decided something. Setup is the worst slack at the slow corner and hold the worst at the fast corner unless the cell names another, both of the stage's own timing (ideal clocks before the tree, estimated wires before routing). Area is standard-cell area without fill.
 
 .. list-table::
    :header-rows: 1
