@@ -147,7 +147,7 @@ route-top: $(TOP)/5_2_route.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/weever_ddc/cts.tcl flow/scripts/clock_macros.tcl flow/scripts/reports.tcl $(TOP_SDC)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/weever_ddc/cts.tcl flow/scripts/clock_macros.tcl flow/scripts/clock_balance.tcl flow/scripts/reports.tcl $(TOP_SDC)
 	$(call stage,weever_ddc,cts,THREADS=$(PNR_THREADS))
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/weever_ddc/grt.tcl
@@ -214,22 +214,24 @@ CHECKS_OUT = build/checks
 LEVEL_SPEF = --spef slow=$(TOP)/6_final_slow.spef --spef typ=$(TOP)/6_final_typ.spef --spef fast=$(TOP)/6_final_fast.spef
 BLOCK_SPEF = --block ddc_channel=$(CHAN)/6_final.v --block-spef ddc_channel:slow=$(CHAN)/6_final_slow.spef \
              --block-spef ddc_channel:typ=$(CHAN)/6_final_typ.spef --block-spef ddc_channel:fast=$(CHAN)/6_final_fast.spef
-TOP_SDC    = --sdc func=flow/sdc/weever_ddc_func.sdc --sdc shift=flow/sdc/weever_ddc_shift.sdc
+# Flat, the partitions' own constraints are not loaded, so their internal
+# exceptions come from a file of their own.
+FLAT_SDC   = --sdc func=flow/sdc/weever_ddc_func.sdc,flow/sdc/weever_ddc_flat.sdc --sdc shift=flow/sdc/weever_ddc_shift.sdc
 
 check-hold-area:
 	HOLD_LEVELS="ddc_channel=$(CHAN)/6_final.odb weever_ddc=$(TOP)/6_final.odb" \
 	    $(OPENROAD) -exit -no_init checks/hold_buffer_area.tcl
 
 check-clock-tree:
-	python3 checks/clock_tree.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(TOP_SDC) \
+	python3 checks/clock_tree.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
 	    --out $(CHECKS_OUT)/clock_tree
 
 check-flat-timing:
-	python3 checks/flat_timing.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(TOP_SDC) \
+	python3 checks/flat_timing.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
 	    --out $(CHECKS_OUT)/flat_timing
 
 check-hold-report:
-	python3 checks/hold_report.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(TOP_SDC) \
+	python3 checks/hold_report.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
 	    --odb weever_ddc=$(TOP)/6_final.odb --odb ddc_channel=$(CHAN)/6_final.odb --out $(CHECKS_OUT)/hold_report
 
 check-scan-chan:

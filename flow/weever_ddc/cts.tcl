@@ -10,11 +10,14 @@ set block [ord::get_db_block]
 # The smp_clk mux stands at the pin on the notch, 2 mm from the left leg
 # where most of the top's registers are, and a stock tree over the whole L
 # comes out 1.4 ns wide and past 3 ns deep. The top's registers are
-# therefore split into two taps, the left leg and the strip above the
-# partitions, each reached by a trunk of its own and given its own tree.
-# The partitions and the packet buffer macros come off the trees first:
-# the partitions get a trunk of their own below, and the macros join the
-# register trees afterwards, like the rings inside the partition.
+# therefore split into three taps, the left leg and the strips below and
+# above the partitions, each reached by a trunk of its own and given its
+# own tree. One tap for both strips put a tree buffer above the partitions
+# that drove leaves below them across the channel, 0.3 ns edges and 0.5 ns
+# of skew in the routed run. The partitions and the packet buffer macros
+# come off the trees first: the partitions get a trunk of their own below,
+# and the macros join the register trees afterwards, like the rings inside
+# the partition.
 clock_split_inverters 8
 set buffers [clock_macros_detach RM_IHPSG13_2P_* {A_CLK B_CLK}]
 set partitions [clock_macros_detach ddc_channel {smp_clk}]
@@ -22,29 +25,34 @@ set partitions [clock_macros_detach ddc_channel {smp_clk}]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set leg [expr {round(870.0 * $micron)}]
+set channels [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "ddc_channel" ? [list [[$inst getBBox] xMin] $inst] : [continue]}}]]
+set sorted [lmap pair $channels {lindex $pair 1}]
+set middle [expr {([[[lindex $sorted 0] getBBox] yMin] + [[[lindex $sorted 0] getBBox] yMax]) / 2}]
 set root [[[$block findInst u_smp_clk_mux.u_mux] findITerm X] getNet]
 set taps {}
 foreach {name box} [list \
         clktap_leg [list [$die xMin] [$die yMin] $leg [$die yMax]] \
-        clktap_strip [list $leg [$die yMin] [$die xMax] [$die yMax]]] {
+        clktap_below [list $leg [$die yMin] [$die xMax] $middle] \
+        clktap_above [list $leg $middle [$die xMax] [$die yMax]]] {
     set tap [clock_tap $root $name $box]
     if {[llength $tap]} {
         lappend taps $tap
     }
 }
+
 # The leg's trunk runs along the strip below the partitions and up into the
-# leg. The strip tap's trunk crosses to the strip above through the channel
-# between the two partitions nearest to it, as one wire on the channel's
-# free tracks.
-set tap_starts {}
+# leg, and the trunk below stays in that strip. The trunk above crosses
+# through the channel between the two partitions nearest to its tap, as
+# one wire on the channel's free tracks.
+set tap_starts [dict create]
 foreach tap $taps {
     lassign $tap input output
-    if {[[$input getInst] getName] eq "clktap_leg"} {
-        lappend tap_starts [clock_trunk $root [list $input] sg13g2_buf_16 300]
+    set name [[$input getInst] getName]
+    if {$name ne "clktap_above"} {
+        dict set tap_starts $name [clock_trunk $root [list $input] sg13g2_buf_16 300]
         continue
     }
-    set sorted [lmap pair [lsort -integer -index 0 [lmap inst [$block getInsts] {
-        expr {[[$inst getMaster] getName] eq "ddc_channel" ? [list [[$inst getBBox] xMin] $inst] : [continue]}}]] {lindex $pair 1}]
     lassign [pin_center $input] tap_x tap_y
     lassign [pin_center [$root getFirstOutput]] root_x root_y
     set best ""
@@ -55,7 +63,7 @@ foreach tap $taps {
             set above [expr {[[$left getBBox] yMax] + 20 * $micron}]
         }
     }
-    lappend tap_starts [clock_trunk $root [list $input] sg13g2_buf_16 300 [list [list $best $root_y] [list $best $above]]]
+    dict set tap_starts $name [clock_trunk $root [list $input] sg13g2_buf_16 300 [list [list $best $root_y] [list $best $above]]]
 }
 
 # The clock gates of a tap move to a buffer of their own beside it, so
@@ -128,36 +136,52 @@ regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> latest
 set inside [expr {($earliest + $latest) / 2}]
 
-set padding 0
-for {set round 0} {$round < 5} {incr round} {
+# BALANCING
+# First the taps, each padded at its trunk's start to the latest tap's
+# mean, then every leaf to within 0.3 ns of the latest leaf of its clock,
+# then the partitions' trunks, each to the top's mean less the
+# partition's own insertion.
+source flow/scripts/clock_balance.tcl
+set clock_pads 0
+for {set round 0} {$round < 10} {incr round} {
     set figures [clock_arrivals 4_cts_round$round]
-    set times [lmap item [dict get $figures "slow smp_clk"] {lindex $item 0}]
-    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $inside}]
-    set changed 0
 
-    # The strip tap is padded to the leg tap's mean, or the other way round.
-    set groups [dict create clktap_leg {} clktap_strip {}]
+    set groups [dict create]
     foreach item [dict get $figures "slow smp_clk"] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $item 1]]]]
-        set group [expr {[lindex [$inst getLocation] 0] < $leg ? "clktap_leg" : "clktap_strip"}]
+        lassign [$inst getLocation] x y
+        set group [expr {$x < $leg ? "clktap_leg" : ($y < $middle ? "clktap_below" : "clktap_above")}]
         dict lappend groups $group [lindex $item 0]
     }
-    set means {}
-    foreach group {clktap_leg clktap_strip} {
-        set values [dict get $groups $group]
-        lappend means [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}]
+    set means [dict create]
+    dict for {group values} $groups {
+        dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "CLOCK round $round $group mean %.3f ns" [dict get $means $group]]
     }
-    lassign $means leg_mean strip_mean
-    puts [format "CLOCK round $round leg tap mean %.3f ns, strip tap mean %.3f ns" $leg_mean $strip_mean]
-    if {[llength $tap_starts] == 2 && abs($leg_mean - $strip_mean) > 0.12} {
-        set early [expr {$leg_mean < $strip_mean ? 0 : 1}]
-        for {set i 0} {$i < int(abs($leg_mean - $strip_mean) / 0.12)} {incr i} {
-            clock_trunk_pad [lindex $tap_starts $early] sg13g2_buf_4 [incr padding]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set changed 0
+    dict for {group mean} $means {
+        for {set i 0} {$i < int(($latest - $mean) / 0.12)} {incr i} {
+            clock_trunk_pad [dict get $tap_starts $group] sg13g2_buf_4 [incr clock_pads]
+            set changed 1
         }
-        set changed 1
+    }
+    if {$changed} {
         estimate_parasitics -placement
         continue
     }
+
+    if {[clock_balance_leaves $figures slow {smp_clk hclk rd_clk} 0.3 0.15 sg13g2_buf_2] > 0} {
+        estimate_parasitics -placement
+        continue
+    }
+
+    # Routed, run 07 put the partitions' registers 0.24 ns after the top's
+    # mean where placement estimates had them level, since the estimate
+    # overstates the top's trees more than the partitions' trunk. The
+    # target is therefore 0.2 ns earlier.
+    set times [lmap item [dict get $figures "slow smp_clk"] {lindex $item 0}]
+    set target [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $inside - 0.2}]
     foreach start $starts pair $partitions {
         set pin [lindex $pair 0]
         set name "[[$pin getInst] getName]/smp_clk"
@@ -174,7 +198,7 @@ for {set round 0} {$round < 5} {incr round} {
         set missing [expr {int(floor(($target - $arrival) / 0.12))}]
         puts [format "CLOCK round $round $name at %.3f ns, target %.3f ns, %d buffers to add" $arrival $target [expr {max(0, $missing)}]]
         for {set i 0} {$i < $missing} {incr i} {
-            clock_trunk_pad $start sg13g2_buf_4 [incr padding]
+            clock_trunk_pad $start sg13g2_buf_4 [incr clock_pads]
             set changed 1
         }
     }
@@ -183,13 +207,64 @@ for {set round 0} {$round < 5} {incr round} {
 }
 clock_arrivals 4_cts_tree
 
+# SCAN CLOCK DELAYS
+# In shift, the hclk registers came out 0.88 ns after the mean of all
+# registers at slow and 0.36 ns after it at fast, against a window of
+# 0.8 ns, and the rd_clk registers 0.6 and 0.24 ns after it. Two of the
+# six hclk delay stages are therefore trimmed to the shortest delay cell
+# (0.38 ns less each at slow, 0.17 ns at fast), and one of the three rd_clk
+# stages to the middle one (0.3 and 0.13 ns less).
+foreach {stage master} {
+        u_hclk_scan_delay.g_stage[0].u_delay sg13g2_dlygate4sd1_1
+        u_hclk_scan_delay.g_stage[1].u_delay sg13g2_dlygate4sd1_1
+        u_rd_clk_scan_delay.g_stage[0].u_delay sg13g2_dlygate4sd2_1} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $stage]]
+    if {$inst eq "NULL"} {
+        error "no scan clock delay stage $stage"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+}
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 
-# Hold delay cells ahead of the packet buffer macros drive slow edges, so
-# slew is repaired again with a margin, as in the partition.
+# PACKET BUFFER PINS
+# Routed, the packet buffer's address and data inputs saw edges of up to
+# 2.4 ns against their 0.595 ns limit, where hold delay cells and long
+# runs drove them. Every macro input that a cell drives, the clocks aside,
+# gets a buffer of its own just outside the macro's 20 um halo, under the
+# pin, as in the partition.
+set count 0
+foreach inst [$block getInsts] {
+    if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
+    set bottom [[$inst getBBox] yMin]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "macro_input_[incr count]"]
+        lassign [pin_center $iterm] x y
+        $buffer setLocation $x [expr {$bottom - 26 * $micron}]
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block "macro_input_${count}_net"]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $iterm connect $branch
+    }
+}
+puts "MACRO $count macro inputs buffered beside their pins"
+
+# Hold delay cells and the new buffers change the loads, so slew is
+# repaired again with a margin. scan_mode is released for it, because
+# repair leaves a constant net alone, and this one runs to the three clock
+# muxes, 2 mm apart.
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 30
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 global_connect
 check_placement -verbose

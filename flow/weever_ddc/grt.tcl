@@ -64,11 +64,16 @@ global_route -congestion_iterations 100 -congestion_report_file $build/5_1_conge
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement
 
-# HOLD
+# SLEW AND HOLD
 # With routed wires the rd_clk tree spread to 1.3 ns and the packet buffer
-# inputs and the reader's FIFO lost up to 0.82 ns of hold, so hold is
-# repaired again here and the moved cells' nets are routed again.
+# inputs and the reader's FIFO lost up to 0.82 ns of hold, and long nets
+# such as scan_mode and the partitions' configuration bus broke the slew
+# limit, so both are repaired again here and the moved cells' nets are
+# routed again.
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 30
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement
