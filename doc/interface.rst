@@ -478,3 +478,21 @@ The packet buffer's pointers, their synchronizers, the end-address queue, the se
      - ``BRIDGE_STATUS`` bit 0 reads 0 for the first two hclk cycles after the release, and an access from 0x010 up in those cycles ends with ERROR. The AHB slave and the bridge's hclk side return to reset, and the bridge's smp_clk side clears its request. A write already passed to the smp_clk domain when the clear arrives completes whole, and otherwise it has no effect. Software must treat its outcome as unknown. Registers of the smp_clk domain keep their values.
 
 ``rd_valid`` stays low until both ``smp_rst_n`` and ``rd_rst_n`` are released and the island is clear. No port accepts a transfer while the logic behind it is in reset: the AHB slave answers only once ``hresetn`` is high, and ``rd_ready`` is ignored while ``rd_valid`` is low.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit 4a270f9. A later change needs a reason from a report, a review finding or a failing test, and names it in its commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die outline
+     - Die area
+   * - ``ddc_channel``
+     - rectangle, 943.20 x 869.40 um
+     - 0.820 mm2
+   * - ``weever_ddc``
+     - L, 4,807.60 x 1,400.32 um less a notch of 3,957.60 x 430.92 um at the lower right
+     - 5.027 mm2
