@@ -53,7 +53,8 @@ proc clock_balance_leaves {figures scene clocks window step master} {
         dict for {leaf arrival} $arrivals {
             set count [expr {int(($latest - $window - $arrival) / $step)}]
             for {set i 0} {$i < $count} {incr i} {
-                clock_trunk_pad $leaf $master [incr clock_pads]
+                while {[[ord::get_db_block] findInst "[$leaf getName]_pad[incr clock_pads]"] ne "NULL"} {}
+                clock_trunk_pad $leaf $master $clock_pads
                 incr added
             }
             if {$count > 0} {
@@ -63,4 +64,40 @@ proc clock_balance_leaves {figures scene clocks window step master} {
         puts [format "CLOCK $clock %d leaves, latest at %.3f ns, %d leaves padded" [dict size $arrivals] $latest $padded]
     }
     return $added
+}
+
+# STRAGGLERS
+# The tree builder hangs a few registers straight on a net between tree
+# levels, up to 600 um from its buffer, where they saw 0.3 ns clock edges.
+# Each register that far from a buffer that also drives tree buffers gets
+# a leaf buffer of its own beside it.
+proc clock_adopt_stragglers {reach master} {
+    set block [ord::get_db_block]
+    set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} continue
+        set loads [lmap iterm [$net getITerms] {expr {$iterm ne $driver ? $iterm : [continue]}}]
+        if {![llength [lmap iterm $loads {expr {[string match "clkbuf_*" [[$iterm getInst] getName]] ? 1 : [continue]}}]]} continue
+        lassign [pin_center $driver] dx dy
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[string match "clkbuf_*" [$inst getName]] || [string match "clkload*" [$inst getName]]} continue
+            lassign [pin_center $iterm] x y
+            if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_straggler_[incr count]"]
+            $buffer setLocation {*}[$inst getLocation]
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block "clkbuf_straggler_${count}_clock"]
+            $branch setSigType CLOCK
+            $iterm disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $iterm connect $branch
+        }
+    }
+    puts "CLOCK $count registers far from their tree buffer get a leaf of their own"
+    return $count
 }

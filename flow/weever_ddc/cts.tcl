@@ -42,14 +42,21 @@ foreach {name box} [list \
 }
 
 # The leg's trunk runs along the strip below the partitions and up into the
-# leg, and the trunk below stays in that strip. The trunk above crosses
+# leg, and the trunk below stays in that strip. The leg's tap is the latest,
+# and every other trunk is padded to it, so its trunk sets the insertion.
+# At a buffer every 300 um it took 1.17 ns at slow in run 08, nearly all
+# of it in the buffers, so it has one every 600 um. The trunk above crosses
 # through the channel between the two partitions nearest to its tap, as
 # one wire on the channel's free tracks.
 set tap_starts [dict create]
 foreach tap $taps {
     lassign $tap input output
     set name [[$input getInst] getName]
-    if {$name ne "clktap_above"} {
+    if {$name eq "clktap_leg"} {
+        dict set tap_starts $name [clock_trunk $root [list $input] sg13g2_buf_16 600]
+        continue
+    }
+    if {$name eq "clktap_below"} {
         dict set tap_starts $name [clock_trunk $root [list $input] sg13g2_buf_16 300]
         continue
     }
@@ -105,6 +112,8 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg1
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 250 -apply_ndr none
 clock_macros_attach $buffers
+source flow/scripts/clock_balance.tcl
+clock_adopt_stragglers 150 sg13g2_buf_4
 
 # SCAN CLOCK TRUNK
 # In shift, scan_clk reaches the smp_clk mux at the notch from its pin in
@@ -141,7 +150,6 @@ set inside [expr {($earliest + $latest) / 2}]
 # mean, then every leaf to within 0.3 ns of the latest leaf of its clock,
 # then the partitions' trunks, each to the top's mean less the
 # partition's own insertion.
-source flow/scripts/clock_balance.tcl
 set clock_pads 0
 for {set round 0} {$round < 10} {incr round} {
     set figures [clock_arrivals 4_cts_round$round]
@@ -208,16 +216,20 @@ for {set round 0} {$round < 10} {incr round} {
 clock_arrivals 4_cts_tree
 
 # SCAN CLOCK DELAYS
-# In shift, the hclk registers came out 0.88 ns after the mean of all
-# registers at slow and 0.36 ns after it at fast, against a window of
-# 0.8 ns, and the rd_clk registers 0.6 and 0.24 ns after it. Two of the
-# six hclk delay stages are therefore trimmed to the shortest delay cell
-# (0.38 ns less each at slow, 0.17 ns at fast), and one of the three rd_clk
-# stages to the middle one (0.3 and 0.13 ns less).
+# In shift, with every stage at the longest delay cell and the leg's trunk
+# at 300 um, the hclk registers came out 0.88 ns after the mean of all
+# registers at slow and 0.36 ns at fast, against a window of 0.8 ns, and
+# the rd_clk registers 0.6 and 0.24 ns after it. The shorter leg trunk
+# moves the smp_clk registers about 0.3 ns earlier again. Two of the six
+# hclk stages are therefore trimmed to the shortest delay cell (0.38 ns
+# less each at slow, 0.17 ns at fast) and a third to the middle one (0.3
+# and 0.13 ns less), and two of the three rd_clk stages to the middle one.
 foreach {stage master} {
         u_hclk_scan_delay.g_stage[0].u_delay sg13g2_dlygate4sd1_1
         u_hclk_scan_delay.g_stage[1].u_delay sg13g2_dlygate4sd1_1
-        u_rd_clk_scan_delay.g_stage[0].u_delay sg13g2_dlygate4sd2_1} {
+        u_hclk_scan_delay.g_stage[2].u_delay sg13g2_dlygate4sd2_1
+        u_rd_clk_scan_delay.g_stage[0].u_delay sg13g2_dlygate4sd2_1
+        u_rd_clk_scan_delay.g_stage[1].u_delay sg13g2_dlygate4sd2_1} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $stage]]
     if {$inst eq "NULL"} {
         error "no scan clock delay stage $stage"

@@ -69,10 +69,14 @@ check_placement
 # inputs and the reader's FIFO lost up to 0.82 ns of hold, and long nets
 # such as scan_mode and the partitions' configuration bus broke the slew
 # limit, so both are repaired again here and the moved cells' nets are
-# routed again.
+# routed again. The scan_clk pin's net is no clock in this mode, and with
+# the antenna diodes on it repair took it for a fanout of nine and put a
+# buf_1 into the scan clock (1 ns at slow in run 08), so it is kept out.
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_mode]
+set_dont_touch [get_nets scan_clk]
 repair_design -slew_margin 20 -cap_margin 30
+unset_dont_touch [get_nets scan_clk]
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
