@@ -11,22 +11,24 @@ ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_H
 SYNTH = $(BUILD)/orfs/results/ihp-sg13g2
 
 # Each stage runs in its own openroad session and leaves its database in
-# build/flow/LEVEL. A stage fails on any Tcl error, and on a constraint that
-# matched nothing, which openroad reports only as a warning.
+# build/flow/LEVEL, with its log beside it (named by the fourth argument
+# where a stage runs more than once). A stage fails on any Tcl error, and
+# on a constraint that matched nothing, which openroad reports only as a
+# warning.
 define stage
 	@mkdir -p $(BUILD)/$(1)
-	$(3) LEVEL=$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(2).log; \
+	$(3) LEVEL=$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/$(or $(4),$(2)).log; \
 	    test $${PIPESTATUS[0]} -eq 0
-	@! grep -E "STA-[0-9]+\].*(not found|no valid objects)" $(BUILD)/$(1)/$(2).log
-	@! grep -E "^Error" $(BUILD)/$(1)/$(2).log
+	@! grep -E "STA-[0-9]+\].*(not found|no valid objects)" $(BUILD)/$(1)/$(or $(4),$(2)).log
+	@! grep -E "^Error" $(BUILD)/$(1)/$(or $(4),$(2)).log
 endef
 
 SHELL = /bin/bash
 
 .PHONY: synth-chan floorplan-chan pins-chan macros-chan pdn-chan place-chan abstract-chan \
-        cts-chan grt-chan route-chan final-chan gds-chan views-chan \
+        cts-chan grt-chan route-chan eco-chan final-chan gds-chan views-chan \
         synth-top floorplan-top pins-top macros-top pdn-top place-top \
-        cts-top grt-top route-top final-top gds-top \
+        cts-top grt-top route-top eco-top final-top gds-top \
         check-floorplan check-floorplan-bad early-chan early-top ci-flow scan cts route eco signoff clean-flow
 
 # PARTITION
@@ -76,6 +78,7 @@ CHAN_SDC     = flow/sdc/ddc_channel_func.sdc flow/sdc/ddc_channel_shift.sdc
 cts-chan: $(CHAN)/4_cts.odb
 grt-chan: $(CHAN)/5_1_grt.odb
 route-chan: $(CHAN)/5_2_route.odb
+eco-chan: $(CHAN)/5_3_eco.odb
 final-chan: $(CHAN)/6_final.odb
 gds-chan: $(CHAN)/6_final.gds
 views-chan: $(CHAN)/views/ddc_channel.lef
@@ -89,7 +92,16 @@ $(CHAN)/5_1_grt.odb: $(CHAN)/4_cts.odb flow/ddc_channel/grt.tcl
 $(CHAN)/5_2_route.odb: $(CHAN)/5_1_grt.odb flow/ddc_channel/route.tcl flow/scripts/route.tcl
 	$(call stage,ddc_channel,route,THREADS=$(PNR_THREADS))
 
-$(CHAN)/6_final.odb: $(CHAN)/5_2_route.odb flow/ddc_channel/finish.tcl flow/scripts/finish.tcl
+# The hold ECO runs once a mode, since OpenSTA holds one mode a session,
+# and func is judged again after shift's changes.
+ECO_STAGE = flow/scripts/eco.tcl flow/scripts/clock_balance.tcl flow/scripts/reports.tcl
+
+$(CHAN)/5_3_eco.odb: $(CHAN)/5_2_route.odb flow/ddc_channel/eco.tcl $(ECO_STAGE) $(CHAN_SDC)
+	$(call stage,ddc_channel,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_OUT=$(CHAN)/5_3_eco_func.odb,eco_func)
+	$(call stage,ddc_channel,eco,THREADS=$(PNR_THREADS) ECO_MODE=shift ECO_IN=$(CHAN)/5_3_eco_func.odb ECO_OUT=$(CHAN)/5_3_eco_shift.odb,eco_shift)
+	$(call stage,ddc_channel,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_IN=$(CHAN)/5_3_eco_shift.odb,eco)
+
+$(CHAN)/6_final.odb: $(CHAN)/5_3_eco.odb flow/ddc_channel/finish.tcl flow/scripts/finish.tcl
 	$(call stage,ddc_channel,finish,THREADS=$(PNR_THREADS))
 
 $(CHAN)/6_final.gds: $(CHAN)/6_final.odb flow/scripts/stream.py
@@ -144,6 +156,7 @@ TOP_SDC = flow/sdc/weever_ddc_func.sdc flow/sdc/weever_ddc_shift.sdc
 cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
@@ -156,7 +169,12 @@ $(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/weever_ddc/grt.tcl
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/weever_ddc/route.tcl flow/scripts/route.tcl
 	$(call stage,weever_ddc,route,THREADS=$(PNR_THREADS))
 
-$(TOP)/6_final.odb: $(TOP)/5_2_route.odb flow/weever_ddc/finish.tcl flow/scripts/finish.tcl
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/weever_ddc/eco.tcl $(ECO_STAGE) $(TOP_SDC)
+	$(call stage,weever_ddc,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_OUT=$(TOP)/5_3_eco_func.odb,eco_func)
+	$(call stage,weever_ddc,eco,THREADS=$(PNR_THREADS) ECO_MODE=shift ECO_IN=$(TOP)/5_3_eco_func.odb ECO_OUT=$(TOP)/5_3_eco_shift.odb,eco_shift)
+	$(call stage,weever_ddc,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_IN=$(TOP)/5_3_eco_shift.odb,eco)
+
+$(TOP)/6_final.odb: $(TOP)/5_3_eco.odb flow/weever_ddc/finish.tcl flow/scripts/finish.tcl
 	$(call stage,weever_ddc,finish,THREADS=$(PNR_THREADS))
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHAN)/6_final.gds flow/scripts/stream.py
@@ -191,8 +209,7 @@ scan: place-chan place-top
 cts: cts-chan cts-top
 route: route-chan route-top
 
-eco:
-	@echo "no ECO is defined" >&2; exit 1
+eco: eco-chan eco-top
 
 # SIGN-OFF
 # Both levels to GDS, then the command on each level, the partition first

@@ -1,7 +1,10 @@
 # FINAL DATABASE
 # The database and DEF are written before extraction, which drops the
 # router's patches.
-read_db $build/5_2_route.odb
+if {![info exists routed]} {
+    set routed $build/5_2_route.odb
+}
+read_db $routed
 global_connect
 write_db $build/6_final.odb
 write_def $build/6_final.def
@@ -10,14 +13,15 @@ write_verilog -include_pwr_gnd $build/6_final_pg.v
 
 # PARASITICS
 # The kit's extraction rules are nominal. The slow and fast corners take
-# them 11% up and down, as sign-off's own extraction does.
+# them 11% up and down, as sign-off's own extraction does. adjust_rc
+# scales by the ratio to the factor before it, even after a fresh
+# extraction, so the factor goes back to 1 after each corner.
 define_process_corner -ext_model_index 0 nominal
 foreach {view factor} {slow 1.11 typ 1.0 fast 0.89} {
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    if {$factor != 1.0} {
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    }
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
     write_spef $build/6_final_$view.spef
+    adjust_rc -res_factor 1 -cc_factor 1 -gndc_factor 1
 }
 
 # ROUTED TIMING

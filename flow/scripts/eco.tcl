@@ -1,0 +1,266 @@
+set corners {slow fast}
+source flow/scripts/open.tcl
+
+# MODE
+# OpenSTA holds one mode a session, so each run repairs the mode named by
+# ECO_MODE and reads the database of the run before.
+set mode func
+if {[info exists ::env(ECO_MODE)]} {
+    set mode $::env(ECO_MODE)
+}
+set input $build/5_2_route.odb
+if {[info exists ::env(ECO_IN)]} {
+    set input $::env(ECO_IN)
+}
+set output $build/5_3_eco.odb
+if {[info exists ::env(ECO_OUT)]} {
+    set output $::env(ECO_OUT)
+}
+read_db $input
+source flow/scripts/parasitics.tcl
+
+# Parasitics and reports go beside the output database.
+set build [file dirname $output]
+set stage [file rootname [file tail $output]]
+set block [ord::get_db_block]
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# EXTRACTED PARASITICS
+# The kit's rules are nominal, so slow and fast take them 11% up and down,
+# as in the final stage. Extraction rewrites the wires it reads, which drops
+# the router's patches and leaves bent segments that the detailed router
+# refuses (DRT-1010), so every wire is copied before and put back after.
+define_process_corner -ext_model_index 0 nominal
+proc extract_corners {name} {
+    global platform build block
+    set saved {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        lappend saved $net $copy
+    }
+    foreach {view factor} {slow 1.11 fast 0.89} {
+        extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        write_spef $build/${name}_$view.spef
+
+        # adjust_rc applies its factor over the previous one, even after a
+        # fresh extraction, so the factor goes back to 1 for the next corner.
+        adjust_rc -res_factor 1 -cc_factor 1 -gndc_factor 1
+    }
+    foreach {net copy} $saved {
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+    }
+    foreach view {slow fast} {
+        read_spef -corner $view $build/${name}_$view.spef
+    }
+}
+
+set ::clock_tree_built 1
+read_sdc flow/sdc/${level}_$mode.sdc
+extract_corners ${stage}_before
+source flow/scripts/reports.tcl
+timing_reports ${stage}_before
+
+# CHANGE TRACKING
+# Every cell's master, and every signal net's pins with their cells' places,
+# so that the cells to legalise and the nets to route again are found by
+# comparison after an edit.
+proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [[$inst getMaster] getName]
+    }
+    return $state
+}
+
+proc net_state {} {
+    set state {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set state [$net getName] [lsort $pins]
+    }
+    return $state
+}
+
+# LEGALISE AND ROUTE
+# Cells that the edit left as they were are locked, so only new and resized
+# cells move. Nets whose pins changed or moved lose their wires and are
+# routed again within the incremental global route that the edit opened.
+proc legalise_and_route {cells nets} {
+    global block fill_cells
+    set locked {}
+    set added 0
+    set resized 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name]} {
+            incr added
+            continue
+        }
+        if {[dict get $cells $name] ne [[$inst getMaster] getName]} {
+            incr resized
+            continue
+        }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+
+    set changed {}
+    dict for {name pins} [net_state] {
+        if {[dict exists $nets $name] && [dict get $nets $name] eq $pins} continue
+        set net [$block findNet $name]
+        lappend changed $net
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "ECO $added cells added, $resized resized, [llength $changed] nets to route again"
+    if {[llength $changed]} {
+        route_detailed
+    }
+}
+
+# An ECO's detailed route can stop with DRT-1231 on nets that were not
+# touched. Their wires are destroyed as well and the route is run again.
+proc route_detailed {} {
+    global block build stage
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $build/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![string match "*DRT-1231*" $message$log]} {
+            error $message
+        }
+        set nets {}
+        foreach line [split $log "\n"] {
+            if {![string match "*DRT-1231*" $line]} continue
+            foreach word [split $line] {
+                set word [string trim $word {.,:;'"()}]
+                set net [$block findNet $word]
+                if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name term]} {
+                    set inst [$block findInst $inst_name]
+                    if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
+                        set net [[$inst findITerm $term] getNet]
+                    }
+                }
+                if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
+                    lappend nets $net
+                }
+            }
+        }
+        if {![llength $nets]} {
+            error "DRT-1231 named no net with wires: $message"
+        }
+        puts "ECO routing again after destroying the wires of [llength [lsort -unique $nets]] nets"
+        foreach net [lsort -unique $nets] {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    error "detailed_route failed three times with DRT-1231"
+}
+
+# REPAIR
+remove_fillers
+set cells [cell_state]
+set nets [net_state]
+global_route -start_incremental
+
+# CLOCKS
+# The top's trees were balanced on estimated wires, and routed they
+# differ, rd_clk most (0.44 ns of skew estimated, 0.90 ns at global route).
+# In func, with the extracted wires, every leaf more than 0.3 ns before
+# the latest leaf of its clock is padded. The partition's tree is left as
+# it is.
+if {$level eq "weever_ddc" && $mode eq "func"} {
+    source flow/scripts/clock_macros.tcl
+    source flow/scripts/clock_balance.tcl
+    clock_balance_leaves [clock_arrivals ${stage}_clocks] slow {smp_clk hclk rd_clk} 0.3 0.15 sg13g2_buf_2
+}
+
+# Routing leaves slow edges on long nets, worst at the packet buffer pins.
+# The top's scan_clk pin net is no clock in func, and repair would buffer
+# it for the antenna diodes on it.
+set scan_clock [get_nets -quiet scan_clk]
+if {[llength $scan_clock]} {
+    set_dont_touch $scan_clock
+}
+repair_design -slew_margin 20 -cap_margin 30
+if {[llength $scan_clock]} {
+    unset_dont_touch $scan_clock
+}
+
+# The margin covers the change from extracted to rerouted wires, which
+# 0.03 ns did not.
+set hold_margin 0.1
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# repair_timing can leave a few endpoints short (RSZ-0064). Each one under
+# half the margin gets a delay cell right at the pin, where setup has room
+# for it. find_timing_paths crashes on its path ends here, so the endpoints
+# are read pin by pin.
+set macros [concat [get_cells -filter "ref_name =~ RM_IHPSG13_*"] [get_cells -filter "ref_name == ddc_channel"]]
+set endpoints [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction == input"]]
+set micron [$block getDbUnitsPerMicron]
+set mended 0
+for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach pin $endpoints {
+        if {[get_property $pin slack_min] < $hold_margin / 2 && [get_property $pin slack_max] > 1.5} {
+            lappend short $pin
+        }
+    }
+    if {![llength $short]} break
+    foreach pin $short {
+        set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {expr {$value / double($micron)}}]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
+            -buffer_name hold_mend -net_name hold_mend_net
+        incr mended
+    }
+}
+puts "ECO $mended delay cells put at endpoints that repair_timing left"
+
+legalise_and_route $cells $nets
+
+# ANTENNAS
+# Rerouted nets can break the ratio again, so diodes are added and routed
+# in up to three rounds.
+for {set round 0} {$round < 3} {incr round} {
+    set violations [check_antennas -report_file $build/${stage}_antenna.rpt]
+    if {$violations == 0} break
+    remove_fillers
+    set cells [cell_state]
+    set nets [net_state]
+    global_route -start_incremental
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    legalise_and_route $cells $nets
+}
+set violations [check_antennas -report_file $build/${stage}_antenna.rpt]
+puts "FIGURE $stage antenna_nets $violations"
+
+global_connect
+write_db $output
+
+# TIMING AFTER
+extract_corners $stage
+timing_reports $stage

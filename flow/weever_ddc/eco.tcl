@@ -1,0 +1,1 @@
+source flow/scripts/eco.tcl
