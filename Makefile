@@ -170,7 +170,7 @@ $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/weever_ddc/route.tcl flow/scripts/
 	$(call stage,weever_ddc,route,THREADS=$(PNR_THREADS))
 
 $(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/weever_ddc/eco.tcl $(ECO_STAGE) $(TOP_SDC)
-	$(call stage,weever_ddc,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_OUT=$(TOP)/5_3_eco_func.odb,eco_func)
+	$(call stage,weever_ddc,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_CLOCKS=1 ECO_OUT=$(TOP)/5_3_eco_func.odb,eco_func)
 	$(call stage,weever_ddc,eco,THREADS=$(PNR_THREADS) ECO_MODE=shift ECO_IN=$(TOP)/5_3_eco_func.odb ECO_OUT=$(TOP)/5_3_eco_shift.odb,eco_shift)
 	$(call stage,weever_ddc,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_IN=$(TOP)/5_3_eco_shift.odb,eco)
 

@@ -189,23 +189,26 @@ global_route -start_incremental
 # CLOCKS
 # The top's trees were balanced on estimated wires, and routed they
 # differ, rd_clk most (0.44 ns of skew estimated, 0.90 ns at global route).
-# In func, with the extracted wires, every leaf more than 0.3 ns before
-# the latest leaf of its clock is padded. The partition's tree is left as
-# it is.
-if {$level eq "weever_ddc" && $mode eq "func"} {
+# With the extracted wires, every leaf more than 0.3 ns before the latest
+# leaf of its clock is padded. This runs only where ECO_CLOCKS is set, in
+# the first pass, because pads added after the shift pass undid its hold
+# repair (-0.11 ns in shift at fast, run 09).
+if {[info exists ::env(ECO_CLOCKS)] && $::env(ECO_CLOCKS)} {
     source flow/scripts/clock_macros.tcl
     source flow/scripts/clock_balance.tcl
     clock_balance_leaves [clock_arrivals ${stage}_clocks] slow {smp_clk hclk rd_clk} 0.3 0.15 sg13g2_buf_2
 }
 
 # Routing leaves slow edges on long nets, worst at the packet buffer pins.
+# The buffers that repair adds are routed afterwards, and with 20% in hand
+# three of them still broke the limit at the top, so it keeps 30% there.
 # The top's scan_clk pin net is no clock in func, and repair would buffer
 # it for the antenna diodes on it.
 set scan_clock [get_nets -quiet scan_clk]
 if {[llength $scan_clock]} {
     set_dont_touch $scan_clock
 }
-repair_design -slew_margin 20 -cap_margin 30
+repair_design -slew_margin [expr {$level eq "weever_ddc" ? 30 : 20}] -cap_margin 30
 if {[llength $scan_clock]} {
     unset_dont_touch $scan_clock
 }

@@ -223,13 +223,14 @@ clock_arrivals 4_cts_tree
 # moves the smp_clk registers about 0.3 ns earlier again. Two of the six
 # hclk stages are therefore trimmed to the shortest delay cell (0.38 ns
 # less each at slow, 0.17 ns at fast) and a third to the middle one (0.3
-# and 0.13 ns less), and two of the three rd_clk stages to the middle one.
+# and 0.13 ns less), and one of the three rd_clk stages to the middle one.
+# A second rd_clk stage trimmed put the rd_clk registers 0.805 ns before
+# the mean in run 09.
 foreach {stage master} {
         u_hclk_scan_delay.g_stage[0].u_delay sg13g2_dlygate4sd1_1
         u_hclk_scan_delay.g_stage[1].u_delay sg13g2_dlygate4sd1_1
         u_hclk_scan_delay.g_stage[2].u_delay sg13g2_dlygate4sd2_1
-        u_rd_clk_scan_delay.g_stage[0].u_delay sg13g2_dlygate4sd2_1
-        u_rd_clk_scan_delay.g_stage[1].u_delay sg13g2_dlygate4sd2_1} {
+        u_rd_clk_scan_delay.g_stage[0].u_delay sg13g2_dlygate4sd2_1} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $stage]]
     if {$inst eq "NULL"} {
         error "no scan clock delay stage $stage"
