@@ -114,6 +114,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg1
 clock_macros_attach $buffers
 source flow/scripts/clock_balance.tcl
 clock_adopt_stragglers 150 sg13g2_buf_4
+clock_split_wide 8
 
 # SCAN CLOCK TRUNK
 # In shift, scan_clk reaches the smp_clk mux at the notch from its pin in
