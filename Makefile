@@ -219,10 +219,13 @@ eco: eco-chan eco-top
 SIGNOFF_CHECKS ?= check-hold-area check-clock-tree check-flat-timing check-scan-chan check-scan-top \
                   check-channels check-topmetal2 check-reset-x check-hold-report
 
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds-chan views-chan gds-top
 	status=0; \
-	$(SIGNOFF) run signoff/ddc_channel.toml --out build/signoff/ddc_channel -j $(PNR_THREADS) || status=1; \
-	$(SIGNOFF) run signoff/weever_ddc.toml --out build/signoff/weever_ddc -j $(PNR_THREADS) || status=1; \
+	$(SIGNOFF) run signoff/ddc_channel.toml --out build/signoff/ddc_channel -j $(PNR_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/weever_ddc.toml --out build/signoff/weever_ddc -j $(PNR_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

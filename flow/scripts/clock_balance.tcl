@@ -69,12 +69,13 @@ proc clock_balance_leaves {figures scene clocks window step master} {
 # STRAGGLERS
 # The tree builder hangs a few registers straight on a net between tree
 # levels, up to 600 um from its buffer, where they saw 0.3 ns clock edges.
-# Each register that far from a buffer that also drives tree buffers gets
-# a leaf buffer of its own beside it.
+# Each register farther than the reach from a buffer that also drives tree
+# buffers gets a leaf buffer of its own beside it.
 proc clock_adopt_stragglers {reach master} {
     set block [ord::get_db_block]
     set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
     set count 0
+    set index 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
@@ -87,10 +88,12 @@ proc clock_adopt_stragglers {reach master} {
             if {[string match "clkbuf_*" [$inst getName]] || [string match "clkload*" [$inst getName]]} continue
             lassign [pin_center $iterm] x y
             if {abs($x - $dx) + abs($y - $dy) <= $limit} continue
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_straggler_[incr count]"]
+            while {[$block findInst "clkbuf_straggler_[incr index]"] ne "NULL"} {}
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_straggler_$index"]
             $buffer setLocation {*}[$inst getLocation]
             $buffer setPlacementStatus PLACED
-            set branch [odb::dbNet_create $block "clkbuf_straggler_${count}_clock"]
+            set branch [odb::dbNet_create $block "clkbuf_straggler_${index}_clock"]
+            incr count
             $branch setSigType CLOCK
             $iterm disconnect
             [$buffer findITerm A] connect $net

@@ -190,28 +190,68 @@ global_route -start_incremental
 # The top's trees were balanced on estimated wires, and routed they
 # differ, rd_clk most (0.44 ns of skew estimated, 0.90 ns at global route).
 # With the extracted wires, every leaf more than 0.3 ns before the latest
-# leaf of its clock is padded. This runs only where ECO_CLOCKS is set, in
-# the first pass, because pads added after the shift pass undid its hold
-# repair (-0.11 ns in shift at fast, run 09).
+# leaf of its clock is padded. Registers that the tree builder hung on a
+# net between tree levels sit a level early (0.7 ns before the latest top
+# sink in run 10, against a domain window of 0.8 ns), so each first gets
+# a leaf of its own. This runs only where ECO_CLOCKS is set, in the first
+# pass, because pads added after the shift pass undid its hold repair
+# (-0.11 ns in shift at fast, run 09).
 if {[info exists ::env(ECO_CLOCKS)] && $::env(ECO_CLOCKS)} {
     source flow/scripts/clock_macros.tcl
     source flow/scripts/clock_balance.tcl
+    clock_adopt_stragglers 0 sg13g2_buf_4
     clock_balance_leaves [clock_arrivals ${stage}_clocks] slow {smp_clk hclk rd_clk} 0.3 0.15 sg13g2_buf_2
 }
 
 # Routing leaves slow edges on long nets, worst at the packet buffer pins.
-# The buffers that repair adds are routed afterwards, and with 20% in hand
-# three of them still broke the limit at the top, so it keeps 30% there.
 # The top's scan_clk pin net is no clock in func, and repair would buffer
 # it for the antenna diodes on it.
 set scan_clock [get_nets -quiet scan_clk]
 if {[llength $scan_clock]} {
     set_dont_touch $scan_clock
 }
-repair_design -slew_margin [expr {$level eq "weever_ddc" ? 30 : 20}] -cap_margin 30
+repair_design -slew_margin 20 -cap_margin 30
 if {[llength $scan_clock]} {
     unset_dont_touch $scan_clock
 }
+
+# LONG NETS
+# At the top, repair's long-wire buffers cannot stand in the channels
+# between the partitions, which hold no rows, so legalisation leaves some
+# at one end of a 900 um run (a buf_1 driving 445 fF in run 10). Every
+# data buffer of drive 1 or 2 whose net spans more than 600 um becomes an
+# sg13g2_buf_8, ahead of hold repair. With drive 4 and 400 um, 817
+# buffers qualified.
+source flow/scripts/clock_macros.tcl
+set micron [$block getDbUnitsPerMicron]
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach inst [expr {$level eq "weever_ddc" ? [$block getInsts] : {}}] {
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+    if {[string match "clk*" [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [pin_center $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 600 * $micron} {
+        $inst swapMaster $strong
+        incr upsized
+    }
+}
+puts "ECO $upsized buffers on nets over 600 um upsized"
 
 # The margin covers the change from extracted to rerouted wires, which
 # 0.03 ns did not.
