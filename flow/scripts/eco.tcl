@@ -204,16 +204,16 @@ if {[info exists ::env(ECO_CLOCKS)] && $::env(ECO_CLOCKS)} {
 }
 
 # Routing leaves slow edges on long nets, worst at the packet buffer pins.
-# The top's scan_clk pin net is no clock in func, and repair would buffer
-# it for the antenna diodes on it.
-set scan_clock [get_nets -quiet scan_clk]
+# The top's scan_clk pin net and scan-only delays are no clock in func.
+# Repair would buffer the net for the antenna diodes on it, and in run 11
+# it swapped an rd_clk delay stage for an sg13g2_buf_8, which put the
+# rd_clk registers 0.863 ns before the shift mean. Both are held out of
+# repair.
+set scan_clock [concat [get_nets -quiet scan_clk] [get_cells -quiet {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]]
 if {[llength $scan_clock]} {
     set_dont_touch $scan_clock
 }
 repair_design -slew_margin 20 -cap_margin 30
-if {[llength $scan_clock]} {
-    unset_dont_touch $scan_clock
-}
 
 # LONG NETS
 # At the top, repair's long-wire buffers cannot stand in the channels
@@ -282,6 +282,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 puts "ECO $mended delay cells put at endpoints that repair_timing left"
+if {[llength $scan_clock]} {
+    unset_dont_touch $scan_clock
+}
 
 legalise_and_route $cells $nets
 
