@@ -495,4 +495,4 @@ The RTL of both levels is frozen at commit 4a270f9. A later change needs a reaso
      - 0.820 mm2
    * - ``weever_ddc``
      - L, 4,807.60 x 1,400.32 um less a notch of 3,957.60 x 430.92 um at the lower right
-     - 5.027 mm2
+     - 5.027 mm2 (6.732 mm2 bounding box)

@@ -96,3 +96,53 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - 309,709 um2
      - not signed off: hold, slew, clock slew, antennas, skew
+   * - 08
+     - weever_ddc
+     - GDS three times, partial sign-off (08c shown)
+     - +0.116 ns
+     - 0
+     - -0.235 ns (shift, fast)
+     - 0
+     - not run
+     - 314,503 um2
+     - tree reworked, clock check passes; shift hold, slew and antennas open
+   * - 09
+     - both
+     - ECO at both levels, GDS and sign-off
+     - +0.353 ns
+     - 0
+     - -0.107 ns (shift, fast)
+     - 0
+     - 0
+     - 319,899 um2
+     - partition SIGNOFF PASS; top open on shift hold, two slew pins and one clock fanout
+   * - 10
+     - weever_ddc
+     - tree and ECO reworked, GDS, partial sign-off
+     - +0.407 ns
+     - 0
+     - +0.074 ns
+     - 0
+     - not run
+     - 321,666 um2
+     - hold, clock check and flat timing pass; 34 slew and 8 capacitance pins over
+   * - 11
+     - weever_ddc
+     - ECO rerun, GDS, partial sign-off
+     - +0.315 ns
+     - 0
+     - +0.073 ns
+     - 0
+     - not run
+     - 323,611 um2
+     - 4 slew pins; an rd_clk scan delay stage swapped by repair broke the shift window
+   * - 12
+     - both
+     - ECO rerun at the top, GDS and sign-off of both levels
+     - +0.345 ns
+     - 0
+     - +0.067 ns
+     - 0
+     - 0
+     - 322,139 um2
+     - partition SIGNOFF PASS; top open on slew at three pins of one net

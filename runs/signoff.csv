@@ -14,3 +14,18 @@ ddc_channel,setup_slack_ns,0.070104
 ddc_channel,synth_cells,19450
 ddc_channel,timed_endpoints,8383
 ddc_channel,wire_length_um,714956
+weever_ddc,bench_event_cycles,8218
+weever_ddc,bench_trigger_latency,10
+weever_ddc,cell_area_um2,322139
+weever_ddc,core_area_um2,6.63738e+06
+weever_ddc,die_area_um2,6.73218e+06
+weever_ddc,excepted_endpoints,5525
+weever_ddc,exceptions,27
+weever_ddc,hold_slack_ns,0.067049
+weever_ddc,max_delays_ns,61.5
+weever_ddc,period_ns,10
+weever_ddc,power_mw,78.5587
+weever_ddc,setup_slack_ns,0.34514
+weever_ddc,synth_cells,14352
+weever_ddc,timed_endpoints,14566
+weever_ddc,wire_length_um,1.8538e+06
