@@ -8,7 +8,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ## Targets and results
 
-"Bench" is `signoff run --only bench,mutants,coverage` on the RTL. "Partition" and "top" are run 12 (commit 514ba33): the partition through its hold ECO, the top rebuilt from its tree stage, both signed off by `make signoff SIGNOFF_FLAGS=--record`, with the project's checks on the same layout, flat across both levels where the check says so. The figures are in `runs/signoff.csv`, and the records of runs 08 to 12 in `runs/`.
+"Bench" is `signoff run --only bench,mutants,coverage` on the RTL. "Partition" and "top" are run 12 (commit 514ba33): the partition through its hold ECO, the top's hold ECO on the routed database of run 10, the partition judged by `signoff run` and the top by `signoff run --record`, with the project's checks on the same layout, flat across both levels where the check says so. The figures are in `runs/signoff.csv`, and the records of runs 08 to 12 in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 | Slew, capacitance, fanout | within the SDC and Liberty limits | partition clean, top 3 pins over the 1 ns slew limit at slow (open), capacitance and fanout clean | partition, top |
 | Antenna, DRC, LVS | clean | clean at both levels (top: 0 antenna nets, 862 KLayout rules without a marker, LVS clean) | partition, top |
 | Scan shift | every chain | 12 chains, 7,713 flops, and the partition's 2 chains of 1,351 flops, no error | `checks/scan_shift.py`, partition and top |
-| Power (workload activity, typ) | | partition 13.80 mW, top 78.56 mW | partition, top |
+| Power (workload activity) | | partition 13.80 mW, top 78.56 mW | partition, top |
 | Static IR drop | 1.5% per level | partition 0.034%, top 0.184% | partition, top |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, top |
 | Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh` |
