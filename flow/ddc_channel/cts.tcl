@@ -40,27 +40,7 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 # cell drives, the clock aside, therefore gets a buffer of its own beside
 # the pin, and the outputs, one of which drove 72 fF against 64, are
 # repaired with a wider capacitance margin.
-set block [ord::get_db_block]
-set count 0
-foreach inst [$block getInsts] {
-    if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "A_CLK"} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "macro_input_[incr count]"]
-        lassign [pin_center $iterm] x y
-        $buffer setLocation $x [expr {$y - 4 * [$block getDbUnitsPerMicron]}]
-        $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block "macro_input_${count}_net"]
-        $iterm disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        $iterm connect $branch
-    }
-}
-puts "MACRO $count macro inputs buffered beside their pins"
+macro_input_buffers RM_IHPSG13_* {A_CLK} 4
 repair_design -slew_margin 20 -cap_margin 50
 detailed_placement
 global_connect

@@ -107,9 +107,8 @@ proc clock_adopt_stragglers {reach master} {
 
 # WIDE NETS
 # The tree builder can join a tap's root straight to sixteen buffers of
-# its fourth level, twice the kit's fanout limit. Such a net is split by
-# location into groups within the limit, each on its own copy of the
-# driver, placed among its loads.
+# its fourth level, twice the kit's fanout limit. Such a net's loads are
+# split over copies of its driver.
 proc clock_split_wide {limit} {
     set block [ord::get_db_block]
     set count 0
@@ -117,38 +116,9 @@ proc clock_split_wide {limit} {
         if {[$net getSigType] ne "CLOCK"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} continue
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {$iterm ne $driver} {
-                lappend loads [list [lindex [pin_center $iterm] 0] $iterm]
-            }
-        }
+        set loads [lmap iterm [$net getITerms] {expr {$iterm ne $driver ? $iterm : [continue]}}]
         if {[llength $loads] <= $limit} continue
-        set buffer [$driver getInst]
-        set input [[$buffer findITerm A] getNet]
-        set loads [lmap item [lsort -integer -index 0 $loads] {lindex $item 1}]
-        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-        set size [expr {([llength $loads] + $groups - 1) / $groups}]
-        for {set group 1} {$group < $groups} {incr group} {
-            set name "[$buffer getName]_split$group"
-            set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-            set branch [odb::dbNet_create $block "${name}_clock"]
-            $branch setSigType CLOCK
-            [$copy findITerm A] connect $input
-            [$copy findITerm X] connect $branch
-            set xs {}
-            set ys {}
-            foreach iterm [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-                $iterm disconnect
-                $iterm connect $branch
-                lassign [pin_center $iterm] x y
-                lappend xs $x
-                lappend ys $y
-            }
-            $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            $copy setPlacementStatus PLACED
-            incr count
-        }
+        incr count [clock_split_loads $driver $loads $limit]
     }
     puts "CLOCK $count copies of tree buffers split nets over the fanout limit"
     return $count

@@ -98,10 +98,43 @@ proc pin_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Splits the given loads of a clock net by location into groups within the
+# fanout limit. The first group stays on the driver, and each other group
+# moves to a copy of the driver, placed among its loads, on a net of its
+# own. Returns the number of copies.
+proc clock_split_loads {driver loads limit} {
+    set block [ord::get_db_block]
+    set cell [$driver getInst]
+    set input [[$cell findITerm A] getNet]
+    set output [[$driver getMTerm] getName]
+    set loads [lmap item [lsort -integer -index 0 [lmap iterm $loads {list [lindex [pin_center $iterm] 0] $iterm}]] {lindex $item 1}]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+        set name "[$cell getName]_split$group"
+        set copy [odb::dbInst_create $block [$cell getMaster] $name]
+        set branch [odb::dbNet_create $block "${name}_clock"]
+        $branch setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm $output] connect $branch
+        set xs {}
+        set ys {}
+        foreach iterm [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+            $iterm disconnect
+            $iterm connect $branch
+            lassign [pin_center $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $copy setPlacementStatus PLACED
+    }
+    return [expr {$groups - 1}]
+}
+
 # A clock inverter ahead of falling-edge registers is a sink of the tree,
-# and the tree builder leaves the net behind it alone. Such a net is split
-# by location into groups within the fanout limit, each on its own copy of
-# the inverter, placed among its registers.
+# and the tree builder leaves the net behind it alone. Its register clock
+# pins are split over copies of the inverter.
 proc clock_split_inverters {limit} {
     set block [ord::get_db_block]
     foreach net [$block getNets] {
@@ -111,38 +144,48 @@ proc clock_split_inverters {limit} {
             if {[$iterm isOutputSignal]} {
                 set driver $iterm
             } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend loads [list [lindex [pin_center $iterm] 0] $iterm]
+                lappend loads $iterm
             }
         }
         if {$driver eq "" || [llength $loads] <= $limit} continue
         set inverter [$driver getInst]
         if {![string match "sg13g2_inv_*" [[$inverter getMaster] getName]]} continue
-        set input [[$inverter findITerm A] getNet]
-
-        set loads [lmap item [lsort -integer -index 0 $loads] {lindex $item 1}]
-        set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-        set size [expr {([llength $loads] + $groups - 1) / $groups}]
-        for {set group 1} {$group < $groups} {incr group} {
-            set name "[$inverter getName]_split$group"
-            set copy [odb::dbInst_create $block [$inverter getMaster] $name]
-            set branch [odb::dbNet_create $block "${name}_clock"]
-            $branch setSigType CLOCK
-            [$copy findITerm A] connect $input
-            [$copy findITerm Y] connect $branch
-            set xs {}
-            set ys {}
-            foreach iterm [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-                $iterm disconnect
-                $iterm connect $branch
-                lassign [pin_center $iterm] x y
-                lappend xs $x
-                lappend ys $y
-            }
-            $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-            $copy setPlacementStatus PLACED
-        }
-        puts "CLOCK [$net getName] split into $groups groups behind copies of [$inverter getName]"
+        set copies [clock_split_loads $driver $loads $limit]
+        puts "CLOCK [$net getName] split into [expr {$copies + 1}] groups behind copies of [$inverter getName]"
     }
+}
+
+# Puts a buffer of its own beside every input of a macro that a cell drives,
+# clock pins and tied pins aside: at the pin and the given distance below
+# it, or, with from_edge set, that distance below the macro's bottom edge.
+proc macro_input_buffers {pattern clocks below {from_edge 0}} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [[$inst getMaster] getName]]} continue
+        set bottom [[$inst getBBox] yMin]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in $clocks} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "macro_input_[incr count]"]
+            lassign [pin_center $iterm] x y
+            if {$from_edge} {
+                set y $bottom
+            }
+            $buffer setLocation $x [expr {$y - round($below * $micron)}]
+            $buffer setPlacementStatus PLACED
+            set branch [odb::dbNet_create $block "macro_input_${count}_net"]
+            $iterm disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $branch
+            $iterm connect $branch
+        }
+    }
+    puts "MACRO $count macro inputs buffered beside their pins"
+    return $count
 }
 
 # A trunk of buffers from a root net to each given clock pin, one buffer

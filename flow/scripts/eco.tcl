@@ -18,11 +18,13 @@ if {[info exists ::env(ECO_OUT)]} {
 }
 read_db $input
 source flow/scripts/parasitics.tcl
+source flow/scripts/clock_macros.tcl
 
 # Parasitics and reports go beside the output database.
 set build [file dirname $output]
 set stage [file rootname [file tail $output]]
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # EXTRACTED PARASITICS
@@ -197,23 +199,67 @@ global_route -start_incremental
 # pass, because pads added after the shift pass undid its hold repair
 # (-0.11 ns in shift at fast, run 09).
 if {[info exists ::env(ECO_CLOCKS)] && $::env(ECO_CLOCKS)} {
-    source flow/scripts/clock_macros.tcl
     source flow/scripts/clock_balance.tcl
     clock_adopt_stragglers 0 sg13g2_buf_4
     clock_balance_leaves [clock_arrivals ${stage}_clocks] slow {smp_clk hclk rd_clk} 0.3 0.15 sg13g2_buf_2
 }
 
 # Routing leaves slow edges on long nets, worst at the packet buffer pins.
-# The top's scan_clk pin net and scan-only delays are no clock in func.
-# Repair would buffer the net for the antenna diodes on it, and in run 11
-# it swapped an rd_clk delay stage for an sg13g2_buf_8, which put the
-# rd_clk registers 0.863 ns before the shift mean. Both are held out of
-# repair.
-set scan_clock [concat [get_nets -quiet scan_clk] [get_cells -quiet {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]]
+# The top's scan_clk pin net is no clock in func, and repair would buffer
+# it for the antenna diodes on it, so it is held out of repair until the
+# antenna rounds. The scan-only delays are dont_touch from the tree stage.
+set scan_clock [get_nets -quiet scan_clk]
 if {[llength $scan_clock]} {
     set_dont_touch $scan_clock
 }
 repair_design -slew_margin 20 -cap_margin 30
+
+# SLOW EDGES ON EXTRACTED WIRES
+# repair_design finds a net that is slow on its extracted wire but sizes
+# its buffering on estimated wires, and so can leave the net as it is: in
+# run 12 an sg13g2_nand2_2 drove 0.21 pF of routed wire to three pins at
+# up to 1.110 ns at slow, against the SDC's 1 ns, through every pass.
+# Each signal net with a pin over 0.85 ns at either corner gets a strong
+# driver: a buffer of drive 1 to 4 becomes an sg13g2_buf_8, and any other
+# driver gets an sg13g2_buf_8 beside it that takes over the net's loads.
+proc strengthen_slow_nets {limit} {
+    global block micron
+    set nets {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin slew_max] <= $limit} continue
+        set sta_net [get_nets -of_objects $pin]
+        set net [$block findNet [get_full_name $sta_net]]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        dict set nets [$net getName] [list $net $sta_net]
+    }
+    set upsized 0
+    set added 0
+    dict for {name pair} $nets {
+        lassign $pair net sta_net
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            puts "ECO slow net $name has no cell driver, left as it is"
+            continue
+        }
+        set inst [$driver getInst]
+        if {[$inst isDoNotTouch]} {
+            puts "ECO slow net $name has a dont_touch driver, left as it is"
+            continue
+        }
+        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            incr upsized
+            continue
+        }
+        set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+        set location [lmap value [$inst getLocation] {expr {$value / double($micron)}}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
+            -buffer_name slew_drive -net_name slew_drive_net
+        incr added
+    }
+    puts "ECO [dict size $nets] slow nets: $upsized buffers upsized, $added drivers given a buffer"
+}
+strengthen_slow_nets 0.85
 
 # LONG NETS
 # At the top, repair's long-wire buffers cannot stand in the channels
@@ -222,33 +268,33 @@ repair_design -slew_margin 20 -cap_margin 30
 # data buffer of drive 1 or 2 whose net spans more than 600 um becomes an
 # sg13g2_buf_8, ahead of hold repair. With drive 4 and 400 um, 817
 # buffers qualified.
-source flow/scripts/clock_macros.tcl
-set micron [$block getDbUnitsPerMicron]
 set strong [[ord::get_db] findMaster sg13g2_buf_8]
 set upsized 0
-foreach inst [expr {$level eq "weever_ddc" ? [$block getInsts] : {}}] {
-    if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
-    if {[string match "clk*" [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [pin_center $iterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    foreach bterm [$net getBTerms] {
-        foreach pin [$bterm getBPins] {
-            set box [$pin getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
+if {$level eq "weever_ddc"} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
+        if {[string match "clk*" [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [pin_center $iterm] x y
+            lappend xs $x
+            lappend ys $y
         }
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span > 600 * $micron} {
-        $inst swapMaster $strong
-        incr upsized
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                set box [$pin getBBox]
+                lappend xs [$box xMin]
+                lappend ys [$box yMin]
+            }
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span > 600 * $micron} {
+            $inst swapMaster $strong
+            incr upsized
+        }
     }
 }
 puts "ECO $upsized buffers on nets over 600 um upsized"
@@ -264,7 +310,6 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 # are read pin by pin.
 set macros [concat [get_cells -filter "ref_name =~ RM_IHPSG13_*"] [get_cells -filter "ref_name == ddc_channel"]]
 set endpoints [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction == input"]]
-set micron [$block getDbUnitsPerMicron]
 set mended 0
 for {set round 0} {$round < 3} {incr round} {
     set short {}

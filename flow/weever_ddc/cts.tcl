@@ -250,27 +250,7 @@ repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 # runs drove them. Every macro input that a cell drives, the clocks aside,
 # gets a buffer of its own just outside the macro's 20 um halo, under the
 # pin, as in the partition.
-set count 0
-foreach inst [$block getInsts] {
-    if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} continue
-    set bottom [[$inst getBBox] yMin]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {A_CLK B_CLK}} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} continue
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "macro_input_[incr count]"]
-        lassign [pin_center $iterm] x y
-        $buffer setLocation $x [expr {$bottom - 26 * $micron}]
-        $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block "macro_input_${count}_net"]
-        $iterm disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        $iterm connect $branch
-    }
-}
-puts "MACRO $count macro inputs buffered beside their pins"
+macro_input_buffers RM_IHPSG13_* {A_CLK B_CLK} 26 1
 
 # Hold delay cells and the new buffers change the loads, so slew is
 # repaired again with a margin. scan_mode is released for it, because
@@ -282,6 +262,14 @@ set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 global_connect
 check_placement -verbose
+
+# The scan-only delays serve only the shift window, for which they are
+# sized above, and no later repair may change them: in run 11 the ECO
+# swapped an rd_clk stage for an sg13g2_buf_8 and broke the window. They
+# are marked dont_touch in the database here, after this stage's own
+# repair, which stops on the scan_clk net (RSZ-3006) when they are marked
+# before it.
+set_dont_touch [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
 
 timing_reports 4_cts
 write_db $build/4_cts.odb
