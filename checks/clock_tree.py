@@ -1,4 +1,7 @@
 #!/usr/bin/env python3
+import re
+from pathlib import Path
+
 import sta_levels
 
 # Limits of the specification (ns), by mode and clock: the latest sink at the
@@ -40,6 +43,17 @@ def judge(mode, corner, clock, groups, alone, problems):
             over(f"{group} insertion", figures["max"], limits["top"], figures["last"])
 
 
+def slew_limit(files):
+    """The tightest max transition that the SDC files set on the design or on clock paths, or None."""
+    limits = []
+    for path in files:
+        for line in Path(path).read_text().splitlines():
+            found = re.match(r"\s*set_max_transition\s+(-clock_path\s+)?([0-9.]+)\s+(.+)", line)
+            if found and (found.group(1) or "current_design" in found.group(3)):
+                limits.append(float(found.group(2)))
+    return min(limits) if limits else None
+
+
 def body():
     parse = sta_levels.parser("Clock insertion and skew per clock, mode and corner, flat across both levels.")
     parse.add_argument("--partition", default="ddc_channel",
@@ -49,9 +63,15 @@ def body():
 
     problems = []
     print(f"{'mode':6} {'corner':6} {'clock':9} {'group':12} {'sinks':>6} {'min':>7} {'max':>7} {'mean':>7} {'skew':>7}")
+    modes = sta_levels.pairs(args.sdc, "--sdc")
+    slews = []
     for mode, corner, environment in sta_levels.sessions(args):
+        limit = slew_limit(modes[mode].split(","))
+        if limit is not None:
+            environment["CLOCK_SLEW_LIMIT"] = str(limit)
         results = sta_levels.run("clock_tree.tcl", mode, corner, environment, args.out, args.timeout)
         clocks = {}
+        slew = None
         for words in results:
             if words[0] == "sinks":
                 clock, group = words[1], words[2]
@@ -64,8 +84,16 @@ def body():
                 problems.append(f"{mode} {corner}: {words[1]} drivers without parasitics ({' '.join(words[2:])})")
             elif words[0] == "unclocked" and int(words[1]) > 0:
                 print(f"{mode} {corner}: {words[1]} of {words[2]} clock pins see no clock")
+            elif words[0] == "slew":
+                slew = words
         if not clocks:
             raise sta_levels.CannotRun(f"{mode} {corner}: no clock reaches a sink")
+        if slew is None:
+            raise sta_levels.CannotRun(f"{mode} {corner}: no clock-path slew reported")
+        worst, pin, count, over = float(slew[1]), slew[2], int(slew[3]), int(slew[4])
+        slews.append(f"{mode:6} {corner:6} {count:7d} {worst:7.3f} {'none' if limit is None else limit:>6} {over:5d}  {pin}")
+        if limit is not None and over:
+            problems.append(f"{mode} {corner} clock-path slew {worst:.3f} ns > {limit} at {over} pins ({pin})")
         for clock in sorted(clocks):
             for group in sorted(clocks[clock], key=lambda name: (name != "all", name)):
                 figures = clocks[clock][group]
@@ -73,10 +101,13 @@ def body():
                       f"{figures['max']:7.3f} {figures['mean']:7.3f} {figures['max'] - figures['min']:7.3f}")
             judge(mode, corner, clock, clocks[clock], alone, problems)
 
+    print(f"\n{'mode':6} {'corner':6} {'pins':>7} {'slew':>7} {'limit':>6} {'over':>5}  worst clock pin")
+    for line in slews:
+        print(line)
     if problems:
         print(f"FAIL clock_tree: {len(problems)} limits missed: " + "; ".join(problems[:12]))
         return 1
-    print("PASS clock_tree: insertion, skew and the shift window within the specification's limits")
+    print("PASS clock_tree: insertion, skew, the shift window and clock-path slew within their limits")
     return 0
 
 

@@ -99,4 +99,27 @@ dict for {clock entries} $latencies {
     }
 }
 puts "RESULT unclocked $unclocked [llength $sinks]"
+
+# CLOCK-PATH SLEW
+# Every leaf pin that a clock reaches through its network, from the source
+# to the register and SRAM clock pins: the worst slew at this corner and
+# the pins over the SDC's limit, which the driver passes in
+# CLOCK_SLEW_LIMIT when the mode's SDC sets one.
+set worst 0.0
+set worst_pin none
+set clock_pins 0
+set over {}
+foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
+    if {[llength [get_property $pin clocks]] == 0} continue
+    incr clock_pins
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+    }
+    if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $slew > $::env(CLOCK_SLEW_LIMIT)} {
+        lappend over [get_full_name $pin]
+    }
+}
+puts [format "RESULT slew %.4f %s %d %d %s" $worst $worst_pin $clock_pins [llength $over] [lrange $over 0 4]]
 puts "RESULT done"

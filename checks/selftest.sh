@@ -64,6 +64,10 @@ python3 "$cases/clock_tree/generate.py" "$clock" >"$work/clock_case.log" 2>&1
 expect clock_tree "^FAIL clock_tree: .*smp_clk skew 1\.[0-9]+ ns > 0\.8" \
     "$here/checks/clock_tree.py" --top clock_case --partition clock_case --netlist "$clock/clock_case.v" \
     --spef "slow=$clock/clock_case.spef" --sdc "func=$cases/clock_tree/case.sdc" --corners slow --out "$clock/out"
+expect clock_tree_slew "^FAIL clock_tree: .*func slow clock-path slew 0\.[0-9]+ ns > 0\.01 at [0-9]+ pins" \
+    "$here/checks/clock_tree.py" --top clock_case --partition clock_case --netlist "$clock/clock_case.v" \
+    --spef "slow=$clock/clock_case.spef" --sdc "func=$cases/clock_tree/case.sdc,$cases/clock_tree/slew_limit.sdc" \
+    --corners slow --out "$clock/out_slew"
 
 # PARTITION CHANNELS
 channels=$work/channel_case.odb
