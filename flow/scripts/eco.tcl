@@ -197,11 +197,16 @@ global_route -start_incremental
 # sink in run 10, against a domain window of 0.8 ns), so each first gets
 # a leaf of its own. This runs only where ECO_CLOCKS is set, in the first
 # pass, because pads added after the shift pass undid its hold repair
-# (-0.11 ns in shift at fast, run 09).
+# (-0.11 ns in shift at fast, run 09). rd_clk's leaves are padded to
+# within 0.2 ns: with 0.3 ns and a step of 0.15 ns, leaves may end 0.45 ns
+# apart against a skew limit of 0.5 ns, and in run 13 the ECO's rerouting
+# then moved one leaf 0.08 ns earlier, to 0.503 ns of skew.
 if {[info exists ::env(ECO_CLOCKS)] && $::env(ECO_CLOCKS)} {
     source flow/scripts/clock_balance.tcl
     clock_adopt_stragglers 0 sg13g2_buf_4
-    clock_balance_leaves [clock_arrivals ${stage}_clocks] slow {smp_clk hclk rd_clk} 0.3 0.15 sg13g2_buf_2
+    set figures [clock_arrivals ${stage}_clocks]
+    clock_balance_leaves $figures slow {smp_clk hclk} 0.3 0.15 sg13g2_buf_2
+    clock_balance_leaves $figures slow {rd_clk} 0.2 0.15 sg13g2_buf_2
 }
 
 # Routing leaves slow edges on long nets, worst at the packet buffer pins.
