@@ -146,3 +146,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - 322,139 um2
      - partition SIGNOFF PASS; top open on slew at three pins of one net
+   * - 13
+     - both
+     - ``make signoff`` from a clean checkout, synthesis to sign-off
+     - +0.384 ns
+     - 0
+     - +0.077 ns
+     - 0
+     - 0
+     - 322,724 um2
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on its stale pending row alone (slew clean); project clock check missed rd_clk skew, 0.506 ns

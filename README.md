@@ -4,11 +4,11 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: not signed off.** The partition `ddc_channel` gives SIGNOFF PASS (run 12). The top `weever_ddc` passes every sign-off check but one: three pins on one net exceed the 1 ns slew limit at the slow corner (worst 1.110 ns), as listed in `signoff/pending`. The project's own checks pass on the same layout, flat across both levels. The RTL is frozen at commit 4a270f9.
+**State: not signed off.** Run 13 is `make signoff` from a clean checkout of commit 74c7fb0, synthesis to sign-off at both levels. The partition `ddc_channel` gives SIGNOFF PASS. The top `weever_ddc` gives SIGNOFF FAIL on one item only: its slew and every other electrical item pass, but `signoff/pending` still held the row for run 12's slew miss, which the command fails as stale; the row has since been removed. The project's clock check missed one limit, rd_clk skew at 0.506 ns against 0.5; every other project check passes. The RTL is frozen at commit 4a270f9.
 
 ## Targets and results
 
-"Bench" is `signoff run --only bench,mutants,coverage` on the RTL. "Partition" and "top" are run 12 (commit 514ba33): the partition through its hold ECO, the top's hold ECO on the routed database of run 10, the partition judged by `signoff run` and the top by `signoff run --record`, with the project's checks on the same layout, flat across both levels where the check says so. The figures are in `runs/signoff.csv`, and the records of runs 08 to 12 in `runs/`.
+"Bench" is `signoff run --only bench,mutants,coverage` on the RTL. "Partition" and "top" are run 13 (commit 74c7fb0): `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` in a fresh clone, which builds both levels from synthesis to GDS, runs `signoff run --record` on each level and then the project's checks on the same layout, flat across both levels where the check says so. The figures are in `runs/signoff.csv`, and the records of runs 08 to 13 in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -20,20 +20,20 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 | Cells | about 86,000 | 102,798 placed cells other than fill: top 19,594, partition 20,801 each | top, partition |
 | Partition standard-cell utilization | 52% | 52.0% as synthesized, 53.9% placed | floorplan check, run 03 |
 | Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, top |
-| Setup, every mode and corner | >= 0 | partition +0.070 ns, top +0.345 ns | partition, top |
-| Hold, every mode and corner | >= 0 | partition +0.101 ns, top +0.067 ns | partition, top |
-| Setup and hold, flat across levels | >= 0 | setup +0.055 ns, hold +0.040 ns | `checks/flat_timing.py`, top |
+| Setup, every mode and corner | >= 0 | partition +0.070 ns, top +0.384 ns | partition, top |
+| Hold, every mode and corner | >= 0 | partition +0.101 ns, top +0.077 ns | partition, top |
+| Setup and hold, flat across levels | >= 0 | setup +0.055 ns, hold +0.062 ns | `checks/flat_timing.py`, top |
 | Hold buffers | < 8% of cell area per level | top 1.85%, partition 0.39% | `checks/hold_buffer_area.tcl`, top |
-| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | top sinks 2.35 to 2.89 ns, partition sinks 2.33 to 2.93 ns | `checks/clock_tree.py`, top |
-| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | at most 0.51 ns; 0.605 ns | `checks/clock_tree.py`, top |
-| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 0.91 to 0.94 ns, 0.028 ns | `checks/clock_tree.py`, top |
-| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.61 to 2.05 ns, 0.438 ns | `checks/clock_tree.py`, top |
-| Shift window | every register within 0.8 ns of the scan_clk mean | 0.63 ns late, 0.24 ns early of the mean (slow) | `checks/clock_tree.py`, top |
-| Slew, capacitance, fanout | within the SDC and Liberty limits | partition clean, top 3 pins over the 1 ns slew limit at slow (open), capacitance and fanout clean | partition, top |
+| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | top sinks 2.34 to 2.88 ns, partition sinks 2.33 to 2.93 ns | `checks/clock_tree.py`, top |
+| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | at most 0.505 ns; 0.605 ns | `checks/clock_tree.py`, top |
+| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 0.91 to 0.94 ns, 0.026 ns | `checks/clock_tree.py`, top |
+| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.56 to 2.07 ns, **0.506 ns (missed)** | `checks/clock_tree.py`, top |
+| Shift window | every register within 0.8 ns of the scan_clk mean | 0.39 ns late, 0.22 ns early of the mean (slow) | `checks/clock_tree.py`, top |
+| Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels (top: worst slew 0.840 ns at slow) | partition, top |
 | Antenna, DRC, LVS | clean | clean at both levels (top: 0 antenna nets, 862 KLayout rules without a marker, LVS clean) | partition, top |
 | Scan shift | every chain | 12 chains, 7,713 flops, and the partition's 2 chains of 1,351 flops, no error | `checks/scan_shift.py`, partition and top |
 | Power (workload activity) | | partition 13.80 mW, top 78.56 mW | partition, top |
-| Static IR drop | 1.5% per level | partition 0.034%, top 0.184% | partition, top |
+| Static IR drop | 1.5% per level | partition 0.038%, top 0.184% | partition, top |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, top |
 | Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh` |
 
@@ -49,13 +49,12 @@ Closed:
 - Bit-exact reference model and self-checking testbench, with mutants and coverage above their bars at both levels, in CI.
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan.
 - The flow of both levels from synthesis to GDS, with a hold ECO on the routed database of each level.
-- The partition, signed off, and at the top hold in both modes at every corner, the clock trees within every insertion, skew and shift-window limit, antennas, DRC, LVS, equivalence, power and IR drop (run 12).
+- `make signoff` from a clean checkout (run 13): the partition signed off; at the top every sign-off check passes on the layout, hold in both modes at every corner, slew, antennas, DRC, LVS, equivalence, power and IR drop, and the project's checks pass but rd_clk skew.
 
-Open (see `signoff/pending`):
-- Top slew: three pins on one 360 um net (`_02649_`, 0.21 pF of routed wire from an `sg13g2_nand2_2`) reach 1.110 ns against 1 ns at slow. The ECO's slew repair leaves the net as it is on extracted wires, so a buffer beside the driver, placed by the ECO, is the next step.
-- `make signoff` has not been run as one command from a clean checkout. Its parts were run in this checkout: `make views-chan gds-chan` and `make gds-top`, `signoff run` on each level, and the project's checks (`make check-...`). Where a script edit left a stage's commands for a level unchanged (the partition's ECO and final stage, the top's stages up to routing), that stage's outputs were re-dated rather than rebuilt. A clean build reruns every stage.
-- `runs/signoff.csv` holds the partition's figures of run 05. Run 12's partition sign-off, without `--record`, gave setup +0.070 ns, hold +0.101 ns and 13.796 mW.
-- The loop that buffers macro inputs stands in both levels' tree stages with different offsets, and would serve better as one procedure.
+Open:
+- The top's verdict in run 13 is SIGNOFF FAIL, on the stale pending row alone. The row is removed; a sign-off run without it has yet to give the top's verdict.
+- rd_clk skew 0.506 ns against 0.5 in run 13. The ECO now pads rd_clk leaves to within 0.2 ns instead of 0.3 ns; on run 13's routed database that gave 0.400 ns in the ECO's own report, not yet through sign-off.
+- The clock check's clock-path slew measurement was added after run 13 started; on run 12's layout it found no clock pin over the SDC's 1 ns (worst 0.831 ns at an rd_clk leaf buffer input, at slow).
 
 ## Running
 
