@@ -21,12 +21,12 @@ Before design work the plan was worked through concrete cases of normal operatio
      - ``rd_last`` had nowhere to come from. Every bit of the buffer is packed code, an event can be eight times the buffer, and the header is written before the length is known.
      - high
      - A four-entry end-address queue, written at each flush, with its count crossing to rd_clk as a Gray pointer. ``rd_last`` rises when the read address equals the head entry, and the sequencer waits while the queue is full.
-     - ``+test=events`` (four short events queued behind a stalled readout, arming held off while the queue is full, a header-only event), with ``rd_last`` checked on every word of every run (passing). The sign-off crossing check with the queue as a qualified crossing (passing, run 12 with the corrected entries)
+     - ``+test=events`` (four short events queued behind a stalled readout, arming held off while the queue is full, a header-only event), with ``rd_last`` checked on every word of every run (passing). The sign-off crossing check with the queue as a qualified crossing (passing, run 14)
    * - R3
      - The ADC data were captured inside their switching window. The ADC changes its data 0.4 to 3.5 ns after the clock edge at our pin, and our tree delays that clock 1 to 4 ns. A rising-edge capture lands inside the switching window at the fast corner and misses setup at the slow corner.
      - high
      - Capture on the falling edge at the partition pins and retime on the next rising edge. The ADC budget is held against the pin and the capture registers are clocked apart.
-     - Sign-off timing of the ``adc*`` ports against the pin at slow and fast (passing at both levels, run 12). The flat timing script, with the partition's capture-flop exception read at the top (passing, run 12: setup +0.055 ns, hold +0.040 ns)
+     - Sign-off timing of the ``adc*`` ports against the pin at slow and fast (passing at both levels, run 14). The flat timing script, with the partition's capture-flop exception read at the top (passing, run 14: setup +0.055 ns, hold +0.058 ns)
    * - R4
      - A trigger soon after a release, or a software trigger just after ``smp_rst_n``, froze a ring holding unwritten or already-sent samples. A second trigger during the post-trigger count overwrote the first event's time stamp.
      - high
@@ -41,12 +41,12 @@ Before design work the plan was worked through concrete cases of normal operatio
      - In shift, hclk and rd_clk registers got ``scan_clk`` about 2 ns before the smp_clk registers, against the 0.8 ns window that sign-off holds on scan port paths. Every functional crossing is timed in shift too.
      - high
      - A scan-only delay ahead of the hclk and rd_clk scan clock muxes, sized so that every register of both levels sees ``scan_clk`` within 0.8 ns of the mean at every corner. Functional insertion is unchanged.
-     - ``+test=scan_reset`` (resets, register accesses and an event on ``scan_clk`` alone, passing). Sign-off clocks and slack in shift at every corner (passing, run 12), and the insertion and skew script in shift (passing, run 12: every register within 0.63 ns of the scan_clk mean at slow)
+     - ``+test=scan_reset`` (resets, register accesses and an event on ``scan_clk`` alone, passing). Sign-off clocks and slack in shift at every corner (passing, run 14), and the insertion and skew script in shift (passing, run 14: every register within 0.40 ns of the scan_clk mean at slow)
    * - R7
      - Four separate return buses and the shared lines needed about 235 wires in the 60 um strip above the partitions, against about 190 usable tracks.
      - medium
      - Each partition drives zeros unless selected, and OR stages at the partitions' top edges merge the buses, so about 100 wires cross the strip.
-     - Global-route overflow of the top (passing, 0 overflow in runs 06 to 10) and the floorplan check script (passing)
+     - Global-route overflow of the top (passing, 0 overflow in runs 06 to 10, 13 and 14) and the floorplan check script (passing)
    * - R8
      - A table reload mid-event made the rest of the event undecodable, a coefficient reload could fire a false trigger, and a code length of 17 or more pushed the bit pointer past 127.
      - medium
@@ -56,12 +56,12 @@ Before design work the plan was worked through concrete cases of normal operatio
      - SRAM input hold was taken as 1.0 ns, but the slow Liberty reaches 1.09 ns at normal slews and 1.38 ns at the table's edge, so a flop's clock-to-Q misses by about 0.5 ns. An early macro clock to cover it breaks the skew limits.
      - medium
      - Macros stay on the balanced tree, every macro input is registered in its own domain, and hold is fixed with delay cells (about 1% of area).
-     - Sign-off hold at slow, typical and fast in both modes (passing at both levels, run 12, after the hold ECO of each level) and the hold-buffer area script (passing, run 12: 1.85% at the top and 0.39% in the partition)
+     - Sign-off hold at slow, typical and fast in both modes (passing at both levels, run 14, after the hold ECO of each level) and the hold-buffer area script (passing, run 14: 1.85% at the top and 0.39% in the partition)
    * - R10
      - A rectangular fallback for the L put the ADC pins inside a blocked rectangle, and the abstract would have covered the ADC.
      - medium
      - The outline is a rectilinear L from the first floorplan on. A stage that cannot handle it is listed as a tool fault.
-     - The top's early sign-off in CI, and sign-off placement, routing, DRC and LVS on the L outline (passing, run 12)
+     - The top's early sign-off in CI, and sign-off placement, routing, DRC and LVS on the L outline (passing, run 14)
    * - R11
      - The 52% utilization could be read as sign-off's figure, which counts the macros and reads about 65% on the same outline.
      - low
@@ -76,7 +76,7 @@ Before design work the plan was worked through concrete cases of normal operatio
      - ``rd_last`` could be missed, because the end address and the data write pointer cross to rd_clk separately and the data pointer can arrive a clock before the queue count.
      - high
      - The end-address entry is published at least two smp_clk cycles before the write pointer exposes the last word, and the SDC bounds the skew between the two crossings to less than one smp_clk period.
-     - ``+test=events`` (an event with the readout keeping up, so the buffer runs nearly empty) with ``rd_last`` checked on every flush word of every run (passing). The skew bound in sign-off timing (passing: constrained and exceptions, run 12)
+     - ``+test=events`` (an event with the readout keeping up, so the buffer runs nearly empty) with ``rd_last`` checked on every flush word of every run (passing). The skew bound in sign-off timing (passing: constrained and exceptions, run 14)
    * - S2
      - Arming ignored the channel enable, so an event could hold samples of an old or half-loaded filter, and a station with one channel disabled never armed.
      - high
@@ -96,4 +96,4 @@ Before design work the plan was worked through concrete cases of normal operatio
      - The place where ``smp_rst_n`` is synchronized was open, and a synchronizer per partition could release the channels a clock apart and invert one channel's mixer phase.
      - medium
      - One synchronizer in the top drives all partitions and the top's smp_clk logic, with recovery and removal timed. The mixer and decimator phase starts from it alone.
-     - ``+test=phase +seed=3`` (the same ADC data on all four channels after releases at two random phases) (passing). Sign-off recovery and removal timing (passing at both levels, run 12)
+     - ``+test=phase +seed=3`` (the same ADC data on all four channels after releases at two random phases) (passing). Sign-off recovery and removal timing (passing at both levels, run 14)

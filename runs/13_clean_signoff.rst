@@ -1,7 +1,7 @@
 Run 13: make signoff from a clean checkout
 ==========================================
 
-Commit 74c7fb0, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` in a fresh clone with an empty build folder: both levels from synthesis to GDS, the partition's views, ``signoff run --record`` on each level, then the project's checks. It took about 2 hours 30 minutes. The commit adds to the ECO a strong driver for every signal net that is slow on its extracted wires, and shares the tree stages' helpers between levels (the partition's tree stage and the top's tree and global-route stages gave the same figures as in run 12).
+Commit 74c7fb0, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` in a fresh clone with an empty build folder: both levels from synthesis to GDS, the partition's views, ``signoff run --record`` on each level, then the project's checks. It took 2 hours 22 minutes. The commit adds to the ECO a strong driver for every signal net that is slow on its extracted wires, and shares the tree stages' helpers between levels (the partition's tree stage and the top's tree and global-route stages gave the same figures as in run 12).
 
 The partition came out exactly as in run 12 (same final-stage figures; its ECO found no slow net). At the top, the ECO's first pass gave 37 slow nets a strong driver (30 buffers upsized, 7 drivers given a buffer beside them), and the shift pass 4 more.
 

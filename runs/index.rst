@@ -156,3 +156,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - 322,724 um2
      - partition SIGNOFF PASS; top SIGNOFF FAIL on its stale pending row alone (slew clean); project clock check missed rd_clk skew, 0.506 ns
+   * - 14
+     - both
+     - ``make signoff`` from a clean checkout, rd_clk leaves padded to 0.2 ns
+     - +0.374 ns
+     - 0
+     - +0.083 ns
+     - 0
+     - 0
+     - 323,019 um2
+     - SIGNOFF PASS at both levels; every project check passes
