@@ -17,7 +17,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 | Testbench runs | all pass | 12 of 12, also on both netlists (gatesim) | bench, partition, top |
 | Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 27 / 19, partition 29 / 20 | bench |
 | Line and branch coverage | >= 90% | 100% and 100% at both levels | bench |
-| Cells | about 86,000 | 102,836 placed cells other than fill and macros: top 19,632, partition 20,801 each | top, partition |
+| Cells | about 86,000 | 102,836 placed cells other than fill and macros: top 19,632, partition 20,801 each | instance count of run 14's final databases, read by hand with OpenROAD (no project script) |
 | Partition standard-cell utilization | 52% | 52.0% as synthesized, 53.9% placed | floorplan check, run 03 |
 | Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, top |
 | Setup, every mode and corner | >= 0 | partition +0.070 ns, top +0.374 ns | partition, top |
