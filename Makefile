@@ -217,7 +217,7 @@ eco: eco-chan eco-top
 # Every step runs even when an earlier one fails, and the target fails if
 # any did. It takes hours and stays out of CI.
 SIGNOFF_CHECKS ?= check-hold-area check-clock-tree check-flat-timing check-scan-chan check-scan-top \
-                  check-channels check-topmetal2 check-reset-x check-hold-report
+                  check-channels check-topmetal2 check-reset-x check-hold-report report-paths report-cells
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -274,6 +274,9 @@ check-reset-x:
 
 .PHONY: check-hold-area check-clock-tree check-flat-timing check-hold-report check-scan-chan check-scan-top \
         check-channels check-topmetal2 check-reset-x
+
+# Path and cell reports on the final layout, and the hand-off folder.
+include flow/reports.mk flow/handoff.mk
 
 clean-flow:
 	rm -rf $(BUILD)

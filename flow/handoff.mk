@@ -1,0 +1,4 @@
+.PHONY: handoff
+
+handoff:
+	@echo "handoff: not written yet"; exit 1
