@@ -1,12 +1,509 @@
 Weever-DDC integration notes
 ============================
 
-Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK. Its outline is an L of about 4,800 x 1,400 um, and the ADC fills the notch at its lower right. The ADC ports sit on the notch's upper edge, AHB-Lite enters on the left edge, the readout stream leaves on the top edge, and the trigger, pulse-per-second, reset and test ports are on the bottom edge. The block contains four placements of the hardened channel partition ``ddc_channel``. Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan.
+Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK. Its outline is an L, 4,807.60 x 1,400.32 um less a notch of 3,957.60 x 430.92 um at the lower right, which the ADC fills. The block contains four placements of the hardened channel partition ``ddc_channel`` (``u_chan0`` to ``u_chan3``, left to right, unrotated) in a row above the notch, and the top's own logic with the two packet buffer SRAMs in the left leg. It has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal.
+
+Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 14 (commit 409b780, both levels signed off) unless another source is named. Coordinates are in um from the lower-left corner of the block.
+
+Pins
+----
+
+Every signal pin sits at the outline, on the edge that faces its partner on the chip. Pins on Metal2 are 0.30 um wide and 1.00 um deep, pins on Metal3 1.00 um deep and 0.30 um high. The positions come from the top's pin script and were read back from run 14's final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Edge
+     - Layer
+     - Count
+     - Span
+   * - ADC
+     - ``adc0_data[23:0]`` to ``adc3_data[23:0]``
+     - upper edge of the notch, each group under its partition
+     - Metal2
+     - 96
+     - x 1,299.69 to 1,322.07, 2,282.73 to 2,305.11, 3,265.77 to 3,288.15, 4,248.81 to 4,271.19
+   * - Sample clock
+     - ``smp_clk``
+     - upper edge of the notch, at its middle
+     - Metal2
+     - 1
+     - x 2,828.64
+   * - AHB-Lite
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hready``, ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``
+     - left
+     - Metal3
+     - 88
+     - y 150.00 to 515.40, 4.20 pitch, ``hclk`` lowest
+   * - Readout
+     - ``rd_clk``, ``rd_rst_n``, ``rd_ready``, ``rd_valid``, ``rd_last``, ``rd_data[63:0]``
+     - top, over the packet buffer
+     - Metal2
+     - 69
+     - x 349.92 to 611.04, 3.84 pitch, ``rd_clk`` leftmost
+   * - Trigger, time, reset and test
+     - ``trig_out``, ``pps``, ``smp_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[11:0]``, ``scan_out[11:0]``
+     - bottom of the left leg
+     - Metal2
+     - 30
+     - x 300.00 to 411.36, 3.84 pitch, ``trig_out`` leftmost
+   * - Supply
+     - ``VDD``, ``VSS``
+     - across the whole L
+     - TopMetal2
+     - 29 and 28 straps
+     - see Power
+
+The 97 pins on the notch stand at y 432.50 to 433.50, which is 1.58 um above the notch edge (y 430.92), because the pin script counts 40 um down from the partitions rather than from the outline. The chip's wires to these pins must therefore reach 1.58 um into the outline on Metal2.
+
+Inside the block, each partition has 33 pins on its bottom edge (ADC, clock, reset, trigger and scan) and 86 on its top edge between its ring macros (``cfg_*`` and ``ring_*``), all on Metal2, with none on the side edges. Its supply pins are 19 TopMetal1 straps per net. The chip never connects to these, but the partition's abstract is part of the hand-off.
+
+Keep-outs and routing over the block
+------------------------------------
+
+The block uses every routing layer of the kit over its whole outline, so the chip can route nothing over it. Top signals and clocks run on Metal2 to TopMetal1, the partitions use Metal1 to Metal5 with supply pins on TopMetal1, and TopMetal2 carries the block's supply straps. The chip must route around the L and reach each pin from outside the outline on the pin's layer. The notch carries no shape of the block on any layer and is free for the ADC and its wiring.
+
+Inside the block:
+
+- The partitions' abstracts obstruct Metal1 to TopMetal1 over the partition (all but 4.7 um at each side edge), so no top signal crosses a partition. Top signals reach the left leg through the 58.42 um strip above the partitions and the 41.58 um strip below them.
+- The three channels between partitions are 39.84 um wide and are placement blockages, so they hold no cells. The trunk of the top's clock tap above the partitions crosses one of them on free tracks. The 39.92 um channel between the leg and ``u_chan0`` has no blockage, because it joins the two strips to the leg.
+- Each packet buffer macro has a hard placement blockage 20 um around it, and rows stop 5 um from every macro. Rows shorter than 30 um are removed.
+- In each partition the ring macros keep a 20 um halo free of rows, on the sides that face the logic.
+- The notch is a placement blockage and an obstruction on every layer in the top's database, which keeps the top's own tools out of it.
+
+Power
+-----
+
+The supply enters the block on TopMetal2. Each level has its own grid, and the top's TopMetal2 straps drop onto the partitions' TopMetal1 supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - ``weever_ddc``
+     - TopMetal2
+     - horizontal
+     - 5.0
+     - 50.0 per net, VSS and VDD 5.0 apart
+     - supply pins, over the whole L and the partitions
+   * - ``weever_ddc``
+     - TopMetal1
+     - vertical
+     - 2.2
+     - 75.6 per net
+     - core grid of the top, not over the partitions
+   * - ``weever_ddc``
+     - Metal5
+     - horizontal
+     - 2.0
+     - 20.0
+     - over the packet buffer macros, joining their Metal4 supplies
+   * - ``weever_ddc``
+     - Metal1
+     - horizontal
+     - 0.44
+     - every row (3.78)
+     - cell rails
+   * - ``ddc_channel``
+     - TopMetal1
+     - vertical
+     - 4.0
+     - 50.0 per net
+     - supply pins of the partition
+   * - ``ddc_channel``
+     - Metal5
+     - horizontal
+     - 2.0
+     - 20.0
+     - over the ring macros, joining their Metal4 supplies
+   * - ``ddc_channel``
+     - Metal1
+     - horizontal
+     - 0.44
+     - every row (3.78)
+     - cell rails
+
+The SRAMs' array supply (``VDDARRAY!``) is joined to ``VDD`` inside the block. There is no other supply.
+
+Where the chip connects
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The TopMetal2 straps are the block's supply pins. The lower edges of the VSS straps lie at y 15.06 + 50k and those of the VDD straps at y 25.06 + 50k, and each strap is 5.0 um wide.
+
+- The 19 VDD and 19 VSS straps from y 465 up run from x 4.80 to 4,802.40, across the leg, the strips and all four partitions.
+- The 9 VSS and 9 VDD straps below y 431 lie in the leg only, from x 4.80 to 848.00.
+- One more VDD strap runs in the strip below the partitions, from x 849.70 to 4,783.10.
+
+TopMetal2 is the kit's top metal, so the chip can only join the straps in that layer, at their ends. The long straps must be fed at both ends (left edge and right edge), and the strip strap at its left end. A chip wire that widens a strap past 5 um must keep 5 um from the next strap where they run side by side for more than 50 um (the kit's TM2.bR). The straps of opposite nets are exactly 5.0 um apart, so any widening goes on the side away from the other net.
+
+IR drop
+~~~~~~~
+
+The requirements allow 3% static drop per rail for the block. Because the drops of the two levels add, each level has 1.5% (18 mV), and each level's sign-off configuration holds that limit. Run 14 measured, at the typical corner with the workload activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Worst static drop
+   * - ``ddc_channel``
+     - 1.5%
+     - 0.038% (0.46 mV), from its TopMetal1 pins
+   * - ``weever_ddc``
+     - 1.5%
+     - 0.180% (2.16 mV, VSS; VDD 0.16%), from its TopMetal2 straps
+
+Both figures hold every strap of the level's supply pins at the supply voltage along its whole length. The drop along the TopMetal2 straps themselves is therefore not in them. With the partitions' current spread evenly over the straps that cross them, a hand estimate from run 14's currents gives about 5 mV (0.4%) at the middle of a strap fed at both ends, and about 21 mV (1.7%) for one fed at its left end only. This is an estimate, not a sign-off figure, and it is the reason for feeding both ends. The chip's own drop to the strap ends comes on top.
+
+Power figures
+~~~~~~~~~~~~~
+
+Sign-off computes power at the typical corner with the activity of the sustained workload run of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - Each partition
+     - 13.80
+   * - Packet buffer macros, both
+     - 0.74
+   * - Top's own cells (clock network 12.41)
+     - 22.7
+   * - Whole block
+     - 78.61
+
+The whole block draws about 65.5 mA per rail at 1.20 V.
+
+Clocks
+------
+
+Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Uncertainty, setup and hold
+     - Mode
+     - Relation
+   * - ``smp_clk``
+     - notch, x 2,828.64
+     - 10 ns
+     - 0.30 ns, 0.05 ns
+     - func
+     - asynchronous to ``hclk`` and ``rd_clk``
+   * - ``hclk``
+     - left edge, y 150.00
+     - 20 ns
+     - 0.60 ns, 0.05 ns
+     - func
+     - asynchronous to ``smp_clk`` and ``rd_clk``
+   * - ``rd_clk``
+     - top edge, x 349.92
+     - 12.5 ns
+     - 0.375 ns, 0.05 ns
+     - func
+     - asynchronous to ``smp_clk`` and ``hclk``
+   * - ``scan_clk``
+     - bottom edge, x 311.52
+     - 40 ns
+     - 1.20 ns, 0.05 ns
+     - shift
+     - drives every register through the muxes
+
+The chip's jitter and its share of skew must fit in these uncertainties. Cells and nets are derated by 5% early and late.
+
+Insertion
+~~~~~~~~~
+
+The table gives the clock arrival at the registers from the block's pin, read by the project's clock check on run 14's layout, flat across both levels with extracted parasitics. Skew is the spread over the named sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Limit
+   * - ``smp_clk``, top registers
+     - 2.34 to 2.88
+     - 1.51 to 1.90
+     - 1.02 to 1.32
+     - 3.0 ns
+   * - ``smp_clk``, partition registers
+     - 2.33 to 2.93
+     - 1.48 to 1.88
+     - 1.01 to 1.26
+     - 5.0 ns
+   * - ``smp_clk`` skew, worst partition
+     - 0.505
+     - 0.337
+     - 0.215
+     - 0.6 ns
+   * - ``smp_clk`` skew, whole domain
+     - 0.602
+     - 0.422
+     - 0.317
+     - 0.8 ns
+   * - ``hclk`` (skew)
+     - 0.91 to 0.94 (0.027)
+     - 0.57 to 0.60 (0.029)
+     - 0.37 to 0.40 (0.027)
+     - 2.7 ns (0.5 ns)
+   * - ``rd_clk`` (skew)
+     - 1.66 to 2.07 (0.403)
+     - 1.06 to 1.31 (0.245)
+     - 0.71 to 0.90 (0.187)
+     - 2.7 ns (0.5 ns)
+   * - ``scan_clk`` in shift, every register
+     - 3.80 to 4.43
+     - 2.40 to 2.82
+     - 1.61 to 1.92
+     - within 0.8 ns of the mean
+
+Inside the partition, its own tree adds 1.08 to 1.51 ns at slow, 0.68 to 0.97 ns at typical and 0.47 to 0.65 ns at fast (the clock-tree path figures of its Liberty views). The top drives the four partition clock pins 1.00 to 1.23 ns after its ``smp_clk`` pin at slow (0.43 to 0.53 ns at fast), so the partitions' registers land with the top's.
+
+The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. Sign-off read these means as 2.30, 1.50 and 1.04 ns for ``smp_clk``, 0.86, 0.55 and 0.37 ns for ``hclk`` and 1.71, 1.11 and 0.76 ns for ``rd_clk`` at slow, typical and fast. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
+
+Scan clock muxes and scan-only delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_mode`` switches the three roots to ``scan_clk``. Because the ``hclk`` and ``rd_clk`` trees are much shallower than the sample tree, ``scan_clk`` reaches their muxes through scan-only delay lines, which have no effect in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path from the ``scan_clk`` pin
+     - Cells
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - to the ``smp_clk`` mux, 2.5 mm across the block
+     - buffered trunk
+     - 1.44
+     - 0.90
+     - 0.58
+   * - ``u_hclk_scan_delay``
+     - 2 x ``sg13g2_dlygate4sd1_1``, 1 x ``sg13g2_dlygate4sd2_1``, 3 x ``sg13g2_dlygate4sd3_1``
+     - 2.76
+     - 1.71
+     - 1.14
+   * - ``u_rd_clk_scan_delay``
+     - 1 x ``sg13g2_dlygate4sd2_1``, 2 x ``sg13g2_dlygate4sd3_1``
+     - 1.71
+     - 1.07
+     - 0.71
+
+These figures were read with OpenSTA on run 14's database and parasitics, as the mean of early and late arrival. The delay lines are marked ``dont_touch`` after the clock tree stage, so no repair changes them.
+
+The muxes are plain cells and do not switch glitch-free. ``scan_mode`` must therefore change only while every reset is asserted or the clocks are stopped.
+
+Port timing
+-----------
+
+Every input is characterized with an ``sg13g2_buf_4`` driver and every output with a 20 fF load. The chip must drive at least as strongly and load no more, or time the pins again with its own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget outside the block
+   * - ``adc0_data`` to ``adc3_data``
+     - func
+     - valid 3.5 ns after the rising edge at the ``smp_clk`` pin, held 0.4 ns after the next
+   * - ``trig_out``
+     - func
+     - output delay 4.5 ns, minimum 0
+   * - AHB-Lite inputs, ``hresetn`` included
+     - func
+     - input delay 11 ns, minimum 1 ns
+   * - AHB-Lite outputs
+     - func
+     - output delay 10 ns, minimum 1 ns
+   * - ``rd_data``, ``rd_valid``, ``rd_last``
+     - func
+     - output delay 5.0 ns, minimum 0
+   * - ``rd_ready``
+     - func
+     - input delay 5.6 ns, minimum 0
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 3 ns on the chain's own clock, minimum 1 ns in and 0 out
+   * - every input but the clocks, ``smp_rst_n``, ``rd_rst_n``, ``pps`` and ``scan_mode``
+     - shift
+     - input delay 10 ns, minimum 1 ns
+   * - every output
+     - shift
+     - output delay 10 ns, minimum 0
+
+ADC timing
+~~~~~~~~~~
+
+The ADC launches its data from the clock that it drives into ``smp_clk``, so its budget counts from the edge at the block's pin. The chip's wiring between the ADC and the block must keep within the window above, counting the ADC's own launch and the skew between its clock wire and its data wires. Inside the block each pair is captured on the falling edge of ``smp_clk``, about 7.9 ns after the pin's rising edge at slow, and retimed on the next rising edge. The even sample is in bits 11:0 of each ``adcN_data``.
+
+Resets
+------
+
+Every reset is active low and asserted asynchronously. Each must stay low for at least 60 ns (three ``hclk`` periods) with the clocks running, because each reset reaches the other domains through two-stage synchronizers. No order between the resets is required, and at power-up they can be asserted and released together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Release
+     - Alone, while the other domains run
+   * - ``smp_rst_n``
+     - at any time. One two-stage synchronizer in the top releases the top's smp_clk logic and all four partitions at the same edge.
+     - Clears the smp_clk domain with its configuration, the rings and the event in flight. Words still in the packet buffer are lost, and an event that was partly read out ends with the abort word and ``rd_last``. AHB accesses from 0x010 up end with ERROR until ``BRIDGE_STATUS`` bit 0 is set.
+   * - ``rd_rst_n``
+     - at any time, through a two-stage synchronizer in rd_clk
+     - Clears the readout and the packet buffer and drops the event in flight. The configuration is kept, and no abort word is sent.
+   * - ``hresetn``
+     - synchronously to ``hclk``, as AHB-Lite requires. It is timed as an AHB input (11 ns, minimum 1 ns).
+     - Clears the AHB slave and the bridge. The smp_clk registers keep their values, and a write in flight has an unknown outcome. ``BRIDGE_STATUS`` bit 0 reads 0 for two ``hclk`` cycles after the release.
+
+``rd_valid`` stays low until both ``smp_rst_n`` and ``rd_rst_n`` are released, and software polls ``BRIDGE_STATUS`` bit 0 before it reaches registers from 0x010 up. The section Resets of Weever-DDC interface gives the full effect of each reset.
+
+In ``scan_mode`` the synchronizer outputs are replaced by their pins, so the tester holds all three resets inactive (high) during shift.
+
+Scan
+----
+
+The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the lengths are those of run 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bit
+     - Chain
+     - Domain
+     - Length
+   * - 0, 2, 4, 6
+     - chain 0 of ``u_chan0`` to ``u_chan3``
+     - smp_clk
+     - 675
+   * - 1, 3, 5, 7
+     - chain 1 of ``u_chan0`` to ``u_chan3``
+     - smp_clk
+     - 676
+   * - 8
+     - top, first smp_clk chain
+     - smp_clk
+     - 859
+   * - 9
+     - top, second smp_clk chain
+     - smp_clk
+     - 860
+   * - 10
+     - top, hclk chain
+     - hclk
+     - 98
+   * - 11
+     - top, rd_clk chain
+     - rd_clk
+     - 492
+
+That is 7,713 flops in all. Chain 0 of each partition starts with the 24 falling-edge ADC capture flops, so a bit entering ``scan_in`` of that chain is taken on the falling edge of ``scan_clk``.
+
+Shift runs as follows:
+
+- ``scan_mode`` is high for the whole test and low in functional operation. It is set by case analysis in both modes.
+- ``scan_en`` is high during shift. It is also the test enable of every clock gate, so all gates are open while it is high.
+- ``scan_clk`` runs at 25 MHz at most. The tester drives ``scan_in`` and ``scan_en`` up to 10 ns after a ``scan_clk`` edge and holds them at least 1 ns, and it strobes ``scan_out`` no later than 10 ns before the next edge, both counted at the block's registers (see Port timing).
+- The longest chain is 860 flops, so one load takes 860 cycles (34.4 us at 25 MHz).
+
+In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 14 put the latest register 0.40 ns after the mean and the earliest 0.23 ns before it at slow. We time no separate capture mode, so capture cycles must also use ``scan_clk`` at 25 MHz, which the shift mode covers for every data path.
+
+The project's scan shift simulation passed a pattern through all twelve chains of run 14's netlists, with the clock-to-output delays of the layout.
+
+SRAM tie-offs
+-------------
+
+Every SRAM sits behind a wrapper that ties its test and trim pins, so none of them reaches a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+     - Reason
+   * - ``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``, ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``
+     - 0
+     - the BIST port is idle, and the functional port is selected
+   * - ``A_DLY`` (and ``B_DLY`` of the two-port macros)
+     - 1
+     - as the datasheet requires
+   * - ``A_BM`` (and ``B_BM``)
+     - all ones
+     - every write is a whole word
+   * - two-port macros: ``A_REN``, ``B_WEN``, ``B_DIN``
+     - 0
+     - port A only writes and port B only reads
+
+Each tied pin has a tie cell of its own, because one tie cell for some 190 pins broke the slew limit. There is no memory BIST at the block's boundary, and the macros are not in the scan chains. Their arrays can be tested only functionally, the rings through the ADC inputs and an event's readout, and the packet buffer through events.
+
+Timing exceptions
+-----------------
+
+The chip's constraints must carry every exception below when the block is timed flat or its netlist is merged into the chip's. Each stands in the level's SDC with its reason beside it. There is no multicycle path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Level, modes
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_mode`` and ``scan_en``
+     - top func, and ``scan_en`` in the partition's func
+     - defines functional mode
+   * - ``set_case_analysis 1`` on ``scan_mode`` and ``scan_en``
+     - top shift, and ``scan_en`` in the partition's shift
+     - defines shift mode
+   * - ``set_max_delay 10.0 -ignore_clock_latency`` and ``set_false_path -hold`` from ``pps`` and from ``smp_rst_n``
+     - top func
+     - asynchronous pins that reach only two-flop synchronizers and the clears behind them, bounded by one ``smp_clk`` period
+   * - ``set_max_delay 12.5 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rd_rst_n``
+     - top func
+     - the same, bounded by one ``rd_clk`` period
+   * - ``set_max_delay 20.0 -ignore_clock_latency`` and ``set_false_path -hold`` from ``pps``, ``smp_rst_n`` and ``rd_rst_n``
+     - top shift
+     - not driven in step with ``scan_clk``, and the resets are held inactive while the tester shifts
+   * - ``set_max_delay 20.0 -ignore_clock_latency`` and ``set_false_path -hold`` from ``smp_rst_n``
+     - partition shift
+     - in shift the top's bypass puts the raw reset pin on the partition's port
+   * - ``set_max_delay 10.0 -ignore_clock_latency`` and ``set_false_path -hold`` from ``smp_clk`` to ``hclk``, ``hclk`` to ``smp_clk``, ``smp_clk`` to ``rd_clk`` and ``rd_clk`` to ``smp_clk``
+     - top func
+     - the clocks are asynchronous, and every crossing ends on a synchronizer or on a register that a synchronized handshake or Gray pointer qualifies. The bound is the faster period of each pair. No path runs between ``hclk`` and ``rd_clk``.
+   * - ``set_max_delay 5.0 -ignore_clock_latency`` from ``u_packet_buffer.u_writer.write_gray*`` and ``queue_write_gray*`` to the first stage of their synchronizers
+     - top func
+     - the read side takes the end-address queue's count as proof that the write pointer covers the event's last word, so the two Gray pointers must arrive within one ``smp_clk`` period of each other
+   * - ``set_max_delay 14.0 -ignore_clock_latency`` from ``hresetn`` to ``smp_clk``
+     - top func
+     - ``hresetn`` enters the smp_clk domain through a synchronizer, and its AHB budget already takes 11 ns of the ``hclk`` period, which leaves 3 ns of wire
+   * - ``set_false_path -setup`` from ``scan_in[0]`` to ``u_capture.captured*/SCD`` (flat: from ``scan_in*`` to ``u_chan*/u_capture.captured*/SCD``)
+     - partition func, and flat analysis of both levels
+     - with ``scan_en`` held at 0 the scan data never reaches Q, and shift times the same path against ``scan_clk``. Hold stays.
+
+The asynchronous bounds are the only check on the wire delay of the crossings and on the skew of the two packet buffer pointers. The chip must not replace them with ``set_clock_groups -asynchronous`` or with false paths between the three functional clocks, and must keep ``-ignore_clock_latency`` on each.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final routed databases into ``build/handoff/``, one folder per level. The views are generated and are never committed.
+``make handoff`` writes the views of the final routed databases into ``build/handoff/``, one folder per level. The views are generated and never committed.
 
 .. list-table::
    :header-rows: 1
@@ -17,90 +514,63 @@ Hand-off views
    * - GDS
      - full layout, the partitions merged in
      - partition layout
-   * - LEF
-     - abstract of the L for the chip floorplan
-     - abstract used by the top
+   * - Abstract LEF
+     - the L, with its pins and obstructions and the notch left free
+     - the partition as the top places it
    * - Liberty
-     - timing model at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-     - timing model at the same three corners
+     - func at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - func and shift at the same three corners. The shift views carry the chain hops at the boundary, from ``scan_in`` to the first flop and from the last flop to ``scan_out``, with ``scan_clk`` on the ``smp_clk`` pin.
    * - Netlist
-     - routed Verilog netlist, partitions as instances
-     - routed Verilog netlist
+     - final Verilog with the scan chains, and one with supply pins for LVS
+     - the same
    * - SPEF
-     - one per extraction corner
-     - one per extraction corner
+     - slow, typical and fast (extraction scaled by 1.11, 1.0 and 0.89)
+     - the same
    * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+     - func and shift, each standalone
+     - func and shift, each standalone
+   * - Hold report
+     - per mode and corner, with the hold-buffer area of each level
+     -
+   * - Listing
+     - every file of the folder
+     -
 
-The partition's abstract has pins on its top and bottom edges only, blockages over Metal1 to Metal5, and its supply pins on TopMetal1. Its timing models are written from the routed partition with its parasitics, one corner per session, from an SDC without a driving cell on the clock port, so that the clock pin's insertion is counted once. The top's timing against its partitions is confirmed by flat timing of both netlists with their parasitics, in both modes and at every corner.
+The Liberty views are written from the routed layout with its parasitics, one corner a session, from each mode's SDC without the driving cell, so that the clock pins' insertion is counted once. The SRAMs have no -40 C view, and the fast corner uses their -55 C one.
 
-Clocks
-------
+**Placeholder:** the timing of the top through these views against flat timing of both netlists (worst setup and hold per mode and corner) is to be entered here.
+
+The hold report of run 14 was taken flat across both levels with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Frequency
-     - Source
-     - Relation
-   * - ``smp_clk``
-     - 100 MHz
-     - the ADC's clock buffer
-     - asynchronous to ``hclk`` and ``rd_clk``
-   * - ``hclk``
-     - 50 MHz
-     - fabric clock
-     - asynchronous to ``smp_clk`` and ``rd_clk``
-   * - ``rd_clk``
-     - 80 MHz
-     - readout controller
-     - asynchronous to ``smp_clk`` and ``hclk``
-   * - ``scan_clk``
-     - 25 MHz
-     - test pad
-     - used in scan shift only
+   * - Mode
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - func
+     - +0.237
+     - +0.153
+     - +0.080
+   * - shift
+     - +0.060
+     - +0.085
+     - +0.058
 
-Every tree is built inside the block, and its insertion counts from the block's clock port. The SDC treats the three functional clocks as asynchronous and bounds every crossing with a maximum delay.
+Hold buffers take 1.85% of the top's standard-cell area (366 cells) and 0.39% of the partition's (66 cells), against a limit of 8% each.
 
-Resets
-------
+Known weaknesses
+----------------
 
-Every reset is active low and asserted asynchronously. Each must stay low for at least 60 ns, so that every other domain sees it through its synchronizer. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite requires, and it is timed like the other AHB inputs. ``smp_rst_n`` and ``rd_rst_n`` can be released at any time.
+Run 14 signed off at both levels, and every project check passed on the same layout. These points are within their limits or outside what sign-off measures:
 
-Each reset can be asserted alone while the other domains run. The section Resets of Weever-DDC interface gives the full effect, which in short is:
-
-- ``smp_rst_n`` clears the smp_clk domain and its configuration and the event in flight. Words still in the packet buffer are lost, and an event that was partly read out is closed with the abort word and ``rd_last``. AHB accesses from 0x010 up end with ERROR until ``BRIDGE_STATUS`` bit 0 is set, so software polls that bit before it reconfigures.
-- ``rd_rst_n`` clears the readout and the packet buffer and drops the event in flight, and keeps the configuration. No abort word is sent.
-- ``hresetn`` clears the AHB slave and the bridge and keeps the smp_clk registers. A write in flight at the reset has an unknown outcome, and the transfer in the first cycle after the release is taken.
-
-``rd_valid`` stays low until both ``smp_rst_n`` and ``rd_rst_n`` are released.
-
-ADC timing
-----------
-
-The ADC launches its data from the clock that it drives into ``smp_clk``, so the ADC budget counts from the edge at the block's ``smp_clk`` pin, not from the registers. Data at each ``adcN_data`` pin must be valid 3.5 ns after a rising edge at the ``smp_clk`` pin and held 0.4 ns after the next one. The chip's routing between the ADC and the block must keep within these figures, counting the ADC's own launch and the skew between its clock and data wires.
-
-Inside the block each pair is captured on the falling edge of ``smp_clk`` and retimed on the next rising edge. The even sample is in bits 11:0 of each ``adcN_data``. The other ports' budgets are listed in the section Port budgets of Weever-DDC plan, and every port is characterized with an ``sg13g2_buf_4`` driver and a 20 fF load.
-
-Scan mode
----------
-
-- ``scan_mode`` is static. It is high for the whole test, where it switches all three functional trees to ``scan_clk`` and replaces each reset synchronizer by its pin, and low in functional operation.
-- The resets must be held inactive (high) during shift.
-- ``scan_en`` is high during shift and also drives the test enable of every clock gate.
-- There are twelve chains on ``scan_in[11:0]`` and ``scan_out[11:0]``, assigned as in the section Top ports of Weever-DDC interface. No chain crosses a clock domain or the partition boundary.
-- A scan-only delay inside the block, ahead of the hclk and rd_clk scan clock muxes, aligns the trees in shift. The tester drives one ``scan_clk`` and sees no difference.
-
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal, on TopMetal2 straps across the whole L. The chip grid connects to these straps. The SRAMs' array supply is joined to ``VDD`` inside the block.
-
-The block's static IR-drop limit of 3% is shared between its levels, 1.5% in the top's grid and 1.5% in the partitions, both measured from the TopMetal2 straps. The chip's own drop to the straps comes on top of it.
-
-Sign-off status
----------------
-
-See the README for the current state of sign-off.
+- The partition's setup margin is 0.070 ns at slow.
+- The ``rd_clk`` leaf buffer ``clkbuf_leaf_31_rd_clk_root`` sees a 0.812 ns input edge at slow, within the SDC's 1 ns but slow for a clock.
+- The widest channel between partitions is 39.84 um against 40 um, and the ``smp_clk`` domain spans 0.602 ns against 0.8 ns.
+- Flat hold is +0.058 ns in shift at fast, the thinnest of the six mode and corner pairs.
+- Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck found no marker on the top's GDS of runs 12 and 14, run by hand. It is not part of ``make signoff``.
+- The block has 102,836 placed cells other than fill and macros (top 19,632, each partition 20,801), above the requirements' estimate of about 86,000.
+- The notch pins stand 1.58 um inside the outline (see Pins).
+- The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
+- The SRAMs have no BIST access and are not covered by scan.
