@@ -67,7 +67,7 @@ The block uses every routing layer of the kit over its whole outline, so the chi
 
 Inside the block:
 
-- The partitions' abstracts obstruct Metal1 to TopMetal1 over the partition (all but 4.7 um at each side edge), so no top signal crosses a partition. Top signals reach the left leg through the 58.42 um strip above the partitions and the 41.58 um strip below them.
+- The partitions' abstracts obstruct Metal1 to TopMetal1 over the partition (all but about 4.7 um at each side edge), so no top signal crosses a partition. Top signals reach the left leg through the 58.42 um strip above the partitions and the 41.58 um strip below them.
 - The three channels between partitions are 39.84 um wide and are placement blockages, so they hold no cells. The trunk of the top's clock tap above the partitions crosses one of them on free tracks. The 39.92 um channel between the leg and ``u_chan0`` has no blockage, because it joins the two strips to the leg.
 - Each packet buffer macro has a hard placement blockage 20 um around it, and rows stop 5 um from every macro. Rows shorter than 30 um are removed.
 - In each partition the ring macros keep a 20 um halo free of rows, on the sides that face the logic.
@@ -159,7 +159,7 @@ The requirements allow 3% static drop per rail for the block. Because the drops 
      - 0.038% (0.46 mV), from its TopMetal1 pins
    * - ``weever_ddc``
      - 1.5%
-     - 0.180% (2.16 mV, VSS; VDD 0.16%), from its TopMetal2 straps
+     - 0.180% (2.16 mV) on VSS and 0.16% on VDD, from its TopMetal2 straps
 
 Both figures hold every strap of the level's supply pins at the supply voltage along its whole length. The drop along the TopMetal2 straps themselves is therefore not in them. With the partitions' current spread evenly over the straps that cross them, a hand estimate from run 14's currents gives about 5 mV (0.4%) at the middle of a strap fed at both ends, and about 21 mV (1.7%) for one fed at its left end only. This is an estimate, not a sign-off figure, and it is the reason for feeding both ends. The chip's own drop to the strap ends comes on top.
 
@@ -309,7 +309,7 @@ Scan clock muxes and scan-only delays
 
 These figures were read with OpenSTA on run 14's database and parasitics, as the mean of early and late arrival. The delay lines are marked ``dont_touch`` after the clock tree stage, so no repair changes them.
 
-The muxes are plain cells and do not switch glitch-free. ``scan_mode`` must therefore change only while every reset is asserted or the clocks are stopped.
+The muxes are plain cells and do not switch glitch-free. ``scan_mode`` must therefore change only while every reset is asserted or the clocks are stopped. The functional SDC defines no clock on ``scan_clk``, so the chip should hold it low in functional operation.
 
 Port timing
 -----------
@@ -425,8 +425,9 @@ Shift runs as follows:
 - ``scan_en`` is high during shift. It is also the test enable of every clock gate, so all gates are open while it is high.
 - ``scan_clk`` runs at 25 MHz at most. The tester drives ``scan_in`` and ``scan_en`` up to 10 ns after a ``scan_clk`` edge and holds them at least 1 ns, and it strobes ``scan_out`` no later than 10 ns before the next edge, both counted at the block's registers (see Port timing).
 - The longest chain is 860 flops, so one load takes 860 cycles (34.4 us at 25 MHz).
+- The scan-only delays ahead of the ``hclk`` and ``rd_clk`` muxes (see Clocks) are inside the block, and the tester sees one ``scan_clk``.
 
-In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 14 put the latest register 0.40 ns after the mean and the earliest 0.23 ns before it at slow. We time no separate capture mode, so capture cycles must also use ``scan_clk`` at 25 MHz, which the shift mode covers for every data path.
+In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 14 put the latest register 0.40 ns after the mean and the earliest 0.23 ns before it at slow. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
 
 The project's scan shift simulation passed a pattern through all twelve chains of run 14's netlists, with the clock-to-output delays of the layout.
 
