@@ -90,6 +90,14 @@ expect scan_shift "^FAIL scan_shift: [0-9]+ bits wrong" \
     python3 "$here/checks/scan_shift.py" --netlist "$scan/scan_case.v" --top scan_case --chains 2 \
     --clock scan_clk --hold "scan_en=1'b1" --hold "reset_n=1'b1" --out "$scan/out"
 
+# WORST PATHS
+# A level of two flops whose SDC has no clock, so no path is read.
+paths=$work/worst_paths
+PATHS_CASE=$paths openroad -exit -no_init -no_splash "$cases/worst_paths/case.tcl" >"$work/paths_case.log" 2>&1
+expect worst_paths "^FAIL worst_paths: cannot run: paths_case func slow: no path read" \
+    python3 "$here/checks/worst_paths.py" --level "paths_case=$paths" \
+    --sdc "paths_case:func=$cases/worst_paths/unclocked.sdc" --out "$paths/out"
+
 # VERDICT
 if [ $failures -ne 0 ]; then
     echo "FAIL selftest: $failures checks did not fail as planted"

@@ -1,7 +1,17 @@
 .PHONY: report-paths report-cells
 
+# Each level is timed alone, as sign-off times it: the partition on its own
+# routed database and SPEF, the top with the partitions as their Liberty views.
+# Setup is read at slow and hold at fast, two sessions at a time.
+REPORT_THREADS ?= 2
+REPORT_SDC ?= flow/sdc
+
 report-paths:
-	@echo "report-paths: not written yet"; exit 1
+	python3 checks/worst_paths.py --level ddc_channel=$(CHAN) --level weever_ddc=$(TOP) \
+	    --lib weever_ddc=$(CHANNEL_VIEWS)/ddc_channel_CORNER.lib \
+	    --sdc ddc_channel:func=$(REPORT_SDC)/ddc_channel_func.sdc --sdc ddc_channel:shift=$(REPORT_SDC)/ddc_channel_shift.sdc \
+	    --sdc weever_ddc:func=$(REPORT_SDC)/weever_ddc_func.sdc --sdc weever_ddc:shift=$(REPORT_SDC)/weever_ddc_shift.sdc \
+	    --threads $(REPORT_THREADS) --out $(CHECKS_OUT)/worst_paths
 
 report-cells:
 	@echo "report-cells: not written yet"; exit 1
