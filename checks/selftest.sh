@@ -98,6 +98,13 @@ expect worst_paths "^FAIL worst_paths: cannot run: paths_case func slow: no path
     python3 "$here/checks/worst_paths.py" --level "paths_case=$paths" \
     --sdc "paths_case:func=$cases/worst_paths/unclocked.sdc" --out "$paths/out"
 
+# CELL KINDS
+# A buffer under an unknown name must be reported, not counted as logic.
+cells=$work/cells_case.odb
+CELLS_CASE_ODB=$cells openroad -exit -no_init -no_splash "$cases/cell_kinds/case.tcl" >"$work/cells_case.log" 2>&1
+expect cell_kinds "^FAIL cell_kinds: cells_case has 1 unclassified instances" \
+    env CELLS_LEVELS="cells_case=$cells" openroad -exit -no_init -no_splash "$here/checks/cell_kinds.tcl"
+
 # VERDICT
 if [ $failures -ne 0 ]; then
     echo "FAIL selftest: $failures checks did not fail as planted"

@@ -13,5 +13,7 @@ report-paths:
 	    --sdc weever_ddc:func=$(REPORT_SDC)/weever_ddc_func.sdc --sdc weever_ddc:shift=$(REPORT_SDC)/weever_ddc_shift.sdc \
 	    --threads $(REPORT_THREADS) --out $(CHECKS_OUT)/worst_paths
 
+# The whole design counts the partition once for each copy in the top.
 report-cells:
-	@echo "report-cells: not written yet"; exit 1
+	CELLS_LEVELS="weever_ddc=$(TOP)/6_final.odb ddc_channel=$(CHAN)/6_final.odb" CELLS_PARTITION=ddc_channel \
+	    CELLS_OUT=$(CHECKS_OUT)/cell_kinds $(OPENROAD) -exit -no_init -no_splash checks/cell_kinds.tcl
