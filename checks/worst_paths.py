@@ -306,7 +306,7 @@ def causes(path, side):
     else:
         holds = sum(1 for stage in inner if re.match(r"hold", stage["pin"]) or "dlygate" in stage["cell"])
         if holds:
-            found.append(f"padded to the hold margin by {holds} delay cells")
+            found.append(f"padded by {holds} hold cell{'' if holds == 1 else 's'}")
         if skew > 0.05:
             found.append(f"skew +{skew:.2f} ns")
         if path["external"] > 0.0:
@@ -335,8 +335,11 @@ def write_report(session, paths, count):
                      f"{skew + path['crpr']:6.3f} {path['longest_hop']:5.0f}  {clocks}")
         lines.append(f"{'':>72}{path['start']} -> {path['end']}")
         lines.append(f"{'':>72}{'; '.join(causes(path, side))}")
-    lines += ["", "data: data-path delay from the launch clock pin (or port) to the endpoint; skew: capture minus",
-              "launch clock arrival plus the reconvergence credit; hop: longest driver-to-load distance.", ""]
+    lines += ["",
+              "Data is the delay from the launch clock pin (or the port) to the endpoint. The wire share is the RC",
+              "delay of the nets alone, while the load that a net puts on its driver counts with the cells. Skew is",
+              "the capture minus the launch clock arrival plus the reconvergence credit, and hop the longest",
+              "driver-to-load distance.", ""]
 
     # The worst path in full
     worst = paths[0]
