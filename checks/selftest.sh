@@ -105,6 +105,24 @@ CELLS_CASE_ODB=$cells openroad -exit -no_init -no_splash "$cases/cell_kinds/case
 expect cell_kinds "^FAIL cell_kinds: cells_case has 1 unclassified instances" \
     env CELLS_LEVELS="cells_case=$cells" openroad -exit -no_init -no_splash "$here/checks/cell_kinds.tcl"
 
+# HAND-OFF CONSTRAINTS
+# A small netlist under SDCs that the resolver cannot write back as plain
+# constraints.
+handoff=$here/tests/cases/handoff
+for case in unresolved_objects unresolved_proc; do
+    expect "handoff_$case" "^FAIL resolve_sdc: .*$case\.sdc line [0-9]+: " \
+        env HANDOFF_BUILD="$handoff" HANDOFF_OUT="$work/handoff_$case" LEVEL=resolve_case MODE=func CORNER=slow \
+        PARTITION_LIB= HANDOFF_SDC="$handoff/$case.sdc" sta -no_init -no_splash -exit "$here/flow/handoff/sdc.tcl"
+done
+
+# VIEW TIMING
+# The flat case's block against a view that needs no setup and switches at once
+flat=$cases/flat_timing
+expect view_timing "^FAIL view_timing: optimistic by over 0\.025 ns: func slow setup view \+" \
+    "$here/checks/view_timing.py" --top flat_case_top --netlist "$flat/top.v" --spef "slow=$flat/top.spef" \
+    --block "flat_case_block=$flat/block.v" --block-spef "flat_case_block:slow=$flat/block.spef" \
+    --view "func:slow=$handoff/block_optimistic.lib" --sdc "func=$flat/case.sdc" --corners slow --out "$work/view_timing"
+
 # VERDICT
 if [ $failures -ne 0 ]; then
     echo "FAIL selftest: $failures checks did not fail as planted"
