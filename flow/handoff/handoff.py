@@ -17,8 +17,7 @@ TOP = "weever_ddc"
 MODES = ["func", "shift"]
 CORNERS = ["slow", "typ", "fast"]
 
-# A resolved SDC must time exactly as the committed one where nothing is
-# lost (ns).
+# A resolved SDC must time as the committed one to within its rounding (ns).
 SAME = 0.001
 
 
@@ -126,13 +125,8 @@ def compare_sdc(original, resolved, folder):
                 after = second[group, side]
                 lines.append(f"{key[0]:12} {key[1]:6} {key[2]:6} {group:8} {side:5} {before:10.4f} {after:10.4f} "
                              f"{after - before:7.4f}")
-                where = f"{' '.join(key)} {group} {side}"
-                if after > before + SAME:
-                    problems.append(f"{where}: resolved {after:.4f} better than committed {before:.4f}")
-                if group == "inputs" and abs(after - before) > SAME:
-                    problems.append(f"{where}: resolved {after:.4f} against committed {before:.4f}")
-                if group == "all" and after < before - SAME and abs(after - second.get(("outputs", side), after + 1)) > SAME:
-                    problems.append(f"{where}: resolved {after:.4f} below committed {before:.4f} off the outputs")
+                if abs(after - before) > SAME:
+                    problems.append(f"{' '.join(key)} {group} {side}: resolved {after:.4f} against committed {before:.4f}")
     (folder / "sdc_timing.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     return problems

@@ -93,9 +93,9 @@ proc ::resolve::pin_latency {pin clock clock_edge side} {
 }
 
 # A port delay against a reference pin becomes a delay against the ideal
-# clock edge at the same corner. Input delays add the pin's latency, on the
-# side that they bound. Output delays take the opposite side, which is the
-# capture side that OpenSTA times them against.
+# clock edge at the same corner. OpenSTA counts the pin's late latency
+# into a -max delay and its early latency into a -min delay, for inputs
+# and outputs alike, and the number does the same.
 proc ::resolve::fold_reference {command arguments} {
     set index [lsearch -exact $arguments -reference_pin]
     set pin [lindex $arguments $index+1]
@@ -120,11 +120,11 @@ proc ::resolve::fold_reference {command arguments} {
     }
     set results {}
     foreach side $sides {
+        set latency [pin_latency $pin $clock $clock_edge $side]
         if {$command eq "set_input_delay"} {
-            set folded [expr {$delay + [pin_latency $pin $clock $clock_edge $side]}]
+            set folded [expr {$delay + $latency}]
         } else {
-            set capture [expr {$side eq "max" ? "min" : "max"}]
-            set folded [expr {$delay - [pin_latency $pin $clock $clock_edge $capture]}]
+            set folded [expr {$delay - $latency}]
         }
         set words [lreplace $arguments $position $position [format %.4f $folded]]
         set words [lsearch -all -inline -not -exact $words -max]

@@ -16,8 +16,9 @@ if {[catch {::resolve::sdc [list $original]} lines]} {
     exit 1
 }
 set target [open $out/${level}_${mode}_$corner.sdc w]
-puts $target "# Written by flow/handoff/sdc.tcl from $original at the $corner corner, with every"
-puts $target "# port budget counted from the ideal clock edge at this corner's mean clock arrival."
+puts $target "# Written by flow/handoff/sdc.tcl from $original for the $corner corner."
+puts $target "# Port delays count from the ideal clock edge and include this corner's clock"
+puts $target "# latency at the register nearest the mean arrival."
 puts $target ""
 puts $target [join $lines "\n"]
 close $target
