@@ -1,6 +1,4 @@
-# The top at one mode and corner, its partitions either flat (their netlists
-# and parasitics) or through the Liberty views in VIEW_LIBS. Figures cover
-# the paths through a partition's pins, the only ones that a view times.
+# The partitions through their views, or flat when VIEW_LIBS is empty
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
@@ -25,6 +23,8 @@ foreach pin [get_pins -of_objects $instances] {
 puts "RESULT pins [llength $instances] [llength $inputs] [llength $outputs]"
 
 # SLACK
+# Only paths through a partition pin, since a view times no other path of
+# the partition.
 proc worst {side args} {
     set worst ""
     foreach end [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -sort_by_slack] {

@@ -157,6 +157,7 @@ def body(args):
     for folder in ("logs", "work", "checks", "hold", *LEVELS):
         shutil.rmtree(args.out / folder, ignore_errors=True)
         (args.out / folder).mkdir(parents=True)
+    (args.out / "MANIFEST.txt").unlink(missing_ok=True)
 
     # LAYOUT, NETLISTS AND PARASITICS
     for level in LEVELS:

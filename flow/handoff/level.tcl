@@ -1,4 +1,3 @@
-# One level of a finished build, at one corner, with its parasitics.
 set build $::env(HANDOFF_BUILD)
 set level $::env(LEVEL)
 set corner $::env(CORNER)

@@ -1,7 +1,3 @@
-# Evaluates an SDC in a bare interpreter against the loaded design and
-# returns each constraint that it applied as a plain command, with object
-# queries as written, names and numbers. Anything that cannot be written
-# that way is an error, so a resolved file never drops a constraint.
 namespace eval ::resolve {
     variable query_commands {
         get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins
@@ -176,8 +172,10 @@ proc ::resolve::constraint {command args} {
     return
 }
 
-# Returns the resolved commands of the files, in order, and applies them to
-# the design as the originals.
+# The files' constraints, in order, each as one plain command of queries as
+# written, names and numbers. The SDC runs in a bare interpreter, and the
+# originals are applied to the design as they come. Whatever cannot be
+# written back that way stops the run, so that no constraint is dropped.
 proc ::resolve::sdc {files} {
     variable child
     variable query_commands
