@@ -25,6 +25,9 @@ endef
 
 SHELL = /bin/bash
 
+# Scripts that every stage with wire estimates sources.
+COMMON = flow/scripts/open.tcl flow/scripts/parasitics.tcl
+
 .PHONY: synth-chan floorplan-chan pins-chan macros-chan pdn-chan place-chan abstract-chan \
         cts-chan grt-chan route-chan eco-chan final-chan gds-chan views-chan \
         synth-top floorplan-top pins-top macros-top pdn-top place-top \
@@ -61,10 +64,10 @@ $(CHAN)/2_3_macros.odb: $(CHAN)/2_2_pins.odb flow/ddc_channel/macros.tcl
 $(CHAN)/2_4_pdn.odb: $(CHAN)/2_3_macros.odb flow/ddc_channel/pdn.tcl
 	$(call stage,ddc_channel,pdn)
 
-$(CHAN)/3_place.odb: $(CHAN)/2_4_pdn.odb flow/ddc_channel/place.tcl flow/scripts/checks.tcl flow/sdc/ddc_channel_func.sdc flow/sdc/ddc_channel_shift.sdc
+$(CHAN)/3_place.odb: $(CHAN)/2_4_pdn.odb flow/ddc_channel/place.tcl $(COMMON) flow/scripts/checks.tcl flow/sdc/ddc_channel_func.sdc flow/sdc/ddc_channel_shift.sdc
 	$(call stage,ddc_channel,place)
 
-$(CHAN)/abstract/ddc_channel.lef: $(CHAN)/3_place.odb flow/ddc_channel/abstract.tcl
+$(CHAN)/abstract/ddc_channel.lef: $(CHAN)/3_place.odb flow/ddc_channel/abstract.tcl $(COMMON)
 	$(call stage,ddc_channel,abstract,CORNER=fast)
 	$(call stage,ddc_channel,abstract,CORNER=typ)
 	$(call stage,ddc_channel,abstract,CORNER=slow)
@@ -83,10 +86,10 @@ final-chan: $(CHAN)/6_final.odb
 gds-chan: $(CHAN)/6_final.gds
 views-chan: $(CHAN)/views/ddc_channel.lef
 
-$(CHAN)/4_cts.odb: $(CHAN)/3_place.odb flow/ddc_channel/cts.tcl flow/scripts/clock_macros.tcl flow/scripts/reports.tcl $(CHAN_SDC)
+$(CHAN)/4_cts.odb: $(CHAN)/3_place.odb flow/ddc_channel/cts.tcl $(COMMON) flow/scripts/clock_macros.tcl flow/scripts/reports.tcl $(CHAN_SDC)
 	$(call stage,ddc_channel,cts,THREADS=$(PNR_THREADS))
 
-$(CHAN)/5_1_grt.odb: $(CHAN)/4_cts.odb flow/ddc_channel/grt.tcl
+$(CHAN)/5_1_grt.odb: $(CHAN)/4_cts.odb flow/ddc_channel/grt.tcl $(COMMON)
 	$(call stage,ddc_channel,grt,THREADS=$(PNR_THREADS))
 
 $(CHAN)/5_2_route.odb: $(CHAN)/5_1_grt.odb flow/ddc_channel/route.tcl flow/scripts/route.tcl
@@ -94,9 +97,9 @@ $(CHAN)/5_2_route.odb: $(CHAN)/5_1_grt.odb flow/ddc_channel/route.tcl flow/scrip
 
 # The hold ECO runs once a mode, since OpenSTA holds one mode a session,
 # and func is judged again after shift's changes.
-ECO_STAGE = flow/scripts/eco.tcl flow/scripts/clock_balance.tcl flow/scripts/reports.tcl
+ECO_STAGE = flow/scripts/eco.tcl flow/scripts/reports.tcl
 
-$(CHAN)/5_3_eco.odb: $(CHAN)/5_2_route.odb flow/ddc_channel/eco.tcl $(ECO_STAGE) $(CHAN_SDC)
+$(CHAN)/5_3_eco.odb: $(CHAN)/5_2_route.odb flow/ddc_channel/eco.tcl $(COMMON) $(ECO_STAGE) $(CHAN_SDC)
 	$(call stage,ddc_channel,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_OUT=$(CHAN)/5_3_eco_func.odb,eco_func)
 	$(call stage,ddc_channel,eco,THREADS=$(PNR_THREADS) ECO_MODE=shift ECO_IN=$(CHAN)/5_3_eco_func.odb ECO_OUT=$(CHAN)/5_3_eco_shift.odb,eco_shift)
 	$(call stage,ddc_channel,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_IN=$(CHAN)/5_3_eco_shift.odb,eco)
@@ -112,7 +115,7 @@ $(CHAN)/6_final.gds: $(CHAN)/6_final.odb flow/scripts/stream.py
 	    2>&1 | tee $(CHAN)/stream.log; test $${PIPESTATUS[0]} -eq 0
 
 # One corner a session, so that no view takes another corner's figures.
-$(CHAN)/views/ddc_channel.lef: $(CHAN)/6_final.odb flow/ddc_channel/views.tcl
+$(CHAN)/views/ddc_channel.lef: $(CHAN)/6_final.odb flow/ddc_channel/views.tcl flow/scripts/view_checks.tcl
 	$(call stage,ddc_channel,views,CORNER=fast)
 	$(call stage,ddc_channel,views,CORNER=typ)
 	$(call stage,ddc_channel,views,CORNER=slow)
@@ -147,7 +150,7 @@ $(TOP)/2_3_pins.odb: $(TOP)/2_2_macros.odb flow/weever_ddc/pins.tcl
 $(TOP)/2_4_pdn.odb: $(TOP)/2_3_pins.odb flow/weever_ddc/pdn.tcl
 	$(call stage,weever_ddc,pdn)
 
-$(TOP)/3_place.odb: $(TOP)/2_4_pdn.odb flow/weever_ddc/place.tcl flow/scripts/checks.tcl flow/sdc/weever_ddc_func.sdc flow/sdc/weever_ddc_shift.sdc
+$(TOP)/3_place.odb: $(TOP)/2_4_pdn.odb flow/weever_ddc/place.tcl $(COMMON) flow/scripts/checks.tcl flow/sdc/weever_ddc_func.sdc flow/sdc/weever_ddc_shift.sdc
 	$(call stage,weever_ddc,place)
 
 # TOP TO GDS
@@ -160,16 +163,16 @@ eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/6_final.odb
 gds-top: $(TOP)/6_final.gds
 
-$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/weever_ddc/cts.tcl flow/scripts/clock_macros.tcl flow/scripts/clock_balance.tcl flow/scripts/reports.tcl $(TOP_SDC)
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/weever_ddc/cts.tcl $(COMMON) flow/scripts/clock_macros.tcl flow/scripts/clock_balance.tcl flow/scripts/reports.tcl $(TOP_SDC)
 	$(call stage,weever_ddc,cts,THREADS=$(PNR_THREADS))
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/weever_ddc/grt.tcl
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/weever_ddc/grt.tcl $(COMMON)
 	$(call stage,weever_ddc,grt,THREADS=$(PNR_THREADS))
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/weever_ddc/route.tcl flow/scripts/route.tcl
 	$(call stage,weever_ddc,route,THREADS=$(PNR_THREADS))
 
-$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/weever_ddc/eco.tcl $(ECO_STAGE) $(TOP_SDC)
+$(TOP)/5_3_eco.odb: $(TOP)/5_2_route.odb flow/weever_ddc/eco.tcl $(COMMON) $(ECO_STAGE) flow/scripts/clock_balance.tcl $(TOP_SDC)
 	$(call stage,weever_ddc,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_CLOCKS=1 ECO_OUT=$(TOP)/5_3_eco_func.odb,eco_func)
 	$(call stage,weever_ddc,eco,THREADS=$(PNR_THREADS) ECO_MODE=shift ECO_IN=$(TOP)/5_3_eco_func.odb ECO_OUT=$(TOP)/5_3_eco_shift.odb,eco_shift)
 	$(call stage,weever_ddc,eco,THREADS=$(PNR_THREADS) ECO_MODE=func ECO_IN=$(TOP)/5_3_eco_shift.odb,eco)
@@ -238,8 +241,9 @@ BLOCK_SPEF = --block ddc_channel=$(CHAN)/6_final.v --block-spef ddc_channel:slow
 # exceptions come from a file of their own.
 FLAT_SDC   = --sdc func=flow/sdc/weever_ddc_func.sdc,flow/sdc/weever_ddc_flat.sdc --sdc shift=flow/sdc/weever_ddc_shift.sdc
 
+# The ECO names the delay cells that it puts at short endpoints hold_mend.
 check-hold-area:
-	HOLD_LEVELS="ddc_channel=$(CHAN)/6_final.odb weever_ddc=$(TOP)/6_final.odb" \
+	HOLD_PATTERN="hold_mend*" HOLD_LEVELS="ddc_channel=$(CHAN)/6_final.odb weever_ddc=$(TOP)/6_final.odb" \
 	    $(OPENROAD) -exit -no_init checks/hold_buffer_area.tcl
 
 check-clock-tree:

@@ -65,6 +65,7 @@ def body():
     print(f"{'mode':6} {'corner':6} {'clock':9} {'group':12} {'sinks':>6} {'min':>7} {'max':>7} {'mean':>7} {'skew':>7}")
     modes = sta_levels.pairs(args.sdc, "--sdc")
     slews = []
+    clock_slews = []
     for mode, corner, environment in sta_levels.sessions(args):
         limit = slew_limit(modes[mode].split(","))
         if limit is not None:
@@ -86,6 +87,8 @@ def body():
                 print(f"{mode} {corner}: {words[1]} of {words[2]} clock pins see no clock")
             elif words[0] == "slew":
                 slew = words
+            elif words[0] == "clock_slew":
+                clock_slews.append(f"{mode:6} {corner:6} {words[1]:9} {float(words[2]):7.3f}  {words[3]}")
         if not clocks:
             raise sta_levels.CannotRun(f"{mode} {corner}: no clock reaches a sink")
         if slew is None:
@@ -103,6 +106,9 @@ def body():
 
     print(f"\n{'mode':6} {'corner':6} {'pins':>7} {'slew':>7} {'limit':>6} {'over':>5}  worst clock pin")
     for line in slews:
+        print(line)
+    print(f"\n{'mode':6} {'corner':6} {'clock':9} {'slew':>7}  worst pin of the clock")
+    for line in clock_slews:
         print(line)
     if problems:
         print(f"FAIL clock_tree: {len(problems)} limits missed: " + "; ".join(problems[:12]))

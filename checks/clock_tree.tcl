@@ -113,6 +113,12 @@ foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
     if {[llength [get_property $pin clocks]] == 0} continue
     incr clock_pins
     set slew [get_property $pin slew_max]
+    foreach clock [get_property $pin clocks] {
+        set name [get_full_name $clock]
+        if {![info exists clock_worst($name)] || $slew > [lindex $clock_worst($name) 0]} {
+            set clock_worst($name) [list $slew [get_full_name $pin]]
+        }
+    }
     if {$slew > $worst} {
         set worst $slew
         set worst_pin [get_full_name $pin]
@@ -120,6 +126,9 @@ foreach pin [get_pins -hierarchical -filter "is_hierarchical == 0" *] {
     if {[info exists ::env(CLOCK_SLEW_LIMIT)] && $slew > $::env(CLOCK_SLEW_LIMIT)} {
         lappend over [get_full_name $pin]
     }
+}
+foreach name [lsort [array names clock_worst]] {
+    puts [format "RESULT clock_slew %s %.4f %s" $name {*}$clock_worst($name)]
 }
 puts [format "RESULT slew %.4f %s %d %d %s" $worst $worst_pin $clock_pins [llength $over] [lrange $over 0 4]]
 puts "RESULT done"

@@ -22,6 +22,19 @@ global_route -congestion_iterations 100 -congestion_report_file $build/5_1_conge
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_placement
 
+# SETUP
+# Setup was last repaired on placement estimates. In run 14 the worst path,
+# a ring macro's read data through an inv_1 and an a21oi_1 over 617 um to
+# its ring_rd_data register, lost 0.22 ns from there to global routing and
+# 0.21 ns more once extracted, and ended at +0.070 ns. Setup is therefore
+# repaired again on the routed estimate, and the moved cells' nets routed
+# again.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.15 -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_incremental.rpt
+
 # TIMING
 estimate_parasitics -global_routing
 source flow/scripts/reports.tcl

@@ -123,3 +123,132 @@ proc clock_split_wide {limit} {
     puts "CLOCK $count copies of tree buffers split nets over the fanout limit"
     return $count
 }
+
+# LONG CLOCK NETS
+# The tree builder can leave a tree buffer a millimetre or more from the
+# leaves it drives: in run 14 an rd_clk buffer drove four leaf buffers 1.1
+# mm away, and they saw 0.80 ns edges at slow. On every tree net with a
+# load over the given edge at the estimate, the loads farther than half
+# the spacing from the driver move to a chain of repeaters, one every
+# spacing um at most, that ends at their centre. Loads spread wider than
+# the spacing are split into groups first, each with its own chain.
+proc clock_far_groups {loads reach} {
+    set xs [lmap iterm $loads {lindex [pin_center $iterm] 0}]
+    set ys [lmap iterm $loads {lindex [pin_center $iterm] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $loads] < 2 || $width + $height <= $reach} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lmap item [lsort -integer -index 0 [lmap iterm $loads {list [lindex [pin_center $iterm] $axis] $iterm}]] {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clock_far_groups [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+                [clock_far_groups [lrange $sorted $half end] $reach]]
+}
+
+proc clock_repeat_far {limit spacing master} {
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set step [expr {$spacing * $micron}]
+    set buffer [[ord::get_db] findMaster $master]
+    set repeaters 0
+    set repeated 0
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set name [[$driver getInst] getName]
+        if {![string match "clkbuf_*" $name] && ![string match "clktap_*" $name]} continue
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit} continue
+
+        lassign [pin_center $driver] dx dy
+        set far {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            incr loads
+            lassign [pin_center $iterm] x y
+            if {abs($x - $dx) + abs($y - $dy) > $step / 2} {
+                lappend far $iterm
+            }
+        }
+        if {![llength $far]} {
+            puts [format "CLOCK $name drives an edge of %.3f ns, but no load is farther than %.0f um" $worst [expr {$spacing / 2.0}]]
+            continue
+        }
+
+        # A tree buffer whose loads all lie together far away moves halfway
+        # toward them instead, which splits the run between its input and
+        # its output and adds no stage.
+        set groups [clock_far_groups $far $step]
+        if {[llength $far] == $loads && [llength $groups] == 1 && [string match "clkbuf_*" $name]} {
+            set xs [lmap iterm $far {lindex [pin_center $iterm] 0}]
+            set ys [lmap iterm $far {lindex [pin_center $iterm] 1}]
+            set inst [$driver getInst]
+            lassign [$inst getLocation] ix iy
+            set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            $inst setLocation [expr {round(($ix + $cx) / 2.0)}] [expr {round(($iy + $cy) / 2.0)}]
+            puts [format "CLOCK $name moved halfway to its %d loads, %.0f um away (edge %.3f ns)" $loads \
+                [expr {(abs($cx - $dx) + abs($cy - $dy)) / double($micron)}] $worst]
+            incr moved
+            continue
+        }
+        incr repeated
+        set group_index 0
+        foreach group $groups {
+            set xs [lmap iterm $group {lindex [pin_center $iterm] 0}]
+            set ys [lmap iterm $group {lindex [pin_center $iterm] 1}]
+            set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            set run [expr {abs($cx - $dx) + abs($cy - $dy)}]
+            set stages [expr {max(1, int(ceil($run / double($step))))}]
+            set across [expr {abs($cx - $dx)}]
+            set input $net
+            incr group_index
+            for {set i 1} {$i <= $stages} {incr i} {
+                set along [expr {$run * $i / double($stages)}]
+                if {$along <= $across} {
+                    set x [expr {$dx + ($cx > $dx ? 1 : -1) * $along}]
+                    set y $dy
+                } else {
+                    set x $cx
+                    set y [expr {$dy + ($cy > $dy ? 1 : -1) * ($along - $across)}]
+                }
+                set inst [odb::dbInst_create $block $buffer "${name}_repeat${group_index}_$i"]
+                $inst setLocation [expr {round($x)}] [expr {round($y)}]
+                $inst setPlacementStatus PLACED
+                [$inst findITerm A] connect $input
+                set input [odb::dbNet_create $block "${name}_repeat${group_index}_${i}_clock"]
+                $input setSigType CLOCK
+                [$inst findITerm X] connect $input
+                incr repeaters
+            }
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $input
+            }
+            puts [format "CLOCK $name: %d loads %.0f um away behind %d repeaters (edge %.3f ns)" \
+                [llength $group] [expr {$run / double($micron)}] $stages $worst]
+        }
+    }
+    puts "CLOCK $repeaters repeaters on $repeated slow clock nets, $moved tree buffers moved"
+    estimate_parasitics -placement
+    set worst 0.0
+    set worst_pin none
+    foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+        if {[llength [get_property $pin clocks]] == 0} continue
+        if {[get_property $pin slew_max] > $worst} {
+            set worst [get_property $pin slew_max]
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "CLOCK worst clock-path edge after repeating %.3f ns at %s" $worst $worst_pin]
+    return $repeaters
+}

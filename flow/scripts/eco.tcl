@@ -224,18 +224,51 @@ repair_design -slew_margin 20 -cap_margin 30
 # its buffering on estimated wires, and so can leave the net as it is: in
 # run 12 an sg13g2_nand2_2 drove 0.21 pF of routed wire to three pins at
 # up to 1.110 ns at slow, against the SDC's 1 ns, through every pass.
-# Each signal net with a pin over 0.85 ns at either corner gets a strong
-# driver: a buffer of drive 1 to 4 becomes an sg13g2_buf_8, and any other
-# driver gets an sg13g2_buf_8 beside it that takes over the net's loads.
-proc strengthen_slow_nets {limit} {
+# Each signal net with a pin within the margin of that pin's own limit,
+# the SDC's or the Liberty's (0.595 ns at the SRAM inputs at slow, 0.38
+# ns at fast), gets a strong driver: a buffer of drive 1 to 4 becomes an
+# sg13g2_buf_8, and any other driver gets an sg13g2_buf_8 beside it that
+# takes over the net's loads. The limits are read from the slew check
+# itself, net by net, for every net with a pin over 0.3 ns.
+proc slow_net_pins {sta_net margin} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -net $sta_net -verbose -digits 4 -max_count 1000
+    set text [sta::redirect_string_end]
+    set slow {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^Pin (\S+) } $line -> pin]} continue
+        if {[regexp {^max slew\s+([0-9.]+)$} $line -> limit]} continue
+        if {[regexp {^slew\s+([0-9.]+)$} $line -> slew]} {
+            if {$slew > (1.0 - $margin) * $limit} {
+                lappend slow [format "%s %.3f/%.3f" $pin $slew $limit]
+            }
+            continue
+        }
+        if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Slack\s} $line]} continue
+        error "slow_net_pins: unexpected line in the slew report of [get_full_name $sta_net]: $line"
+    }
+    return $slow
+}
+
+proc strengthen_slow_nets {margin} {
     global block micron
-    set nets {}
+    set candidates [dict create]
     foreach pin [get_pins -hierarchical *] {
-        if {[get_property $pin slew_max] <= $limit} continue
-        set sta_net [get_nets -of_objects $pin]
-        set net [$block findNet [get_full_name $sta_net]]
+        if {[get_property $pin slew_max] <= 0.3} continue
+        set sta_net [get_nets -quiet -of_objects $pin]
+        if {[llength $sta_net] == 0} continue
+        set net [sta::sta_to_db_net $sta_net]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-        dict set nets [$net getName] [list $net $sta_net]
+        dict set candidates [$net getName] [list $net $sta_net]
+    }
+    set nets {}
+    dict for {name pair} $candidates {
+        set slow [slow_net_pins [lindex $pair 1] $margin]
+        if {[llength $slow]} {
+            dict set nets $name $pair
+            puts "ECO slow net $name: [join $slow {, }]"
+        }
     }
     set upsized 0
     set added 0
@@ -264,7 +297,7 @@ proc strengthen_slow_nets {limit} {
     }
     puts "ECO [dict size $nets] slow nets: $upsized buffers upsized, $added drivers given a buffer"
 }
-strengthen_slow_nets 0.85
+strengthen_slow_nets 0.15
 
 # LONG NETS
 # At the top, repair's long-wire buffers cannot stand in the channels

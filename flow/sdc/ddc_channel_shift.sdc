@@ -22,6 +22,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
 
+# A slow edge inside a tree adds wire delay that does not track the cells
+# between corners, so clock paths are held to half the data limit.
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_inputs]

@@ -26,17 +26,21 @@ proc bus {name high} {
 
 # ADC
 # Each pin stands on the notch's upper edge right under its partition pin,
-# so the 40 um strip carries only the input buffers.
+# so the 40 um strip carries only the input buffers. The edge is read from
+# the outline, the lowest corner on the right side.
 set notch {}
+set outline [[$block getDieAreaPolygon] getPoints]
+for {set i 0} {$i < [$outline size]} {incr i} {
+    set corner [$outline get $i]
+    if {[$corner getX] == [$die xMax] && ($notch eq "" || [$corner getY] / $micron < $notch)} {
+        set notch [expr {[$corner getY] / $micron}]
+    }
+}
 foreach k {0 1 2 3} {
     set inst [$block findInst u_chan$k]
     for {set i 0} {$i < 24} {incr i} {
         set box [[$inst findITerm "adc_data\[$i\]"] getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2 / $micron}]
-        if {$notch eq ""} {
-            set notch [expr {[[$inst getBBox] yMin] / $micron - 40.0}]
-            set notch [expr {round($notch / 0.005) * 0.005}]
-        }
         place_pin -pin_name "adc${k}_data\[$i\]" -layer Metal2 -location [list $x [expr {$notch + 0.5}]] -pin_size {0.30 1.00}
     }
 }

@@ -21,6 +21,14 @@ $root setLocation $x $y
 $root setPlacementStatus FIRM
 
 # GLOBAL PLACEMENT
+# Timing-driven placement and repair take the scan-only delay cells for
+# buffers, and removed them once the wire estimates went up, so they are
+# held out of both with their nets, scan_clk among them (RSZ-3006 when a
+# repair buffer would go before a held cell).
+set scan_delays [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
+set scan_delay_nets [get_nets -of_objects [get_pins -of_objects $scan_delays -filter "direction != internal"]]
+set_dont_touch $scan_delays
+set_dont_touch $scan_delay_nets
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
@@ -87,6 +95,8 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design -cap_margin 30
+unset_dont_touch $scan_delays
+unset_dont_touch $scan_delay_nets
 
 # LEGALIZATION
 detailed_placement
