@@ -215,22 +215,41 @@ route: route-chan route-top
 eco: eco-chan eco-top
 
 # SIGN-OFF
-# Both levels to GDS, then the command on each level, the partition first
-# because the top's run reads its report, then the project's own checks.
-# Every step runs even when an earlier one fails, and the target fails if
-# any did. It takes hours and stays out of CI.
+# Both levels to GDS, then the command on each level and the project's own
+# checks. The partition's run starts as soon as its views are written and
+# goes on beside the top's flow, and the top's run reads its report, so it
+# follows. The project's checks run beside the top's run. Every step runs
+# even when another one fails, each leaves its exit status in a file, and
+# the target fails if any did. It takes hours and stays out of CI.
 SIGNOFF_CHECKS ?= check-hold-area check-clock-tree check-flat-timing check-scan-chan check-scan-top \
                   check-channels check-topmetal2 check-reset-x check-hold-report report-paths report-cells
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+STATUS = build/signoff/status
 
-signoff: gds-chan views-chan gds-top
+signoff:
+	rm -rf $(STATUS)
+	mkdir -p $(STATUS)
+	-$(MAKE) --no-print-directory -k -j 3 signoff-chan signoff-top signoff-checks
+	@for part in ddc_channel weever_ddc checks; do \
+	    echo "$$part: exit $$(cat $(STATUS)/$$part 2>/dev/null || echo missing)"; done
+	@test "$$(cat $(STATUS)/ddc_channel $(STATUS)/weever_ddc $(STATUS)/checks 2>/dev/null)" = "$$(printf '0\n0\n0')"
+
+signoff-chan: gds-chan views-chan
+	$(SIGNOFF) run signoff/ddc_channel.toml --out build/signoff/ddc_channel -j $(PNR_THREADS) $(SIGNOFF_FLAGS); \
+	    echo $$? > $(STATUS)/ddc_channel
+
+signoff-top: gds-top signoff-chan
+	$(SIGNOFF) run signoff/weever_ddc.toml --out build/signoff/weever_ddc -j $(PNR_THREADS) $(SIGNOFF_FLAGS); \
+	    echo $$? > $(STATUS)/weever_ddc
+
+signoff-checks: gds-chan views-chan gds-top
 	status=0; \
-	$(SIGNOFF) run signoff/ddc_channel.toml --out build/signoff/ddc_channel -j $(PNR_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/weever_ddc.toml --out build/signoff/weever_ddc -j $(PNR_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
-	exit $$status
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	echo $$status > $(STATUS)/checks
+
+.PHONY: signoff-chan signoff-top signoff-checks
 
 # PROJECT CHECKS ON THE FINAL LAYOUT
 CHECKS_OUT = build/checks
