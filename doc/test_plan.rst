@@ -1,0 +1,218 @@
+Weever-DDC test plan
+====================
+
+Weever-DDC is verified at its top ports by one self-checking testbench, written from Weever-DDC interface. The testbench drives ``weever_ddc`` as the ADC, the AHB-Lite master, the readout controller and the tester would, and checks every word, response and pulse that comes back. The channel partition has no bench of its own. It is tested where it stands, as ``u_chan0`` to ``u_chan3``, and the partition's sign-off configuration runs the same bench.
+
+Expected data come from the bit-exact reference model. ``model/gen_cases.py`` builds each case with ``model/weever_ddc.py`` and writes the ADC vectors, the register writes, the coded event bodies and the expected trigger cycles into ``tests/cases``. For events of zero data the model gives only the coded body, since every sample then codes to the same bits.
+
+Testbench
+---------
+
+The bench is ``tb/weever_ddc_tb.sv`` with its tests in ``tb/weever_ddc_tb_tests.svh``. A run is chosen with ``+test=NAME`` and, where it draws random values, ``+seed=N``. It ends with ``BENCH PASS`` or with a ``BENCH FAIL`` line for each error, and a watchdog ends a run that hangs (2 ms of simulated time, 4 ms for ``sweep_pointer``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Behavior
+   * - Clocks
+     - ``smp_clk`` at 10 ns, ``hclk`` near 20 ns and ``rd_clk`` near 12.5 ns, each with its own start offset. Most runs detune ``hclk`` and ``rd_clk`` by up to 0.15 ns, so that the asynchronous edges slide across each other. ``scan_clk`` runs at 40 ns in scan mode only.
+   * - ADC
+     - One pair per cycle, changed 2 ns after the rising edge of ``smp_clk``. Pairs are counted from the release of ``smp_rst_n`` as the specification numbers them, and come from a case file, a repeated pattern or random noise.
+   * - AHB-Lite master
+     - One transfer at a time, driven 2 ns after the ``hclk`` edge. It checks the two-cycle ERROR response and gives up on a transfer after 400 wait states. A transfer can be placed at a chosen ``hclk`` edge, so that its request reaches ``smp_clk`` in a planned cycle.
+   * - Readout sink
+     - ``rd_ready`` always high, random, in long stalls, or low. Each word taken is compared with the next expected word, including ``rd_last``.
+   * - Reset tasks
+     - Start with all three resets, each reset alone for a set time, all three together for three ``hclk`` cycles, and the abort or loss that each reset implies for the expected words.
+
+Some checks run in every cycle of every run, whatever the test does:
+
+- every readout word matches the expected word in value and order, and none is left over at the end;
+- once ``rd_valid`` is high, ``rd_data`` and ``rd_last`` hold until the transfer, unless a reset withdraws the word;
+- ``rd_valid`` is low while ``rd_rst_n`` is low and from 45 ns after ``smp_rst_n`` falls, and ``rd_data`` is known while ``rd_valid`` is high;
+- ``trig_out`` is known after reset and never high in two cycles running;
+- after ``hresetn``, the AHB response is known in every cycle, and ``hrdata`` holds across every ``hclk`` edge at which the slave stays in a wait state.
+
+The last rule goes beyond AHB-Lite, which reads ``hrdata`` only in the last cycle of a read, and Weever-DDC interface does not state it. We keep it because an interconnect or bus monitor that samples ``hrdata`` early would otherwise see it change before the response, and the slave is built to hold it.
+
+Runs
+----
+
+The runs are listed in the bench entry of each level's design file, and the same twelve run at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - The 4 x 2,048 event from the model's noise and pulse case, with every trigger cycle, the header, the time stamp and every coded word. Prints ``FIGURE event_cycles`` (ring freeze to the last word at the port) and ``FIGURE trigger_latency``.
+   * - ``regs``
+     - Reset values of every register, read-back of each register type, unmapped and read-only addresses, size and alignment errors, refused table, coefficient and threshold writes, IDLE and BUSY transfers, ``hready`` low, the pps counters, a pulse already high at the release, and ``SECONDS`` written in every cycle around a pps edge. Requests placed in one cycle: a software trigger with a coincidence, and a coincidence with a ``CHAN_CTRL`` write. ``POST_TRIG`` of 0 and 1024, and a ``POST_TRIG`` write during the count.
+   * - ``events``
+     - Triggers in the first accesses after reset, four short events queued while the readout stalls, a trigger with the queue full, a header-only event, a trigger storm on every fourth cycle, and each channel's envelope at and one above ``THRESH`` and saturated.
+   * - ``reload``
+     - A channel disabled, reloaded and enabled while the sequencer is armed, with refused writes during an event, against the model's rings.
+   * - ``incompressible``
+     - An event of noise that codes to about 59 bits a sample, read out through long stalls, so that the packet buffer's flow control holds the ring reads.
+   * - ``resets_alone``
+     - Each reset alone in mid-traffic, see the reset table below.
+   * - ``resets_all +seed=1``, ``resets_all +seed=2``
+     - All three resets together at their minimum length from random points of an event, three times a run, see below.
+   * - ``sweep_bridge``
+     - ``smp_rst_n`` stepped across a bridge read and ``hresetn`` across a bridge write.
+   * - ``sweep_pointer``
+     - ``smp_rst_n`` and ``rd_rst_n`` stepped across the packet buffer's pointer crossings during a readout, then across the end of header-only events, where the end-address queue's counts cross.
+   * - ``phase +seed=3``
+     - ``smp_rst_n`` released at random phases of ``smp_clk``, then the model's pulse event, so that pair 0 and the channels' common decimator phase are checked from the trigger cycles and the coded rings.
+   * - ``scan_reset``
+     - Resets in scan mode, a few shift cycles, then register access and a header-only event on ``scan_clk`` alone, and a return to functional mode.
+
+Resets
+------
+
+Weever-DDC interface gives each reset's effect alone and its minimum length of 60 ns. The table maps every reset case of Weever-DDC plan, section Verification and sign-off, to the run that covers it and the check that decides it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Check
+   * - ``smp_rst_n`` alone in mid-traffic
+     - ``resets_alone``
+     - Asserted after the 100th word of a four-channel event has been taken. An access during the reset ends with ERROR, the configuration reads back its reset values, the abort word closes the event, and the next event is whole with a correct time stamp.
+   * - ``rd_rst_n`` alone in mid-traffic
+     - ``resets_alone``
+     - Asserted with about 200 words waiting in the packet buffer. The event is lost without an abort word, ``CHAN_CTRL`` and ``EVENT_COUNT`` keep their values, the sequencer returns to idle, and the next event is whole.
+   * - ``hresetn`` alone in mid-traffic
+     - ``resets_alone``, ``sweep_bridge``
+     - During a bridge write, the write is either done whole or not at all, and the other registers keep their values. During an event's readout, the event arrives whole and ``POST_TRIG`` is kept. The AHB outputs read idle (``hreadyout`` high, ``hresp`` low) during the reset.
+   * - Access in the first cycle after ``smp_rst_n``
+     - ``resets_alone``, ``phase``, ``regs``, ``events``
+     - A register read with its address phase in the ``hclk`` cycle of the release ends with ERROR. The ADC pair at the first falling edge after the synchronizer's release is pair 0, which ``phase`` checks from the trigger cycles and the rings at random release phases. A pps pulse already high at the release is not counted, and software triggers in the first accesses after the release are dropped and counted.
+   * - Access in the first cycle after ``rd_rst_n``
+     - ``resets_alone``, ``sweep_pointer``
+     - ``rd_ready`` is high from the first ``rd_clk`` cycle after the release, and no word may arrive until the next event (the sink fails on any word it does not expect).
+   * - Access in the first cycle after ``hresetn``
+     - ``resets_alone``, ``sweep_bridge``, ``resets_all``
+     - A transfer with its address phase in the first ``hclk`` cycle after the release is taken: ``ID`` reads its value, ``BRIDGE_STATUS`` reads 0, and a ``POST_TRIG`` write ends with ERROR and has no effect.
+   * - ``smp_rst_n`` at 60 ns alone
+     - ``sweep_bridge``, ``sweep_pointer``, ``resets_alone``, ``regs``
+     - 34 pulses over a bridge read, 22 during readouts and event ends, and one while an access waits on the bridge (it ends with ERROR).
+   * - ``rd_rst_n`` at 60 ns alone
+     - ``sweep_pointer``, ``resets_alone``
+     - 22 pulses during readouts and event ends, and one with a backlog in the buffer.
+   * - ``hresetn`` at its minimum alone
+     - ``sweep_bridge``, ``resets_alone``
+     - Three ``hclk`` cycles (60.3 to 60.4 ns, since it is released at an ``hclk`` edge), 12 times over a bridge write and twice in ``resets_alone``.
+   * - All resets together at their minimum
+     - ``resets_all +seed=1``, ``resets_all +seed=2``
+     - All three asserted in one instant and held for three ``hclk`` cycles (60.0 to 60.5 ns). ``ID`` is read in the first cycle after the release, every register reads its reset value, and a word in flight may end with the abort word or without it, as the specification leaves open.
+   * - All resets together from a random start state
+     - ``resets_all +seed=1``, ``resets_all +seed=2``
+     - The reset point is drawn anywhere in the post-trigger count, ring read or readout of an event, with a random channel mask, ``rd_ready`` mode and clock detuning, and with a bridge read waiting. In the second and third pass ``smp_rst_n`` or ``rd_rst_n`` is released up to 40 ns after the others. Sign-off's gate-level check also starts every run from three random states and from all ones.
+   * - Reset in each cycle of the AHB bridge
+     - ``sweep_bridge``
+     - ``smp_rst_n`` at 34 points 3.1 ns apart over a bridge read, so that it meets each ``smp_clk`` cycle of the request and acknowledge crossings three times. An access that was waiting for more than three ``hclk`` cycles must end with ERROR, and an OKAY must carry the register's value. ``hresetn`` at two points in each of six ``hclk`` cycles over a bridge write, after which the write is done whole or not at all.
+   * - Reset in each cycle of the packet buffer's pointer crossings
+     - ``sweep_pointer``
+     - Ten resets, ``rd_rst_n`` and ``smp_rst_n`` in turn, at 0.3 to 37.2 ns after a word's transfer during a readout, while the write and read pointers move every cycle. Words taken before each reset must be right, each ``smp_rst_n`` must give the abort word, and the event after the last reset must be whole.
+   * - Reset in each cycle of the end-address queue crossings
+     - ``sweep_pointer``
+     - Header-only events with all three clocks locked to a 100 ns frame, so that each event repeats to within one ``smp_clk`` cycle. 34 resets from 120 ns before ``rd_valid`` rises to 30 ns after, 4.5 ns apart, alternate between ``smp_rst_n`` and ``rd_rst_n``. This covers the queue push and its crossing to ``rd_clk``, the last words' write pointer, the pop and its crossing back. Each reset meets every cycle of these crossings at least once. Words taken before a reset must be right, an ``smp_rst_n`` after the first word must give the abort word, the sequencer must arm again, and the last event must be whole.
+   * - Reset crossings between domains
+     - ``resets_all``, every run's start
+     - Releases of ``smp_rst_n`` and ``rd_rst_n`` up to 40 ns apart in ``resets_all``, and the fixed order of ``hresetn``, ``rd_rst_n`` and ``smp_rst_n`` at every run's start.
+   * - Resets in scan mode
+     - ``scan_reset``
+     - No control output unknown, ``rd_valid`` and ``trig_out`` low and the AHB outputs idle during and after the resets, before and after shift cycles.
+
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and the bench must catch at least 85% and 70% of them. Lines and branches must each reach 90%. Both levels run the same bench, so each level's draw is judged by the same runs.
+
+The figures below come from ``signoff run CONFIG --only lock,design,bench,mutants,coverage`` at three threads. "Before" is the bench of commit 345463f: at the top a run on a clean export of that commit (lock left out, since the export has no lock copy beside it), and at the partition run 14's sign-off, whose bench and RTL are the same. "After" is the bench of commit 181f141.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Bar
+     - Before
+     - After
+   * - ``weever_ddc``
+     - runs passing
+     - all
+     - 12 of 12
+     - 12 of 12
+   * -
+     - mutants caught, all
+     - 85%
+     - 27 of 30 (90.0%)
+     - 28 of 30 (93.3%)
+   * -
+     - mutants caught, control
+     - 70%
+     - 19 of 20 (95.0%)
+     - 19 of 20 (95.0%)
+   * -
+     - lines, branches
+     - 90%
+     - 750 of 750, 289 of 289
+     - 750 of 750, 289 of 289
+   * - ``ddc_channel``
+     - runs passing
+     - all
+     - 12 of 12
+     - 12 of 12
+   * -
+     - mutants caught, all
+     - 85%
+     - 29 of 30 (96.7%)
+     - 29 of 30 (96.7%)
+   * -
+     - mutants caught, control
+     - 70%
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+   * -
+     - lines, branches
+     - 90%
+     - 207 of 207, 83 of 83
+     - 207 of 207, 83 of 83
+
+The twelve runs at the top now take 11.0 s of simulation together, against 7.0 s before, and ``sweep_pointer`` is the longest at 3.9 s (2.0 ms simulated). The check took 15.9 minutes at the top and 15.5 minutes at the partition, each at three threads, most of it in the mutants' proofs and runs.
+
+Survivors and equivalent mutants
+--------------------------------
+
+A survivor gets a better test where a port can show it. The mutants below change no port under the conditions that the specification sets, so no test can catch them. Sign-off could not prove them, because its proof lets every reset pulse be shorter than a clock cycle and because the top is large.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port can differ
+   * - ``u_chan1.u_ring.read_returning`` never reset (channel ring read return)
+     - The flop's input is ``macro_read``, which its own reset holds at 0. The partitions get the synchronized ``smp_rst_n``, which stays low for at least two ``smp_clk`` edges after the pin rises, so the flop takes 0 at the first edge of every reset, as it would with its reset. Where it still held a 1, the stray ring word would reach only the coder's sample register, which the coder reads only under a valid tag, and the same reset clears every tag.
+   * - ``u_packet_buffer.g_queue_sync[1].u_read_sync.stage`` never reset (bit 1 of the end-address queue's read count in ``smp_clk``)
+     - Without its reset the synchronizer shifts in the read side's count. ``smp_rst_n`` clears that count through the reset island within three ``rd_clk`` edges (37.5 ns), and three ``smp_clk`` edges later the stages hold zeros, before a 60 ns reset and the two-edge release have ended. The count feeds only the combinational ``queue_full`` term of arming, and ``CAPTURE_EN``, cleared by the same reset, keeps the sequencer unarmed until a bridge write sets it, which takes far longer.
+   * - ``u_event_sequencer.issue`` stuck at 1 as the load enable of ``op_first``
+     - ``op_first`` is then also loaded in read cycles that issue nothing. In those cycles ``op_valid`` is low, and the coder uses ``op_first`` only at the fourth tag stage together with the valid tag of the same op. The next op that issues loads ``op_first`` again before it is used.
+   * - ``u_registers.g_coefficient[4].u_gate`` with its clock inverted (partition level)
+     - The coefficient register then loads on the falling edge in the cycle of the write, half a cycle before the rising edge that loads it in the RTL. The filter may therefore use the new value for one output sooner, which Weever-DDC interface allows for an output computed while a coefficient is written, and a read-back two cycles after the access sees the same value either way.
+
+The hrdata mutant that survived at the top (``u_ahb_slave.hrdata[28]`` inverted while the bridge waits) now fails every run on the ``hrdata`` rule of the testbench.
+
+Open points
+-----------
+
+- ``hresetn`` is stepped across bridge writes only. A read uses the same request and acknowledge, and ``smp_rst_n`` is stepped across reads.
+- The release skew between ``smp_rst_n`` and ``rd_rst_n`` is drawn at random, four draws over the two ``resets_all`` seeds, and not stepped cycle by cycle.
+- No reset is stepped across the pps synchronizer. The only pps reset case is a pulse already high at the release.
+- The ``hrdata`` rule of the testbench should be stated in Weever-DDC interface.
+- The figures above are from RTL simulation. The gate-level runs of the changed bench (sign-off's gatesim on the synthesized and final netlists) run with ``make signoff`` and were not part of these runs.
