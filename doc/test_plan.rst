@@ -61,7 +61,7 @@ The runs are listed in the bench entry of each level's design file, and the same
    * - ``resets_all +seed=1``, ``resets_all +seed=2``
      - All three resets together at their minimum length from random points of an event, three times a run, see below.
    * - ``sweep_bridge``
-     - ``smp_rst_n`` stepped across a bridge read and ``hresetn`` across a bridge write.
+     - ``smp_rst_n`` stepped across a bridge read, ``hresetn`` across a bridge write and a bridge read, and a pps edge across the release of ``smp_rst_n``.
    * - ``sweep_pointer``
      - ``smp_rst_n`` and ``rd_rst_n`` stepped across the packet buffer's pointer crossings during a readout, then across the end of header-only events, where the end-address queue's counts cross.
    * - ``phase +seed=3``
@@ -106,7 +106,7 @@ Weever-DDC interface gives each reset's effect alone and its minimum length of 6
      - 22 pulses during readouts and event ends, and one with a backlog in the buffer.
    * - ``hresetn`` at its minimum alone
      - ``sweep_bridge``, ``resets_alone``
-     - Three ``hclk`` cycles (60.3 to 60.4 ns, since it is released at an ``hclk`` edge), 12 times over a bridge write and twice in ``resets_alone``.
+     - Three ``hclk`` cycles (60.3 to 60.4 ns, since it is released at an ``hclk`` edge), 24 times over bridge transfers and twice in ``resets_alone``.
    * - All resets together at their minimum
      - ``resets_all +seed=1``, ``resets_all +seed=2``
      - All three asserted in one instant and held for three ``hclk`` cycles (60.0 to 60.5 ns). ``ID`` is read in the first cycle after the release, every register reads its reset value, and a word in flight may end with the abort word or without it, as the specification leaves open.
@@ -115,13 +115,16 @@ Weever-DDC interface gives each reset's effect alone and its minimum length of 6
      - The reset point is drawn anywhere in the post-trigger count, ring read or readout of an event, with a random channel mask, ``rd_ready`` mode and clock detuning, and with a bridge read waiting. In the second and third pass ``smp_rst_n`` or ``rd_rst_n`` is released up to 40 ns after the others. Sign-off's gate-level check also starts every run from three random states and from all ones.
    * - Reset in each cycle of the AHB bridge
      - ``sweep_bridge``
-     - ``smp_rst_n`` at 34 points 3.1 ns apart over a bridge read, so that it meets each ``smp_clk`` cycle of the request and acknowledge crossings three times. An access that was waiting for more than three ``hclk`` cycles must end with ERROR, and an OKAY must carry the register's value. ``hresetn`` at two points in each of six ``hclk`` cycles over a bridge write, after which the write is done whole or not at all.
+     - ``smp_rst_n`` at 34 points 3.1 ns apart over a bridge read, so that it meets each ``smp_clk`` cycle of the request and acknowledge crossings three times. An access that was waiting for more than three ``hclk`` cycles must end with ERROR, and an OKAY must carry the register's value. ``hresetn`` at two points in each of six ``hclk`` cycles over a bridge write and over a bridge read. The write is then done whole or not at all, the read changes nothing, and the next bridge read returns its own register, so no late acknowledge ends it.
    * - Reset in each cycle of the packet buffer's pointer crossings
      - ``sweep_pointer``
      - Ten resets, ``rd_rst_n`` and ``smp_rst_n`` in turn, at 0.3 to 37.2 ns after a word's transfer during a readout, while the write and read pointers move every cycle. Words taken before each reset must be right, each ``smp_rst_n`` must give the abort word, and the event after the last reset must be whole.
    * - Reset in each cycle of the end-address queue crossings
      - ``sweep_pointer``
      - Header-only events with all three clocks locked to a 100 ns frame, so that each event repeats to within one ``smp_clk`` cycle. 34 resets from 120 ns before ``rd_valid`` rises to 30 ns after, 4.5 ns apart, alternate between ``smp_rst_n`` and ``rd_rst_n``. This covers the queue push and its crossing to ``rd_clk``, the last words' write pointer, the pop and its crossing back. Each reset meets every cycle of these crossings at least once. Words taken before a reset must be right, an ``smp_rst_n`` after the first word must give the abort word, the sequencer must arm again, and the last event must be whole.
+   * - Reset across the pps synchronizer
+     - ``sweep_bridge``, ``regs``
+     - A pps edge at 20 points 4 ns apart, from 20 ns before to 56 ns after the release of a 60 ns ``smp_rst_n``. ``SECONDS`` must read 0 while the pulse was high at the release and 1 for later edges, and change exactly once over the sweep. ``regs`` releases all resets with the pulse high.
    * - Reset crossings between domains
      - ``resets_all``, every run's start
      - Releases of ``smp_rst_n`` and ``rd_rst_n`` up to 40 ns apart in ``resets_all``, and the fixed order of ``hresetn``, ``rd_rst_n`` and ``smp_rst_n`` at every run's start.
@@ -211,8 +214,6 @@ The hrdata mutant that survived at the top (``u_ahb_slave.hrdata[28]`` inverted 
 Open points
 -----------
 
-- ``hresetn`` is stepped across bridge writes only. A read uses the same request and acknowledge, and ``smp_rst_n`` is stepped across reads.
 - The release skew between ``smp_rst_n`` and ``rd_rst_n`` is drawn at random, four draws over the two ``resets_all`` seeds, and not stepped cycle by cycle.
-- No reset is stepped across the pps synchronizer. The only pps reset case is a pulse already high at the release.
 - The ``hrdata`` rule of the testbench should be stated in Weever-DDC interface.
 - The figures above are from RTL simulation. The gate-level runs of the changed bench (sign-off's gatesim on the synthesized and final netlists) run with ``make signoff`` and were not part of these runs.
