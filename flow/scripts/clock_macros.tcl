@@ -134,7 +134,9 @@ proc clock_split_loads {driver loads limit} {
 
 # A clock inverter ahead of falling-edge registers is a sink of the tree,
 # and the tree builder leaves the net behind it alone. Its register clock
-# pins are split over copies of the inverter.
+# pins are split over copies of the inverter, each an sg13g2_inv_2: an
+# inv_1 with eight capture flops gave 0.151 ns edges at typical in run 15,
+# against sign-off's 0.15 ns at register clock pins.
 proc clock_split_inverters {limit} {
     set block [ord::get_db_block]
     foreach net [$block getNets] {
@@ -147,9 +149,13 @@ proc clock_split_inverters {limit} {
                 lappend loads $iterm
             }
         }
-        if {$driver eq "" || [llength $loads] <= $limit} continue
+        if {$driver eq "" || [llength $loads] == 0} continue
         set inverter [$driver getInst]
         if {![string match "sg13g2_inv_*" [[$inverter getMaster] getName]]} continue
+        if {[[$inverter getMaster] getName] eq "sg13g2_inv_1"} {
+            $inverter swapMaster [[ord::get_db] findMaster sg13g2_inv_2]
+        }
+        if {[llength $loads] <= $limit} continue
         set copies [clock_split_loads $driver $loads $limit]
         puts "CLOCK [$net getName] split into [expr {$copies + 1}] groups behind copies of [$inverter getName]"
     }
