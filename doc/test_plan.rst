@@ -137,7 +137,7 @@ Mutants and coverage
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and the bench must catch at least 85% and 70% of them. Lines and branches must each reach 90%. Both levels run the same bench, so each level's draw is judged by the same runs.
 
-The figures below come from ``signoff run CONFIG --only lock,design,bench,mutants,coverage`` at three threads. "Before" is the bench of commit 345463f: at the top a run on a clean export of that commit (lock left out, since the export has no lock copy beside it), and at the partition run 14's sign-off, whose bench and RTL are the same. "After" is the bench of commit 181f141.
+The figures below come from ``signoff run CONFIG --only lock,design,bench,mutants,coverage`` at three threads. "Before" is the bench of commit 345463f: at the top a run on a clean export of that commit (lock left out, since the export has no lock copy beside it), and at the partition run 14's sign-off, whose bench and RTL are the same. "After" is the bench of commit 9064658.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +188,7 @@ The figures below come from ``signoff run CONFIG --only lock,design,bench,mutant
      - 207 of 207, 83 of 83
      - 207 of 207, 83 of 83
 
-The twelve runs at the top now take 11.0 s of simulation together, against 7.0 s before, and ``sweep_pointer`` is the longest at 3.9 s (2.0 ms simulated). The check took 15.9 minutes at the top and 15.5 minutes at the partition, each at three threads, most of it in the mutants' proofs and runs.
+The twelve runs at the top now take about 12 s of simulation together, against 7.0 s before, and ``sweep_pointer`` is the longest at 3.5 s (2.0 ms simulated). The check took 15.3 minutes at the top and 16.9 minutes at the partition, each at three threads on a shared machine, most of it in the mutants' proofs and runs.
 
 Survivors and equivalent mutants
 --------------------------------
