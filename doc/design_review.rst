@@ -1,7 +1,7 @@
 Weever-DDC design review
 ========================
 
-Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,43 @@ Before design work the plan was worked through concrete cases of normal operatio
      - medium
      - One synchronizer in the top drives all partitions and the top's smp_clk logic, with recovery and removal timed. The mixer and decimator phase starts from it alone.
      - ``+test=phase +seed=3`` (the same ADC data on all four channels after releases at two random phases) (passing). Sign-off recovery and removal timing (passing at both levels, run 14)
+   * - C1
+     - Every transition was held to 1.0 ns, clock paths included. Run 14 left 0.80 ns edges at four rd_clk leaf buffers, on one tree net that ran 1.1 mm from its driver, and 0.58 ns at leaves of the leg's smp_clk tap. A slow edge inside a tree adds wire delay that does not track the cells between corners, and the skew budgets pay for it.
+     - medium
+     - A clock-path limit of 0.5 ns, derived in the section Clock-path transition of Weever-DDC plan, set with ``set_max_transition -clock_path`` in both modes at both levels. The top's trees are built to 0.4 ns on estimates: a tree buffer whose loads lie together far away moves halfway toward them, and farther loads get repeaters at most 700 um apart.
+     - ``checks/clock_tree.py`` at every corner and mode against the SDC's limit. On run 14's layout with the new SDC it fails (0.812 ns at 11 pins at slow). Run 16: @C1@
+   * - C2
+     - The ECO gave a strong driver to every net with a pin over 0.85 ns on extracted wires (41 nets in run 14), and SRAM inputs, whose own limit is 0.595 ns at slow and 0.38 ns at fast, relied on repair margin alone. The cause was in the wire estimates. The platform's Metal5 capacitance is 0.086 fF/um, against 0.178 fF/um in the partition and 0.194 fF/um at the top fitted over run 14's extracted nets, and the top runs a third of its long wires on Metal5. Estimates were also nominal while the corners take extraction 11% up and down.
+     - medium
+     - Wire estimates per corner, 11% up at slow and down at fast, with Metal5 at 0.185 fF/um, in every stage that estimates. The ECO's threshold is 15% under each pin's own limit, read from the slew check net by net.
+     - ECO counts: run 14's routed top before its ECO, under the new threshold, 56 slow nets. Run 16: @C2@
+   * - C3
+     - No record named the worst paths. The partition's +0.070 ns and the flat +0.055 ns were one path, a ring macro's read data through an ``sg13g2_inv_1`` and an ``sg13g2_a21oi_1`` over 617 um to its ``ring_rd_data`` register. Setup was last repaired on placement estimates and lost 0.43 ns from there to the extracted wires.
+     - medium
+     - ``make report-paths`` writes the 20 worst setup paths at slow and hold paths at fast for each level and mode, with depth, cell and wire share, skew and the limiting cause. The partition's setup is repaired again on the global routes with 0.15 ns in hand.
+     - Run 16: @C3@
+   * - C4
+     - The plan gave 86,000 placed cells and the layout had 102,836, counted by hand.
+     - low
+     - ``make report-cells`` counts each level's placed cells by kind, and the plan gives the measured size.
+     - Run 16: @C4@
+   * - C5
+     - Four mutants of the top survived: ``hrdata`` changed during AHB wait states, two registers without reset that no port shows, and one around ``op_first``.
+     - low
+     - A check that ``hrdata`` holds through wait states, and written reasons in the section Mutants of Weever-DDC test plan for the survivors that no port can show.
+     - @C5@
+   * - C6
+     - The SDC sourced the sign-off command's helper and kept budgets and latencies in Tcl variables, so it could not be read alone by another tool.
+     - medium
+     - The hand-off writes each level's SDC per mode and corner with every command resolved to numbers, from a script that fails on any command it cannot resolve (seen to fail on two bad inputs in the check self-test).
+     - ``make handoff``: each resolved SDC reads alone in OpenSTA and gives the committed SDC's worst setup and hold within 0.1 ps. Run 16: @C6@
+   * - C7
+     - The 96 ADC pins and ``smp_clk`` stood 1.58 um inside the notch edge, because the pin script counted 40 um down from the partitions rather than from the outline.
+     - medium
+     - The pin script reads the notch edge from the outline.
+     - Run 16: @C7@
+   * - C8
+     - The partition's timing views, which the top is built and signed off against, were optimistic against flat timing by up to 0.16 ns of hold at the boundary at slow. The model ignores the derate on its check arcs and took the input loads and port budgets of the partition's SDC into its arcs.
+     - medium
+     - The views are written without port budgets and input loads, and each check arc gets the difference between its derated and its nominal value.
+     - ``checks/view_timing.py`` in ``make handoff``, with a tolerance of 0.025 ns. Run 16: @C8@

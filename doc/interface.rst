@@ -345,7 +345,7 @@ Register map
 
 The slave decodes ``haddr[11:0]``. Only word transfers (``hsize`` = 2, ``haddr[1:0]`` = 0) are accepted. Any other size or alignment ends with an ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY response. An unmapped address reads zero and ignores writes, with an OKAY response.
 
-Registers of the hclk domain answer with no wait state. Registers of the smp_clk domain are reached through a request and acknowledge bridge with two-flop synchronizers each way, and the response waits for the acknowledge (about five hclk cycles).
+Registers of the hclk domain answer with no wait state. Registers of the smp_clk domain are reached through a request and acknowledge bridge with two-flop synchronizers each way, and the response waits for the acknowledge (about five hclk cycles). While ``hreadyout`` is low, ``hrdata`` holds its value, so a monitor that samples it before the last cycle of a read sees no change.
 
 .. list-table::
    :header-rows: 1
