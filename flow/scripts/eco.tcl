@@ -289,8 +289,11 @@ proc strengthen_slow_nets {margin} {
             incr upsized
             continue
         }
+        # The buffer goes at the driver's pin, not at the cell's origin,
+        # which for a partition is its far corner: run 16 put such buffers
+        # 900 um from the partitions' ring_rd_data pins, with 2.1 ns edges.
         set loads [get_pins -of_objects $sta_net -filter "direction == input"]
-        set location [lmap value [$inst getLocation] {expr {$value / double($micron)}}]
+        set location [lmap value [pin_center $driver] {expr {$value / double($micron)}}]
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
             -buffer_name slew_drive -net_name slew_drive_net
         incr added
@@ -358,7 +361,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
     if {![llength $short]} break
     foreach pin $short {
-        set location [lmap value [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] {expr {$value / double($micron)}}]
+        set location [lmap value [pin_center [sta::sta_to_db_pin $pin]] {expr {$value / double($micron)}}]
         insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
             -buffer_name hold_mend -net_name hold_mend_net
         incr mended
