@@ -22,12 +22,13 @@ $root setPlacementStatus FIRM
 
 # GLOBAL PLACEMENT
 # Timing-driven placement and repair take the scan-only delay cells for
-# buffers, and removed them once the wire estimates went up, so they are
-# held out of both with their nets, scan_clk among them (RSZ-3006 when a
-# repair buffer would go before a held cell).
+# buffers, and removed them once the wire estimates went up, so the nets
+# that they drive are held out of both. The cells themselves and scan_clk
+# stay free: a held cell stops repair on its input net (RSZ-3006), and
+# scan_clk must still get its port buffer, from which the scan clock's
+# trunk starts.
 set scan_delays [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
-set scan_delay_nets [get_nets -of_objects [get_pins -of_objects $scan_delays -filter "direction != internal"]]
-set_dont_touch $scan_delays
+set scan_delay_nets [get_nets -of_objects [get_pins -of_objects $scan_delays -filter "direction == output"]]
 set_dont_touch $scan_delay_nets
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
@@ -95,7 +96,6 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports
 repair_design -cap_margin 30
-unset_dont_touch $scan_delays
 unset_dont_touch $scan_delay_nets
 
 # LEGALIZATION
