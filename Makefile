@@ -325,10 +325,11 @@ ci:
 .PHONY: ci ci-bench-top ci-bench-chan ci-checks
 
 # PICTURES
-# Layout pictures for the README, drawn by the OpenROAD GUI without a display.
+# Layout pictures, drawn by the OpenROAD GUI without a display: a small one
+# of the top for the README, and the partition for the plan.
 picture:
 	mkdir -p doc/images
-	PICTURE_DB=$(TOP)/6_final.odb PICTURE_PNG=doc/images/weever_ddc_routed.png PICTURE_WIDTH=1400 \
+	PICTURE_DB=$(TOP)/6_final.odb PICTURE_PNG=doc/images/weever_ddc_routed.png PICTURE_WIDTH=800 \
 	    PICTURE_WIRES=false QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
 	PICTURE_DB=$(CHAN)/6_final.odb PICTURE_PNG=doc/images/ddc_channel_routed.png PICTURE_WIDTH=500 \
 	    PICTURE_WIRES=true QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl

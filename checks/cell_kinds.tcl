@@ -12,12 +12,12 @@ set rules {
     antenna   "antenna repair"  {ANTENNA*}                        {sg13g2_antenna*}
     antenna   "partition edge"  {partition_antenna_*}             {sg13g2_antenna*}
     tie       "tie cells"       {*}                               {sg13g2_tiehi* sg13g2_tielo*}
+    clock     "repeaters"       {clk*_repeat[0-9]*}               {sg13g2_buf_*}
     clock     "tree buffers"    {clkbuf_* delaybuf_*}             {*}
     clock     "dummy loads"     {clkload*}                        {*}
     clock     "trunks and pads" {clktrunk_*}                      {*}
     clock     "taps"            {clktap_*}                        {*}
     clock     "split copies"    {*_split[0-9]*}                   {*}
-    clock     "repeaters"       {*_repeat[0-9]*_[0-9]*}           {sg13g2_buf_*}
     clock     "gates"           {*}                               {sg13g2_slgcp* sg13g2_lgcp*}
     clock     "muxes"           {*clk_mux.u_mux}                  {sg13g2_mux2*}
     clock     "scan delays"     {*scan_delay.*}                   {sg13g2_dlygate*}

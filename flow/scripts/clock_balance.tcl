@@ -129,9 +129,12 @@ proc clock_split_wide {limit} {
 # leaves it drives: in run 14 an rd_clk buffer drove four leaf buffers 1.1
 # mm away, and they saw 0.80 ns edges at slow. On every tree net with a
 # load over the given edge at the estimate, the loads farther than half
-# the spacing from the driver move to a chain of repeaters, one every
-# spacing um at most, that ends at their centre. Loads spread wider than
-# the spacing are split into groups first, each with its own chain.
+# the spacing from the driver get one repeater halfway to their centre.
+# Loads spread wider than the spacing are split into groups first, each
+# with its own repeater. One repeater a group and no more, because leaf
+# balancing pads every leaf to within 0.3 ns of the latest: with a chain
+# of three in run 18 the top's smp_clk leaves reached 3.5 ns on
+# estimates, against 3.2 ns with at most two in run 16.
 proc clock_far_groups {loads reach} {
     set xs [lmap iterm $loads {lindex [pin_center $iterm] 0}]
     set ys [lmap iterm $loads {lindex [pin_center $iterm] 1}]
@@ -208,34 +211,30 @@ proc clock_repeat_far {limit spacing master} {
             set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
             set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
             set run [expr {abs($cx - $dx) + abs($cy - $dy)}]
-            set stages [expr {max(1, int(ceil($run / double($step))))}]
+            set along [expr {$run / 2.0}]
             set across [expr {abs($cx - $dx)}]
-            set input $net
-            incr group_index
-            for {set i 1} {$i <= $stages} {incr i} {
-                set along [expr {$run * $i / double($stages)}]
-                if {$along <= $across} {
-                    set x [expr {$dx + ($cx > $dx ? 1 : -1) * $along}]
-                    set y $dy
-                } else {
-                    set x $cx
-                    set y [expr {$dy + ($cy > $dy ? 1 : -1) * ($along - $across)}]
-                }
-                set inst [odb::dbInst_create $block $buffer "${name}_repeat${group_index}_$i"]
-                $inst setLocation [expr {round($x)}] [expr {round($y)}]
-                $inst setPlacementStatus PLACED
-                [$inst findITerm A] connect $input
-                set input [odb::dbNet_create $block "${name}_repeat${group_index}_${i}_clock"]
-                $input setSigType CLOCK
-                [$inst findITerm X] connect $input
-                incr repeaters
+            if {$along <= $across} {
+                set x [expr {$dx + ($cx > $dx ? 1 : -1) * $along}]
+                set y $dy
+            } else {
+                set x $cx
+                set y [expr {$dy + ($cy > $dy ? 1 : -1) * ($along - $across)}]
             }
+            incr group_index
+            set inst [odb::dbInst_create $block $buffer "${name}_repeat$group_index"]
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net
+            set output [odb::dbNet_create $block "${name}_repeat${group_index}_clock"]
+            $output setSigType CLOCK
+            [$inst findITerm X] connect $output
+            incr repeaters
             foreach iterm $group {
                 $iterm disconnect
-                $iterm connect $input
+                $iterm connect $output
             }
-            puts [format "CLOCK $name: %d loads %.0f um away behind %d repeaters (edge %.3f ns)" \
-                [llength $group] [expr {$run / double($micron)}] $stages $worst]
+            puts [format "CLOCK $name: %d loads %.0f um away behind a repeater (edge %.3f ns)" \
+                [llength $group] [expr {$run / double($micron)}] $worst]
         }
     }
     puts "CLOCK $repeaters repeaters on $repeated slow clock nets, $moved tree buffers moved"

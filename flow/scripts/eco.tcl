@@ -212,8 +212,14 @@ if {[info exists ::env(ECO_CLOCKS)] && $::env(ECO_CLOCKS)} {
 # Routing leaves slow edges on long nets, worst at the packet buffer pins.
 # The top's scan_clk pin net is no clock in func, and repair would buffer
 # it for the antenna diodes on it, so it is held out of repair until the
-# antenna rounds. The scan-only delays are dont_touch from the tree stage.
+# antenna rounds. The scan-only delays are dont_touch from the tree stage,
+# and the nets on them are held too, since repair stops on a net that
+# reaches a dont_touch cell (RSZ-3006).
 set scan_clock [get_nets -quiet scan_clk]
+set scan_delays [get_cells -quiet {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
+if {[llength $scan_delays]} {
+    lappend scan_clock {*}[get_nets -of_objects [get_pins -of_objects $scan_delays -filter "direction != internal"]]
+}
 if {[llength $scan_clock]} {
     set_dont_touch $scan_clock
 }

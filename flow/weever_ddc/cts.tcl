@@ -117,12 +117,10 @@ clock_adopt_stragglers 150 sg13g2_buf_4
 clock_split_wide 8
 
 # Estimates run about a quarter above the routed figure on clock nets, so
-# 0.4 ns here leaves room under the 0.5 ns clock-path limit. Every
-# repeater adds about 0.2 ns to the leaves behind it, and the leg's
-# leaves, the latest of smp_clk, set the top's insertion: at one every
-# 500 um the top's sinks reached 3.18 ns against 3.0, so they stand up to
-# 700 um apart. Registers left on tree nets between levels then get
-# leaves of their own, so that balancing can pad them with the rest.
+# 0.4 ns here leaves room under the 0.5 ns clock-path limit. Loads within
+# 700 um of each other share a repeater or a moved driver. Registers left
+# on tree nets between levels then get leaves of their own, so that
+# balancing can pad them with the rest.
 estimate_parasitics -placement
 clock_repeat_far 0.4 700 sg13g2_buf_16
 clock_adopt_stragglers 0 sg13g2_buf_4

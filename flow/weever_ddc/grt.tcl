@@ -71,12 +71,16 @@ check_placement
 # limit, so both are repaired again here and the moved cells' nets are
 # routed again. The scan_clk pin's net is no clock in this mode, and with
 # the antenna diodes on it repair took it for a fanout of nine and put a
-# buf_1 into the scan clock (1 ns at slow in run 08), so it is kept out.
+# buf_1 into the scan clock (1 ns at slow in run 08), so it is kept out,
+# with every net on the scan-only delay cells, which are dont_touch and
+# stop repair on the nets that reach them (RSZ-3006 in run 18).
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_mode]
-set_dont_touch [get_nets scan_clk]
+set scan_nets [concat [get_nets scan_clk] [get_nets -of_objects [get_pins -of_objects \
+    [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}] -filter "direction != internal"]]]
+set_dont_touch $scan_nets
 repair_design -slew_margin 20 -cap_margin 30
-unset_dont_touch [get_nets scan_clk]
+unset_dont_touch $scan_nets
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 global_route -start_incremental
