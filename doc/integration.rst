@@ -56,7 +56,7 @@ Every signal pin sits at the outline, on the edge that faces its partner on the 
      - 29 and 28 straps
      - see Power
 
-The 97 pins on the notch stand at y 432.50 to 433.50, which is 1.58 um above the notch edge (y 430.92), because the pin script counts 40 um down from the partitions rather than from the outline. The chip's wires to these pins must therefore reach 1.58 um into the outline on Metal2.
+The 97 pins on the notch stand on its edge, at y 430.92 to 431.92. Up to run 15 they stood 1.58 um higher, because the pin script counted 40 um down from the partitions rather than from the outline.
 
 Inside the block, each partition has 33 pins on its bottom edge (ADC, clock, reset, trigger and scan) and 86 on its top edge between its ring macros (``cfg_*`` and ``ring_*``), all on Metal2, with none on the side edges. Its supply pins are 19 TopMetal1 straps per net. The chip never connects to these, but the partition's abstract is part of the hand-off.
 
@@ -187,7 +187,7 @@ The whole block draws about 65.5 mA per rail at 1.20 V.
 Clocks
 ------
 
-Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root.
+Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root. Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's long tree nets carry ``sg13g2_buf_16`` repeaters at most 700 um apart to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan.
 
 .. list-table::
    :header-rows: 1
@@ -504,42 +504,43 @@ The asynchronous bounds are the only check on the wire delay of the crossings an
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final routed databases into ``build/handoff/``, one folder per level. The views are generated and never committed.
+``make handoff`` writes the views of the final routed databases into ``build/handoff/``, one folder per level, and ``MANIFEST.txt`` lists every file with its size. The views are generated and never committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``weever_ddc``
-     - ``ddc_channel``
+     - ``weever_ddc/``
+     - ``ddc_channel/``
    * - GDS
-     - full layout, the partitions merged in
-     - partition layout
+     - ``weever_ddc.gds``, the partitions merged in
+     - ``ddc_channel.gds``
    * - Abstract LEF
-     - the L, with its pins and obstructions and the notch left free
-     - the partition as the top places it
+     - ``weever_ddc.lef``, the L with its pins, its blockages drawn as the L so that the notch stays free
+     - ``ddc_channel.lef``, the partition as the top places it
    * - Liberty
-     - func at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-     - func and shift at the same three corners. The shift views carry the chain hops at the boundary, from ``scan_in`` to the first flop and from the last flop to ``scan_out``, with ``scan_clk`` on the ``smp_clk`` pin.
+     - ``weever_ddc_func_{slow,typ,fast}.lib``
+     - ``ddc_channel_func_{slow,typ,fast}.lib`` and ``ddc_channel_shift_{slow,typ,fast}.lib``
    * - Netlist
-     - final Verilog with the scan chains, and one with supply pins for LVS
-     - the same
+     - ``weever_ddc.v`` with the scan chains, ``weever_ddc_pg.v`` with supply pins for LVS
+     - ``ddc_channel.v``, ``ddc_channel_pg.v``
    * - SPEF
-     - slow, typical and fast (extraction scaled by 1.11, 1.0 and 0.89)
-     - the same
+     - ``weever_ddc_{slow,typ,fast}.spef`` (extraction scaled by 1.11, 1.0 and 0.89)
+     - ``ddc_channel_{slow,typ,fast}.spef``
    * - SDC
-     - func and shift, each standalone
-     - func and shift, each standalone
+     - ``weever_ddc_{func,shift}_{slow,typ,fast}.sdc``, standalone
+     - ``ddc_channel_{func,shift}_{slow,typ,fast}.sdc``, standalone
    * - Hold report
-     - per mode and corner, with the hold-buffer area of each level
-     -
-   * - Listing
-     - every file of the folder
+     - ``hold/{func,shift}/{slow,typ,fast}/hold.rpt`` and ``hold/hold_summary.txt`` with each level's hold-buffer area
      -
 
-The Liberty views are written from the routed layout with its parasitics, one corner a session, from each mode's SDC without the driving cell, so that the clock pins' insertion is counted once. The SRAMs have no -40 C view, and the fast corner uses their -55 C one.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAMs have no -40 C view, and the fast corner uses their -55 C one.
 
-**Placeholder:** the timing of the top through these views against flat timing of both netlists (worst setup and hold per mode and corner) is to be entered here.
+The standalone SDCs are written from the committed ones by evaluating them in a bare Tcl interpreter. Every budget, latency and object list is written as a number or a plain list, and nothing is sourced. The port budgets count from the mean clock arrival at the block's registers, which differs by corner, so there is one file per mode and corner. The writer stops with the file and line of any command or object that it cannot resolve. Each written file reads alone in OpenSTA and gives the committed SDC's worst setup and hold within 0.1 ps.
+
+The Liberty views are written from the routed layout with its parasitics, one corner a session, from the mode's constraints without port budgets, driving cells and input loads, since the chip's own drivers, wires and registers stand there. The model ignores the derate on its check arcs, so each setup, hold, recovery and removal arc gets the difference between its derated and its nominal value. The partition's views are characterized at the slews that the top delivers to its pins. Its shift views carry the scan hops at its boundary: ``scan_in[1:0]`` setup and hold against ``smp_clk`` (``scan_in[0]`` to the falling-edge capture flops, ``scan_in[1]`` to rising-edge flops) and ``scan_out[1:0]`` clock-to-output.
+
+We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. @VIEWS@
 
 The hold report of run 14 was taken flat across both levels with extracted parasitics:
 
@@ -572,6 +573,5 @@ Run 14 signed off at both levels, and every project check passed on the same lay
 - Flat hold is +0.058 ns in shift at fast, the thinnest of the six mode and corner pairs.
 - Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck found no marker on the top's GDS of runs 12 and 14, run by hand. It is not part of ``make signoff``.
 - The block has 102,836 placed cells other than fill and macros (top 19,632, each partition 20,801), above the requirements' estimate of about 86,000.
-- The notch pins stand 1.58 um inside the outline (see Pins).
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.
