@@ -3,12 +3,12 @@ Weever-DDC integration notes
 
 Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK. Its outline is an L, 4,807.60 x 1,400.32 um less a notch of 3,957.60 x 430.92 um at the lower right, which the ADC fills. The block contains four placements of the hardened channel partition ``ddc_channel`` (``u_chan0`` to ``u_chan3``, left to right, unrotated) in a row above the notch, and the top's own logic with the two packet buffer SRAMs in the left leg. It has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal.
 
-Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 14 (commit 409b780, both levels signed off) unless another source is named. Coordinates are in um from the lower-left corner of the block.
+Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 14 (commit 409b780, both levels signed off), the last run that completed at both levels, unless another source is named. Run 18 (commit 91bef70) signed off the partition but stopped in the top's global routing, so it gives no figure of the finished block (see Known weaknesses). Coordinates are in um from the lower-left corner of the block.
 
 Pins
 ----
 
-Every signal pin sits at the outline, on the edge that faces its partner on the chip. Pins on Metal2 are 0.30 um wide and 1.00 um deep, pins on Metal3 1.00 um deep and 0.30 um high. The positions come from the top's pin script and were read back from run 14's final database.
+Every signal pin sits at the outline, on the edge that faces its partner on the chip. Pins on Metal2 are 0.30 um wide and 1.00 um deep, pins on Metal3 1.00 um deep and 0.30 um high. The positions come from the top's pin script and were read back from run 14's final database. Run 18's placed database has the same positions except for the notch row.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Every signal pin sits at the outline, on the edge that faces its partner on the 
      - 29 and 28 straps
      - see Power
 
-The 97 pins on the notch stand on its edge, at y 430.92 to 431.92. Up to run 15 they stood 1.58 um higher, because the pin script counted 40 um down from the partitions rather than from the outline.
+The 97 pins on the notch stand on its edge, at y 430.92 to 431.92, as the pin script now places them and as run 18's placed database shows. In run 14's layout they stand 1.58 um higher (y 432.50 to 433.50), because its pin script counted 40 um down from the partitions rather than from the outline.
 
 Inside the block, each partition has 33 pins on its bottom edge (ADC, clock, reset, trigger and scan) and 86 on its top edge between its ring macros (``cfg_*`` and ``ring_*``), all on Metal2, with none on the side edges. Its supply pins are 19 TopMetal1 straps per net. The chip never connects to these, but the partition's abstract is part of the hand-off.
 
@@ -187,7 +187,7 @@ The whole block draws about 65.5 mA per rail at 1.20 V.
 Clocks
 ------
 
-Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root. Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's long tree nets carry ``sg13g2_buf_16`` repeaters at most 700 um apart to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan.
+Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root. Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's tree nets whose loads lie far from their driver get ``sg13g2_buf_16`` repeaters to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan. Run 14's layout was built before this limit and does not meet it (see Known weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -540,7 +540,53 @@ The standalone SDCs are written from the committed ones by evaluating them in a 
 
 The Liberty views are written from the routed layout with its parasitics, one corner a session, from the mode's constraints without port budgets, driving cells and input loads, since the chip's own drivers, wires and registers stand there. The model ignores the derate on its check arcs, so each setup, hold, recovery and removal arc gets the difference between its derated and its nominal value. The partition's views are characterized at the slews that the top delivers to its pins. Its shift views carry the scan hops at its boundary: ``scan_in[1:0]`` setup and hold against ``smp_clk`` (``scan_in[0]`` to the falling-edge capture flops, ``scan_in[1]`` to rising-edge flops) and ``scan_out[1:0]`` clock-to-output.
 
-We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. @VIEWS@
+We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. Run 18 wrote no hand-off, so the figures below come from views written the same way from run 14's layout. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, view (ns)
+     - Setup, flat (ns)
+     - Difference
+     - Hold, view (ns)
+     - Hold, flat (ns)
+     - Difference
+   * - func
+     - slow
+     - 2.818
+     - 2.834
+     - -0.017
+     - 0.622
+     - 0.599
+     - +0.023
+   * - func
+     - fast
+     - 1.938
+     - 1.930
+     - +0.008
+     - 0.202
+     - 0.189
+     - +0.013
+   * - shift
+     - slow
+     - 5.718
+     - 5.705
+     - +0.014
+     - 0.622
+     - 0.599
+     - +0.023
+   * - shift
+     - fast
+     - 7.599
+     - 7.600
+     - -0.001
+     - 0.202
+     - 0.189
+     - +0.013
+
+Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. The largest, 0.023 ns of hold at slow, is on ``cfg_sel[1]`` into ``u_chan1``. Hold through the pins is the same in both modes because the limiting paths lie behind the clock muxes, where both modes share one tree.
 
 The hold report of run 14 was taken flat across both levels with extracted parasitics:
 
@@ -565,13 +611,20 @@ Hold buffers take 1.85% of the top's standard-cell area (366 cells) and 0.39% of
 Known weaknesses
 ----------------
 
-Run 14 signed off at both levels, and every project check passed on the same layout. These points are within their limits or outside what sign-off measures:
+Run 18 was built from commit 91bef70 to carry the changes made since run 14: the 0.5 ns clock-path limit with tree repeaters, wire estimates per corner, setup repair after global routing in the partition, the notch pins on the edge and the derated partition views. It did not complete:
+
+- The partition signed off (SIGNOFF PASS, 29 checks) with setup +0.139 ns at slow, hold +0.100 ns at fast, 13.70 mW, 0.044% static drop (0.53 mV on VSS) and 20,850 placed cells.
+- The top stopped in global routing. Slew repair there reached the input of ``u_rd_clk_scan_delay.g_stage[0]``, which is ``dont_touch`` from the clock tree stage on, and failed with RSZ-3006. The top was not routed, signed off or checked, and no hand-off was written.
+- At the end of the top's clock tree stage, on its wire estimates at slow, the top's ``smp_clk`` registers lie 2.83 to 3.27 ns from the pin, against the 3.0 ns limit. Run 14 gave 2.43 to 2.93 ns at the same stage and 2.34 to 2.88 ns routed. Whether a routed top meets the limit is not known.
+
+Run 14 signed off at both levels, and every project check passed on the same layout. Its weak points are these:
 
 - The partition's setup margin is 0.070 ns at slow.
-- The ``rd_clk`` leaf buffer ``clkbuf_leaf_31_rd_clk_root`` sees a 0.812 ns input edge at slow, within the SDC's 1 ns but slow for a clock.
-- The widest channel between partitions is 39.84 um against 40 um, and the ``smp_clk`` domain spans 0.602 ns against 0.8 ns.
+- The ``rd_clk`` leaf buffer ``clkbuf_leaf_31_rd_clk_root`` sees a 0.812 ns input edge at slow. That was within the 1 ns of run 14's SDC but is over the current 0.5 ns clock-path limit, and no routed layout shows the fix yet.
+- The notch pins stand 1.58 um inside the outline (see Pins).
+- The widest channel between partitions is 39.84 um against 40 um, as in run 18's floorplan, and the ``smp_clk`` domain spans 0.602 ns against 0.8 ns.
 - Flat hold is +0.058 ns in shift at fast, the thinnest of the six mode and corner pairs.
 - Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck found no marker on the top's GDS of runs 12 and 14, run by hand. It is not part of ``make signoff``.
-- The block has 102,836 placed cells other than fill and macros (top 19,632, each partition 20,801), above the requirements' estimate of about 86,000.
+- The block has 102,836 placed cells other than fill and macros (top 19,632, each partition 20,801, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.
