@@ -325,11 +325,13 @@ ci:
 .PHONY: ci ci-bench-top ci-bench-chan ci-checks
 
 # PICTURES
-# Layout pictures, drawn by the OpenROAD GUI without a display: a small one
-# of the top for the README, and the partition for the plan.
+# Layout pictures, drawn by the OpenROAD GUI without a display: the top for
+# the README and the partition for the plan. At 800 pixels across the GUI
+# left the top's cells out and drew only the outlines, so the top is drawn
+# at 1,400.
 picture:
 	mkdir -p doc/images
-	PICTURE_DB=$(TOP)/6_final.odb PICTURE_PNG=doc/images/weever_ddc_routed.png PICTURE_WIDTH=800 \
+	PICTURE_DB=$(TOP)/6_final.odb PICTURE_PNG=doc/images/weever_ddc_routed.png PICTURE_WIDTH=1400 \
 	    PICTURE_WIRES=false QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
 	PICTURE_DB=$(CHAN)/6_final.odb PICTURE_PNG=doc/images/ddc_channel_routed.png PICTURE_WIDTH=500 \
 	    PICTURE_WIRES=true QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl

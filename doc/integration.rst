@@ -3,7 +3,7 @@ Weever-DDC integration notes
 
 Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK. Its outline is an L, 4,807.60 x 1,400.32 um less a notch of 3,957.60 x 430.92 um at the lower right, which the ADC fills. The block contains four placements of the hardened channel partition ``ddc_channel`` (``u_chan0`` to ``u_chan3``, left to right, unrotated) in a row above the notch, and the top's own logic with the two packet buffer SRAMs in the left leg. It has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal.
 
-Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 14 (commit 409b780, both levels signed off), the last run that completed at both levels, unless another source is named. Run 18 (commit 91bef70) signed off the partition but stopped in the top's global routing, so it gives no figure of the finished block (see Known weaknesses). Coordinates are in um from the lower-left corner of the block.
+Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 14 (commit 409b780, both levels signed off), the last run that completed at both levels, unless another source is named. Runs 18 (commit 91bef70) and 19 (commit 85cdf93) signed off the partition with the same figures, but run 18 stopped in the top's global routing and run 19 in the top's ECO, so neither gives a figure of the finished block (see Known weaknesses). Coordinates are in um from the lower-left corner of the block.
 
 Pins
 ----
@@ -615,7 +615,9 @@ Run 18 was built from commit 91bef70 to carry the changes made since run 14: the
 
 - The partition signed off (SIGNOFF PASS, 29 checks) with setup +0.139 ns at slow, hold +0.100 ns at fast, 13.70 mW, 0.044% static drop (0.53 mV on VSS) and 20,850 placed cells.
 - The top stopped in global routing. Slew repair there reached the input of ``u_rd_clk_scan_delay.g_stage[0]``, which is ``dont_touch`` from the clock tree stage on, and failed with RSZ-3006. The top was not routed, signed off or checked, and no hand-off was written.
-- At the end of the top's clock tree stage, on its wire estimates at slow, the top's ``smp_clk`` registers lie 2.83 to 3.27 ns from the pin, against the 3.0 ns limit. Run 14 gave 2.43 to 2.93 ns at the same stage and 2.34 to 2.88 ns routed. Whether a routed top meets the limit is not known.
+- At the end of the top's clock tree stage, on its wire estimates at slow, the top's ``smp_clk`` registers lie 2.83 to 3.27 ns from the pin, against the 3.0 ns limit. Run 14 gave 2.43 to 2.93 ns at the same stage and 2.34 to 2.88 ns routed.
+
+Run 19 (commit 85cdf93) gives each far group of clock loads one repeater and holds every net on the scan-only delays during repair. The partition came out as in run 18 and also passed ``signoff run --release``. The top was routed clean, and on its extracted wires after the ECO's clock step its ``smp_clk`` registers lay 2.17 to 2.75 ns from the pin and its ``rd_clk`` registers 1.59 to 2.05 ns, both at slow. The ECO's incremental detailed routing then stopped converging at 92 violations, and the run was stopped there, so the top was again not signed off or checked.
 
 Run 14 signed off at both levels, and every project check passed on the same layout. Its weak points are these:
 

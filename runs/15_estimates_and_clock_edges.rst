@@ -39,6 +39,6 @@ The partition came out with +0.159 ns of setup on its own extraction, against +0
             fail slew/func/typ_1p20V_25C: 150.84 ps (at most 150), u_capture.captured[15]$_DFF_N_/CLK; 8 of 1351 pins over
     SIGNOFF FAIL ddc_channel (not signed off): 28 passed; failed: clocks
 
-The eight falling-edge capture flops behind one copy of the capture clock inverter, an ``sg13g2_inv_1``, saw 150.8 ps at typical against sign-off's 150 ps at register clock pins. Run 14 had the same inverter under the limit by less than a picosecond. Every clock inverter ahead of registers now becomes an ``sg13g2_inv_2`` before it is split (commit 89f4930), and run 16 was started from that commit while this run was still routing the top.
+The eight falling-edge capture flops behind one copy of the capture clock inverter, an ``sg13g2_inv_1``, saw 150.8 ps at typical against sign-off's 150 ps at register clock pins. Run 14 had the same inverter, with 147.6 ps. Every clock inverter ahead of registers now becomes an ``sg13g2_inv_2`` before it is split (commit 89f4930), and run 16 was started from that commit while this run was still routing the top.
 
 The top's detailed routing in this run converged slowly and still had 160 violations in its antenna round after 70 minutes, with run 16 sharing the machine. Run 16 reached the same stage with a clean route 40 minutes earlier, so this run was stopped there. Its top was not signed off and its project checks did not run.

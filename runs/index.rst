@@ -166,3 +166,53 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - 323,019 um2
      - SIGNOFF PASS at both levels; every project check passes
+   * - 15
+     - both
+     - ``make signoff`` from a clean checkout; stopped in the top's detailed routing
+     - +0.151 ns (partition)
+     - 0
+     - +0.102 ns (partition)
+     - 0
+     - 0
+     - 279,546 um2 (partition)
+     - partition SIGNOFF FAIL on register clock-pin slew at typical, 150.84 ps against 150 (capture clock inverter); run overtaken by run 16
+   * - 16
+     - both
+     - ``make signoff`` from a clean checkout; stopped in the top's ECO
+     - +0.139 ns (partition)
+     - 0
+     - +0.100 ns (partition)
+     - 0
+     - 0
+     - 279,566 um2 (partition)
+     - partition SIGNOFF PASS; top ECO put slew buffers at the partitions' origins (2.1 ns edges), and the scan clock's trunk looped in shift
+   * - 17
+     - both
+     - ``make signoff`` from a clean checkout; stopped in the partition's flow
+     -
+     -
+     -
+     -
+     -
+     -
+     - stopped when run 16's scan clock loop was found
+   * - 18
+     - both
+     - ``make signoff`` from a clean checkout; top stopped in global routing
+     - +0.139 ns (partition)
+     - 0
+     - +0.100 ns (partition)
+     - 0
+     -
+     - 279,566 um2 (partition)
+     - partition SIGNOFF PASS; top repair stopped on RSZ-3006 at the scan-only delays
+   * - 19
+     - both
+     - ``make signoff`` from a clean checkout; top stopped in its ECO routing, not converging
+     - +0.139 ns (partition), +0.984 ns (top, extracted, before the ECO)
+     - 0
+     - +0.100 ns (partition)
+     - 0
+     - 0 (partition, top route)
+     - 279,566 um2 (partition)
+     - partition SIGNOFF PASS and ``--release`` PASS; top not finished

@@ -1,19 +1,19 @@
 name,figure,value
 ddc_channel,bench_event_cycles,8218
 ddc_channel,bench_trigger_latency,10
-ddc_channel,cell_area_um2,279345
+ddc_channel,cell_area_um2,279566
 ddc_channel,core_area_um2,797556
 ddc_channel,die_area_um2,820018
 ddc_channel,excepted_endpoints,2697
 ddc_channel,exceptions,5
-ddc_channel,hold_slack_ns,0.100974
+ddc_channel,hold_slack_ns,0.100429
 ddc_channel,max_delays_ns,20
 ddc_channel,period_ns,10
-ddc_channel,power_mw,13.7964
-ddc_channel,setup_slack_ns,0.070298
+ddc_channel,power_mw,13.6956
+ddc_channel,setup_slack_ns,0.13939
 ddc_channel,synth_cells,19450
 ddc_channel,timed_endpoints,8383
-ddc_channel,wire_length_um,714962
+ddc_channel,wire_length_um,718085
 weever_ddc,bench_event_cycles,8218
 weever_ddc,bench_trigger_latency,10
 weever_ddc,cell_area_um2,323019
