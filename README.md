@@ -4,7 +4,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top, run 14: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: the partition is signed off at this commit's flow, the top is not.** Run 19 (`make signoff` from a clean checkout of commit 85cdf93) gives SIGNOFF PASS for `ddc_channel`, and `signoff run --release` on the same results passes too. Its top, `weever_ddc`, was stopped in the ECO's incremental detailed routing, which was not converging, so the top has not been signed off with this commit's scripts. The last signed-off top is run 14 (commit 409b780), with every project check passing on that layout. Release 1.0 has not been made (Weever-DDC release notes). The RTL is frozen at commit 4a270f9.
+**State: the partition is signed off at this commit's flow, the top is not.** Run 19 (`make signoff` from a clean checkout of commit 85cdf93) gives SIGNOFF PASS for `ddc_channel`, and `signoff run --release` on the same results passes too. Its top, `weever_ddc`, was stopped in the ECO's incremental detailed routing, which was not converging, so the top has not been signed off with this commit's scripts. The last signed-off top is run 14 (commit 409b780), with every project check passing on that layout. Release 1.0 has not been made (Weever-DDC release 1.0). The RTL is frozen at commit 4a270f9.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Closed:
 
 Open:
 - The top with this commit's scripts: run 19 did not finish it (the ECO's routing stood at 92 violations and stopped making progress), so the top's sign-off, the project's checks across both levels and the hand-off have not been run on this commit's layout. Runs 15 to 19 and their faults are recorded in `runs/`.
-- Release 1.0 (Weever-DDC release notes): not made, because it needs the above.
+- Release 1.0 (Weever-DDC release 1.0): not made, because it needs the above.
 - The top's ECO still gives 30 to 50 nets a strong driver in each pass, most of them partition output pins, although the wire estimates now match extraction on Metal5 (row C2).
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing) was run by hand on runs 12 and 14 only; it is not part of `make signoff`.
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 102,836 over both levels in run 14, is above the requirements' "about 86,000"; the plan explains the difference by kind.
