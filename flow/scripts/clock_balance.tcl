@@ -221,13 +221,8 @@ proc clock_repeat_far {limit spacing master} {
                 set y [expr {$dy + ($cy > $dy ? 1 : -1) * ($along - $across)}]
             }
             incr group_index
-            set inst [odb::dbInst_create $block $buffer "${name}_repeat$group_index"]
-            $inst setLocation [expr {round($x)}] [expr {round($y)}]
-            $inst setPlacementStatus PLACED
-            [$inst findITerm A] connect $net
-            set output [odb::dbNet_create $block "${name}_repeat${group_index}_clock"]
-            $output setSigType CLOCK
-            [$inst findITerm X] connect $output
+            set inst [clock_buffer $buffer "${name}_repeat$group_index" $x $y $net]
+            set output [[$inst findITerm X] getNet]
             incr repeaters
             foreach iterm $group {
                 $iterm disconnect

@@ -98,6 +98,20 @@ proc pin_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A placed clock buffer of the given master at x, y, its input on the given
+# net and its output on a new clock net named after it. Returns the buffer.
+proc clock_buffer {master name x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block "${name}_clock"]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    return $inst
+}
+
 # Splits the given loads of a clock net by location into groups within the
 # fanout limit. The first group stays on the driver, and each other group
 # moves to a copy of the driver, placed among its loads, on a net of its
@@ -225,13 +239,8 @@ proc clock_trunk {root pins master spacing {via {}}} {
                 set x $px
                 set y [expr {$sy + ($py > $sy ? 1 : -1) * ($along - $across)}]
             }
-            set inst [odb::dbInst_create $block $buffer "${name}_$i"]
-            $inst setLocation [expr {round($x)}] [expr {round($y)}]
-            $inst setPlacementStatus PLACED
-            [$inst findITerm A] connect $net
-            set net [odb::dbNet_create $block "${name}_${i}_clock"]
-            $net setSigType CLOCK
-            [$inst findITerm X] connect $net
+            set inst [clock_buffer $buffer "${name}_$i" $x $y $net]
+            set net [[$inst findITerm X] getNet]
             if {$i == 0} {
                 lappend starts $inst
             }
@@ -328,13 +337,8 @@ proc clock_trunk_path {root pin master spacing points {skip {}}} {
     foreach place $places {
         lassign $place x y
         if {[clock_in_channel $x $y]} continue
-        set inst [odb::dbInst_create $block $buffer "${name}_$i"]
-        $inst setLocation [expr {round($x)}] [expr {round($y)}]
-        $inst setPlacementStatus PLACED
-        [$inst findITerm A] connect $net
-        set net [odb::dbNet_create $block "${name}_${i}_clock"]
-        $net setSigType CLOCK
-        [$inst findITerm X] connect $net
+        set inst [clock_buffer $buffer "${name}_$i" $x $y $net]
+        set net [[$inst findITerm X] getNet]
         if {$first eq ""} {
             set first $inst
         }

@@ -82,13 +82,8 @@ foreach tap $taps {
     set gates [lmap iterm [$output getITerms] {expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" ? $iterm : [continue]}}]
     if {[llength $gates] == 0} continue
     set name "[[$input getInst] getName]_gates"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
-    $buffer setLocation {*}[[$input getInst] getLocation]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [$input getNet]
-    set net [odb::dbNet_create $block "${name}_clock"]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
+    set buffer [clock_buffer [[ord::get_db] findMaster sg13g2_buf_16] $name {*}[[$input getInst] getLocation] [$input getNet]]
+    set net [[$buffer findITerm X] getNet]
     foreach iterm $gates {
         $iterm disconnect
         $iterm connect $net
