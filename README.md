@@ -49,7 +49,7 @@ Closed:
 - The partition's flow from synthesis to GDS with this commit's scripts, signed off (run 19), and `signoff run --release` passing on it.
 - `make report-paths` (worst paths per level and mode, with what limits them) and `make report-cells` (placed cells by kind), both in `make signoff`, each seen to fail on a bad input.
 - `make handoff` (GDS, abstract LEF, Liberty per mode and corner, netlists with and without supply pins, SPEF, standalone SDC, hold report, file listing, and the top timed against the partition's views), run on run 14's layout in development.
-- CI (`make ci`): passed from a clean clone of commit 6d21853 with an empty HOME in 16 minutes 6 seconds on an idle machine (about 13 minutes before the longer reset runs of the testbench).
+- CI (`make ci`): passed from a clean clone of commit ea8eb85 with an empty HOME in 15 minutes 41 seconds on an idle machine (about 13 minutes before the longer reset runs of the testbench).
 
 Open:
 - The top with this commit's scripts: run 19 did not finish it (the ECO's routing stood at 92 violations and stopped making progress), so the top's sign-off, the project's checks across both levels and the hand-off have not been run on this commit's layout. Runs 15 to 19 and their faults are recorded in `runs/`.
