@@ -127,8 +127,24 @@ clock_adopt_stragglers 0 sg13g2_buf_4
 set scan_buffer [[lindex [lmap iterm [[[$block findBTerm scan_clk] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
 set scan_root [[$scan_buffer getFirstOutput] getNet]
 set scan_pin [[$block findInst u_smp_clk_mux.u_mux] findITerm A1]
+set old_net [$scan_pin getNet]
 $scan_pin disconnect
 clock_trunk $scan_root [list $scan_pin] sg13g2_buf_16 300
+
+# The buffers that placement's repair put on the old path now drive
+# nothing (three sg13g2_buf_4 over 1.3 mm in run 19), so they go, from the
+# mux end back to the first net with another load.
+set removed 0
+while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} break
+    set next_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $next_net
+    incr removed
+}
+puts "CLOCK $removed buffers without a load removed from the old scan clock path"
 
 # PARTITION TRUNK
 # A buffer every 300 um from the smp_clk mux to each partition's clock pin,

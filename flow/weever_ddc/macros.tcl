@@ -79,4 +79,12 @@ foreach left_inst [lrange $sorted 0 end-1] right_inst [lrange $sorted 1 end] {
     odb::dbBlockage_create $block [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]
 }
 
+# The notch's inner corner carries every route between the lower leg and
+# the strip below the partitions, through the gap between the notch and
+# bank 1's halo. In run 19 the ECO's detailed routing stopped at 97
+# violations, every one within 50 um of that corner, so the corner holds
+# no cells.
+odb::dbBlockage_create $block [expr {$leg - round(60.0 * $micron)}] [expr {$notch - round(25.0 * $micron)}] \
+    [expr {$leg + round(35.0 * $micron)}] [expr {$notch + round(35.0 * $micron)}]
+
 write_db $build/2_2_macros.odb
