@@ -246,3 +246,51 @@ proc clock_repeat_far {limit spacing master} {
     puts [format "CLOCK worst clock-path edge after repeating %.3f ns at %s" $worst $worst_pin]
     return $repeaters
 }
+
+# LEAF PLACEMENT
+# The tree builder put 164 leaf buffers of the top's L more than 100 um
+# from their registers in run 20, many on the die's lower edge below
+# registers 400 um up, and legalisation left them there. Each leaf buffer
+# that far from the centroid of its registers moves to it, with the dummy
+# loads that the builder hung beside it. Leaves that drive a macro's clock
+# pin keep the place given to them when the macro was attached.
+proc clock_place_leaves {reach} {
+    set block [ord::get_db_block]
+    set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} continue
+        set xs {}
+        set ys {}
+        set dummies {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            set inst [$iterm getInst]
+            if {[string match "clkbuf_*" [$inst getName]] || [[$inst getMaster] isBlock]} {
+                set leaf 0
+                break
+            }
+            if {[string match "clkload*" [$inst getName]]} {
+                lappend dummies $inst
+                continue
+            }
+            lassign [pin_center $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {!$leaf || ![llength $xs]} continue
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        lassign [pin_center $driver] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} continue
+        foreach inst [concat [list [$driver getInst]] $dummies] {
+            $inst setLocation $x $y
+        }
+        incr count
+    }
+    puts "CLOCK $count leaf buffers more than $reach um from their registers moved to them"
+    return $count
+}

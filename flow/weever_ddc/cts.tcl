@@ -108,6 +108,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg1
     -distance_between_buffers 250 -apply_ndr none
 clock_macros_attach $buffers
 source flow/scripts/clock_balance.tcl
+clock_place_leaves 100
 clock_adopt_stragglers 150 sg13g2_buf_4
 clock_split_wide 8
 
