@@ -320,7 +320,7 @@ set upsized 0
 if {$level eq "weever_ddc"} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} continue
-        if {[string match "clk*" [$inst getName]]} continue
+        if {[string match "clk*" [$inst getName]] || [$inst isDoNotTouch]} continue
         set net [[$inst findITerm X] getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set xs {}
