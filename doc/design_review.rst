@@ -1,7 +1,7 @@
 Weever-DDC design review
 ========================
 
-Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, and C9 and C10 from runs 19 and 20. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,13 @@ Before design work the plan was worked through concrete cases of normal operatio
      - medium
      - The views are written without port budgets and input loads, and each check arc gets the difference between its derated and its nominal value.
      - ``checks/view_timing.py`` in ``make handoff``, with a tolerance of 0.025 ns. On run 14's layout the views written this way were within 0.023 ns of flat timing, where run 14's own views were optimistic by up to 0.159 ns of hold (passing). The partition views of runs 16 to 19 are written this way
+   * - C9
+     - The notch's inner corner carried every route between the lower leg and the strip below the partitions, through the 22 um between the notch and the lower packet buffer macro's halo, and held cells with up to 113 pins per 20 um tile. Run 19's ECO routing stopped there at 97 violations, every one within 50 um of the corner.
+     - high
+     - A hard placement blockage of 95 x 60 um over the corner (section Top outline of Weever-DDC plan).
+     - Run 19's ECO rerun on its own routed database (97 violations, all at the corner). With the blockage, the ECO's three passes on run 20's routed top converged and ended with 0 antenna nets (development run)
+   * - C10
+     - The tree builder placed leaf buffers of the top far from their registers, 36 of them over 100 um on run 19's placement and 164 on run 20's, many on the die's lower edge under registers 400 um up. Run 20's latest smp_clk sink read 3.104 ns against 3.0 ns behind such a leaf.
+     - medium
+     - The top's tree stage moves every leaf buffer over 100 um from the centroid of its registers to it, with its dummy loads.
+     - Tree stage on run 20's placement: 162 leaves moved, 2 left over 100 um

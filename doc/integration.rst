@@ -70,6 +70,7 @@ Inside the block:
 - The partitions' abstracts obstruct Metal1 to TopMetal1 over the partition (all but about 4.7 um at each side edge), so no top signal crosses a partition. Top signals reach the left leg through the 58.42 um strip above the partitions and the 41.58 um strip below them.
 - The three channels between partitions are 39.84 um wide and are placement blockages, so they hold no cells. The trunk of the top's clock tap above the partitions crosses one of them on free tracks. The 39.92 um channel between the leg and ``u_chan0`` has no blockage, because it joins the two strips to the leg.
 - Each packet buffer macro has a hard placement blockage 20 um around it, and rows stop 5 um from every macro. Rows shorter than 30 um are removed.
+- The notch's inner corner has a hard placement blockage 95 x 60 um (x 790 to 885 um, 25 um below and 35 um above the level of the notch's upper edge). Every route between the lower leg and the strip below the partitions turns this corner, and with cells there the top's ECO routing did not converge (run 19).
 - In each partition the ring macros keep a 20 um halo free of rows, on the sides that face the logic.
 - The notch is a placement blockage and an obstruction on every layer in the top's database, which keeps the top's own tools out of it.
 

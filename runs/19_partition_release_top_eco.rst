@@ -59,6 +59,6 @@ At the top, the tree stage gave 11 repeaters on 8 slow tree nets and moved 10 tr
      - 0.91 to 0.94 ns
      - 0.86 to 0.89 ns
 
-The ECO's first pass found 50 nets within 15% of their pins' limits (29 buffers upsized, 21 drivers given a buffer at their pin) and upsized 109 buffers on nets over 600 um, 288 cells added and 733 nets to route again. Its incremental detailed routing then ran single-threaded in guide tiles and stood at 92 violations after seven iterations of about four minutes each (run 14's converged in five iterations of under a minute). The seventh iteration then stood at half its tiles for 18 minutes on one thread, and the run was stopped at 14:51 as not converging. Where the violations lie (shorts on Metal4 and Metal5, 92 in all) was not analysed.
+The ECO's first pass found 50 nets within 15% of their pins' limits (29 buffers upsized, 21 drivers given a buffer at their pin) and upsized 109 buffers on nets over 600 um, 288 cells added and 733 nets to route again. Its incremental detailed routing then ran single-threaded in guide tiles and stood at 92 violations after seven iterations of about four minutes each (run 14's converged in five iterations of under a minute). The seventh iteration then stood at half its tiles for 18 minutes on one thread, and the run was stopped at 14:51 as not converging. Where the violations lie (shorts on Metal4 and Metal5, 92 in all) was not analysed during this run. Run 20's record gives the analysis: all of them stood at the notch's inner corner.
 
 Not run on this layout: the top's sign-off, the project's checks (clock tree, flat timing, hold report, scan shift, channels, TopMetal2, cell and path reports) and the hand-off.

@@ -216,3 +216,23 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0 (partition, top route)
      - 279,566 um2 (partition)
      - partition SIGNOFF PASS and ``--release`` PASS; top not finished
+   * - 20
+     - both
+     - ``make signoff`` from a clean checkout; top stopped in its ECO (ODB-0368)
+     - +0.139 ns (partition), +1.001 ns (top, extracted, before the ECO)
+     - 0
+     - +0.100 ns (partition)
+     - 0
+     - 0 (partition, top route)
+     - 279,566 um2 (partition)
+     - partition SIGNOFF PASS; top smp_clk sinks to 3.104 ns from misplaced leaves
+   * - 21
+     - both
+     - stopped in the partition's routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - would have met run 20's ECO fault
