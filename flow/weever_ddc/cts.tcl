@@ -259,6 +259,20 @@ foreach {stage master} {
     }
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
+
+# Each line's first stage can stand across a packet buffer macro from the
+# buffer that placement's repair put on the scan clock for it (an
+# sg13g2_buf_1 440 um away gave 1.35 ns at slow in run 22). The nets on
+# the lines are held from repair from here on, so that buffer becomes an
+# sg13g2_buf_8 now.
+foreach stage {u_hclk_scan_delay.g_stage[0].u_delay u_rd_clk_scan_delay.g_stage[0].u_delay} {
+    set net [[[$block findInst [string map {[ \\[ ] \\]} $stage]] findITerm A] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        puts "CLOCK scan clock buffer [$driver getName] ahead of $stage upsized"
+    }
+}
 estimate_parasitics -placement
 
 # REPAIR
