@@ -236,3 +236,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      -
      -
      - would have met run 20's ECO fault
+   * - 22
+     - both
+     - ``make signoff`` from a clean checkout, both levels to sign-off
+     - +0.139 ns (partition), +0.934 ns (top)
+     - 0
+     - +0.100 ns (partition), +0.059 ns (top)
+     - 0
+     - 0
+     - 279,566 um2 (partition), 322,141 um2 (top)
+     - partition SIGNOFF PASS; top FAIL on one slow scan clock net (1.356 ns), clock check on two clock-path edges
