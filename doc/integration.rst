@@ -3,12 +3,12 @@ Weever-DDC integration notes
 
 Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK. Its outline is an L, 4,807.60 x 1,400.32 um less a notch of 3,957.60 x 430.92 um at the lower right, which the ADC fills. The block contains four placements of the hardened channel partition ``ddc_channel`` (``u_chan0`` to ``u_chan3``, left to right, unrotated) in a row above the notch, and the top's own logic with the two packet buffer SRAMs in the left leg. It has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal.
 
-Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 14 (commit 409b780, both levels signed off), the last run that completed at both levels, unless another source is named. Runs 18 (commit 91bef70) and 19 (commit 85cdf93) signed off the partition with the same figures, but run 18 stopped in the top's global routing and run 19 in the top's ECO, so neither gives a figure of the finished block (see Known weaknesses). Coordinates are in um from the lower-left corner of the block.
+Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 22 (``make signoff`` from a clean checkout of commit 374b871), the last run that completed at both levels, unless another source is named. Its partition is signed off. Its top failed sign-off on one slow clock edge and the project's clock check on that edge and one more, and passed every other check (see Known weaknesses). Run 14 (commit 409b780) is the last run that signed off both levels, on a layout built before the 0.5 ns clock-path limit. Coordinates are in um from the lower-left corner of the block.
 
 Pins
 ----
 
-Every signal pin sits at the outline, on the edge that faces its partner on the chip. Pins on Metal2 are 0.30 um wide and 1.00 um deep, pins on Metal3 1.00 um deep and 0.30 um high. The positions come from the top's pin script and were read back from run 14's final database. Run 18's placed database has the same positions except for the notch row.
+Every signal pin sits at the outline, on the edge that faces its partner on the chip. Pins on Metal2 are 0.30 um wide and 1.00 um deep, pins on Metal3 1.00 um deep and 0.30 um high. The positions come from the top's pin script and were read back from run 22's final database.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Every signal pin sits at the outline, on the edge that faces its partner on the 
      - 29 and 28 straps
      - see Power
 
-The 97 pins on the notch stand on its edge, at y 430.92 to 431.92, as the pin script now places them and as run 18's placed database shows. In run 14's layout they stand 1.58 um higher (y 432.50 to 433.50), because its pin script counted 40 um down from the partitions rather than from the outline.
+The 97 pins on the notch stand on its edge, at y 430.92 to 431.92. Layouts up to run 14 had them 1.58 um inside the outline.
 
 Inside the block, each partition has 33 pins on its bottom edge (ADC, clock, reset, trigger and scan) and 86 on its top edge between its ring macros (``cfg_*`` and ``ring_*``), all on Metal2, with none on the side edges. Its supply pins are 19 TopMetal1 straps per net. The chip never connects to these, but the partition's abstract is part of the hand-off.
 
@@ -147,7 +147,7 @@ TopMetal2 is the kit's top metal, so the chip can only join the straps in that l
 IR drop
 ~~~~~~~
 
-The requirements allow 3% static drop per rail for the block. Because the drops of the two levels add, each level has 1.5% (18 mV), and each level's sign-off configuration holds that limit. Run 14 measured, at the typical corner with the workload activity:
+The requirements allow 3% static drop per rail for the block. Because the drops of the two levels add, each level has 1.5% (18 mV), and each level's sign-off configuration holds that limit. Run 22 measured, at the typical corner with the workload activity:
 
 .. list-table::
    :header-rows: 1
@@ -157,12 +157,12 @@ The requirements allow 3% static drop per rail for the block. Because the drops 
      - Worst static drop
    * - ``ddc_channel``
      - 1.5%
-     - 0.038% (0.46 mV), from its TopMetal1 pins
+     - 0.044% (0.53 mV) on VSS, from its TopMetal1 pins
    * - ``weever_ddc``
      - 1.5%
-     - 0.180% (2.16 mV) on VSS and 0.16% on VDD, from its TopMetal2 straps
+     - 0.162% (1.94 mV) on VDD and 0.15% on VSS, from its TopMetal2 straps
 
-Both figures hold every strap of the level's supply pins at the supply voltage along its whole length. The drop along the TopMetal2 straps themselves is therefore not in them. With the partitions' current spread evenly over the straps that cross them, a hand estimate from run 14's currents gives about 5 mV (0.4%) at the middle of a strap fed at both ends, and about 21 mV (1.7%) for one fed at its left end only. This is an estimate, not a sign-off figure, and it is the reason for feeding both ends. The chip's own drop to the strap ends comes on top.
+Both figures hold every strap of the level's supply pins at the supply voltage along its whole length. The drop along the TopMetal2 straps themselves is therefore not in them. With the partitions' current spread evenly over the straps that cross them, a hand estimate from run 14's currents, which are within 2% of run 22's, gives about 5 mV (0.4%) at the middle of a strap fed at both ends, and about 21 mV (1.7%) for one fed at its left end only. This is an estimate, not a sign-off figure, and it is the reason for feeding both ends. The chip's own drop to the strap ends comes on top.
 
 Power figures
 ~~~~~~~~~~~~~
@@ -175,20 +175,20 @@ Sign-off computes power at the typical corner with the activity of the sustained
    * - Part
      - Power (mW)
    * - Each partition
-     - 13.80
+     - 13.70
    * - Packet buffer macros, both
      - 0.74
-   * - Top's own cells (clock network 12.41)
-     - 22.7
+   * - Top's own cells (clock network 11.55)
+     - 21.8
    * - Whole block
-     - 78.61
+     - 77.36
 
-The whole block draws about 65.5 mA per rail at 1.20 V.
+The whole block draws about 64.5 mA per rail at 1.20 V.
 
 Clocks
 ------
 
-Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root. Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's tree nets whose loads lie far from their driver get ``sg13g2_buf_16`` repeaters to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan. Run 14's layout was built before this limit and does not meet it (see Known weaknesses).
+Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root. Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's tree nets whose loads lie far from their driver get ``sg13g2_buf_16`` repeaters to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan. Run 22's layout meets it on every clock net but two, the scan clock branch into the ``rd_clk`` delay line and the root of one gated tree (see Known weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ The chip's jitter and its share of skew must fit in these uncertainties. Cells a
 Insertion
 ~~~~~~~~~
 
-The table gives the clock arrival at the registers from the block's pin, read by the project's clock check on run 14's layout, flat across both levels with extracted parasitics. Skew is the spread over the named sinks.
+The table gives the clock arrival at the registers from the block's pin, read by the project's clock check on run 22's layout, flat across both levels with extracted parasitics. Skew is the spread over the named sinks.
 
 .. list-table::
    :header-rows: 1
@@ -240,44 +240,44 @@ The table gives the clock arrival at the registers from the block's pin, read by
      - Fast (ns)
      - Limit
    * - ``smp_clk``, top registers
-     - 2.34 to 2.88
-     - 1.51 to 1.90
-     - 1.02 to 1.32
+     - 2.49 to 2.96
+     - 1.61 to 1.93
+     - 1.08 to 1.33
      - 3.0 ns
    * - ``smp_clk``, partition registers
-     - 2.33 to 2.93
-     - 1.48 to 1.88
-     - 1.01 to 1.26
+     - 2.58 to 3.02
+     - 1.63 to 1.91
+     - 1.11 to 1.29
      - 5.0 ns
    * - ``smp_clk`` skew, worst partition
-     - 0.505
-     - 0.337
-     - 0.215
+     - 0.366
+     - 0.254
+     - 0.156
      - 0.6 ns
    * - ``smp_clk`` skew, whole domain
-     - 0.602
-     - 0.422
-     - 0.317
+     - 0.531
+     - 0.321
+     - 0.256
      - 0.8 ns
    * - ``hclk`` (skew)
-     - 0.91 to 0.94 (0.027)
-     - 0.57 to 0.60 (0.029)
-     - 0.37 to 0.40 (0.027)
+     - 1.13 to 1.29 (0.157)
+     - 0.70 to 0.81 (0.110)
+     - 0.45 to 0.52 (0.076)
      - 2.7 ns (0.5 ns)
    * - ``rd_clk`` (skew)
-     - 1.66 to 2.07 (0.403)
-     - 1.06 to 1.31 (0.245)
-     - 0.71 to 0.90 (0.187)
+     - 1.46 to 1.85 (0.388)
+     - 0.94 to 1.22 (0.279)
+     - 0.62 to 0.82 (0.203)
      - 2.7 ns (0.5 ns)
    * - ``scan_clk`` in shift, every register
-     - 3.80 to 4.43
-     - 2.40 to 2.82
-     - 1.61 to 1.92
+     - 4.09 to 4.75
+     - 2.60 to 2.96
+     - 1.68 to 2.02
      - within 0.8 ns of the mean
 
-Inside the partition, its own tree adds 1.08 to 1.51 ns at slow, 0.68 to 0.97 ns at typical and 0.47 to 0.65 ns at fast (the clock-tree path figures of its Liberty views). The top drives the four partition clock pins 1.00 to 1.23 ns after its ``smp_clk`` pin at slow (0.43 to 0.53 ns at fast), so the partitions' registers land with the top's.
+Inside the partition, its own tree adds 1.05 to 1.40 ns at slow, 0.66 to 0.89 ns at typical and 0.46 to 0.60 ns at fast (the clock-tree path figures of its Liberty views). The top drives the four partition clock pins 1.28 to 1.59 ns after its ``smp_clk`` pin at slow (0.54 to 0.66 ns at fast), so the partitions' registers land with the top's.
 
-The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. Sign-off read these means as 2.30, 1.50 and 1.04 ns for ``smp_clk``, 0.86, 0.55 and 0.37 ns for ``hclk`` and 1.71, 1.11 and 0.76 ns for ``rd_clk`` at slow, typical and fast. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
+The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. Sign-off read these means as 2.47, 1.61 and 1.12 ns for ``smp_clk``, 1.11, 0.69 and 0.44 ns for ``hclk`` and 1.51, 0.97 and 0.65 ns for ``rd_clk`` at slow, typical and fast. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
 
 Scan clock muxes and scan-only delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,21 +294,21 @@ Scan clock muxes and scan-only delays
      - Fast (ns)
    * - to the ``smp_clk`` mux, 2.5 mm across the block
      - buffered trunk
-     - 1.44
-     - 0.90
-     - 0.58
+     - 1.57
+     - 0.99
+     - 0.67
    * - ``u_hclk_scan_delay``
      - 2 x ``sg13g2_dlygate4sd1_1``, 1 x ``sg13g2_dlygate4sd2_1``, 3 x ``sg13g2_dlygate4sd3_1``
-     - 2.76
-     - 1.71
-     - 1.14
+     - 2.71
+     - 1.68
+     - 1.12
    * - ``u_rd_clk_scan_delay``
-     - 1 x ``sg13g2_dlygate4sd2_1``, 2 x ``sg13g2_dlygate4sd3_1``
-     - 1.71
-     - 1.07
-     - 0.71
+     - 1 x ``sg13g2_dlygate4sd2_1``, 1 x ``sg13g2_dlygate4sd3_1``, 1 x ``sg13g2_buf_2``
+     - 1.53
+     - 0.91
+     - 0.58
 
-These figures were read with OpenSTA on run 14's database and parasitics, as the mean of early and late arrival. The delay lines are marked ``dont_touch`` after the clock tree stage, so no repair changes them.
+These figures were read with OpenSTA on run 22's database and parasitics, as the mean of early and late arrival. The delay lines are marked ``dont_touch`` after the clock tree stage, so no repair changes them. The stage's own slew repair runs before that, and in run 22 it replaced the last ``rd_clk`` stage with an ``sg13g2_buf_2``. That line is about 0.2 ns shorter at slow than in run 14, and the shift window still holds (see Scan).
 
 The muxes are plain cells and do not switch glitch-free. ``scan_mode`` must therefore change only while every reset is asserted or the clocks are stopped. The functional SDC defines no clock on ``scan_clk``, so the chip should hold it low in functional operation.
 
@@ -354,7 +354,7 @@ Every input is characterized with an ``sg13g2_buf_4`` driver and every output wi
 ADC timing
 ~~~~~~~~~~
 
-The ADC launches its data from the clock that it drives into ``smp_clk``, so its budget counts from the edge at the block's pin. The chip's wiring between the ADC and the block must keep within the window above, counting the ADC's own launch and the skew between its clock wire and its data wires. Inside the block each pair is captured on the falling edge of ``smp_clk``, about 7.9 ns after the pin's rising edge at slow, and retimed on the next rising edge. The even sample is in bits 11:0 of each ``adcN_data``.
+The ADC launches its data from the clock that it drives into ``smp_clk``, so its budget counts from the edge at the block's pin. The chip's wiring between the ADC and the block must keep within the window above, counting the ADC's own launch and the skew between its clock wire and its data wires. Inside the block each pair is captured on the falling edge of ``smp_clk``, about 8.0 ns after the pin's rising edge at slow, and retimed on the next rising edge. The even sample is in bits 11:0 of each ``adcN_data``.
 
 Resets
 ------
@@ -384,7 +384,7 @@ In ``scan_mode`` the synchronizer outputs are replaced by their pins, so the tes
 Scan
 ----
 
-The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the lengths are those of run 14.
+The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the lengths are those of run 22, the same as in run 14.
 
 .. list-table::
    :header-rows: 1
@@ -428,9 +428,9 @@ Shift runs as follows:
 - The longest chain is 860 flops, so one load takes 860 cycles (34.4 us at 25 MHz).
 - The scan-only delays ahead of the ``hclk`` and ``rd_clk`` muxes (see Clocks) are inside the block, and the tester sees one ``scan_clk``.
 
-In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 14 put the latest register 0.40 ns after the mean and the earliest 0.23 ns before it at slow. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
+In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 22 put the latest register 0.33 ns after the mean and the earliest 0.33 ns before it at slow. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
 
-The project's scan shift simulation passed a pattern through all twelve chains of run 14's netlists, with the clock-to-output delays of the layout.
+The project's scan shift simulation passed a pattern through all twelve chains of run 22's netlists, with the clock-to-output delays of the layout.
 
 SRAM tie-offs
 -------------
@@ -541,7 +541,7 @@ The standalone SDCs are written from the committed ones by evaluating them in a 
 
 The Liberty views are written from the routed layout with its parasitics, one corner a session, from the mode's constraints without port budgets, driving cells and input loads, since the chip's own drivers, wires and registers stand there. The model ignores the derate on its check arcs, so each setup, hold, recovery and removal arc gets the difference between its derated and its nominal value. The partition's views are characterized at the slews that the top delivers to its pins. Its shift views carry the scan hops at its boundary: ``scan_in[1:0]`` setup and hold against ``smp_clk`` (``scan_in[0]`` to the falling-edge capture flops, ``scan_in[1]`` to rising-edge flops) and ``scan_out[1:0]`` clock-to-output.
 
-We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. Run 18 wrote no hand-off, so the figures below come from views written the same way from run 14's layout. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
+We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off, and none has been written from run 22's layout, so the figures below come from views written the same way from run 14's layout. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +589,7 @@ We check the views by timing the top in each mode against the partition's views 
 
 Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. The largest, 0.023 ns of hold at slow, is on ``cfg_sel[1]`` into ``u_chan1``. Hold through the pins is the same in both modes because the limiting paths lie behind the clock muxes, where both modes share one tree.
 
-The hold report of run 14 was taken flat across both levels with extracted parasitics:
+The hold report of run 22 was taken flat across both levels with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -599,35 +599,36 @@ The hold report of run 14 was taken flat across both levels with extracted paras
      - Typical (ns)
      - Fast (ns)
    * - func
-     - +0.237
-     - +0.153
+     - +0.269
+     - +0.169
      - +0.080
    * - shift
      - +0.060
-     - +0.085
-     - +0.058
+     - +0.143
+     - +0.042
 
-Hold buffers take 1.85% of the top's standard-cell area (366 cells) and 0.39% of the partition's (66 cells), against a limit of 8% each.
+Hold buffers take 2.05% of the top's standard-cell area (408 cells) and 0.32% of the partition's (54 cells), against a limit of 8% each.
 
 Known weaknesses
 ----------------
 
-Run 18 was built from commit 91bef70 to carry the changes made since run 14: the 0.5 ns clock-path limit with tree repeaters, wire estimates per corner, setup repair after global routing in the partition, the notch pins on the edge and the derated partition views. It did not complete:
+Run 22 was built from commit 374b871 and carries every change made since run 14: the 0.5 ns clock-path limit with repeaters in the top's trees, leaf buffers moved to their registers, wire estimates per corner, setup repair after global routing in the partition, the notch pins on the edge, the placement blockage at the notch's inner corner and the derated partition views. Runs 15 to 21 brought these in and stopped before the top's sign-off.
 
-- The partition signed off (SIGNOFF PASS, 29 checks) with setup +0.139 ns at slow, hold +0.100 ns at fast, 13.70 mW, 0.044% static drop (0.53 mV on VSS) and 20,850 placed cells.
-- The top stopped in global routing. Slew repair there reached the input of ``u_rd_clk_scan_delay.g_stage[0]``, which is ``dont_touch`` from the clock tree stage on, and failed with RSZ-3006. The top was not routed, signed off or checked, and no hand-off was written.
-- At the end of the top's clock tree stage, on its wire estimates at slow, the top's ``smp_clk`` registers lie 2.83 to 3.27 ns from the pin, against the 3.0 ns limit. Run 14 gave 2.43 to 2.93 ns at the same stage and 2.34 to 2.88 ns routed.
+The partition was signed off (SIGNOFF PASS, 29 checks) with setup +0.139 ns at slow, hold +0.100 ns at fast, 13.70 mW, 0.044% static drop and 20,850 placed cells. The top passed 29 sign-off checks and failed the electrical check. Of the project's checks it failed only the clock check. Both misses are clock edges:
 
-Run 19 (commit 85cdf93) gives each far group of clock loads one repeater and holds every net on the scan-only delays during repair. The partition came out as in run 18 and also passed ``signoff run --release``. The top was routed clean, and on its extracted wires after the ECO's clock step its ``smp_clk`` registers lay 2.17 to 2.75 ns from the pin and its ``rd_clk`` registers 1.59 to 2.05 ns, both at slow. The ECO's incremental detailed routing then stopped converging at 92 violations, and the run was stopped there, so the top was again not signed off or checked.
+- At slow, in both modes, the input of ``u_rd_clk_scan_delay.g_stage[0].u_delay`` sees a 1.356 ns edge against the 1 ns limit for every transition. Its net is a branch of the scan clock that an ``sg13g2_buf_1`` (``place8539``) in the lower leg drives from about 440 um away, and the buffer's own output reads 1.349 ns.
+- Our clock check reads 1.347 ns at the same pin at slow and 0.792 ns at typical in shift, against the 0.5 ns clock-path limit. The input of ``clkbuf_0_u_register_bank.config_clk``, the root buffer of the configuration registers' gated tree, reads 0.516 ns in func at slow and is over the limit in shift at slow as well. Every other clock net is within the limit at every corner.
 
-Run 14 signed off at both levels, and every project check passed on the same layout. Its weak points are these:
+Commit 6f113af changes the top's clock tree stage for both. The buffer that drives each scan-only delay line becomes an ``sg13g2_buf_8``, and the root buffer of a gated tree is placed beside its clock gate. No routed layout of that commit has been checked yet, so the two misses stand for run 22.
 
-- The partition's setup margin is 0.070 ns at slow.
-- The ``rd_clk`` leaf buffer ``clkbuf_leaf_31_rd_clk_root`` sees a 0.812 ns input edge at slow. That was within the 1 ns of run 14's SDC but is over the current 0.5 ns clock-path limit, and no routed layout shows the fix yet.
-- The notch pins stand 1.58 um inside the outline (see Pins).
-- The widest channel between partitions is 39.84 um against 40 um, as in run 18's floorplan, and the ``smp_clk`` domain spans 0.602 ns against 0.8 ns.
-- Flat hold is +0.058 ns in shift at fast, the thinnest of the six mode and corner pairs.
-- Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck found no marker on the top's GDS of runs 12 and 14, run by hand. It is not part of ``make signoff``.
-- The block has 102,836 placed cells other than fill and macros (top 19,632, each partition 20,801, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
+Within the limits, run 22's weak points are these:
+
+- The top's ``smp_clk`` registers lie up to 2.96 ns from the pin at slow, against 3.0 ns.
+- Flat setup is +0.121 ns in func at slow, and flat hold +0.042 ns in shift at fast, the thinnest of the six mode and corner pairs.
+- The widest channel between partitions is 39.84 um against 40 um.
+- The last ``rd_clk`` scan-only delay stage is an ``sg13g2_buf_2`` rather than a delay cell (see Scan clock muxes and scan-only delays). The shift window still holds, with 0.33 ns on each side of the mean against 0.8 ns.
+- Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck found no marker on the top's GDS of runs 12 and 14, run by hand. It was not run on run 22 and is not part of ``make signoff``.
+- The block has 102,731 placed cells other than fill and macros (top 19,331, each partition 20,850, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
+- The hand-off views and their comparison with flat timing come from run 14's layout (see Hand-off views).
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.
