@@ -101,22 +101,22 @@ Before design work the plan was worked through concrete cases of normal operatio
      - Every transition was held to 1.0 ns, clock paths included. Run 14 left 0.80 ns edges at four rd_clk leaf buffers, on one tree net that ran 1.1 mm from its driver, and 0.58 ns at leaves of the leg's smp_clk tap. A slow edge inside a tree adds wire delay that does not track the cells between corners, and the skew budgets pay for it.
      - medium
      - A clock-path limit of 0.5 ns, derived in the section Clock-path transition of Weever-DDC plan, set with ``set_max_transition -clock_path`` in both modes at both levels. The top's trees are built to 0.4 ns on estimates: a tree buffer whose loads lie together far away moves halfway toward them, and farther loads get repeaters at most 700 um apart.
-     - ``checks/clock_tree.py`` at every corner and mode against the SDC's limit. On run 14's layout with the new SDC it fails (0.812 ns at 11 pins at slow). Run 16, on the database of the ECO's shift pass, flat at slow and fast: worst clock-path edge 0.488 ns over 13,343 clock pins (passing). Not judged on a signed-off top since, because run 19's top was not finished (open)
+     - ``checks/clock_tree.py`` at every corner and mode against the SDC's limit. On run 14's layout with the new SDC it fails (0.812 ns at 11 pins at slow). Run 16, on the database of the ECO's shift pass, flat at slow and fast: worst clock-path edge 0.488 ns over 13,343 clock pins (passing). Run 22, flat: 0.516 ns in func at ``clkbuf_0_u_register_bank.config_clk/A``, the root of a gated tree far from its clock gate, and 1.347 ns in shift at the rd_clk scan-only delay input, behind an ``sg13g2_buf_1`` 440 um away (failing). Commit 6f113af moves gated roots beside their gates and upsizes the buffer ahead of each delay line (open until a layout of it is signed off)
    * - C2
      - The ECO gave a strong driver to every net with a pin over 0.85 ns on extracted wires (41 nets in run 14), and SRAM inputs, whose own limit is 0.595 ns at slow and 0.38 ns at fast, relied on repair margin alone. The cause was in the wire estimates. The platform's Metal5 capacitance is 0.086 fF/um, against 0.178 fF/um in the partition and 0.194 fF/um at the top fitted over run 14's extracted nets, and the top runs a third of its long wires on Metal5. Estimates were also nominal while the corners take extraction 11% up and down.
      - medium
      - Wire estimates per corner, 11% up at slow and down at fast, with Metal5 at 0.185 fF/um, in every stage that estimates. The ECO's threshold is 15% under each pin's own limit, read from the slew check net by net.
-     - ECO counts: run 14's routed top before its ECO, under the new threshold, 56 slow nets. Partition: none in runs 15 to 19. Top: 35, 30 and 48 in the three passes of run 16 and 50 in the first pass of run 19, most of them partition output pins (``ring_rd_data``, ``cfg_rdata``) and the partition-edge nets with their antenna diodes. The estimate did not lower the count at the top, so the cause there is still open
+     - ECO counts: run 14's routed top before its ECO, under the new threshold, 56 slow nets. Partition: none in runs 15 to 19. Top: 35, 30 and 48 in the three passes of run 16 and 50 in the first pass of run 19, most of them partition output pins (``ring_rd_data``, ``cfg_rdata``) and the partition-edge nets with their antenna diodes. The estimate did not lower the count at the top, so the cause there is still open. Run 22: 26 slow nets in the first pass and none in the shift and last passes
    * - C3
      - No record named the worst paths. The partition's +0.070 ns and the flat +0.055 ns were one path, a ring macro's read data through an ``sg13g2_inv_1`` and an ``sg13g2_a21oi_1`` over 617 um to its ``ring_rd_data`` register. Setup was last repaired on placement estimates and lost 0.43 ns from there to the extracted wires.
      - medium
      - ``make report-paths`` writes the 20 worst setup paths at slow and hold paths at fast for each level and mode, with depth, cell and wire share, skew and the limiting cause. The partition's setup is repaired again on the global routes with 0.15 ns in hand.
-     - Partition setup +0.070 ns in run 14, +0.139 ns in run 19 (sign-off, passing). The report was run on run 14's layout only, and flat timing has not been rerun on a later top (open)
+     - Partition setup +0.070 ns in run 14, +0.139 ns in runs 19 and 22 (sign-off, passing). ``make report-paths`` in run 22: the partition's worst path is still the ring macro's read data (+0.148 ns), the top's is ``hresetn`` into its synchronizer (+0.937 ns); flat setup +0.121 ns (passing)
    * - C4
      - The plan gave 86,000 placed cells and the layout had 102,836, counted by hand.
      - low
      - ``make report-cells`` counts each level's placed cells by kind, and the plan gives the measured size.
-     - ``make report-cells`` on run 14's final databases: 102,836 placed cells by kind, in the section Placed cells of Weever-DDC plan (passing). Not run on a later top
+     - ``make report-cells`` on run 14's final databases: 102,836 placed cells by kind, in the section Placed cells of Weever-DDC plan (passing). Run 22: 102,731 (top 19,331, partition 20,850)
    * - C5
      - Four mutants of the top survived: ``hrdata`` changed during AHB wait states, two registers without reset that no port shows, and one around ``op_first``.
      - low
