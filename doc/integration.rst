@@ -541,7 +541,7 @@ The standalone SDCs are written from the committed ones by evaluating them in a 
 
 The Liberty views are written from the routed layout with its parasitics, one corner a session, from the mode's constraints without port budgets, driving cells and input loads, since the chip's own drivers, wires and registers stand there. The model ignores the derate on its check arcs, so each setup, hold, recovery and removal arc gets the difference between its derated and its nominal value. The partition's views are characterized at the slews that the top delivers to its pins. Its shift views carry the scan hops at its boundary: ``scan_in[1:0]`` setup and hold against ``smp_clk`` (``scan_in[0]`` to the falling-edge capture flops, ``scan_in[1]`` to rising-edge flops) and ``scan_out[1:0]`` clock-to-output.
 
-We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off, and none has been written from run 22's layout, so the figures below come from views written the same way from run 14's layout. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
+We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off. The figures below come from the hand-off script and the view check run on run 22's layout, outside ``make``. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -556,38 +556,38 @@ We check the views by timing the top in each mode against the partition's views 
      - Difference
    * - func
      - slow
-     - 2.818
-     - 2.834
-     - -0.017
-     - 0.622
-     - 0.599
-     - +0.023
+     - 2.668
+     - 2.668
+     - 0.000
+     - 0.424
+     - 0.409
+     - +0.016
    * - func
      - fast
-     - 1.938
-     - 1.930
-     - +0.008
-     - 0.202
-     - 0.189
+     - 2.017
+     - 2.004
      - +0.013
+     - 0.112
+     - 0.103
+     - +0.009
    * - shift
      - slow
-     - 5.718
-     - 5.705
-     - +0.014
-     - 0.622
-     - 0.599
-     - +0.023
+     - 5.564
+     - 5.566
+     - -0.003
+     - 0.424
+     - 0.409
+     - +0.015
    * - shift
      - fast
-     - 7.599
-     - 7.600
-     - -0.001
-     - 0.202
-     - 0.189
-     - +0.013
+     - 7.545
+     - 7.552
+     - -0.007
+     - 0.112
+     - 0.103
+     - +0.009
 
-Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. The largest, 0.023 ns of hold at slow, is on ``cfg_sel[1]`` into ``u_chan1``. Hold through the pins is the same in both modes because the limiting paths lie behind the clock muxes, where both modes share one tree.
+Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. Hold through the pins is the same in both modes because the limiting paths lie behind the clock muxes, where both modes share one tree. On run 14's layout the largest difference was 0.023 ns of hold at slow.
 
 The hold report of run 22 was taken flat across both levels with extracted parasitics:
 
@@ -629,6 +629,6 @@ Within the limits, run 22's weak points are these:
 - The last ``rd_clk`` scan-only delay stage is an ``sg13g2_buf_2`` rather than a delay cell (see Scan clock muxes and scan-only delays). The shift window still holds, with 0.33 ns on each side of the mean against 0.8 ns.
 - Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck found no marker on the top's GDS of runs 12 and 14, run by hand. It was not run on run 22 and is not part of ``make signoff``.
 - The block has 102,731 placed cells other than fill and macros (top 19,331, each partition 20,850, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
-- The hand-off views and their comparison with flat timing come from run 14's layout (see Hand-off views).
+- The hand-off views and their comparison with flat timing were made by script from run 22's layout, not by ``make handoff`` from a signed-off top (see Hand-off views).
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.
