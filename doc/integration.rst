@@ -627,7 +627,7 @@ Within the limits, run 22's weak points are these:
 - Flat setup is +0.121 ns in func at slow, and flat hold +0.042 ns in shift at fast, the thinnest of the six mode and corner pairs.
 - The widest channel between partitions is 39.84 um against 40 um.
 - The last ``rd_clk`` scan-only delay stage is an ``sg13g2_buf_2`` rather than a delay cell (see Scan clock muxes and scan-only delays). The shift window still holds, with 0.33 ns on each side of the mean against 0.8 ns.
-- Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck found no marker on the top's GDS of runs 12 and 14, run by hand. It was not run on run 22 and is not part of ``make signoff``.
+- Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck found no marker on the top's GDS of runs 12, 14 and 22, run by hand. It is not part of ``make signoff``.
 - The block has 102,731 placed cells other than fill and macros (top 19,331, each partition 20,850, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
 - The hand-off views and their comparison with flat timing were made by script from run 22's layout, not by ``make handoff`` from a signed-off top (see Hand-off views).
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).

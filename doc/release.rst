@@ -1,7 +1,7 @@
 Weever-DDC release 1.0
 ======================
 
-Release 1.0 is to be the block ``weever_ddc`` with its channel partition ``ddc_channel``, in IHP SG13G2 at 100 MHz, built and signed off from one commit by ``make signoff`` from a clean checkout, checked with ``signoff run --release`` on both levels, and handed off with ``make handoff``. It has not been made yet. At commit 85cdf93 the partition is signed off and passes the release check, and the top does not, because its flow at that commit has not been run to the end, so the hand-off has not been made from it either. This note gives what is ready and what is missing. The RTL is frozen at commit 4a270f9.
+Release 1.0 is to be the block ``weever_ddc`` with its channel partition ``ddc_channel``, in IHP SG13G2 at 100 MHz, built and signed off from one commit by ``make signoff`` from a clean checkout, checked with ``signoff run --release`` on both levels, and handed off with ``make handoff``. It has not been made yet. In run 22 (commit 374b871) the partition is signed off, and the top came through routing and its ECO with DRC, LVS and antennas clean but missed on one scan clock net and one gated tree's root edge. Commit 6f113af changes the top's tree stage for both, and no layout of it has been signed off here. This note gives what is ready and what is missing. The RTL is frozen at commit 4a270f9.
 
 What the hand-off holds
 -----------------------
@@ -36,51 +36,52 @@ What the hand-off holds
 Figures
 -------
 
-The figures of the partition are from run 19, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit 85cdf93, and the release check on the same results. Those of the top are from run 14 (commit 409b780), the last run that finished it.
+The figures are from run 22, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit 374b871. The partition came out identical in runs 19, 20 and 22, and ``signoff run --release`` passed on run 19's results.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``ddc_channel`` (run 19)
-     - ``weever_ddc`` (run 14)
+     - ``ddc_channel``
+     - ``weever_ddc``
    * - Sign-off
-     - SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS, 30 checks with the record check
-     - SIGNOFF PASS, 30 checks, on commit 409b780
+     - SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS, 30 checks with the record check (run 19)
+     - SIGNOFF FAIL, 29 of 30 checks passing, electrical failing (1.356 ns of slew against 1 ns on one net)
    * - Setup, worst of every mode and corner
      - +0.139 ns
-     - +0.374 ns
+     - +0.934 ns
    * - Hold, worst of every mode and corner
      - +0.100 ns
-     - +0.083 ns
+     - +0.059 ns
    * - Power (workload activity)
      - 13.70 mW
-     - 78.61 mW
+     - 77.36 mW
    * - Static IR drop
      - 0.044%
-     - 0.180%
+     - 0.162%
    * - Die area
      - 820,018 um2
      - 6,732,178 um2
    * - Placed cells other than fill and macros
      - 20,850
-     - 19,632
+     - 19,331
 
-The flat checks across both levels (timing, clock tree, hold report, scan shift) last ran on run 14's layout, and the hand-off ran on run 14's layout in development only.
+The flat checks across both levels ran on run 22's layout, and all passed but the clock check, which found the two clock-path edges over 0.5 ns (0.516 ns in func, 1.347 ns in shift). The hand-off script and the view check ran on run 22's layout outside ``make`` (views within 0.016 ns of flat timing). The last layout with both levels signed off is run 14's (commit 409b780), built with older scripts.
 
 Known weaknesses
 ----------------
 
-- The top at commit 85cdf93 has not been signed off. Run 19 stopped in the ECO's incremental detailed routing, which stood at 92 violations and made no progress for 18 minutes.
-- The top's ECO gives 30 to 50 nets a strong driver in each pass, most of them partition output pins, although the wire estimates now match extraction.
-- The top of run 14 has a 0.812 ns clock edge at four rd_clk leaf buffers, over the 0.5 ns clock-path limit that the SDC now sets, and a notch pin row 1.58 um inside the outline. Both are fixed in the scripts of commit 85cdf93 (rows C1 and C7 of Weever-DDC design review) but not in a finished layout.
-- The widest channel between partitions is 39.84 um against 40 um.
-- The stricter antenna deck was run by hand on runs 12 and 14 only.
+- The top has not been signed off with the current scripts. Run 22 missed on the scan clock net into the rd_clk scan-only delay line and on the root edge of the gated tree behind ``u_register_bank.u_config_gate``. Commit 6f113af changes the tree stage for both, shown on run 22's placement on wire estimates only.
+- The top's tree-stage repair turns the last stage of the rd_clk scan-only delay line into an ``sg13g2_buf_2`` before the lines are marked dont_touch. The shift window still holds in run 22 (0.33 ns on either side of the mean).
+- The top's main detailed routing spends most of its 47 minutes in guide-tile iterations that run on one thread.
+- The widest channel between partitions is 39.84 um against 40 um, and the top's latest smp_clk register sits at 2.96 ns against 3.0 ns (run 22).
+- The stricter antenna deck was run by hand on the top's GDS of runs 12, 14 and 22 only (no marker), and is not part of ``make signoff``.
 - The placed count, about 103,000 cells, is above the requirements' "about 86,000". The plan gives the difference by kind.
 
 What was run and what was not
 -----------------------------
 
-- Run 19 (commit 85cdf93): the partition to GDS, ``signoff run --record`` and ``signoff run --release`` on it, both passing. The top through global and detailed routing and into its ECO, where it was stopped.
-- Not run at commit 85cdf93: the top's sign-off, the top's ``--release``, the project's checks on a finished layout, ``make handoff`` and ``make signoff`` without ``--record``.
-- CI (``make ci``) passed on commit 79fcc4c, which holds the same flow scripts.
+- Run 19 (commit 85cdf93): the partition to GDS, ``signoff run --record`` and ``signoff run --release`` on it, both passing.
+- Run 22 (commit 374b871): both levels to GDS, ``signoff run --record`` on each and the project's checks. The hand-off script and the view check on its layout, outside ``make``.
+- Not run: ``make signoff`` without ``--record``, ``signoff run --release`` on the top, and ``make handoff`` from a signed-off layout of the current scripts.
+- CI (``make ci``) passed on commit 374b871.
