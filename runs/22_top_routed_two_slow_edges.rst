@@ -58,4 +58,6 @@ Both misses have their cause in the tree stage:
 
 On run 22's placement both changes (commit 6f113af) upsize ``place8539`` and move five gated roots, and the worst clock-path edge on estimates drops from 0.491 to 0.425 ns. Each project check's output is in the run's build folder, and the partition's summary is unchanged from run 19 (``runs/signoff/ddc_channel_run19.txt``).
 
-Not run on this layout: the hand-off, and ``signoff run --release``.
+After the run, on the same layout and outside ``make``: the hand-off script wrote both levels' views (``PASS handoff``, 396 s), the view check found the partition's views within 0.016 ns of flat timing (``PASS view_timing``, tolerance 0.025 ns), and the stricter copy of the kit's antenna deck found no marker on the top's GDS (12 minutes at four threads).
+
+Not run on this layout: ``make handoff`` itself, and ``signoff run --release``.
