@@ -1,7 +1,7 @@
 Weever-DDC release 1.0
 ======================
 
-Release 1.0 is to be the block ``weever_ddc`` with its channel partition ``ddc_channel``, in IHP SG13G2 at 100 MHz, built and signed off from one commit by ``make signoff`` from a clean checkout, checked with ``signoff run --release`` on both levels, and handed off with ``make handoff``. It has not been made yet. In run 22 (commit 374b871) the partition is signed off, and the top came through routing and its ECO with DRC, LVS and antennas clean but missed on one scan clock net and one gated tree's root edge. Commit 6f113af changes the top's tree stage for both, and no layout of it has been signed off here. This note gives what is ready and what is missing. The RTL is frozen at commit 4a270f9.
+Release 1.0 is to be the block ``weever_ddc`` with its channel partition ``ddc_channel``, in IHP SG13G2 at 100 MHz, built and signed off from one commit by ``make signoff`` from a clean checkout, checked with ``signoff run --release`` on both levels, and handed off with ``make handoff``. It has not been made yet. In run 22 (commit 374b871) the partition is signed off, and the top came through routing and its ECO with DRC, LVS and antennas clean but missed on one scan clock net and one gated tree's root edge. Commit 6f113af fixed both in the top's tree stage, and its run 23 then missed on one antenna net in sign-off and on the top's latest smp_clk register (3.035 ns against 3.0 ns), one leaf's clock edge (0.522 ns) and the shift window (0.844 ns against 0.8 ns) in the project's clock check. This note gives what is ready and what is missing. The RTL is frozen at commit 4a270f9.
 
 What the hand-off holds
 -----------------------
@@ -71,7 +71,7 @@ The flat checks across both levels ran on run 22's layout, and all passed but th
 Known weaknesses
 ----------------
 
-- The top has not been signed off with the current scripts. Run 22 missed on the scan clock net into the rd_clk scan-only delay line and on the root edge of the gated tree behind ``u_register_bank.u_config_gate``. Commit 6f113af changes the tree stage for both, shown on run 22's placement on wire estimates only.
+- The top has not been signed off with the current scripts. Run 22 missed on the scan clock net into the rd_clk scan-only delay line and on the root edge of the gated tree behind ``u_register_bank.u_config_gate``. Commit 6f113af fixed both, and run 23 missed on the four items above, whose causes its record gives.
 - The top's tree-stage repair turns the last stage of the rd_clk scan-only delay line into an ``sg13g2_buf_2`` before the lines are marked dont_touch. The shift window still holds in run 22 (0.33 ns on either side of the mean).
 - The top's main detailed routing spends most of its 47 minutes in guide-tile iterations that run on one thread.
 - The widest channel between partitions is 39.84 um against 40 um, and the top's latest smp_clk register sits at 2.96 ns against 3.0 ns (run 22).
@@ -83,5 +83,6 @@ What was run and what was not
 
 - Run 19 (commit 85cdf93): the partition to GDS, ``signoff run --record`` and ``signoff run --release`` on it, both passing.
 - Run 22 (commit 374b871): both levels to GDS, ``signoff run --record`` on each and the project's checks. The hand-off script and the view check on its layout, outside ``make``.
+- Run 23 (commit 6f113af): both levels to GDS, ``signoff run --record`` on each and the project's checks. The partition passed, the top failed on one antenna net.
 - Not run: ``make signoff`` without ``--record``, ``signoff run --release`` on the top, and ``make handoff`` from a signed-off layout of the current scripts.
 - CI (``make ci``) passed on commit 374b871.

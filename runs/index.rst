@@ -246,3 +246,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - 279,566 um2 (partition), 322,141 um2 (top)
      - partition SIGNOFF PASS; top FAIL on one slow scan clock net (1.356 ns), clock check on two clock-path edges
+   * - 23
+     - both
+     - ``make signoff`` from a clean checkout, both levels to sign-off
+     - +0.139 ns (partition), +0.984 ns (top)
+     - 0
+     - +0.100 ns (partition), +0.038 ns (top)
+     - 0
+     - 0
+     - 279,566 um2 (partition), 325,770 um2 (top)
+     - partition SIGNOFF PASS; top FAIL on one antenna net, clock check on top insertion (3.035 ns), one clock-path edge (0.522 ns) and the shift window (0.844 ns)

@@ -4,11 +4,11 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top, run 22: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: the partition is signed off, the top is not.** Run 22 (`make signoff` from a clean checkout of commit 374b871) gives SIGNOFF PASS for `ddc_channel`, as runs 19 and 20 did with the same figures. Its top, `weever_ddc`, came through routing and the ECO and passed 29 of its 30 sign-off checks and all but one of the project's checks. It misses on one scan clock net (1.356 ns of slew at slow against 1 ns, into the rd_clk scan-only delay line) and, in the project's clock check, on that net and on one gated tree's root (0.516 ns against the 0.5 ns clock-path limit). Commit 6f113af fixes both in the top's clock tree stage, and run 23 is its clean `make signoff`. The last run that signed off both levels is run 14 (commit 409b780), with older scripts. Release 1.0 has not been made (Weever-DDC release 1.0). The RTL is frozen at commit 4a270f9.
+**State: the partition is signed off, the top is not.** Runs 22 and 23 (`make signoff` from clean checkouts of commits 374b871 and 6f113af) give SIGNOFF PASS for `ddc_channel`, as runs 19 and 20 did with the same figures. The top, `weever_ddc`, now comes through routing and its ECO, and each run misses sign-off narrowly. Run 22 missed on one scan clock net (1.356 ns of slew against 1 ns) and one gated tree's root edge (0.516 ns against 0.5 ns). Commit 6f113af fixed both, and run 23 then missed on one antenna net in sign-off (ratio 255 against 200) and, in the project's clock check, on the top's latest smp_clk register (3.035 ns against 3.0 ns), one leaf's clock edge (0.522 ns) and the shift window (rd_clk registers 0.844 ns before the mean against 0.8 ns). The causes are in the record of run 23. The last run that signed off both levels is run 14 (commit 409b780), with older scripts. Release 1.0 has not been made (Weever-DDC release 1.0). The RTL is frozen at commit 4a270f9.
 
 ## Targets and results
 
-Each figure names its run. Runs 19, 20 and 22 are `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` in fresh clones, and the partition came out identical in all three. Run 22 (commit 374b871) gives every top figure below and the flat checks across both levels. "Partition" and "top" name the level's sign-off, a script the project's own check. The sign-off figures are in `runs/signoff.csv` (partition from run 19, top still from run 14, because run 22's top did not pass) and the records in `runs/`.
+Each figure names its run. Runs 19, 20, 22 and 23 are `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` in fresh clones, and the partition came out identical in all four. Run 22 (commit 374b871) gives every top figure below and the flat checks across both levels, and run 23's differences are in its record. "Partition" and "top" name the level's sign-off, a script the project's own check. The sign-off figures are in `runs/signoff.csv` (partition from run 19, top still from run 14, because run 22's top did not pass) and the records in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,16 +46,16 @@ Closed:
 - Full RTL of both levels at the sizes of the requirements: 8 single-port and 2 two-port SRAMs, 20 filter taps, frozen at commit 4a270f9.
 - Bit-exact reference model and self-checking testbench, with every reset case of the requirements mapped to a run in the test plan, the `hrdata` mutant killed and the other surviving mutants shown equivalent, and mutants and coverage above their bars at both levels, in CI.
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan, and clock paths held to 0.5 ns (derived in the plan, section Clock-path transition).
-- The partition's flow from synthesis to GDS, signed off (runs 19, 20 and 22), and `signoff run --release` passing on it (run 19).
-- The top's flow from synthesis through routing and its three ECO passes to GDS with every DRC, LVS and antenna check clean (run 22). The ECO's routing stall of run 19 was at the notch's inner corner, which now holds no cells (row C9).
+- The partition's flow from synthesis to GDS, signed off (runs 19, 20, 22 and 23), and `signoff run --release` passing on it (run 19).
+- The top's flow from synthesis through routing and its three ECO passes to GDS with DRC, LVS and antennas clean in run 22, and DRC and LVS clean in run 23. The ECO's routing stall of run 19 was at the notch's inner corner, which now holds no cells (row C9).
 - `make report-paths` and `make report-cells`, both in `make signoff` and run on run 22.
 - CI (`make ci`): passed from a clean clone of commit 374b871 with an empty HOME in 16 minutes 19 seconds, beside a flow run.
 
 Open:
-- The top's sign-off: run 22 misses on the scan clock net into the rd_clk delay line and on one gated tree's root edge. Commit 6f113af changes the tree stage for both, and no layout of it has been signed off yet.
-- Release 1.0 (Weever-DDC release 1.0): not made, because it needs the above. `make handoff` has been run on run 14's layout and, by its script, on run 22's, but not from a signed-off top of the current scripts.
-- The top's tree-stage repair turns the last stage of the rd_clk scan-only delay line into an `sg13g2_buf_2` before the lines are marked dont_touch, so that line is about 0.2 ns shorter than planned. The shift window still holds (run 22).
-- The hold report names hold cells by `hold[0-9]*`, so it leaves out the ECO's `hold_mend*` cells that the hold-area check counts (53 against 54 cells, 0.31% against 0.32%, in the partition of run 22).
+- The top's sign-off. Run 23 (commit 6f113af) misses on one antenna net left by the ECO's last pass, the top's latest smp_clk register at 3.035 ns, the clock edge into `clkbuf_leaf_108_clktap_leg_clock` (0.522 ns) and the shift window (0.844 ns). The shift window moved because the buffer ahead of the rd_clk delay line no longer adds delay, and that line is short by its last stage (next item).
+- The top's tree-stage repair turns the last stage of the rd_clk scan-only delay line into an `sg13g2_buf_2` before the lines are marked dont_touch (runs 22 and 23).
+- Release 1.0 (Weever-DDC release 1.0): not made, because it needs the above. The hand-off script and the view check ran on run 22's layout outside `make` (views within 0.016 ns of flat timing); `make handoff` has not run on a signed-off top of the current scripts.
+- The hold report names hold cells by `hold[0-9]*`, so it leaves out the ECO's `hold_mend*` cells that the hold-area check counts (53 against 54 cells in the partition of run 22).
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing) was run by hand on the top's GDS of runs 12, 14 and 22, with no marker each time; it is not part of `make signoff`.
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 102,731 over both levels in run 22, is above the requirements' "about 86,000"; the plan explains the difference by kind.
 - Weaknesses within the limits in run 22: the widest channel between partitions is 39.84 um against 40; the top's latest smp_clk register sits at 2.96 ns against 3.0 ns.
