@@ -40,6 +40,9 @@ The partition came out as in runs 19, 20 and 22 and was signed off (``SIGNOFF PA
    * - Hold-buffer area at the top
      - 2.05%
      - 2.86%
+   * - Placed cells, both levels
+     - 102,731
+     - 102,973 (top 19,573)
 
 What we read from the reports:
 
@@ -47,5 +50,7 @@ What we read from the reports:
 - The latest smp_clk register of the top, ``u_event_sequencer.header_second[3]``, sat at 2.964 ns before the ECO and moved 0.07 ns later in its first pass, where 563 nets were routed again. The ECO pads early leaves but never lowers the latest one.
 - ``clkbuf_leaf_108_clktap_leg_clock`` is one of the leaves that the tree stage moved to its registers. Its input net from the repeater above is longer by the same move, and routed it gives 0.522 ns at slow.
 - The antenna net is a new ECO net from a long-wire buffer, whose diode did not fit close enough in three rounds.
+
+The summaries are in ``runs/signoff/weever_ddc_run23.txt``, ``runs/signoff/project_checks_run23.txt`` and ``runs/signoff/worst_paths_run23.txt``. Every project check but the clock check passed.
 
 Not run on this layout: the hand-off, ``signoff run --release``, and the stricter antenna deck. There was no time left in the session for a run with fixes.
