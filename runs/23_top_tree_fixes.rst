@@ -53,4 +53,4 @@ What we read from the reports:
 
 The summaries are in ``runs/signoff/weever_ddc_run23.txt``, ``runs/signoff/project_checks_run23.txt`` and ``runs/signoff/worst_paths_run23.txt``. Every project check but the clock check passed.
 
-Not run on this layout: the hand-off, ``signoff run --release``, and the stricter antenna deck. There was no time left in the session for a run with fixes.
+Not run on this layout: the hand-off, ``signoff run --release``, and the stricter antenna deck. No run with fixes for these misses has been made yet.
