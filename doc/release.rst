@@ -85,4 +85,4 @@ What was run and what was not
 - Run 22 (commit 374b871): both levels to GDS, ``signoff run --record`` on each and the project's checks. The hand-off script and the view check on its layout, outside ``make``.
 - Run 23 (commit 6f113af): both levels to GDS, ``signoff run --record`` on each and the project's checks. The partition passed, the top failed on one antenna net.
 - Not run: ``make signoff`` without ``--record``, ``signoff run --release`` on the top, and ``make handoff`` from a signed-off layout of the current scripts.
-- CI (``make ci``) passed on commit 374b871.
+- CI (``make ci``) passed on commits 374b871 and baadf15.

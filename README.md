@@ -49,7 +49,7 @@ Closed:
 - The partition's flow from synthesis to GDS, signed off (runs 19, 20, 22 and 23), and `signoff run --release` passing on it (run 19).
 - The top's flow from synthesis through routing and its three ECO passes to GDS with DRC, LVS and antennas clean in run 22, and DRC and LVS clean in run 23. The ECO's routing stall of run 19 was at the notch's inner corner, which now holds no cells (row C9).
 - `make report-paths` and `make report-cells`, both in `make signoff` and run on run 22.
-- CI (`make ci`): passed from a clean clone of commit 374b871 with an empty HOME in 16 minutes 19 seconds, beside a flow run.
+- CI (`make ci`): passed from a clean clone of commit baadf15 with an empty HOME in 16 minutes 29 seconds, beside a flow run; later commits change only run records and documents.
 
 Open:
 - The top's sign-off. Run 23 (commit 6f113af) misses on one antenna net left by the ECO's last pass, the top's latest smp_clk register at 3.035 ns, the clock edge into `clkbuf_leaf_108_clktap_leg_clock` (0.522 ns) and the shift window (0.844 ns). The shift window moved because the buffer ahead of the rd_clk delay line no longer adds delay, and that line is short by its last stage (next item).
