@@ -163,27 +163,12 @@ proc clock_repeat_far {limit spacing master} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set name [[$driver getInst] getName]
-        set gate [expr {[[[$driver getInst] getMaster] getName] eq "sg13g2_slgcp_1"}]
-        if {!$gate && ![string match "clkbuf_*" $name] && ![string match "clktap_*" $name]} continue
+        if {![string match "clkbuf_*" $name] && ![string match "clktap_*" $name]} continue
         set worst 0.0
         foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
             set worst [expr {max($worst, [get_property $pin slew_max])}]
         }
         if {$worst <= $limit} continue
-
-        # A clock gate is a weak driver, so the root buffer of its gated tree
-        # moves beside it and drives the run instead (0.516 ns at slow into
-        # clkbuf_0_u_register_bank.config_clk in run 22).
-        if {$gate} {
-            lassign [[$driver getInst] getLocation] gate_x gate_y
-            foreach iterm [$net getITerms] {
-                if {$iterm eq $driver || ![string match "clkbuf_*" [[$iterm getInst] getName]]} continue
-                [$iterm getInst] setLocation $gate_x $gate_y
-                puts [format "CLOCK [[$iterm getInst] getName] moved beside its clock gate $name (edge %.3f ns)" $worst]
-                incr moved
-            }
-            continue
-        }
 
         lassign [pin_center $driver] dx dy
         set far {}
@@ -260,6 +245,28 @@ proc clock_repeat_far {limit spacing master} {
     }
     puts [format "CLOCK worst clock-path edge after repeating %.3f ns at %s" $worst $worst_pin]
     return $repeaters
+}
+
+# GATED ROOTS
+# A clock gate is a weak driver, so the root buffer of its gated tree moves
+# beside it and drives the run to the tree instead (0.516 ns at slow into
+# clkbuf_0_u_register_bank.config_clk in run 22). Moved only where the
+# gate's edge broke the limit, the huff table trees kept 0.35 ns in their
+# gates and were the top's latest on estimates.
+proc clock_gate_roots {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+        lassign [$inst getLocation] x y
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[string match "clkbuf_*" [[$iterm getInst] getName]]} {
+                [$iterm getInst] setLocation $x $y
+                incr count
+            }
+        }
+    }
+    puts "CLOCK $count gated tree roots moved beside their clock gates"
+    return $count
 }
 
 # LEAF PLACEMENT

@@ -394,6 +394,31 @@ for {set round 0} {$round < 3} {incr round} {
     legalise_and_route $cells $nets
 }
 set violations [check_antennas -report_file $build/${stage}_antenna.rpt]
+
+# A gate that no diode reaches on the violating layer gets a larger gate
+# instead. In run 23 a long-wire buffer's input took ten diodes over the
+# rounds, all joined to it above Metal2, and kept its Metal2 ratio of 255
+# against 200. A buffer on such a pin becomes an sg13g2_buf_16, whose gate
+# area is twice that of an sg13g2_buf_8.
+if {$violations > 0} {
+    set file [open $build/${stage}_antenna.rpt]
+    set report [read $file]
+    close $file
+    remove_fillers
+    set cells [cell_state]
+    set nets [net_state]
+    global_route -start_incremental
+    set upsized 0
+    foreach {line name master} [regexp -all -inline -line {^\s*Pin:\s+(\S+)/\S+\s+\((sg13g2_buf_[0-9]+)\)} $report] {
+        set inst [$block findInst [string map {\\ {}} $name]]
+        if {$inst eq "NULL" || $master eq "sg13g2_buf_16"} continue
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        incr upsized
+    }
+    puts "ECO $upsized buffers on antenna pins upsized"
+    legalise_and_route $cells $nets
+    set violations [check_antennas -report_file $build/${stage}_antenna.rpt]
+}
 puts "FIGURE $stage antenna_nets $violations"
 
 global_connect

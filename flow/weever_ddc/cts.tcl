@@ -17,7 +17,11 @@ set block [ord::get_db_block]
 # of skew in the routed run. The partitions and the packet buffer macros
 # come off the trees first: the partitions get a trunk of their own below,
 # and the macros join the register trees afterwards, like the rings inside
-# the partition.
+# the partition. The leg is split at the middle of its lower packet buffer
+# macro. As one tap it gave a tree whose upper levels the macros pushed
+# into the strip between them, so the leaves below the lower macro were
+# fed across it and back (the top's latest register, 3.01 ns at slow in
+# run 23, had 0.9 mm of tree wire over that macro).
 clock_split_inverters 8
 set buffers [clock_macros_detach RM_IHPSG13_2P_* {A_CLK B_CLK}]
 set partitions [clock_macros_detach ddc_channel {smp_clk}]
@@ -29,10 +33,13 @@ set channels [lsort -integer -index 0 [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq "ddc_channel" ? [list [[$inst getBBox] xMin] $inst] : [continue]}}]]
 set sorted [lmap pair $channels {lindex $pair 1}]
 set middle [expr {([[[lindex $sorted 0] getBBox] yMin] + [[[lindex $sorted 0] getBBox] yMax]) / 2}]
+set lower_macro [[$block findInst u_packet_buffer.u_sram_low.u_macro] getBBox]
+set leg_split [expr {([$lower_macro yMin] + [$lower_macro yMax]) / 2}]
 set root [[[$block findInst u_smp_clk_mux.u_mux] findITerm X] getNet]
 set taps {}
 foreach {name box} [list \
-        clktap_leg [list [$die xMin] [$die yMin] $leg [$die yMax]] \
+        clktap_leg [list [$die xMin] [$die yMin] $leg $leg_split] \
+        clktap_leg_upper [list [$die xMin] $leg_split $leg [$die yMax]] \
         clktap_below [list $leg [$die yMin] [$die xMax] $middle] \
         clktap_above [list $leg $middle [$die xMax] [$die yMax]]] {
     set tap [clock_tap $root $name $box]
@@ -41,18 +48,18 @@ foreach {name box} [list \
     }
 }
 
-# The leg's trunk runs along the strip below the partitions and up into the
-# leg, and the trunk below stays in that strip. The leg's tap is the latest,
-# and every other trunk is padded to it, so its trunk sets the insertion.
-# At a buffer every 300 um it took 1.17 ns at slow in run 08, nearly all
-# of it in the buffers, so it has one every 600 um. The trunk above crosses
-# through the channel between the two partitions nearest to its tap, as
-# one wire on the channel's free tracks.
+# The leg's trunks run along the strip below the partitions and into the
+# leg, and the trunk below stays in that strip. The leg's taps are the
+# latest, and every other trunk is padded to them, so their trunks set the
+# insertion. At a buffer every 300 um the leg's trunk took 1.17 ns at slow
+# in run 08, nearly all of it in the buffers, so they have one every 600
+# um. The trunk above crosses through the channel between the two
+# partitions nearest to its tap, as one wire on the channel's free tracks.
 set tap_starts [dict create]
 foreach tap $taps {
     lassign $tap input output
     set name [[$input getInst] getName]
-    if {$name eq "clktap_leg"} {
+    if {$name in {clktap_leg clktap_leg_upper}} {
         dict set tap_starts $name [clock_trunk $root [list $input] sg13g2_buf_16 600]
         continue
     }
@@ -109,6 +116,7 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg1
 clock_macros_attach $buffers
 source flow/scripts/clock_balance.tcl
 clock_place_leaves 100
+clock_gate_roots
 clock_adopt_stragglers 150 sg13g2_buf_4
 clock_split_wide 8
 
@@ -116,10 +124,14 @@ clock_split_wide 8
 # 0.4 ns here leaves room under the 0.5 ns clock-path limit. Loads within
 # 700 um of each other share a repeater or a moved driver. Registers left
 # on tree nets between levels then get leaves of their own, so that
-# balancing can pad them with the rest.
+# balancing can pad them with the rest, and their nets are checked again
+# (four such leaves in run 23 hung 500 um from their driver and saw 0.52
+# ns routed).
 estimate_parasitics -placement
 clock_repeat_far 0.4 700 sg13g2_buf_16
-clock_adopt_stragglers 0 sg13g2_buf_4
+if {[clock_adopt_stragglers 0 sg13g2_buf_4] > 0} {
+    clock_repeat_far 0.4 700 sg13g2_buf_16
+}
 
 # SCAN CLOCK TRUNK
 # In shift, scan_clk reaches the smp_clk mux at the notch from its pin in
@@ -180,7 +192,7 @@ for {set round 0} {$round < 10} {incr round} {
     foreach item [dict get $figures "slow smp_clk"] {
         set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $item 1]]]]
         lassign [$inst getLocation] x y
-        set group [expr {$x < $leg ? "clktap_leg" : ($y < $middle ? "clktap_below" : "clktap_above")}]
+        set group [expr {$x < $leg ? ($y < $leg_split ? "clktap_leg" : "clktap_leg_upper") : ($y < $middle ? "clktap_below" : "clktap_above")}]
         dict lappend groups $group [lindex $item 0]
     }
     set means [dict create]
@@ -276,6 +288,15 @@ foreach stage {u_hclk_scan_delay.g_stage[0].u_delay u_rd_clk_scan_delay.g_stage[
 estimate_parasitics -placement
 
 # REPAIR
+# The scan-only delays are sized above for the shift window alone, so they
+# and the nets on them are held from this stage's repair (setup repair
+# made rd_clk's third stage an sg13g2_buf_2 in run 23, and the rd_clk
+# registers then reached scan_clk 0.84 ns before the mean). Repair stops
+# on a net that reaches a dont_touch cell (RSZ-3006), hence the nets.
+set scan_delays [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
+set scan_nets [get_nets -of_objects [get_pins -of_objects $scan_delays -filter "direction != internal"]]
+set_dont_touch $scan_delays
+set_dont_touch $scan_nets
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 10
 
@@ -298,13 +319,10 @@ detailed_placement
 global_connect
 check_placement -verbose
 
-# The scan-only delays serve only the shift window, for which they are
-# sized above, and no later repair may change them: in run 11 the ECO
-# swapped an rd_clk stage for an sg13g2_buf_8 and broke the window. They
-# are marked dont_touch in the database here, after this stage's own
-# repair, which stops on the scan_clk net (RSZ-3006) when they are marked
-# before it.
-set_dont_touch [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
+# The delay cells stay dont_touch in the database, so that no later repair
+# changes them (in run 11 the ECO swapped an rd_clk stage for an
+# sg13g2_buf_8 and broke the window). The nets are released.
+unset_dont_touch $scan_nets
 
 timing_reports 4_cts
 write_db $build/4_cts.odb
