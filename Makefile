@@ -275,7 +275,7 @@ check-flat-timing:
 
 check-hold-report:
 	python3 checks/hold_report.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
-	    --odb weever_ddc=$(TOP)/6_final.odb --odb ddc_channel=$(CHAN)/6_final.odb --out $(CHECKS_OUT)/hold_report
+	    --odb weever_ddc=$(TOP)/6_final.odb --odb ddc_channel=$(CHAN)/6_final.odb --pattern "hold_mend*" --out $(CHECKS_OUT)/hold_report
 
 check-scan-chan:
 	python3 checks/scan_shift.py --netlist $(CHAN)/6_final.v --top ddc_channel --chains 2 --clock smp_clk \

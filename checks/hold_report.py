@@ -6,9 +6,9 @@ from pathlib import Path
 import sta_levels
 
 
-def hold_buffer_table(databases, out):
+def hold_buffer_table(databases, patterns, out):
     """The hold-buffer area table of hold_buffer_area.tcl, whatever its verdict."""
-    environment = dict(sta_levels.os.environ, HOLD_LEVELS=" ".join(databases))
+    environment = dict(sta_levels.os.environ, HOLD_LEVELS=" ".join(databases), HOLD_PATTERN=" ".join(patterns))
     command = ["openroad", "-exit", "-no_init", "-no_splash", str(sta_levels.HERE / "hold_buffer_area.tcl")]
     try:
         done = subprocess.run(command, env=environment, stdout=subprocess.PIPE,
@@ -26,6 +26,8 @@ def hold_buffer_table(databases, out):
 def body():
     parse = sta_levels.parser("Hold reports per mode and corner for the hand-off, with each level's hold-buffer area.")
     parse.add_argument("--odb", action="append", default=[], help="LEVEL=DATABASE for the hold-buffer area")
+    parse.add_argument("--pattern", action="append", default=[],
+                       help="glob for hold cells that the flow names otherwise than hold<N>")
     args = parse.parse_args()
     Path(args.out).mkdir(parents=True, exist_ok=True)
 
@@ -44,7 +46,7 @@ def body():
         lines.append(f"{mode:8} {corner:6} {wns:9.3f} {tns:11.3f}  {report}")
     if args.odb:
         lines += ["", "Hold buffers against standard-cell area", ""]
-        lines += hold_buffer_table(args.odb, args.out)
+        lines += hold_buffer_table(args.odb, args.pattern, args.out)
     summary = Path(args.out) / "hold_summary.txt"
     summary.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

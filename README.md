@@ -55,7 +55,6 @@ Open:
 - The top's sign-off, with each miss and its figure in `signoff/pending`. Run 23 (commit 6f113af) misses on one antenna net left by the ECO's last pass, the top's latest smp_clk register at 3.035 ns, the clock edge into `clkbuf_leaf_108_clktap_leg_clock` (0.522 ns) and the shift window (0.844 ns). The shift window moved because the buffer ahead of the rd_clk delay line no longer adds delay, and that line is short by its last stage (next item).
 - The top's tree-stage repair turns the last stage of the rd_clk scan-only delay line into an `sg13g2_buf_2` before the lines are marked dont_touch (runs 22 and 23).
 - Release 1.0 (Weever-DDC release 1.0): not made, because it needs the above. The hand-off script and the view check ran on run 22's layout outside `make` (views within 0.016 ns of flat timing); `make handoff` has not run on a signed-off top of the current scripts.
-- The hold report names hold cells by `hold[0-9]*`, so it leaves out the ECO's `hold_mend*` cells that the hold-area check counts (53 against 54 cells in the partition of run 22).
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing) was run by hand on the top's GDS of runs 12, 14 and 22, with no marker each time; it is not part of `make signoff`.
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 102,731 over both levels in run 22, is above the requirements' "about 86,000"; the plan explains the difference by kind.
 - Weaknesses within the limits in run 22: the widest channel between partitions is 39.84 um against 40; the top's latest smp_clk register sits at 2.96 ns against 3.0 ns.
