@@ -48,19 +48,31 @@ foreach {name box} [list \
     }
 }
 
-# The leg's trunks run along the strip below the partitions and into the
+# The leg's trunk runs along the strip below the partitions and into the
 # leg, and the trunk below stays in that strip. The leg's taps are the
-# latest, and every other trunk is padded to them, so their trunks set the
-# insertion. At a buffer every 300 um the leg's trunk took 1.17 ns at slow
-# in run 08, nearly all of it in the buffers, so they have one every 600
-# um. The trunk above crosses through the channel between the two
-# partitions nearest to its tap, as one wire on the channel's free tracks.
+# latest, and every other trunk is padded to them, so the leg's trunk sets
+# the insertion. At a buffer every 300 um it took 1.17 ns at slow in run
+# 08, nearly all of it in the buffers, so it has one about every 700 um.
+# Its last buffer stands just inside the leg, past the notch's corner, and
+# the upper tap branches off there with one more buffer. With a trunk of
+# its own from the mux, the second clock wire through the corner's strip
+# overflowed global routing by one track (run 24). The leg's lower tap is
+# padded at the tap, after the branch. The trunk above crosses through the
+# channel between the two partitions nearest to its tap, as one wire on
+# the channel's free tracks.
+lassign [pin_center [$root getFirstOutput]] root_x root_y
 set tap_starts [dict create]
 foreach tap $taps {
     lassign $tap input output
     set name [[$input getInst] getName]
-    if {$name in {clktap_leg clktap_leg_upper}} {
-        dict set tap_starts $name [clock_trunk $root [list $input] sg13g2_buf_16 600]
+    if {$name eq "clktap_leg"} {
+        clock_trunk $root [list $input] sg13g2_buf_16 600 [list [list [expr {$leg - 90 * $micron}] $root_y]]
+        dict set tap_starts $name [$input getInst]
+        set branch [$input getNet]
+        continue
+    }
+    if {$name eq "clktap_leg_upper"} {
+        dict set tap_starts $name [clock_trunk $branch [list $input] sg13g2_buf_16 1200]
         continue
     }
     if {$name eq "clktap_below"} {
@@ -68,7 +80,6 @@ foreach tap $taps {
         continue
     }
     lassign [pin_center $input] tap_x tap_y
-    lassign [pin_center [$root getFirstOutput]] root_x root_y
     set best ""
     foreach left [lrange $sorted 0 end-1] right [lrange $sorted 1 end] {
         set gap_x [expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}]
