@@ -256,3 +256,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - 279,566 um2 (partition), 325,770 um2 (top)
      - partition SIGNOFF PASS; top FAIL on one antenna net, clock check on top insertion (3.035 ns), one clock-path edge (0.522 ns) and the shift window (0.844 ns)
+   * - 24
+     - both
+     - ``make signoff`` from a clean checkout; the top stopped at global route
+     - +0.114 ns (partition), +0.561 ns (top, tree stage)
+     - 0
+     - +0.103 ns (partition)
+     - 1 (top, Metal3, beside the notch's corner)
+     -
+     - 279,973 um2 (partition)
+     - partition SIGNOFF PASS with stronger port buffers; the top's second leg trunk overflowed global routing by one track
