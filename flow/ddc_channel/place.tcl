@@ -50,14 +50,9 @@ check_constrained {}
 # its case analysis first, because repair leaves a constant net alone and
 # this one reaches every scan flop. The SRAM outputs allow 64 fF, which
 # routed wires exceeded by half on a few pins, so repair keeps 30% in hand.
-# The output ports drive the top's wires, which the 20 fF load of the SDC
-# does not show: behind an sg13g2_buf_1 the ring and configuration read
-# data pins made most of the top's slow nets after routing (26 to 36 a run
-# with edges of 0.85 to 1.0 ns at slow), so they get an sg13g2_buf_4.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs
-buffer_ports -outputs -buffer_cell sg13g2_buf_4
+buffer_ports
 repair_design -cap_margin 30
 
 # LEGALIZATION
