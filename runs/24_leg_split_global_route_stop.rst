@@ -1,5 +1,5 @@
-Run 24: leg tree split, top stopped at global route
-===================================================
+Runs 24 and 25: leg tree split, top stopped at global route
+===========================================================
 
 Commit a0564a3, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` in a fresh clone, started at 22:05. A first start on commit 5c1ab34 was stopped after five minutes to take in the partition's port buffers.
 
@@ -24,6 +24,31 @@ The top's tree stage gave the smp_clk sinks 2.64 to 3.09 ns at slow on estimates
         srcs: net:_00200_ net:cfg_wdata\[9\] net:clktrunk_clktap_leg_2_clock
         bbox = (914.4000, 424.8000) - (921.6000, 432.0000)
 
-The tile lies in the strip below the partitions just right of the notch's corner. Both leg taps had a trunk of their own from the mux, so two clock wires ran through that strip where run 23 had one. Commit ef0d1f9 brings the upper tap's trunk off the leg's trunk just past the corner (run 25).
+The tile lies in the strip below the partitions just right of the notch's corner. Both leg taps had a trunk of their own from the mux, so two clock wires ran through that strip where run 23 had one. Commit ef0d1f9 brings the upper tap's trunk off the leg's trunk just past the corner.
 
-Not run on this layout: the top's routing, ECO and sign-off, the project's checks, the hand-off.
+Run 25 (commit ef0d1f9, started at 23:03) repeated the partition exactly and placed the top as run 24 did. A development run of global routing on that placement with one leg trunk still ended one track short, now on Metal5 in the neighbouring tile (914.4, 439.2 um). Run 25 was stopped in the 89th extra round of its own global route.
+
+The cause is the top's placement, not the tree. With the partition's new port buffers the top's timing-driven placement took 1,665 rounds where run 23 took 1,234 and came out longer, and global routing had 15% more demand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 23
+     - Runs 24 and 25
+   * - Placement buffers from repair
+     - 2,814 in 554 nets
+     - 2,435 in 457 nets
+   * - Legalized HPWL
+     - 1,585,565 um
+     - 1,696,836 um
+   * - Global route demand / wire length
+     - 258,398 / 2,271,211 um
+     - 297,791 / 2,578,442 um
+   * - Extra global routing rounds
+     - 17
+     - 100, one overflow left
+
+On run 23's placement the split leg tree with two trunks routed globally in 20 rounds (development run). Commit c9d302b therefore takes the partition's port buffers back to the default, and the top's slow nets stay with the ECO for now.
+
+Not run on these layouts: the top's routing, ECO and sign-off, the project's checks, the hand-off.

@@ -266,3 +266,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      -
      - 279,973 um2 (partition)
      - partition SIGNOFF PASS with stronger port buffers; the top's second leg trunk overflowed global routing by one track
+   * - 25
+     - both
+     - ``make signoff`` from a clean checkout, one leg trunk; stopped at the top's global route
+     - +0.114 ns (partition)
+     - 0
+     - +0.103 ns (partition)
+     - 1 (top, Metal5, beside the notch's corner, development run)
+     -
+     - 279,973 um2 (partition)
+     - partition as in run 24; the top's placement, 6% longer with the partition's new port buffers, overflows global routing either way
