@@ -276,3 +276,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      -
      - 279,973 um2 (partition)
      - partition as in run 24; the top's placement, 6% longer with the partition's new port buffers, overflows global routing either way
+   * - 26
+     - both
+     - ``make signoff`` from a clean checkout, both levels to sign-off
+     - +0.139 ns (partition), +0.779 ns (top)
+     - 0
+     - +0.100 ns (partition), +0.068 ns (top)
+     - 0
+     - 0
+     - 279,566 um2 (partition), 320,849 um2 (top)
+     - partition SIGNOFF PASS; top FAIL only on a stale pending row (no antenna net); clock check on one edge, 0.800 ns at the rd_clk mux's scan input in shift
