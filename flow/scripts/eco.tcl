@@ -203,27 +203,6 @@ global_route -start_incremental
 # then moved one leaf 0.08 ns earlier, to 0.503 ns of skew.
 if {[info exists ::env(ECO_CLOCKS)] && $::env(ECO_CLOCKS)} {
     source flow/scripts/clock_balance.tcl
-
-    # The scan-only delay lines stand where placement put them, and a delay
-    # cell is a weak driver: the last rd_clk stage, 650 um from its clock
-    # mux, gave 0.80 ns at the mux's scan input at slow in run 26. Each line
-    # moves beside its mux, where legalisation spreads it, and the buffer
-    # ahead of the line drives the run.
-    foreach {line mux} {u_hclk_scan_delay u_hclk_mux.u_mux u_rd_clk_scan_delay u_rd_clk_mux.u_mux} {
-        set mux_inst [$block findInst $mux]
-        if {$mux_inst eq "NULL"} {
-            error "no clock mux $mux"
-        }
-        lassign [$mux_inst getLocation] x y
-        set moved 0
-        foreach inst [$block getInsts] {
-            if {![string match "${line}.*" [$inst getName]]} continue
-            $inst setLocation $x $y
-            dict unset cells [$inst getName]
-            incr moved
-        }
-        puts "ECO $moved cells of $line moved beside $mux"
-    }
     clock_adopt_stragglers 0 sg13g2_buf_4
     set figures [clock_arrivals ${stage}_clocks]
     clock_balance_leaves $figures slow {smp_clk hclk} 0.3 0.15 sg13g2_buf_2
