@@ -101,7 +101,7 @@ Before design work the plan was worked through concrete cases of normal operatio
      - Every transition was held to 1.0 ns, clock paths included. Run 14 left 0.80 ns edges at four rd_clk leaf buffers, on one tree net that ran 1.1 mm from its driver, and 0.58 ns at leaves of the leg's smp_clk tap. A slow edge inside a tree adds wire delay that does not track the cells between corners, and the skew budgets pay for it.
      - medium
      - A clock-path limit of 0.5 ns, derived in the section Clock-path transition of Weever-DDC plan, set with ``set_max_transition -clock_path`` in both modes at both levels. The top's trees are built to 0.4 ns on estimates: a tree buffer whose loads lie together far away moves halfway toward them, and farther loads get repeaters at most 700 um apart.
-     - ``checks/clock_tree.py`` at every corner and mode against the SDC's limit. On run 14's layout with the new SDC it fails (0.812 ns at 11 pins at slow). Run 16, on the database of the ECO's shift pass, flat at slow and fast: worst clock-path edge 0.488 ns over 13,343 clock pins (passing). Run 22, flat: 0.516 ns in func at ``clkbuf_0_u_register_bank.config_clk/A``, the root of a gated tree far from its clock gate, and 1.347 ns in shift at the rd_clk scan-only delay input, behind an ``sg13g2_buf_1`` 440 um away (failing). Commit 6f113af moves gated roots beside their gates and upsizes the buffer ahead of each delay line. Run 23 on that commit: both gone, and the worst edge is 0.522 ns at ``clkbuf_leaf_108_clktap_leg_clock/A``, a leaf that was moved to its registers and then adopted far from its driver. The tree stage now checks the nets of such leaves again (commit 4b471f1). Run 26: func 0.361 ns, but in shift 0.800 ns at ``u_rd_clk_mux.u_mux/A1``, where the last scan-only delay cell, kept a delay cell since that commit (row C11), drives a 650 um run (failing). The ECO's first pass now moves each delay line beside its mux (RUN28_C1)
+     - ``checks/clock_tree.py`` at every corner and mode against the SDC's limit. On run 14's layout with the new SDC it fails (0.812 ns at 11 pins at slow). Run 16, on the database of the ECO's shift pass, flat at slow and fast: worst clock-path edge 0.488 ns over 13,343 clock pins (passing). Run 22, flat: 0.516 ns in func at ``clkbuf_0_u_register_bank.config_clk/A``, the root of a gated tree far from its clock gate, and 1.347 ns in shift at the rd_clk scan-only delay input, behind an ``sg13g2_buf_1`` 440 um away (failing). Commit 6f113af moves gated roots beside their gates and upsizes the buffer ahead of each delay line. Run 23 on that commit: both gone, and the worst edge is 0.522 ns at ``clkbuf_leaf_108_clktap_leg_clock/A``, a leaf that was moved to its registers and then adopted far from its driver. The tree stage now checks the nets of such leaves again (commit 4b471f1). Run 26: func 0.361 ns, but in shift 0.800 ns at ``u_rd_clk_mux.u_mux/A1``, where the last scan-only delay cell, kept a delay cell since that commit (row C11), drives a 650 um run (failing). A trial that moved each delay line beside its mux in the ECO (run 28) brought that edge to 0.072 ns and the worst to 0.348 ns, but the rd_clk registers then reached ``scan_clk`` 0.869 ns before the mean, so it was taken back until the line is resized with the move (failing, open)
    * - C2
      - The ECO gave a strong driver to every net with a pin over 0.85 ns on extracted wires (41 nets in run 14), and SRAM inputs, whose own limit is 0.595 ns at slow and 0.38 ns at fast, relied on repair margin alone. The cause was in the wire estimates. The platform's Metal5 capacitance is 0.086 fF/um, against 0.178 fF/um in the partition and 0.194 fF/um at the top fitted over run 14's extracted nets, and the top runs a third of its long wires on Metal5. Estimates were also nominal while the corners take extraction 11% up and down.
      - medium

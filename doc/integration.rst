@@ -3,7 +3,7 @@ Weever-DDC integration notes
 
 Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK. Its outline is an L, 4,807.60 x 1,400.32 um less a notch of 3,957.60 x 430.92 um at the lower right, which the ADC fills. The block contains four placements of the hardened channel partition ``ddc_channel`` (``u_chan0`` to ``u_chan3``, left to right, unrotated) in a row above the notch, and the top's own logic with the two packet buffer SRAMs in the left leg. It has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal.
 
-Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 22 (``make signoff`` from a clean checkout of commit 374b871), the last run that completed at both levels, unless another source is named. Its partition is signed off. Its top failed sign-off on one slow clock edge and the project's clock check on that edge and one more, and passed every other check (see Known weaknesses). Run 14 (commit 409b780) is the last run that signed off both levels, on a layout built before the 0.5 ns clock-path limit. Coordinates are in um from the lower-left corner of the block.
+Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 22 (``make signoff`` from a clean checkout of commit 374b871), the last run that completed at both levels, unless another source is named. Its partition is signed off. Its top failed sign-off on one slow clock edge and the project's clock check on that edge and one more, and passed every other check (see Known weaknesses). Run 26 (commit c9d302b) passed sign-off at both levels with the same floorplan, pins and partition, and with changed top trees and scan-only delays. Its figures are named where they are used. Coordinates are in um from the lower-left corner of the block.
 
 Pins
 ----
@@ -308,7 +308,7 @@ Scan clock muxes and scan-only delays
      - 0.91
      - 0.58
 
-These figures were read with OpenSTA on run 22's database and parasitics, as the mean of early and late arrival. The delay lines are marked ``dont_touch`` after the clock tree stage, so no repair changes them. The stage's own slew repair runs before that, and in run 22 it replaced the last ``rd_clk`` stage with an ``sg13g2_buf_2``. That line is about 0.2 ns shorter at slow than in run 14, and the shift window still holds (see Scan).
+These figures were read with OpenSTA on run 22's database and parasitics, as the mean of early and late arrival. In run 22 the tree stage's own repair had replaced the last ``rd_clk`` stage with an ``sg13g2_buf_2``. Since commit 4b471f1 the delay cells and their nets are ``dont_touch`` through that repair as well, so no stage changes them, and in run 26 the last ``rd_clk`` stage is an ``sg13g2_dlygate4sd3_1``. The shift window holds in run 26, with the registers 0.31 ns early and 0.24 ns late of the mean at slow. That last cell drives a 650 um run to its mux, and the mux input sees a 0.800 ns edge at slow in shift (see Known weaknesses).
 
 The muxes are plain cells and do not switch glitch-free. ``scan_mode`` must therefore change only while every reset is asserted or the clocks are stopped. The functional SDC defines no clock on ``scan_clk``, so the chip should hold it low in functional operation.
 
@@ -541,7 +541,7 @@ The standalone SDCs are written from the committed ones by evaluating them in a 
 
 The Liberty views are written from the routed layout with its parasitics, one corner a session, from the mode's constraints without port budgets, driving cells and input loads, since the chip's own drivers, wires and registers stand there. The model ignores the derate on its check arcs, so each setup, hold, recovery and removal arc gets the difference between its derated and its nominal value. The partition's views are characterized at the slews that the top delivers to its pins. Its shift views carry the scan hops at its boundary: ``scan_in[1:0]`` setup and hold against ``smp_clk`` (``scan_in[0]`` to the falling-edge capture flops, ``scan_in[1]`` to rising-edge flops) and ``scan_out[1:0]`` clock-to-output.
 
-We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off. The figures below come from the hand-off script and the view check run on run 22's layout, outside ``make``. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
+We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off. The figures below come from ``make handoff`` on run 26's layout. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -556,40 +556,40 @@ We check the views by timing the top in each mode against the partition's views 
      - Difference
    * - func
      - slow
-     - 2.668
-     - 2.668
-     - 0.000
-     - 0.424
-     - 0.409
+     - 2.784
+     - 2.783
+     - +0.001
+     - 0.458
+     - 0.442
      - +0.016
    * - func
      - fast
-     - 2.017
-     - 2.004
-     - +0.013
-     - 0.112
-     - 0.103
-     - +0.009
+     - 1.953
+     - 1.945
+     - +0.008
+     - 0.125
+     - 0.114
+     - +0.011
    * - shift
      - slow
-     - 5.564
-     - 5.566
-     - -0.003
-     - 0.424
-     - 0.409
-     - +0.015
+     - 5.628
+     - 5.607
+     - +0.021
+     - 0.459
+     - 0.442
+     - +0.017
    * - shift
      - fast
-     - 7.545
-     - 7.552
-     - -0.007
-     - 0.112
-     - 0.103
-     - +0.009
+     - 7.578
+     - 7.573
+     - +0.005
+     - 0.125
+     - 0.114
+     - +0.011
 
 Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. Hold through the pins is the same in both modes because the limiting paths lie behind the clock muxes, where both modes share one tree. On run 14's layout the largest difference was 0.023 ns of hold at slow.
 
-The hold report of run 22 was taken flat across both levels with extracted parasitics:
+The hold report of run 26 was taken flat across both levels with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -599,36 +599,30 @@ The hold report of run 22 was taken flat across both levels with extracted paras
      - Typical (ns)
      - Fast (ns)
    * - func
-     - +0.269
-     - +0.169
-     - +0.080
+     - +0.196
+     - +0.134
+     - +0.072
    * - shift
+     - +0.043
+     - +0.069
      - +0.060
-     - +0.143
-     - +0.042
 
-Hold buffers take 2.05% of the top's standard-cell area (408 cells) and 0.32% of the partition's (54 cells), against a limit of 8% each.
+Hold cells take 1.62% of the top's standard-cell area (320 cells) and 0.32% of the partition's (54 cells), against a limit of 8% each.
 
 Known weaknesses
 ----------------
 
-Run 22 was built from commit 374b871 and carries every change made since run 14: the 0.5 ns clock-path limit with repeaters in the top's trees, leaf buffers moved to their registers, wire estimates per corner, setup repair after global routing in the partition, the notch pins on the edge, the placement blockage at the notch's inner corner and the derated partition views. Runs 15 to 21 brought these in and stopped before the top's sign-off.
+Run 26 was built from commit c9d302b. Against run 22 it splits the leg's smp_clk tap at the lower packet buffer macro, places every gated tree's root beside its gate, repeats far leaves again, holds the scan-only delays from the tree stage's repair and upsizes a buffer that no antenna diode protects. Both levels passed every sign-off check, and the top's antenna check failed only because the pending list still named run 23's antenna net.
 
-The partition was signed off (SIGNOFF PASS, 29 checks) with setup +0.139 ns at slow, hold +0.100 ns at fast, 13.70 mW, 0.044% static drop and 20,850 placed cells. The top passed 29 sign-off checks and failed the electrical check. Of the project's checks it failed only the clock check. Both misses are clock edges:
+One limit of the project's clock check is missed. In shift at slow, the scan input ``A1`` of ``u_rd_clk_mux.u_mux`` sees a 0.800 ns edge against the 0.5 ns clock-path limit (0.469 ns at typical, 0.271 ns at fast). The last ``rd_clk`` scan-only delay cell, a weak driver, stands 650 um from the mux. Moving the lines beside their muxes cleared the edge in a trial (run 28) but put the rd_clk registers 0.869 ns before the scan_clk mean, so the line's sizing has to change with the move. The edge affects shift only and lies ahead of the whole rd_clk tree, so it moves every rd_clk register together.
 
-- At slow, in both modes, the input of ``u_rd_clk_scan_delay.g_stage[0].u_delay`` sees a 1.356 ns edge against the 1 ns limit for every transition. Its net is a branch of the scan clock that an ``sg13g2_buf_1`` (``place8539``) in the lower leg drives from about 440 um away, and the buffer's own output reads 1.349 ns.
-- Our clock check reads 1.347 ns at the same pin at slow and 0.792 ns at typical in shift, against the 0.5 ns clock-path limit. The input of ``clkbuf_0_u_register_bank.config_clk``, the root buffer of the configuration registers' gated tree, reads 0.516 ns in func at slow and is over the limit in shift at slow as well. Every other clock net is within the limit at every corner.
+Within the limits, run 26's weak points are these:
 
-Commit 6f113af changes the top's clock tree stage for both. The buffer that drives each scan-only delay line becomes an ``sg13g2_buf_8``, and the root buffer of a gated tree is placed beside its clock gate. No routed layout of that commit has been checked yet, so the two misses stand for run 22.
-
-Within the limits, run 22's weak points are these:
-
-- The top's ``smp_clk`` registers lie up to 2.96 ns from the pin at slow, against 3.0 ns.
-- Flat setup is +0.121 ns in func at slow, and flat hold +0.042 ns in shift at fast, the thinnest of the six mode and corner pairs.
+- Flat setup is +0.121 ns in func at slow, and flat hold +0.043 ns in shift at fast, the thinnest of the six mode and corner pairs.
 - The widest channel between partitions is 39.84 um against 40 um.
-- The last ``rd_clk`` scan-only delay stage is an ``sg13g2_buf_2`` rather than a delay cell (see Scan clock muxes and scan-only delays). The shift window still holds, with 0.33 ns on each side of the mean against 0.8 ns.
+- The top's ECO still gives strong drivers to 12 slow nets in its first pass, most of them the partitions' output pins, whose port buffers are ``sg13g2_buf_1`` cells.
 - Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck found no marker on the top's GDS of runs 12, 14 and 22, run by hand. It is not part of ``make signoff``.
-- The block has 102,731 placed cells other than fill and macros (top 19,331, each partition 20,850, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
-- The hand-off views and their comparison with flat timing were made by script from run 22's layout, not by ``make handoff`` from a signed-off top (see Hand-off views).
+- The block has 102,666 placed cells other than fill and macros in run 26 (top 19,266, each partition 20,850, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
+- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 26's layout, the record run. The run without ``--record`` (run 27) passed sign-off with the same figures, and its own hand-off was not written.
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.

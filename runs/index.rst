@@ -286,3 +286,23 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - 279,566 um2 (partition), 320,849 um2 (top)
      - partition SIGNOFF PASS; top FAIL only on a stale pending row (no antenna net); clock check on one edge, 0.800 ns at the rd_clk mux's scan input in shift
+   * - 27
+     - both
+     - ``make signoff`` without ``--record`` from a clean checkout of run 26's scripts
+     - as run 26
+     - 0
+     - as run 26
+     - 0
+     - 0
+     - as run 26
+     - SIGNOFF PASS at both levels with the record check; clock check fails on run 26's edge
+   * - 28
+     - weever_ddc
+     - run 26's build from the ECO on, delay lines moved beside their muxes
+     - +0.711 ns (top, ECO)
+     - 0
+     - +0.080 ns (top, ECO, shift at fast)
+     - 0
+     -
+     -
+     - edge at the rd_clk mux cleared (0.072 ns), shift window missed (0.869 ns early); taken back
