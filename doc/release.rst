@@ -1,7 +1,7 @@
 Weever-DDC release 1.0
 ======================
 
-Release 1.0 is to be the block ``weever_ddc`` with its channel partition ``ddc_channel``, in IHP SG13G2 at 100 MHz, built and signed off from one commit by ``make signoff`` from a clean checkout, checked with ``signoff run --release`` on both levels, and handed off with ``make handoff``. It has not been made yet. In run 22 (commit 374b871) the partition is signed off, and the top came through routing and its ECO with DRC, LVS and antennas clean but missed on one scan clock net and one gated tree's root edge. Commit 6f113af fixed both in the top's tree stage, and its run 23 then missed on one antenna net in sign-off and on the top's latest smp_clk register (3.035 ns against 3.0 ns), one leaf's clock edge (0.522 ns) and the shift window (0.844 ns against 0.8 ns) in the project's clock check. This note gives what is ready and what is missing. The RTL is frozen at commit 4a270f9.
+Release 1.0 is to be the block ``weever_ddc`` with its channel partition ``ddc_channel``, in IHP SG13G2 at 100 MHz, built and signed off from one commit by ``make signoff`` from a clean checkout, checked with ``signoff run --release`` on both levels, and handed off with ``make handoff``. It has not been made, because one limit of the project's clock check is still missed: in shift at slow, the rd_clk clock mux's scan input sees a 0.800 ns edge against the 0.5 ns clock-path limit, and ``make signoff`` fails on it. Every other step of the release ran on the scripts of commit c9d302b and passed, as listed below, so that layout is the candidate for release 1.0. The RTL is frozen at commit 4a270f9.
 
 What the hand-off holds
 -----------------------
@@ -36,7 +36,7 @@ What the hand-off holds
 Figures
 -------
 
-The figures are from run 22, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit 374b871. The partition came out identical in runs 19, 20 and 22, and ``signoff run --release`` passed on run 19's results.
+The figures are from run 26, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit c9d302b. Run 27, the same scripts without ``--record``, gave SIGNOFF PASS at both levels with every recorded figure equal to run 26's.
 
 .. list-table::
    :header-rows: 1
@@ -45,44 +45,45 @@ The figures are from run 22, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8
      - ``ddc_channel``
      - ``weever_ddc``
    * - Sign-off
-     - SIGNOFF PASS, 29 checks; ``--release`` SIGNOFF PASS, 30 checks with the record check (run 19)
-     - SIGNOFF FAIL, 29 of 30 checks passing, electrical failing (1.356 ns of slew against 1 ns on one net)
+     - SIGNOFF PASS, 29 checks (run 26), 30 with the record check (run 27); ``--release`` SIGNOFF PASS, 30 checks (run 26's layout)
+     - SIGNOFF PASS, 31 checks with the record check (run 27); ``--release`` SIGNOFF PASS, 31 checks (run 26's layout)
    * - Setup, worst of every mode and corner
      - +0.139 ns
-     - +0.934 ns
+     - +0.779 ns
    * - Hold, worst of every mode and corner
      - +0.100 ns
-     - +0.059 ns
+     - +0.068 ns
    * - Power (workload activity)
      - 13.70 mW
-     - 77.36 mW
+     - 77.39 mW
    * - Static IR drop
      - 0.044%
-     - 0.162%
+     - 0.135%
    * - Die area
      - 820,018 um2
      - 6,732,178 um2
    * - Placed cells other than fill and macros
      - 20,850
-     - 19,331
+     - 19,266
 
-The flat checks across both levels ran on run 22's layout, and all passed but the clock check, which found the two clock-path edges over 0.5 ns (0.516 ns in func, 1.347 ns in shift). The hand-off script and the view check ran on run 22's layout outside ``make`` (views within 0.016 ns of flat timing). The last layout with both levels signed off is run 14's (commit 409b780), built with older scripts.
+The project's checks across both levels ran in runs 26 and 27 with the same results. All passed but the clock check, which misses the one edge above. ``make handoff`` ran on run 26's layout in 11 minutes and wrote 132 files (195 MB), and its view check found every partition view within 0.021 ns of flat timing against a tolerance of 0.025 ns.
 
 Known weaknesses
 ----------------
 
-- The top has not been signed off with the current scripts. Run 22 missed on the scan clock net into the rd_clk scan-only delay line and on the root edge of the gated tree behind ``u_register_bank.u_config_gate``. Commit 6f113af fixed both, and run 23 missed on the four items above, whose causes its record gives.
-- The top's tree-stage repair turns the last stage of the rd_clk scan-only delay line into an ``sg13g2_buf_2`` before the lines are marked dont_touch. The shift window still holds in run 22 (0.33 ns on either side of the mean).
-- The top's main detailed routing spends most of its 47 minutes in guide-tile iterations that run on one thread.
-- The widest channel between partitions is 39.84 um against 40 um, and the top's latest smp_clk register sits at 2.96 ns against 3.0 ns (run 22).
-- The stricter antenna deck was run by hand on the top's GDS of runs 12, 14 and 22 only (no marker), and is not part of ``make signoff``.
-- The placed count, about 103,000 cells, is above the requirements' "about 86,000". The plan gives the difference by kind.
+- The clock-path edge at ``u_rd_clk_mux.u_mux/A1``, 0.800 ns in shift at slow against 0.5 ns, from the last rd_clk scan-only delay cell 650 um from its mux. Moving the delay lines beside their muxes removed it in run 28 but put the rd_clk registers 0.869 ns before the scan_clk mean, so the line must be resized with the move.
+- The top's ECO gives strong drivers to 12 slow nets in its first pass, most of them the partitions' output pins behind ``sg13g2_buf_1`` port buffers. A stronger port buffer made the top's placement longer and overflowed global routing (runs 24 and 25), so it was taken back.
+- Flat hold is +0.043 ns in shift at fast, the thinnest pair.
+- The top's main detailed routing spends most of its 40 minutes in guide-tile iterations that run on one thread.
+- The widest channel between partitions is 39.84 um against 40 um.
+- The stricter antenna deck was run by hand on the top's GDS of runs 12, 14 and 22 only (no marker), not on run 26, and is not part of ``make signoff``.
+- The placed count, 102,666 cells, is above the requirements' "about 86,000". The plan gives the difference by kind.
 
 What was run and what was not
 -----------------------------
 
-- Run 19 (commit 85cdf93): the partition to GDS, ``signoff run --record`` and ``signoff run --release`` on it, both passing.
-- Run 22 (commit 374b871): both levels to GDS, ``signoff run --record`` on each and the project's checks. The hand-off script and the view check on its layout, outside ``make``.
-- Run 23 (commit 6f113af): both levels to GDS, ``signoff run --record`` on each and the project's checks. The partition passed, the top failed on one antenna net.
-- Not run: ``make signoff`` without ``--record``, ``signoff run --release`` on the top, and ``make handoff`` from a signed-off layout of the current scripts.
-- CI (``make ci``) passed on commits 374b871 and baadf15.
+- Run 26 (commit c9d302b): both levels to GDS, ``signoff run --record`` on each and the project's checks. The partition passed; the top failed only on a stale pending row, removed in commit 1d3eca6. Then, on its layout with the pending list of that commit, ``signoff run --release`` on both levels and ``make handoff``.
+- Run 27 (commit a4909ca, brought to 1d3eca6 for the record and pending files before its sign-off): ``make signoff`` without ``--record``. SIGNOFF PASS at both levels with the record check passing, the clock check failing as in run 26, so ``make signoff`` exits with an error. Its GDS files are not byte-identical to run 26's; they were not compared further.
+- Run 28: a trial of the delay-line move on a copy of run 26's build, taken back (commit 32721f1).
+- CI (``make ci``) passed on commit dc691b4 in 23 minutes beside two flow runs; the commits after it change only the top's ECO script back to run 26's and documents.
+- Not run: the hand-off of run 27's layout, and the stricter antenna deck on run 26.

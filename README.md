@@ -4,60 +4,61 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top, run 22: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: the partition is signed off, the top is not.** Runs 22 and 23 (`make signoff` from clean checkouts of commits 374b871 and 6f113af) give SIGNOFF PASS for `ddc_channel`, as runs 19 and 20 did with the same figures. The top, `weever_ddc`, now comes through routing and its ECO, and each run misses sign-off narrowly. Run 22 missed on one scan clock net (1.356 ns of slew against 1 ns) and one gated tree's root edge (0.516 ns against 0.5 ns). Commit 6f113af fixed both, and run 23 then missed on one antenna net in sign-off (ratio 255 against 200) and, in the project's clock check, on the top's latest smp_clk register (3.035 ns against 3.0 ns), one leaf's clock edge (0.522 ns) and the shift window (rd_clk registers 0.844 ns before the mean against 0.8 ns). The causes are in the record of run 23. The last run that signed off both levels is run 14 (commit 409b780), with older scripts. Release 1.0 has not been made (Weever-DDC release 1.0). The RTL is frozen at commit 4a270f9.
+**State: both levels pass sign-off; one limit of the project's clock check is open.** Run 26 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit c9d302b) gives SIGNOFF PASS for `ddc_channel` and passes every check of `weever_ddc` but its antenna check, which failed only because `signoff/pending` still named run 23's antenna net (no net breaks a rule). With that row removed, `signoff run --release` gives SIGNOFF PASS on run 26's layout at both levels (31 checks at the top, 30 in the partition). Run 27, the same scripts without `--record`, gives SIGNOFF PASS at both levels with every recorded figure equal to run 26's. The project's clock check misses one limit: in shift at slow the rd_clk clock mux's scan input sees a 0.800 ns edge against the 0.5 ns clock-path limit, because the last scan-only delay cell drives a 650 um run to the mux. It is the one row of `signoff/pending`. A fix that moves the delay lines beside their muxes (run 28) cleared the edge but broke the shift window, and the line's sizing must change with it. Release 1.0 has not been made, because `make signoff` still fails on that limit; every other release step ran on run 26's layout and passed (Weever-DDC release 1.0). The RTL is frozen at commit 4a270f9.
 
 ## Targets and results
 
-Each figure names its run. Runs 19, 20, 22 and 23 are `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` in fresh clones, and the partition came out identical in all four. Run 22 (commit 374b871) gives every top figure below and the flat checks across both levels, and run 23's differences are in its record. "Partition" and "top" name the level's sign-off, a script the project's own check. The sign-off figures are in `runs/signoff.csv` (partition from run 19, top still from run 14, because run 22's top did not pass) and the records in `runs/`.
+Each figure names its run. Run 26 (commit c9d302b) gives every figure below unless another run is named; its partition is identical to that of runs 19 to 23. "Partition" and "top" name the level's sign-off, a script the project's own check. The sign-off figures are in `runs/signoff.csv` (run 26) and the records in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles | 8,218 | bench, run `test=workload`, run 22 |
-| Station trigger latency | <= 30 smp_clk cycles | 10 | bench, run `test=workload`, run 22 |
-| Testbench runs | all pass | every run passes (18 bench items at the top, 15 in the partition), also on both levels' netlists (24 gatesim items each) | partition, top, run 22 |
-| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 28 / 19, partition 29 / 20 (survivors in Weever-DDC test plan) | partition, top, run 22 |
-| Line and branch coverage | >= 90% | 100% and 100% at both levels | partition, top, run 22 |
-| Cells | about 86,000 | 102,731 placed cells other than fill and macros: top 19,331, partition 20,850 each (by kind in Weever-DDC plan, run 14) | `make report-cells`, run 22 |
+| Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles | 8,218 | bench, run `test=workload`, run 26 |
+| Station trigger latency | <= 30 smp_clk cycles | 10 | bench, run `test=workload`, run 26 |
+| Testbench runs | all pass | every run passes (18 bench items at the top, 15 in the partition), also on both levels' netlists (24 gatesim items each) | partition, top, run 26 |
+| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 28 / 19, partition 29 / 20 (survivors in Weever-DDC test plan) | partition, top, run 26 |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | partition, top, run 26 |
+| Cells | about 86,000 | 102,666 placed cells other than fill and macros: top 19,266, partition 20,850 each (by kind in Weever-DDC plan) | `make report-cells`, run 26 |
 | Partition standard-cell utilization | 52% | 52.0% as synthesized, 53.9% placed | floorplan check, run 03 |
-| Die area (goal) | partition <= 820,100 um2, top <= 6,733,000 um2 | 820,018 um2; 6,732,178 um2 | partition, top, run 22 |
-| Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, run 22 |
-| Setup, every mode and corner | >= 0 | partition +0.139 ns; top +0.934 ns | partition, top, run 22 |
-| Hold, every mode and corner | >= 0 | partition +0.100 ns; top +0.059 ns | partition, top, run 22 |
-| Setup and hold, flat across levels | >= 0 | setup +0.121 ns, hold +0.042 ns | `checks/flat_timing.py`, run 22 |
-| Hold buffers | < 8% of cell area per level | top 2.05%, partition 0.32% | `checks/hold_buffer_area.tcl`, run 22 |
-| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | top sinks 2.49 to 2.96 ns, partition sinks 2.58 to 3.02 ns | `checks/clock_tree.py`, run 22 |
-| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | at most 0.366 ns in a partition; 0.531 ns across the domain | `checks/clock_tree.py`, run 22 |
-| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.13 to 1.29 ns, 0.157 ns | `checks/clock_tree.py`, run 22 |
-| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.47 to 1.85 ns, 0.388 ns | `checks/clock_tree.py`, run 22 |
-| Shift window | every register within 0.8 ns of the scan_clk mean | 0.33 ns late, 0.33 ns early of the mean (slow) | `checks/clock_tree.py`, run 22 |
-| Clock-path slew | <= 0.5 ns at every corner and mode | **missed**: 0.516 ns in func at `clkbuf_0_u_register_bank.config_clk/A`, 1.347 ns in shift at `u_rd_clk_scan_delay.g_stage[0].u_delay/A` (slow); partition 77 ps at its register clock pins (typical) | `checks/clock_tree.py`, partition, run 22 |
-| Slew, capacitance, fanout | within the SDC and Liberty limits | partition clean; top **missed** at 2 pins of one net, 1.356 ns against 1 ns at slow | partition, top, run 22 |
-| Antenna, DRC, LVS | clean | clean at both levels | partition, top, run 22 |
-| Scan shift | every chain | 12 chains, 7,713 flops, and the partition's 2 chains of 1,351 flops, no error | `checks/scan_shift.py`, run 22 |
-| Power (workload activity) | | partition 13.70 mW, top 77.36 mW | partition, top, run 22 |
-| Static IR drop | 1.5% per level | partition 0.044%, top 0.162% | partition, top, run 22 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, run 22 |
-| Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh`, run 22 |
+| Die area (goal) | partition <= 820,100 um2, top <= 6,733,000 um2 | 820,018 um2; 6,732,178 um2 | partition, top, run 26 |
+| Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, run 26 |
+| Setup, every mode and corner | >= 0 | partition +0.139 ns; top +0.779 ns | partition, top, run 26 |
+| Hold, every mode and corner | >= 0 | partition +0.100 ns; top +0.068 ns | partition, top, run 26 |
+| Setup and hold, flat across levels | >= 0 | setup +0.121 ns, hold +0.043 ns | `checks/flat_timing.py`, run 26 |
+| Hold buffers | < 8% of cell area per level | top 1.62%, partition 0.32% | `checks/hold_buffer_area.tcl`, run 26 |
+| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | top sinks 2.31 to 2.80 ns, partition sinks 2.37 to 2.82 ns | `checks/clock_tree.py`, run 26 |
+| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | at most 0.414 ns in a partition; 0.512 ns across the domain | `checks/clock_tree.py`, run 26 |
+| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.10 to 1.24 ns, 0.141 ns | `checks/clock_tree.py`, run 26 |
+| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.39 to 1.68 ns, 0.298 ns | `checks/clock_tree.py`, run 26 |
+| Shift window | every register within 0.8 ns of the scan_clk mean | 0.24 ns late, 0.31 ns early of the mean (slow) | `checks/clock_tree.py`, run 26 |
+| Clock-path slew | <= 0.5 ns at every corner and mode | **missed** in shift at slow: 0.800 ns at `u_rd_clk_mux.u_mux/A1`; func 0.361 ns; partition 77 ps at its register clock pins (typical, run 22) | `checks/clock_tree.py`, partition, run 26 |
+| Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels | partition, top, run 26 |
+| Antenna, DRC, LVS | clean | clean at both levels (the top's antenna check failed only on a stale pending row) | partition, top, run 26 |
+| Scan shift | every chain | 12 chains, 7,713 flops, and the partition's 2 chains of 1,351 flops, no error | `checks/scan_shift.py`, run 26 |
+| Power (workload activity) | | partition 13.70 mW, top 77.39 mW | partition, top, run 26 |
+| Static IR drop | 1.5% per level | partition 0.044%, top 0.135% | partition, top, run 26 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, run 26 |
+| Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh`, run 26 |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5 and C1 to C10) and integration notes (`doc/integration.rst`, figures from run 22).
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5 and C1 to C12) and integration notes (`doc/integration.rst`, figures from run 22 except where run 26 is named).
 - Full RTL of both levels at the sizes of the requirements: 8 single-port and 2 two-port SRAMs, 20 filter taps, frozen at commit 4a270f9.
 - Bit-exact reference model and self-checking testbench, with every reset case of the requirements mapped to a run in the test plan, the `hrdata` mutant killed and the other surviving mutants shown equivalent, and mutants and coverage above their bars at both levels, in CI.
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan, and clock paths held to 0.5 ns (derived in the plan, section Clock-path transition).
-- The partition's flow from synthesis to GDS, signed off (runs 19, 20, 22 and 23), and `signoff run --release` passing on it (run 19).
-- The top's flow from synthesis through routing and its three ECO passes to GDS with DRC, LVS and antennas clean in run 22, and DRC and LVS clean in run 23. The ECO's routing stall of run 19 was at the notch's inner corner, which now holds no cells (row C9).
-- `make report-paths` and `make report-cells`, both in `make signoff` and run on run 22.
-- CI (`make ci`): passed from a clean clone of commit baadf15 with an empty HOME in 16 minutes 29 seconds, beside a flow run; later commits change only run records and documents.
+- Both levels from synthesis to GDS and through sign-off in run 26, the partition also in runs 19 to 23, and `signoff run --release` on the partition (runs 19 and 26).
+- The top's insertion (3.035 ns in run 23, now 2.80 ns), the shift window and the ECO's leftover antenna net, fixed in the tree stage and the ECO (rows C10 to C12).
+- `make report-paths` and `make report-cells`, both in `make signoff`; the hold report counts the ECO's `hold_mend` cells too.
+- CI (`make ci`): passed from a clean clone of commit dc691b4 with an empty HOME in 23 minutes beside two flow runs; the later commits change only the top's ECO script back to run 26's, run records and documents.
 
 Open:
-- The top's sign-off, with each miss and its figure in `signoff/pending`. Run 23 (commit 6f113af) misses on one antenna net left by the ECO's last pass, the top's latest smp_clk register at 3.035 ns, the clock edge into `clkbuf_leaf_108_clktap_leg_clock` (0.522 ns) and the shift window (0.844 ns). The shift window moved because the buffer ahead of the rd_clk delay line no longer adds delay, and that line is short by its last stage (next item).
-- The top's tree-stage repair turns the last stage of the rd_clk scan-only delay line into an `sg13g2_buf_2` before the lines are marked dont_touch (runs 22 and 23).
-- Release 1.0 (Weever-DDC release 1.0): not made, because it needs the above. The hand-off script and the view check ran on run 22's layout outside `make` (views within 0.016 ns of flat timing); `make handoff` has not run on a signed-off top of the current scripts.
-- The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing) was run by hand on the top's GDS of runs 12, 14 and 22, with no marker each time; it is not part of `make signoff`.
-- The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 102,731 over both levels in run 22, is above the requirements' "about 86,000"; the plan explains the difference by kind.
-- Weaknesses within the limits in run 22: the widest channel between partitions is 39.84 um against 40; the top's latest smp_clk register sits at 2.96 ns against 3.0 ns.
+- The clock-path edge at `u_rd_clk_mux.u_mux/A1` in shift at slow (0.800 ns against 0.5 ns), the one row of `signoff/pending`. The fix is to place each scan-only delay line beside its mux and resize the rd_clk line with it (run 28).
+- The top's slow nets after routing (12 in run 26's first ECO pass) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers. A stronger port buffer changed the top's placement for the worse and was taken back (runs 24 and 25), so the ECO still mends them (row C2).
+- `make handoff` ran on run 26's layout (132 files, views within 0.021 ns of flat timing), not on run 27's.
+- The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing) was run by hand on the top's GDS of runs 12, 14 and 22, with no marker each time; it is not part of `make signoff` and was not run on run 26.
+- The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 102,666 over both levels in run 26, is above the requirements' "about 86,000"; the plan explains the difference by kind.
+- Weaknesses within the limits in run 26: the widest channel between partitions is 39.84 um against 40; flat hold is +0.043 ns in shift at fast.
+- The layout picture is still run 22's.
 
 ## Running
 
@@ -75,7 +76,7 @@ Other targets:
 |---|---|
 | `make place-chan`, `make place-top` | synthesis and the project's stages through global placement |
 | `make gds-top`, `make views-chan` | each level to GDS, the partition with its timing views |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks, the partition's sign-off beside the top's flow (run 14 took 2 hours 23 minutes at eight threads, before the parts ran side by side); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks, the partition's sign-off beside the top's flow (run 26 took 2 hours 19 minutes at eight threads); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make report-paths`, `make report-cells` | the worst paths of each level and mode, and each level's placed cells by kind (both part of `make signoff`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with the top timed against the partition's views |
 | `make picture` | the layout pictures in `doc/images/` |
