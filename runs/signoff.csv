@@ -16,16 +16,16 @@ ddc_channel,timed_endpoints,8383
 ddc_channel,wire_length_um,718085
 weever_ddc,bench_event_cycles,8218
 weever_ddc,bench_trigger_latency,10
-weever_ddc,cell_area_um2,320849
+weever_ddc,cell_area_um2,321635
 weever_ddc,core_area_um2,6.63738e+06
 weever_ddc,die_area_um2,6.73218e+06
 weever_ddc,excepted_endpoints,5525
 weever_ddc,exceptions,27
-weever_ddc,hold_slack_ns,0.067543
+weever_ddc,hold_slack_ns,0.040118
 weever_ddc,max_delays_ns,61.5
 weever_ddc,period_ns,10
-weever_ddc,power_mw,77.3877
-weever_ddc,setup_slack_ns,0.778664
+weever_ddc,power_mw,77.4008
+weever_ddc,setup_slack_ns,0.710666
 weever_ddc,synth_cells,14352
 weever_ddc,timed_endpoints,14566
-weever_ddc,wire_length_um,1.87504e+06
+weever_ddc,wire_length_um,1.87323e+06
