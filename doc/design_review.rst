@@ -101,12 +101,12 @@ Before design work the plan was worked through concrete cases of normal operatio
      - Every transition was held to 1.0 ns, clock paths included. Run 14 left 0.80 ns edges at four rd_clk leaf buffers, on one tree net that ran 1.1 mm from its driver, and 0.58 ns at leaves of the leg's smp_clk tap. A slow edge inside a tree adds wire delay that does not track the cells between corners, and the skew budgets pay for it.
      - medium
      - A clock-path limit of 0.5 ns, derived in the section Clock-path transition of Weever-DDC plan, set with ``set_max_transition -clock_path`` in both modes at both levels. The top's trees are built to 0.4 ns on estimates: a tree buffer whose loads lie together far away moves halfway toward them, and farther loads get repeaters at most 700 um apart.
-     - ``checks/clock_tree.py`` at every corner and mode against the SDC's limit. On run 14's layout with the new SDC it fails (0.812 ns at 11 pins at slow). Run 16, on the database of the ECO's shift pass, flat at slow and fast: worst clock-path edge 0.488 ns over 13,343 clock pins (passing). Run 22, flat: 0.516 ns in func at ``clkbuf_0_u_register_bank.config_clk/A``, the root of a gated tree far from its clock gate, and 1.347 ns in shift at the rd_clk scan-only delay input, behind an ``sg13g2_buf_1`` 440 um away (failing). Commit 6f113af moves gated roots beside their gates and upsizes the buffer ahead of each delay line. Run 23 on that commit: both gone, and the worst edge is 0.522 ns at ``clkbuf_leaf_108_clktap_leg_clock/A``, a leaf that was moved to its registers and then adopted far from its driver. The tree stage now checks the nets of such leaves again (commit 4b471f1). Run 26: func 0.361 ns, but in shift 0.800 ns at ``u_rd_clk_mux.u_mux/A1``, where the last scan-only delay cell, kept a delay cell since that commit (row C11), drives a 650 um run (failing). A trial that moved each delay line beside its mux in the ECO (run 28) brought that edge to 0.072 ns and the worst to 0.348 ns, but the rd_clk registers then reached ``scan_clk`` 0.869 ns before the mean, so it was taken back until the line is resized with the move (failing, open)
+     - ``checks/clock_tree.py`` at every corner and mode against the SDC's limit. On run 14's layout with the new SDC it fails (0.812 ns at 11 pins at slow). Run 16, on the database of the ECO's shift pass, flat at slow and fast: worst clock-path edge 0.488 ns over 13,343 clock pins (passing). Run 22, flat: 0.516 ns in func at ``clkbuf_0_u_register_bank.config_clk/A``, the root of a gated tree far from its clock gate, and 1.347 ns in shift at the rd_clk scan-only delay input, behind an ``sg13g2_buf_1`` 440 um away (failing). Commit 6f113af moves gated roots beside their gates and upsizes the buffer ahead of each delay line. Run 23 on that commit: both gone, and the worst edge is 0.522 ns at ``clkbuf_leaf_108_clktap_leg_clock/A``, a leaf that was moved to its registers and then adopted far from its driver. The tree stage now checks the nets of such leaves again (commit 4b471f1). Run 26: func 0.361 ns, but in shift 0.800 ns at ``u_rd_clk_mux.u_mux/A1``, where the last scan-only delay cell, kept a delay cell since that commit (row C11), drives a 650 um run (failing). A trial that moved each delay line beside its mux in the ECO (run 28) brought that edge to 0.072 ns and the worst to 0.348 ns, but the rd_clk registers then reached ``scan_clk`` 0.869 ns before the mean, so it was taken back until the line is resized with the move. Commit eaa7128 makes the move and turns the first rd_clk stage back into the longest delay cell. Run 29, clean checkout: worst clock-path edge 0.347 ns in both modes at slow, the shift window 0.488 ns early and 0.279 ns late of the mean (passing)
    * - C2
      - The ECO gave a strong driver to every net with a pin over 0.85 ns on extracted wires (41 nets in run 14), and SRAM inputs, whose own limit is 0.595 ns at slow and 0.38 ns at fast, relied on repair margin alone. The cause was in the wire estimates. The platform's Metal5 capacitance is 0.086 fF/um, against 0.178 fF/um in the partition and 0.194 fF/um at the top fitted over run 14's extracted nets, and the top runs a third of its long wires on Metal5. Estimates were also nominal while the corners take extraction 11% up and down.
      - medium
      - Wire estimates per corner, 11% up at slow and down at fast, with Metal5 at 0.185 fF/um, in every stage that estimates. The ECO's threshold is 15% under each pin's own limit, read from the slew check net by net.
-     - ECO counts: run 14's routed top before its ECO, under the new threshold, 56 slow nets. Partition: none in runs 15 to 19. Top: 35, 30 and 48 in the three passes of run 16 and 50 in the first pass of run 19, most of them partition output pins (``ring_rd_data``, ``cfg_rdata``) and the partition-edge nets with their antenna diodes. The estimate did not lower the count at the top. Run 22: 26 slow nets in the first pass and none in the shift and last passes. Most of the top's slow nets are driven by the partition's output port buffers, ``sg13g2_buf_1`` cells sized for the SDC's 20 fF load. An ``sg13g2_buf_4`` there (runs 24 and 25) changed the top's timing-driven placement, which came out 6% longer and overflowed global routing, so it was taken back (commit c9d302b) and the ECO still mends these nets. Run 26: 12, 0 and 0 slow nets in the three passes, after run 23's 36, 3 and 0 (open at its cause)
+     - ECO counts: run 14's routed top before its ECO, under the new threshold, 56 slow nets. Partition: none in runs 15 to 19. Top: 35, 30 and 48 in the three passes of run 16 and 50 in the first pass of run 19, most of them partition output pins (``ring_rd_data``, ``cfg_rdata``) and the partition-edge nets with their antenna diodes. The estimate did not lower the count at the top. Run 22: 26 slow nets in the first pass and none in the shift and last passes. Most of the top's slow nets are driven by the partition's output port buffers, ``sg13g2_buf_1`` cells sized for the SDC's 20 fF load. An ``sg13g2_buf_4`` there (runs 24 and 25) changed the top's timing-driven placement, which came out 6% longer and overflowed global routing, so it was taken back (commit c9d302b) and the ECO still mends these nets. Run 26: 12, 0 and 0 slow nets in the three passes, after run 23's 36, 3 and 0. Run 29: 12, 1 and 0 (open at its cause)
    * - C3
      - No record named the worst paths. The partition's +0.070 ns and the flat +0.055 ns were one path, a ring macro's read data through an ``sg13g2_inv_1`` and an ``sg13g2_a21oi_1`` over 617 um to its ``ring_rd_data`` register. Setup was last repaired on placement estimates and lost 0.43 ns from there to the extracted wires.
      - medium
@@ -116,7 +116,7 @@ Before design work the plan was worked through concrete cases of normal operatio
      - The plan gave 86,000 placed cells and the layout had 102,836, counted by hand.
      - low
      - ``make report-cells`` counts each level's placed cells by kind, and the plan gives the measured size.
-     - ``make report-cells`` on run 14's final databases: 102,836 placed cells by kind, (passing). Run 22: 102,731 (top 19,331, partition 20,850). Run 26: 102,666 (top 19,266, partition 20,850), by kind in the section Placed cells of Weever-DDC plan
+     - ``make report-cells`` on run 14's final databases: 102,836 placed cells by kind, (passing). Run 22: 102,731 (top 19,331, partition 20,850). Run 26: 102,666 (top 19,266, partition 20,850). Run 29: 102,710 (top 19,310, partition 20,850), by kind in the section Placed cells of Weever-DDC plan
    * - C5
      - Four mutants of the top survived: ``hrdata`` changed during AHB wait states, two registers without reset that no port shows, and one around ``op_first``.
      - low
@@ -146,14 +146,14 @@ Before design work the plan was worked through concrete cases of normal operatio
      - The tree builder placed leaf buffers of the top far from their registers, 36 of them over 100 um on run 19's placement and 164 on run 20's, many on the die's lower edge under registers 400 um up. Run 20's latest smp_clk sink read 3.104 ns against 3.0 ns behind such a leaf.
      - medium
      - The top's tree stage moves every leaf buffer over 100 um from the centroid of its registers to it, with its dummy loads.
-     - Tree stage on run 20's placement: 162 leaves moved, 2 left over 100 um. Runs 22 and 23: the top's smp_clk registers at 2.49 to 2.96 ns and 2.51 to 3.04 ns, the latter over 3.0 ns by 0.035 ns after the ECO's rerouting. The leg's tree was the cause: its upper levels stood between the packet buffer macros and fed the strip below the lower macro across it and back. The leg now has two taps on one trunk, split at the lower macro's middle, and gated roots stand beside their gates. Run 26: 2.31 to 2.80 ns (passing)
+     - Tree stage on run 20's placement: 162 leaves moved, 2 left over 100 um. Runs 22 and 23: the top's smp_clk registers at 2.49 to 2.96 ns and 2.51 to 3.04 ns, the latter over 3.0 ns by 0.035 ns after the ECO's rerouting. The leg's tree was the cause: its upper levels stood between the packet buffer macros and fed the strip below the lower macro across it and back. The leg now has two taps on one trunk, split at the lower macro's middle, and gated roots stand beside their gates. Run 26: 2.31 to 2.80 ns; run 29: 2.32 to 2.79 ns (passing)
    * - C11
      - The top's tree stage repaired timing before it marked the scan-only delays dont_touch, and turned the last rd_clk stage into an ``sg13g2_buf_2``. In run 23 the rd_clk registers then reached ``scan_clk`` 0.844 ns before the mean, against a window of 0.8 ns.
      - medium
      - The delay cells and the nets on them are dont_touch through the tree stage's repair, as in the later stages.
-     - Tree stage on run 23's placement: every stage keeps its delay cell. Run 26: the shift window at slow is 0.309 ns early and 0.244 ns late of the mean (passing)
+     - Tree stage on run 23's placement: every stage keeps its delay cell. Run 26: the shift window at slow is 0.309 ns early and 0.244 ns late of the mean. Run 29, with the lines beside their muxes and the first rd_clk stage at the longest delay cell: 0.488 ns early and 0.279 ns late (passing)
    * - C12
      - One antenna net was left after the ECO's three diode rounds in run 23 (ratio 255 against 200 on Metal2), the input of a long-wire ``sg13g2_buf_8`` that had taken ten diodes, none joined to it on Metal2.
      - medium
      - A buffer whose input still breaks the ratio after the rounds becomes an ``sg13g2_buf_16``, which doubles its gate area.
-     - Run 23's ECO database: the net clears with the upsizing (development run). Run 26: three buffers upsized in the first pass, no antenna net after any pass, and the sign-off finds none (its antenna check failed only on the stale pending row)
+     - Run 23's ECO database: the net clears with the upsizing (development run). Run 26: three buffers upsized in the first pass, no antenna net after any pass, and the sign-off finds none (its antenna check failed only on the stale pending row). Run 29: three upsized in the first pass, antenna check passing

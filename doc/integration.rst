@@ -3,7 +3,7 @@ Weever-DDC integration notes
 
 Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK. Its outline is an L, 4,807.60 x 1,400.32 um less a notch of 3,957.60 x 430.92 um at the lower right, which the ADC fills. The block contains four placements of the hardened channel partition ``ddc_channel`` (``u_chan0`` to ``u_chan3``, left to right, unrotated) in a row above the notch, and the top's own logic with the two packet buffer SRAMs in the left leg. It has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal.
 
-Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 22 (``make signoff`` from a clean checkout of commit 374b871), the last run that completed at both levels, unless another source is named. Its partition is signed off. Its top failed sign-off on one slow clock edge and the project's clock check on that edge and one more, and passed every other check (see Known weaknesses). Run 26 (commit c9d302b) passed sign-off at both levels with the same floorplan, pins and partition, and with changed top trees and scan-only delays. Its figures are named where they are used. Coordinates are in um from the lower-left corner of the block.
+Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 29 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit eaa7128), which passed sign-off at both levels and every project check, wherever they name it. The others are from run 22 (commit 374b871), whose floorplan, pins, power grid and partition are those of run 29; run 22's top differed in its trees and scan-only delays, and the figures taken from it do not depend on them. Coordinates are in um from the lower-left corner of the block.
 
 Pins
 ----
@@ -147,7 +147,7 @@ TopMetal2 is the kit's top metal, so the chip can only join the straps in that l
 IR drop
 ~~~~~~~
 
-The requirements allow 3% static drop per rail for the block. Because the drops of the two levels add, each level has 1.5% (18 mV), and each level's sign-off configuration holds that limit. Run 22 measured, at the typical corner with the workload activity:
+The requirements allow 3% static drop per rail for the block. Because the drops of the two levels add, each level has 1.5% (18 mV), and each level's sign-off configuration holds that limit. Run 29 measured, at the typical corner with the workload activity:
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,7 @@ The requirements allow 3% static drop per rail for the block. Because the drops 
      - 0.044% (0.53 mV) on VSS, from its TopMetal1 pins
    * - ``weever_ddc``
      - 1.5%
-     - 0.162% (1.94 mV) on VDD and 0.15% on VSS, from its TopMetal2 straps
+     - 0.138% (1.65 mV) on VDD and 0.101% on VSS, from its TopMetal2 straps
 
 Both figures hold every strap of the level's supply pins at the supply voltage along its whole length. The drop along the TopMetal2 straps themselves is therefore not in them. With the partitions' current spread evenly over the straps that cross them, a hand estimate from run 14's currents, which are within 2% of run 22's, gives about 5 mV (0.4%) at the middle of a strap fed at both ends, and about 21 mV (1.7%) for one fed at its left end only. This is an estimate, not a sign-off figure, and it is the reason for feeding both ends. The chip's own drop to the strap ends comes on top.
 
@@ -188,7 +188,7 @@ The whole block draws about 64.5 mA per rail at 1.20 V.
 Clocks
 ------
 
-Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root. Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's tree nets whose loads lie far from their driver get ``sg13g2_buf_16`` repeaters to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan. Run 22's layout meets it on every clock net but two, the scan clock branch into the ``rd_clk`` delay line and the root of one gated tree (see Known weaknesses).
+Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root. Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's tree nets whose loads lie far from their driver get ``sg13g2_buf_16`` repeaters to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan. Run 29's layout meets it on every clock net at every corner and in both modes: the worst clock-path edge is 0.347 ns at slow, at a leaf buffer of the sample tree.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ The chip's jitter and its share of skew must fit in these uncertainties. Cells a
 Insertion
 ~~~~~~~~~
 
-The table gives the clock arrival at the registers from the block's pin, read by the project's clock check on run 22's layout, flat across both levels with extracted parasitics. Skew is the spread over the named sinks.
+The table gives the clock arrival at the registers from the block's pin, read by the project's clock check on run 29's layout, flat across both levels with extracted parasitics. Skew is the spread over the named sinks.
 
 .. list-table::
    :header-rows: 1
@@ -240,44 +240,44 @@ The table gives the clock arrival at the registers from the block's pin, read by
      - Fast (ns)
      - Limit
    * - ``smp_clk``, top registers
-     - 2.49 to 2.96
-     - 1.61 to 1.93
-     - 1.08 to 1.33
+     - 2.32 to 2.79
+     - 1.51 to 1.83
+     - 1.02 to 1.25
      - 3.0 ns
    * - ``smp_clk``, partition registers
-     - 2.58 to 3.02
-     - 1.63 to 1.91
-     - 1.11 to 1.29
+     - 2.37 to 2.82
+     - 1.51 to 1.81
+     - 1.02 to 1.22
      - 5.0 ns
    * - ``smp_clk`` skew, worst partition
-     - 0.366
-     - 0.254
-     - 0.156
+     - 0.414
+     - 0.278
+     - 0.176
      - 0.6 ns
    * - ``smp_clk`` skew, whole domain
-     - 0.531
-     - 0.321
-     - 0.256
+     - 0.503
+     - 0.323
+     - 0.231
      - 0.8 ns
    * - ``hclk`` (skew)
-     - 1.13 to 1.29 (0.157)
-     - 0.70 to 0.81 (0.110)
-     - 0.45 to 0.52 (0.076)
+     - 1.10 to 1.26 (0.162)
+     - 0.68 to 0.79 (0.114)
+     - 0.43 to 0.51 (0.081)
      - 2.7 ns (0.5 ns)
    * - ``rd_clk`` (skew)
-     - 1.46 to 1.85 (0.388)
-     - 0.94 to 1.22 (0.279)
-     - 0.62 to 0.82 (0.203)
+     - 1.38 to 1.68 (0.301)
+     - 0.86 to 1.06 (0.197)
+     - 0.57 to 0.72 (0.147)
      - 2.7 ns (0.5 ns)
    * - ``scan_clk`` in shift, every register
-     - 4.09 to 4.75
-     - 2.60 to 2.96
-     - 1.68 to 2.02
+     - 3.64 to 4.41
+     - 2.29 to 2.83
+     - 1.55 to 1.92
      - within 0.8 ns of the mean
 
-Inside the partition, its own tree adds 1.05 to 1.40 ns at slow, 0.66 to 0.89 ns at typical and 0.46 to 0.60 ns at fast (the clock-tree path figures of its Liberty views). The top drives the four partition clock pins 1.28 to 1.59 ns after its ``smp_clk`` pin at slow (0.54 to 0.66 ns at fast), so the partitions' registers land with the top's.
+Inside the partition, its own tree adds 1.05 to 1.40 ns at slow, 0.66 to 0.89 ns at typical and 0.46 to 0.60 ns at fast (the clock-tree path figures of its Liberty views). The top drives the four partition clock pins 1.14 to 1.32 ns after its ``smp_clk`` pin at slow (0.49 to 0.56 ns at fast, read with OpenSTA on run 29's database and parasitics as the mean of early and late arrival), so the partitions' registers land with the top's.
 
-The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. Sign-off read these means as 2.47, 1.61 and 1.12 ns for ``smp_clk``, 1.11, 0.69 and 0.44 ns for ``hclk`` and 1.51, 0.97 and 0.65 ns for ``rd_clk`` at slow, typical and fast. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
+The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. The project's clock check read these means on run 29's layout as 2.47, 1.60 and 1.08 ns for ``smp_clk``, 1.15, 0.72 and 0.46 ns for ``hclk`` and 1.51, 0.96 and 0.64 ns for ``rd_clk`` at slow, typical and fast. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
 
 Scan clock muxes and scan-only delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,21 +294,21 @@ Scan clock muxes and scan-only delays
      - Fast (ns)
    * - to the ``smp_clk`` mux, 2.5 mm across the block
      - buffered trunk
-     - 1.57
-     - 0.99
-     - 0.67
-   * - ``u_hclk_scan_delay``
+     - 1.51
+     - 0.96
+     - 0.65
+   * - through ``u_hclk_scan_delay`` to the ``hclk`` mux
      - 2 x ``sg13g2_dlygate4sd1_1``, 1 x ``sg13g2_dlygate4sd2_1``, 3 x ``sg13g2_dlygate4sd3_1``
      - 2.71
-     - 1.68
-     - 1.12
-   * - ``u_rd_clk_scan_delay``
-     - 1 x ``sg13g2_dlygate4sd2_1``, 1 x ``sg13g2_dlygate4sd3_1``, 1 x ``sg13g2_buf_2``
-     - 1.53
-     - 0.91
-     - 0.58
+     - 1.69
+     - 1.14
+   * - through ``u_rd_clk_scan_delay`` to the ``rd_clk`` mux
+     - 3 x ``sg13g2_dlygate4sd3_1``
+     - 2.39
+     - 1.51
+     - 1.02
 
-These figures were read with OpenSTA on run 22's database and parasitics, as the mean of early and late arrival. In run 22 the tree stage's own repair had replaced the last ``rd_clk`` stage with an ``sg13g2_buf_2``. Since commit 4b471f1 the delay cells and their nets are ``dont_touch`` through that repair as well, so no stage changes them, and in run 26 the last ``rd_clk`` stage is an ``sg13g2_dlygate4sd3_1``. The shift window holds in run 26, with the registers 0.31 ns early and 0.24 ns late of the mean at slow. That last cell drives a 650 um run to its mux, and the mux input sees a 0.800 ns edge at slow in shift (see Known weaknesses).
+These figures are the arrival at each mux's scan input, read with OpenSTA on run 29's database and parasitics as the mean of early and late arrival. The delay cells and their nets are ``dont_touch`` from the tree stage on, so no repair changes them. The top's ECO moves each line beside its mux (the ``hclk`` line at about (335, 355) um, the ``rd_clk`` line at about (850, 1055) um), so that the buffer ahead of the line, not a delay cell, drives the long run, and it makes the first ``rd_clk`` stage the longest delay cell again, since the line no longer has the delay of that run. In run 29 the shift window holds with the registers 0.49 ns early and 0.28 ns late of the mean at slow (0.24 and 0.14 ns at fast), and the worst edge on the scan clock's path is 0.347 ns.
 
 The muxes are plain cells and do not switch glitch-free. ``scan_mode`` must therefore change only while every reset is asserted or the clocks are stopped. The functional SDC defines no clock on ``scan_clk``, so the chip should hold it low in functional operation.
 
@@ -384,7 +384,7 @@ In ``scan_mode`` the synchronizer outputs are replaced by their pins, so the tes
 Scan
 ----
 
-The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the lengths are those of run 22, the same as in run 14.
+The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the lengths are those of run 29, the same as in runs 14 and 22.
 
 .. list-table::
    :header-rows: 1
@@ -428,9 +428,9 @@ Shift runs as follows:
 - The longest chain is 860 flops, so one load takes 860 cycles (34.4 us at 25 MHz).
 - The scan-only delays ahead of the ``hclk`` and ``rd_clk`` muxes (see Clocks) are inside the block, and the tester sees one ``scan_clk``.
 
-In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 22 put the latest register 0.33 ns after the mean and the earliest 0.33 ns before it at slow. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
+In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 29 put the latest register 0.28 ns after the mean and the earliest 0.49 ns before it at slow (0.14 and 0.24 ns at fast); the earliest are the ``rd_clk`` registers. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
 
-The project's scan shift simulation passed a pattern through all twelve chains of run 22's netlists, with the clock-to-output delays of the layout.
+The project's scan shift simulation passed a pattern through all twelve chains of run 29's netlists, with the clock-to-output delays of the layout.
 
 SRAM tie-offs
 -------------
@@ -541,7 +541,7 @@ The standalone SDCs are written from the committed ones by evaluating them in a 
 
 The Liberty views are written from the routed layout with its parasitics, one corner a session, from the mode's constraints without port budgets, driving cells and input loads, since the chip's own drivers, wires and registers stand there. The model ignores the derate on its check arcs, so each setup, hold, recovery and removal arc gets the difference between its derated and its nominal value. The partition's views are characterized at the slews that the top delivers to its pins. Its shift views carry the scan hops at its boundary: ``scan_in[1:0]`` setup and hold against ``smp_clk`` (``scan_in[0]`` to the falling-edge capture flops, ``scan_in[1]`` to rising-edge flops) and ``scan_out[1:0]`` clock-to-output.
 
-We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off. The figures below come from ``make handoff`` on run 26's layout. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
+We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off. The figures below come from ``make handoff`` on run 29's layout. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -556,40 +556,40 @@ We check the views by timing the top in each mode against the partition's views 
      - Difference
    * - func
      - slow
-     - 2.784
-     - 2.783
+     - 2.782
+     - 2.781
      - +0.001
-     - 0.458
-     - 0.442
+     - 0.453
+     - 0.436
      - +0.016
    * - func
      - fast
      - 1.953
      - 1.945
      - +0.008
-     - 0.125
-     - 0.114
+     - 0.123
+     - 0.112
      - +0.011
    * - shift
      - slow
-     - 5.628
-     - 5.607
-     - +0.021
-     - 0.459
-     - 0.442
-     - +0.017
+     - 5.736
+     - 5.713
+     - +0.023
+     - 0.453
+     - 0.436
+     - +0.016
    * - shift
      - fast
-     - 7.578
-     - 7.573
-     - +0.005
-     - 0.125
-     - 0.114
+     - 7.601
+     - 7.596
+     - +0.006
+     - 0.123
+     - 0.112
      - +0.011
 
 Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. Hold through the pins is the same in both modes because the limiting paths lie behind the clock muxes, where both modes share one tree. On run 14's layout the largest difference was 0.023 ns of hold at slow.
 
-The hold report of run 26 was taken flat across both levels with extracted parasitics:
+The hold report of run 29 was taken flat across both levels with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -599,30 +599,29 @@ The hold report of run 26 was taken flat across both levels with extracted paras
      - Typical (ns)
      - Fast (ns)
    * - func
-     - +0.196
-     - +0.134
-     - +0.072
+     - +0.214
+     - +0.149
+     - +0.081
    * - shift
-     - +0.043
-     - +0.069
-     - +0.060
+     - +0.214
+     - +0.141
+     - +0.027
 
-Hold cells take 1.62% of the top's standard-cell area (320 cells) and 0.32% of the partition's (54 cells), against a limit of 8% each.
+Hold cells take 1.86% of the top's standard-cell area (367 cells) and 0.32% of the partition's (54 cells), against a limit of 8% each.
 
 Known weaknesses
 ----------------
 
-Run 26 was built from commit c9d302b. Against run 22 it splits the leg's smp_clk tap at the lower packet buffer macro, places every gated tree's root beside its gate, repeats far leaves again, holds the scan-only delays from the tree stage's repair and upsizes a buffer that no antenna diode protects. Both levels passed every sign-off check, and the top's antenna check failed only because the pending list still named run 23's antenna net.
+Run 29 was built from commit eaa7128. Against run 22 it splits the leg's smp_clk tap at the lower packet buffer macro, places every gated tree's root beside its gate, repeats far leaves again, holds the scan-only delays from every repair, moves the delay lines beside their muxes in the ECO and upsizes buffers that no antenna diode protects. Both levels passed every sign-off check and every project check; no limit is missed.
 
-One limit of the project's clock check is missed. In shift at slow, the scan input ``A1`` of ``u_rd_clk_mux.u_mux`` sees a 0.800 ns edge against the 0.5 ns clock-path limit (0.469 ns at typical, 0.271 ns at fast). The last ``rd_clk`` scan-only delay cell, a weak driver, stands 650 um from the mux. Moving the lines beside their muxes cleared the edge in a trial (run 28) but put the rd_clk registers 0.869 ns before the scan_clk mean, so the line's sizing has to change with the move. The edge affects shift only and lies ahead of the whole rd_clk tree, so it moves every rd_clk register together.
+Within the limits, run 29's weak points are these:
 
-Within the limits, run 26's weak points are these:
-
-- Flat setup is +0.121 ns in func at slow, and flat hold +0.043 ns in shift at fast, the thinnest of the six mode and corner pairs.
+- Flat hold is +0.027 ns in shift at fast, the thinnest of the six mode and corner pairs, and flat setup +0.121 ns in func at slow. The top's own hold at sign-off is +0.040 ns.
+- The shift window's early side is 0.49 ns of the 0.8 ns at slow, set by the ``rd_clk`` registers and so by the sizing of the ``rd_clk`` scan-only delay line.
 - The widest channel between partitions is 39.84 um against 40 um.
 - The top's ECO still gives strong drivers to 12 slow nets in its first pass, most of them the partitions' output pins, whose port buffers are ``sg13g2_buf_1`` cells.
-- Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck found no marker on the top's GDS of runs 12, 14 and 22, run by hand. It is not part of ``make signoff``.
-- The block has 102,666 placed cells other than fill and macros in run 26 (top 19,266, each partition 20,850, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
-- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 26's layout, the record run. The run without ``--record`` (run 27) passed sign-off with the same figures, and its own hand-off was not written.
+- Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate: the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck; the gate is left as it is.
+- The block has 102,710 placed cells other than fill and macros in run 29 (top 19,310, each partition 20,850, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
+- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 29's layout, the record run.
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.

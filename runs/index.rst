@@ -306,3 +306,23 @@ One row for each run that decided something. Setup is the worst slack at the slo
      -
      -
      - edge at the rd_clk mux cleared (0.072 ns), shift window missed (0.869 ns early); taken back
+   * - 29
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of eaa7128 (delay lines beside their muxes, first rd_clk stage resized)
+     - +0.139 ns (partition), +0.711 ns (top)
+     - 0
+     - +0.100 ns (partition), +0.040 ns (top)
+     - 0
+     - 0
+     - 279,566 um2 (partition), 321,635 um2 (top)
+     - SIGNOFF PASS at both levels and every project check passing (worst clock-path edge 0.347 ns, shift window 0.488 ns early); the closing run
+   * - 30
+     - weever_ddc
+     - run 26's build from the ECO on, commit eaa7128
+     - as run 29
+     - 0
+     - as run 29
+     - 0
+     - 0
+     - as run 29
+     - SIGNOFF PASS at both levels and every project check passing an hour before run 29; final netlist, DEF and parasitics identical to run 29's
