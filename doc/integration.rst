@@ -622,6 +622,6 @@ Within the limits, run 29's weak points are these:
 - The top's ECO still gives strong drivers to 12 slow nets in its first pass, most of them the partitions' output pins, whose port buffers are ``sg13g2_buf_1`` cells.
 - Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate: the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck; the gate is left as it is.
 - The block has 102,710 placed cells other than fill and macros in run 29 (top 19,310, each partition 20,850, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
-- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 29's layout, the record run.
+- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 29's layout, the record run, and again on run 31's, the release run, whose final netlists, DEF and parasitics are identical to run 29's; both gave the same table.
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.

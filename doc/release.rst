@@ -1,12 +1,12 @@
 Weever-DDC release 1.0
 ======================
 
-Release 1.0 is to be the block ``weever_ddc`` with its channel partition ``ddc_channel``, in IHP SG13G2 at 100 MHz, built and signed off from one commit by ``make signoff`` from a clean checkout, checked with ``signoff run --release`` on both levels, and handed off with ``make handoff``. It has not been made, because one limit of the project's clock check is still missed: in shift at slow, the rd_clk clock mux's scan input sees a 0.800 ns edge against the 0.5 ns clock-path limit, and ``make signoff`` fails on it. Every other step of the release ran on the scripts of commit c9d302b and passed, as listed below, so that layout is the candidate for release 1.0. The RTL is frozen at commit 4a270f9.
+Release 1.0 is the block ``weever_ddc`` with its channel partition ``ddc_channel``, in IHP SG13G2 at 100 MHz. Its layout is built by the flow scripts of commit eaa7128, which no later commit changes: run 29 built and signed it off from a clean checkout with ``--record``, run 31 did so again without ``--record`` so that the record check compared its figures with run 29's, ``signoff run --release`` passed on both levels of run 31's layout, and ``make handoff`` wrote the hand-off from it. The RTL is frozen at commit 4a270f9. The commit that carries this text is release 1.0: it differs from eaa7128 only in documents, run records and ``runs/signoff.csv``.
 
 What the hand-off holds
 -----------------------
 
-``make handoff`` will write the hand-off into ``build/handoff/`` from the final databases, and ``build/handoff/MANIFEST.txt`` lists every file with its size. The views are generated and never committed. Each view and its use are described in the section Hand-off views of Weever-DDC integration notes.
+``make handoff`` writes the hand-off into ``build/handoff/`` from the final databases, and ``build/handoff/MANIFEST.txt`` lists every file with its size. The views are generated and never committed. Each view and its use are described in the section Hand-off views of Weever-DDC integration notes.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,7 @@ What the hand-off holds
 Figures
 -------
 
-The figures are from run 26, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit c9d302b. Run 27, the same scripts without ``--record``, gave SIGNOFF PASS at both levels with every recorded figure equal to run 26's.
+The figures are from run 29, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit eaa7128, and ``runs/signoff.csv`` holds them. Run 31, the same scripts without ``--record``, built identical final netlists, DEF and parasitics at both levels and passed the record check.
 
 .. list-table::
    :header-rows: 1
@@ -45,45 +45,46 @@ The figures are from run 26, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8
      - ``ddc_channel``
      - ``weever_ddc``
    * - Sign-off
-     - SIGNOFF PASS, 29 checks (run 26), 30 with the record check (run 27); ``--release`` SIGNOFF PASS, 30 checks (run 26's layout)
-     - SIGNOFF PASS, 31 checks with the record check (run 27); ``--release`` SIGNOFF PASS, 31 checks (run 26's layout)
+     - SIGNOFF PASS, 29 checks (run 29), 30 with the record check (run 31); ``--release``: SIGNOFF PASS, 30 checks (run 31's layout)
+     - SIGNOFF PASS, 30 checks (run 29), 31 with the record check (run 31); ``--release``: SIGNOFF PASS, 31 checks (run 31's layout)
    * - Setup, worst of every mode and corner
      - +0.139 ns
-     - +0.779 ns
+     - +0.711 ns
    * - Hold, worst of every mode and corner
      - +0.100 ns
-     - +0.068 ns
+     - +0.040 ns
    * - Power (workload activity)
      - 13.70 mW
-     - 77.39 mW
+     - 77.40 mW
    * - Static IR drop
      - 0.044%
-     - 0.135%
+     - 0.138%
    * - Die area
      - 820,018 um2
      - 6,732,178 um2
    * - Placed cells other than fill and macros
      - 20,850
-     - 19,266
+     - 19,310
 
-The project's checks across both levels ran in runs 26 and 27 with the same results. All passed but the clock check, which misses the one edge above. ``make handoff`` ran on run 26's layout in 11 minutes and wrote 132 files (195 MB), and its view check found every partition view within 0.021 ns of flat timing against a tolerance of 0.025 ns.
+Every project check passed in runs 29 and 31 (``runs/signoff/project_checks_run29.txt``): clock insertion, skew, the shift window and clock-path edges (worst 0.347 ns against 0.5 ns), flat timing across both levels (setup +0.121 ns, hold +0.027 ns), scan shift through all chains, channels, TopMetal2 spacing, the four-state reset simulation, hold-cell area (1.86% at the top), the hold report, worst paths and placed cells by kind. ``make handoff`` ran on run 31's layout in 8 minutes and wrote 132 files (195 MB), and its view check found every partition view within 0.023 ns of flat timing against a tolerance of 0.025 ns; on run 29's layout it gave the same table.
 
 Known weaknesses
 ----------------
 
-- The clock-path edge at ``u_rd_clk_mux.u_mux/A1``, 0.800 ns in shift at slow against 0.5 ns, from the last rd_clk scan-only delay cell 650 um from its mux. Moving the delay lines beside their muxes removed it in run 28 but put the rd_clk registers 0.869 ns before the scan_clk mean, so the line must be resized with the move.
+- Flat hold is +0.027 ns in shift at fast, on a path from an ``hclk`` register of the AHB slave to a register bank register on the sample tree, and the top's own hold at sign-off +0.040 ns.
+- The shift window's early side is 0.49 ns of its 0.8 ns at slow, set by the ``rd_clk`` registers and the sizing of their scan-only delay line.
 - The top's ECO gives strong drivers to 12 slow nets in its first pass, most of them the partitions' output pins behind ``sg13g2_buf_1`` port buffers. A stronger port buffer made the top's placement longer and overflowed global routing (runs 24 and 25), so it was taken back.
-- Flat hold is +0.043 ns in shift at fast, the thinnest pair.
+- The stricter copy of the kit's antenna deck, run by hand on the top's GDS of runs 29 and 30 and not part of ``make signoff``, marks one gate: the input of the ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a ratio of 200.16 against 200 with no diode. The sign-off command's notes on closing let a ratio up to 220 stand in that deck. The sign-off's own antenna check passes.
 - The top's main detailed routing spends most of its 40 minutes in guide-tile iterations that run on one thread.
 - The widest channel between partitions is 39.84 um against 40 um.
-- The stricter antenna deck was run by hand on the top's GDS of runs 12, 14 and 22 only (no marker), not on run 26, and is not part of ``make signoff``.
-- The placed count, 102,666 cells, is above the requirements' "about 86,000". The plan gives the difference by kind.
+- The placed count, 102,710 cells, is above the requirements' "about 86,000". The plan gives the difference by kind.
+- The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates and so looser than the requirements; they are locked and were not changed.
 
 What was run and what was not
 -----------------------------
 
-- Run 26 (commit c9d302b): both levels to GDS, ``signoff run --record`` on each and the project's checks. The partition passed; the top failed only on a stale pending row, removed in commit 1d3eca6. Then, on its layout with the pending list of that commit, ``signoff run --release`` on both levels and ``make handoff``.
-- Run 27 (commit a4909ca, brought to 1d3eca6 for the record and pending files before its sign-off): ``make signoff`` without ``--record``. SIGNOFF PASS at both levels with the record check passing, the clock check failing as in run 26, so ``make signoff`` exits with an error. Its GDS files are not byte-identical to run 26's; they were not compared further.
-- Run 28: a trial of the delay-line move on a copy of run 26's build, taken back (commit 32721f1).
-- CI (``make ci``) passed on commit dc691b4 in 23 minutes beside two flow runs; the commits after it change only the top's ECO script back to run 26's and documents.
-- Not run: the hand-off of run 27's layout, and the stricter antenna deck on run 26.
+- Run 29 (commit eaa7128): both levels to GDS from a clean checkout, ``signoff run --record`` on each and the project's checks, ``make signoff`` exit 0 in 2 hours 3 minutes at eight threads; then ``make handoff`` and ``make picture`` on its layout, and the stricter antenna deck on its top GDS.
+- Run 30: the same commit on a copy of run 26's build from the ECO on, for an early answer; identical final netlist, DEF and parasitics.
+- Run 31 (commit eaa7128, brought to ad7b1aa for ``runs/signoff.csv`` before the top's sign-off): ``make signoff`` without ``--record``, exit 0 in 2 hours 2 minutes, SIGNOFF PASS at both levels with the record check passing; then ``signoff run --release`` on both levels (SIGNOFF PASS, 30 and 31 checks) and ``make handoff`` (PASS) on its layout.
+- CI (``make ci``) passed from a clean clone of commit 127e974 with an empty HOME in 19 minutes beside run 31; the later commits change only documents and run records.
+- Not run: the stricter antenna deck on run 31's GDS (its DEF is identical to run 29's), and a comparison of the GDS files of runs 29 and 31 beyond their DEF.

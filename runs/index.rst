@@ -326,3 +326,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - as run 29
      - SIGNOFF PASS at both levels and every project check passing an hour before run 29; final netlist, DEF and parasitics identical to run 29's
+   * - 31
+     - both
+     - ``make signoff`` without ``--record`` from a clean checkout of eaa7128, then ``signoff run --release`` and ``make handoff``
+     - as run 29
+     - 0
+     - as run 29
+     - 0
+     - 0
+     - as run 29
+     - SIGNOFF PASS at both levels with the record check, every project check passing, ``--release`` PASS at both levels, hand-off PASS; release 1.0

@@ -2,63 +2,61 @@
 
 Weever-DDC is the digital front end of one station of a cosmic-ray radio array, in IHP SG13G2 at 100 MHz. Four hardened channel partitions (`ddc_channel`) each mix their 200 MS/s ADC stream by a quarter of the sample rate, decimate it by 4 through a 20-tap polyphase low-pass to 50 MS/s complex, run an envelope trigger and keep a 2,048-sample pre-trigger ring in two SRAMs. The top (`weever_ddc`) forms the station trigger, stamps it against the GPS pulse per second, Huffman-codes the frozen rings and packs the codes into a packet buffer that the readout controller drains over a valid/ready stream. Registers sit behind a 32-bit AHB-Lite slave.
 
-![Routed top, run 22: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
+![Routed top, run 29: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: both levels pass sign-off; one limit of the project's clock check is open.** Run 26 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit c9d302b) gives SIGNOFF PASS for `ddc_channel` and passes every check of `weever_ddc` but its antenna check, which failed only because `signoff/pending` still named run 23's antenna net (no net breaks a rule). With that row removed, `signoff run --release` gives SIGNOFF PASS on run 26's layout at both levels (31 checks at the top, 30 in the partition). Run 27, the same scripts without `--record`, gives SIGNOFF PASS at both levels with every recorded figure equal to run 26's. The project's clock check misses one limit: in shift at slow the rd_clk clock mux's scan input sees a 0.800 ns edge against the 0.5 ns clock-path limit, because the last scan-only delay cell drives a 650 um run to the mux. It is the one row of `signoff/pending`. A fix that moves the delay lines beside their muxes (run 28) cleared the edge but broke the shift window, and the line's sizing must change with it. Release 1.0 has not been made, because `make signoff` still fails on that limit; every other release step ran on run 26's layout and passed (Weever-DDC release 1.0). The RTL is frozen at commit 4a270f9.
+**State: release 1.0.** Both levels pass sign-off and every project check from a clean checkout: run 29 (`make signoff SIGNOFF_FLAGS=--record` from commit eaa7128) and run 31 (the same without `--record`, its figures equal to run 29's) give SIGNOFF PASS for `ddc_channel` and `weever_ddc`, `signoff run --release` passes on both levels of run 31's layout, and `make handoff` wrote the hand-off from it. `signoff/pending` is empty. This commit is release 1.0: its flow scripts are those of eaa7128, and the release notes (Weever-DDC release 1.0) give the figures, the hand-off and the known weaknesses. The RTL is frozen at commit 4a270f9.
 
 ## Targets and results
 
-Each figure names its run. Run 26 (commit c9d302b) gives every figure below unless another run is named; its partition is identical to that of runs 19 to 23. "Partition" and "top" name the level's sign-off, a script the project's own check. The sign-off figures are in `runs/signoff.csv` (run 26) and the records in `runs/`.
+Each figure names its run. Run 29 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit eaa7128) gives every figure below unless another run is named; its partition is identical to that of runs 19 to 28. "Partition" and "top" name the level's sign-off, a script the project's own check. The sign-off figures are in `runs/signoff.csv` (run 29) and the records in `runs/`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles | 8,218 | bench, run `test=workload`, run 26 |
-| Station trigger latency | <= 30 smp_clk cycles | 10 | bench, run `test=workload`, run 26 |
-| Testbench runs | all pass | every run passes (18 bench items at the top, 15 in the partition), also on both levels' netlists (24 gatesim items each) | partition, top, run 26 |
-| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 28 / 19, partition 29 / 20 (survivors in Weever-DDC test plan) | partition, top, run 26 |
-| Line and branch coverage | >= 90% | 100% and 100% at both levels | partition, top, run 26 |
-| Cells | about 86,000 | 102,666 placed cells other than fill and macros: top 19,266, partition 20,850 each (by kind in Weever-DDC plan) | `make report-cells`, run 26 |
+| Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles | 8,218 | bench, run `test=workload`, run 29 |
+| Station trigger latency | <= 30 smp_clk cycles | 10 | bench, run `test=workload`, run 29 |
+| Testbench runs | all pass | every run passes (18 bench items at the top, 15 in the partition), also on both levels' netlists (24 gatesim items each) | partition, top, run 29 |
+| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 28 / 19, partition 29 / 20 (survivors in Weever-DDC test plan) | partition, top, run 29 |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | partition, top, run 29 |
+| Cells | about 86,000 | 102,710 placed cells other than fill and macros: top 19,310, partition 20,850 each (by kind in Weever-DDC plan) | `make report-cells`, run 29 |
 | Partition standard-cell utilization | 52% | 52.0% as synthesized, 53.9% placed | floorplan check, run 03 |
-| Die area (goal) | partition <= 820,100 um2, top <= 6,733,000 um2 | 820,018 um2; 6,732,178 um2 | partition, top, run 26 |
-| Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, run 26 |
-| Setup, every mode and corner | >= 0 | partition +0.139 ns; top +0.779 ns | partition, top, run 26 |
-| Hold, every mode and corner | >= 0 | partition +0.100 ns; top +0.068 ns | partition, top, run 26 |
-| Setup and hold, flat across levels | >= 0 | setup +0.121 ns, hold +0.043 ns | `checks/flat_timing.py`, run 26 |
-| Hold buffers | < 8% of cell area per level | top 1.62%, partition 0.32% | `checks/hold_buffer_area.tcl`, run 26 |
-| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | top sinks 2.31 to 2.80 ns, partition sinks 2.37 to 2.82 ns | `checks/clock_tree.py`, run 26 |
-| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | at most 0.414 ns in a partition; 0.512 ns across the domain | `checks/clock_tree.py`, run 26 |
-| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.10 to 1.24 ns, 0.141 ns | `checks/clock_tree.py`, run 26 |
-| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.39 to 1.68 ns, 0.298 ns | `checks/clock_tree.py`, run 26 |
-| Shift window | every register within 0.8 ns of the scan_clk mean | 0.24 ns late, 0.31 ns early of the mean (slow) | `checks/clock_tree.py`, run 26 |
-| Clock-path slew | <= 0.5 ns at every corner and mode | **missed** in shift at slow: 0.800 ns at `u_rd_clk_mux.u_mux/A1`; func 0.361 ns; partition 77 ps at its register clock pins (typical, run 22) | `checks/clock_tree.py`, partition, run 26 |
-| Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels | partition, top, run 26 |
-| Antenna, DRC, LVS | clean | clean at both levels (the top's antenna check failed only on a stale pending row) | partition, top, run 26 |
-| Scan shift | every chain | 12 chains, 7,713 flops, and the partition's 2 chains of 1,351 flops, no error | `checks/scan_shift.py`, run 26 |
-| Power (workload activity) | | partition 13.70 mW, top 77.39 mW | partition, top, run 26 |
-| Static IR drop | 1.5% per level | partition 0.044%, top 0.135% | partition, top, run 26 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, run 26 |
-| Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh`, run 26 |
+| Die area (goal) | partition <= 820,100 um2, top <= 6,733,000 um2 | 820,018 um2; 6,732,178 um2 | partition, top, run 29 |
+| Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, run 29 |
+| Setup, every mode and corner | >= 0 | partition +0.139 ns; top +0.711 ns | partition, top, run 29 |
+| Hold, every mode and corner | >= 0 | partition +0.100 ns; top +0.040 ns | partition, top, run 29 |
+| Setup and hold, flat across levels | >= 0 | setup +0.121 ns, hold +0.027 ns | `checks/flat_timing.py`, run 29 |
+| Hold buffers | < 8% of cell area per level | top 1.86%, partition 0.32% | `checks/hold_buffer_area.tcl`, run 29 |
+| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | top sinks 2.32 to 2.79 ns, partition sinks 2.37 to 2.82 ns | `checks/clock_tree.py`, run 29 |
+| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | at most 0.414 ns in a partition; 0.503 ns across the domain | `checks/clock_tree.py`, run 29 |
+| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.10 to 1.26 ns, 0.162 ns | `checks/clock_tree.py`, run 29 |
+| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.38 to 1.68 ns, 0.301 ns | `checks/clock_tree.py`, run 29 |
+| Shift window | every register within 0.8 ns of the scan_clk mean | 0.28 ns late, 0.49 ns early of the mean (slow) | `checks/clock_tree.py`, run 29 |
+| Clock-path slew | <= 0.5 ns at every corner and mode | 0.347 ns at slow in both modes (`clkbuf_leaf_60_clktap_leg_clock/A`); partition 77 ps at its register clock pins (typical, run 22) | `checks/clock_tree.py`, partition, run 29 |
+| Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels | partition, top, run 29 |
+| Antenna, DRC, LVS | clean | clean at both levels | partition, top, run 29 |
+| Scan shift | every chain | 12 chains, 7,713 flops, and the partition's 2 chains of 1,351 flops, no error | `checks/scan_shift.py`, run 29 |
+| Power (workload activity) | | partition 13.70 mW, top 77.40 mW | partition, top, run 29 |
+| Static IR drop | 1.5% per level | partition 0.044%, top 0.138% | partition, top, run 29 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, run 29 |
+| Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh`, run 29 |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5 and C1 to C12) and integration notes (`doc/integration.rst`, figures from run 22 except where run 26 is named).
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5 and C1 to C12) and integration notes (`doc/integration.rst`, figures from run 29 where it is named and otherwise from run 22, whose floorplan, pins, power grid and partition are the same).
 - Full RTL of both levels at the sizes of the requirements: 8 single-port and 2 two-port SRAMs, 20 filter taps, frozen at commit 4a270f9.
 - Bit-exact reference model and self-checking testbench, with every reset case of the requirements mapped to a run in the test plan, the `hrdata` mutant killed and the other surviving mutants shown equivalent, and mutants and coverage above their bars at both levels, in CI.
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan, and clock paths held to 0.5 ns (derived in the plan, section Clock-path transition).
-- Both levels from synthesis to GDS and through sign-off in run 26, the partition also in runs 19 to 23, and `signoff run --release` on the partition (runs 19 and 26).
-- The top's insertion (3.035 ns in run 23, now 2.80 ns), the shift window and the ECO's leftover antenna net, fixed in the tree stage and the ECO (rows C10 to C12).
+- The closing run: run 29, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit eaa7128, gives SIGNOFF PASS at both levels, goals included, and every project check passes; `signoff/pending` is empty.
+- Clock edges, the top's insertion, the shift window and the ECO's leftover antenna net, fixed in the tree stage and the ECO (rows C1, C10 to C12); the last edge, at the rd_clk mux's scan input, went when the ECO moved the scan-only delay lines beside their muxes and resized the rd_clk line (run 29).
 - `make report-paths` and `make report-cells`, both in `make signoff`; the hold report counts the ECO's `hold_mend` cells too.
-- CI (`make ci`): passed from a clean clone of commit dc691b4 with an empty HOME in 23 minutes beside two flow runs; the later commits change only the top's ECO script back to run 26's, run records and documents.
+- Release 1.0: run 31 without `--record`, `signoff run --release` on both levels (SIGNOFF PASS, 30 and 31 checks) and `make handoff` (132 files, partition views within 0.023 ns of flat timing), all on run 31's layout.
+- CI (`make ci`): passed from a clean clone of commit 127e974 with an empty HOME in 19 minutes beside a flow run; the later commits change only documents and run records.
 
 Open:
-- The clock-path edge at `u_rd_clk_mux.u_mux/A1` in shift at slow (0.800 ns against 0.5 ns), the one row of `signoff/pending`. The fix is to place each scan-only delay line beside its mux and resize the rd_clk line with it (run 28).
-- The top's slow nets after routing (12 in run 26's first ECO pass) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers. A stronger port buffer changed the top's placement for the worse and was taken back (runs 24 and 25), so the ECO still mends them (row C2).
-- `make handoff` ran on run 26's layout (132 files, views within 0.021 ns of flat timing), not on run 27's.
-- The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing) was run by hand on the top's GDS of runs 12, 14 and 22, with no marker each time; it is not part of `make signoff` and was not run on run 26.
-- The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 102,666 over both levels in run 26, is above the requirements' "about 86,000"; the plan explains the difference by kind.
-- Weaknesses within the limits in run 26: the widest channel between partitions is 39.84 um against 40; flat hold is +0.043 ns in shift at fast.
-- The layout picture is still run 22's.
+- The top's slow nets after routing (12 in run 29's first ECO pass) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers. A stronger port buffer changed the top's placement for the worse and was taken back (runs 24 and 25), so the ECO still mends them (row C2).
+- The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand and not part of `make signoff`, marks one gate on run 29's top: the input of the `sg13g2_buf_1` that drives `rd_data[29]`, at a ratio of 200.16 against 200, which those notes let stand up to 220. Runs 12, 14 and 22 had no marker.
+- The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 102,710 over both levels in run 29, is above the requirements' "about 86,000"; the plan explains the difference by kind.
+- Weaknesses within the limits in run 29: flat hold is +0.027 ns in shift at fast and the top's own hold +0.040 ns; the shift window's early side is 0.49 of 0.8 ns; the widest channel between partitions is 39.84 um against 40.
 
 ## Running
 
@@ -76,7 +74,7 @@ Other targets:
 |---|---|
 | `make place-chan`, `make place-top` | synthesis and the project's stages through global placement |
 | `make gds-top`, `make views-chan` | each level to GDS, the partition with its timing views |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks, the partition's sign-off beside the top's flow (run 26 took 2 hours 19 minutes at eight threads); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks, the partition's sign-off beside the top's flow (run 29 took 2 hours 3 minutes at eight threads); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make report-paths`, `make report-cells` | the worst paths of each level and mode, and each level's placed cells by kind (both part of `make signoff`) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with the top timed against the partition's views |
 | `make picture` | the layout pictures in `doc/images/` |
