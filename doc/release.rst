@@ -1,7 +1,7 @@
 Weever-DDC release 1.0
 ======================
 
-Release 1.0 is the block ``weever_ddc`` with its channel partition ``ddc_channel``, in IHP SG13G2 at 100 MHz. Its layout is built by the flow scripts of commit eaa7128, which no later commit changes: run 29 built and signed it off from a clean checkout with ``--record``, run 31 did so again without ``--record`` so that the record check compared its figures with run 29's, ``signoff run --release`` passed on both levels of run 31's layout, and ``make handoff`` wrote the hand-off from it. The RTL is frozen at commit 4a270f9. The commit that carries this text is release 1.0: it differs from eaa7128 only in documents, run records and ``runs/signoff.csv``.
+Release 1.0 is the block ``weever_ddc`` with its channel partition ``ddc_channel``, in IHP SG13G2 at 100 MHz. Its layout is built by the flow scripts of commit eaa7128, which no later commit changes: run 29 built and signed it off from a clean checkout with ``--record``, run 31 did so again without ``--record`` so that the record check compared its figures with run 29's, ``signoff run --release`` passed on both levels of run 31's layout, and ``make handoff`` wrote the hand-off from it. The RTL is frozen at commit 4a270f9. Release 1.0 is commit eaa7128's design and scripts with run 29's figures in ``runs/signoff.csv``: the commit that first carried this text differs from eaa7128 only in documents, run records and that file. A later commit that changes the RTL, constraints, flow scripts, checks or sign-off configuration is no longer release 1.0 and must say so here.
 
 What the hand-off holds
 -----------------------
@@ -74,7 +74,7 @@ Known weaknesses
 - Flat hold is +0.027 ns in shift at fast, on a path from an ``hclk`` register of the AHB slave to a register bank register on the sample tree, and the top's own hold at sign-off +0.040 ns.
 - The shift window's early side is 0.49 ns of its 0.8 ns at slow, set by the ``rd_clk`` registers and the sizing of their scan-only delay line.
 - The top's ECO gives strong drivers to 12 slow nets in its first pass, most of them the partitions' output pins behind ``sg13g2_buf_1`` port buffers. A stronger port buffer made the top's placement longer and overflowed global routing (runs 24 and 25), so it was taken back.
-- The stricter copy of the kit's antenna deck, run by hand on the top's GDS of runs 29 and 30 and not part of ``make signoff``, marks one gate: the input of the ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a ratio of 200.16 against 200 with no diode. The sign-off command's notes on closing let a ratio up to 220 stand in that deck. The sign-off's own antenna check passes.
+- The stricter copy of the kit's antenna deck, run by hand on the top's GDS of runs 29, 30 and 31 and not part of ``make signoff``, marks one gate: the input of the ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a ratio of 200.16 against 200 with no diode. The sign-off command's notes on closing let a ratio up to 220 stand in that deck. The sign-off's own antenna check passes.
 - The top's main detailed routing spends most of its 40 minutes in guide-tile iterations that run on one thread.
 - The widest channel between partitions is 39.84 um against 40 um.
 - The placed count, 102,710 cells, is above the requirements' "about 86,000". The plan gives the difference by kind.
@@ -87,4 +87,5 @@ What was run and what was not
 - Run 30: the same commit on a copy of run 26's build from the ECO on, for an early answer; identical final netlist, DEF and parasitics.
 - Run 31 (commit eaa7128, brought to ad7b1aa for ``runs/signoff.csv`` before the top's sign-off): ``make signoff`` without ``--record``, exit 0 in 2 hours 2 minutes, SIGNOFF PASS at both levels with the record check passing; then ``signoff run --release`` on both levels (SIGNOFF PASS, 30 and 31 checks) and ``make handoff`` (PASS) on its layout.
 - CI (``make ci``) passed from a clean clone of commit 127e974 with an empty HOME in 19 minutes beside run 31; the later commits change only documents and run records.
-- Not run: the stricter antenna deck on run 31's GDS (its DEF is identical to run 29's), and a comparison of the GDS files of runs 29 and 31 beyond their DEF.
+- After run 31, the stricter antenna deck on its top GDS (12 minutes at eight threads): the same one gate as on runs 29 and 30.
+- Not run: a comparison of the GDS files of runs 29 and 31 beyond their DEF.

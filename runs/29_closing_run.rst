@@ -1,5 +1,5 @@
 Runs 29 to 31: the delay lines beside their muxes, the closing run and the release run
-=====================================================================================
+======================================================================================
 
 Commit eaa7128 changes the top's ECO alone. In its first pass each scan-only delay line moves beside its clock mux, as in run 28, and the first ``rd_clk`` stage becomes an ``sg13g2_dlygate4sd3_1`` again (the tree stage makes it an ``sg13g2_dlygate4sd2_1`` for the line where placement put it). The commit also takes the one pending row, the 0.800 ns edge at ``u_rd_clk_mux.u_mux/A1``, out of ``signoff/pending``.
 
@@ -62,6 +62,37 @@ The partition and the top's routed database before the ECO are identical to run 
      - 102,666 (top 19,266)
      - 102,710 (top 19,310)
 
+Per clock at slow, func unless named, the worst clock-path edge (limit 0.5 ns) against run 14's final layout read with the same check (row C1 of Weever-DDC design review), and run 29's insertion and skew at the registers (flat, both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Worst edge, run 14
+     - Worst edge, run 29
+     - Insertion, run 29
+     - Skew, run 29
+   * - smp_clk
+     - 0.595 ns
+     - 0.347 ns (``clkbuf_leaf_60_clktap_leg_clock/A``)
+     - 2.32 to 2.82 ns
+     - 0.503 ns across the domain, 0.414 ns in a partition
+   * - hclk
+     - 0.175 ns
+     - 0.211 ns (``clkbuf_0_hclk_root/A``)
+     - 1.10 to 1.26 ns
+     - 0.162 ns
+   * - rd_clk
+     - 0.812 ns
+     - 0.334 ns (``clkbuf_leaf_25_rd_clk_root/A``)
+     - 1.38 to 1.68 ns
+     - 0.301 ns
+   * - scan_clk, shift
+     - not read
+     - 0.347 ns (``clkbuf_leaf_60_clktap_leg_clock/A``)
+     - 3.64 to 4.41 ns
+     - within 0.49 ns of the mean
+
 The ``rd_clk`` registers are now the earliest sinks in shift, as in run 28, but 0.49 ns before the mean rather than 0.87 ns. Flat hold is thinner than in run 26: +0.027 ns in shift at fast, from ``u_ahb_slave.bridge_wdata[17]``, clocked through the ``hclk`` line (launch at 1.40 ns), through two cells to ``u_register_bank.g_huff[16].length[1]`` on the sample tree (hold report of the project's checks). The top's own sign-off gives +0.040 ns.
 
 The summaries are in ``runs/signoff/ddc_channel_run29.txt``, ``runs/signoff/weever_ddc_run29.txt``, ``runs/signoff/project_checks_run29.txt`` and ``runs/signoff/worst_paths_run29.txt``, and the figures in ``runs/signoff.csv`` (commit ad7b1aa). ``make picture`` drew the pictures in ``doc/images`` from run 29's final databases.
@@ -93,5 +124,7 @@ On run 31's layout, with its own output folders:
 - ``signoff run signoff/ddc_channel.toml --release``: ``SIGNOFF PASS ddc_channel: 30 passed`` in 19 minutes.
 - ``signoff run signoff/weever_ddc.toml --release``: ``SIGNOFF PASS weever_ddc: 31 passed`` in 17 minutes, beside the partition's.
 - ``make handoff``: ``PASS handoff``, 132 files (195 MB) in 8 minutes, and ``PASS view_timing``: the partition's views within 0.023 ns of flat timing (tolerance 0.025 ns), the same table as ``make handoff`` on run 29's layout.
+
+The stricter antenna deck on run 31's top GDS (12 minutes at eight threads) marks the same one gate as on runs 29 and 30.
 
 The summaries are in ``runs/signoff/weever_ddc_run31.txt``, ``runs/signoff/ddc_channel_release_run31.txt`` and ``runs/signoff/weever_ddc_release_run31.txt``.

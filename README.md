@@ -4,7 +4,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top, run 29: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: release 1.0.** Both levels pass sign-off and every project check from a clean checkout: run 29 (`make signoff SIGNOFF_FLAGS=--record` from commit eaa7128) and run 31 (the same without `--record`, its figures equal to run 29's) give SIGNOFF PASS for `ddc_channel` and `weever_ddc`, `signoff run --release` passes on both levels of run 31's layout, and `make handoff` wrote the hand-off from it. `signoff/pending` is empty. This commit is release 1.0: its flow scripts are those of eaa7128, and the release notes (Weever-DDC release 1.0) give the figures, the hand-off and the known weaknesses. The RTL is frozen at commit 4a270f9.
+**State: release 1.0.** Both levels pass sign-off and every project check from a clean checkout: run 29 (`make signoff SIGNOFF_FLAGS=--record` from commit eaa7128) and run 31 (the same without `--record`, its figures equal to run 29's) give SIGNOFF PASS for `ddc_channel` and `weever_ddc`, `signoff run --release` passes on both levels of run 31's layout, and `make handoff` wrote the hand-off from it. `signoff/pending` is empty. This commit is release 1.0: its RTL, constraints, flow scripts, checks and sign-off configuration are those of eaa7128, `runs/signoff.csv` holds run 29's figures, and the release notes (Weever-DDC release 1.0) give the figures, the hand-off and the known weaknesses. The RTL is frozen at commit 4a270f9.
 
 ## Targets and results
 
