@@ -30,7 +30,7 @@ The partition and the top's routed database before the ECO are identical to run 
      - Run 29
    * - Edge at ``u_rd_clk_mux.u_mux/A1``, shift
      - 0.800 ns
-     - under the worst below
+     - 0.080 ns (OpenSTA on run 29's database and slow parasitics; the line's input 0.247 ns)
    * - Worst clock-path edge, func / shift
      - 0.361 / 0.800 ns
      - 0.347 / 0.347 ns (``clkbuf_leaf_60_clktap_leg_clock/A``)
