@@ -86,6 +86,6 @@ What was run and what was not
 - Run 29 (commit eaa7128): both levels to GDS from a clean checkout, ``signoff run --record`` on each and the project's checks, ``make signoff`` exit 0 in 2 hours 3 minutes at eight threads; then ``make handoff`` and ``make picture`` on its layout, and the stricter antenna deck on its top GDS.
 - Run 30: the same commit on a copy of run 26's build from the ECO on, for an early answer; identical final netlist, DEF and parasitics.
 - Run 31 (commit eaa7128, brought to ad7b1aa for ``runs/signoff.csv`` before the top's sign-off): ``make signoff`` without ``--record``, exit 0 in 2 hours 2 minutes, SIGNOFF PASS at both levels with the record check passing; then ``signoff run --release`` on both levels (SIGNOFF PASS, 30 and 31 checks) and ``make handoff`` (PASS) on its layout.
-- CI (``make ci``) passed from a clean clone of commit 127e974 with an empty HOME in 19 minutes beside run 31; the later commits change only documents and run records.
+- CI (``make ci``) passed from a clean clone of commit 127e974 with an empty HOME in 19 minutes beside run 31, and of commit 3e18ab2 in 19 minutes; the later commits change only documents and run records.
 - After run 31, the stricter antenna deck on its top GDS (12 minutes at eight threads): the same one gate as on runs 29 and 30.
 - Not run: a comparison of the GDS files of runs 29 and 31 beyond their DEF.

@@ -50,7 +50,7 @@ Closed:
 - Clock edges, the top's insertion, the shift window and the ECO's leftover antenna net, fixed in the tree stage and the ECO (rows C1, C10 to C12); the last edge, at the rd_clk mux's scan input, went when the ECO moved the scan-only delay lines beside their muxes and resized the rd_clk line (run 29).
 - `make report-paths` and `make report-cells`, both in `make signoff`; the hold report counts the ECO's `hold_mend` cells too.
 - Release 1.0: run 31 without `--record`, `signoff run --release` on both levels (SIGNOFF PASS, 30 and 31 checks) and `make handoff` (132 files, partition views within 0.023 ns of flat timing), all on run 31's layout.
-- CI (`make ci`): passed from a clean clone of commit 127e974 with an empty HOME in 19 minutes beside a flow run; the later commits change only documents and run records.
+- CI (`make ci`): passed from a clean clone of commit 3e18ab2 with an empty HOME in 19 minutes (and of 127e974 beside run 31); the later commits change only documents and run records.
 
 Open:
 - The top's slow nets after routing (12 in run 29's first ECO pass) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers. A stronger port buffer changed the top's placement for the worse and was taken back (runs 24 and 25), so the ECO still mends them (row C2).
