@@ -67,7 +67,7 @@ $(CHAN)/2_4_pdn.odb: $(CHAN)/2_3_macros.odb flow/ddc_channel/pdn.tcl
 $(CHAN)/3_place.odb: $(CHAN)/2_4_pdn.odb flow/ddc_channel/place.tcl $(COMMON) flow/scripts/checks.tcl flow/sdc/ddc_channel_func.sdc flow/sdc/ddc_channel_shift.sdc
 	$(call stage,ddc_channel,place)
 
-$(CHAN)/abstract/ddc_channel.lef: $(CHAN)/3_place.odb flow/ddc_channel/abstract.tcl $(COMMON)
+$(CHAN)/abstract/ddc_channel.lef: $(CHAN)/3_place.odb flow/ddc_channel/abstract.tcl $(COMMON) flow/scripts/pin_antenna.tcl
 	$(call stage,ddc_channel,abstract,CORNER=fast)
 	$(call stage,ddc_channel,abstract,CORNER=typ)
 	$(call stage,ddc_channel,abstract,CORNER=slow)
@@ -115,7 +115,7 @@ $(CHAN)/6_final.gds: $(CHAN)/6_final.odb flow/scripts/stream.py
 	    2>&1 | tee $(CHAN)/stream.log; test $${PIPESTATUS[0]} -eq 0
 
 # One corner a session, so that no view takes another corner's figures.
-$(CHAN)/views/ddc_channel.lef: $(CHAN)/6_final.odb flow/ddc_channel/views.tcl flow/scripts/view_checks.tcl
+$(CHAN)/views/ddc_channel.lef: $(CHAN)/6_final.odb flow/ddc_channel/views.tcl flow/scripts/view_checks.tcl flow/scripts/pin_antenna.tcl
 	$(call stage,ddc_channel,views,CORNER=fast)
 	$(call stage,ddc_channel,views,CORNER=typ)
 	$(call stage,ddc_channel,views,CORNER=slow)

@@ -22,3 +22,5 @@ set_input_transition 0.0 [all_inputs]
 file mkdir $build/abstract
 write_timing_model -library_name ddc_channel_$corner $build/abstract/ddc_channel_$corner.lib
 write_abstract_lef -bloat_occupied_layers $build/abstract/ddc_channel.lef
+source flow/scripts/pin_antenna.tcl
+pin_antenna_lef $build/abstract/ddc_channel.lef

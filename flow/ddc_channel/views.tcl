@@ -33,4 +33,6 @@ view_derate_checks $views/ddc_channel_$corner.lib
 # Written once, with the slow corner's session.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/ddc_channel.lef
+    source flow/scripts/pin_antenna.tcl
+    pin_antenna_lef $views/ddc_channel.lef
 }
