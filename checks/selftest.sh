@@ -115,6 +115,11 @@ for case in unresolved_objects unresolved_proc; do
         PARTITION_LIB= HANDOFF_SDC="$handoff/$case.sdc" sta -no_init -no_splash -exit "$here/flow/handoff/sdc.tcl"
 done
 
+# HAND-OFF PIN ANTENNA AREAS
+# An abstract whose input adc_data[1] has lost its gate area lines
+expect handoff_pin_antenna "^  pin_antenna_missing\.lef: PIN adc_data\[1\] \(input\) has no ANTENNAGATEAREA" \
+    python3 "$here/flow/handoff/handoff.py" --pin-antenna "$handoff/pin_antenna_missing.lef"
+
 # VIEW TIMING
 # The flat case's block against a view that needs no setup and switches at once
 flat=$cases/flat_timing

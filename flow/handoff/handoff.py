@@ -29,7 +29,8 @@ def parse():
     result = argparse.ArgumentParser(description="Hand-off views of both levels from a finished build.")
     result.add_argument("--build", help="build folder with ddc_channel/ and weever_ddc/ (build/flow)")
     result.add_argument("--hold", help="folder of checks/hold_report.py's output for this build")
-    result.add_argument("--out", required=True, help="hand-off folder")
+    result.add_argument("--out", help="hand-off folder")
+    result.add_argument("--pin-antenna", nargs="+", metavar="LEF", help="only check the antenna areas of these LEFs")
     result.add_argument("--manifest", action="store_true", help="only write the file listing")
     result.add_argument("--jobs", type=int, default=2, help="sessions at once")
     result.add_argument("--threads", type=int, default=2, help="threads of each session")
@@ -132,6 +133,39 @@ def compare_sdc(original, resolved, folder):
     return problems
 
 
+def pin_antenna(path):
+    """Every signal pin of a block LEF states its antenna area, or says that its net has none."""
+    if not path.is_file():
+        raise Failed(f"no {path}")
+    problems = []
+    pins = 0
+    text = path.read_text()
+    sections = re.findall(r"^[ \t]*PIN[ \t]+(\S+)[ \t]*\n(.*?)^[ \t]*END[ \t]+(\S+)[ \t]*$", text, re.M | re.S)
+    headers = len(re.findall(r"^\s*PIN\b", text, re.M))
+    if len(sections) != headers:
+        raise Failed(f"{path}: {len(sections)} PIN sections parsed of {headers}")
+    for name, section, closing in sections:
+        direction = re.search(r"^\s*DIRECTION\s+(\w+)\s*;", section, re.M)
+        use = re.search(r"^\s*USE\s+(\w+)\s*;", section, re.M)
+        if closing != name or not direction or not use:
+            raise Failed(f"{path}: PIN {name} not parsed")
+        if use.group(1) != "SIGNAL":
+            continue
+        pins += 1
+        if re.search(r"^\s*# no gate or diffusion area on the net inside", section, re.M):
+            continue
+        gate = re.search(r"^\s*ANTENNAGATEAREA\s+[0-9.]+(\s+LAYER\s+\S+)?\s*;", section, re.M)
+        diff = re.search(r"^\s*ANTENNADIFFAREA\s+[0-9.]+(\s+LAYER\s+\S+)?\s*;", section, re.M)
+        wanted = {"INPUT": gate, "OUTPUT": diff, "INOUT": gate or diff}.get(direction.group(1))
+        if not wanted:
+            area = "ANTENNADIFFAREA" if direction.group(1) == "OUTPUT" else "ANTENNAGATEAREA"
+            problems.append(f"{path.name}: PIN {name} ({direction.group(1).lower()}) has no {area}")
+    if pins == 0:
+        raise Failed(f"{path}: no signal PIN parsed")
+    print(f"{path.name}: {pins} signal pins, {pins - len(problems)} with their antenna area")
+    return problems
+
+
 def manifest(out):
     rows = []
     for path in sorted(out.rglob("*")):
@@ -145,6 +179,19 @@ def manifest(out):
 
 
 def body(args):
+    if args.pin_antenna:
+        problems = []
+        for lef in args.pin_antenna:
+            problems += pin_antenna(Path(lef))
+        for problem in problems:
+            print(f"  {problem}")
+        if problems:
+            print(f"FAIL handoff: {len(problems)} block pins without their antenna area")
+            return 1
+        print("PASS handoff: every block pin states its antenna area")
+        return 0
+    if not args.out:
+        raise Failed("--out is needed")
     args.out = Path(args.out).resolve()
     if args.manifest:
         manifest(args.out)
@@ -227,6 +274,10 @@ def body(args):
                     problems.append(f"{' '.join(key)}: the resolved SDC read with messages, first: {window[0]}")
     problems += compare_sdc(original, resolved, args.out / "checks")
 
+    # PIN ANTENNA AREAS
+    for level in LEVELS:
+        problems += pin_antenna(args.out / level / f"{level}.lef")
+
     # HOLD REPORTS
     hold = Path(args.hold)
     summary = hold / "hold_summary.txt"
@@ -250,7 +301,7 @@ def body(args):
         print(f"  {problem}")
     print(f"hand-off written in {time.time() - started:.0f} s")
     if problems:
-        print(f"FAIL handoff: {len(problems)} problems with the resolved SDC")
+        print(f"FAIL handoff: {len(problems)} problems with the resolved SDC or the pins' antenna areas")
         return 1
     print(f"PASS handoff: views, resolved SDC and copies of both levels in {args.out}")
     return 0
