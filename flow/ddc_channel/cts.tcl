@@ -8,11 +8,17 @@ source flow/scripts/clock_macros.tcl
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, which sets the leaf
 # clusters. The ring macros join the register tree afterwards.
+# The tree is built from sg13g2_buf_2 leaves and sg13g2_buf_4 levels,
+# without dummy loads. With sg13g2_buf_8 throughout, release 1.0's tree
+# took 2.99 of the partition's 13.70 mW at the workload, and a leaf of
+# eight flops within 60 um needs no more than an sg13g2_buf_2 (estimated
+# on run 31's placement: 1.52 against 3.02 mW, skew 0.36 against 0.31 ns).
 clock_split_inverters 8
 set rings [clock_macros_detach RM_IHPSG13_1P_* {A_CLK}]
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_4 \
+    -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-    -distance_between_buffers 100 -apply_ndr none
+    -distance_between_buffers 150 -apply_ndr none
 clock_macros_attach $rings
 repair_clock_nets
 estimate_parasitics -placement

@@ -204,46 +204,6 @@ global_route -start_incremental
 if {[info exists ::env(ECO_CLOCKS)] && $::env(ECO_CLOCKS)} {
     source flow/scripts/clock_balance.tcl
 
-    # The scan-only delay lines stand where placement put them, and a delay
-    # cell is a weak driver: the last rd_clk stage, 650 um from its clock
-    # mux, gave 0.80 ns at the mux's scan input at slow in run 26. Each line
-    # moves beside its mux, where legalisation spreads it, and the buffer
-    # ahead of the line drives the run. The rd_clk line then loses the delay
-    # of its long wire: moved alone, it put the rd_clk registers 0.869 ns
-    # before the mean of the scan_clk registers at slow in run 28, against
-    # the window of 0.8 ns. Its first stage therefore goes back from the
-    # middle delay cell, which the tree stage chose for the line where it
-    # stood, to the longest: on run 28's routed layout that gives 0.318 ns
-    # more at slow and 0.140 ns at fast at the rd_clk mux, and the scan_clk
-    # registers then span 0.571 ns early and 0.288 ns late of their mean at
-    # slow and 0.269 and 0.135 ns at fast (project clock check, run on that
-    # layout with the one cell changed in its netlist).
-    foreach {line mux} {u_hclk_scan_delay u_hclk_mux.u_mux u_rd_clk_scan_delay u_rd_clk_mux.u_mux} {
-        set mux_inst [$block findInst $mux]
-        if {$mux_inst eq "NULL"} {
-            error "no clock mux $mux"
-        }
-        lassign [$mux_inst getLocation] x y
-        set moved 0
-        foreach inst [$block getInsts] {
-            if {![string match "${line}.*" [$inst getName]]} continue
-            $inst setLocation $x $y
-            dict unset cells [$inst getName]
-            incr moved
-        }
-        if {!$moved} {
-            error "no cells of the scan-only delay line $line"
-        }
-        puts "ECO $moved cells of $line moved beside $mux"
-    }
-    set first [$block findInst {u_rd_clk_scan_delay.g_stage\[0\].u_delay}]
-    if {$first eq "NULL"} {
-        error "no first stage in the rd_clk scan-only delay line"
-    }
-    $first setDoNotTouch 0
-    $first swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
-    $first setDoNotTouch 1
-    puts "ECO [$first getName] now [[$first getMaster] getName]"
     clock_adopt_stragglers 0 sg13g2_buf_4
     set figures [clock_arrivals ${stage}_clocks]
     clock_balance_leaves $figures slow {smp_clk hclk} 0.3 0.15 sg13g2_buf_2
@@ -257,10 +217,7 @@ if {[info exists ::env(ECO_CLOCKS)] && $::env(ECO_CLOCKS)} {
 # and the nets on them are held too, since repair stops on a net that
 # reaches a dont_touch cell (RSZ-3006).
 set scan_clock [get_nets -quiet scan_clk]
-set scan_delays [get_cells -quiet {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
-if {[llength $scan_delays]} {
-    lappend scan_clock {*}[get_nets -of_objects [get_pins -of_objects $scan_delays -filter "direction != internal"]]
-}
+lappend scan_clock {*}[scan_delay_nets]
 if {[llength $scan_clock]} {
     set_dont_touch $scan_clock
 }

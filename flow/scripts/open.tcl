@@ -56,3 +56,22 @@ foreach view $corners {
         }
     }
 }
+
+# SCAN-ONLY DELAY LINES
+# The top's hclk and rd_clk lines of delay cells, which only scan shift
+# uses. Each stage that repairs holds the cells, or the nets on them.
+proc scan_delay_cells {} {
+    set cells [get_cells -quiet {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
+    if {$::level eq "weever_ddc" && [llength $cells] == 0} {
+        error "no cells of the scan-only delay lines"
+    }
+    return $cells
+}
+
+proc scan_delay_nets {{filter "direction != internal"}} {
+    set cells [scan_delay_cells]
+    if {[llength $cells] == 0} {
+        return {}
+    }
+    return [get_nets -of_objects [get_pins -of_objects $cells -filter $filter]]
+}

@@ -121,7 +121,14 @@ foreach inst [$block getInsts] {
 foreach mux {u_hclk_mux.u_mux u_rd_clk_mux.u_mux} {
     lappend tree_nets [[[[$block findInst $mux] findITerm X] getNet] getName]
 }
-clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+# The trees' leaves are sg13g2_buf_4 and their levels below the root
+# sg13g2_buf_8, without dummy loads. Release 1.0's trees, sg13g2_buf_16
+# from root to leaf, took 10.06 of the top's own 22.62 mW at the workload
+# (5.5 against 9.7 mW estimated on run 31's placement, with the same
+# insertion and skew). The upper levels keep the root's sg13g2_buf_16,
+# because smaller ones put the latest register 0.25 ns later.
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+    -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -dont_use_dummy_load \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -distance_between_buffers 250 -apply_ndr none
 clock_macros_attach $buffers
@@ -261,27 +268,35 @@ for {set round 0} {$round < 10} {incr round} {
 clock_arrivals 4_cts_tree
 
 # SCAN CLOCK DELAYS
-# In shift, with every stage at the longest delay cell and the leg's trunk
-# at 300 um, the hclk registers came out 0.88 ns after the mean of all
-# registers at slow and 0.36 ns at fast, against a window of 0.8 ns, and
-# the rd_clk registers 0.6 and 0.24 ns after it. The shorter leg trunk
-# moves the smp_clk registers about 0.3 ns earlier again. Two of the six
-# hclk stages are therefore trimmed to the shortest delay cell (0.38 ns
-# less each at slow, 0.17 ns at fast) and a third to the middle one (0.3
-# and 0.13 ns less), and one of the three rd_clk stages to the middle one.
-# A second rd_clk stage trimmed put the rd_clk registers 0.805 ns before
-# the mean in run 09.
+# Each line moves beside its clock mux, where legalisation spreads it,
+# because a delay cell is a weak driver: the last rd_clk stage, 650 um
+# from its mux, gave 0.80 ns at the mux's scan input at slow in run 26.
+# In shift, with every stage at the longest delay cell, the hclk
+# registers came out 0.88 ns after the mean of all registers at slow and
+# 0.36 ns at fast, against a window of 0.8 ns. Two of the six hclk stages
+# are therefore trimmed to the shortest delay cell (0.38 ns less each at
+# slow, 0.17 ns at fast) and a third to the middle one (0.3 and 0.13 ns
+# less). The rd_clk line keeps the longest cell in all three stages,
+# because beside its mux it loses the delay of its long wire: with its
+# first stage at the middle cell, the rd_clk registers reached scan_clk
+# 0.869 ns before the mean of the scan_clk registers at slow in run 28.
+set muxes {u_hclk_scan_delay u_hclk_mux.u_mux u_rd_clk_scan_delay u_rd_clk_mux.u_mux}
+foreach cell [scan_delay_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set mux [$block findInst [dict get $muxes [lindex [split [$inst getName] .] 0]]]
+    $inst setLocation {*}[$mux getLocation]
+}
 foreach {stage master} {
         u_hclk_scan_delay.g_stage[0].u_delay sg13g2_dlygate4sd1_1
         u_hclk_scan_delay.g_stage[1].u_delay sg13g2_dlygate4sd1_1
-        u_hclk_scan_delay.g_stage[2].u_delay sg13g2_dlygate4sd2_1
-        u_rd_clk_scan_delay.g_stage[0].u_delay sg13g2_dlygate4sd2_1} {
+        u_hclk_scan_delay.g_stage[2].u_delay sg13g2_dlygate4sd2_1} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $stage]]
     if {$inst eq "NULL"} {
         error "no scan clock delay stage $stage"
     }
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
+puts "CLOCK [llength [scan_delay_cells]] scan-only delay cells beside their clock muxes"
 
 # Each line's first stage can stand across a packet buffer macro from the
 # buffer that placement's repair put on the scan clock for it (an
@@ -304,8 +319,8 @@ estimate_parasitics -placement
 # made rd_clk's third stage an sg13g2_buf_2 in run 23, and the rd_clk
 # registers then reached scan_clk 0.84 ns before the mean). Repair stops
 # on a net that reaches a dont_touch cell (RSZ-3006), hence the nets.
-set scan_delays [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
-set scan_nets [get_nets -of_objects [get_pins -of_objects $scan_delays -filter "direction != internal"]]
+set scan_delays [scan_delay_cells]
+set scan_nets [scan_delay_nets]
 set_dont_touch $scan_delays
 set_dont_touch $scan_nets
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp

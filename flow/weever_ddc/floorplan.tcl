@@ -13,7 +13,7 @@ read_sdc flow/sdc/weever_ddc_func.sdc
 # The scan-only clock delay is a line of delay cells, which are buffers by
 # function, so they are kept out of the removal. The mark goes again after
 # it, because global_connect passes over a cell so marked.
-set scan_delay [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
+set scan_delay [scan_delay_cells]
 set_dont_touch $scan_delay
 remove_buffers
 unset_dont_touch $scan_delay

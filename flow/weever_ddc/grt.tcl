@@ -76,8 +76,7 @@ check_placement
 # stop repair on the nets that reach them (RSZ-3006 in run 18).
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_mode]
-set scan_nets [concat [get_nets scan_clk] [get_nets -of_objects [get_pins -of_objects \
-    [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}] -filter "direction != internal"]]]
+set scan_nets [concat [get_nets scan_clk] [scan_delay_nets]]
 set_dont_touch $scan_nets
 repair_design -slew_margin 20 -cap_margin 30
 unset_dont_touch $scan_nets

@@ -27,8 +27,7 @@ $root setPlacementStatus FIRM
 # stay free: a held cell stops repair on its input net (RSZ-3006), and
 # scan_clk must still get its port buffer, from which the scan clock's
 # trunk starts.
-set scan_delays [get_cells {u_hclk_scan_delay.* u_rd_clk_scan_delay.*}]
-set scan_delay_nets [get_nets -of_objects [get_pins -of_objects $scan_delays -filter "direction == output"]]
+set scan_delay_nets [scan_delay_nets "direction == output"]
 set_dont_touch $scan_delay_nets
 global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
