@@ -63,5 +63,7 @@ if {$level eq "weever_ddc" && $corner eq "slow"} {
     puts -nonewline $target $text
     close $target
     puts "RESULT abstract $file [expr {[llength $outline] / 2}] corners on $count layers"
+    source [file join [file dirname [info script]] .. scripts pin_antenna.tcl]
+    pin_antenna_lef $file
 }
 puts "RESULT done"
