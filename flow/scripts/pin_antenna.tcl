@@ -99,7 +99,8 @@ proc pin_antenna_lef {lef} {
                 if {[dict exists $gate $key]} {
                     set gate_area [expr {$gate_area + [dict get $gate $key]}]
                 }
-                if {[dict exists $diff $key]} {
+                set driver [expr {[$iterm getIoType] ne "INPUT" || [$master getType] eq "CORE_ANTENNACELL"}]
+                if {$driver && [dict exists $diff $key]} {
                     set diff_area [expr {$diff_area + [dict get $diff $key]}]
                 }
             }
