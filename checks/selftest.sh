@@ -120,6 +120,11 @@ done
 expect handoff_pin_antenna "^  pin_antenna_missing\.lef: PIN adc_data\[1\] \(input\) has no ANTENNAGATEAREA" \
     python3 "$here/flow/handoff/handoff.py" --pin-antenna "$handoff/pin_antenna_missing.lef"
 
+# POWER BREAKDOWN
+# A power table whose last row has lost two of its columns
+expect power_breakdown "^FAIL power_breakdown: .*instances\.tsv:4: unparsed line" \
+    python3 "$here/checks/power_breakdown.py" --level "power_case=$cases/power_breakdown"
+
 # VIEW TIMING
 # The flat case's block against a view that needs no setup and switches at once
 flat=$cases/flat_timing

@@ -1,4 +1,4 @@
-.PHONY: report-paths report-cells
+.PHONY: report-paths report-cells report-power
 
 # Each level is timed alone, as sign-off times it: the partition on its own
 # routed database and SPEF, the top with the partitions as their Liberty views.
@@ -17,3 +17,10 @@ report-paths:
 report-cells:
 	CELLS_LEVELS="weever_ddc=$(TOP)/6_final.odb ddc_channel=$(CHAN)/6_final.odb" CELLS_PARTITION=ddc_channel \
 	    CELLS_OUT=$(CHECKS_OUT)/cell_kinds $(OPENROAD) -exit -no_init -no_splash checks/cell_kinds.tcl
+
+# Power at the workload by kind, unit and register group, from the power
+# tables and activity of each level's last sign-off run.
+report-power:
+	python3 checks/power_breakdown.py --level ddc_channel=build/signoff/ddc_channel \
+	    --level weever_ddc=build/signoff/weever_ddc | tee $(CHECKS_OUT)/power_breakdown.txt; \
+	    test $${PIPESTATUS[0]} -eq 0

@@ -77,3 +77,20 @@ scheme = "other"
 from = ["smp_rst_n"]
 modes = ["shift"]
 reason = "in shift the top's scan_mode bypass puts the raw reset pin on this port, and the tester holds it inactive while it shifts"
+
+# GOALS OF RELEASE 1.1
+# Power at the workload 10% below release 1.0's 13.70 mW. Throughput and trigger
+# latency stay at release 1.0's figures, because the function is unchanged.
+[[goal]]
+figure = "power_mw"
+max = 12.3
+
+[[goal]]
+figure = "bench_event_cycles"
+min = 8218
+max = 8218
+
+[[goal]]
+figure = "bench_trigger_latency"
+min = 10
+max = 10

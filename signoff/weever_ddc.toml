@@ -128,3 +128,20 @@ output_ns = [0.0, 10.0]
 module = "ahb_slave"
 text = ["default: begin"]
 reason = "the response state only takes its five named codes, and no input leads to the other three"
+
+# GOALS OF RELEASE 1.1
+# Power at the workload 10% below release 1.0's 77.40 mW. Throughput and trigger
+# latency stay at release 1.0's figures, because the function is unchanged.
+[[goal]]
+figure = "power_mw"
+max = 69.6
+
+[[goal]]
+figure = "bench_event_cycles"
+min = 8218
+max = 8218
+
+[[goal]]
+figure = "bench_trigger_latency"
+min = 10
+max = 10

@@ -1,0 +1,119 @@
+Release 1.0's power at the workload, and the fixes for release 1.1
+==================================================================
+
+Release 1.0 spends 13.70 mW in each partition and 77.40 mW in the whole block, of which 22.62 mW is the top's own. The figures are sign-off's power on run 31's layout (commit eaa7128 design and scripts, identical to run 29's), at the workload run of the testbench, mode func, corner typ_1p20V_25C. The breakdown below is ``make report-power`` (``checks/power_breakdown.py``) on run 31's sign-off folders. It sorts sign-off's own per-instance table by cell kind and by unit, and lists each register group with the toggle rate of its outputs in the workload's activity. Combinational cells lost their hierarchy in synthesis, so the units count registers, clock gates and SRAMs.
+
+Where the power goes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``ddc_channel`` cells
+     - mW
+     - ``weever_ddc`` own cells
+     - mW
+   * - Flops
+     - 1,351
+     - 5.734
+     - 2,309
+     - 7.840
+   * - Clock tree buffers
+     - 337
+     - 3.080
+     - 703
+     - 10.059
+   * - Clock trunks and taps
+     - 0
+     - 0
+     - 60
+     - 0.972
+   * - Clock tree dummy loads
+     - 66
+     - 0.114
+     - 203
+     - 0.529
+   * - Combinational
+     - 17,219
+     - 3.039
+     - 10,669
+     - 0.868
+   * - Repeaters
+     - 1,530
+     - 0.894
+     - 3,737
+     - 1.491
+   * - SRAM
+     - 2
+     - 0.775
+     - 2
+     - 0.739
+   * - Clock gates, hold buffers, scan-only delays
+     - 75
+     - 0.060
+     - 397
+     - 0.120
+   * - Total
+     -
+     - 13.696
+     -
+     - 22.618
+
+Clock tree and flops are 65% of the partition's power and 86% of the top's own. The largest units are the partition's ``u_decimator`` (4.57 mW in 785 flops) and the top's ``u_event_coder`` (3.34 mW) and ``u_packet_buffer`` (3.15 mW).
+
+Why each large consumer spends it:
+
+- Clock tree buffers. Every level and leaf of the partition's tree is an ``sg13g2_buf_8`` (237 cells, 2.95 mW), and of the top's trees and trunks an ``sg13g2_buf_16`` (595 cells, 10.6 mW), because the tree builder took the largest buffer of its list for the root and the levels and characterised its leaves with it. A leaf drives at most eight flops within 60 um, about 25 fF, which an ``sg13g2_buf_2`` drives with an edge of about 0.1 ns.
+- Flops. An ``sg13g2_sdfrbpq_1`` costs about 4.3 uW at 100 MHz from its clock pin alone: ``u_registers.cfg_rdata`` spends 0.070 mW in 16 flops whose outputs never toggle. The decimator's product, operand, history and partial-sum registers (728 flops, 4.28 mW) take new data in every cycle, 0.22 to 0.35 output toggles per flop and cycle, because the shared multipliers take the I and Q phases in alternate cycles and every pipeline stage advances each cycle. A clock enable there saves nothing.
+- Registers clocked while they hold. In the partition: the access address and data (21 flops, 0.002 toggles per cycle), ``cfg_rdata`` (16, 0.000), ``ring_rd_data`` (32, 0.060, a read returns in about 13% of cycles), the halves of the decimator's output word (32, each half loads every other cycle), and the envelope's ``larger``/``smaller`` and the trigger's ``previous_envelope`` (47, used every other cycle). At the top, the packet reader's FIFO (260 flops, 0.020), the event headers, counters, time stamp seconds, trigger stretch and bridge read data and the writer's queue entries (about 310 flops at 0.000) hold almost always.
+- Repeaters. In the partition they serve the kit's fanout limit of 8 on the decimator's operand and sample nets, and at the top the long buses across the L. Their data toggle little, and no change of their count is in sight.
+- SRAM. Each macro is enabled only in a cycle with an access already (the ring's ``A_MEN`` high 20% and 16% of the time, the packet buffer's ports 17% and 21%), and the macros' clock power is conditional on the enable in their Liberty.
+- Dummy loads. The tree builder adds them to balance its branches: 66 cells in the partition, 203 at the top (0.53 mW, most of it in 25 ``sg13g2_buf_16`` and 19 ``sg13g2_buf_8``).
+
+Candidate fixes and their estimates
+-----------------------------------
+
+Each estimate was made before the fix was built. "Swap" is sign-off's own power script rerun on run 31's final database with the cells swapped and the same parasitics and activity. "Tree" is the tree stage rerun on run 31's placement with the new settings and its power estimated on placement wires with the same activity (run 31's tree estimated the same way: 13.87 mW in the partition, 21.86 mW at the top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Level
+     - Estimate
+     - Taken
+   * - Leaves ``sg13g2_buf_2``, levels ``sg13g2_buf_4`` (swap)
+     - partition
+     - 12.38 mW, -1.32 mW
+     - as the tree below
+   * - Tree from ``sg13g2_buf_2`` and ``sg13g2_buf_4``, 150 um between buffers, no dummy loads (tree)
+     - partition
+     - 12.14 mW, -1.73 mW; skew 0.36 ns (run 31: 0.31 ns), insertion 1.62 to 1.98 ns (1.43 to 1.74 ns)
+     - yes
+   * - Leaves ``sg13g2_buf_4``, levels ``sg13g2_buf_8`` (swap)
+     - top
+     - 18.18 mW, -4.44 mW
+     - as the tree below
+   * - Leaves ``sg13g2_buf_4``, levels ``sg13g2_buf_8`` under an ``sg13g2_buf_16`` root, no dummy loads (tree)
+     - top
+     - 17.03 mW, -4.83 mW; ``smp_clk`` top sinks 2.60 to 3.06 ns (run 31: 2.66 to 3.11 ns), skew 0.454 ns (0.451 ns)
+     - yes
+   * - Leaves ``sg13g2_buf_2``, levels ``sg13g2_buf_4`` under an ``sg13g2_buf_8`` root (tree)
+     - top
+     - 16.60 mW, -5.26 mW, but ``smp_clk`` top sinks up to 3.31 ns
+     - no, the 3.0 ns insertion limit
+   * - Clock enables on the partition's registers that hold
+     - partition
+     - about -0.4 mW (90 flop-equivalents of clock pin power, less 7 clock gates)
+     - see below
+   * - Clock enables on the top's registers that hold
+     - top
+     - about -2.4 mW (570 flops)
+     - no: the top's target is met without it, see below
+   * - SRAM enables on access only
+     - both
+     - 0
+     - already so
+
+Both levels' targets follow from the trees alone on these estimates: 12.0 mW in the partition (run 31's 13.70 mW scaled by the estimated 12.14 over 13.87) and about 17.6 + 4 x 12.0 = 65.6 mW for the whole block, against 12.3 and 69.6 mW.
