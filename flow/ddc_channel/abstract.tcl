@@ -7,9 +7,12 @@ estimate_parasitics -placement
 # TRIAL TREE
 # The model counts the clock pin's tree into every arc, and the placed
 # partition's clock is still one net of every flop. A trial tree, kept out of
-# the saved database, gives the arcs a latency near the real one.
-clock_tree_synthesis -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100
+# the saved database, gives the arcs a latency near the real one. It takes
+# the buffers of the tree stage.
+clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_4 \
+    -sink_clustering_buffer sg13g2_buf_2 -dont_use_dummy_load \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 150
 set ::clock_tree_built 1
 read_sdc flow/sdc/ddc_channel_func.sdc
 estimate_parasitics -placement
