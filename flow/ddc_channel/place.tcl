@@ -50,13 +50,9 @@ check_constrained {}
 # its case analysis first, because repair leaves a constant net alone and
 # this one reaches every scan flop. The SRAM outputs allow 64 fF, which
 # routed wires exceeded by half on a few pins, so repair keeps 30% in hand.
-# The outputs drive the top's merge wires between the partitions, up to
-# 0.93 ns at slow from an sg13g2_buf_1 in run 29, so their buffers are
-# sg13g2_buf_4.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-buffer_ports -inputs
-buffer_ports -outputs -buffer_cell sg13g2_buf_4
+buffer_ports
 repair_design -cap_margin 30
 
 # LEGALIZATION
