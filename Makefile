@@ -222,7 +222,7 @@ eco: eco-chan eco-top
 # even when another one fails, each leaves its exit status in a file, and
 # the target fails if any did. It takes hours and stays out of CI.
 SIGNOFF_CHECKS ?= check-hold-area check-clock-tree check-flat-timing check-scan-chan check-scan-top \
-                  check-channels check-topmetal2 check-reset-x check-hold-report report-paths report-cells
+                  check-channels check-topmetal2 check-reset-x check-gating-equivalence check-hold-report report-paths report-cells
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -232,9 +232,10 @@ signoff:
 	rm -rf $(STATUS)
 	mkdir -p $(STATUS)
 	-$(MAKE) --no-print-directory -k -j 3 signoff-chan signoff-top signoff-checks
-	@for part in ddc_channel weever_ddc checks; do \
+	-$(MAKE) --no-print-directory report-power; echo $$? > $(STATUS)/power
+	@for part in ddc_channel weever_ddc checks power; do \
 	    echo "$$part: exit $$(cat $(STATUS)/$$part 2>/dev/null || echo missing)"; done
-	@test "$$(cat $(STATUS)/ddc_channel $(STATUS)/weever_ddc $(STATUS)/checks 2>/dev/null)" = "$$(printf '0\n0\n0')"
+	@test "$$(cat $(STATUS)/ddc_channel $(STATUS)/weever_ddc $(STATUS)/checks $(STATUS)/power 2>/dev/null)" = "$$(printf '0\n0\n0\n0')"
 
 signoff-chan: gds-chan views-chan
 	$(SIGNOFF) run signoff/ddc_channel.toml --out build/signoff/ddc_channel -j $(PNR_THREADS) $(SIGNOFF_FLAGS); \
@@ -295,8 +296,13 @@ check-topmetal2:
 check-reset-x:
 	bash checks/reset_x.sh
 
+# Each partition module with clock gates added in release 1.1 against its
+# release 1.0 copy, output by output from reset.
+check-gating-equivalence:
+	bash checks/gating_equivalence.sh
+
 .PHONY: check-hold-area check-clock-tree check-flat-timing check-hold-report check-scan-chan check-scan-top \
-        check-channels check-topmetal2 check-reset-x
+        check-channels check-topmetal2 check-reset-x check-gating-equivalence
 
 # Path and cell reports on the final layout, and the hand-off folder.
 include flow/reports.mk flow/handoff.mk
@@ -318,6 +324,7 @@ ci-bench-chan:
 ci-checks:
 	bash checks/selftest.sh
 	bash checks/reset_x.sh
+	bash checks/gating_equivalence.sh
 
 ci:
 	$(MAKE) --no-print-directory -j 4 ci-bench-top ci-bench-chan ci-checks ci-flow

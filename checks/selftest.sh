@@ -120,6 +120,19 @@ done
 expect handoff_pin_antenna "^  pin_antenna_missing\.lef: PIN adc_data\[1\] \(input\) has no ANTENNAGATEAREA" \
     python3 "$here/flow/handoff/handoff.py" --pin-antenna "$handoff/pin_antenna_missing.lef"
 
+# CLOCK-GATING EQUIVALENCE
+# cfg_rdata's clock gate without the cycle that clears the read data
+copy=$work/gating_equivalence_rdata_clear
+mkdir -p "$copy"
+cp -r "$here/rtl" "$copy/"
+if patch -s -d "$copy" -p1 <"$cases/gating_equivalence_rdata_clear.patch"; then
+    expect gating_equivalence "^FAIL gating_equivalence: registers: assert \(rdata_new == rdata_old\) fails" \
+        env GATING_EQUIVALENCE_WORK="$copy/proof" "$here/checks/gating_equivalence.sh" "$copy" registers
+else
+    echo "FAIL selftest gating_equivalence: patch does not apply"
+    failures=$((failures + 1))
+fi
+
 # POWER BREAKDOWN
 # A power table whose last row has lost two of its columns
 expect power_breakdown "^FAIL power_breakdown: .*instances\.tsv:4: unparsed line" \

@@ -21,6 +21,7 @@ report-cells:
 # Power at the workload by kind, unit and register group, from the power
 # tables and activity of each level's last sign-off run.
 report-power:
+	mkdir -p $(CHECKS_OUT)
 	python3 checks/power_breakdown.py --level ddc_channel=build/signoff/ddc_channel \
 	    --level weever_ddc=build/signoff/weever_ddc | tee $(CHECKS_OUT)/power_breakdown.txt; \
 	    test $${PIPESTATUS[0]} -eq 0
