@@ -21,8 +21,10 @@ read_sdc flow/sdc/ddc_channel_func.sdc
 # OUTLINE
 # The two ring macros stand side by side along the top edge with a channel
 # of 100 um between them for the cfg_* and ring_* pins, which sets the core
-# width. The height gives 52% standard-cell utilization: cell area over the
-# core less the macros and their 20 um halo below and toward the channel.
+# width. The height gave 52% standard-cell utilization at the RTL freeze
+# (cell area over the core less the macros and their 20 um halo below and
+# toward the channel), 226 rows, and stays there since the outline is
+# frozen. The clock gates of release 1.1 would have added a row.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set ring [[ord::get_db] findMaster RM_IHPSG13_1P_1024x32_c2_bm_bist]
@@ -38,14 +40,19 @@ foreach inst [$block getInsts] {
 
 set halo 20.0
 set channel 100.0
-set utilization 0.52
 set site_width 0.48
 set row_height 3.78
 
 set core_width [expr {ceil((2 * $ring_width + $channel) / $site_width) * $site_width}]
 set keepout [expr {2 * ($ring_width + $halo) * ($ring_height + $halo)}]
-set core_height [expr {ceil(($cell_area / $utilization + $keepout) / $core_width / $row_height) * $row_height}]
-puts [format "OUTLINE cell area %.0f um2, keep-out %.0f um2, core %.2f x %.2f um" $cell_area $keepout $core_width $core_height]
+set rows 226
+set core_height [expr {$rows * $row_height}]
+set fill [expr {$cell_area / ($core_width * $core_height - $keepout)}]
+puts [format "OUTLINE cell area %.0f um2, keep-out %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+    $cell_area $keepout $core_width $core_height [expr {100 * $fill}]]
+if {$fill > 0.55} {
+    error "the frozen outline leaves [format %.1f [expr {100 * $fill}]]% utilization, over 55%"
+}
 
 # The margin keeps the pins clear of the outer rows.
 set margin_x [expr {10 * $site_width}]
