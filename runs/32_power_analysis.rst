@@ -117,3 +117,41 @@ Each estimate was made before the fix was built. "Swap" is sign-off's own power 
      - already so
 
 Both levels' targets follow from the trees alone on these estimates: 12.0 mW in the partition (run 31's 13.70 mW scaled by the estimated 12.14 over 13.87) and about 17.6 + 4 x 12.0 = 65.6 mW for the whole block, against 12.3 and 69.6 mW.
+
+Run 32: the smaller trees on trial
+----------------------------------
+
+``make signoff`` (no ``--record``) from a clean clone of commit 75c9aed, which builds both levels' trees from the smaller buffers, places and sizes the scan-only delay lines once in the top's tree stage, and gave the partition's output ports ``sg13g2_buf_4`` port buffers so that the top's slow nets at those pins would go at their cause.
+
+The partition signed off on everything but the record check, whose figures had moved as intended:
+
+::
+
+    fail power_mw: 11.983, recorded as 13.696 (within 0.274)
+    SIGNOFF FAIL ddc_channel (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Its power fell by 1.71 mW, close to the 1.73 mW estimated on run 31's placement, nearly all of it in the tree (1.545 mW against 3.194 mW with the dummy loads). Setup was +0.210 ns, hold +0.100 ns, the skew at the port registers 0.220 ns against sign-off's 0.5 ns, the clock-pin slew at typical 104 ps against 150 ps, and the register skew 0.398 ns against 0.6 ns.
+
+The top did not get through global routing. With the stronger port buffers the top's placement repair buffered 97 fewer nets, and the top placed 10.6% longer, as in runs 24 and 25:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Run 31
+     - Run 32
+     - Run 32's partition views, outputs back at ``sg13g2_buf_1`` (development run)
+   * - First placement repair
+     - 2,814 buffers in 554 nets
+     - 2,435 in 457 nets
+     - 2,822 in 554 nets
+   * - Legalized HPWL
+     - 1,585,565 um
+     - 1,753,497 um
+     - 1,633,259 um
+   * - Extra global routing rounds
+     - 16
+     - 38
+     -
+
+Global routing in the crowded strip above the partitions then detoured the tree nets of ``clktap_above``: the trunk's last wire, 640 um long, and a tree level of 340 um each took about 1.5 ns on their global routes (guides of 3,400 and 4,000 um over Metal2 and Metal3). The latest registers of that tap moved 2.9 ns later, and the global-route stage's hold repair met 204 endpoints at -4.05 ns. The run was stopped there after 30 minutes, and commit c381c75 takes the port buffers back to ``sg13g2_buf_1``. The top's slow nets at the partitions' output pins therefore stay with the ECO, which gives each a strong driver after routing.
