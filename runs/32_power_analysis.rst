@@ -152,6 +152,6 @@ The top did not get through global routing. With the stronger port buffers the t
    * - Extra global routing rounds
      - 16
      - 38
-     -
+     - not run
 
 Global routing in the crowded strip above the partitions then detoured the tree nets of ``clktap_above``: the trunk's last wire, 640 um long, and a tree level of 340 um each took about 1.5 ns on their global routes (guides of 3,400 and 4,000 um over Metal2 and Metal3). The latest registers of that tap moved 2.9 ns later, and the global-route stage's hold repair met 204 endpoints at -4.05 ns. The run was stopped there after 30 minutes, and commit c381c75 takes the port buffers back to ``sg13g2_buf_1``. The top's slow nets at the partitions' output pins therefore stay with the ECO, which gives each a strong driver after routing.
