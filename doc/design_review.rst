@@ -157,3 +157,28 @@ Before design work the plan was worked through concrete cases of normal operatio
      - medium
      - A buffer whose input still breaks the ratio after the rounds becomes an ``sg13g2_buf_16``, which doubles its gate area.
      - Run 23's ECO database: the net clears with the upsizing (development run). Run 26: three buffers upsized in the first pass, no antenna net after any pass, and the sign-off finds none (its antenna check failed only on the stale pending row). Run 29: three upsized in the first pass, antenna check passing
+   * - P1
+     - The partition's clock gates of release 1.1 put port registers (``cfg_rdata``, ``ring_rd_data``, the access address and data) behind trees that share only the ``smp_clk`` pin with the ungated registers and the ring macros. The ring read path from macro to ``ring_rd_data`` lost its 0.109 ns of clock reconvergence credit, ``ring_rd_data`` was clocked 0.173 ns before the mean of the ungated registers, and the partition's skew at slow rose from 0.460 to 0.512 ns (routed trial of the change against release 1.0's netlist with the same scripts, before the ECO).
+     - low
+     - None needed: the worst port register stood 0.305 ns from the mean against sign-off's 0.5 ns, the skew under the 0.6 ns limit, and the ring read path kept +0.30 ns of setup at slow. The plan's read-path margin states the lost credit.
+     - Routed trial of the change; sign-off's clocks and slack checks and the project's clock check in run 33
+   * - P2
+     - The equivalence check that shows the gated modules equal to release 1.0's was run by nothing, and its bad input (``cfg_rdata``'s gate without the cycle that clears the read data) was never applied, so a later edit that broke equivalence would land unseen.
+     - low
+     - ``make signoff`` runs the check with the project's checks and CI's check part runs it too. The self-test applies the bad input and expects the proof to fail.
+     - ``checks/selftest.sh`` (fails at step 10 of the registers proof as planted); ``checks/gating_equivalence.sh`` in run 33 and in CI
+   * - P3
+     - The plan listed the clock gates of the first plan, among them the ring write path and the coder and packer, and not those of release 1.1, and its read-path margin assumed ``ring_rd_data`` on the balanced register tree.
+     - low
+     - The plan's sections Clock gates and Read path margin now give the gates of both releases, the candidates left ungated and the lost reconvergence credit.
+     - Document reading
+   * - P4
+     - The partition's outline was derived from its cell area at 52% utilization. The clock gates added 227 um2 of cells and the height rounded up by one row to 873.18 um, over the outline goal (823,580 against 820,100 um2), and the taller partitions moved the rails under the top's ``smp_clk`` mux, whose connection check stopped the top's placement.
+     - high
+     - The partition's floorplan keeps the 226 rows of its outline at the RTL freeze and reports the utilization that the netlist gives on it (52.0%), stopping above 55%.
+     - Partition trial on the taller outline (goals failing, 823,580 um2); run 33's partition at 820,018 um2
+   * - P5
+     - An ``sg13g2_buf_4`` port buffer on each partition output, meant to remove the top's slow nets at their cause, made the top's placement repair buffer 97 fewer nets and the top's placement 10.6% longer. Global routing then detoured the tree nets of the tap above the partitions through the crowded strip, each long wire about 1.5 ns, and hold at global route fell to -4.05 ns at 204 endpoints (run 32).
+     - high
+     - The port buffers stay at ``sg13g2_buf_1``, as in runs 24 and 25, and the ECO gives the slow nets their strong drivers after routing.
+     - Run 32 (stopped at the top's global route); run 33 with the port buffers back
