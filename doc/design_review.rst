@@ -1,7 +1,7 @@
 Weever-DDC design review
 ========================
 
-Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
 
 .. list-table::
    :header-rows: 1
