@@ -155,3 +155,64 @@ The top did not get through global routing. With the stronger port buffers the t
      - not run
 
 Global routing in the crowded strip above the partitions then detoured the tree nets of ``clktap_above``: the trunk's last wire, 640 um long, and a tree level of 340 um each took about 1.5 ns on their global routes (guides of 3,400 and 4,000 um over Metal2 and Metal3). The latest registers of that tap moved 2.9 ns later, and the global-route stage's hold repair met 204 endpoints at -4.05 ns. The run was stopped there after 30 minutes, and commit c381c75 takes the port buffers back to ``sg13g2_buf_1``. The top's slow nets at the partitions' output pins therefore stay with the ECO, which gives each a strong driver after routing.
+
+Run 33: release 1.1
+-------------------
+
+``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` in a fresh clone of commit 7c0283c, started at 11:18. Against run 32 it carries the partition's clock gates (commit d1d8f75, with the equivalence check of commit cb69e12), the port buffers back at ``sg13g2_buf_1``, the trial tree of the placed abstract on the tree stage's buffers, and the partition outline frozen at 226 rows. A partition run of the gated RTL before the outline was frozen (development run on commit c381c75) came out one row taller and failed its outline goal at 823,580 um2, with 11.567 mW.
+
+The partition
+~~~~~~~~~~~~~
+
+::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS ddc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ddc_channel``
+     - Run 29 (release 1.0)
+     - Run 33
+   * - Power at the workload
+     - 13.696 mW
+     - 11.600 mW (-15.3%)
+   * - Clock tree buffers and dummy loads
+     - 3.194 mW, 403 cells
+     - 1.544 mW, 356 cells
+   * - Flops
+     - 5.734 mW
+     - 5.276 mW
+   * - Clock gates
+     - 0.032 mW, 21
+     - 0.060 mW, 28
+   * - Combinational, repeaters, hold buffers, SRAM
+     - 4.736 mW
+     - 4.719 mW
+   * - Setup / hold, worst of every mode and corner
+     - +0.139 / +0.100 ns
+     - +0.097 / +0.100 ns
+   * - Register skew / port-register skew, slow
+     - 0.312 / 0.178 ns
+     - 0.333 / 0.208 ns
+   * - Clock-pin slew at typical
+     - 77 ps
+     - 93 ps
+   * - Mean clock arrival, slow
+     - 1.439 ns
+     - 1.626 ns
+   * - Placed cells / cell area
+     - 20,850 / 279,566 um2
+     - 20,939 / 274,551 um2
+   * - Hold cells (share of cell area)
+     - 54 (0.32%)
+     - 143 (0.89%)
+   * - Mutants caught, all / control
+     - 29 of 30 / 20 of 20
+     - 28 of 30 / 19 of 20
+   * - Static IR drop
+     - 0.044%
+     - 0.040%
+
+The trees saved 1.65 mW, as estimated, and the clock gates 0.46 mW, against 0.4 mW estimated: the flops' share fell by 0.46 mW for 0.03 mW more in the gates. The worst setup path is now the ring read path into ``ring_rd_data[21]``, +0.097 ns at slow, which lost its clock reconvergence credit behind the new clock gate (row P1 of Weever-DDC design review). The new mutant survivor is ``u_trigger.previous_envelope[1]`` stuck at 1 in the trigger's comparison, which the locked testbench does not reach; the draw changed with the trigger's file, and the other two survivors are those of release 1.0.

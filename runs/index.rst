@@ -336,3 +336,23 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - as run 29
      - SIGNOFF PASS at both levels with the record check, every project check passing, ``--release`` PASS at both levels, hand-off PASS; release 1.0
+   * - 32
+     - both
+     - ``make signoff`` without ``--record`` from a clean checkout of 75c9aed (smaller trees, partition outputs on ``sg13g2_buf_4``); the top stopped at global route
+     - +0.210 ns (partition)
+     - 0
+     - +0.100 ns (partition); -4.05 ns at the top's global route
+     - 0 (top, after 38 extra rounds)
+     - 0 (partition)
+     - partition as run 33 less the clock gates
+     - partition SIGNOFF FAIL only on the record check (11.98 mW); the top placed 10.6% longer and its tree nets above the partitions detoured on their global routes; port buffers taken back
+   * - 33
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 7c0283c (release 1.1 candidate: trees, partition clock gates, frozen outline)
+     - +0.097 ns (partition), +0.738 ns (top, global route)
+     - 0
+     - +0.100 ns (partition), +0.208 ns (top, global route)
+     - 0 (top, after 40 extra rounds)
+     - 0 (partition)
+     - 274,551 um2 (partition)
+     - partition SIGNOFF PASS at 11.60 mW with every goal; the top's ECO was still rerouting its first pass when this row was written

@@ -4,7 +4,9 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top, run 29: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: release 1.0.** Both levels pass sign-off and every project check from a clean checkout: run 29 (`make signoff SIGNOFF_FLAGS=--record` from commit eaa7128) and run 31 (the same without `--record`, its figures equal to run 29's) give SIGNOFF PASS for `ddc_channel` and `weever_ddc`, `signoff run --release` passes on both levels of run 31's layout, and `make handoff` wrote the hand-off from it. `signoff/pending` is empty. This commit is release 1.0: its RTL, constraints, flow scripts, checks and sign-off configuration are those of eaa7128, `runs/signoff.csv` holds run 29's figures, and the release notes (Weever-DDC release 1.0) give the figures, the hand-off and the known weaknesses. The RTL is frozen at commit 4a270f9.
+**State: release 1.0, with release 1.1 in progress.** Release 1.0 is commit 961541b (the design and scripts of commit eaa7128 with run 29's figures), and it stays buildable from its own checkout: run 29 (`make signoff SIGNOFF_FLAGS=--record` from commit eaa7128) and run 31 (the same without `--record`) give SIGNOFF PASS for `ddc_channel` and `weever_ddc`, `signoff run --release` passes on both levels of run 31's layout, and `make handoff` wrote the hand-off from it. The release notes (Weever-DDC release notes) give its figures, hand-off and known weaknesses.
+
+Release 1.1 lowers the block's power at the workload by at least 10% at each level without changing its function: smaller clock-tree buffers without dummy loads at both levels, and clock gates on the partition's registers that hold (reviewed, proved equal to release 1.0's RTL output by output, and passing the locked testbench, mutants and coverage). The commits since release 1.0 change the RTL of the partition, the flow scripts, the checks and the sign-off configurations, so this checkout is no longer release 1.0. Run 33, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7c0283c, signed the partition off at 11.60 mW (13.70 mW in release 1.0), every goal met; its top was still in the ECO's rerouting when this commit was made, so release 1.1's top, `signoff run --release` and the hand-off are not done, and `runs/signoff.csv` still holds run 29's figures. The analysis, the estimates and the runs are in `runs/32_power_analysis.rst`.
 
 ## Targets and results
 
@@ -38,6 +40,23 @@ Each figure names its run. Run 29 (`make signoff SIGNOFF_FLAGS=--record` from a 
 | Static IR drop | 1.5% per level | partition 0.044%, top 0.138% | partition, top, run 29 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, run 29 |
 | Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh`, run 29 |
+
+### Release 1.1 so far
+
+Run 33 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7c0283c) gives the partition's figures below. Its top was not signed off when this commit was made, so the top's column is the estimate made before the build (tree stage rerun on run 31's placement), not a measurement.
+
+| Target | Limit | Partition, run 33 | Top |
+|---|---|---|---|
+| Power at the workload (goal) | partition <= 12.3 mW, top <= 69.6 mW | 11.60 mW (release 1.0: 13.70 mW) | estimate about 63.4 mW, the top's own 17.03 mW on placement wires plus four partitions (release 1.0: 77.40 mW); not measured |
+| Throughput and trigger latency (goals) | 8,218 and 10 cycles, as in release 1.0 | 8,218 and 10 | not run |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, every goal met | not run |
+| Setup / hold, every mode and corner | >= 0 | +0.097 / +0.100 ns | not run |
+| smp_clk skew in the partition | <= 0.6 ns | 0.333 ns; port registers within 0.208 ns of the mean (sign-off's bar 0.5 ns) | not run |
+| Clock-pin slew at typical | <= 150 ps (sign-off) | 93 ps | not run |
+| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | 28 / 19 | not run |
+| Die area (goal) | <= 820,100 um2 | 820,018 um2 | not run |
+| Hold buffers | < 8% of cell area | 0.89% | not run |
+| Static IR drop | 1.5% | 0.040% | not run |
 
 ## What is closed and what is open
 
