@@ -344,7 +344,7 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - +0.100 ns (partition); -4.05 ns at the top's global route
      - 0 (top, after 38 extra rounds)
      - 0 (partition)
-     - partition as run 33 less the clock gates
+     - 272,996 um2 (partition)
      - partition SIGNOFF FAIL only on the record check (11.98 mW); the top placed 10.6% longer and its tree nets above the partitions detoured on their global routes; port buffers taken back
    * - 33
      - both
