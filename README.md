@@ -6,7 +6,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 **State: release 1.0, with release 1.1 in progress.** Release 1.0 is commit 961541b (the design and scripts of commit eaa7128 with run 29's figures), and it stays buildable from its own checkout: run 29 (`make signoff SIGNOFF_FLAGS=--record` from commit eaa7128) and run 31 (the same without `--record`) give SIGNOFF PASS for `ddc_channel` and `weever_ddc`, `signoff run --release` passes on both levels of run 31's layout, and `make handoff` wrote the hand-off from it. The release notes (Weever-DDC release notes) give its figures, hand-off and known weaknesses.
 
-Release 1.1 lowers the block's power at the workload by at least 10% at each level without changing its function: smaller clock-tree buffers without dummy loads at both levels, and clock gates on the partition's registers that hold (reviewed, proved equal to release 1.0's RTL output by output, and passing the locked testbench, mutants and coverage). The commits since release 1.0 change the RTL of the partition, the flow scripts, the checks and the sign-off configurations, so this checkout is no longer release 1.0. Run 33, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7c0283c, signed the partition off at 11.60 mW (13.70 mW in release 1.0), every goal met; its top was still in the ECO's rerouting when this commit was made, so release 1.1's top, `signoff run --release` and the hand-off are not done, and `runs/signoff.csv` still holds run 29's figures. The analysis, the estimates and the runs are in `runs/32_power_analysis.rst`.
+Release 1.1 lowers the block's power at the workload by at least 10% at each level without changing its function: smaller clock-tree buffers without dummy loads at both levels, and clock gates on the partition's registers that hold (read for faults against the requirements and the plan, rows P1 to P3 of the design review; proved equal to release 1.0's RTL output by output; passing the locked testbench, mutants and coverage). The commits since release 1.0 change the RTL of the partition, the flow scripts, the checks and the sign-off configurations, so this checkout is no longer release 1.0. Run 33, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7c0283c, signed the partition off at 11.60 mW (13.70 mW in release 1.0), every goal met; its top was still in the ECO's rerouting when this commit was made, so release 1.1's top, `signoff run --release` and the hand-off are not done, and `runs/signoff.csv` still holds run 29's figures. The analysis, the estimates and the runs are in `runs/32_power_analysis.rst`.
 
 ## Targets and results
 
