@@ -69,10 +69,13 @@ Closed:
 - Clock edges, the top's insertion, the shift window and the ECO's leftover antenna net, fixed in the tree stage and the ECO (rows C1, C10 to C12); the last edge, at the rd_clk mux's scan input, went when the ECO moved the scan-only delay lines beside their muxes and resized the rd_clk line (run 29).
 - `make report-paths` and `make report-cells`, both in `make signoff`; the hold report counts the ECO's `hold_mend` cells too.
 - Release 1.0: run 31 without `--record`, `signoff run --release` on both levels (SIGNOFF PASS, 30 and 31 checks) and `make handoff` (132 files, partition views within 0.023 ns of flat timing), all on run 31's layout.
-- CI (`make ci`): passed from a clean clone of commit 3e18ab2 with an empty HOME in 19 minutes (and of 127e974 beside run 31); the later commits change only documents and run records.
+- CI (`make ci`) for release 1.0: passed from a clean clone of commit 3e18ab2 with an empty HOME in 19 minutes (and of 127e974 beside run 31).
+- Release 1.1 so far: the power analysis of release 1.0 with each fix's estimate (`make report-power`, run record 32); power goals in each level's configuration; smaller clock trees at both levels; clock gates on the partition's registers that hold, with their equivalence proof against release 1.0 (`checks/gating_equivalence.sh`, in `make signoff` and CI) and rows P1 to P5 of the design review; the scan-only delay lines placed and sized once in the tree stage; pin antenna areas in every block LEF, checked in the hand-off; the partition signed off in run 33 at 11.60 mW with every goal.
+- CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit 79ebf6f with an empty HOME in 21 minutes, beside run 33; later commits change documents and run records only.
 
 Open:
-- The top's slow nets after routing (12 in run 29's first ECO pass) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers. A stronger port buffer changed the top's placement for the worse and was taken back (runs 24 and 25), so the ECO still mends them (row C2).
+- Release 1.1 is not made: run 33's top was still rerouting after its ECO's first pass when this commit was made (its placement 3% longer than release 1.0's and 42 slow nets in the first pass against 12), so the top's power goal, the top's sign-off, `signoff run --release` on both levels, `make handoff` and the project's checks on a release 1.1 layout are not run, and `runs/signoff.csv` holds run 29's figures. A `make signoff` of this checkout without `--record` therefore fails the record check at both levels until a recorded run replaces them.
+- The top's slow nets after routing (12 in run 29's first ECO pass, 42 in run 33's) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers and the partition-edge nets with their antenna diodes. A stronger port buffer changed the top's placement for the worse (runs 24, 25 and 32) and was taken back, so the ECO still mends them (rows C2 and P5).
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand and not part of `make signoff`, marks one gate on run 29's top: the input of the `sg13g2_buf_1` that drives `rd_data[29]`, at a ratio of 200.16 against 200, which those notes let stand up to 220. Runs 12, 14 and 22 had no marker.
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 102,710 over both levels in run 29, is above the requirements' "about 86,000"; the plan explains the difference by kind.
 - Weaknesses within the limits in run 29: flat hold is +0.027 ns in shift at fast and the top's own hold +0.040 ns; the shift window's early side is 0.49 of 0.8 ns; the widest channel between partitions is 39.84 um against 40.
@@ -95,6 +98,8 @@ Other targets:
 | `make gds-top`, `make views-chan` | each level to GDS, the partition with its timing views |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks, the partition's sign-off beside the top's flow (run 29 took 2 hours 3 minutes at eight threads); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make report-paths`, `make report-cells` | the worst paths of each level and mode, and each level's placed cells by kind (both part of `make signoff`) |
+| `make report-power` | each level's power at the workload by kind, unit and register group, from its last sign-off (part of `make signoff`) |
+| `make check-gating-equivalence` | the partition modules with clock gates against their release 1.0 copies, output by output from reset (part of `make signoff` and CI) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`, with the top timed against the partition's views |
 | `make picture` | the layout pictures in `doc/images/` |
 
