@@ -3,7 +3,15 @@ Weever-DDC integration notes
 
 Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK. Its outline is an L, 4,807.60 x 1,400.32 um less a notch of 3,957.60 x 430.92 um at the lower right, which the ADC fills. The block contains four placements of the hardened channel partition ``ddc_channel`` (``u_chan0`` to ``u_chan3``, left to right, unrotated) in a row above the notch, and the top's own logic with the two packet buffer SRAMs in the left leg. It has one supply pair, ``VDD`` and ``VSS``, at 1.20 V nominal.
 
-Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Figures below are from run 29 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit eaa7128), which passed sign-off at both levels and every project check, wherever they name it. The others are from run 22 (commit 374b871), whose floorplan, pins, power grid and partition are those of run 29; run 22's top differed in its trees and scan-only delays, and the figures taken from it do not depend on them. Coordinates are in um from the lower-left corner of the block.
+Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Coordinates are in um from the lower-left corner of the block.
+
+These notes describe release 1.1, which lowers the power at the workload. Against release 1.0 it builds the clock trees of both levels from smaller buffers without dummy loads, gates seven more register groups in the partition, places and sizes the scan-only delay lines in the top's tree stage, and states each pin's antenna areas in the partition's abstract and in both levels' hand-off LEFs. Ports, pins, constraints, outlines and power grid are unchanged.
+
+Every figure names its run. Three runs are quoted:
+
+- Run 33 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 7c0283c) is the run of release 1.1. Its partition passed sign-off, and the partition's figures below are from it. Its top had not finished when these notes were written, so no figure of run 33's top, or of the whole block, is given.
+- Run 29 (the same command on commit eaa7128) is the run of release 1.0, which passed sign-off at both levels and every project check. Figures of the top and of the whole block come from it, and several of them will change with release 1.1, as noted where they stand.
+- Run 22 (commit 374b871) has the floorplan, pins and power grid of runs 29 and 33, and the figures of these that name no run come from it. Its top differed in its trees and scan-only delays, and the figures taken from it do not depend on them.
 
 Pins
 ----
@@ -58,7 +66,7 @@ Every signal pin sits at the outline, on the edge that faces its partner on the 
 
 The 97 pins on the notch stand on its edge, at y 430.92 to 431.92. Layouts up to run 14 had them 1.58 um inside the outline.
 
-Inside the block, each partition has 33 pins on its bottom edge (ADC, clock, reset, trigger and scan) and 86 on its top edge between its ring macros (``cfg_*`` and ``ring_*``), all on Metal2, with none on the side edges. Its supply pins are 19 TopMetal1 straps per net. The chip never connects to these, but the partition's abstract is part of the hand-off.
+Inside the block, each partition has 33 pins on its bottom edge (ADC, clock, reset, trigger and scan) and 86 on its top edge between its ring macros (``cfg_*`` and ``ring_*``), all on Metal2, with none on the side edges. Its supply pins are 19 TopMetal1 straps per net. The pin and strap positions of run 33's partition abstract are those of run 29's. The chip never connects to these, but the partition's abstract is part of the hand-off.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -67,8 +75,8 @@ The block uses every routing layer of the kit over its whole outline, so the chi
 
 Inside the block:
 
-- The partitions' abstracts obstruct Metal1 to TopMetal1 over the partition (all but about 4.7 um at each side edge), so no top signal crosses a partition. Top signals reach the left leg through the 58.42 um strip above the partitions and the 41.58 um strip below them.
-- The three channels between partitions are 39.84 um wide and are placement blockages, so they hold no cells. The trunk of the top's clock tap above the partitions crosses one of them on free tracks. The 39.92 um channel between the leg and ``u_chan0`` has no blockage, because it joins the two strips to the leg.
+- The partitions' abstracts obstruct Metal1 to TopMetal1 over the partition (all but about 4.7 um at each side edge in run 33), so no top signal crosses a partition. Top signals reach the left leg through the 58.42 um strip above the partitions and the 41.58 um strip below them.
+- The three channels between partitions are 39.84 um wide (run 29) and are placement blockages, so they hold no cells. The trunk of the top's clock tap above the partitions crosses one of them on free tracks. The 39.92 um channel between the leg and ``u_chan0`` has no blockage, because it joins the two strips to the leg.
 - Each packet buffer macro has a hard placement blockage 20 um around it, and rows stop 5 um from every macro. Rows shorter than 30 um are removed.
 - The notch's inner corner has a hard placement blockage 95 x 60 um (x 790 to 885 um, 25 um below and 35 um above the level of the notch's upper edge). Every route between the lower leg and the strip below the partitions turns this corner, and with cells there the top's ECO routing did not converge (run 19).
 - In each partition the ring macros keep a 20 um halo free of rows, on the sides that face the logic.
@@ -147,7 +155,7 @@ TopMetal2 is the kit's top metal, so the chip can only join the straps in that l
 IR drop
 ~~~~~~~
 
-The requirements allow 3% static drop per rail for the block. Because the drops of the two levels add, each level has 1.5% (18 mV), and each level's sign-off configuration holds that limit. Run 29 measured, at the typical corner with the workload activity:
+The requirements allow 3% static drop per rail for the block. Because the drops of the two levels add, each level has 1.5% (18 mV), and each level's sign-off configuration holds that limit. Sign-off measured, at the typical corner with the workload activity:
 
 .. list-table::
    :header-rows: 1
@@ -155,40 +163,61 @@ The requirements allow 3% static drop per rail for the block. Because the drops 
    * - Level
      - Share
      - Worst static drop
+     - Run
    * - ``ddc_channel``
      - 1.5%
-     - 0.044% (0.53 mV) on VSS, from its TopMetal1 pins
+     - 0.040% (0.48 mV) on VSS and 0.032% on VDD, from its TopMetal1 pins
+     - 33
    * - ``weever_ddc``
      - 1.5%
      - 0.138% (1.65 mV) on VDD and 0.101% on VSS, from its TopMetal2 straps
+     - 29
 
-Both figures hold every strap of the level's supply pins at the supply voltage along its whole length. The drop along the TopMetal2 straps themselves is therefore not in them. With the partitions' current spread evenly over the straps that cross them, a hand estimate from run 14's currents, which are within 2% of run 22's, gives about 5 mV (0.4%) at the middle of a strap fed at both ends, and about 21 mV (1.7%) for one fed at its left end only. This is an estimate, not a sign-off figure, and it is the reason for feeding both ends. The chip's own drop to the strap ends comes on top.
+Both figures hold every strap of the level's supply pins at the supply voltage along its whole length. The drop along the TopMetal2 straps themselves is therefore not in them. With the partitions' current spread evenly over the straps that cross them, a hand estimate from run 14's currents, which are within 2% of run 22's, gives about 5 mV (0.4%) at the middle of a strap fed at both ends, and about 21 mV (1.7%) for one fed at its left end only. This is an estimate, not a sign-off figure, and it is the reason for feeding both ends. Run 33's partition draws 15% less than run 29's, so the estimate stands for release 1.1 as an upper bound. The chip's own drop to the strap ends comes on top.
 
 Power figures
 ~~~~~~~~~~~~~
 
-Sign-off computes power at the typical corner with the activity of the sustained workload run of the testbench.
+Sign-off computes power at the typical corner with the activity of the sustained workload run of the testbench. The top's figure counts each partition with the power of the partition's own run, so the whole block of run 29 holds four partitions of run 29.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power (mW)
+     - Run 29 (mW)
+     - Run 33 (mW)
    * - Each partition
      - 13.70
+     - 11.60
+   * - Partition clock tree buffers and dummy loads
+     - 3.19
+     - 1.54
+   * - Partition flops
+     - 5.73
+     - 5.28
    * - Packet buffer macros, both
      - 0.74
-   * - Top's own cells (clock network 11.55)
-     - 21.8
+     -
+   * - Top's own cells (clock network 11.61)
+     - 21.88
+     -
    * - Whole block
-     - 77.36
+     - 77.40
+     -
 
-The whole block draws about 64.5 mA per rail at 1.20 V.
+Run 29's whole block draws about 64.5 mA per rail at 1.20 V. The top's power will change with release 1.1, whose smaller trees are aimed mainly at the top's own clock network, and its sign-off holds the whole block to at most 69.6 mW and each partition to at most 12.3 mW. Run 33's partition meets its goal.
 
 Clocks
 ------
 
-Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root. Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's tree nets whose loads lie far from their driver get ``sg13g2_buf_16`` repeaters to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan. Run 29's layout meets it on every clock net at every corner and in both modes: the worst clock-path edge is 0.347 ns at slow, at a leaf buffer of the sample tree.
+Every clock enters as an ideal edge at its pin. The SDCs set no source latency and no clock transition, and each pin is driven by an ``sg13g2_buf_4`` like every other input. Each tree is built inside the block from its pin, behind a scan clock mux (``sg13g2_mux2_2``) at its root.
+
+In release 1.1 both levels' trees are built from smaller buffers and without dummy loads, because the trees were the largest consumer of release 1.0 after the flops:
+
+- The partition's leaves are ``sg13g2_buf_2`` and its levels ``sg13g2_buf_4``. It has 28 clock gates, seven more than in release 1.0.
+- The top's leaves are ``sg13g2_buf_4``, and its levels ``sg13g2_buf_8`` under an ``sg13g2_buf_16`` root below each tap. Its trunks keep ``sg13g2_buf_16``.
+
+Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's tree nets whose loads lie far from their driver get ``sg13g2_buf_16`` repeaters to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan. Run 29's layout meets it on every clock net at every corner and in both modes, with the worst clock-path edge 0.347 ns at slow, at a leaf buffer of the sample tree. In run 33's partition the worst edge at a register clock pin is 93 ps at typical (77 ps in run 29). The top's figure will change with release 1.1, since its trees are rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +304,33 @@ The table gives the clock arrival at the registers from the block's pin, read by
      - 1.55 to 1.92
      - within 0.8 ns of the mean
 
-Inside the partition, its own tree adds 1.05 to 1.40 ns at slow, 0.66 to 0.89 ns at typical and 0.46 to 0.60 ns at fast (the clock-tree path figures of its Liberty views). The top drives the four partition clock pins 1.14 to 1.32 ns after its ``smp_clk`` pin at slow (0.49 to 0.56 ns at fast, read with OpenSTA on run 29's database and parasitics as the mean of early and late arrival), so the partitions' registers land with the top's.
+The top's tree and its insertion will change with release 1.1, because both levels' trees are rebuilt from smaller buffers. Until run 33's top is signed off, the table gives release 1.0's figures.
 
-The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. The project's clock check read these means on run 29's layout as 2.47, 1.60 and 1.08 ns for ``smp_clk``, 1.15, 0.72 and 0.46 ns for ``hclk`` and 1.51, 0.96 and 0.64 ns for ``rd_clk`` at slow, typical and fast. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
+Inside the partition, its own tree adds the clock-tree path figures of its Liberty views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition tree, pin to registers
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - Run 29
+     - 1.05 to 1.40
+     - 0.66 to 0.89
+     - 0.46 to 0.60
+   * - Run 33
+     - 0.98 to 1.57
+     - 0.62 to 0.97
+     - 0.40 to 0.64
+   * - Run 33, mean arrival at the registers
+     - 1.63
+     - 0.99
+     - 0.64
+
+Run 33's smaller tree is later on average by 0.19 ns at slow (run 29's mean was 1.44 ns) and wider, with a register skew of 0.333 ns at slow against 0.312 ns. In run 29 the top drives the four partition clock pins 1.14 to 1.32 ns after its ``smp_clk`` pin at slow (0.49 to 0.56 ns at fast, read with OpenSTA on run 29's database and parasitics as the mean of early and late arrival), so the partitions' registers land with the top's. The top's tree pads its partition trunks to its own taps, so these arrivals will change with release 1.1.
+
+The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. The project's clock check read these means on run 29's layout as 2.47, 1.60 and 1.08 ns for ``smp_clk``, 1.15, 0.72 and 0.46 ns for ``hclk`` and 1.51, 0.96 and 0.64 ns for ``rd_clk`` at slow, typical and fast. They will move with the top's tree in release 1.1. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
 
 Scan clock muxes and scan-only delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,7 +361,11 @@ Scan clock muxes and scan-only delays
      - 1.51
      - 1.02
 
-These figures are the arrival at each mux's scan input, read with OpenSTA on run 29's database and parasitics as the mean of early and late arrival. The delay cells and their nets are ``dont_touch`` from the tree stage on, so no repair changes them. The top's ECO moves each line beside its mux (the ``hclk`` line at about (335, 355) um, the ``rd_clk`` line at about (850, 1055) um), so that the buffer ahead of the line, not a delay cell, drives the long run, and it makes the first ``rd_clk`` stage the longest delay cell again, since the line no longer has the delay of that run. In run 29 the shift window holds with the registers 0.49 ns early and 0.28 ns late of the mean at slow (0.24 and 0.14 ns at fast), and the worst edge on the scan clock's path is 0.347 ns.
+These figures are the arrival at each mux's scan input, read with OpenSTA on run 29's database and parasitics as the mean of early and late arrival. In run 29 the ECO moved each line beside its mux (the ``hclk`` line at about (335, 355) um, the ``rd_clk`` line at about (850, 1055) um) and set the first ``rd_clk`` stage back to the longest delay cell.
+
+In release 1.1 the top's tree stage does both. It places each line beside its mux, so that the buffer ahead of the line, not a delay cell, drives the long run, and sizes the lines once. The ``rd_clk`` line keeps the longest delay cell in all three stages, because beside its mux it no longer has the delay of that run, and the ``hclk`` line gets the cells of the table. The delay cells and their nets are ``dont_touch`` from the tree stage on, so no later repair and no ECO changes them. The lines therefore have run 29's cells, but their arrivals will change with the top's rebuilt trees.
+
+In run 29 the shift window holds with the registers 0.49 ns early and 0.28 ns late of the mean at slow (0.24 and 0.14 ns at fast), and the worst edge on the scan clock's path is 0.347 ns. The shift window will change with release 1.1, since it depends on every tree of the top.
 
 The muxes are plain cells and do not switch glitch-free. ``scan_mode`` must therefore change only while every reset is asserted or the clocks are stopped. The functional SDC defines no clock on ``scan_clk``, so the chip should hold it low in functional operation.
 
@@ -354,7 +411,7 @@ Every input is characterized with an ``sg13g2_buf_4`` driver and every output wi
 ADC timing
 ~~~~~~~~~~
 
-The ADC launches its data from the clock that it drives into ``smp_clk``, so its budget counts from the edge at the block's pin. The chip's wiring between the ADC and the block must keep within the window above, counting the ADC's own launch and the skew between its clock wire and its data wires. Inside the block each pair is captured on the falling edge of ``smp_clk``, about 8.0 ns after the pin's rising edge at slow, and retimed on the next rising edge. The even sample is in bits 11:0 of each ``adcN_data``.
+The ADC launches its data from the clock that it drives into ``smp_clk``, so its budget counts from the edge at the block's pin. The chip's wiring between the ADC and the block must keep within the window above, counting the ADC's own launch and the skew between its clock wire and its data wires. Inside the block each pair is captured on the falling edge of ``smp_clk``, about 8.0 ns after the pin's rising edge at slow in run 29, and retimed on the next rising edge. The even sample is in bits 11:0 of each ``adcN_data``.
 
 Resets
 ------
@@ -384,7 +441,7 @@ In ``scan_mode`` the synchronizer outputs are replaced by their pins, so the tes
 Scan
 ----
 
-The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the lengths are those of run 29, the same as in runs 14 and 22.
+The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement. The partitions' chains are those of run 33, and the top's those of run 29, the same as in runs 14 and 22.
 
 .. list-table::
    :header-rows: 1
@@ -396,11 +453,11 @@ The block has full scan with twelve chains, each within one clock domain and one
    * - 0, 2, 4, 6
      - chain 0 of ``u_chan0`` to ``u_chan3``
      - smp_clk
-     - 675
+     - 676
    * - 1, 3, 5, 7
      - chain 1 of ``u_chan0`` to ``u_chan3``
      - smp_clk
-     - 676
+     - 677
    * - 8
      - top, first smp_clk chain
      - smp_clk
@@ -418,19 +475,19 @@ The block has full scan with twelve chains, each within one clock domain and one
      - rd_clk
      - 492
 
-That is 7,713 flops in all. Chain 0 of each partition starts with the 24 falling-edge ADC capture flops, so a bit entering ``scan_in`` of that chain is taken on the falling edge of ``scan_clk``.
+Each partition chains 1,353 flops in run 33, two more than in run 29 (675 and 676). The two are the delayed read flags that let the gated read data clear to zero. Run 29's block had 7,713 flops in its chains. Chain 0 of each partition starts with the 24 falling-edge ADC capture flops, so a bit entering ``scan_in`` of that chain is taken on the falling edge of ``scan_clk``.
 
 Shift runs as follows:
 
 - ``scan_mode`` is high for the whole test and low in functional operation. It is set by case analysis in both modes.
 - ``scan_en`` is high during shift. It is also the test enable of every clock gate, so all gates are open while it is high.
 - ``scan_clk`` runs at 25 MHz at most. The tester drives ``scan_in`` and ``scan_en`` up to 10 ns after a ``scan_clk`` edge and holds them at least 1 ns, and it strobes ``scan_out`` no later than 10 ns before the next edge, both counted at the block's registers (see Port timing).
-- The longest chain is 860 flops, so one load takes 860 cycles (34.4 us at 25 MHz).
+- The longest chain is the top's 860 flops (run 29), so one load takes 860 cycles (34.4 us at 25 MHz).
 - The scan-only delays ahead of the ``hclk`` and ``rd_clk`` muxes (see Clocks) are inside the block, and the tester sees one ``scan_clk``.
 
-In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 29 put the latest register 0.28 ns after the mean and the earliest 0.49 ns before it at slow (0.14 and 0.24 ns at fast); the earliest are the ``rd_clk`` registers. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
+In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 29 put the latest register 0.28 ns after the mean and the earliest 0.49 ns before it at slow (0.14 and 0.24 ns at fast), and the earliest are the ``rd_clk`` registers. These figures will change with release 1.1's trees. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
 
-The project's scan shift simulation passed a pattern through all twelve chains of run 29's netlists, with the clock-to-output delays of the layout.
+The project's scan shift simulation passed a pattern through all twelve chains of run 29's netlists, with the clock-to-output delays of the layout. It has not yet run on run 33's netlists.
 
 SRAM tie-offs
 -------------
@@ -505,7 +562,7 @@ The asynchronous bounds are the only check on the wire delay of the crossings an
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final routed databases into ``build/handoff/``, one folder per level, and ``MANIFEST.txt`` lists every file with its size. The views are generated and never committed.
+``make handoff`` writes the views of the final routed databases into ``build/handoff/``, one folder per level, and ``MANIFEST.txt`` lists every file with its size. The views are generated and never committed. Release 1.1's hand-off will be written from run 33's layout once its top is signed off, and the counts and comparisons below are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -517,8 +574,8 @@ Hand-off views
      - ``weever_ddc.gds``, the partitions merged in
      - ``ddc_channel.gds``
    * - Abstract LEF
-     - ``weever_ddc.lef``, the L with its pins, its blockages drawn as the L so that the notch stays free
-     - ``ddc_channel.lef``, the partition as the top places it
+     - ``weever_ddc.lef``, the L with its pins, its blockages drawn as the L so that the notch stays free, and each pin's antenna areas
+     - ``ddc_channel.lef``, the partition as the top places it, with each pin's antenna areas
    * - Liberty
      - ``weever_ddc_func_{slow,typ,fast}.lib``
      - ``ddc_channel_func_{slow,typ,fast}.lib`` and ``ddc_channel_shift_{slow,typ,fast}.lib``
@@ -537,11 +594,20 @@ Hand-off views
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C). The SRAMs have no -40 C view, and the fast corner uses their -55 C one.
 
+From release 1.1 both LEFs state the antenna areas of every signal pin, read from the final database, so that the chip's antenna check sees the gates and drivers behind the block's edge:
+
+- An input gets ``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA``, the sum of the cell gate areas on the pin's net inside the block.
+- An output gets ``ANTENNADIFFAREA``, the sum of the diffusion areas of the drivers and antenna diodes on that net. An input with a diode on its net gets both.
+- Each area is stated on the pin's own layer, and each cell pin counts with its largest figure over the layers, as the antenna checker takes it.
+- A pin whose net has neither area inside carries the comment ``# no gate or diffusion area on the net inside`` in place of the lines.
+
+The partition's abstract, which the top's flow and sign-off read, carries the same lines, so the top's antenna check now judges the wires into the partitions' inputs against the gates behind them. The hand-off check fails when a signal pin of either LEF has neither its lines nor the comment. On run 33's partition abstract it passes, with 119 signal pins, 66 of them with gate area and 54 with diffusion area (``smp_rst_n`` has both).
+
 The standalone SDCs are written from the committed ones by evaluating them in a bare Tcl interpreter. Every budget, latency and object list is written as a number or a plain list, and nothing is sourced. The port budgets count from the mean clock arrival at the block's registers, which differs by corner, so there is one file per mode and corner. The writer stops with the file and line of any command or object that it cannot resolve. Each written file reads alone in OpenSTA and gives the committed SDC's worst setup and hold within 0.1 ps.
 
 The Liberty views are written from the routed layout with its parasitics, one corner a session, from the mode's constraints without port budgets, driving cells and input loads, since the chip's own drivers, wires and registers stand there. The model ignores the derate on its check arcs, so each setup, hold, recovery and removal arc gets the difference between its derated and its nominal value. The partition's views are characterized at the slews that the top delivers to its pins. Its shift views carry the scan hops at its boundary: ``scan_in[1:0]`` setup and hold against ``smp_clk`` (``scan_in[0]`` to the falling-edge capture flops, ``scan_in[1]`` to rising-edge flops) and ``scan_out[1:0]`` clock-to-output.
 
-We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off. The figures below come from ``make handoff`` on run 29's layout. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
+We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off. The figures below come from ``make handoff`` on run 29's layout, and the comparison will be repeated on release 1.1's hand-off. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -607,21 +673,26 @@ The hold report of run 29 was taken flat across both levels with extracted paras
      - +0.141
      - +0.027
 
-Hold cells take 1.86% of the top's standard-cell area (367 cells) and 0.32% of the partition's (54 cells), against a limit of 8% each.
+Hold cells took 1.86% of the top's standard-cell area (367 cells) and 0.32% of the partition's (54 cells) in run 29, against a limit of 8% each. Run 33's partition has 143 hold cells, 0.89% of its standard-cell area.
 
 Known weaknesses
 ----------------
 
-Run 29 was built from commit eaa7128. Against run 22 it splits the leg's smp_clk tap at the lower packet buffer macro, places every gated tree's root beside its gate, repeats far leaves again, holds the scan-only delays from every repair, moves the delay lines beside their muxes in the ECO and upsizes buffers that no antenna diode protects. Both levels passed every sign-off check and every project check; no limit is missed.
+Run 29 was built from commit eaa7128. Against run 22 it splits the leg's smp_clk tap at the lower packet buffer macro, places every gated tree's root beside its gate, repeats far leaves again, holds the scan-only delays from every repair, moves the delay lines beside their muxes in the ECO and upsizes buffers that no antenna diode protects. Both levels passed every sign-off check and every project check, and no limit is missed.
 
-Within the limits, run 29's weak points are these:
+Run 33 was built from commit 7c0283c, with the changes of release 1.1 listed at the start of these notes. Its partition passed every sign-off check, its power goal included (11.60 mW against at most 12.3 mW). Its top, the project's checks and the hand-off had not finished when these notes were written, so release 1.1 is not yet signed off.
 
-- Flat hold is +0.027 ns in shift at fast, the thinnest of the six mode and corner pairs, and flat setup +0.121 ns in func at slow. The top's own hold at sign-off is +0.040 ns.
-- The shift window's early side is 0.49 ns of the 0.8 ns at slow, set by the ``rd_clk`` registers and so by the sizing of the ``rd_clk`` scan-only delay line.
-- The widest channel between partitions is 39.84 um against 40 um.
-- The top's ECO still gives strong drivers to 12 slow nets in its first pass, most of them the partitions' output pins, whose port buffers are ``sg13g2_buf_1`` cells.
-- Antennas behind the partitions' edges, which the abstract does not show, are checked by sign-off only as far as its deck sees them. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate: the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck; the gate is left as it is.
+Within the limits, the weak points are these:
+
+- The partition's setup at slow fell from +0.139 ns in run 29 to +0.097 ns in run 33. The worst path now runs from the ring macro's ``A_DOUT[21]`` into ``ring_rd_data[21]``, which sits behind one of the new clock gates and so lost the clock reconvergence credit that it had on the shared tree (row P1 of Weever-DDC design review). The partition's hold stays at +0.100 ns at fast.
+- Run 33's partition has 143 hold cells (0.89% of its cell area) against 54 in run 29, and 20,939 placed cells against 20,850.
+- In run 29, flat hold is +0.027 ns in shift at fast, the thinnest of the six mode and corner pairs, and flat setup +0.121 ns in func at slow. The top's own hold at sign-off is +0.040 ns.
+- In run 29, the shift window's early side is 0.49 ns of the 0.8 ns at slow, set by the ``rd_clk`` registers and so by the sizing of the ``rd_clk`` scan-only delay line. Release 1.1 keeps that sizing but rebuilds every tree, so the window has to be read again on run 33's layout.
+- The widest channel between partitions is 39.84 um against 40 um (run 29). The partition outline is frozen at its 226 rows (943.2 x 869.4 um, run 33), because one more row, which release 1.1's clock gates would have added, broke the outline goal and moved the rails under the top's ``smp_clk`` mux (row P4).
+- The top's ECO still gives strong drivers to slow nets after routing, 12 in run 29's first pass, most of them the partitions' output pins behind ``sg13g2_buf_1`` port buffers. A stronger port buffer made the top's placement 10.6% longer and its global routing detour the clock tree above the partitions (run 32, row P5), so release 1.1 keeps ``sg13g2_buf_1``.
+- Antennas behind the partitions' edges were not visible to the top's antenna check up to release 1.0, because the abstract stated no areas. Release 1.1's abstract states them, and the top's sign-off judges the wires into the partitions' inputs, but run 33's top had not reached that check. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate, the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck, and the gate is left as it is. The deck has not been run on run 33.
+- Run 33's partition catches 28 of 30 mutants and 19 of 20 control mutants, against 29 and 20 in run 29, still above the bars. Two survivors are new, because the draw changed with the gated files: ``u_trigger.previous_envelope[1]`` held at 1 in the trigger's comparison, and ``u_ring.read_returning`` never reset (control). The third, an inverted clock at a coefficient register's clock gate, survived in run 29 too.
 - The block has 102,710 placed cells other than fill and macros in run 29 (top 19,310, each partition 20,850, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
-- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 29's layout, the record run, and again on run 31's, the release run, whose final netlists, DEF and parasitics are identical to run 29's; both gave the same table.
+- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 29's layout, the record run, and again on run 31's, the release run of release 1.0, whose final netlists, DEF and parasitics are identical to run 29's. Both gave the same table.
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.
