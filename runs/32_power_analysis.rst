@@ -215,4 +215,4 @@ The partition
      - 0.044%
      - 0.040%
 
-The trees saved 1.65 mW, as estimated, and the clock gates 0.46 mW, against 0.4 mW estimated: the flops' share fell by 0.46 mW for 0.03 mW more in the gates. The worst setup path is now the ring read path into ``ring_rd_data[21]``, +0.097 ns at slow, which lost its clock reconvergence credit behind the new clock gate (row P1 of Weever-DDC design review). The new mutant survivor is ``u_trigger.previous_envelope[1]`` stuck at 1 in the trigger's comparison, which the locked testbench does not reach; the draw changed with the trigger's file, and the other two survivors are those of release 1.0.
+The trees saved 1.65 mW, as estimated, and the clock gates 0.46 mW, against 0.4 mW estimated: the flops' share fell by 0.46 mW for 0.03 mW more in the gates. The worst setup path is now the ring read path into ``ring_rd_data[21]``, +0.097 ns at slow, which lost its clock reconvergence credit behind the new clock gate (row P1 of Weever-DDC design review). The mutant draw changed with the trigger's file. Two survivors are new at this level: ``u_trigger.previous_envelope[1]`` stuck at 1 in the trigger's comparison, which no run of the locked testbench shows, and, among the control mutants, ``u_ring.read_returning`` never reset, which the top's draw of release 1.0 already held and the test plan shows to change no port. The third, the inverted clock of a coefficient gate, is release 1.0's.

@@ -8,10 +8,12 @@ source flow/scripts/parasitics.tcl
 source flow/scripts/clock_macros.tcl
 
 # PARTITION ANTENNAS
-# The partition's abstract has no antenna figures, so the router cannot see
-# the gates behind its inputs or the drivers behind its outputs. Every net
-# that crosses a partition's edge gets a diode beside the partition pin,
-# and every top gate that a partition drives gets one beside its input.
+# Every net that crosses a partition's edge gets a diode beside the
+# partition pin, and every top gate that a partition drives gets one beside
+# its input. They date from abstracts without antenna figures, when the
+# router could not see the gates behind the partition's inputs. The
+# abstract states them since release 1.1, but the diodes stay until a run
+# shows that the router's own repair covers these nets without them.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 set micron [$block getDbUnitsPerMicron]

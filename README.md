@@ -32,7 +32,7 @@ Each figure names its run. Run 29 (`make signoff SIGNOFF_FLAGS=--record` from a 
 | hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.10 to 1.26 ns, 0.162 ns | `checks/clock_tree.py`, run 29 |
 | rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.38 to 1.68 ns, 0.301 ns | `checks/clock_tree.py`, run 29 |
 | Shift window | every register within 0.8 ns of the scan_clk mean | 0.28 ns late, 0.49 ns early of the mean (slow) | `checks/clock_tree.py`, run 29 |
-| Clock-path slew | <= 0.5 ns at every corner and mode | 0.347 ns at slow in both modes (`clkbuf_leaf_60_clktap_leg_clock/A`); partition 77 ps at its register clock pins (typical, run 22) | `checks/clock_tree.py`, partition, run 29 |
+| Clock-path slew | <= 0.5 ns at every corner and mode | 0.347 ns at slow in both modes (`clkbuf_leaf_60_clktap_leg_clock/A`); partition 77 ps at its register clock pins (typical, run 29) | `checks/clock_tree.py`, partition, run 29 |
 | Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels | partition, top, run 29 |
 | Antenna, DRC, LVS | clean | clean at both levels | partition, top, run 29 |
 | Scan shift | every chain | 12 chains, 7,713 flops, and the partition's 2 chains of 1,351 flops, no error | `checks/scan_shift.py`, run 29 |
