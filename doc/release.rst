@@ -77,7 +77,7 @@ Known weaknesses
 
 - The top of release 1.1 is not signed off. Its placement came out 3% longer than release 1.0's, global routing needed 40 extra rounds against 16, and the ECO's first pass met 42 slow nets against 12, whose rerouting took over an hour of single-threaded detailed routing.
 - The partition's worst setup path, macro output to ``ring_rd_data``, has +0.097 ns at slow.
-- The locked testbench leaves a new mutant alive: ``u_trigger.previous_envelope[1]`` stuck at 1 in the trigger's comparison. The testbench is locked, so no test was added.
+- The locked testbench leaves new mutants alive: ``u_trigger.previous_envelope[1]`` stuck at 1 in the trigger's comparison (partition), and ``u_chan2.u_trigger.blank_count[2]`` stuck at 1 in the end of blanking (top, in CI). Both can change a port, and the testbench is locked, so no test was added. The partition's control draw also holds ``u_ring.read_returning`` never reset, which changes no port (Weever-DDC test plan).
 - The top's registers that hold, about 570 flops (2.4 mW, estimate), are not gated in this release.
 
 Not run for release 1.1: the top's sign-off, ``signoff run --release`` on either level, ``make handoff``, the project's checks on a release 1.1 layout, and the stricter antenna deck.
