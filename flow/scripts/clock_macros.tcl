@@ -57,8 +57,16 @@ proc clock_macros_attach {detached} {
         }
         lassign $best leaf input
 
+        # A copy drives the whole run to its macro's pin. Where that is long
+        # it is an sg13g2_buf_16, as every leaf of the top was in release
+        # 1.0: an sg13g2_buf_4 copy 455 um from the lower packet buffer gave
+        # its rd_clk pin a 0.547 ns edge routed in run 33.
+        set master [$leaf getMaster]
+        if {$best_distance > 150 * [$block getDbUnitsPerMicron]} {
+            set master [[ord::get_db] findMaster sg13g2_buf_16]
+        }
         set name "clkbuf_macro_[incr count]"
-        set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+        set copy [odb::dbInst_create $block $master $name]
         lassign [$leaf getLocation] x y
         $copy setLocation $x $y
         $copy setPlacementStatus PLACED
@@ -67,7 +75,7 @@ proc clock_macros_attach {detached} {
         $net setSigType CLOCK
         [$copy getFirstOutput] connect $net
         $pin connect $net
-        puts [format "CLOCK [[$pin getInst] getName] on a copy of [$leaf getName], %.1f um away" \
+        puts [format "CLOCK [[$pin getInst] getName] on a copy of [$leaf getName], %.1f um away, [$master getName]" \
             [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
     }
 }
