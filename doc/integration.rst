@@ -9,8 +9,8 @@ These notes describe release 1.1, which lowers the power at the workload. Agains
 
 Every figure names its run. Three runs are quoted:
 
-- Run 33 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 7c0283c) is the run of release 1.1. Its partition passed sign-off, and the partition's figures below are from it. Its top had not finished when these notes were written, so no figure of run 33's top, or of the whole block, is given.
-- Run 29 (the same command on commit eaa7128) is the run of release 1.0, which passed sign-off at both levels and every project check. Figures of the top and of the whole block come from it, and several of them will change with release 1.1, as noted where they stand.
+- Run 33 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 7c0283c) is the run of release 1.1. Both levels passed sign-off, and the figures of the partition, the top and the whole block below are from it unless another run is named.
+- Run 29 (the same command on commit eaa7128) is the run of release 1.0, which passed sign-off at both levels and every project check. It gives the figures for comparison and the few that run 33 has not measured again, each named.
 - Run 22 (commit 374b871) has the floorplan, pins and power grid of runs 29 and 33, and the figures of these that name no run come from it. Its top differed in its trees and scan-only delays, and the figures taken from it do not depend on them.
 
 Pins
@@ -170,15 +170,15 @@ The requirements allow 3% static drop per rail for the block. Because the drops 
      - 33
    * - ``weever_ddc``
      - 1.5%
-     - 0.138% (1.65 mV) on VDD and 0.101% on VSS, from its TopMetal2 straps
-     - 29
+     - 0.133% (1.59 mV) on VSS and 0.105% on VDD, from its TopMetal2 straps
+     - 33
 
 Both figures hold every strap of the level's supply pins at the supply voltage along its whole length. The drop along the TopMetal2 straps themselves is therefore not in them. With the partitions' current spread evenly over the straps that cross them, a hand estimate from run 14's currents, which are within 2% of run 22's, gives about 5 mV (0.4%) at the middle of a strap fed at both ends, and about 21 mV (1.7%) for one fed at its left end only. This is an estimate, not a sign-off figure, and it is the reason for feeding both ends. Run 33's partition draws 15% less than run 29's, so the estimate stands for release 1.1 as an upper bound. The chip's own drop to the strap ends comes on top.
 
 Power figures
 ~~~~~~~~~~~~~
 
-Sign-off computes power at the typical corner with the activity of the sustained workload run of the testbench. The top's figure counts each partition with the power of the partition's own run, so the whole block of run 29 holds four partitions of run 29.
+Sign-off computes power at the typical corner with the activity of the sustained workload run of the testbench. The top's figure counts each partition with the power of the partition's own run, so each run's whole block holds four partitions of that run.
 
 .. list-table::
    :header-rows: 1
@@ -197,15 +197,18 @@ Sign-off computes power at the typical corner with the activity of the sustained
      - 5.28
    * - Packet buffer macros, both
      - 0.74
-     -
-   * - Top's own cells (clock network 11.61)
+     - 0.74
+   * - Top's own cells
      - 21.88
-     -
+     - 17.42
+   * - Top's clock network
+     - 11.61
+     - 7.06
    * - Whole block
      - 77.40
-     -
+     - 64.56
 
-Run 29's whole block draws about 64.5 mA per rail at 1.20 V. The top's power will change with release 1.1, whose smaller trees are aimed mainly at the top's own clock network, and its sign-off holds the whole block to at most 69.6 mW and each partition to at most 12.3 mW. Run 33's partition meets its goal.
+The top's clock network is part of its own cells. Release 1.1's sign-off holds the whole block to at most 69.6 mW and each partition to at most 12.3 mW, and run 33 meets both. Its whole block draws about 53.8 mA per rail at 1.20 V (64.5 mA in run 29). The top's saving is in its clock network, at which the smaller trees were aimed.
 
 Clocks
 ------
@@ -217,7 +220,9 @@ In release 1.1 both levels' trees are built from smaller buffers and without dum
 - The partition's leaves are ``sg13g2_buf_2`` and its levels ``sg13g2_buf_4``. It has 28 clock gates, seven more than in release 1.0.
 - The top's leaves are ``sg13g2_buf_4``, and its levels ``sg13g2_buf_8`` under an ``sg13g2_buf_16`` root below each tap. Its trunks keep ``sg13g2_buf_16``.
 
-Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's tree nets whose loads lie far from their driver get ``sg13g2_buf_16`` repeaters to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan. Run 29's layout meets it on every clock net at every corner and in both modes, with the worst clock-path edge 0.347 ns at slow, at a leaf buffer of the sample tree. In run 33's partition the worst edge at a register clock pin is 93 ps at typical (77 ps in run 29). The top's figure will change with release 1.1, since its trees are rebuilt.
+Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's tree nets whose loads lie far from their driver get ``sg13g2_buf_16`` repeaters to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan.
+
+Run 33's layout misses the limit at one pin. The project's clock check reads a 0.547 ns edge at slow, in both modes, at the clock pin ``u_packet_buffer.u_sram_low.u_macro/B_CLK`` of the lower packet buffer. The pin is driven by an ``sg13g2_buf_4`` copy of an ``rd_clk`` leaf that is placed 455 um from the macro. Every other clock pin meets the limit, and the worst ``smp_clk`` edge is 0.302 ns at slow (0.347 ns in run 29, whose layout met the limit everywhere). Sign-off's own slew check allows 0.595 ns at that pin and passes it at 0.540 ns. Commit 2984060 makes a macro's clock copy that stands over 150 um from the macro's pin an ``sg13g2_buf_16``. The tree stage rerun on run 33's placement gives both far copies of the lower macro that cell, but the change has not yet been built through routing. In run 33's partition the worst edge at a register clock pin is 93 ps at typical (77 ps in run 29).
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +263,7 @@ The chip's jitter and its share of skew must fit in these uncertainties. Cells a
 Insertion
 ~~~~~~~~~
 
-The table gives the clock arrival at the registers from the block's pin, read by the project's clock check on run 29's layout, flat across both levels with extracted parasitics. Skew is the spread over the named sinks.
+The table gives the clock arrival at the registers from the block's pin, read by the project's clock check on run 33's layout, flat across both levels with extracted parasitics. Skew is the spread over the named sinks.
 
 .. list-table::
    :header-rows: 1
@@ -269,42 +274,42 @@ The table gives the clock arrival at the registers from the block's pin, read by
      - Fast (ns)
      - Limit
    * - ``smp_clk``, top registers
-     - 2.32 to 2.79
-     - 1.51 to 1.83
-     - 1.02 to 1.25
+     - 2.39 to 2.88
+     - 1.54 to 1.84
+     - 1.04 to 1.25
      - 3.0 ns
    * - ``smp_clk``, partition registers
-     - 2.37 to 2.82
-     - 1.51 to 1.81
-     - 1.02 to 1.22
+     - 2.43 to 2.97
+     - 1.52 to 1.86
+     - 1.02 to 1.23
      - 5.0 ns
    * - ``smp_clk`` skew, worst partition
-     - 0.414
-     - 0.278
-     - 0.176
+     - 0.353
+     - 0.218
+     - 0.134
      - 0.6 ns
    * - ``smp_clk`` skew, whole domain
-     - 0.503
-     - 0.323
-     - 0.231
+     - 0.580
+     - 0.338
+     - 0.237
      - 0.8 ns
    * - ``hclk`` (skew)
-     - 1.10 to 1.26 (0.162)
-     - 0.68 to 0.79 (0.114)
-     - 0.43 to 0.51 (0.081)
+     - 1.14 to 1.32 (0.178)
+     - 0.71 to 0.82 (0.119)
+     - 0.45 to 0.54 (0.084)
      - 2.7 ns (0.5 ns)
    * - ``rd_clk`` (skew)
-     - 1.38 to 1.68 (0.301)
-     - 0.86 to 1.06 (0.197)
-     - 0.57 to 0.72 (0.147)
+     - 1.59 to 1.94 (0.342)
+     - 0.98 to 1.20 (0.214)
+     - 0.63 to 0.77 (0.137)
      - 2.7 ns (0.5 ns)
    * - ``scan_clk`` in shift, every register
-     - 3.64 to 4.41
-     - 2.29 to 2.83
-     - 1.55 to 1.92
+     - 3.74 to 4.54
+     - 2.34 to 2.86
+     - 1.57 to 1.94
      - within 0.8 ns of the mean
 
-The top's tree and its insertion will change with release 1.1, because both levels' trees are rebuilt from smaller buffers. Until run 33's top is signed off, the table gives release 1.0's figures.
+Against run 29 the arrivals at slow are later. The domain's skew grew from 0.503 to 0.580 ns and the latest partition register moved from 2.82 to 2.97 ns, while the worst partition's skew fell from 0.414 to 0.353 ns.
 
 Inside the partition, its own tree adds the clock-tree path figures of its Liberty views:
 
@@ -328,9 +333,9 @@ Inside the partition, its own tree adds the clock-tree path figures of its Liber
      - 0.99
      - 0.64
 
-Run 33's smaller tree is later on average by 0.19 ns at slow (run 29's mean was 1.44 ns) and wider, with a register skew of 0.333 ns at slow against 0.312 ns. In run 29 the top drives the four partition clock pins 1.14 to 1.32 ns after its ``smp_clk`` pin at slow (0.49 to 0.56 ns at fast, read with OpenSTA on run 29's database and parasitics as the mean of early and late arrival), so the partitions' registers land with the top's. The top's tree pads its partition trunks to its own taps, so these arrivals will change with release 1.1.
+Run 33's smaller tree is later on average by 0.19 ns at slow (run 29's mean was 1.44 ns) and wider, with a register skew of 0.333 ns at slow against 0.312 ns. The top's tree pads its partition trunks to its own taps, so the partitions' registers land with the top's. In run 33 its tree stage puts the four partition clock pins 1.285 to 1.310 ns after the ``smp_clk`` pin at slow and 0.572 to 0.606 ns at fast, read on the placed tree. Run 29's figures, read with OpenSTA on the routed database and parasitics as the mean of early and late arrival, were 1.14 to 1.32 ns and 0.49 to 0.56 ns.
 
-The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. The project's clock check read these means on run 29's layout as 2.47, 1.60 and 1.08 ns for ``smp_clk``, 1.15, 0.72 and 0.46 ns for ``hclk`` and 1.51, 0.96 and 0.64 ns for ``rd_clk`` at slow, typical and fast. They will move with the top's tree in release 1.1. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
+The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. The project's clock check read these means on run 33's layout as 2.545, 1.641 and 1.108 ns for ``smp_clk``, 1.221, 0.757 and 0.487 ns for ``hclk`` and 1.659, 1.035 and 0.675 ns for ``rd_clk`` at slow, typical and fast. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
 
 Scan clock muxes and scan-only delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,9 +368,9 @@ Scan clock muxes and scan-only delays
 
 These figures are the arrival at each mux's scan input, read with OpenSTA on run 29's database and parasitics as the mean of early and late arrival. In run 29 the ECO moved each line beside its mux (the ``hclk`` line at about (335, 355) um, the ``rd_clk`` line at about (850, 1055) um) and set the first ``rd_clk`` stage back to the longest delay cell.
 
-In release 1.1 the top's tree stage does both. It places each line beside its mux, so that the buffer ahead of the line, not a delay cell, drives the long run, and sizes the lines once. The ``rd_clk`` line keeps the longest delay cell in all three stages, because beside its mux it no longer has the delay of that run, and the ``hclk`` line gets the cells of the table. The delay cells and their nets are ``dont_touch`` from the tree stage on, so no later repair and no ECO changes them. The lines therefore have run 29's cells, but their arrivals will change with the top's rebuilt trees.
+In release 1.1 the top's tree stage does both. It places each line beside its mux, so that the buffer ahead of the line, not a delay cell, drives the long run, and sizes the lines once. The ``rd_clk`` line keeps the longest delay cell in all three stages, because beside its mux it no longer has the delay of that run, and the ``hclk`` line gets the cells of the table. The delay cells and their nets are ``dont_touch`` from the tree stage on, so no later repair and no ECO changes them. The lines therefore have run 29's cells. Their arrivals at the muxes have not been read on run 33's layout.
 
-In run 29 the shift window holds with the registers 0.49 ns early and 0.28 ns late of the mean at slow (0.24 and 0.14 ns at fast), and the worst edge on the scan clock's path is 0.347 ns. The shift window will change with release 1.1, since it depends on every tree of the top.
+In run 33 the shift window holds with the registers 0.50 ns early and 0.30 ns late of the mean at slow (0.24 and 0.13 ns at fast), against 0.49 and 0.28 ns in run 29. The worst edge on the scan clock's path is the 0.547 ns at the lower packet buffer's ``B_CLK``, the same pin as in functional mode.
 
 The muxes are plain cells and do not switch glitch-free. ``scan_mode`` must therefore change only while every reset is asserted or the clocks are stopped. The functional SDC defines no clock on ``scan_clk``, so the chip should hold it low in functional operation.
 
@@ -441,7 +446,7 @@ In ``scan_mode`` the synchronizer outputs are replaced by their pins, so the tes
 Scan
 ----
 
-The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement. The partitions' chains are those of run 33, and the top's those of run 29, the same as in runs 14 and 22.
+The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the table gives those of run 33. The top's chains have the same lengths as in runs 14, 22 and 29.
 
 .. list-table::
    :header-rows: 1
@@ -475,19 +480,19 @@ The block has full scan with twelve chains, each within one clock domain and one
      - rd_clk
      - 492
 
-Each partition chains 1,353 flops in run 33, two more than in run 29 (675 and 676). The two are the delayed read flags that let the gated read data clear to zero. Run 29's block had 7,713 flops in its chains. Chain 0 of each partition starts with the 24 falling-edge ADC capture flops, so a bit entering ``scan_in`` of that chain is taken on the falling edge of ``scan_clk``.
+Each partition chains 1,353 flops in run 33, two more than in run 29 (675 and 676). The two are the delayed read flags that let the gated read data clear to zero. Run 33's block has 7,721 flops in its chains (7,713 in run 29). Chain 0 of each partition starts with the 24 falling-edge ADC capture flops, so a bit entering ``scan_in`` of that chain is taken on the falling edge of ``scan_clk``.
 
 Shift runs as follows:
 
 - ``scan_mode`` is high for the whole test and low in functional operation. It is set by case analysis in both modes.
 - ``scan_en`` is high during shift. It is also the test enable of every clock gate, so all gates are open while it is high.
 - ``scan_clk`` runs at 25 MHz at most. The tester drives ``scan_in`` and ``scan_en`` up to 10 ns after a ``scan_clk`` edge and holds them at least 1 ns, and it strobes ``scan_out`` no later than 10 ns before the next edge, both counted at the block's registers (see Port timing).
-- The longest chain is the top's 860 flops (run 29), so one load takes 860 cycles (34.4 us at 25 MHz).
+- The longest chain is the top's 860 flops, so one load takes 860 cycles (34.4 us at 25 MHz).
 - The scan-only delays ahead of the ``hclk`` and ``rd_clk`` muxes (see Clocks) are inside the block, and the tester sees one ``scan_clk``.
 
-In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 29 put the latest register 0.28 ns after the mean and the earliest 0.49 ns before it at slow (0.14 and 0.24 ns at fast), and the earliest are the ``rd_clk`` registers. These figures will change with release 1.1's trees. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
+In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 33 put the latest register 0.30 ns after the mean and the earliest 0.50 ns before it at slow (0.13 and 0.24 ns at fast). The earliest are ``hclk`` registers of the AHB slave, where in run 29 they were the ``rd_clk`` registers. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
 
-The project's scan shift simulation passed a pattern through all twelve chains of run 29's netlists, with the clock-to-output delays of the layout. It has not yet run on run 33's netlists.
+The project's scan shift simulation passed a pattern through all twelve chains of run 33's netlists, with the clock-to-output delays of the layout, and saw no error and no unknown.
 
 SRAM tie-offs
 -------------
@@ -562,7 +567,7 @@ The asynchronous bounds are the only check on the wire delay of the crossings an
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final routed databases into ``build/handoff/``, one folder per level, and ``MANIFEST.txt`` lists every file with its size. The views are generated and never committed. Release 1.1's hand-off will be written from run 33's layout once its top is signed off, and the counts and comparisons below are those of release 1.0.
+``make handoff`` writes the views of the final routed databases into ``build/handoff/``, one folder per level, and ``MANIFEST.txt`` lists every file with its size. The views are generated and never committed. The counts and comparisons below are those of release 1.0, because release 1.1's hand-off from run 33's layout has not yet been checked.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +660,7 @@ We check the views by timing the top in each mode against the partition's views 
 
 Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. Hold through the pins is the same in both modes because the limiting paths lie behind the clock muxes, where both modes share one tree. On run 14's layout the largest difference was 0.023 ns of hold at slow.
 
-The hold report of run 29 was taken flat across both levels with extracted parasitics:
+The hold report of run 33 was taken flat across both levels with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -665,34 +670,38 @@ The hold report of run 29 was taken flat across both levels with extracted paras
      - Typical (ns)
      - Fast (ns)
    * - func
-     - +0.214
-     - +0.149
-     - +0.081
+     - +0.261
+     - +0.148
+     - +0.079
    * - shift
-     - +0.214
-     - +0.141
-     - +0.027
+     - +0.261
+     - +0.148
+     - +0.064
 
-Hold cells took 1.86% of the top's standard-cell area (367 cells) and 0.32% of the partition's (54 cells) in run 29, against a limit of 8% each. Run 33's partition has 143 hold cells, 0.89% of its standard-cell area.
+Hold cells took 2.10% of the top's standard-cell area (405 cells) and 0.89% of the partition's (143 cells) in run 33, against a limit of 8% each. In run 29 they took 1.86% (367 cells) and 0.32% (54 cells).
 
 Known weaknesses
 ----------------
 
 Run 29 was built from commit eaa7128. Against run 22 it splits the leg's smp_clk tap at the lower packet buffer macro, places every gated tree's root beside its gate, repeats far leaves again, holds the scan-only delays from every repair, moves the delay lines beside their muxes in the ECO and upsizes buffers that no antenna diode protects. Both levels passed every sign-off check and every project check, and no limit is missed.
 
-Run 33 was built from commit 7c0283c, with the changes of release 1.1 listed at the start of these notes. Its partition passed every sign-off check, its power goal included (11.60 mW against at most 12.3 mW). Its top, the project's checks and the hand-off had not finished when these notes were written, so release 1.1 is not yet signed off.
+Run 33 was built from commit 7c0283c, with the changes of release 1.1 listed at the start of these notes. Both levels passed every sign-off check, with their power goals (11.60 mW against at most 12.3 mW for the partition, 64.56 mW against at most 69.6 mW for the whole block). The project's clock check fails on one clock pin, so release 1.1 is not yet signed off, and its hand-off has not been checked.
+
+The miss is this:
+
+- The clock-path edge at the lower packet buffer's ``B_CLK`` is 0.547 ns at slow in both modes against the 0.5 ns limit (run 33). It comes from an ``sg13g2_buf_4`` copy of an ``rd_clk`` leaf placed 455 um from the macro. Commit 2984060 makes such far copies ``sg13g2_buf_16``, and has not yet been built through routing.
 
 Within the limits, the weak points are these:
 
 - The partition's setup at slow fell from +0.139 ns in run 29 to +0.097 ns in run 33. The worst path now runs from the ring macro's ``A_DOUT[21]`` into ``ring_rd_data[21]``, which sits behind one of the new clock gates and so lost the clock reconvergence credit that it had on the shared tree (row P1 of Weever-DDC design review). The partition's hold stays at +0.100 ns at fast.
 - Run 33's partition has 143 hold cells (0.89% of its cell area) against 54 in run 29, and 20,939 placed cells against 20,850.
-- In run 29, flat hold is +0.027 ns in shift at fast, the thinnest of the six mode and corner pairs, and flat setup +0.121 ns in func at slow. The top's own hold at sign-off is +0.040 ns.
-- In run 29, the shift window's early side is 0.49 ns of the 0.8 ns at slow, set by the ``rd_clk`` registers and so by the sizing of the ``rd_clk`` scan-only delay line. Release 1.1 keeps that sizing but rebuilds every tree, so the window has to be read again on run 33's layout.
+- In run 33, flat hold is +0.064 ns in shift at fast, the thinnest of the six mode and corner pairs, and flat setup +0.085 ns in func at slow (+0.027 and +0.121 ns in run 29). The top's own hold at sign-off is +0.081 ns and its setup +0.968 ns.
+- In run 33, the shift window's early side is 0.50 ns of the 0.8 ns at slow, set by ``hclk`` registers of the AHB slave and so by the ``hclk`` scan-only delay line. In run 29 it was 0.49 ns, set by the ``rd_clk`` registers.
 - The widest channel between partitions is 39.84 um against 40 um (run 29). The partition outline is frozen at its 226 rows (943.2 x 869.4 um, run 33), because one more row, which release 1.1's clock gates would have added, broke the outline goal and moved the rails under the top's ``smp_clk`` mux (row P4).
-- The top's ECO still gives strong drivers to slow nets after routing, 12 in run 29's first pass, most of them the partitions' output pins behind ``sg13g2_buf_1`` port buffers. A stronger port buffer made the top's placement 10.6% longer and its global routing detour the clock tree above the partitions (run 32, row P5), so release 1.1 keeps ``sg13g2_buf_1``.
-- Antennas behind the partitions' edges were not visible to the top's antenna check up to release 1.0, because the abstract stated no areas. Release 1.1's abstract states them, and the top's sign-off judges the wires into the partitions' inputs, but run 33's top had not reached that check. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate, the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck, and the gate is left as it is. The deck has not been run on run 33.
+- The top's ECO still gives strong drivers to slow nets after routing, 42 in run 33's functional pass and 3 in its shift pass (12 in run 29's first pass). Of run 33's 42, 19 reach a partition pin or one of the antenna diodes at the partitions' edges. A stronger port buffer made the top's placement 10.6% longer and its global routing detour the clock tree above the partitions (run 32, row P5), so release 1.1 keeps ``sg13g2_buf_1``.
+- Antennas behind the partitions' edges were not visible to the top's antenna check up to release 1.0, because the abstract stated no areas. Release 1.1's abstract states them, and run 33's top sign-off judged the wires into the partitions' inputs against the gates behind them and found no net that breaks a rule. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate, the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck, and the gate is left as it is. The deck has not been run on run 33.
 - Run 33's partition catches 28 of 30 mutants and 19 of 20 control mutants, against 29 and 20 in run 29, still above the bars. Two survivors are new, because the draw changed with the gated files: ``u_trigger.previous_envelope[1]`` held at 1 in the trigger's comparison, and ``u_ring.read_returning`` never reset (control). The third, an inverted clock at a coefficient register's clock gate, survived in run 29 too.
-- The block has 102,710 placed cells other than fill and macros in run 29 (top 19,310, each partition 20,850, counted by ``make report-cells``), above the requirements' estimate of about 86,000.
+- The block has 103,043 placed cells other than fill and macros in run 33 (top 19,287, each partition 20,939, counted by ``make report-cells``), above the requirements' estimate of about 86,000. Run 29 had 102,710.
 - The hand-off views and their comparison with flat timing come from ``make handoff`` on run 29's layout, the record run, and again on run 31's, the release run of release 1.0, whose final netlists, DEF and parasitics are identical to run 29's. Both gave the same table.
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.
