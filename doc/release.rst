@@ -4,7 +4,7 @@ Weever-DDC release notes
 Release 1.1
 -----------
 
-Release 1.1 lowers the block's power at the workload run of the testbench by at least 10% at each level, to at most 12.3 mW in the partition and 69.6 mW for the whole block, and changes nothing that the ports show. Each level's configuration states these as goals, with throughput and trigger latency held at release 1.0's 8,218 and 10 cycles. Release 1.1 is not made yet: run 33 signed the partition off, and its top had not finished when these notes were written.
+Release 1.1 lowers the block's power at the workload run of the testbench by at least 10% at each level, to at most 12.3 mW in the partition and 69.6 mW for the whole block, and changes nothing that the ports show. Each level's configuration states these as goals, with throughput and trigger latency held at release 1.0's 8,218 and 10 cycles. Run 33 (``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit 7c0283c) gives SIGNOFF PASS at both levels with every goal met: 11.60 mW per partition and 64.56 mW for the block, 15.3% and 16.6% below release 1.0. One project check fails on one pin, so release 1.1 is not made yet: the clock-path slew at the lower packet buffer's ``B_CLK`` is 0.547 ns at slow against 0.5 ns (see Known weaknesses). ``runs/signoff.csv`` holds run 33's figures.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -14,73 +14,127 @@ The power report of release 1.0 (run 31's layout, ``make report-power``) put 65%
 - Clock trees. The partition's tree uses ``sg13g2_buf_2`` leaves and ``sg13g2_buf_4`` levels, the top's trees ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` levels under ``sg13g2_buf_16`` roots, and neither uses dummy loads (commit 75c9aed; the partition's placed abstract follows in commit 6ffdb07).
 - Clock gates. Seven more clock gates in each partition: the register slave's access address and data and its read data, the ring's read data, the two halves of the decimator's output word, and the envelope's and trigger's registers read only with ``envelope_valid`` (commit d1d8f75). ``checks/gating_equivalence.sh`` proves each changed module equal to its release 1.0 copy, output by output from reset, and runs in ``make signoff`` and CI.
 - The scan-only delay lines are placed beside their clock muxes and sized once, in the top's tree stage, and the ECO no longer moves or resizes them. One helper returns their cells and nets to every stage.
-- The partition abstract that the top reads and the hand-off LEFs of both levels state each signal pin's antenna gate and diffusion areas from the final database, and the hand-off checks that every pin carries them.
+- The partition abstract that the top reads and the hand-off LEFs of both levels state each signal pin's antenna gate and diffusion areas from the final database, and the hand-off checks that every pin carries them. The top's sign-off now judges the partitions' inputs, which it noted as not checked in release 1.0, and finds no antenna net.
 - The partition's outline stays at its 226 rows of the RTL freeze; the clock gates' cells would have rounded the derived height up by one row.
 - The partition's output port buffers stay ``sg13g2_buf_1``. An ``sg13g2_buf_4`` there made the top's placement 10.6% longer and broke its global routing in run 32, as in runs 24 and 25, so the ECO still mends the top's slow nets at those pins.
+- After run 33, a macro's clock copy that stands over 150 um from its pin is an ``sg13g2_buf_16`` (commit 2984060), for the one failing pin. It is not yet built through routing.
 
 Power before and after
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 is run 29's and 31's layout (commit eaa7128). The partition of release 1.1 is run 33 (commit 7c0283c). The top's figures for release 1.1 are the estimate made before the build: the tree stage rerun on run 31's placement with the new settings, its power computed on placement wires with the workload's activity. The same estimate gave 21.86 mW for run 31's own tree against 22.62 mW signed off, so it runs about 3% low, mostly in the repeaters and combinational cells. They were not measured.
+Release 1.0 is run 31's layout (commit eaa7128, identical to run 29's) and release 1.1 run 33's (commit 7c0283c), both from ``make report-power`` (``runs/signoff/power_breakdown_run31.txt`` and ``power_breakdown_run33.txt``).
 
 .. list-table::
    :header-rows: 1
 
    * - mW at the workload
      - ``ddc_channel`` 1.0
-     - ``ddc_channel`` 1.1 (run 33)
+     - ``ddc_channel`` 1.1
      - ``weever_ddc`` own 1.0
-     - ``weever_ddc`` own 1.1 (estimate)
+     - ``weever_ddc`` own 1.1
    * - Clock tree buffers, trunks, taps and dummy loads
      - 3.194
      - 1.544
      - 11.560
-     - 6.44
+     - 7.007
    * - Flops
      - 5.734
      - 5.276
      - 7.840
-     - 7.75
+     - 7.810
    * - Clock gates
      - 0.032
      - 0.060
      - 0.027
-     - 0.03
+     - 0.027
    * - Combinational, repeaters, hold buffers, scan-only delays
      - 3.961
      - 3.944
      - 2.452
-     - 2.08
+     - 2.577
    * - SRAM
      - 0.775
      - 0.775
      - 0.739
-     - 0.73
+     - 0.739
    * - Total
      - 13.696
      - 11.600
      - 22.618
-     - 17.03
+     - 18.161
    * - Whole block (top's own and four partitions)
      -
      -
      - 77.40
-     - about 63.4
+     - 64.56
+
+Before the build the top's own power was estimated at 17.03 mW on placement wires (run 31's tree estimated the same way: 21.86 mW against 22.62 mW signed off), and the partition's at 12.0 mW from the trees alone, with about 0.4 mW more from the clock gates.
 
 Other figures against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Partition, run 33 against run 29: SIGNOFF PASS with every goal (die area 820,018 um2 as before); setup +0.097 ns (+0.139 ns), now on the ring read path, which lost its clock reconvergence credit behind its new clock gate; hold +0.100 ns (+0.100 ns); register skew 0.333 ns (0.312 ns) and port registers within 0.208 ns of the mean (0.178 ns); clock-pin slew at typical 93 ps (77 ps); mean clock arrival 1.626 ns (1.439 ns) at slow; 20,939 placed cells (20,850); hold cells 0.89% of cell area (0.32%); static IR drop 0.040% (0.044%); mutants 28 of 30 and 19 of 20 (29 and 20); line and branch coverage 100%. The top's figures of release 1.1 are not measured yet.
+Run 33 against run 29, the project's checks included (``runs/signoff/*_run33.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 29)
+     - Run 33
+   * - Sign-off
+     - SIGNOFF PASS, 29 and 30 checks
+     - SIGNOFF PASS, 29 and 30 checks, every goal met
+   * - Setup, partition / top
+     - +0.139 / +0.711 ns
+     - +0.097 / +0.968 ns
+   * - Hold, partition / top
+     - +0.100 / +0.040 ns
+     - +0.100 / +0.081 ns
+   * - Flat timing, setup / hold
+     - +0.121 / +0.027 ns
+     - +0.085 / +0.064 ns
+   * - Hold buffers, top / partition
+     - 1.86% / 0.32%
+     - 2.10% / 0.89%
+   * - Clock-path slew, worst
+     - 0.347 ns
+     - 0.547 ns at ``u_packet_buffer.u_sram_low.u_macro/B_CLK`` (failing, 0.5 ns)
+   * - Clock-pin slew at typical, partition / top (sign-off)
+     - 77 / 55 ps
+     - 93 / 80 ps
+   * - Static IR drop, partition / top
+     - 0.044% / 0.138%
+     - 0.040% / 0.133%
+   * - Die area, partition / top
+     - 820,018 / 6,732,178 um2
+     - as release 1.0
+   * - Placed cells, top / partition
+     - 19,310 / 20,850
+     - 19,287 / 20,939
+   * - Mutants caught at the top / partition, all and control
+     - 28 and 19 / 29 and 20
+     - 28 and 19 / 28 and 19
+   * - Throughput, trigger latency
+     - 8,218, 10 cycles
+     - 8,218, 10 cycles
+
+The clock tree, the shift window and the insertion of each clock in run 33 are in Weever-DDC integration notes, section Clocks. The partition's worst setup path is now the ring read path into ``ring_rd_data``, which lost its clock reconvergence credit behind its new clock gate (row P1 of Weever-DDC design review).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- The top of release 1.1 is not signed off. Its placement came out 3% longer than release 1.0's, global routing needed 40 extra rounds against 16, and the ECO's first pass met 42 slow nets against 12, whose rerouting took over an hour of single-threaded detailed routing.
+- The project's clock check fails at one pin: the lower packet buffer's ``B_CLK`` (``rd_clk``) sees a 0.547 ns edge at slow in both modes against 0.5 ns. The macro hangs on a copy of the nearest ``rd_clk`` leaf, an ``sg13g2_buf_4`` since the trees were made smaller, placed 455 um away at the leaf. Commit 2984060 makes such a far copy an ``sg13g2_buf_16``, as every leaf of release 1.0 was; the tree stage on run 33's placement confirms the cell, but no routed run has it yet. Sign-off's own slew check reads 0.540 ns there and passes it against the macro's Liberty limit of 0.595 ns.
+- The top's placement came out 3% longer than release 1.0's, global routing needed 40 extra rounds against 16, and the ECO's first pass met 42 slow nets against 12. Its rerouting took over an hour of detailed routing on one thread.
 - The partition's worst setup path, macro output to ``ring_rd_data``, has +0.097 ns at slow.
-- The locked testbench leaves new mutants alive: ``u_trigger.previous_envelope[1]`` stuck at 1 in the trigger's comparison (partition), and ``u_chan2.u_trigger.blank_count[2]`` stuck at 1 in the end of blanking (top, in CI). Both can change a port, and the testbench is locked, so no test was added. The partition's control draw also holds ``u_ring.read_returning`` never reset, which changes no port (Weever-DDC test plan).
+- The locked testbench leaves new mutants alive: ``u_trigger.previous_envelope[1]`` stuck at 1 in the trigger's comparison (partition), and ``u_chan2.u_trigger.blank_count[2]`` stuck at 1 in the end of blanking (top). Both can change a port, and the testbench is locked, so no test was added. The partition's control draw also holds ``u_ring.read_returning`` never reset, which changes no port (Weever-DDC test plan).
 - The top's registers that hold, about 570 flops (2.4 mW, estimate), are not gated in this release.
 
-Not run for release 1.1: the top's sign-off, ``signoff run --release`` on either level, ``make handoff``, the project's checks on a release 1.1 layout, and the stricter antenna deck.
+Runs on run 33's layout
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` passes on both levels of run 33's layout, with the record check against run 33's figures: SIGNOFF PASS, 30 checks for ``ddc_channel`` and 31 for ``weever_ddc``. ``make handoff`` wrote the hand-off from it (132 files, 197 MB) and passed its checks: every signal pin of both LEFs states its antenna areas (119 and 284 pins), and the partition's views are within 0.023 ns of flat timing against a tolerance of 0.025 ns. CI passed from a clean clone of commit 79ebf6f, which carries every change of release 1.1 but commit 2984060, with an empty HOME in 21 minutes.
+
+Not run for release 1.1: a clean ``make signoff --record`` with commit 2984060, so no routed layout has the far clock copies as ``sg13g2_buf_16`` yet, and the release checks and hand-off on such a layout.
 
 Release 1.0
 -----------

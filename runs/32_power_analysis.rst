@@ -216,3 +216,61 @@ The partition
      - 0.040%
 
 The trees saved 1.65 mW, as estimated, and the clock gates 0.46 mW, against 0.4 mW estimated: the flops' share fell by 0.46 mW for 0.03 mW more in the gates. The worst setup path is now the ring read path into ``ring_rd_data[21]``, +0.097 ns at slow, which lost its clock reconvergence credit behind the new clock gate (row P1 of Weever-DDC design review). The mutant draw changed with the trigger's file. Two survivors are new at this level: ``u_trigger.previous_envelope[1]`` stuck at 1 in the trigger's comparison, which no run of the locked testbench shows, and, among the control mutants, ``u_ring.read_returning`` never reset, which the top's draw of release 1.0 already held and the test plan shows to change no port. The third, the inverted clock of a coefficient gate, is release 1.0's.
+
+The top
+~~~~~~~
+
+The top's placement came out 3.0% longer than run 31's (legalized HPWL 1,633,633 um against 1,585,565 um, with the same placement repair counts), global routing needed 40 extra rounds (16 in run 31) and routing took 61 minutes (42). The ECO's first pass found 42 slow nets (12 in run 29), 19 of them at a partition pin or an edge diode, and its rerouting ran 74 minutes, mostly in detailed routing's single-threaded tile iterations (4,132 violations after the first, 92 after the fifth, none after the eleventh). The top then signed off:
+
+::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS weever_ddc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    FAIL clock_tree: 2 limits missed: func slow clock-path slew 0.547 ns > 0.5 at 1 pins (u_packet_buffer.u_sram_low.u_macro/B_CLK); shift slow clock-path slew 0.547 ns > 0.5 at 1 pins (u_packet_buffer.u_sram_low.u_macro/B_CLK)
+    ddc_channel: exit 0
+    weever_ddc: exit 0
+    checks: exit 1
+    power: exit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``weever_ddc``
+     - Run 29 (release 1.0)
+     - Run 33
+   * - Whole block at the workload
+     - 77.40 mW
+     - 64.56 mW (-16.6%)
+   * - Top's own, of which clock trees
+     - 22.62, 11.56 mW
+     - 18.16, 7.01 mW
+   * - Setup / hold at sign-off
+     - +0.711 / +0.040 ns
+     - +0.968 / +0.081 ns
+   * - Flat timing, setup / hold
+     - +0.121 / +0.027 ns
+     - +0.085 / +0.064 ns
+   * - smp_clk top sinks / across the domain, slow
+     - 2.32 to 2.79 ns / 0.503 ns
+     - 2.39 to 2.88 ns / 0.580 ns
+   * - Shift window against the mean, early / late, slow
+     - 0.488 / 0.279 ns
+     - 0.499 / 0.297 ns
+   * - Worst clock-path edge
+     - 0.347 ns
+     - 0.547 ns (``rd_clk`` at the lower packet buffer, failing); smp_clk 0.302 ns, hclk 0.238 ns
+   * - Hold cells at the top
+     - 367, 1.86%
+     - 405, 2.10%
+   * - Static IR drop
+     - 0.138%
+     - 0.133%
+
+The top's own power fell by 4.46 mW, against 4.83 mW estimated, and its trees by 4.55 mW; the repeaters, hold cells and combinational cells of the longer placement took back 0.13 mW. The lower packet buffer hangs on copies of the nearest leaf of each of its two trees (``clock_macros_attach``), placed at that leaf. With release 1.0's trees the copy was an ``sg13g2_buf_16``; now the nearest ``rd_clk`` leaf is an ``sg13g2_buf_4`` 455 um from the macro, and the copy drives the whole run to ``B_CLK``, 0.547 ns at slow. Sign-off's own slew check passes the pin against the macro's Liberty limit (0.540 of 0.595 ns), but the project's clock-path limit of 0.5 ns fails, so ``make signoff`` exits 1. Commit 2984060 makes a copy over 150 um from its pin an ``sg13g2_buf_16``. The tree stage rerun on run 33's placement gives both far copies of the lower macro that cell and leaves the tree's figures as they were; no routed run has it yet.
+
+The top's antenna check now judges the partitions' inputs through the abstract's pin figures and finds no net; release 1.0's sign-off noted them as not checked.
+
+Release checks on run 33's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the partition: SIGNOFF PASS, 30 checks with the record. On the top: SIGNOFF PASS, 31 checks with the record. ``make handoff``: PASS, 132 files (197 MB); every signal pin of both LEFs states its antenna areas (119 and 284 pins), and the partition's views are within 0.023 ns of flat timing against 0.025 ns.

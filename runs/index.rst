@@ -349,10 +349,10 @@ One row for each run that decided something. Setup is the worst slack at the slo
    * - 33
      - both
      - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 7c0283c (release 1.1 candidate: trees, partition clock gates, frozen outline)
-     - +0.097 ns (partition), +0.738 ns (top, global route)
+     - +0.097 ns (partition), +0.968 ns (top)
      - 0
-     - +0.100 ns (partition), +0.208 ns (top, global route)
+     - +0.100 ns (partition), +0.081 ns (top)
      - 0 (top, after 40 extra rounds)
-     - 0 (partition)
-     - 274,551 um2 (partition)
-     - partition SIGNOFF PASS at 11.60 mW with every goal; the top's ECO was still rerouting its first pass when this row was written
+     - 0
+     - 274,551 um2 (partition), 312,367 um2 (top)
+     - SIGNOFF PASS at both levels with every goal (11.60 and 64.56 mW); the project's clock check fails at one pin (0.547 ns at the lower packet buffer's ``B_CLK``), so ``make signoff`` exits 1; ``--release`` and hand-off on its layout in the run record

@@ -1,31 +1,31 @@
 name,figure,value
 ddc_channel,bench_event_cycles,8218
 ddc_channel,bench_trigger_latency,10
-ddc_channel,cell_area_um2,279566
+ddc_channel,cell_area_um2,274551
 ddc_channel,core_area_um2,797556
 ddc_channel,die_area_um2,820018
-ddc_channel,excepted_endpoints,2697
+ddc_channel,excepted_endpoints,2721
 ddc_channel,exceptions,5
-ddc_channel,hold_slack_ns,0.100429
+ddc_channel,hold_slack_ns,0.099733
 ddc_channel,max_delays_ns,20
 ddc_channel,period_ns,10
-ddc_channel,power_mw,13.6956
-ddc_channel,setup_slack_ns,0.13939
-ddc_channel,synth_cells,19450
-ddc_channel,timed_endpoints,8383
-ddc_channel,wire_length_um,718085
+ddc_channel,power_mw,11.6002
+ddc_channel,setup_slack_ns,0.096504
+ddc_channel,synth_cells,19476
+ddc_channel,timed_endpoints,8412
+ddc_channel,wire_length_um,729812
 weever_ddc,bench_event_cycles,8218
 weever_ddc,bench_trigger_latency,10
-weever_ddc,cell_area_um2,321635
+weever_ddc,cell_area_um2,312367
 weever_ddc,core_area_um2,6.63738e+06
 weever_ddc,die_area_um2,6.73218e+06
 weever_ddc,excepted_endpoints,5525
 weever_ddc,exceptions,27
-weever_ddc,hold_slack_ns,0.040118
+weever_ddc,hold_slack_ns,0.080623
 weever_ddc,max_delays_ns,61.5
 weever_ddc,period_ns,10
-weever_ddc,power_mw,77.4008
-weever_ddc,setup_slack_ns,0.710666
+weever_ddc,power_mw,64.5613
+weever_ddc,setup_slack_ns,0.968134
 weever_ddc,synth_cells,14352
 weever_ddc,timed_endpoints,14566
-weever_ddc,wire_length_um,1.87323e+06
+weever_ddc,wire_length_um,1.95852e+06

@@ -2,11 +2,11 @@
 
 Weever-DDC is the digital front end of one station of a cosmic-ray radio array, in IHP SG13G2 at 100 MHz. Four hardened channel partitions (`ddc_channel`) each mix their 200 MS/s ADC stream by a quarter of the sample rate, decimate it by 4 through a 20-tap polyphase low-pass to 50 MS/s complex, run an envelope trigger and keep a 2,048-sample pre-trigger ring in two SRAMs. The top (`weever_ddc`) forms the station trigger, stamps it against the GPS pulse per second, Huffman-codes the frozen rings and packs the codes into a packet buffer that the readout controller drains over a valid/ready stream. Registers sit behind a 32-bit AHB-Lite slave.
 
-![Routed top, run 29: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
+![Routed top, run 33: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
 **State: release 1.0, with release 1.1 in progress.** Release 1.0 is commit 961541b (the design and scripts of commit eaa7128 with run 29's figures), and it stays buildable from its own checkout: run 29 (`make signoff SIGNOFF_FLAGS=--record` from commit eaa7128) and run 31 (the same without `--record`) give SIGNOFF PASS for `ddc_channel` and `weever_ddc`, `signoff run --release` passes on both levels of run 31's layout, and `make handoff` wrote the hand-off from it. The release notes (Weever-DDC release notes) give its figures, hand-off and known weaknesses.
 
-Release 1.1 lowers the block's power at the workload by at least 10% at each level without changing its function: smaller clock-tree buffers without dummy loads at both levels, and clock gates on the partition's registers that hold (read for faults against the requirements and the plan, rows P1 to P3 of the design review; proved equal to release 1.0's RTL output by output; passing the locked testbench, mutants and coverage). The commits since release 1.0 change the RTL of the partition, the flow scripts, the checks and the sign-off configurations, so this checkout is no longer release 1.0. Run 33, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7c0283c, signed the partition off at 11.60 mW (13.70 mW in release 1.0), every goal met; its top was still in the ECO's rerouting when this commit was made, so release 1.1's top, `signoff run --release` and the hand-off are not done, and `runs/signoff.csv` still holds run 29's figures. The analysis, the estimates and the runs are in `runs/32_power_analysis.rst`.
+Release 1.1 lowers the block's power at the workload by at least 10% at each level without changing its function: smaller clock-tree buffers without dummy loads at both levels, and clock gates on the partition's registers that hold (read for faults against the requirements and the plan, rows P1 to P3 of the design review; proved equal to release 1.0's RTL output by output; passing the locked testbench, mutants and coverage). The commits since release 1.0 change the RTL of the partition, the flow scripts, the checks and the sign-off configurations, so this checkout is no longer release 1.0. Run 33, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7c0283c, gives SIGNOFF PASS at both levels with every goal met, 11.60 mW per partition and 64.56 mW for the block (release 1.0: 13.70 and 77.40 mW), and `runs/signoff.csv` holds its figures. Release 1.1 is not made, because one project check fails at one pin: the clock-path slew at the lower packet buffer's `B_CLK` is 0.547 ns against 0.5 ns. Commit 2984060 mends its cause in the tree stage but has not been built through routing. The analysis, the estimates and the runs are in `runs/32_power_analysis.rst`, and the release notes give release 1.1's figures against 1.0.
 
 ## Targets and results
 
@@ -43,20 +43,20 @@ Each figure names its run. Run 29 (`make signoff SIGNOFF_FLAGS=--record` from a 
 
 ### Release 1.1 so far
 
-Run 33 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7c0283c) gives the partition's figures below. Its top was not signed off when this commit was made, so the top's column is the estimate made before the build (tree stage rerun on run 31's placement), not a measurement.
+Run 33 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 7c0283c) against release 1.0's run 29, for the figures that release 1.1 set out to change or had to keep. Its other figures are in the release notes.
 
-| Target | Limit | Partition, run 33 | Top |
-|---|---|---|---|
-| Power at the workload (goal) | partition <= 12.3 mW, top <= 69.6 mW | 11.60 mW (release 1.0: 13.70 mW) | estimate about 63.4 mW, the top's own 17.03 mW on placement wires plus four partitions (release 1.0: 77.40 mW); not measured |
-| Throughput and trigger latency (goals) | 8,218 and 10 cycles, as in release 1.0 | 8,218 and 10 | not run |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, every goal met | not run |
-| Setup / hold, every mode and corner | >= 0 | +0.097 / +0.100 ns | not run |
-| smp_clk skew in the partition | <= 0.6 ns | 0.333 ns; port registers within 0.208 ns of the mean (sign-off's bar 0.5 ns) | not run |
-| Clock-pin slew at typical | <= 150 ps (sign-off) | 93 ps | not run |
-| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | 28 / 19 | not run |
-| Die area (goal) | <= 820,100 um2 | 820,018 um2 | not run |
-| Hold buffers | < 8% of cell area | 0.89% | not run |
-| Static IR drop | 1.5% | 0.040% | not run |
+| Target | Limit | Run 29 (release 1.0) | Run 33 | Source |
+|---|---|---|---|---|
+| Power at the workload (goal) | partition <= 12.3 mW, whole block <= 69.6 mW | 13.70 mW; 77.40 mW | 11.60 mW; 64.56 mW | partition, top |
+| Throughput and trigger latency (goals) | 8,218 and 10 cycles | 8,218 and 10 | 8,218 and 10 | bench, `test=workload` |
+| Sign-off | SIGNOFF PASS | PASS at both levels | PASS at both levels, every goal met | partition, top |
+| Setup / hold, every mode and corner | >= 0 | partition +0.139 / +0.100 ns; top +0.711 / +0.040 ns | partition +0.097 / +0.100 ns; top +0.968 / +0.081 ns | partition, top |
+| Setup and hold, flat across levels | >= 0 | +0.121 / +0.027 ns | +0.085 / +0.064 ns | `checks/flat_timing.py` |
+| Clock-path slew | <= 0.5 ns at every corner and mode | 0.347 ns | 0.547 ns at the lower packet buffer's `B_CLK` (fails; fix in commit 2984060, not yet routed) | `checks/clock_tree.py` |
+| Hold buffers | < 8% of cell area | top 1.86%, partition 0.32% | top 2.10%, partition 0.89% | `checks/hold_buffer_area.tcl` |
+| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 28 / 19, partition 29 / 20 | 28 / 19 at both levels | partition, top |
+| Die area (goal) | partition <= 820,100 um2, top <= 6,733,000 um2 | 820,018 um2; 6,732,178 um2 | as run 29 | partition, top |
+| Static IR drop | 1.5% per level | partition 0.044%, top 0.138% | partition 0.040%, top 0.133% | partition, top |
 
 ## What is closed and what is open
 
@@ -70,11 +70,12 @@ Closed:
 - `make report-paths` and `make report-cells`, both in `make signoff`; the hold report counts the ECO's `hold_mend` cells too.
 - Release 1.0: run 31 without `--record`, `signoff run --release` on both levels (SIGNOFF PASS, 30 and 31 checks) and `make handoff` (132 files, partition views within 0.023 ns of flat timing), all on run 31's layout.
 - CI (`make ci`) for release 1.0: passed from a clean clone of commit 3e18ab2 with an empty HOME in 19 minutes (and of 127e974 beside run 31).
-- Release 1.1 so far: the power analysis of release 1.0 with each fix's estimate (`make report-power`, run record 32); power goals in each level's configuration; smaller clock trees at both levels; clock gates on the partition's registers that hold, with their equivalence proof against release 1.0 (`checks/gating_equivalence.sh`, in `make signoff` and CI) and rows P1 to P5 of the design review; the scan-only delay lines placed and sized once in the tree stage; pin antenna areas in every block LEF, checked in the hand-off; the partition signed off in run 33 at 11.60 mW with every goal.
-- CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit 79ebf6f with an empty HOME in 21 minutes, beside run 33; later commits change documents and run records only.
+- Release 1.1 so far: the power analysis of release 1.0 with each fix's estimate (`make report-power`, run record 32); power goals in each level's configuration; smaller clock trees at both levels; clock gates on the partition's registers that hold, with their equivalence proof against release 1.0 (`checks/gating_equivalence.sh`, in `make signoff` and CI) and rows P1 to P5 of the design review; the scan-only delay lines placed and sized once in the tree stage; pin antenna areas in every block LEF, checked in the hand-off; both levels signed off in run 33 with every goal, 11.60 mW per partition and 64.56 mW for the block.
+- CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit 79ebf6f with an empty HOME in 21 minutes, beside run 33. Later commits change the tree stage's far clock copies (commit 2984060), a comment in the top's global-route stage, documents and run records.
 
 Open:
-- Release 1.1 is not made: run 33's top was still rerouting after its ECO's first pass when this commit was made (its placement 3% longer than release 1.0's and 42 slow nets in the first pass against 12), so the top's power goal, the top's sign-off, `signoff run --release` on both levels, `make handoff` and the project's checks on a release 1.1 layout are not run, and `runs/signoff.csv` holds run 29's figures. A `make signoff` of this checkout without `--record` therefore fails the record check at both levels until a recorded run replaces them.
+- Release 1.1 is not made: in run 33 the project's clock check fails at the lower packet buffer's `B_CLK` (0.547 ns against 0.5 ns at slow), so `make signoff` exits 1 although both levels pass sign-off. `signoff run --release` passes on both levels of run 33's layout (30 and 31 checks) and `make handoff` wrote and checked its hand-off. Commit 2984060 makes the far clock copy that drives the pin an `sg13g2_buf_16`; a clean `make signoff --record` with it, and the release checks and hand-off on that layout, are still to run.
+- The top's placement in run 33 is 3% longer than release 1.0's, global routing needed 40 extra rounds against 16, and the ECO's first pass rerouted for over an hour (row P5 and the release notes).
 - The top's slow nets after routing (12 in run 29's first ECO pass, 42 in run 33's) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers and the partition-edge nets with their antenna diodes. A stronger port buffer changed the top's placement for the worse (runs 24, 25 and 32) and was taken back, so the ECO still mends them (rows C2 and P5).
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand and not part of `make signoff`, marks one gate on run 29's top: the input of the `sg13g2_buf_1` that drives `rd_data[29]`, at a ratio of 200.16 against 200, which those notes let stand up to 220. Runs 12, 14 and 22 had no marker.
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 102,710 over both levels in run 29, is above the requirements' "about 86,000"; the plan explains the difference by kind.
