@@ -274,3 +274,5 @@ Release checks on run 33's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` on the partition: SIGNOFF PASS, 30 checks with the record. On the top: SIGNOFF PASS, 31 checks with the record. ``make handoff``: PASS, 132 files (197 MB); every signal pin of both LEFs states its antenna areas (119 and 284 pins), and the partition's views are within 0.023 ns of flat timing against 0.025 ns.
+
+The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand on run 33's top GDS at six threads, reports no marker; on run 31's GDS it marked the one gate at 200.16.
