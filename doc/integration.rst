@@ -699,7 +699,7 @@ Within the limits, the weak points are these:
 - In run 33, the shift window's early side is 0.50 ns of the 0.8 ns at slow, set by ``hclk`` registers of the AHB slave and so by the ``hclk`` scan-only delay line. In run 29 it was 0.49 ns, set by the ``rd_clk`` registers.
 - The widest channel between partitions is 39.84 um against 40 um (run 29). The partition outline is frozen at its 226 rows (943.2 x 869.4 um, run 33), because one more row, which release 1.1's clock gates would have added, broke the outline goal and moved the rails under the top's ``smp_clk`` mux (row P4).
 - The top's ECO still gives strong drivers to slow nets after routing, 42 in run 33's functional pass and 3 in its shift pass (12 in run 29's first pass). Of run 33's 42, 19 reach a partition pin or one of the antenna diodes at the partitions' edges. A stronger port buffer made the top's placement 10.6% longer and its global routing detour the clock tree above the partitions (run 32, row P5), so release 1.1 keeps ``sg13g2_buf_1``.
-- Antennas behind the partitions' edges were not visible to the top's antenna check up to release 1.0, because the abstract stated no areas. Release 1.1's abstract states them, and run 33's top sign-off judged the wires into the partitions' inputs against the gates behind them and found no net that breaks a rule. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate, the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck, and the gate is left as it is. The deck has not been run on run 33.
+- Antennas behind the partitions' edges were not visible to the top's antenna check up to release 1.0, because the abstract stated no areas. Release 1.1's abstract states them, and run 33's top sign-off judged the wires into the partitions' inputs against the gates behind them and found no net that breaks a rule. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate, the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck. On run 33's top GDS the deck marks nothing.
 - Run 33's partition catches 28 of 30 mutants and 19 of 20 control mutants, against 29 and 20 in run 29, still above the bars. Two survivors are new, because the draw changed with the gated files: ``u_trigger.previous_envelope[1]`` held at 1 in the trigger's comparison, and ``u_ring.read_returning`` never reset (control). The third, an inverted clock at a coefficient register's clock gate, survived in run 29 too.
 - The block has 103,043 placed cells other than fill and macros in run 33 (top 19,287, each partition 20,939, counted by ``make report-cells``), above the requirements' estimate of about 86,000. Run 29 had 102,710.
 - The hand-off views and their comparison with flat timing come from ``make handoff`` on run 29's layout, the record run, and again on run 31's, the release run of release 1.0, whose final netlists, DEF and parasitics are identical to run 29's. Both gave the same table.
