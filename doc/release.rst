@@ -132,7 +132,7 @@ Known weaknesses
 Runs on run 33's layout
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``signoff run --release`` passes on both levels of run 33's layout, with the record check against run 33's figures: SIGNOFF PASS, 30 checks for ``ddc_channel`` and 31 for ``weever_ddc``. ``make handoff`` wrote the hand-off from it (132 files, 197 MB) and passed its checks: every signal pin of both LEFs states its antenna areas (119 and 284 pins), and the partition's views are within 0.023 ns of flat timing against a tolerance of 0.025 ns. CI passed from a clean clone of commit 79ebf6f, which carries every change of release 1.1 but commit 2984060, with an empty HOME in 21 minutes.
+``signoff run --release`` passes on both levels of run 33's layout, with the record check against run 33's figures: SIGNOFF PASS, 30 checks for ``ddc_channel`` and 31 for ``weever_ddc``. ``make handoff`` wrote the hand-off from it (132 files, 197 MB) and passed its checks: every signal pin of both LEFs states its antenna areas (119 and 284 pins), and the partition's views are within 0.023 ns of flat timing against a tolerance of 0.025 ns. CI passed with an empty HOME from clean clones of commit 79ebf6f (21 minutes) and of commit 19fac1a, which carries every script change of release 1.1 (15 minutes).
 
 The stricter copy of the kit's antenna deck, run by hand on run 33's top GDS and not part of ``make signoff``, marks nothing (release 1.0's one gate at 200.16 is gone).
 

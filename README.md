@@ -71,7 +71,7 @@ Closed:
 - Release 1.0: run 31 without `--record`, `signoff run --release` on both levels (SIGNOFF PASS, 30 and 31 checks) and `make handoff` (132 files, partition views within 0.023 ns of flat timing), all on run 31's layout.
 - CI (`make ci`) for release 1.0: passed from a clean clone of commit 3e18ab2 with an empty HOME in 19 minutes (and of 127e974 beside run 31).
 - Release 1.1 so far: the power analysis of release 1.0 with each fix's estimate (`make report-power`, run record 32); power goals in each level's configuration; smaller clock trees at both levels; clock gates on the partition's registers that hold, with their equivalence proof against release 1.0 (`checks/gating_equivalence.sh`, in `make signoff` and CI) and rows P1 to P5 of the design review; the scan-only delay lines placed and sized once in the tree stage; pin antenna areas in every block LEF, checked in the hand-off; both levels signed off in run 33 with every goal, 11.60 mW per partition and 64.56 mW for the block.
-- CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit 79ebf6f with an empty HOME in 21 minutes, beside run 33. Later commits change the tree stage's far clock copies (commit 2984060), a comment in the top's global-route stage, documents and run records.
+- CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit 79ebf6f with an empty HOME in 21 minutes, beside run 33, and again from a clean clone of commit 19fac1a, which carries every script change, in 15 minutes; the commits after it change documents only.
 
 Open:
 - Release 1.1 is not made: in run 33 the project's clock check fails at the lower packet buffer's `B_CLK` (0.547 ns against 0.5 ns at slow), so `make signoff` exits 1 although both levels pass sign-off. `signoff run --release` passes on both levels of run 33's layout (30 and 31 checks) and `make handoff` wrote and checked its hand-off. Commit 2984060 makes the far clock copy that drives the pin an `sg13g2_buf_16`; a clean `make signoff --record` with it, and the release checks and hand-off on that layout, are still to run.
