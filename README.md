@@ -74,7 +74,7 @@ Closed:
 - CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit 79ebf6f with an empty HOME in 21 minutes, beside run 33, and again from a clean clone of commit 19fac1a, which carries every script change, in 15 minutes; the commits after it change documents only.
 
 Open:
-- Release 1.1 is not made: in run 33 the project's clock check fails at the lower packet buffer's `B_CLK` (0.547 ns against 0.5 ns at slow), so `make signoff` exits 1 although both levels pass sign-off. `signoff run --release` passes on both levels of run 33's layout (30 and 31 checks) and `make handoff` wrote and checked its hand-off. Commit 2984060 makes the far clock copy that drives the pin an `sg13g2_buf_16`; a clean `make signoff --record` with it, and the release checks and hand-off on that layout, are still to run.
+- Release 1.1 is not made: in run 33 the project's clock check fails at the lower packet buffer's `B_CLK` (0.547 ns against 0.5 ns at slow), so `make signoff` exits 1 although both levels pass sign-off; the miss stands in `signoff/pending` with its figure. `signoff run --release` passes on both levels of run 33's layout (30 and 31 checks) and `make handoff` wrote and checked its hand-off. Commit 2984060 makes the far clock copy that drives the pin an `sg13g2_buf_16`; a clean `make signoff --record` with it, and the release checks and hand-off on that layout, are still to run.
 - The top's placement in run 33 is 3% longer than release 1.0's, global routing needed 40 extra rounds against 16, and the ECO's first pass rerouted for over an hour (row P5 and the release notes).
 - The top's slow nets after routing (12 in run 29's first ECO pass, 42 in run 33's) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers and the partition-edge nets with their antenna diodes. A stronger port buffer changed the top's placement for the worse (runs 24, 25 and 32) and was taken back, so the ECO still mends them (rows C2 and P5).
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand and not part of `make signoff`, marks one gate on run 29's top (release 1.0): the input of the `sg13g2_buf_1` that drives `rd_data[29]`, at a ratio of 200.16 against 200, which those notes let stand up to 220. On run 33's top it marks nothing, as on runs 12, 14 and 22.
