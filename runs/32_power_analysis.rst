@@ -276,3 +276,96 @@ Release checks on run 33's layout
 ``signoff run --release`` on the partition: SIGNOFF PASS, 30 checks with the record. On the top: SIGNOFF PASS, 31 checks with the record. ``make handoff``: PASS, 132 files (197 MB); every signal pin of both LEFs states its antenna areas (119 and 284 pins), and the partition's views are within 0.023 ns of flat timing against 0.025 ns.
 
 The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand on run 33's top GDS at six threads, reports no marker; on run 31's GDS it marked the one gate at 200.16.
+
+Run 34: the release run
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` in a fresh clone of commit 15f7bd2, started at 15:42 and finished at 16:58 with exit 0 (1 hour 16 minutes). Against run 33 it carries commit 2984060, which makes a macro's clock copy over 150 um from its pin an ``sg13g2_buf_16``; the rest is documents.
+
+The partition's final netlist and DEF are byte for byte those of run 33, and so are its figures (11.600 mW, setup +0.097 ns, hold +0.100 ns). The top's placement is also run 33's (legalized HPWL 1,633,633 um). Its tree stage gives the two far copies of the lower packet buffer's clocks the new cell and leaves every other tree figure as in run 33:
+
+::
+
+    CLOCK u_packet_buffer.u_sram_low.u_macro on a copy of clkbuf_4_1__f_clktap_below_clock, 405.3 um away, sg13g2_buf_16
+    CLOCK u_packet_buffer.u_sram_low.u_macro on a copy of clkbuf_leaf_68_rd_clk_root, 455.3 um away, sg13g2_buf_16
+
+From global routing on, the runs part. Global routing needed 43 extra rounds (40 in run 33), main detailed routing 17 minutes (50), and the ECO's first pass found 31 slow nets (42), 22 of them at a partition pin or an edge diode, and rerouted in 8 minutes (74). The shift pass found 8. Both levels then signed off and every project check passed:
+
+::
+
+    SIGNOFF PASS ddc_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS weever_ddc: 30 passed; not applicable: frozen, rebuilt, faults, record
+    PASS clock_tree: insertion, skew, the shift window and clock-path slew within their limits
+    PASS flat_timing: worst setup 0.089 ns, worst hold 0.047 ns over 6 sessions
+    PASS gating_equivalence: 6 proofs, every output equal to release 1.0 from reset
+    ddc_channel: exit 0
+    weever_ddc: exit 0
+    checks: exit 0
+    power: exit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``weever_ddc``
+     - Run 29 (release 1.0)
+     - Run 33
+     - Run 34 (release 1.1)
+   * - Whole block at the workload
+     - 77.40 mW
+     - 64.56 mW
+     - 64.51 mW (-16.7%)
+   * - Top's own, of which clock trees
+     - 22.62, 11.56 mW
+     - 18.16, 7.01 mW
+     - 18.11, 6.99 mW
+   * - Setup / hold at sign-off
+     - +0.711 / +0.040 ns
+     - +0.968 / +0.081 ns
+     - +0.960 / +0.063 ns
+   * - Flat timing, setup / hold
+     - +0.121 / +0.027 ns
+     - +0.085 / +0.064 ns
+     - +0.089 / +0.047 ns
+   * - smp_clk top sinks / across the domain, slow
+     - 2.32 to 2.79 ns / 0.503 ns
+     - 2.39 to 2.88 ns / 0.580 ns
+     - 2.39 to 2.89 ns / 0.526 ns
+   * - Shift window against the mean, early / late, slow
+     - 0.488 / 0.279 ns
+     - 0.499 / 0.297 ns
+     - 0.494 / 0.246 ns
+   * - Worst clock-path edge, slow
+     - 0.347 ns
+     - 0.547 ns (``B_CLK``, failing)
+     - 0.390 ns in shift (``u_rd_clk_scan_delay.g_stage[0].u_delay/A``); func: smp_clk 0.302, rd_clk 0.295, hclk 0.249 ns
+   * - Hold cells at the top
+     - 367, 1.86%
+     - 405, 2.10%
+     - 355, 1.85%
+   * - Placed cells at the top
+     - 19,310
+     - 19,287
+     - 19,231
+   * - Static IR drop
+     - 0.138%
+     - 0.133%
+     - 0.131%
+
+The far copies now keep every ``rd_clk`` edge within 0.295 ns at slow, and the lower packet buffer's ``B_CLK`` no longer limits the clock check. The worst clock-path edge of the block is the input of the ``rd_clk`` scan-only delay line in shift, 0.390 ns, behind the buffer that the tree stage upsizes ahead of the line. The ECO's shorter rerouting is not a result of the change: with the same placement, detailed routing converged sooner after a different global route, and its single-threaded tile iterations set the time.
+
+Release checks on run 34's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --release`` on the partition: SIGNOFF PASS, 30 checks with the record. On the top: SIGNOFF PASS, 31 checks with the record. ``make handoff``: PASS, 132 files (197 MB); every signal pin of both LEFs states its antenna areas (119 and 284 pins), and the partition's views are within 0.020 ns of flat timing against 0.025 ns:
+
+::
+
+    Paths through the pins of ddc_channel (ns), tolerance 0.025
+    mode   corner setup_view setup_flat    diff  hold_view  hold_flat    diff
+    func   slow        2.322      2.320   0.002      0.362      0.342   0.020
+    func   fast        1.876      1.875   0.002      0.127      0.117   0.010
+    shift  slow        5.609      5.702  -0.093      0.363      0.343   0.020
+    shift  fast        7.517      7.556  -0.039      0.127      0.117   0.010
+    PASS view_timing: no view optimistic by over 0.025 ns in 4 sessions
+
+The stricter copy of the kit's antenna deck, run by hand on run 34's top GDS at six threads (8 minutes), reports no marker, as on run 33's.

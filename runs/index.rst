@@ -356,3 +356,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - 274,551 um2 (partition), 312,367 um2 (top)
      - SIGNOFF PASS at both levels with every goal (11.60 and 64.56 mW); the project's clock check fails at one pin (0.547 ns at the lower packet buffer's ``B_CLK``), so ``make signoff`` exits 1; ``--release`` and hand-off on its layout in the run record
+   * - 34
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 15f7bd2 (far macro clock copies ``sg13g2_buf_16``), then ``signoff run --release`` and ``make handoff``
+     - +0.097 ns (partition), +0.960 ns (top)
+     - 0
+     - +0.100 ns (partition), +0.063 ns (top)
+     - 0 (top, after 43 extra rounds)
+     - 0
+     - 274,551 um2 (partition), 311,335 um2 (top)
+     - SIGNOFF PASS at both levels with every goal (11.60 and 64.51 mW), every project check passing, exit 0 in 1 hour 16 minutes; ``--release`` PASS at both levels, hand-off PASS; release 1.1

@@ -16,16 +16,16 @@ ddc_channel,timed_endpoints,8412
 ddc_channel,wire_length_um,729812
 weever_ddc,bench_event_cycles,8218
 weever_ddc,bench_trigger_latency,10
-weever_ddc,cell_area_um2,312367
+weever_ddc,cell_area_um2,311335
 weever_ddc,core_area_um2,6.63738e+06
 weever_ddc,die_area_um2,6.73218e+06
 weever_ddc,excepted_endpoints,5525
 weever_ddc,exceptions,27
-weever_ddc,hold_slack_ns,0.080623
+weever_ddc,hold_slack_ns,0.062519
 weever_ddc,max_delays_ns,61.5
 weever_ddc,period_ns,10
-weever_ddc,power_mw,64.5613
-weever_ddc,setup_slack_ns,0.968134
+weever_ddc,power_mw,64.5106
+weever_ddc,setup_slack_ns,0.959853
 weever_ddc,synth_cells,14352
 weever_ddc,timed_endpoints,14566
-weever_ddc,wire_length_um,1.95852e+06
+weever_ddc,wire_length_um,1.96317e+06
