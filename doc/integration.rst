@@ -7,11 +7,12 @@ Ports, registers and reset behaviour are specified in Weever-DDC interface, and 
 
 These notes describe release 1.1, which lowers the power at the workload. Against release 1.0 it builds the clock trees of both levels from smaller buffers without dummy loads, gates seven more register groups in the partition, places and sizes the scan-only delay lines in the top's tree stage, and states each pin's antenna areas in the partition's abstract and in both levels' hand-off LEFs. Ports, pins, constraints, outlines and power grid are unchanged.
 
-Every figure names its run. Three runs are quoted:
+Every figure names its run. Four runs are quoted:
 
-- Run 33 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 7c0283c) is the run of release 1.1. Both levels passed sign-off, and the figures of the partition, the top and the whole block below are from it unless another run is named.
-- Run 29 (the same command on commit eaa7128) is the run of release 1.0, which passed sign-off at both levels and every project check. It gives the figures for comparison and the few that run 33 has not measured again, each named.
-- Run 22 (commit 374b871) has the floorplan, pins and power grid of runs 29 and 33, and the figures of these that name no run come from it. Its top differed in its trees and scan-only delays, and the figures taken from it do not depend on them.
+- Run 34 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 15f7bd2) is the run of release 1.1. Both levels passed sign-off and every project check, and the figures of the top and the whole block below are from it unless another run is named.
+- Run 33 (the same command on commit 7c0283c) built a partition whose final netlist and DEF are byte for byte those of run 34, so the partition's figures named run 33 hold for release 1.1. Its top differs from run 34's from the tree stage on, in the cell of two macro clock copies.
+- Run 29 (the same command on commit eaa7128) is the run of release 1.0, which passed sign-off at both levels and every project check. It gives the figures for comparison and the few that runs 33 and 34 have not measured again, each named.
+- Run 22 (commit 374b871) has the floorplan, pins and power grid of runs 29, 33 and 34, and the figures of these that name no run come from it. Its top differed in its trees and scan-only delays, and the figures taken from it do not depend on them.
 
 Pins
 ----
@@ -185,7 +186,7 @@ Sign-off computes power at the typical corner with the activity of the sustained
 
    * - Part
      - Run 29 (mW)
-     - Run 33 (mW)
+     - Run 34 (mW)
    * - Each partition
      - 13.70
      - 11.60
@@ -200,15 +201,15 @@ Sign-off computes power at the typical corner with the activity of the sustained
      - 0.74
    * - Top's own cells
      - 21.88
-     - 17.42
+     - 17.37
    * - Top's clock network
      - 11.61
-     - 7.06
+     - 7.04
    * - Whole block
      - 77.40
-     - 64.56
+     - 64.51
 
-The top's clock network is part of its own cells. Release 1.1's sign-off holds the whole block to at most 69.6 mW and each partition to at most 12.3 mW, and run 33 meets both. Its whole block draws about 53.8 mA per rail at 1.20 V (64.5 mA in run 29). The top's saving is in its clock network, at which the smaller trees were aimed.
+The top's clock network is part of its own cells. Release 1.1's sign-off holds the whole block to at most 69.6 mW and each partition to at most 12.3 mW, and run 34 meets both. Its whole block draws about 53.8 mA per rail at 1.20 V (64.5 mA in run 29). The top's saving is in its clock network, at which the smaller trees were aimed.
 
 Clocks
 ------
@@ -222,7 +223,7 @@ In release 1.1 both levels' trees are built from smaller buffers and without dum
 
 Every clock path inside the block is held to 0.5 ns edges at every corner and in both modes, half the 1.0 ns of data paths, and the top's tree nets whose loads lie far from their driver get ``sg13g2_buf_16`` repeaters to meet it. The limit is derived in the section Clock-path transition of Weever-DDC plan.
 
-Run 33's layout misses the limit at one pin. The project's clock check reads a 0.547 ns edge at slow, in both modes, at the clock pin ``u_packet_buffer.u_sram_low.u_macro/B_CLK`` of the lower packet buffer. The pin is driven by an ``sg13g2_buf_4`` copy of an ``rd_clk`` leaf that is placed 455 um from the macro. Every other clock pin meets the limit, and the worst ``smp_clk`` edge is 0.302 ns at slow (0.347 ns in run 29, whose layout met the limit everywhere). Sign-off's own slew check allows 0.595 ns at that pin and passes it at 0.540 ns. Commit 2984060 makes a macro's clock copy that stands over 150 um from the macro's pin an ``sg13g2_buf_16``. The tree stage rerun on run 33's placement gives both far copies of the lower macro that cell, but the change has not yet been built through routing. In run 33's partition the worst edge at a register clock pin is 93 ps at typical (77 ps in run 29).
+Each packet buffer macro hangs on a copy of the nearest leaf of each of its two trees, placed at that leaf. A copy that stands over 150 um from the macro's pin is an ``sg13g2_buf_16``: in run 33, with the smaller leaves, an ``sg13g2_buf_4`` copy 455 um from the lower macro gave its ``B_CLK`` a 0.547 ns edge at slow, the only clock pin over the limit. In run 34 both far copies of the lower macro are ``sg13g2_buf_16``, and every clock path meets the limit: the worst edge is 0.390 ns at slow in shift, at the input of the ``rd_clk`` scan-only delay line, and 0.302 ns in func, on ``smp_clk`` (0.347 ns in run 29). The worst ``rd_clk`` edge is 0.295 ns and the worst ``hclk`` edge 0.249 ns. Sign-off's own slew check judges the macros' clock pins against their Liberty limit of 0.595 ns, so the project's clock check is the one that holds them to 0.5 ns. In run 33's partition, which is run 34's, the worst edge at a register clock pin is 93 ps at typical (77 ps in run 29).
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +264,7 @@ The chip's jitter and its share of skew must fit in these uncertainties. Cells a
 Insertion
 ~~~~~~~~~
 
-The table gives the clock arrival at the registers from the block's pin, read by the project's clock check on run 33's layout, flat across both levels with extracted parasitics. Skew is the spread over the named sinks.
+The table gives the clock arrival at the registers from the block's pin, read by the project's clock check on run 34's layout, flat across both levels with extracted parasitics. Skew is the spread over the named sinks.
 
 .. list-table::
    :header-rows: 1
@@ -274,14 +275,14 @@ The table gives the clock arrival at the registers from the block's pin, read by
      - Fast (ns)
      - Limit
    * - ``smp_clk``, top registers
-     - 2.39 to 2.88
-     - 1.54 to 1.84
-     - 1.04 to 1.25
+     - 2.39 to 2.89
+     - 1.54 to 1.85
+     - 1.04 to 1.26
      - 3.0 ns
    * - ``smp_clk``, partition registers
-     - 2.43 to 2.97
-     - 1.52 to 1.86
-     - 1.02 to 1.23
+     - 2.42 to 2.91
+     - 1.52 to 1.82
+     - 1.02 to 1.20
      - 5.0 ns
    * - ``smp_clk`` skew, worst partition
      - 0.353
@@ -289,27 +290,27 @@ The table gives the clock arrival at the registers from the block's pin, read by
      - 0.134
      - 0.6 ns
    * - ``smp_clk`` skew, whole domain
-     - 0.580
-     - 0.338
-     - 0.237
+     - 0.526
+     - 0.330
+     - 0.245
      - 0.8 ns
    * - ``hclk`` (skew)
-     - 1.14 to 1.32 (0.178)
-     - 0.71 to 0.82 (0.119)
-     - 0.45 to 0.54 (0.084)
+     - 1.16 to 1.33 (0.177)
+     - 0.72 to 0.83 (0.117)
+     - 0.46 to 0.54 (0.081)
      - 2.7 ns (0.5 ns)
    * - ``rd_clk`` (skew)
-     - 1.59 to 1.94 (0.342)
-     - 0.98 to 1.20 (0.214)
-     - 0.63 to 0.77 (0.137)
+     - 1.56 to 1.86 (0.304)
+     - 0.96 to 1.16 (0.195)
+     - 0.63 to 0.75 (0.122)
      - 2.7 ns (0.5 ns)
    * - ``scan_clk`` in shift, every register
-     - 3.74 to 4.54
-     - 2.34 to 2.86
-     - 1.57 to 1.94
+     - 3.78 to 4.52
+     - 2.36 to 2.88
+     - 1.58 to 1.96
      - within 0.8 ns of the mean
 
-Against run 29 the arrivals at slow are later. The domain's skew grew from 0.503 to 0.580 ns and the latest partition register moved from 2.82 to 2.97 ns, while the worst partition's skew fell from 0.414 to 0.353 ns.
+Against run 29 the arrivals at slow are later. The domain's skew grew from 0.503 to 0.526 ns and the latest partition register moved from 2.82 to 2.91 ns, while the worst partition's skew fell from 0.414 to 0.353 ns. In run 33, with the same placement and tree stage but another route, the domain's skew was 0.580 ns.
 
 Inside the partition, its own tree adds the clock-tree path figures of its Liberty views:
 
@@ -333,9 +334,9 @@ Inside the partition, its own tree adds the clock-tree path figures of its Liber
      - 0.99
      - 0.64
 
-Run 33's smaller tree is later on average by 0.19 ns at slow (run 29's mean was 1.44 ns) and wider, with a register skew of 0.333 ns at slow against 0.312 ns. The top's tree pads its partition trunks to its own taps, so the partitions' registers land with the top's. In run 33 its tree stage puts the four partition clock pins 1.285 to 1.310 ns after the ``smp_clk`` pin at slow and 0.572 to 0.606 ns at fast, read on the placed tree. Run 29's figures, read with OpenSTA on the routed database and parasitics as the mean of early and late arrival, were 1.14 to 1.32 ns and 0.49 to 0.56 ns.
+Run 33's smaller tree is later on average by 0.19 ns at slow (run 29's mean was 1.44 ns) and wider, with a register skew of 0.333 ns at slow against 0.312 ns. The top's tree pads its partition trunks to its own taps, so the partitions' registers land with the top's. In runs 33 and 34 its tree stage puts the four partition clock pins 1.285 to 1.310 ns after the ``smp_clk`` pin at slow and 0.572 to 0.606 ns at fast, read on the placed tree. Run 29's figures, read with OpenSTA on the routed database and parasitics as the mean of early and late arrival, were 1.14 to 1.32 ns and 0.49 to 0.56 ns.
 
-The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. The project's clock check read these means on run 33's layout as 2.545, 1.641 and 1.108 ns for ``smp_clk``, 1.221, 0.757 and 0.487 ns for ``hclk`` and 1.659, 1.035 and 0.675 ns for ``rd_clk`` at slow, typical and fast. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
+The port budgets of AHB-Lite, the readout and ``trig_out`` count from the mean arrival at the block's own registers, not from the pin. The project's clock check read these means on run 34's layout as 2.530, 1.630 and 1.101 ns for ``smp_clk``, 1.224, 0.758 and 0.488 ns for ``hclk`` and 1.730, 1.077 and 0.698 ns for ``rd_clk`` at slow, typical and fast. The chip must clock its partner registers at that mean, or its tree must deliver the clock to the block's pin earlier by it. The block's timing views carry these insertions in their arcs. The ADC budget alone counts from the ``smp_clk`` pin (see ADC timing).
 
 Scan clock muxes and scan-only delays
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,9 +369,9 @@ Scan clock muxes and scan-only delays
 
 These figures are the arrival at each mux's scan input, read with OpenSTA on run 29's database and parasitics as the mean of early and late arrival. In run 29 the ECO moved each line beside its mux (the ``hclk`` line at about (335, 355) um, the ``rd_clk`` line at about (850, 1055) um) and set the first ``rd_clk`` stage back to the longest delay cell.
 
-In release 1.1 the top's tree stage does both. It places each line beside its mux, so that the buffer ahead of the line, not a delay cell, drives the long run, and sizes the lines once. The ``rd_clk`` line keeps the longest delay cell in all three stages, because beside its mux it no longer has the delay of that run, and the ``hclk`` line gets the cells of the table. The delay cells and their nets are ``dont_touch`` from the tree stage on, so no later repair and no ECO changes them. The lines therefore have run 29's cells. Their arrivals at the muxes have not been read on run 33's layout.
+In release 1.1 the top's tree stage does both. It places each line beside its mux, so that the buffer ahead of the line, not a delay cell, drives the long run, and sizes the lines once. The ``rd_clk`` line keeps the longest delay cell in all three stages, because beside its mux it no longer has the delay of that run, and the ``hclk`` line gets the cells of the table. The delay cells and their nets are ``dont_touch`` from the tree stage on, so no later repair and no ECO changes them. The lines therefore have run 29's cells. Their arrivals at the muxes have not been read on run 34's layout.
 
-In run 33 the shift window holds with the registers 0.50 ns early and 0.30 ns late of the mean at slow (0.24 and 0.13 ns at fast), against 0.49 and 0.28 ns in run 29. The worst edge on the scan clock's path is the 0.547 ns at the lower packet buffer's ``B_CLK``, the same pin as in functional mode.
+In run 34 the shift window holds with the registers 0.49 ns early and 0.25 ns late of the mean at slow (0.24 and 0.14 ns at fast), against 0.49 and 0.28 ns in run 29. The worst edge on the scan clock's path is 0.390 ns at slow, at the input of the first cell of the ``rd_clk`` line.
 
 The muxes are plain cells and do not switch glitch-free. ``scan_mode`` must therefore change only while every reset is asserted or the clocks are stopped. The functional SDC defines no clock on ``scan_clk``, so the chip should hold it low in functional operation.
 
@@ -446,7 +447,7 @@ In ``scan_mode`` the synchronizer outputs are replaced by their pins, so the tes
 Scan
 ----
 
-The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the table gives those of run 33. The top's chains have the same lengths as in runs 14, 22 and 29.
+The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the table gives those of runs 33 and 34, whose chain lists are identical. The top's chains have the same lengths as in runs 14, 22 and 29.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +481,7 @@ The block has full scan with twelve chains, each within one clock domain and one
      - rd_clk
      - 492
 
-Each partition chains 1,353 flops in run 33, two more than in run 29 (675 and 676). The two are the delayed read flags that let the gated read data clear to zero. Run 33's block has 7,721 flops in its chains (7,713 in run 29). Chain 0 of each partition starts with the 24 falling-edge ADC capture flops, so a bit entering ``scan_in`` of that chain is taken on the falling edge of ``scan_clk``.
+Each partition chains 1,353 flops in run 33, two more than in run 29 (675 and 676). The two are the delayed read flags that let the gated read data clear to zero. The block of runs 33 and 34 has 7,721 flops in its chains (7,713 in run 29). Chain 0 of each partition starts with the 24 falling-edge ADC capture flops, so a bit entering ``scan_in`` of that chain is taken on the falling edge of ``scan_clk``.
 
 Shift runs as follows:
 
@@ -490,9 +491,9 @@ Shift runs as follows:
 - The longest chain is the top's 860 flops, so one load takes 860 cycles (34.4 us at 25 MHz).
 - The scan-only delays ahead of the ``hclk`` and ``rd_clk`` muxes (see Clocks) are inside the block, and the tester sees one ``scan_clk``.
 
-In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 33 put the latest register 0.30 ns after the mean and the earliest 0.50 ns before it at slow (0.13 and 0.24 ns at fast). The earliest are ``hclk`` registers of the AHB slave, where in run 29 they were the ``rd_clk`` registers. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
+In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 34 put the latest register 0.25 ns after the mean and the earliest 0.49 ns before it at slow (0.14 and 0.24 ns at fast). The earliest are ``hclk`` registers of the AHB slave, as in run 33, where in run 29 they were the ``rd_clk`` registers. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
 
-The project's scan shift simulation passed a pattern through all twelve chains of run 33's netlists, with the clock-to-output delays of the layout, and saw no error and no unknown.
+The project's scan shift simulation passed a pattern through all twelve chains of run 34's netlists, with the clock-to-output delays of the layout, and saw no error and no unknown.
 
 SRAM tie-offs
 -------------
@@ -567,7 +568,7 @@ The asynchronous bounds are the only check on the wire delay of the crossings an
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final routed databases into ``build/handoff/``, one folder per level, and ``MANIFEST.txt`` lists every file with its size. The views are generated and never committed. The counts and comparisons below are those of release 1.0, because release 1.1's hand-off from run 33's layout has not yet been checked.
+``make handoff`` writes the views of the final routed databases into ``build/handoff/``, one folder per level, and ``MANIFEST.txt`` lists every file with its size. The views are generated and never committed. The counts and comparisons below are those of release 1.1, from ``make handoff`` on run 34's layout: 132 files, 197 MB.
 
 .. list-table::
    :header-rows: 1
@@ -606,13 +607,13 @@ From release 1.1 both LEFs state the antenna areas of every signal pin, read fro
 - Each area is stated on the pin's own layer, and each cell pin counts with its largest figure over the layers, as the antenna checker takes it.
 - A pin whose net has neither area inside carries the comment ``# no gate or diffusion area on the net inside`` in place of the lines.
 
-The partition's abstract, which the top's flow and sign-off read, carries the same lines, so the top's antenna check now judges the wires into the partitions' inputs against the gates behind them. The hand-off check fails when a signal pin of either LEF has neither its lines nor the comment. On run 33's partition abstract it passes, with 119 signal pins, 66 of them with gate area and 54 with diffusion area (``smp_rst_n`` has both).
+The partition's abstract, which the top's flow and sign-off read, carries the same lines, so the top's antenna check now judges the wires into the partitions' inputs against the gates behind them. The hand-off check fails when a signal pin of either LEF has neither its lines nor the comment. On the partition abstract of runs 33 and 34 it passes, with 119 signal pins, 66 of them with gate area and 54 with diffusion area (``smp_rst_n`` has both).
 
 The standalone SDCs are written from the committed ones by evaluating them in a bare Tcl interpreter. Every budget, latency and object list is written as a number or a plain list, and nothing is sourced. The port budgets count from the mean clock arrival at the block's registers, which differs by corner, so there is one file per mode and corner. The writer stops with the file and line of any command or object that it cannot resolve. Each written file reads alone in OpenSTA and gives the committed SDC's worst setup and hold within 0.1 ps.
 
 The Liberty views are written from the routed layout with its parasitics, one corner a session, from the mode's constraints without port budgets, driving cells and input loads, since the chip's own drivers, wires and registers stand there. The model ignores the derate on its check arcs, so each setup, hold, recovery and removal arc gets the difference between its derated and its nominal value. The partition's views are characterized at the slews that the top delivers to its pins. Its shift views carry the scan hops at its boundary: ``scan_in[1:0]`` setup and hold against ``smp_clk`` (``scan_in[0]`` to the falling-edge capture flops, ``scan_in[1]`` to rising-edge flops) and ``scan_out[1:0]`` clock-to-output.
 
-We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off. The figures below come from ``make handoff`` on run 29's layout, and the comparison will be repeated on release 1.1's hand-off. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
+We check the views by timing the top in each mode against the partition's views and comparing, on every path through a partition pin, with flat timing of both netlists and their parasitics. A view may be optimistic by at most 0.025 ns, half the hold uncertainty. ``make signoff`` writes no hand-off. The figures below come from ``make handoff`` on run 34's layout. Each is the worst slack of the paths through a partition pin, and the difference is view minus flat, so a positive difference is optimistic.
 
 .. list-table::
    :header-rows: 1
@@ -627,40 +628,40 @@ We check the views by timing the top in each mode against the partition's views 
      - Difference
    * - func
      - slow
-     - 2.782
-     - 2.781
-     - +0.001
-     - 0.453
-     - 0.436
-     - +0.016
+     - 2.322
+     - 2.320
+     - +0.002
+     - 0.362
+     - 0.342
+     - +0.020
    * - func
      - fast
-     - 1.953
-     - 1.945
-     - +0.008
-     - 0.123
-     - 0.112
-     - +0.011
+     - 1.876
+     - 1.875
+     - +0.002
+     - 0.127
+     - 0.117
+     - +0.010
    * - shift
      - slow
-     - 5.736
-     - 5.713
-     - +0.023
-     - 0.453
-     - 0.436
-     - +0.016
+     - 5.609
+     - 5.702
+     - -0.093
+     - 0.363
+     - 0.343
+     - +0.020
    * - shift
      - fast
-     - 7.601
-     - 7.596
-     - +0.006
-     - 0.123
-     - 0.112
-     - +0.011
+     - 7.517
+     - 7.556
+     - -0.039
+     - 0.127
+     - 0.117
+     - +0.010
 
-Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. Hold through the pins is the same in both modes because the limiting paths lie behind the clock muxes, where both modes share one tree. On run 14's layout the largest difference was 0.023 ns of hold at slow.
+Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. Hold through the pins is the same in both modes because the limiting paths lie behind the clock muxes, where both modes share one tree. On release 1.0's layout (runs 29 and 31) the largest difference was +0.023 ns of setup in shift at slow, and on run 14's 0.023 ns of hold at slow.
 
-The hold report of run 33 was taken flat across both levels with extracted parasitics:
+The hold report of run 34 was taken flat across both levels with extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -672,36 +673,32 @@ The hold report of run 33 was taken flat across both levels with extracted paras
    * - func
      - +0.261
      - +0.148
-     - +0.079
+     - +0.076
    * - shift
-     - +0.261
+     - +0.246
      - +0.148
-     - +0.064
+     - +0.047
 
-Hold cells took 2.10% of the top's standard-cell area (405 cells) and 0.89% of the partition's (143 cells) in run 33, against a limit of 8% each. In run 29 they took 1.86% (367 cells) and 0.32% (54 cells).
+Hold cells took 1.85% of the top's standard-cell area (355 cells) and 0.89% of the partition's (143 cells) in run 34, against a limit of 8% each. In run 29 they took 1.86% (367 cells) and 0.32% (54 cells).
 
 Known weaknesses
 ----------------
 
 Run 29 was built from commit eaa7128. Against run 22 it splits the leg's smp_clk tap at the lower packet buffer macro, places every gated tree's root beside its gate, repeats far leaves again, holds the scan-only delays from every repair, moves the delay lines beside their muxes in the ECO and upsizes buffers that no antenna diode protects. Both levels passed every sign-off check and every project check, and no limit is missed.
 
-Run 33 was built from commit 7c0283c, with the changes of release 1.1 listed at the start of these notes. Both levels passed every sign-off check, with their power goals (11.60 mW against at most 12.3 mW for the partition, 64.56 mW against at most 69.6 mW for the whole block). The project's clock check fails on one clock pin, so release 1.1 is not yet signed off, and its hand-off has not been checked.
-
-The miss is this:
-
-- The clock-path edge at the lower packet buffer's ``B_CLK`` is 0.547 ns at slow in both modes against the 0.5 ns limit (run 33). It comes from an ``sg13g2_buf_4`` copy of an ``rd_clk`` leaf placed 455 um from the macro. Commit 2984060 makes such far copies ``sg13g2_buf_16``, and has not yet been built through routing.
+Run 34 was built from commit 15f7bd2, with the changes of release 1.1 listed at the start of these notes. Both levels passed every sign-off check, with their power goals (11.60 mW against at most 12.3 mW for the partition, 64.51 mW against at most 69.6 mW for the whole block), and every project check passed, so no limit is missed. Run 33, from commit 7c0283c, missed the 0.5 ns clock-path limit at one pin, the lower packet buffer's ``B_CLK`` at 0.547 ns; commit 2984060 mended it in the tree stage (see Clocks).
 
 Within the limits, the weak points are these:
 
-- The partition's setup at slow fell from +0.139 ns in run 29 to +0.097 ns in run 33. The worst path now runs from the ring macro's ``A_DOUT[21]`` into ``ring_rd_data[21]``, which sits behind one of the new clock gates and so lost the clock reconvergence credit that it had on the shared tree (row P1 of Weever-DDC design review). The partition's hold stays at +0.100 ns at fast.
-- Run 33's partition has 143 hold cells (0.89% of its cell area) against 54 in run 29, and 20,939 placed cells against 20,850.
-- In run 33, flat hold is +0.064 ns in shift at fast, the thinnest of the six mode and corner pairs, and flat setup +0.085 ns in func at slow (+0.027 and +0.121 ns in run 29). The top's own hold at sign-off is +0.081 ns and its setup +0.968 ns.
-- In run 33, the shift window's early side is 0.50 ns of the 0.8 ns at slow, set by ``hclk`` registers of the AHB slave and so by the ``hclk`` scan-only delay line. In run 29 it was 0.49 ns, set by the ``rd_clk`` registers.
+- The partition's setup at slow fell from +0.139 ns in run 29 to +0.097 ns in runs 33 and 34. The worst path now runs from the ring macro's ``A_DOUT[21]`` into ``ring_rd_data[21]``, which sits behind one of the new clock gates and so lost the clock reconvergence credit that it had on the shared tree (row P1 of Weever-DDC design review). The partition's hold stays at +0.100 ns at fast.
+- The partition of runs 33 and 34 has 143 hold cells (0.89% of its cell area) against 54 in run 29, and 20,939 placed cells against 20,850.
+- In run 34, flat hold is +0.047 ns in shift at fast, the thinnest of the six mode and corner pairs, and flat setup +0.089 ns in func at slow (+0.027 and +0.121 ns in run 29). The top's own hold at sign-off is +0.063 ns and its setup +0.960 ns.
+- In run 34, the shift window's early side is 0.49 ns of the 0.8 ns at slow, set by ``hclk`` registers of the AHB slave and so by the ``hclk`` scan-only delay line. In run 29 it was 0.49 ns, set by the ``rd_clk`` registers.
 - The widest channel between partitions is 39.84 um against 40 um (run 29). The partition outline is frozen at its 226 rows (943.2 x 869.4 um, run 33), because one more row, which release 1.1's clock gates would have added, broke the outline goal and moved the rails under the top's ``smp_clk`` mux (row P4).
-- The top's ECO still gives strong drivers to slow nets after routing, 42 in run 33's functional pass and 3 in its shift pass (12 in run 29's first pass). Of run 33's 42, 19 reach a partition pin or one of the antenna diodes at the partitions' edges. A stronger port buffer made the top's placement 10.6% longer and its global routing detour the clock tree above the partitions (run 32, row P5), so release 1.1 keeps ``sg13g2_buf_1``.
-- Antennas behind the partitions' edges were not visible to the top's antenna check up to release 1.0, because the abstract stated no areas. Release 1.1's abstract states them, and run 33's top sign-off judged the wires into the partitions' inputs against the gates behind them and found no net that breaks a rule. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate, the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck. On run 33's top GDS the deck marks nothing.
-- Run 33's partition catches 28 of 30 mutants and 19 of 20 control mutants, against 29 and 20 in run 29, still above the bars. Two survivors are new, because the draw changed with the gated files: ``u_trigger.previous_envelope[1]`` held at 1 in the trigger's comparison, and ``u_ring.read_returning`` never reset (control). The third, an inverted clock at a coefficient register's clock gate, survived in run 29 too.
-- The block has 103,043 placed cells other than fill and macros in run 33 (top 19,287, each partition 20,939, counted by ``make report-cells``), above the requirements' estimate of about 86,000. Run 29 had 102,710.
-- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 29's layout, the record run, and again on run 31's, the release run of release 1.0, whose final netlists, DEF and parasitics are identical to run 29's. Both gave the same table.
+- The top's ECO still gives strong drivers to slow nets after routing, 31 in run 34's functional pass and 8 in its shift pass (42 and 3 in run 33, 12 in run 29's first pass). Of run 34's 31, 22 reach a partition pin or one of the antenna diodes at the partitions' edges. A stronger port buffer made the top's placement 10.6% longer and its global routing detour the clock tree above the partitions (run 32, row P5), so release 1.1 keeps ``sg13g2_buf_1``.
+- Antennas behind the partitions' edges were not visible to the top's antenna check up to release 1.0, because the abstract stated no areas. Release 1.1's abstract states them, and the top sign-off of runs 33 and 34 judged the wires into the partitions' inputs against the gates behind them and found no net that breaks a rule. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate, the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck. On the top GDS of runs 33 and 34 the deck marks nothing.
+- The partition of runs 33 and 34 catches 28 of 30 mutants and 19 of 20 control mutants, against 29 and 20 in run 29, still above the bars. Two survivors are new, because the draw changed with the gated files: ``u_trigger.previous_envelope[1]`` held at 1 in the trigger's comparison, and ``u_ring.read_returning`` never reset (control). The third, an inverted clock at a coefficient register's clock gate, survived in run 29 too.
+- The block has 103,987 placed cells other than fill and macros in run 34 (top 19,231, each partition 20,939, counted by ``make report-cells``), above the requirements' estimate of about 86,000. Run 29 had 102,710.
+- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 34's layout, the record run of release 1.1. No second build of its commit was compared with it, as run 31 was with run 29 for release 1.0.
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.

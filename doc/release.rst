@@ -4,25 +4,27 @@ Weever-DDC release notes
 Release 1.1
 -----------
 
-Release 1.1 lowers the block's power at the workload run of the testbench by at least 10% at each level, to at most 12.3 mW in the partition and 69.6 mW for the whole block, and changes nothing that the ports show. Each level's configuration states these as goals, with throughput and trigger latency held at release 1.0's 8,218 and 10 cycles. Run 33 (``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit 7c0283c) gives SIGNOFF PASS at both levels with every goal met: 11.60 mW per partition and 64.56 mW for the block, 15.3% and 16.6% below release 1.0. One project check fails on one pin, so release 1.1 is not made yet: the clock-path slew at the lower packet buffer's ``B_CLK`` is 0.547 ns at slow against 0.5 ns (see Known weaknesses). ``runs/signoff.csv`` holds run 33's figures.
+Release 1.1 lowers the block's power at the workload run of the testbench by at least 10% at each level, to at most 12.3 mW in the partition and 69.6 mW for the whole block, and changes nothing that the ports show. Each level's configuration states these as goals, with throughput and trigger latency held at release 1.0's 8,218 and 10 cycles.
+
+Release 1.1 is the design and scripts of commit 15f7bd2 with run 34's figures in ``runs/signoff.csv``. Run 34, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit 15f7bd2, exited 0 in 1 hour 16 minutes with SIGNOFF PASS at both levels, every goal met and every project check passing: 11.60 mW per partition and 64.51 mW for the block, 15.3% and 16.7% below release 1.0. ``signoff run --release`` passes on both levels of run 34's layout, and ``make handoff`` wrote and checked the hand-off from it. The commit that first carries this text differs from 15f7bd2 only in documents, run records, ``runs/signoff.csv`` and ``signoff/pending``, which it empties. A later commit that changes the RTL, constraints, flow scripts, checks or sign-off configuration is no longer release 1.1 and must say so here.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
 
-The power report of release 1.0 (run 31's layout, ``make report-power``) put 65% of the partition's power and 86% of the top's own in clock trees and flops. The trees were built from the largest buffers, and some registers were clocked in every cycle while they held. The analysis and each fix's estimate are in the run record of runs 32 and 33.
+The power report of release 1.0 (run 31's layout, ``make report-power``) put 65% of the partition's power and 86% of the top's own in clock trees and flops. The trees were built from the largest buffers, and some registers were clocked in every cycle while they held. The analysis and each fix's estimate are in the run record of runs 32 to 34.
 
 - Clock trees. The partition's tree uses ``sg13g2_buf_2`` leaves and ``sg13g2_buf_4`` levels, the top's trees ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` levels under ``sg13g2_buf_16`` roots, and neither uses dummy loads (commit 75c9aed; the partition's placed abstract follows in commit 6ffdb07).
-- Clock gates. Seven more clock gates in each partition: the register slave's access address and data and its read data, the ring's read data, the two halves of the decimator's output word, and the envelope's and trigger's registers read only with ``envelope_valid`` (commit d1d8f75). ``checks/gating_equivalence.sh`` proves each changed module equal to its release 1.0 copy, output by output from reset, and runs in ``make signoff`` and CI.
+- Clock gates. Seven more clock gates in each partition: the register slave's access address and data and its read data, the ring's read data, the two halves of the decimator's output word, and the envelope's and trigger's registers read only with ``envelope_valid`` (commit d1d8f75). The change was read for faults before it was built (rows P1 to P3 of Weever-DDC design review). ``checks/gating_equivalence.sh`` proves each changed module equal to its release 1.0 copy, output by output from reset, and runs in ``make signoff`` and CI.
+- A macro's clock copy that stands over 150 um from the macro's pin is an ``sg13g2_buf_16`` (commit 2984060). With the smaller leaves, run 33's ``sg13g2_buf_4`` copy 455 um from the lower packet buffer gave its ``B_CLK`` a 0.547 ns edge at slow against the 0.5 ns clock-path limit; in run 34 the worst edge on an ``rd_clk`` path is 0.295 ns.
 - The scan-only delay lines are placed beside their clock muxes and sized once, in the top's tree stage, and the ECO no longer moves or resizes them. Two procedures of the common stage setup return their cells and nets to every stage.
 - The partition abstract that the top reads and the hand-off LEFs of both levels state each signal pin's antenna gate and diffusion areas from the final database, and the hand-off checks that every pin carries them. The top's sign-off now judges the partitions' inputs, which it noted as not checked in release 1.0, and finds no antenna net.
-- The partition's outline stays at its 226 rows of the RTL freeze; the clock gates' cells would have rounded the derived height up by one row.
-- The partition's output port buffers stay ``sg13g2_buf_1``. An ``sg13g2_buf_4`` there made the top's placement 10.6% longer and broke its global routing in run 32, as in runs 24 and 25, so the ECO still mends the top's slow nets at those pins.
-- After run 33, a macro's clock copy that stands over 150 um from its pin is an ``sg13g2_buf_16`` (commit 2984060), for the one failing pin. It is not yet built through routing.
+- The partition's outline stays at its 226 rows of the RTL freeze; the clock gates' cells would have rounded the derived height up by one row (row P4).
+- The partition's output port buffers stay ``sg13g2_buf_1``. An ``sg13g2_buf_4`` there made the top's placement 10.6% longer and broke its global routing in run 32, as in runs 24 and 25, so the ECO still mends the top's slow nets at those pins (row P5).
 
 Power before and after
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.0 is run 31's layout (commit eaa7128, identical to run 29's) and release 1.1 run 33's (commit 7c0283c), both from ``make report-power`` (``runs/signoff/power_breakdown_run31.txt`` and ``power_breakdown_run33.txt``).
+Release 1.0 is run 31's layout (commit eaa7128, identical to run 29's) and release 1.1 run 34's (commit 15f7bd2, whose partition is identical to run 33's), both from ``make report-power`` (``runs/signoff/power_breakdown_run31.txt`` and ``power_breakdown_run34.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -36,12 +38,12 @@ Release 1.0 is run 31's layout (commit eaa7128, identical to run 29's) and relea
      - 3.194
      - 1.544
      - 11.560
-     - 7.007
+     - 6.991
    * - Flops
      - 5.734
      - 5.276
      - 7.840
-     - 7.810
+     - 7.811
    * - Clock gates
      - 0.032
      - 0.060
@@ -51,7 +53,7 @@ Release 1.0 is run 31's layout (commit eaa7128, identical to run 29's) and relea
      - 3.961
      - 3.944
      - 2.452
-     - 2.577
+     - 2.543
    * - SRAM
      - 0.775
      - 0.775
@@ -61,56 +63,71 @@ Release 1.0 is run 31's layout (commit eaa7128, identical to run 29's) and relea
      - 13.696
      - 11.600
      - 22.618
-     - 18.161
+     - 18.110
    * - Whole block (top's own and four partitions)
      -
      -
      - 77.40
-     - 64.56
+     - 64.51
 
-Before the build the top's own power was estimated at 17.03 mW on placement wires (run 31's tree estimated the same way: 21.86 mW against 22.62 mW signed off), and the partition's at 12.0 mW from the trees alone, with about 0.4 mW more from the clock gates.
+Before the build the top's own power was estimated at 17.03 mW on placement wires (run 31's tree estimated the same way: 21.86 mW against 22.62 mW signed off), and the partition's at 12.0 mW from the trees alone, with about 0.4 mW more from the clock gates. Measured, the trees saved 1.65 mW in the partition (1.73 mW estimated) and 4.57 mW at the top (4.83 mW estimated), and the partition's clock gates 0.46 mW (0.4 mW estimated).
 
 Other figures against release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run 33 against run 29, the project's checks included (``runs/signoff/*_run33.txt``):
+Run 34 against run 29, the project's checks included (``runs/signoff/*_run34.txt``):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (run 29)
-     - Run 33
+     - Release 1.1 (run 34)
    * - Sign-off
      - SIGNOFF PASS, 29 and 30 checks
      - SIGNOFF PASS, 29 and 30 checks, every goal met
+   * - Project checks
+     - all pass
+     - all pass, and the equivalence proof of the clock gates
    * - Setup, partition / top
      - +0.139 / +0.711 ns
-     - +0.097 / +0.968 ns
+     - +0.097 / +0.960 ns
    * - Hold, partition / top
      - +0.100 / +0.040 ns
-     - +0.100 / +0.081 ns
+     - +0.100 / +0.063 ns
    * - Flat timing, setup / hold
      - +0.121 / +0.027 ns
-     - +0.085 / +0.064 ns
+     - +0.089 / +0.047 ns
    * - Hold buffers, top / partition
      - 1.86% / 0.32%
-     - 2.10% / 0.89%
+     - 1.85% / 0.89%
+   * - ``smp_clk`` insertion, top / partition sinks, slow
+     - 2.32 to 2.79 / 2.37 to 2.82 ns
+     - 2.39 to 2.89 / 2.42 to 2.91 ns
+   * - ``smp_clk`` skew, worst partition / domain, slow
+     - 0.414 / 0.503 ns
+     - 0.353 / 0.526 ns
+   * - ``hclk``, ``rd_clk`` insertion and skew, slow
+     - 1.10 to 1.26 (0.162), 1.38 to 1.68 (0.301) ns
+     - 1.16 to 1.33 (0.177), 1.56 to 1.86 (0.304) ns
+   * - Shift window, early / late of the mean, slow
+     - 0.49 / 0.28 ns
+     - 0.49 / 0.25 ns
    * - Clock-path slew, worst
      - 0.347 ns
-     - 0.547 ns at ``u_packet_buffer.u_sram_low.u_macro/B_CLK`` (failing, 0.5 ns)
+     - 0.390 ns, at the first cell of the ``rd_clk`` scan-only delay line in shift; 0.302 ns in func
    * - Clock-pin slew at typical, partition / top (sign-off)
      - 77 / 55 ps
-     - 93 / 80 ps
+     - 93 / 84 ps
    * - Static IR drop, partition / top
      - 0.044% / 0.138%
-     - 0.040% / 0.133%
+     - 0.040% / 0.131%
    * - Die area, partition / top
      - 820,018 / 6,732,178 um2
      - as release 1.0
    * - Placed cells, top / partition
      - 19,310 / 20,850
-     - 19,287 / 20,939
+     - 19,231 / 20,939
    * - Mutants caught at the top / partition, all and control
      - 28 and 19 / 29 and 20
      - 28 and 19 / 28 and 19
@@ -118,25 +135,29 @@ Run 33 against run 29, the project's checks included (``runs/signoff/*_run33.txt
      - 8,218, 10 cycles
      - 8,218, 10 cycles
 
-The clock tree, the shift window and the insertion of each clock in run 33 are in Weever-DDC integration notes, section Clocks. The partition's worst setup path is now the ring read path into ``ring_rd_data``, which lost its clock reconvergence credit behind its new clock gate (row P1 of Weever-DDC design review).
+The clock tree, the shift window and the insertion of each clock in run 34 are in Weever-DDC integration notes, section Clocks. The partition's worst setup path is now the ring read path into ``ring_rd_data``, which lost its clock reconvergence credit behind its new clock gate (row P1 of Weever-DDC design review).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- The project's clock check fails at one pin: the lower packet buffer's ``B_CLK`` (``rd_clk``) sees a 0.547 ns edge at slow in both modes against 0.5 ns. The macro hangs on a copy of the nearest ``rd_clk`` leaf, an ``sg13g2_buf_4`` since the trees were made smaller, placed 455 um away at the leaf. Commit 2984060 makes such a far copy an ``sg13g2_buf_16``, as every leaf of release 1.0 was; the tree stage on run 33's placement confirms the cell, but no routed run has it yet. Sign-off's own slew check reads 0.540 ns there and passes it against the macro's Liberty limit of 0.595 ns.
-- The top's placement came out 3% longer than release 1.0's, global routing needed 40 extra rounds against 16, and the ECO's first pass met 42 slow nets against 12. Its rerouting took over an hour of detailed routing on one thread.
-- The partition's worst setup path, macro output to ``ring_rd_data``, has +0.097 ns at slow.
+- The partition's worst setup path, macro output to ``ring_rd_data``, has +0.097 ns at slow, against +0.139 ns in release 1.0.
+- The top's placement is 3% longer than release 1.0's (legalized HPWL 1,633,633 um against 1,585,565 um), global routing needs 43 extra rounds against 16, and the ECO's first pass met 31 slow nets against 12, 22 of them at a partition pin or an edge diode. Run 33, on the same placement, took 74 minutes over its ECO's rerouting and run 34 8 minutes; the difference comes from detailed routing's single-threaded tile iterations.
 - The locked testbench leaves new mutants alive: ``u_trigger.previous_envelope[1]`` stuck at 1 in the trigger's comparison (partition), and ``u_chan2.u_trigger.blank_count[2]`` stuck at 1 in the end of blanking (top). Both can change a port, and the testbench is locked, so no test was added. The partition's control draw also holds ``u_ring.read_returning`` never reset, which changes no port (Weever-DDC test plan).
 - The top's registers that hold, about 570 flops (2.4 mW, estimate), are not gated in this release.
+- Sign-off's electrical check judges the packet buffers' clock pins against the macro's Liberty limit of 0.595 ns, not the 0.5 ns clock-path limit of the plan; the project's clock check applies 0.5 ns there.
+- The top's global-route stage still places 470 antenna diodes beside the partitions' pins and the top gates that they drive (run 34), as in release 1.0, although the abstract now states the pins' areas. They stay until a run shows that the router's own repair covers these nets without them.
 
-Runs on run 33's layout
-~~~~~~~~~~~~~~~~~~~~~~~
+Runs for release 1.1
+~~~~~~~~~~~~~~~~~~~~
 
-``signoff run --release`` passes on both levels of run 33's layout, with the record check against run 33's figures: SIGNOFF PASS, 30 checks for ``ddc_channel`` and 31 for ``weever_ddc``. ``make handoff`` wrote the hand-off from it (132 files, 197 MB) and passed its checks: every signal pin of both LEFs states its antenna areas (119 and 284 pins), and the partition's views are within 0.023 ns of flat timing against a tolerance of 0.025 ns. CI passed with an empty HOME from clean clones of commit 79ebf6f (21 minutes) and of commit 19fac1a, which carries every script change of release 1.1 (15 minutes).
+- Run 32 (commit 75c9aed, without ``--record``): the partition with the smaller trees passed everything but the record check at 11.98 mW; the top was stopped at global route after the ``sg13g2_buf_4`` port buffers (run record 32).
+- Run 33 (commit 7c0283c, ``--record``): SIGNOFF PASS at both levels with every goal; the project's clock check failed at ``B_CLK`` (0.547 ns), so ``make signoff`` exited 1. ``signoff run --release`` (30 and 31 checks) and ``make handoff`` passed on its layout. ``make signoff`` took 3 hours 25 minutes.
+- Run 34 (commit 15f7bd2, ``--record``): the release run, ``make signoff`` exit 0 in 1 hour 16 minutes at eight threads. Then, on its layout, ``signoff run --release`` on both levels (SIGNOFF PASS, 30 checks for ``ddc_channel`` and 31 for ``weever_ddc`` with the record check), ``make handoff`` (PASS, 132 files, 197 MB; every signal pin of both LEFs states its antenna areas, 119 and 284 pins; the partition's views within 0.020 ns of flat timing against a tolerance of 0.025 ns) and ``make picture``.
+- CI passed with an empty HOME from clean clones of commit 79ebf6f (21 minutes) and of commit 19fac1a (15 minutes), which carries every script change of release 1.1 but the far clock copy of commit 2984060.
 
-The stricter copy of the kit's antenna deck, run by hand on run 33's top GDS and not part of ``make signoff``, marks nothing (release 1.0's one gate at 200.16 is gone).
+The stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, marks nothing on the top GDS of run 33 or of run 34 (8 minutes at six threads); release 1.0's one gate at 200.16 is gone.
 
-Not run for release 1.1: a clean ``make signoff --record`` with commit 2984060, so no routed layout has the far clock copies as ``sg13g2_buf_16`` yet, and the release checks and hand-off on such a layout.
+Not run for release 1.1: a second build of commit 15f7bd2 without ``--record`` to compare with run 34, as run 31 did for release 1.0.
 
 Release 1.0
 -----------

@@ -214,7 +214,7 @@ The hrdata mutant that survived at the top (``u_ahb_slave.hrdata[28]`` inverted 
 Open points
 -----------
 
-- Since release 1.1 the testbench and its vectors are locked, and two mutants drawn after the partition's trigger file changed survive with no test added for them. ``u_trigger.previous_envelope[1]`` stuck at 1 in the comparison with the threshold (partition level) can change ``trig_hit`` where the previous envelope's bit 1 decides the comparison, and no run of the testbench shows the difference. ``u_chan2.u_trigger.blank_count[2]`` stuck at 1 in the test for the count's end (top level) ends blanking four cycles early, at count 27, and no run of the testbench shows the shorter blanking. Both can change a port, so neither is equivalent. The mutant figures stay above their bars (28 of 30 and 19 of 20 at each level, run 33 for the partition and CI on commit 79ebf6f for the top).
+- Since release 1.1 the testbench and its vectors are locked, and two mutants drawn after the partition's trigger file changed survive with no test added for them. ``u_trigger.previous_envelope[1]`` stuck at 1 in the comparison with the threshold (partition level) can change ``trig_hit`` where the previous envelope's bit 1 decides the comparison, and no run of the testbench shows the difference. ``u_chan2.u_trigger.blank_count[2]`` stuck at 1 in the test for the count's end (top level) ends blanking four cycles early, at count 27, and no run of the testbench shows the shorter blanking. Both can change a port, so neither is equivalent. The mutant figures stay above their bars (28 of 30 and 19 of 20 at each level in runs 33 and 34, and in CI on commit 79ebf6f for the top).
 
 - The release skew between ``smp_rst_n`` and ``rd_rst_n`` is drawn at random, four draws over the two ``resets_all`` seeds, and not stepped cycle by cycle.
 - The ``hrdata`` rule of the testbench should be stated in Weever-DDC interface.
