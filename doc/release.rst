@@ -6,7 +6,7 @@ Release 1.1
 
 Release 1.1 lowers the block's power at the workload run of the testbench by at least 10% at each level, to at most 12.3 mW in the partition and 69.6 mW for the whole block, and changes nothing that the ports show. Each level's configuration states these as goals, with throughput and trigger latency held at release 1.0's 8,218 and 10 cycles.
 
-Release 1.1 is the design and scripts of commit 15f7bd2 with run 34's figures in ``runs/signoff.csv``. Run 34, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit 15f7bd2, exited 0 in 1 hour 16 minutes with SIGNOFF PASS at both levels, every goal met and every project check passing: 11.60 mW per partition and 64.51 mW for the block, 15.3% and 16.7% below release 1.0. ``signoff run --release`` passes on both levels of run 34's layout, and ``make handoff`` wrote and checked the hand-off from it. The commit that first carries this text differs from 15f7bd2 only in documents, run records, ``runs/signoff.csv`` and ``signoff/pending``, which it empties. A later commit that changes the RTL, constraints, flow scripts, checks or sign-off configuration is no longer release 1.1 and must say so here.
+Release 1.1 is commit 4bf55e8, the design and scripts of commit 15f7bd2 with run 34's figures in ``runs/signoff.csv``. Run 34, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit 15f7bd2, exited 0 in 1 hour 16 minutes with SIGNOFF PASS at both levels, every goal met and every project check passing: 11.60 mW per partition and 64.51 mW for the block, 15.3% and 16.7% below release 1.0. ``signoff run --release`` passes on both levels of run 34's layout, and ``make handoff`` wrote and checked the hand-off from it. Commit 4bf55e8 differs from 15f7bd2 only in documents, run records, ``runs/signoff.csv`` and ``signoff/pending``, which it empties. A later commit that changes the RTL, constraints, flow scripts, checks or sign-off configuration is no longer release 1.1 and must say so here.
 
 What changed and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -153,7 +153,7 @@ Runs for release 1.1
 - Run 32 (commit 75c9aed, without ``--record``): the partition with the smaller trees passed everything but the record check at 11.98 mW; the top was stopped at global route after the ``sg13g2_buf_4`` port buffers (run record 32).
 - Run 33 (commit 7c0283c, ``--record``): SIGNOFF PASS at both levels with every goal; the project's clock check failed at ``B_CLK`` (0.547 ns), so ``make signoff`` exited 1. ``signoff run --release`` (30 and 31 checks) and ``make handoff`` passed on its layout. ``make signoff`` took 3 hours 25 minutes.
 - Run 34 (commit 15f7bd2, ``--record``): the release run, ``make signoff`` exit 0 in 1 hour 16 minutes at eight threads. Then, on its layout, ``signoff run --release`` on both levels (SIGNOFF PASS, 30 checks for ``ddc_channel`` and 31 for ``weever_ddc`` with the record check), ``make handoff`` (PASS, 132 files, 197 MB; every signal pin of both LEFs states its antenna areas, 119 and 284 pins; the partition's views within 0.020 ns of flat timing against a tolerance of 0.025 ns) and ``make picture``.
-- CI passed with an empty HOME from clean clones of commit 79ebf6f (21 minutes) and of commit 19fac1a (15 minutes), which carries every script change of release 1.1 but the far clock copy of commit 2984060.
+- CI (``make ci``) passed with an empty HOME from a clean clone of commit e916128 (12 minutes), which has every file of release 1.1 but five documents and one sign-off excerpt, and before from clean clones of commits 79ebf6f (21 minutes) and 19fac1a (15 minutes).
 
 The stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, marks nothing on the top GDS of run 33 or of run 34 (8 minutes at six threads); release 1.0's one gate at 200.16 is gone.
 

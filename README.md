@@ -4,9 +4,9 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top, run 34: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: release 1.1.** Release 1.1 is the design and scripts of commit 15f7bd2 with run 34's figures in `runs/signoff.csv`: run 34, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 15f7bd2, exited 0 in 1 hour 16 minutes with SIGNOFF PASS for `ddc_channel` and `weever_ddc`, every goal met and every project check passing. `signoff run --release` passes on both levels of run 34's layout, and `make handoff` wrote and checked the hand-off from it. The commit that first carries this text differs from 15f7bd2 only in documents, run records, `runs/signoff.csv` and the pending list, which it empties. The release notes (Weever-DDC release notes, section Release 1.1) give what changed and why, the power before and after, every other figure against release 1.0, and the known weaknesses.
+**State: release 1.1.** Release 1.1 is commit 4bf55e8, the design and scripts of commit 15f7bd2 with run 34's figures in `runs/signoff.csv`: run 34, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 15f7bd2, exited 0 in 1 hour 16 minutes with SIGNOFF PASS for `ddc_channel` and `weever_ddc`, every goal met and every project check passing. `signoff run --release` passes on both levels of run 34's layout, and `make handoff` wrote and checked the hand-off from it. Commit 4bf55e8 differs from 15f7bd2 only in documents, run records, `runs/signoff.csv` and the pending list, which it empties, and the commits after it change documents only. CI passed from a clean clone of commit e916128, which has every file of 4bf55e8 but five documents and one sign-off excerpt, with an empty HOME in 12 minutes. The release notes (Weever-DDC release notes, section Release 1.1) give what changed and why, the power before and after, every other figure against release 1.0, and the known weaknesses.
 
-Release 1.1 lowers the block's power at the workload without changing its function: 11.60 mW per partition and 64.51 mW for the whole block, against release 1.0's 13.70 and 77.40 mW (15.3% and 16.7% less; the goals are 12.3 and 69.6 mW). The saving comes from smaller clock-tree buffers without dummy loads at both levels, and from clock gates on the partition's registers that hold, which were read for faults against the requirements and the plan before they were built (rows P1 to P3 of the design review), are proved equal to release 1.0's RTL output by output, and pass the locked testbench, mutants and coverage. Throughput and trigger latency stay at 8,218 and 10 cycles. The analysis, the estimates and the runs are in the run record of runs 32 to 34 (`runs/32_power_analysis.rst`).
+Release 1.1 lowers the block's power at the workload without changing its function: 11.60 mW per partition and 64.51 mW for the whole block, against release 1.0's 13.70 and 77.40 mW (15.3% and 16.7% less; the goals are 12.3 and 69.6 mW). The saving comes from smaller clock-tree buffers without dummy loads at both levels, and from clock gates on the partition's registers that hold, which were read for faults against the requirements and the plan before they were built (rows P1 to P3 of the design review), are proved equal to release 1.0's RTL output by output, and pass the locked testbench, mutants and coverage. Throughput and trigger latency stay at 8,218 and 10 cycles. The analysis, the estimates and the runs are in the run record of runs 32 to 34 (Release 1.0's power at the workload, and the fixes for release 1.1).
 
 Release 1.0 is commit 961541b (the design and scripts of commit eaa7128 with run 29's figures), and it stays buildable from its own checkout: run 29 (`make signoff SIGNOFF_FLAGS=--record` from commit eaa7128) and run 31 (the same without `--record`) give SIGNOFF PASS at both levels, `signoff run --release` passes on both levels of run 31's layout, and `make handoff` wrote the hand-off from it. The release notes give its figures in section Release 1.0.
 
@@ -72,7 +72,7 @@ Closed:
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan, and clock paths held to 0.5 ns (derived in the plan, section Clock-path transition).
 - Release 1.0: commit 961541b, runs 29 and 31, `signoff run --release` and `make handoff` on run 31's layout.
 - Release 1.1: the power analysis of release 1.0 with each fix's estimate (`make report-power`, run record 32); power, throughput and latency goals in each level's configuration; smaller clock trees at both levels; seven more clock gates in the partition, with rows P1 to P5 of the design review; the scan-only delay lines placed and sized once in the top's tree stage; far macro clock copies as `sg13g2_buf_16`; pin antenna areas in the partition abstract and both hand-off LEFs. Run 34 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 15f7bd2) exited 0 with SIGNOFF PASS at both levels and every project check; `signoff run --release` passes on both levels of its layout (30 and 31 checks) and `make handoff` passes on it (132 files, partition views within 0.020 ns of flat timing). `signoff/pending` is empty.
-- CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit 79ebf6f with an empty HOME in 21 minutes, and of commit 19fac1a, which carries every script change but the far clock copy, in 15 minutes.
+- CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit e916128 with an empty HOME in 12 minutes, beside the release checks on run 34's layout; before, from clean clones of commits 79ebf6f (21 minutes) and 19fac1a (15 minutes).
 
 Open:
 - The top's slow nets after routing (12 in run 29's first ECO pass, 31 in run 34's) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers and the partition-edge nets with their antenna diodes. A stronger port buffer changed the top's placement for the worse (runs 24, 25 and 32) and was taken back, so the ECO still mends them (rows C2 and P5).
