@@ -182,3 +182,8 @@ Before design work the plan was worked through concrete cases of normal operatio
      - high
      - The port buffers stay at ``sg13g2_buf_1``, as in runs 24 and 25, and the ECO gives the slow nets their strong drivers after routing.
      - Run 32 (stopped at the top's global route); run 33 with the port buffers back
+   * - P6
+     - The top's smaller leaves of release 1.1 left the packet buffer macros hanging on copies of ``sg13g2_buf_4`` leaves. The copy for the lower macro's ``rd_clk`` stands at its leaf, 455 um from the macro, and drove ``B_CLK`` with a 0.547 ns edge at slow in both modes against the 0.5 ns clock-path limit (run 33). Sign-off's own check held the pin to the macro's Liberty limit of 0.595 ns and passed it.
+     - medium
+     - A macro's clock copy that stands over 150 um from the macro's pin is an ``sg13g2_buf_16`` (``clock_macros_attach``).
+     - Tree stage on run 33's placement: both far copies of the lower macro get the cell and the tree's other figures stay. Run 34: the project's clock check passes, with the worst ``rd_clk`` edge 0.295 ns and the worst clock-path edge 0.390 ns

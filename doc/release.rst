@@ -15,7 +15,7 @@ The power report of release 1.0 (run 31's layout, ``make report-power``) put 65%
 
 - Clock trees. The partition's tree uses ``sg13g2_buf_2`` leaves and ``sg13g2_buf_4`` levels, the top's trees ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` levels under ``sg13g2_buf_16`` roots, and neither uses dummy loads (commit 75c9aed; the partition's placed abstract follows in commit 6ffdb07).
 - Clock gates. Seven more clock gates in each partition: the register slave's access address and data and its read data, the ring's read data, the two halves of the decimator's output word, and the envelope's and trigger's registers read only with ``envelope_valid`` (commit d1d8f75). The change was read for faults before it was built (rows P1 to P3 of Weever-DDC design review). ``checks/gating_equivalence.sh`` proves each changed module equal to its release 1.0 copy, output by output from reset, and runs in ``make signoff`` and CI.
-- A macro's clock copy that stands over 150 um from the macro's pin is an ``sg13g2_buf_16`` (commit 2984060). With the smaller leaves, run 33's ``sg13g2_buf_4`` copy 455 um from the lower packet buffer gave its ``B_CLK`` a 0.547 ns edge at slow against the 0.5 ns clock-path limit; in run 34 the worst edge on an ``rd_clk`` path is 0.295 ns.
+- A macro's clock copy that stands over 150 um from the macro's pin is an ``sg13g2_buf_16`` (commit 2984060). With the smaller leaves, run 33's ``sg13g2_buf_4`` copy 455 um from the lower packet buffer gave its ``B_CLK`` a 0.547 ns edge at slow against the 0.5 ns clock-path limit; in run 34 the worst edge on an ``rd_clk`` path is 0.295 ns (row P6 of Weever-DDC design review).
 - The scan-only delay lines are placed beside their clock muxes and sized once, in the top's tree stage, and the ECO no longer moves or resizes them. Two procedures of the common stage setup return their cells and nets to every stage.
 - The partition abstract that the top reads and the hand-off LEFs of both levels state each signal pin's antenna gate and diffusion areas from the final database, and the hand-off checks that every pin carries them. The top's sign-off now judges the partitions' inputs, which it noted as not checked in release 1.0, and finds no antenna net.
 - The partition's outline stays at its 226 rows of the RTL freeze; the clock gates' cells would have rounded the derived height up by one row (row P4).
