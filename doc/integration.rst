@@ -699,6 +699,6 @@ Within the limits, the weak points are these:
 - Antennas behind the partitions' edges were not visible to the top's antenna check up to release 1.0, because the abstract stated no areas. Release 1.1's abstract states them, and the top sign-off of runs 33 and 34 judged the wires into the partitions' inputs against the gates behind them and found no net that breaks a rule. A stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, found no marker on the top's GDS of runs 12, 14 and 22. On run 29's layout it marks one gate, the input of ``output9433``, an ``sg13g2_buf_1`` that drives ``rd_data[29]``, at a cumulative Metal3 ratio of 200.16 against 200, with no diode. The sign-off command's notes let a ratio up to 220 stand in this deck. On the top GDS of runs 33 and 34 the deck marks nothing.
 - The partition of runs 33 and 34 catches 28 of 30 mutants and 19 of 20 control mutants, against 29 and 20 in run 29, still above the bars. Two survivors are new, because the draw changed with the gated files: ``u_trigger.previous_envelope[1]`` held at 1 in the trigger's comparison, and ``u_ring.read_returning`` never reset (control). The third, an inverted clock at a coefficient register's clock gate, survived in run 29 too.
 - The block has 103,987 placed cells other than fill and macros in run 34 (top 19,231, each partition 20,939, counted by ``make report-cells``), above the requirements' estimate of about 86,000. Run 29 had 102,710.
-- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 34's layout, the record run of release 1.1. No second build of its commit was compared with it, as run 31 was with run 29 for release 1.0.
+- The hand-off views and their comparison with flat timing come from ``make handoff`` on run 34's layout, the record run of release 1.1. Run 35, a second build without ``--record`` from a later commit that changes documents only, built identical final netlists, DEF and parasitics at both levels; its hand-off was not written.
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.

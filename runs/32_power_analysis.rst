@@ -369,3 +369,19 @@ Release checks on run 34's layout
     PASS view_timing: no view optimistic by over 0.025 ns in 4 sessions
 
 The stricter copy of the kit's antenna deck, run by hand on run 34's top GDS at six threads (8 minutes), reports no marker, as on run 33's.
+
+Run 35: the same design again
+-----------------------------
+
+``make signoff PNR_THREADS=8`` without ``--record`` in a fresh clone of commit d273ed3, which differs from release 1.1 (commit 4bf55e8) in documents only, from 17:40 to 18:46 with exit 0. Both levels passed sign-off with the record check against run 34's figures:
+
+::
+
+    SIGNOFF PASS ddc_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS weever_ddc: 31 passed; not applicable: frozen, rebuilt, faults
+    ddc_channel: exit 0
+    weever_ddc: exit 0
+    checks: exit 0
+    power: exit 0
+
+At both levels the final netlist and DEF are byte for byte those of run 34, and the parasitics differ only in their date line. The GDS files were not compared beyond the DEF.

@@ -366,3 +366,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - 274,551 um2 (partition), 311,335 um2 (top)
      - SIGNOFF PASS at both levels with every goal (11.60 and 64.51 mW), every project check passing, exit 0 in 1 hour 16 minutes; ``--release`` PASS at both levels, hand-off PASS; release 1.1
+   * - 35
+     - both
+     - ``make signoff`` without ``--record`` from a clean checkout of d273ed3 (release 1.1 and documents)
+     - as run 34
+     - 0
+     - as run 34
+     - 0
+     - 0
+     - as run 34
+     - SIGNOFF PASS at both levels with the record check, every project check passing, exit 0 in 1 hour 6 minutes; final netlists, DEF and parasitics identical to run 34's

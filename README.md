@@ -4,7 +4,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top, run 34: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: release 1.1.** Release 1.1 is commit 4bf55e8, the design and scripts of commit 15f7bd2 with run 34's figures in `runs/signoff.csv`: run 34, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 15f7bd2, exited 0 in 1 hour 16 minutes with SIGNOFF PASS for `ddc_channel` and `weever_ddc`, every goal met and every project check passing. `signoff run --release` passes on both levels of run 34's layout, and `make handoff` wrote and checked the hand-off from it. Commit 4bf55e8 differs from 15f7bd2 only in documents, run records, `runs/signoff.csv` and the pending list, which it empties, and the commits after it change documents only. CI passed from a clean clone of commit e916128, which has every file of 4bf55e8 but five documents and one sign-off excerpt, with an empty HOME in 12 minutes. The release notes (Weever-DDC release notes, section Release 1.1) give what changed and why, the power before and after, every other figure against release 1.0, and the known weaknesses.
+**State: release 1.1.** Release 1.1 is commit 4bf55e8, the design and scripts of commit 15f7bd2 with run 34's figures in `runs/signoff.csv`: run 34, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 15f7bd2, exited 0 in 1 hour 16 minutes with SIGNOFF PASS for `ddc_channel` and `weever_ddc`, every goal met and every project check passing. `signoff run --release` passes on both levels of run 34's layout, and `make handoff` wrote and checked the hand-off from it. Commit 4bf55e8 differs from 15f7bd2 only in documents, run records, `runs/signoff.csv` and the pending list, which it empties, and the commits after it change documents only. Run 35, `make signoff` without `--record` from a clean checkout of commit d273ed3 (documents only after 4bf55e8), exited 0 in 1 hour 6 minutes with the record check passing and built final netlists, DEF and parasitics identical to run 34's. CI passed from a clean clone of commit e916128, which has every file of 4bf55e8 but five documents and one sign-off excerpt, with an empty HOME in 12 minutes. The release notes (Weever-DDC release notes, section Release 1.1) give what changed and why, the power before and after, every other figure against release 1.0, and the known weaknesses.
 
 Release 1.1 lowers the block's power at the workload without changing its function: 11.60 mW per partition and 64.51 mW for the whole block, against release 1.0's 13.70 and 77.40 mW (15.3% and 16.7% less; the goals are 12.3 and 69.6 mW). The saving comes from smaller clock-tree buffers without dummy loads at both levels, and from clock gates on the partition's registers that hold, which were read for faults against the requirements and the plan before they were built (rows P1 to P3 of the design review), are proved equal to release 1.0's RTL output by output, and pass the locked testbench, mutants and coverage. Throughput and trigger latency stay at 8,218 and 10 cycles. The analysis, the estimates and the runs are in the run record of runs 32 to 34 (Release 1.0's power at the workload, and the fixes for release 1.1).
 
