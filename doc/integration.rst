@@ -659,7 +659,7 @@ We check the views by timing the top in each mode against the partition's views 
      - 0.117
      - +0.010
 
-Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. Hold through the pins is the same in both modes because the limiting paths lie behind the clock muxes, where both modes share one tree. On release 1.0's layout (runs 29 and 31) the largest difference was +0.023 ns of setup in shift at slow, and on run 14's 0.023 ns of hold at slow.
+Every view is within the tolerance. The differences come from cutting each net at the partition's pins. In the view the partition side of a net is one pin capacitance, driven at one slew for all four copies, where flat timing sees the whole RC tree of each copy. Hold through the pins is the same in both modes within 1 ps (0.362 and 0.363 ns at slow in run 34), because the limiting paths lie behind the clock muxes, where both modes share one tree. On release 1.0's layout (runs 29 and 31) the largest difference was +0.023 ns of setup in shift at slow, and on run 14's 0.023 ns of hold at slow.
 
 The hold report of run 34 was taken flat across both levels with extracted parasitics:
 

@@ -141,7 +141,7 @@ Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 - The partition's worst setup path, macro output to ``ring_rd_data``, has +0.097 ns at slow, against +0.139 ns in release 1.0.
-- The top's placement is 3% longer than release 1.0's (legalized HPWL 1,633,633 um against 1,585,565 um), global routing needs 43 extra rounds against 16, and the ECO's first pass met 31 slow nets against 12, 22 of them at a partition pin or an edge diode. Run 33, on the same placement, took 74 minutes over its ECO's rerouting and run 34 8 minutes; the difference comes from detailed routing's single-threaded tile iterations.
+- The top's placement is 3% longer than release 1.0's (legalized HPWL 1,633,633 um against 1,585,565 um), global routing needs 43 extra rounds against 16, and the ECO's first pass met 31 slow nets against 12, 22 of them at a partition pin or an edge diode. Run 33, on the same placement, took 74 minutes over its ECO's first rerouting and run 34 8 minutes: run 34's reached no violation after four optimization iterations, where run 33's needed twelve, seven of them single-threaded tile iterations. Which run a given build resembles is not under the flow's control.
 - The locked testbench leaves new mutants alive: ``u_trigger.previous_envelope[1]`` stuck at 1 in the trigger's comparison (partition), and ``u_chan2.u_trigger.blank_count[2]`` stuck at 1 in the end of blanking (top). Both can change a port, and the testbench is locked, so no test was added. The partition's control draw also holds ``u_ring.read_returning`` never reset, which changes no port (Weever-DDC test plan).
 - The top's registers that hold, about 570 flops (2.4 mW, estimate), are not gated in this release.
 - Sign-off's electrical check judges the packet buffers' clock pins against the macro's Liberty limit of 0.595 ns, not the 0.5 ns clock-path limit of the plan; the project's clock check applies 0.5 ns there.

@@ -351,7 +351,7 @@ From global routing on, the runs part. Global routing needed 43 extra rounds (40
      - 0.133%
      - 0.131%
 
-The far copies now keep every ``rd_clk`` edge within 0.295 ns at slow, and the lower packet buffer's ``B_CLK`` no longer limits the clock check. The worst clock-path edge of the block is the input of the ``rd_clk`` scan-only delay line in shift, 0.390 ns, behind the buffer that the tree stage upsizes ahead of the line. The ECO's shorter rerouting is not a result of the change: with the same placement, detailed routing converged sooner after a different global route, and its single-threaded tile iterations set the time.
+The far copies now keep every ``rd_clk`` edge within 0.295 ns at slow, and the lower packet buffer's ``B_CLK`` no longer limits the clock check. The worst clock-path edge of the block is the input of the ``rd_clk`` scan-only delay line in shift, 0.390 ns, behind the buffer that the tree stage upsizes ahead of the line. The ECO's shorter rerouting is not a result of the change: with the same placement and a different global route, the first rerouting reached no violation after four optimization iterations, the router's 0th to 3rd (4,035, 306, 222 and 0 violations), where run 33's needed twelve, the 0th to 11th, of which the 5th to 11th were single-threaded tile iterations (4,132 violations after the 0th, 92 after the 5th, none after the 11th).
 
 Release checks on run 34's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
