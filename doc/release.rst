@@ -154,7 +154,7 @@ Runs for release 1.1
 - Run 33 (commit 7c0283c, ``--record``): SIGNOFF PASS at both levels with every goal; the project's clock check failed at ``B_CLK`` (0.547 ns), so ``make signoff`` exited 1. ``signoff run --release`` (30 and 31 checks) and ``make handoff`` passed on its layout. ``make signoff`` took 3 hours 25 minutes.
 - Run 34 (commit 15f7bd2, ``--record``): the release run, ``make signoff`` exit 0 in 1 hour 16 minutes at eight threads. Then, on its layout, ``signoff run --release`` on both levels (SIGNOFF PASS, 30 checks for ``ddc_channel`` and 31 for ``weever_ddc`` with the record check), ``make handoff`` (PASS, 132 files, 197 MB; every signal pin of both LEFs states its antenna areas, 119 and 284 pins; the partition's views within 0.020 ns of flat timing against a tolerance of 0.025 ns) and ``make picture``.
 - Run 35 (commit d273ed3, which differs from release 1.1 in documents only): ``make signoff PNR_THREADS=8`` without ``--record`` from a clean checkout, exit 0 in 1 hour 6 minutes, SIGNOFF PASS at both levels (30 and 31 checks) with the record check passing against run 34's figures, and every project check passing. Its final netlists and DEF are byte for byte run 34's at both levels, and so are its parasitics but for the date line.
-- CI (``make ci``) passed with an empty HOME from a clean clone of commit e916128 (12 minutes), which has every file of release 1.1 but five documents and one sign-off excerpt, and before from clean clones of commits 79ebf6f (21 minutes) and 19fac1a (15 minutes).
+- CI (``make ci``) passed with an empty HOME from a clean clone of commit e916128 (12 minutes), which has every file of release 1.1 but five documents and one sign-off excerpt, again from commit a660425 (17 minutes), and before from clean clones of commits 79ebf6f (21 minutes) and 19fac1a (15 minutes).
 
 The stricter copy of the kit's antenna deck, run by hand and not part of ``make signoff``, marks nothing on the top GDS of run 33 or of run 34 (8 minutes at six threads); release 1.0's one gate at 200.16 is gone.
 

@@ -72,7 +72,7 @@ Closed:
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan, and clock paths held to 0.5 ns (derived in the plan, section Clock-path transition).
 - Release 1.0: commit 961541b, runs 29 and 31, `signoff run --release` and `make handoff` on run 31's layout.
 - Release 1.1: the power analysis of release 1.0 with each fix's estimate (`make report-power`, run record 32); power, throughput and latency goals in each level's configuration; smaller clock trees at both levels; seven more clock gates in the partition, with rows P1 to P5 of the design review (P6 for the far macro clock copies); the scan-only delay lines placed and sized once in the top's tree stage; far macro clock copies as `sg13g2_buf_16`; pin antenna areas in the partition abstract and both hand-off LEFs. Run 34 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 15f7bd2) exited 0 with SIGNOFF PASS at both levels and every project check; `signoff run --release` passes on both levels of its layout (30 and 31 checks) and `make handoff` passes on it (132 files, partition views within 0.020 ns of flat timing). `signoff/pending` is empty.
-- CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit e916128 with an empty HOME in 12 minutes, beside the release checks on run 34's layout; before, from clean clones of commits 79ebf6f (21 minutes) and 19fac1a (15 minutes).
+- CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit e916128 with an empty HOME in 12 minutes, beside the release checks on run 34's layout, and again of commit a660425 (documents only after 4bf55e8) in 17 minutes; before, from clean clones of commits 79ebf6f (21 minutes) and 19fac1a (15 minutes).
 
 Open:
 - The top's slow nets after routing (12 in run 29's first ECO pass, 31 in run 34's) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers and the partition-edge nets with their antenna diodes. A stronger port buffer changed the top's placement for the worse (runs 24, 25 and 32) and was taken back, so the ECO still mends them (rows C2 and P5).
