@@ -479,6 +479,45 @@ The packet buffer's pointers, their synchronizers, the end-address queue, the se
 
 ``rd_valid`` stays low until both ``smp_rst_n`` and ``rd_rst_n`` are released and the island is clear. No port accepts a transfer while the logic behind it is in reset: the AHB slave answers only once ``hresetn`` is high, and ``rd_ready`` is ignored while ``rd_valid`` is low.
 
+Release 1.2 addition
+--------------------
+
+Release 1.2 measures the length of each second in smp_clk cycles, so that software can turn an event's ``SECONDS`` and ``CYCLES`` into time while the oscillator behind ``smp_clk`` drifts with temperature. It adds one register, sets one ``STATUS`` bit and changes the value of ``ID``. Nothing else seen at the ports changes: no port is added or removed, and the event format and every other register are exactly as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO, hclk
+     - 0x5744_4302
+     - identification of release 1.2 (release 1.1 reads 0x5744_4301)
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 armed, 1 busy, 2 frozen as above; 3 ``PERIOD_VALID``: ``PPS_PERIOD`` holds a whole second
+   * - 0x034
+     - ``PPS_PERIOD``
+     - RO
+     - 0
+     - smp_clk cycles from the second-last counted pps edge to the last, modulo 2^32
+
+``PPS_PERIOD`` belongs to the smp_clk domain, is cleared by ``smp_rst_n``, and is reached through the bridge like the registers from 0x010 up. Writes to it end OKAY and have no effect.
+
+A counted edge is a pps edge that clears ``CYCLES``: one that the edge detector of Station trigger and time stamp finds in a cycle without a ``SECONDS`` write. Let counted edges be detected in cycles ``e0`` and ``e1``, with no counted edge between them. In cycle ``e1``, ``PPS_PERIOD`` takes ``(e1 - e0) mod 2^32``, which is ``CYCLES + 1`` in that cycle, and ``PERIOD_VALID`` is set. Both read the new value from cycle ``e1 + 1``, and hold it until the next counted edge or reset.
+
+- The first counted edge after the release of ``smp_rst_n`` only opens the first whole second: ``PPS_PERIOD`` stays 0 and ``PERIOD_VALID`` stays low. The second counted edge makes the first load.
+- An edge lost to a ``SECONDS`` write in its cycle (Where requests meet) is not counted and loads nothing. ``CYCLES`` runs on through it, so the next counted edge loads the length of both seconds together, and ``PERIOD_VALID`` keeps its value. Software that writes ``SECONDS`` sees this as a period of about twice the usual length.
+- A second of 2^32 cycles or more (42.9 s at 100 MHz, a missing pulse) loads its length modulo 2^32, as ``CYCLES`` wraps: a second of exactly 2^32 cycles reads 0, one of 2^32 + 5 reads 5, and ``PERIOD_VALID`` is set as for any load.
+- A ``PPS_PERIOD`` or ``STATUS`` read returns the value of the cycle in which the request reaches the smp_clk domain, as for ``CYCLES``. A read whose request arrives in the cycle of a load (cycle ``e1``) returns the value before the load, and ``STATUS`` bit 3 as it was before it.
+- ``smp_rst_n`` clears ``PPS_PERIOD``, ``PERIOD_VALID`` and the record of a first edge, wherever in the second it falls. An access in the first hclk cycle after the release ends with ERROR, as every access from 0x010 up does while ``BRIDGE_STATUS`` bit 0 is low. The first access that the bridge takes after the release reads ``PPS_PERIOD`` as 0 and ``STATUS`` bit 3 low, and the first counted edge after the release is again a first edge. ``hresetn`` and ``rd_rst_n`` leave all three as they are.
+
 RTL freeze
 ----------
 
