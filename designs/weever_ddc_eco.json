@@ -62,11 +62,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=regs",
-      "+test=events",
+      "+test=regs,pps_period,pps_meeting",
+      "+test=events,blanking,threshold",
       "+test=reload",
       "+test=incompressible",
-      "+test=resets_alone",
+      "+test=resets_alone,pps_resets",
       "+test=resets_all +seed=1",
       "+test=resets_all +seed=2",
       "+test=sweep_bridge",
