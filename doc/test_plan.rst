@@ -211,6 +211,87 @@ A survivor gets a better test where a port can show it. The mutants below change
 
 The hrdata mutant that survived at the top (``u_ahb_slave.hrdata[28]`` inverted while the bridge waits) now fails every run on the ``hrdata`` rule of the testbench.
 
+Release 1.2 tests
+-----------------
+
+Release 1.2 adds ``PPS_PERIOD``, ``STATUS`` bit 3 and a new ``ID`` (Weever-DDC interface, section Release 1.2 addition). Its bench is the locked bench with ``eco/tb.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``, and ``eco/model.patch`` gives the model the register, its ``STATUS`` bit and the new ``ID``. No vector changes: no case reads the new register, and ``model/gen_cases.py`` with the patched model writes the files of ``tests/cases`` unchanged.
+
+The patch sets ``ID_VALUE`` to 0x5744_4302, which five of the twelve runs read, and leaves every release 1.1 test as it was. Sign-off allows twelve runs, so a run may now chain tests (``+test=regs,pps_period,pps_meeting``), and the new tests follow three of the existing ones in the design file's list. Each can also run alone under its own name. Note that ``regs`` still writes 0x034 as an unmapped address and expects 0 back. In release 1.2 that is ``PPS_PERIOD``, which reads 0 there because no second has been measured yet.
+
+The bench raises ``pps`` 3 ns after a rising edge of ``smp_clk``, so every edge is detected a fixed number of cycles after its pin cycle and a second's length is the distance between pin cycles. Tests that place a request in a chosen cycle first put ``hclk`` back at twice the ``smp_clk`` period and at its starting phase, so that a request reaches ``smp_clk`` a fixed number of cycles after its address phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Drives
+     - Checks
+     - Specification
+   * - ``pps_period``
+     - A first edge, then seconds of 1,000, 1,001, 2,345, 65,539, 617 and 300 cycles. Writes of all ones and zeros to ``PPS_PERIOD`` and ``STATUS``.
+     - ``ID`` reads 0x5744_4302. ``PPS_PERIOD`` and ``STATUS`` read 0 at reset and after the first edge, which ``SECONDS`` shows was counted. After each later edge ``PPS_PERIOD`` is exactly the second's length and ``STATUS`` is 8, and the value holds 100 cycles before the end of the long second. The writes end OKAY and change nothing.
+     - Register map of release 1.2, the first counted edge, the load in cycle ``e1``
+   * - ``pps_meeting``
+     - Two ``CYCLES`` reads give the distance from an edge's detection to a read's arrival. ``PPS_PERIOD`` read from two cycles before a load to two after it, ``STATUS`` from one before the first load after ``smp_rst_n`` to one after it, and ``SECONDS`` written with the edge from three cycles before the write's arrival to three after. Then an edge lost right after ``smp_rst_n``, and one lost after a first edge.
+     - A read arriving in the load cycle or earlier returns exactly the old value, and a later one the new value (the old value is seen in the load cycle for both registers). Exactly one write loses its edge, the one that arrives in the edge's detection cycle: ``SECONDS`` keeps the written value, ``CYCLES`` runs on, ``PPS_PERIOD`` and bit 3 keep their values, and the next counted edge loads both seconds. A lost edge before any counted edge opens nothing, and one after a first edge leaves bit 3 low.
+     - Reads in the cycle of a load, edges lost to a ``SECONDS`` write
+   * - ``pps_resets``
+     - ``hresetn`` for three ``hclk`` cycles in mid-second and for eight across an edge, ``rd_rst_n`` for 60 ns in mid-second and for 160 ns across an edge, and ``smp_rst_n`` for three ``hclk`` cycles in mid-second, a few cycles after a load, and with a pulse that rises during the reset and is high at the release.
+     - After ``hresetn`` and ``rd_rst_n`` both registers keep their values, the edge under the reset loads as usual and the next one measures from it. After ``smp_rst_n`` a read in the first ``hclk`` cycle after the release ends with ERROR, the first bridge access reads ``PPS_PERIOD`` as 0 and ``STATUS`` as 0, the first edge loads nothing and the second loads exactly. The pulse high at the release is not counted.
+     - Resets of release 1.2
+   * - ``pps_wrap``
+     - Seconds of 400, 500 and 350 cycles, with 2^32 - 400, 2^32 - 495 and 2^31 cycles added to the ``CYCLES`` counter's state in mid-second.
+     - ``PPS_PERIOD`` reads 0 with ``STATUS`` 8 (exactly 2^32 cycles, as the first load), then 5 (2^32 + 5, with ``CYCLES`` wrapping four cycles before the edge), then 0x8000_015E.
+     - Seconds of 2^32 cycles and more
+   * - ``blanking``
+     - Channels 1 and 2, then 3 and 0, enabled by one ``CHAN_CTRL`` write, one hitting on every even output and the other on every odd one, with ``WINDOW`` 1 and ``MIN_COUNT`` 1. The write is placed in each cycle of a four-cycle frame, twice.
+     - ``trig_out`` pulses on every output from the first that passes, so both channels leave blanking together. The first pulse comes at least 36 cycles after the write reaches ``smp_clk`` (the partition samples the enable two cycles after the write at the earliest, then 32 blanked cycles and the two cycles to ``trig_out``), and at one distance from the address phase in every trial, within the two cycles of an output. Each channel owns the first output in some trial.
+     - Envelope and channel trigger (blanking for 32 cycles)
+   * - ``threshold``
+     - Each channel alone, with envelopes that alternate between 1,000 and 1,002, 1,001 and 1,002, and 999 and 1,002 against ``THRESH`` 1,001.
+     - ``trig_out`` pulses for every odd output and for nothing else, 50 pulses in 200 cycles.
+     - Envelope and channel trigger (a hit needs ``env[m-1] <= THRESH``)
+
+``pps_wrap`` cannot wait 2^32 cycles, so it writes the ``CYCLES`` counter's state (``u_time_stamp.cycles``) in the RTL. That part is built only with ``+define+PPS_DEPOSIT``, and the test is not in the design file's list, so sign-off's runs on RTL and on both netlists never run it. Without the define, as on a netlist, it ends with ``BENCH FAIL``. It was run by hand on the patched RTL and passed. Every other new test uses the ports alone and runs at both netlist levels with the rest of the list.
+
+The two survivors of release 1.1 (Survivors and equivalent mutants, Open points) are what ``blanking`` and ``threshold`` are for. Each was put by hand into a copy of the patched RTL and run with the test built for it. Both tests pass on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Result
+   * - ``u_chan2.u_trigger.blank_count[2]`` stuck at 1 in the test for the count's end, in ``u_chan2`` alone
+     - ``+test=blanking``
+     - 12 errors, the first ``channels 1 and 2: trig_out 35 cycles after the enable reached smp_clk, inside 32 blanked cycles``, then ``channels 1 and 2 enabled together: trig_out for output 191, then 193 (first 191)``
+   * - The same in all four channels
+     - ``+test=blanking``
+     - 16 errors, the first ``channels 1 and 2: trig_out 33 cycles after the enable reached smp_clk, inside 32 blanked cycles``
+   * - ``u_trigger.previous_envelope[1]`` stuck at 1 in the comparison with the threshold, in every channel
+     - ``+test=threshold``
+     - 8 errors, the first ``channel 0, envelopes 1000 and 1002 against THRESH 1001: 0 trig_out pulses in 200 cycles, expected 50``
+
+Three faults in the new time-stamp logic were run the same way against the ``pps`` tests, and each fails at least one of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail
+     - First failing line
+   * - The first counted edge after reset also loads
+     - ``pps_period``, ``pps_meeting``, ``pps_resets``
+     - ``pps_period: first edge after reset: 034 reads 00000088, expected 00000000``
+   * - An edge lost to a ``SECONDS`` write is counted
+     - ``pps_meeting``
+     - ``first counted edge after a lost one: 034 reads 00000354, expected 00000000``
+   * - The load takes ``CYCLES`` without the 1
+     - ``pps_period``, ``pps_meeting``, ``pps_resets``
+     - ``second of 1000 cycles: 034 reads 000003e7, expected 000003e8``
+
+The RTL was built with the design file's Verilator options from the patched sources, and each faulty copy differs from them only in the line named.
+
 Open points
 -----------
 
