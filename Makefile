@@ -187,6 +187,88 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHAN)/6_final.gds flow/scripts/stream.p
 	    -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds $(CHAN)/6_final.gds" \
 	    2>&1 | tee $(TOP)/stream.log; test $${PIPESTATUS[0]} -eq 0
 
+# RELEASE 1.2 SOURCES
+# Release 1.2's changes to the RTL, the testbench, the reference model and
+# the vectors are patches in eco/, applied here to a copy of the committed
+# release 1.1 files. The committed files stay as release 1.1 builds them.
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/* model/*.py tests/cases/*)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -d $(ECO_SRC) -p1 --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	echo "$(ECO_PATCHES)" > $@
+
+.PHONY: eco-src
+
+# RELEASE 1.2 FUNCTIONAL ECO
+# The patched RTL is synthesized with release 1.1's settings, its changed
+# and new registers' cones are copied into the top's final routed database,
+# and the ECO's passes repair and route only what the patch touched. The
+# partition stays release 1.1's.
+ECO = $(BUILD)/weever_ddc_eco
+ECO_SYNTH = $(SYNTH)/weever_ddc/eco/1_2_yosys.v
+ECO_SCRIPTS = flow/weever_ddc_eco/common.tcl $(COMMON) flow/scripts/clock_macros.tcl flow/scripts/reports.tcl $(TOP_SDC)
+
+define eco_stage
+	@mkdir -p $(ECO)
+	$(2) LEVEL=weever_ddc THREADS=$(PNR_THREADS) $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/weever_ddc_eco/$(1).tcl 2>&1 | \
+	    tee $(ECO)/$(3).log; test $${PIPESTATUS[0]} -eq 0
+	@! grep -E "STA-[0-9]+\].*(not found|no valid objects)" $(ECO)/$(3).log
+	@! grep -E "^Error" $(ECO)/$(3).log
+endef
+
+synth-eco: $(ECO_SYNTH)
+edit-eco: $(ECO)/7_1_edit.odb
+repair-eco: $(ECO)/7_4_func.odb
+final-eco: $(ECO)/6_final.odb
+gds-eco: $(ECO)/6_final.gds
+
+# Only the RTL patch and the RTL call for a new netlist; the other patches
+# change the copy but not what synthesis reads.
+$(ECO_SYNTH): eco/rtl.patch $(wildcard rtl/*.sv rtl/*/*.sv) $(CHANNEL_VIEWS)/ddc_channel.lef flow/weever_ddc.mk flow/weever_ddc_eco.mk \
+              flow/sdc/weever_ddc_func.sdc | $(ECO_SRC)/applied
+	$(ORFS) DESIGN_CONFIG=flow/weever_ddc_eco.mk synth
+	touch $@
+
+# The start database's netlist and DEF checksums go in the run record.
+$(ECO)/cones.tcl: $(ECO_SYNTH) $(SYNTH)/weever_ddc/base/1_2_yosys.v $(TOP)/6_final.odb flow/weever_ddc_eco/cones.py eco/registers.txt
+	@mkdir -p $(ECO)
+	md5sum $(TOP)/6_final.v $(TOP)/6_final.def $(TOP)/6_final.odb | tee $(ECO)/start_checksums.txt
+	python3 flow/weever_ddc_eco/cones.py --old $(SYNTH)/weever_ddc/base/1_2_yosys.v --new $(ECO_SYNTH) --database $(TOP)/6_final.v \
+	    --expected eco/registers.txt \
+	    --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --macro-liberty $(CHANNEL_VIEWS)/ddc_channel_typ.lib \
+	    --macro-liberty $(SRAM_DIR)/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
+	    --out $@ --report $(ECO)/cones.txt
+
+$(ECO)/7_1_edit.odb: $(ECO)/cones.tcl flow/weever_ddc_eco/edit.tcl $(ECO_SCRIPTS)
+	$(call eco_stage,edit,,edit)
+
+# Hold and slew at the touched endpoints, once a mode on extracted wires,
+# and func again after shift's changes.
+$(ECO)/7_4_func.odb: $(ECO)/7_1_edit.odb flow/weever_ddc_eco/repair.tcl $(ECO_SCRIPTS)
+	$(call eco_stage,repair,ECO_MODE=func ECO_IN=$(ECO)/7_1_edit.odb ECO_OUT=$(ECO)/7_2_func.odb,repair_func)
+	$(call eco_stage,repair,ECO_MODE=shift ECO_IN=$(ECO)/7_2_func.odb ECO_OUT=$(ECO)/7_3_shift.odb,repair_shift)
+	$(call eco_stage,repair,ECO_MODE=func ECO_LAST=1 ECO_IN=$(ECO)/7_3_shift.odb ECO_OUT=$(ECO)/7_4_func.odb,repair_final)
+
+$(ECO)/6_final.odb: $(ECO)/7_4_func.odb flow/weever_ddc_eco/finish.tcl flow/scripts/finish.tcl
+	$(call eco_stage,finish,,finish)
+
+$(ECO)/6_final.gds: $(ECO)/6_final.odb $(CHAN)/6_final.gds flow/scripts/stream.py
+	$(KLAYOUT) -b -r flow/scripts/stream.py -rd design=weever_ddc -rd def_file=$(ECO)/6_final.def \
+	    -rd out_file=$@ \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef $(CHAN)/views/ddc_channel.lef" \
+	    -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds $(CHAN)/6_final.gds" \
+	    2>&1 | tee $(ECO)/stream.log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: synth-eco edit-eco repair-eco final-eco gds-eco
+
 # CHECKS
 check-floorplan: $(CHAN)/3_place.odb
 	$(call stage,ddc_channel,check)
@@ -241,11 +323,12 @@ signoff-chan: gds-chan views-chan
 	$(SIGNOFF) run signoff/ddc_channel.toml --out build/signoff/ddc_channel -j $(PNR_THREADS) $(SIGNOFF_FLAGS); \
 	    echo $$? > $(STATUS)/ddc_channel
 
-signoff-top: gds-top signoff-chan
-	$(SIGNOFF) run signoff/weever_ddc.toml --out build/signoff/weever_ddc -j $(PNR_THREADS) $(SIGNOFF_FLAGS); \
+# Release 1.2's top is the functional ECO on release 1.1's routed top.
+signoff-top: gds-eco signoff-chan
+	$(SIGNOFF) run signoff/weever_ddc_eco.toml --out build/signoff/weever_ddc_eco -j $(PNR_THREADS) $(SIGNOFF_FLAGS); \
 	    echo $$? > $(STATUS)/weever_ddc
 
-signoff-checks: gds-chan views-chan gds-top
+signoff-checks: gds-chan views-chan gds-eco
 	status=0; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	echo $$status > $(STATUS)/checks
@@ -253,8 +336,12 @@ signoff-checks: gds-chan views-chan gds-top
 .PHONY: signoff-chan signoff-top signoff-checks
 
 # PROJECT CHECKS ON THE FINAL LAYOUT
+# They judge release 1.2's top, the ECO's final layout, unless FINAL names
+# another folder (FINAL=$(TOP) for release 1.1's), and release 1.2's RTL.
 CHECKS_OUT = build/checks
-LEVEL_SPEF = --spef slow=$(TOP)/6_final_slow.spef --spef typ=$(TOP)/6_final_typ.spef --spef fast=$(TOP)/6_final_fast.spef
+FINAL ?= $(ECO)
+CHECKS_RTL ?= $(ECO_SRC)
+LEVEL_SPEF = --spef slow=$(FINAL)/6_final_slow.spef --spef typ=$(FINAL)/6_final_typ.spef --spef fast=$(FINAL)/6_final_fast.spef
 BLOCK_SPEF = --block ddc_channel=$(CHAN)/6_final.v --block-spef ddc_channel:slow=$(CHAN)/6_final_slow.spef \
              --block-spef ddc_channel:typ=$(CHAN)/6_final_typ.spef --block-spef ddc_channel:fast=$(CHAN)/6_final_fast.spef
 # Flat, the partitions' own constraints are not loaded, so their internal
@@ -263,43 +350,43 @@ FLAT_SDC   = --sdc func=flow/sdc/weever_ddc_func.sdc,flow/sdc/weever_ddc_flat.sd
 
 # The ECO names the delay cells that it puts at short endpoints hold_mend.
 check-hold-area:
-	HOLD_PATTERN="hold_mend*" HOLD_LEVELS="ddc_channel=$(CHAN)/6_final.odb weever_ddc=$(TOP)/6_final.odb" \
+	HOLD_PATTERN="hold_mend*" HOLD_LEVELS="ddc_channel=$(CHAN)/6_final.odb weever_ddc=$(FINAL)/6_final.odb" \
 	    $(OPENROAD) -exit -no_init checks/hold_buffer_area.tcl
 
 check-clock-tree:
-	python3 checks/clock_tree.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
+	python3 checks/clock_tree.py --top weever_ddc --netlist $(FINAL)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
 	    --out $(CHECKS_OUT)/clock_tree
 
 check-flat-timing:
-	python3 checks/flat_timing.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
+	python3 checks/flat_timing.py --top weever_ddc --netlist $(FINAL)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
 	    --out $(CHECKS_OUT)/flat_timing
 
 check-hold-report:
-	python3 checks/hold_report.py --top weever_ddc --netlist $(TOP)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
-	    --odb weever_ddc=$(TOP)/6_final.odb --odb ddc_channel=$(CHAN)/6_final.odb --pattern "hold_mend*" --out $(CHECKS_OUT)/hold_report
+	python3 checks/hold_report.py --top weever_ddc --netlist $(FINAL)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
+	    --odb weever_ddc=$(FINAL)/6_final.odb --odb ddc_channel=$(CHAN)/6_final.odb --pattern "hold_mend*" --out $(CHECKS_OUT)/hold_report
 
 check-scan-chan:
 	python3 checks/scan_shift.py --netlist $(CHAN)/6_final.v --top ddc_channel --chains 2 --clock smp_clk \
 	    --hold "scan_en=1'b1" --hold "smp_rst_n=1'b1" --out $(CHECKS_OUT)/scan_chan
 
 check-scan-top:
-	python3 checks/scan_shift.py --netlist $(TOP)/6_final.v --top weever_ddc --chains 12 --clock scan_clk \
+	python3 checks/scan_shift.py --netlist $(FINAL)/6_final.v --top weever_ddc --chains 12 --clock scan_clk \
 	    --block ddc_channel=$(CHAN)/6_final.v --hold "scan_mode=1'b1" --hold "scan_en=1'b1" \
 	    --hold "smp_rst_n=1'b1" --hold "rd_rst_n=1'b1" --hold "hresetn=1'b1" --out $(CHECKS_OUT)/scan_top
 
 check-channels:
-	CHANNELS_DB=$(TOP)/6_final.odb $(OPENROAD) -exit -no_init checks/partition_channels.tcl
+	CHANNELS_DB=$(FINAL)/6_final.odb $(OPENROAD) -exit -no_init checks/partition_channels.tcl
 
 check-topmetal2:
-	$(PYTHON_EXE) checks/topmetal2_spacing.py $(TOP)/6_final.gds
+	$(PYTHON_EXE) checks/topmetal2_spacing.py $(FINAL)/6_final.gds
 
-check-reset-x:
-	bash checks/reset_x.sh
+check-reset-x: eco-src
+	bash checks/reset_x.sh $(CHECKS_RTL)
 
 # Each partition module with clock gates added in release 1.1 against its
 # release 1.0 copy, output by output from reset.
-check-gating-equivalence:
-	bash checks/gating_equivalence.sh
+check-gating-equivalence: eco-src
+	bash checks/gating_equivalence.sh $(CHECKS_RTL)
 
 .PHONY: check-hold-area check-clock-tree check-flat-timing check-hold-report check-scan-chan check-scan-top \
         check-channels check-topmetal2 check-reset-x check-gating-equivalence
@@ -321,15 +408,19 @@ ci-bench-top:
 ci-bench-chan:
 	$(SIGNOFF) run signoff/ddc_channel.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ddc_channel -j $(THREADS)
 
+# Release 1.2's patched copy: lock, design and bench of its configuration.
+ci-bench-eco: eco-src
+	$(SIGNOFF) run signoff/weever_ddc_eco.toml --only lock,design,bench --out $(CI_OUT)/weever_ddc_eco -j $(THREADS)
+
 ci-checks:
 	bash checks/selftest.sh
 	bash checks/reset_x.sh
 	bash checks/gating_equivalence.sh
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-bench-top ci-bench-chan ci-checks ci-flow
+	$(MAKE) --no-print-directory -j 5 ci-bench-top ci-bench-chan ci-bench-eco ci-checks ci-flow
 
-.PHONY: ci ci-bench-top ci-bench-chan ci-checks
+.PHONY: ci ci-bench-top ci-bench-chan ci-bench-eco ci-checks
 
 # PICTURES
 # Layout pictures, drawn by the OpenROAD GUI without a display: the top for
@@ -338,7 +429,7 @@ ci:
 # at 1,400.
 picture:
 	mkdir -p doc/images
-	PICTURE_DB=$(TOP)/6_final.odb PICTURE_PNG=doc/images/weever_ddc_routed.png PICTURE_WIDTH=1400 \
+	PICTURE_DB=$(FINAL)/6_final.odb PICTURE_PNG=doc/images/weever_ddc_routed.png PICTURE_WIDTH=1400 \
 	    PICTURE_WIRES=false QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl
 	PICTURE_DB=$(CHAN)/6_final.odb PICTURE_PNG=doc/images/ddc_channel_routed.png PICTURE_WIDTH=500 \
 	    PICTURE_WIRES=true QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/scripts/picture.tcl

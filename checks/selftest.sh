@@ -146,6 +146,19 @@ expect view_timing "^FAIL view_timing: optimistic by over 0\.025 ns: func slow s
     --block "flat_case_block=$flat/block.v" --block-spef "flat_case_block:slow=$flat/block.spef" \
     --view "func:slow=$handoff/block_optimistic.lib" --sdc "func=$flat/case.sdc" --corners slow --out "$work/view_timing"
 
+# LEF PINS
+# An abstract whose output data[0] lies one track higher than in its reference
+lef=$cases/lef_pins
+expect lef_pins "^FAIL lef_pins: pin data\[0\]: direction, use or shapes differ" \
+    python3 "$here/checks/lef_pins.py" "$lef/reference.lef" "$lef/pin_moved.lef"
+
+# ECO CONES
+# A patched netlist that changes the register the patch was not meant to
+expect eco_cones "^FAIL cones: changed registers differ from .*expected\.txt: unexpected \['second'\]" \
+    python3 "$here/flow/weever_ddc_eco/cones.py" --old "$cases/cones/old.v" --new "$cases/cones/new.v" \
+    --expected "$cases/cones/expected.txt" --liberty "${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
+    --out "$work/cones_case.tcl" --report "$work/cones_case.txt"
+
 # VERDICT
 if [ $failures -ne 0 ]; then
     echo "FAIL selftest: $failures checks did not fail as planted"

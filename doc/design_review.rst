@@ -1,7 +1,7 @@
 Weever-DDC design review
 ========================
 
-Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,68 @@ Before design work the plan was worked through concrete cases of normal operatio
      - medium
      - A macro's clock copy that stands over 150 um from the macro's pin is an ``sg13g2_buf_16`` (``clock_macros_attach``).
      - Tree stage on run 33's placement: both far copies of the lower macro get the cell and the tree's other figures stay. Run 34: the project's clock check passes, with the worst ``rd_clk`` edge 0.295 ns and the worst clock-path edge 0.390 ns
+   * - E1
+     - The testbench, model and vectors had no release 1.2 patch, so the release 1.1 bench would read ``ID`` as 0x5744_4301 and 0x034 as unmapped, and nothing tested ``PPS_PERIOD`` or ``STATUS`` bit 3.
+     - high
+     - ``eco/tb.patch`` and ``eco/model.patch``, written from the specification by another engineer than the RTL's, with a test for every case of Weever-DDC interface, section Release 1.2 addition.
+     - Release 1.2 tests of Weever-DDC test plan on the ECO's configuration (status in the test plan and the release notes)
+   * - E2
+     - The ECO's ``[frozen]`` table had no exceptions and no reason, while the ECO removes cells and adds clock sinks.
+     - medium
+     - ``flow/weever_ddc_eco/frozen.py`` writes the removed cells and the new flops into the table, with the reason.
+     - Sign-off's frozen check on the ECO's layout (status in the release notes)
+   * - E3
+     - Each copied gate started at the mean of all its pins, which for gates on the partitions' read data lay inside a partition. Legalisation moved such gates and their repair buffers up to 456 um, and one read path ran up and down the left leg: ``bridge_rdata[1]`` setup fell to +0.529 ns at slow before repair, against +2.399 ns in release 1.1 extracted the same way.
+     - high
+     - A new cell starts at the mean of the pins it drives, in rounds back from the registers, a point over a macro or within 20 um of one moves to the nearest side, and the stage reports how far legalisation moved the new cells.
+     - Edit stage log: median move 15.5 um, largest 67.0 um (against 456 um in the first trial); sign-off slack on the ECO's layout
+   * - E4
+     - The sweep looked at each net once and counted a diode as a load, so 43 dead cells (215 in the first trial) were left driving nothing.
+     - medium
+     - The sweep repeats until nothing more goes, takes the diodes with the driver that they alone held, and the stage stops if any cell is left driving nothing.
+     - Edit stage log: 322 cells removed, 6 of them diodes, and no cell driving nothing
+   * - E5
+     - Release 1.1 cells that repair resized were free to move in legalisation (two synchronizer stages in the first trial, four gates in the second), against the frozen placement.
+     - medium
+     - Every release 1.1 cell is locked in each legalisation, and a resize of one that would overlap a neighbour is undone.
+     - Sign-off's frozen check, ``cells_moved`` 0 as a goal
+   * - E6
+     - The 34 flops and their incrementer raised one 100 um bin from 50.8% to 78% cell density.
+     - medium
+     - The flops now stand beside their loads in the read multiplexer and split over chains 8 and 9; no cap per bin was added. Detailed routing closed, so the bin is listed in the release notes as a weakness, not fixed.
+     - Edit stage's detailed route with no violation; routing check on the ECO's layout
+   * - E7
+     - An endpoint that ABC's sweep left undecided counted as changed and was patched silently, and nothing compared the changed registers with those meant to change.
+     - medium
+     - Each output that the sweep leaves is solved alone with no conflict limit, and the stage stops on an undecided one or on any register not in ``eco/registers.txt``.
+     - ``checks/selftest.sh`` case ``eco_cones`` (a patched netlist that changes the wrong register fails); stage log: 34 proved different, 0 undecided
+   * - E8
+     - The edit stage read the SDC before it set the propagated-clock flag, so its repair saw ideal clocks.
+     - low
+     - The flag is set first.
+     - Edit stage script
+   * - E9
+     - New flops hang on the nearest leaf with room, up to 99.5 um away, and the other sinks of those leaves were not among the endpoints that the ECO repairs.
+     - low
+     - The data and scan pins of every register on a leaf that gained a sink are repaired endpoints. No bound on the distance was added; the insertion and skew checks judge the result.
+     - ``checks/clock_tree.py`` and sign-off hold on the ECO's layout
+   * - E10
+     - Chain 8 grew to 893 flops, the longest chain, and the integration notes' chain lengths went stale.
+     - low
+     - Each new flop joins the chain whose flop is nearest, so 20 go to chain 8 and 14 to chain 9.
+     - ``checks/scan_shift.py`` on the ECO's netlist, chain lengths in Weever-DDC integration notes
+   * - E11
+     - The specification gave one hclk cycle of ERROR after ``smp_rst_n``, called ``PERIOD_VALID`` a whole second, read a missing pulse as the wrap, and said nothing of pairing ``PPS_PERIOD`` with ``SECONDS``.
+     - low
+     - Reworded in Weever-DDC interface, section Release 1.2 addition, with a read order for pairing.
+     - Release 1.2 tests of Weever-DDC test plan
+   * - E12
+     - The ECO plan no longer matched its scripts after net reuse was added.
+     - low
+     - Weever-DDC release 1.2 ECO rewritten to the final scripts.
+     - Document
+   * - E13
+     - Net reuse took database nets however far away, so weak release 1.1 gates drove new loads 446 um away with 2.17 ns edges.
+     - medium
+     - No bound on distance: the ECO's passes on extracted wires give each such net a strong driver. Listed as a weakness.
+     - Repair pass logs and sign-off's electrical check on the ECO's layout

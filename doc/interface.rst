@@ -501,7 +501,7 @@ Release 1.2 measures the length of each second in smp_clk cycles, so that softwa
      - ``STATUS``
      - RO
      - 0
-     - 0 armed, 1 busy, 2 frozen as above; 3 ``PERIOD_VALID``: ``PPS_PERIOD`` holds a whole second
+     - 0 armed, 1 busy, 2 frozen as above; 3 ``PERIOD_VALID``: ``PPS_PERIOD`` holds the interval between the last two counted edges
    * - 0x034
      - ``PPS_PERIOD``
      - RO
@@ -514,9 +514,10 @@ A counted edge is a pps edge that clears ``CYCLES``: one that the edge detector 
 
 - The first counted edge after the release of ``smp_rst_n`` only opens the first whole second: ``PPS_PERIOD`` stays 0 and ``PERIOD_VALID`` stays low. The second counted edge makes the first load.
 - An edge lost to a ``SECONDS`` write in its cycle (Where requests meet) is not counted and loads nothing. ``CYCLES`` runs on through it, so the next counted edge loads the length of both seconds together, and ``PERIOD_VALID`` keeps its value. Software that writes ``SECONDS`` sees this as a period of about twice the usual length.
-- A second of 2^32 cycles or more (42.9 s at 100 MHz, a missing pulse) loads its length modulo 2^32, as ``CYCLES`` wraps: a second of exactly 2^32 cycles reads 0, one of 2^32 + 5 reads 5, and ``PERIOD_VALID`` is set as for any load.
+- An interval of 2^32 cycles or more (42.9 s at 100 MHz without a counted edge) loads its length modulo 2^32, as ``CYCLES`` wraps: an interval of exactly 2^32 cycles reads 0, one of 2^32 + 5 reads 5, and ``PERIOD_VALID`` is set as for any load.
 - A ``PPS_PERIOD`` or ``STATUS`` read returns the value of the cycle in which the request reaches the smp_clk domain, as for ``CYCLES``. A read whose request arrives in the cycle of a load (cycle ``e1``) returns the value before the load, and ``STATUS`` bit 3 as it was before it.
-- ``smp_rst_n`` clears ``PPS_PERIOD``, ``PERIOD_VALID`` and the record of a first edge, wherever in the second it falls. An access in the first hclk cycle after the release ends with ERROR, as every access from 0x010 up does while ``BRIDGE_STATUS`` bit 0 is low. The first access that the bridge takes after the release reads ``PPS_PERIOD`` as 0 and ``STATUS`` bit 3 low, and the first counted edge after the release is again a first edge. ``hresetn`` and ``rd_rst_n`` leave all three as they are.
+- ``PPS_PERIOD`` does not say which second it measured, and ``SECONDS`` and ``PPS_PERIOD`` are read in separate accesses. To pair them, software reads ``SECONDS``, ``PPS_PERIOD`` and ``SECONDS`` again, and repeats the three reads if ``SECONDS`` changed. A ``SECONDS`` write in an edge's cycle that ``hresetn`` cuts short (Resets) may or may not have taken effect, so the next load then spans one or two seconds.
+- ``smp_rst_n`` clears ``PPS_PERIOD``, ``PERIOD_VALID`` and the record of a first edge, wherever in the second it falls. An access in the first hclk cycle after the release ends with ERROR, as does every access from 0x010 up until ``BRIDGE_STATUS`` bit 0 is set again. From then until the second counted edge after the release, ``PPS_PERIOD`` reads 0 and ``STATUS`` bit 3 low, and the first counted edge after the release is again a first edge. ``hresetn`` and ``rd_rst_n`` leave all three as they are.
 
 RTL freeze
 ----------

@@ -1,0 +1,259 @@
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# RELEASE 1.1 CELLS
+# The cells of release 1.1's final database keep their places. The ECO may
+# size one only where the new size fits in its place, and names every cell
+# it adds with a prefix of its own or the resizer's.
+proc is_release_cell {inst} {
+    return [dict exists $::release_cells [$inst getName]]
+}
+
+proc read_release_cells {} {
+    set ::release_cells [dict create]
+    set file [open build/flow/weever_ddc_eco/release_cells.txt]
+    foreach name [split [string trim [read $file]] "\n"] {
+        dict set ::release_cells $name 1
+    }
+    close $file
+}
+
+# Whether a cell overlaps a placed neighbour, fill aside.
+proc overlaps {inst} {
+    set box [$inst getBBox]
+    foreach other [[ord::get_db_block] getInsts] {
+        if {$other eq $inst || ![$other isPlaced] || [string match sg13g2_fill* [[$other getMaster] getName]]} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] &&
+            [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A release 1.1 cell that a repair resized goes back to its own size where
+# the new one would overlap a neighbour. Returns the cells put back.
+proc undo_wide_resizes {cells} {
+    set undone {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_release_cell $inst] || ![dict exists $cells [$inst getName]]} continue
+        set master [lindex [dict get $cells [$inst getName]] 0]
+        if {$master eq [[$inst getMaster] getName]} continue
+        if {[overlaps $inst]} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            lappend undone [$inst getName]
+        }
+    }
+    return $undone
+}
+
+# CHANGE TRACKING
+# Every cell's master and place, and every signal net's pins with their
+# cells' places, so that the cells to legalise and the nets to route again
+# are found by comparison after an edit.
+proc cell_state {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc net_state {} {
+    set state {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        dict set state [$net getName] [lsort $pins]
+    }
+    return $state
+}
+
+# Nets whose pins changed or moved since the state was taken.
+proc changed_nets {nets} {
+    set changed {}
+    dict for {name pins} [net_state] {
+        if {[dict exists $nets $name] && [dict get $nets $name] eq $pins} continue
+        lappend changed [[ord::get_db_block] findNet $name]
+    }
+    return $changed
+}
+
+# LEGALISE AND ROUTE
+# Cells that were there before the edit keep their places: they are locked
+# while the new and resized cells are legalised into the free sites. Nets
+# whose pins changed or moved lose their wires and are routed again within
+# the incremental global route that the edit opened.
+proc legalise_and_route {cells nets stage} {
+    global block fill_cells
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $cells [$inst getName]] || ![is_release_cell $inst]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {200 40}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set moved 0
+    foreach inst $locked {
+        if {[lrange [dict get $cells [$inst getName]] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            incr moved
+        }
+    }
+    if {$moved} {
+        error "$moved locked cells moved in legalisation"
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+
+    set changed [changed_nets $nets]
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    puts "ECO [llength $changed] nets to route again"
+    set file [open build/flow/weever_ddc_eco/${stage}_routed_nets.txt w]
+    puts $file [join [lsort [lmap net $changed {$net getName}]] "\n"]
+    close $file
+    if {[llength $changed]} {
+        route_detailed $stage
+    }
+}
+
+# A detailed route on a routed block can stop with DRT-1231 on nets that
+# were not touched. Their wires are destroyed as well and the route is run
+# again.
+proc route_detailed {stage} {
+    global block
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc build/flow/weever_ddc_eco/${stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![string match "*DRT-1231*" $message$log]} {
+            error $message
+        }
+        set nets {}
+        foreach line [split $log "\n"] {
+            if {![string match "*DRT-1231*" $line]} continue
+            foreach word [split $line] {
+                set word [string trim $word {.,:;'"()}]
+                set net [$block findNet $word]
+                if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name term]} {
+                    set inst [$block findInst $inst_name]
+                    if {$inst ne "NULL" && [$inst findITerm $term] ne "NULL"} {
+                        set net [[$inst findITerm $term] getNet]
+                    }
+                }
+                if {$net ne "NULL" && $net ne "" && [$net getWire] ne "NULL"} {
+                    lappend nets $net
+                }
+            }
+        }
+        if {![llength $nets]} {
+            error "DRT-1231 named no net with wires: $message"
+        }
+        puts "ECO routing again after destroying the wires of [llength [lsort -unique $nets]] nets"
+        foreach net [lsort -unique $nets] {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    error "detailed_route failed three times with DRT-1231"
+}
+
+# ANTENNAS
+# Rerouted nets can break the ratio again, so diodes are added and routed
+# in up to three rounds.
+proc repair_antenna_rounds {stage} {
+    global block
+    set report build/flow/weever_ddc_eco/${stage}_antenna.rpt
+    for {set round 0} {$round < 3} {incr round} {
+        if {[check_antennas -report_file $report] == 0} {
+            return 0
+        }
+        remove_fillers
+        set cells [cell_state]
+        set nets [net_state]
+        global_route -start_incremental
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        legalise_and_route $cells $nets ${stage}_antenna$round
+    }
+    return [check_antennas -report_file $report]
+}
+
+# EXTRACTED PARASITICS
+# As in the release 1.1 hold ECO: slow and fast take the kit's nominal
+# rules 11% up and down, and every wire is copied before extraction and
+# put back after it, since extraction drops the router's patches.
+proc extract_corners {name} {
+    global platform block
+    define_process_corner -ext_model_index 0 nominal
+    set saved {}
+    foreach net [$block getNets] {
+        if {[$net getWire] eq "NULL"} continue
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        lappend saved $net $copy
+    }
+    foreach {view factor} {slow 1.11 fast 0.89} {
+        extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        write_spef build/flow/weever_ddc_eco/${name}_$view.spef
+        adjust_rc -res_factor 1 -cc_factor 1 -gndc_factor 1
+    }
+    foreach {net copy} $saved {
+        odb::dbWire_destroy [$net getWire]
+        $copy attach $net
+    }
+    foreach view {slow fast} {
+        read_spef -corner $view build/flow/weever_ddc_eco/${name}_$view.spef
+    }
+}
+
+# TOUCHED ENDPOINTS
+# The register and macro inputs on the nets that the functional ECO
+# changed, as listed by its edit stage. Only these are repaired.
+proc touched_endpoints {} {
+    global block
+    set file [open build/flow/weever_ddc_eco/touched_nets.txt]
+    set names [split [string trim [read $file]] "\n"]
+    close $file
+    set pins {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![string match sg13g2_sdfrbpq* [$master getName]] && ![$master isBlock]} continue
+
+            # A register on a clock leaf that changed is judged at its data
+            # and scan pins, whose hold the leaf's new load moves.
+            set names [list [[$iterm getMTerm] getName]]
+            if {[lindex $names 0] eq "CLK"} {
+                set names {D SCD SCE}
+            }
+            foreach name $names {
+                set pin [get_pins -quiet "[$inst getName]/$name"]
+                if {[llength $pin]} {
+                    lappend pins $pin
+                }
+            }
+        }
+    }
+    return $pins
+}

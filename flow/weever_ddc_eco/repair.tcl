@@ -1,0 +1,184 @@
+set corners {slow fast}
+source flow/scripts/open.tcl
+set build build/flow/weever_ddc_eco
+set mode $::env(ECO_MODE)
+set input $::env(ECO_IN)
+set output $::env(ECO_OUT)
+set stage [file rootname [file tail $output]]
+read_db $input
+source flow/scripts/parasitics.tcl
+source flow/scripts/clock_macros.tcl
+source flow/scripts/reports.tcl
+source flow/weever_ddc_eco/common.tcl
+read_release_cells
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+read_sdc flow/sdc/weever_ddc_$mode.sdc
+extract_corners ${stage}_before
+timing_reports ${stage}_before
+
+remove_fillers
+set cells [cell_state]
+set nets [net_state]
+global_route -start_incremental
+set endpoints [touched_endpoints]
+puts "ECO [llength $endpoints] register and macro inputs on touched nets in $mode"
+
+# SLOW EDGES
+# A touched net with a pin within 15% of its own slew limit, read from the
+# slew check itself, gets a stronger driver, as in release 1.1's hold ECO:
+# a buffer of drive 1 to 4 becomes an sg13g2_buf_8 where that fits in its
+# place, and any other driver gets an sg13g2_buf_8 at its pin that takes
+# over the net's loads.
+proc slow_pins {sta_net margin} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -net $sta_net -verbose -digits 4 -max_count 1000
+    set text [sta::redirect_string_end]
+    set slow {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^Pin (\S+) } $line]} continue
+        if {[regexp {^max slew\s+([0-9.]+)$} $line -> limit]} continue
+        if {[regexp {^slew\s+([0-9.]+)$} $line -> slew]} {
+            if {$slew > (1.0 - $margin) * $limit} {
+                lappend slow [format "%.3f/%.3f" $slew $limit]
+            }
+            continue
+        }
+        if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Slack\s} $line]} continue
+        error "slow_pins: unexpected line in the slew report of [get_full_name $sta_net]: $line"
+    }
+    return $slow
+}
+
+set file [open $build/touched_nets.txt]
+set touched [split [string trim [read $file]] "\n"]
+close $file
+set upsized 0
+set added 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set sta_net [get_nets -quiet $name]
+    if {![llength $sta_net]} continue
+    set slow [slow_pins $sta_net 0.15]
+    if {![llength $slow]} continue
+    puts "ECO slow net $name: [join $slow {, }]"
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+        puts "ECO slow net $name left as it is: no driver that may change"
+        continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        if {![is_release_cell $inst] || ![overlaps $inst]} {
+            incr upsized
+            continue
+        }
+        $inst swapMaster $master
+    }
+    set loads [get_pins -of_objects $sta_net -filter "direction == input"]
+    set location [lmap value [pin_center $driver] {expr {$value / double($micron)}}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
+        -buffer_name eco_slew_drive -net_name eco_slew_drive_net
+    incr added
+}
+puts "ECO slow touched nets: $upsized buffers upsized, $added drivers given a buffer"
+
+# HOLD
+# Each touched endpoint within 0.05 ns of a hold miss, with setup to spare,
+# gets a delay cell at its pin, in up to three rounds. The same margin as
+# release 1.1's hold ECO left its endpoints at +0.06 ns or more at sign-off.
+set mended 0
+for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach pin $endpoints {
+        if {[get_property $pin slack_min] < 0.05 && [get_property $pin slack_max] > 1.5} {
+            lappend short $pin
+        }
+    }
+    if {![llength $short]} break
+    foreach pin $short {
+        puts "ECO hold mend at [get_full_name $pin]: [format %.3f [get_property $pin slack_min]] ns"
+        set location [lmap value [pin_center [sta::sta_to_db_pin $pin]] {expr {$value / double($micron)}}]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
+            -buffer_name hold_mend -net_name hold_mend_net
+        incr mended
+    }
+    set endpoints [touched_endpoints]
+}
+puts "ECO $mended delay cells put at touched endpoints"
+
+# SETUP
+# The patch's paths have most of the period to spare; a touched endpoint
+# that misses setup stops the stage.
+set late {}
+foreach pin $endpoints {
+    if {[get_property $pin slack_max] < 0} {
+        lappend late "[get_full_name $pin] [format %.3f [get_property $pin slack_max]]"
+    }
+}
+if {[llength $late]} {
+    error "touched endpoints miss setup in $mode: [join $late {, }]"
+}
+
+legalise_and_route $cells $nets $stage
+set violations [repair_antenna_rounds $stage]
+puts "FIGURE $stage antenna_nets $violations"
+
+# The nets of this pass join the touched list for the next one.
+set file [open $build/touched_nets.txt a]
+foreach net [changed_nets $nets] {
+    puts $file [$net getName]
+}
+close $file
+
+# SWEPT DIODES
+# After the last antenna repair, the diodes that the edit stage took off
+# the removed nets give their places to fill.
+if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)} {
+    set file [open $build/swept_diodes.txt]
+    set names [split [string trim [read $file]] "\n"]
+    close $file
+    set filled 0
+    foreach name $names {
+        if {$name eq ""} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "swept diode $name is not in the database"
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+                error "swept diode $name is connected again"
+            }
+        }
+        lassign [$inst getLocation] x y
+        set orient [$inst getOrient]
+        set width [[$inst getMaster] getWidth]
+        odb::dbInst_destroy $inst
+        set part 0
+        foreach master {sg13g2_fill_2 sg13g2_fill_1} {
+            set fill_master [[ord::get_db] findMaster $master]
+            while {$width >= [$fill_master getWidth]} {
+                set fill [odb::dbInst_create $block $fill_master "eco_fill_${name}_$part"]
+                $fill setOrient $orient
+                $fill setLocation $x $y
+                $fill setPlacementStatus PLACED
+                set x [expr {$x + [$fill_master getWidth]}]
+                set width [expr {$width - [$fill_master getWidth]}]
+                incr part
+            }
+        }
+        incr filled
+    }
+    puts "ECO $filled swept diodes replaced by fill"
+}
+
+global_connect
+write_db $output
+extract_corners $stage
+timing_reports $stage
