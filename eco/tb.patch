@@ -185,8 +185,8 @@ diff -ru a/tb/weever_ddc_tb_tests.svh b/tb/weever_ddc_tb_tests.svh
 +  task automatic pps_start();
 +    adc_mode = 3;
 +    rd_mode = 0;
-+    align_hclk();
 +    start_all();
++    align_hclk();
 +    trig_q.delete();
 +    stamp_q.delete();
 +    pps_cleared();
@@ -643,8 +643,8 @@ diff -ru a/tb/weever_ddc_tb_tests.svh b/tb/weever_ddc_tb_tests.svh
 +    adc_length = 4;
 +    adc_mode = 2;
 +    rd_mode = 0;
-+    align_hclk();
 +    start_all();
++    align_hclk();
 +    trig_q.delete();
 +    write_ok(TRIG_CTRL, 32'h0000_0101);
 +    read_reg(CYCLES, data);
