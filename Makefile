@@ -304,7 +304,8 @@ eco: eco-chan eco-top
 # even when another one fails, each leaves its exit status in a file, and
 # the target fails if any did. It takes hours and stays out of CI.
 SIGNOFF_CHECKS ?= check-hold-area check-clock-tree check-flat-timing check-scan-chan check-scan-top \
-                  check-channels check-topmetal2 check-reset-x check-gating-equivalence check-hold-report report-paths report-cells
+                  check-channels check-topmetal2 check-reset-x check-gating-equivalence check-pps-wrap check-hold-report \
+                  report-paths report-cells
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -383,13 +384,29 @@ check-topmetal2:
 check-reset-x: eco-src
 	bash checks/reset_x.sh $(CHECKS_RTL)
 
+# PPS_PERIOD across 2^32 cycles, which the bench reaches by a deposit into
+# the RTL's counter and so runs outside the sign-off's bench. The second
+# target is its failing case: the same run on release 1.1's RTL.
+check-pps-wrap: eco-src
+	bash checks/pps_wrap.sh $(ECO_SRC)
+
+check-pps-wrap-bad: eco-src
+	rm -rf build/checks/pps_wrap_bad
+	mkdir -p build/checks/pps_wrap_bad
+	cp -r rtl build/checks/pps_wrap_bad/
+	cp -r $(ECO_SRC)/tb $(ECO_SRC)/tests build/checks/pps_wrap_bad/
+	PPS_WRAP_WORK=build/checks/pps_wrap_bad/work bash checks/pps_wrap.sh build/checks/pps_wrap_bad \
+	    > build/checks/pps_wrap_bad/result.txt; test $$? -ne 0
+	cat build/checks/pps_wrap_bad/result.txt
+	grep -q "^FAIL pps_wrap: last line 'BENCH FAIL" build/checks/pps_wrap_bad/result.txt
+
 # Each partition module with clock gates added in release 1.1 against its
 # release 1.0 copy, output by output from reset.
 check-gating-equivalence: eco-src
 	bash checks/gating_equivalence.sh $(CHECKS_RTL)
 
 .PHONY: check-hold-area check-clock-tree check-flat-timing check-hold-report check-scan-chan check-scan-top \
-        check-channels check-topmetal2 check-reset-x check-gating-equivalence
+        check-channels check-topmetal2 check-reset-x check-gating-equivalence check-pps-wrap check-pps-wrap-bad
 
 # Path and cell reports on the final layout, and the hand-off folder.
 include flow/reports.mk flow/handoff.mk

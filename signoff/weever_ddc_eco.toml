@@ -176,12 +176,6 @@ except = [
     "u_time_stamp.pps_period[7]$_DFFE_PN0P_",
     "u_time_stamp.pps_period[8]$_DFFE_PN0P_",
     "u_time_stamp.pps_period[9]$_DFFE_PN0P_",
-    "ANTENNA_10",
-    "ANTENNA_106",
-    "ANTENNA_11",
-    "ANTENNA_21",
-    "ANTENNA_30",
-    "ANTENNA_46",
     "_18203_",
     "_18204_",
     "_18212_",

@@ -47,6 +47,26 @@ proc undo_wide_resizes {cells} {
     return $undone
 }
 
+# REPAIR OF TOUCHED NETS
+# Every signal net that the ECO did not touch is held while a repair runs,
+# so only the patch's nets are buffered or have their drivers sized.
+proc hold_untouched {touched_names} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
+        if {[dict exists $touched_names [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    return $held
+}
+
+proc release_held {held} {
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+}
+
 # CHANGE TRACKING
 # Every cell's master and place, and every signal net's pins with their
 # cells' places, so that the cells to legalise and the nets to route again
@@ -128,6 +148,19 @@ proc legalise_and_route {cells nets stage} {
     close $file
     if {[llength $changed]} {
         route_detailed $stage
+    }
+
+    # Every signal net with two pins or more must have come out routed.
+    set open {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            lappend open [$net getName]
+        }
+    }
+    if {[llength $open]} {
+        error "[llength $open] nets left without wires: [lrange $open 0 9]"
     }
 }
 

@@ -10,12 +10,8 @@ set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# The cones go in, the swept cells come out and the new cells are placed
-# before the incremental global route opens: removing cells after it
-# opened stopped its antenna repair on a stale pin (signal 11 in
-# RepairAntennas::setDiodeLoc). Every net that the edit changed is then
-# reconnected once inside it, so that it is routed again with the nets of
-# the later steps.
+# The edits open an incremental global route, closed once the cells are
+# legalised, so that only the changed nets are routed again.
 remove_fillers
 set file [open $eco/release_cells.txt w]
 foreach inst [$block getInsts] {
@@ -25,6 +21,7 @@ close $file
 read_release_cells
 set start_cells [cell_state]
 set start_nets [net_state]
+global_route -start_incremental
 
 # REGISTERS BY NAME
 # Synthesis names a flop after its register with a suffix for its kind,
@@ -324,14 +321,6 @@ set moves [lsort -real $moves]
 puts [format "PLACE %d new cells legalised, median move %.1f um, 90%% within %.1f um, largest %.1f um" \
     [llength $moves] [lindex $moves [expr {[llength $moves] / 2}]] [lindex $moves [expr {[llength $moves] * 9 / 10}]] [lindex $moves end]]
 
-global_route -start_incremental
-foreach net [changed_nets $start_nets] {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-}
-
 # Nearest instance of a list to a point.
 proc nearest {insts x y} {
     set best ""
@@ -493,17 +482,14 @@ set touched_names [dict create]
 foreach net $touched {
     dict set touched_names [$net getName] 1
 }
-set held {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} continue
-    if {[dict exists $touched_names [$net getName]]} continue
-    $net setDoNotTouch 1
-    lappend held $net
-}
+set held [hold_untouched $touched_names]
 repair_design -slew_margin 20 -cap_margin 30
-foreach net $held {
-    $net setDoNotTouch 0
-}
+
+# The copied cones were never timed, and the period counter's incrementer
+# is a ripple chain as synthesis left it: in the trials it missed setup by
+# 0.67 ns at slow once routed. It is repaired here with 0.5 ns in hand.
+repair_timing -setup -setup_margin 0.5 -skip_gate_cloning -skip_buffer_removal
+release_held $held
 set undone [undo_wide_resizes $start_cells]
 puts "EDIT [llength $undone] resized release 1.1 cells put back to their size for want of room: [join $undone {, }]"
 

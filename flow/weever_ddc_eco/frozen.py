@@ -25,6 +25,9 @@ def main():
             continue
         if len(words) != 2:
             sys.exit(f"FAIL frozen_except: {args.removed}: unparsed line: {line.strip()}")
+        # Sign-off's frozen check leaves diodes out, like fill.
+        if words[1].startswith("sg13g2_antenna"):
+            continue
         removed.append(words[0].replace("\\", ""))
     flops = []
     for line in open(args.cones):

@@ -114,8 +114,25 @@ for {set round 0} {$round < 3} {incr round} {
 puts "ECO $mended delay cells put at touched endpoints"
 
 # SETUP
-# The patch's paths have most of the period to spare; a touched endpoint
-# that misses setup stops the stage.
+# A touched endpoint short of setup on the extracted wires is repaired on
+# the touched nets alone, and one that still misses stops the pass.
+set late 0
+foreach pin $endpoints {
+    if {[get_property $pin slack_max] < 0.1} {
+        incr late
+    }
+}
+if {$late} {
+    set touched_names [dict create]
+    foreach name $touched {
+        dict set touched_names $name 1
+    }
+    set held [hold_untouched $touched_names]
+    repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
+    release_held $held
+    set undone [undo_wide_resizes $cells]
+    puts "ECO $late touched endpoints within 0.1 ns of setup repaired; [llength $undone] release 1.1 resizes undone"
+}
 set late {}
 foreach pin $endpoints {
     if {[get_property $pin slack_max] < 0} {
