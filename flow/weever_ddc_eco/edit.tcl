@@ -486,10 +486,15 @@ set held [hold_untouched $touched_names]
 repair_design -slew_margin 20 -cap_margin 30
 
 # The copied cones were never timed, and the period counter's incrementer
-# is a ripple chain as synthesis left it: in the trials it missed setup by
-# 0.67 ns at slow once routed. It is repaired here with 0.5 ns in hand.
-repair_timing -setup -setup_margin 0.5 -skip_gate_cloning -skip_buffer_removal
+# is a ripple chain as synthesis left it. Once routed it read 0.7 ns worse
+# than on these estimates in the trials, so it is repaired here with 1.5 ns
+# in hand, and the nets that the estimates already show near their slew
+# limit get strong drivers, so that the passes on extracted wires, whose
+# reroutes took the detailed router's slow tile iterations, have little
+# left to change.
+repair_timing -setup -setup_margin 1.5 -skip_gate_cloning -skip_buffer_removal
 release_held $held
+strengthen_slow_nets [dict keys $touched_names] 0.3
 set undone [undo_wide_resizes $start_cells]
 puts "EDIT [llength $undone] resized release 1.1 cells put back to their size for want of room: [join $undone {, }]"
 

@@ -27,67 +27,11 @@ set endpoints [touched_endpoints]
 puts "ECO [llength $endpoints] register and macro inputs on touched nets in $mode"
 
 # SLOW EDGES
-# A touched net with a pin within 15% of its own slew limit, read from the
-# slew check itself, gets a stronger driver, as in release 1.1's hold ECO:
-# a buffer of drive 1 to 4 becomes an sg13g2_buf_8 where that fits in its
-# place, and any other driver gets an sg13g2_buf_8 at its pin that takes
-# over the net's loads.
-proc slow_pins {sta_net margin} {
-    sta::redirect_string_begin
-    report_check_types -max_slew -net $sta_net -verbose -digits 4 -max_count 1000
-    set text [sta::redirect_string_end]
-    set slow {}
-    foreach line [split $text "\n"] {
-        set line [string trim $line]
-        if {[regexp {^Pin (\S+) } $line]} continue
-        if {[regexp {^max slew\s+([0-9.]+)$} $line -> limit]} continue
-        if {[regexp {^slew\s+([0-9.]+)$} $line -> slew]} {
-            if {$slew > (1.0 - $margin) * $limit} {
-                lappend slow [format "%.3f/%.3f" $slew $limit]
-            }
-            continue
-        }
-        if {$line eq "" || $line eq "max slew" || [regexp {^-+$} $line] || [regexp {^Slack\s} $line]} continue
-        error "slow_pins: unexpected line in the slew report of [get_full_name $sta_net]: $line"
-    }
-    return $slow
-}
-
+# A touched net within 15% of a pin's own slew limit gets a strong driver.
 set file [open $build/touched_nets.txt]
 set touched [split [string trim [read $file]] "\n"]
 close $file
-set upsized 0
-set added 0
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
-    set sta_net [get_nets -quiet $name]
-    if {![llength $sta_net]} continue
-    set slow [slow_pins $sta_net 0.15]
-    if {![llength $slow]} continue
-    puts "ECO slow net $name: [join $slow {, }]"
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
-        puts "ECO slow net $name left as it is: no driver that may change"
-        continue
-    }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$master getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
-        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-        if {![is_release_cell $inst] || ![overlaps $inst]} {
-            incr upsized
-            continue
-        }
-        $inst swapMaster $master
-    }
-    set loads [get_pins -of_objects $sta_net -filter "direction == input"]
-    set location [lmap value [pin_center $driver] {expr {$value / double($micron)}}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
-        -buffer_name eco_slew_drive -net_name eco_slew_drive_net
-    incr added
-}
-puts "ECO slow touched nets: $upsized buffers upsized, $added drivers given a buffer"
+strengthen_slow_nets $touched 0.15
 
 # HOLD
 # Each touched endpoint within 0.05 ns of a hold miss, with setup to spare,
@@ -114,11 +58,12 @@ for {set round 0} {$round < 3} {incr round} {
 puts "ECO $mended delay cells put at touched endpoints"
 
 # SETUP
-# A touched endpoint short of setup on the extracted wires is repaired on
-# the touched nets alone, and one that still misses stops the pass.
+# The edit stage repairs setup with 1.5 ns in hand, so a touched endpoint
+# should meet setup here. One that misses is repaired on the touched nets
+# alone, and one that still misses stops the pass.
 set late 0
 foreach pin $endpoints {
-    if {[get_property $pin slack_max] < 0.1} {
+    if {[get_property $pin slack_max] < 0} {
         incr late
     }
 }
@@ -131,7 +76,7 @@ if {$late} {
     repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
     release_held $held
     set undone [undo_wide_resizes $cells]
-    puts "ECO $late touched endpoints within 0.1 ns of setup repaired; [llength $undone] release 1.1 resizes undone"
+    puts "ECO $late touched endpoints short of setup repaired; [llength $undone] release 1.1 resizes undone"
 }
 set late {}
 foreach pin $endpoints {
