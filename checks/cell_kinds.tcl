@@ -26,10 +26,11 @@ set rules {
     repair    "placement"       {place[0-9]*}                     {sg13g2_buf_* sg13g2_inv_*}
     repair    "fanout"          {fanout[0-9]*}                    {sg13g2_buf_* sg13g2_inv_*}
     repair    "long wires"      {wire[0-9]*}                      {sg13g2_buf_* sg13g2_inv_*}
-    repair    "slew"            {load_slew[0-9]* slew_drive*}     {sg13g2_buf_* sg13g2_inv_*}
+    repair    "slew"            {load_slew[0-9]* slew_drive* eco_slew_drive* max_cap[0-9]*} {sg13g2_buf_* sg13g2_inv_*}
     repair    "timing"          {rebuffer[0-9]* split[0-9]* gate_clone[0-9]*} {*}
     repair    "ports"           {input[0-9]* output[0-9]*}        {sg13g2_buf_*}
     repair    "macro inputs"    {macro_input_*}                   {sg13g2_buf_*}
+    logic     "ECO copies"      {eco_cell_*}                      {sg13g2_*}
     flops     "scan"            {_* u_*}                          {sg13g2_sdf*}
     flops     "plain"           {_* u_*}                          {sg13g2_df* sg13g2_dl*}
     logic     "synthesis"       {_* u_*}                          {sg13g2_*}
