@@ -191,52 +191,52 @@ Before design work the plan was worked through concrete cases of normal operatio
      - The testbench, model and vectors had no release 1.2 patch, so the release 1.1 bench would read ``ID`` as 0x5744_4301 and 0x034 as unmapped, and nothing tested ``PPS_PERIOD`` or ``STATUS`` bit 3.
      - high
      - ``eco/tb.patch`` and ``eco/model.patch``, written from the specification by another engineer than the RTL's, with a test for every case of Weever-DDC interface, section Release 1.2 addition.
-     - Release 1.2 tests of Weever-DDC test plan on the ECO's configuration (status in the test plan and the release notes)
+     - Release 1.2 tests of Weever-DDC test plan: sign-off's bench and gatesim on the ECO's configuration, and ``checks/pps_wrap.sh`` for the 2^32 case (passing, run 36)
    * - E2
      - The ECO's ``[frozen]`` table had no exceptions and no reason, while the ECO removes cells and adds clock sinks.
      - medium
      - ``flow/weever_ddc_eco/frozen.py`` writes the removed cells and the new flops into the table, with the reason.
-     - Sign-off's frozen check on the ECO's layout (status in the release notes)
+     - Sign-off's frozen check on the ECO's layout (passing, run 36)
    * - E3
      - Each copied gate started at the mean of all its pins, which for gates on the partitions' read data lay inside a partition. Legalisation moved such gates and their repair buffers up to 456 um, and one read path ran up and down the left leg: ``bridge_rdata[1]`` setup fell to +0.529 ns at slow before repair, against +2.399 ns in release 1.1 extracted the same way.
      - high
      - A new cell starts at the mean of the pins it drives, in rounds back from the registers, a point over a macro or within 20 um of one moves to the nearest side, and the stage reports how far legalisation moved the new cells.
-     - Edit stage log: median move 15.5 um, largest 67.0 um (against 456 um in the first trial); sign-off slack on the ECO's layout
+     - Edit stage log of run 36: median move 15.4 um, largest 67.0 um (against 456 um in the first trial); sign-off slack on the ECO's layout (passing, run 36)
    * - E4
      - The sweep looked at each net once and counted a diode as a load, so 43 dead cells (215 in the first trial) were left driving nothing.
      - medium
      - The sweep repeats until nothing more goes, takes the diodes with the driver that they alone held, and the stage stops if any cell is left driving nothing.
-     - Edit stage log: 322 cells removed, 6 of them diodes, and no cell driving nothing
+     - Edit stage log of run 36: 322 cells removed, 6 of them diodes, and no cell driving nothing (passing); sign-off's structure check (passing, run 36)
    * - E5
      - Release 1.1 cells that repair resized were free to move in legalisation (two synchronizer stages in the first trial, four gates in the second), against the frozen placement.
      - medium
      - Every release 1.1 cell is locked in each legalisation, and a resize of one that would overlap a neighbour is undone.
-     - Sign-off's frozen check, ``cells_moved`` 0 as a goal
+     - Sign-off's frozen check, ``cells_moved`` 0 as a goal (passing, run 36)
    * - E6
      - The 34 flops and their incrementer raised one 100 um bin from 50.8% to 78% cell density.
      - medium
      - The flops now stand beside their loads in the read multiplexer and split over chains 8 and 9; no cap per bin was added. Detailed routing closed, so the bin is listed in the release notes as a weakness, not fixed.
-     - Edit stage's detailed route with no violation; routing check on the ECO's layout
+     - Edit stage's detailed route with no violation; sign-off's routing and DRC checks on the ECO's layout (passing, run 36)
    * - E7
      - An endpoint that ABC's sweep left undecided counted as changed and was patched silently, and nothing compared the changed registers with those meant to change.
      - medium
      - Each output that the sweep leaves is solved alone with no conflict limit, and the stage stops on an undecided one or on any register not in ``eco/registers.txt``.
-     - ``checks/selftest.sh`` case ``eco_cones`` (a patched netlist that changes the wrong register fails); stage log: 34 proved different, 0 undecided
+     - ``checks/selftest.sh`` case ``eco_cones`` (a patched netlist that changes the wrong register fails, in CI); run 36's cone report: 34 proved different, 0 undecided
    * - E8
      - The edit stage read the SDC before it set the propagated-clock flag, so its repair saw ideal clocks.
      - low
      - The flag is set first.
-     - Edit stage script
+     - Edit stage script, read; no test shows it
    * - E9
      - New flops hang on the nearest leaf with room, up to 99.5 um away, and the other sinks of those leaves were not among the endpoints that the ECO repairs.
      - low
      - The data and scan pins of every register on a leaf that gained a sink are repaired endpoints. No bound on the distance was added; the insertion and skew checks judge the result.
-     - ``checks/clock_tree.py`` and sign-off hold on the ECO's layout
+     - ``checks/clock_tree.py`` and sign-off hold on the ECO's layout (passing, run 36)
    * - E10
      - Chain 8 grew to 893 flops, the longest chain, and the integration notes' chain lengths went stale.
      - low
      - Each new flop joins the chain whose flop is nearest, so 20 go to chain 8 and 14 to chain 9.
-     - ``checks/scan_shift.py`` on the ECO's netlist, chain lengths in Weever-DDC integration notes
+     - ``checks/scan_shift.py`` on the ECO's netlist: 12 chains of 7,755 flops (passing, run 36); chain lengths in Weever-DDC integration notes
    * - E11
      - The specification gave one hclk cycle of ERROR after ``smp_rst_n``, called ``PERIOD_VALID`` a whole second, read a missing pulse as the wrap, and said nothing of pairing ``PPS_PERIOD`` with ``SECONDS``.
      - low
@@ -250,5 +250,5 @@ Before design work the plan was worked through concrete cases of normal operatio
    * - E13
      - Net reuse took database nets however far away, so weak release 1.1 gates drove new loads 446 um away with 2.17 ns edges.
      - medium
-     - No bound on distance: the ECO's passes on extracted wires give each such net a strong driver. Listed as a weakness.
-     - Repair pass logs and sign-off's electrical check on the ECO's layout
+     - No bound on distance: the ECO's passes on extracted wires give each such net a strong driver. Listed as a weakness in the release notes.
+     - Repair pass logs and sign-off's electrical check on the ECO's layout (passing, run 36)

@@ -37,4 +37,4 @@ The top's sign-off configuration for release 1.2 (``signoff/weever_ddc_eco.toml`
 Size
 ----
 
-The trials on run 34's database added 672 to 700 cells: the 34 flops and 449 gates of the patch, about 170 repair buffers on placement estimates, and the strong drivers, delay cells and diodes of the passes on extracted wires. The plan's estimate is therefore about 700 cells added and none moved, and the sign-off configuration allows at most 1,400 cells added (twice the estimate) and no cell moved.
+The trials on run 34's database added 672 to 700 cells: the 34 flops and 449 gates of the patch, about 170 repair buffers on placement estimates, and the strong drivers, delay cells and diodes of the passes on extracted wires. The plan's estimate is therefore about 700 cells added and none moved, and the sign-off configuration allows at most 1,400 cells added (twice the estimate) and no cell moved. Run 36 added 685 cells, removed 316, resized 13 in place, moved none and rerouted 1,902 nets (its run record has the stage's own figures).

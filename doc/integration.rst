@@ -5,7 +5,9 @@ Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK
 
 Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Coordinates are in um from the lower-left corner of the block.
 
-These notes describe release 1.1, which lowers the power at the workload. Against release 1.0 it builds the clock trees of both levels from smaller buffers without dummy loads, gates seven more register groups in the partition, places and sizes the scan-only delay lines in the top's tree stage, and states each pin's antenna areas in the partition's abstract and in both levels' hand-off LEFs. Ports, pins, constraints, outlines and power grid are unchanged.
+These notes describe release 1.2, a functional ECO on release 1.1's routed top (Weever-DDC release 1.2 ECO). It adds the ``PPS_PERIOD`` register at 0x034, ``STATUS`` bit 3 and the ``ID`` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition). Ports, pins and their shapes, outline, power grid, constraints and the partition are release 1.1's, and the partition's views are unchanged. The top gains 34 smp_clk flops, which hang on existing leaves of the left leg's tree and lengthen scan chains 8 and 9 (see Scan), and its cells, wires and timing moved by the amounts listed in the release notes, section Release 1.2. The section Release 1.2 at the end gives run 36's figures for the top wherever they moved. Elsewhere the figures below are release 1.1's, of run 34, as named.
+
+Release 1.1 lowers the power at the workload. Against release 1.0 it builds the clock trees of both levels from smaller buffers without dummy loads, gates seven more register groups in the partition, places and sizes the scan-only delay lines in the top's tree stage, and states each pin's antenna areas in the partition's abstract and in both levels' hand-off LEFs. Ports, pins, constraints, outlines and power grid are unchanged.
 
 Every figure names its run. Four runs are quoted:
 
@@ -447,7 +449,7 @@ In ``scan_mode`` the synchronizer outputs are replaced by their pins, so the tes
 Scan
 ----
 
-The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the table gives those of runs 33 and 34, whose chain lists are identical. The top's chains have the same lengths as in runs 14, 22 and 29.
+The block has full scan with twelve chains, each within one clock domain and one level, so no chain needs a lockup latch. The chains were stitched after placement, and the table gives those of release 1.2 (run 36). Release 1.2's ECO put its 34 new flops into the top's smp_clk chains, 20 into chain 8 and 14 into chain 9, each as one stretch ahead of the chain flop nearest to them; in release 1.1 (runs 33 and 34) those chains had 859 and 860 flops, as in runs 14, 22 and 29.
 
 .. list-table::
    :header-rows: 1
@@ -467,11 +469,11 @@ The block has full scan with twelve chains, each within one clock domain and one
    * - 8
      - top, first smp_clk chain
      - smp_clk
-     - 859
+     - 879
    * - 9
      - top, second smp_clk chain
      - smp_clk
-     - 860
+     - 874
    * - 10
      - top, hclk chain
      - hclk
@@ -481,14 +483,14 @@ The block has full scan with twelve chains, each within one clock domain and one
      - rd_clk
      - 492
 
-Each partition chains 1,353 flops in run 33, two more than in run 29 (675 and 676). The two are the delayed read flags that let the gated read data clear to zero. The block of runs 33 and 34 has 7,721 flops in its chains (7,713 in run 29). Chain 0 of each partition starts with the 24 falling-edge ADC capture flops, so a bit entering ``scan_in`` of that chain is taken on the falling edge of ``scan_clk``.
+Each partition chains 1,353 flops in run 33, two more than in run 29 (675 and 676). The two are the delayed read flags that let the gated read data clear to zero. The block of run 36 has 7,755 flops in its chains (7,721 in runs 33 and 34, 7,713 in run 29). Chain 0 of each partition starts with the 24 falling-edge ADC capture flops, so a bit entering ``scan_in`` of that chain is taken on the falling edge of ``scan_clk``.
 
 Shift runs as follows:
 
 - ``scan_mode`` is high for the whole test and low in functional operation. It is set by case analysis in both modes.
 - ``scan_en`` is high during shift. It is also the test enable of every clock gate, so all gates are open while it is high.
 - ``scan_clk`` runs at 25 MHz at most. The tester drives ``scan_in`` and ``scan_en`` up to 10 ns after a ``scan_clk`` edge and holds them at least 1 ns, and it strobes ``scan_out`` no later than 10 ns before the next edge, both counted at the block's registers (see Port timing).
-- The longest chain is the top's 860 flops, so one load takes 860 cycles (34.4 us at 25 MHz).
+- The longest chain is the top's 879 flops, so one load takes 879 cycles (35.2 us at 25 MHz).
 - The scan-only delays ahead of the ``hclk`` and ``rd_clk`` muxes (see Clocks) are inside the block, and the tester sees one ``scan_clk``.
 
 In shift every register must see ``scan_clk`` within 0.8 ns of the mean, because the scan flops' data-pin checks do not depend on ``scan_en`` and every functional crossing is therefore timed against ``scan_clk``. Run 34 put the latest register 0.25 ns after the mean and the earliest 0.49 ns before it at slow (0.14 and 0.24 ns at fast). The earliest are ``hclk`` registers of the AHB slave, as in run 33, where in run 29 they were the ``rd_clk`` registers. We time no separate capture mode (``scan_mode`` high, ``scan_en`` low). The shift mode's data-pin checks cover the functional paths against ``scan_clk``, so capture cycles should also run at 25 MHz.
@@ -702,3 +704,44 @@ Within the limits, the weak points are these:
 - The hand-off views and their comparison with flat timing come from ``make handoff`` on run 34's layout, the record run of release 1.1. Run 35, a second build without ``--record`` from a later commit that changes documents only, built identical final netlists, DEF and parasitics at both levels; its hand-off was not written.
 - The IR figures exclude the drop along the TopMetal2 straps, which depends on how the chip feeds them (see Power).
 - The SRAMs have no BIST access and are not covered by scan.
+
+Release 1.2
+-----------
+
+Run 36 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 998e6ac) rebuilt release 1.1 and applied the ECO. Its top's figures that moved against run 34:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 34
+     - Run 36
+   * - Top setup / hold, worst of every mode and corner
+     - +0.960 / +0.063 ns
+     - +0.665 / +0.059 ns
+   * - Flat setup / hold
+     - +0.089 / +0.047 ns
+     - +0.089 / +0.044 ns
+   * - smp_clk top sinks at slow: count, insertion, skew across the domain
+     - 1,723, 2.39 to 2.89 ns, 0.526 ns
+     - 1,757, 2.41 to 2.91 ns, 0.506 ns
+   * - hclk and rd_clk at slow: insertion and skew
+     - 1.16 to 1.33 ns, 0.177 ns; 1.56 to 1.86 ns, 0.304 ns
+     - 1.16 to 1.33 ns, 0.175 ns; 1.56 to 1.86 ns, 0.297 ns
+   * - Shift window at slow, early / late of the mean
+     - 0.49 / 0.25 ns
+     - 0.52 / 0.24 ns
+   * - Worst clock-path slew, shift / func, slow
+     - 0.390 / 0.302 ns
+     - 0.402 / 0.302 ns
+   * - Hold cells, top
+     - 355 (1.85%)
+     - 355 (1.81%)
+   * - Power at the workload, whole block
+     - 64.51 mW
+     - 64.73 mW
+   * - Static IR drop, top
+     - 0.131%
+     - 0.132%
+
+The 34 new flops take their clock from 15 leaves of the left leg's smp_clk tree, 8 of which now drive 8 sinks, and their reset from the nearest register on the smp_clk domain's reset tree, so ``scan_mode`` bypasses their synchronizer as for every other register. The partition's figures, views and hand-off files are release 1.1's. ``make handoff`` on run 36's layout (PASS) writes the top's views from the ECO's database: they are within 0.020 ns of flat timing, and the top's LEF has every pin of release 1.1's in the same order and shapes. Its one other difference is the gate area that ``hresetn`` reaches, 0.9061 um2 on Metal3 against 0.3614 um2 in release 1.1. The view and hold tables of section Hand-off views are run 34's.

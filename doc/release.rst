@@ -1,6 +1,162 @@
 Weever-DDC release notes
 ========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the ``PPS_PERIOD`` register (0x034), ``STATUS`` bit 3 and the ``ID`` value 0x5744_4302 of Weever-DDC interface, section Release 1.2 addition, so that software can turn an event's ``SECONDS`` and ``CYCLES`` into time while the sample oscillator drifts with temperature. Nothing else seen at the ports changes. The change is a functional ECO on release 1.1's routed top, described in Weever-DDC release 1.2 ECO, and the partition is release 1.1's, untouched.
+
+Release 1.2 is the commit that first carries this section: the design and flow of commit 998e6ac, the cell-kinds report of commit 1ff0822, and run 36's figures in ``runs/signoff.csv``. Run 36, ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of commit 998e6ac, rebuilt release 1.1 (the top's final netlist, DEF and database identical to run 34's), applied the ECO to its top and signed off the partition and the ECO's top. It exited 2 after 2 hours 11 minutes at eight threads, because the cell-kinds report (``make report-cells``, a listing and not a sign-off check) could not classify the ECO's 471 new gates and strong drivers. Every sign-off check and every other project check passed: SIGNOFF PASS for ``ddc_channel`` (29 checks) and for the ECO's top ``weever_ddc_eco`` (31 checks), with every goal met. Commit 1ff0822 taught the report the ECO's names, and ``make report-cells`` from it on run 36's layout passes. ``signoff run --release`` passes on both levels of its layout (30 checks for ``ddc_channel``, 32 for ``weever_ddc_eco`` with the record check), and ``make handoff`` wrote and checked the hand-off with the ECO's top (135 files, 201 MB; the top's views within 0.020 ns of flat timing; every pin of the top's LEF equal to release 1.1's in name, order, direction, use and shapes, and the one other difference the gate area that ``hresetn`` reaches, 0.3614 um2 in release 1.1 and 0.9061 um2 now). The committed RTL, testbench, vectors and every script that builds release 1.1 are unchanged; release 1.2's RTL, testbench and model changes are the patches in ``eco/``. A later commit that changes the RTL, the patches, constraints, flow scripts, checks or sign-off configuration is no longer release 1.2 and must say so here.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Specification. Weever-DDC interface gains the section Release 1.2 addition, which settles the first counted edge after reset, an edge lost to a ``SECONDS`` write, an interval of 2^32 cycles or more, a read in the cycle of a load, reset in mid-second, and how software pairs ``PPS_PERIOD`` with ``SECONDS``.
+- RTL. ``eco/rtl.patch`` adds ``pps_period``, ``period_valid`` and ``edge_seen`` to ``time_stamp``, reads them through ``register_bank`` and changes ``ID`` in ``ahb_slave``. The top's synthesis with release 1.1's settings gives 14,516 cells against 14,352.
+- ECO. ``make`` rebuilds release 1.1, then the stage of ``flow/weever_ddc_eco`` finds the 34 changed and 34 new registers with an ABC miter of the two synthesized netlists, copies their fan-in cones into release 1.1's final routed database (reusing 558 database nets that ABC proves equal to cone nets, so 449 gates are copied), sweeps the gates left driving nothing, places the new cells beside their loads with every release 1.1 cell locked, hangs the new flops on existing smp_clk leaves and chains 8 and 9, and repairs and reroutes only the nets that it touched. The run record of run 36 has the details and the trials that led to them.
+- Testbench and model. ``eco/tb.patch`` and ``eco/model.patch``, written from the specification, add runs for every case of the release 1.2 addition and for release 1.1's two mutant survivors (Weever-DDC test plan, section Release 1.2 tests). The 2^32-cycle case needs a deposit into the RTL's counter, so it runs as ``checks/pps_wrap.sh`` in ``make signoff`` rather than in the sign-off's bench.
+- Sign-off. ``signoff/weever_ddc_eco.toml`` signs off the ECO's top with release 1.1's limits, a ``[frozen]`` table on release 1.1's final top (ports, pins, pin order, outline, placement and clock tree, with the removed cells and new flops as exceptions), and goals for power (69.6 mW), throughput (8,218 cycles), trigger latency (10 cycles), cells added (at most 1,400, twice the plan's estimate) and cells moved (none). ``make signoff`` signs off this configuration in place of release 1.1's top, and runs the project's checks on the ECO's layout and the patched RTL. CI adds ``signoff run --only lock,design,bench`` of it on the patched copy.
+- Review. The ECO plan and its first trials were read for faults separately from their design. The 13 findings are rows E1 to E13 of Weever-DDC design review, each with its fix or the reason for none.
+
+The ECO in figures
+~~~~~~~~~~~~~~~~~~
+
+From run 36's frozen check against release 1.1's final top, and the ECO stage's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 36
+   * - Cells added (flops, copied gates, inverters, repair buffers, strong drivers, delay cells, diodes)
+     - 685 (goal at most 1,400)
+   * - Cells removed (the swept gates of the replaced cones), and diodes taken off their nets
+     - 316, and 6 diodes replaced by fill
+   * - Release 1.1 cells resized in place
+     - 13, each where the new size fits in its place
+   * - Release 1.1 cells moved
+     - 0 (goal 0)
+   * - Nets rerouted
+     - 1,902
+   * - New flops on existing smp_clk leaves
+     - 34 on 15 leaves of the left leg's tree
+   * - Scan chains 8 and 9
+     - 879 and 874 flops (859 and 860 in release 1.1)
+   * - Placement of the new cells
+     - median move in legalisation 15.4 um, largest 67.0 um
+
+Figures before and after the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 34 (release 1.1) against run 36 (release 1.2), for every top figure that moved and the limits it is held to. The partition's figures are run 34's exactly, since run 36 rebuilds the same partition (its final netlist and DEF are byte for byte run 34's, and its sign-off figures are equal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit or goal
+     - Run 34
+     - Run 36
+     - Source
+   * - Power at the workload, whole block
+     - <= 69.6 mW
+     - 64.51 mW
+     - 64.73 mW
+     - top
+   * - Throughput and trigger latency
+     - 8,218 and 10 cycles
+     - 8,218 and 10
+     - 8,218 and 10
+     - bench, ``test=workload``
+   * - Setup, worst of every mode and corner
+     - >= 0
+     - +0.960 ns
+     - +0.665 ns
+     - top
+   * - Hold, worst of every mode and corner
+     - >= 0
+     - +0.063 ns (shift, fast)
+     - +0.059 ns (shift, fast)
+     - top
+   * - Setup and hold, flat across levels
+     - >= 0
+     - +0.089 / +0.047 ns
+     - +0.089 / +0.044 ns
+     - ``checks/flat_timing.py``
+   * - smp_clk top sinks, slow / skew across the domain
+     - <= 3.0 ns / <= 0.8 ns
+     - 2.39 to 2.89 ns / 0.526 ns
+     - 2.41 to 2.91 ns / 0.506 ns
+     - ``checks/clock_tree.py``
+   * - Shift window, early / late of the mean, slow
+     - <= 0.8 ns
+     - 0.49 / 0.25 ns
+     - 0.52 / 0.24 ns
+     - ``checks/clock_tree.py``
+   * - Clock-path slew, shift / func, slow
+     - <= 0.5 ns
+     - 0.390 / 0.302 ns
+     - 0.402 / 0.302 ns
+     - ``checks/clock_tree.py``
+   * - Hold buffers, top
+     - < 8% of cell area
+     - 1.85%
+     - 1.81% (355 cells, none added)
+     - ``checks/hold_buffer_area.tcl``
+   * - Registers / placed cells, top
+     - cells <= 36,000
+     - 2,309 / 19,231
+     - 2,343 / 19,618
+     - top
+   * - Cell area, top
+     -
+     - 311,335 um2
+     - 317,504 um2
+     - top
+   * - Wire length, top
+     -
+     - 1,963,166 um
+     - 2,021,437 um
+     - top
+   * - Static IR drop, top
+     - <= 1.5%
+     - 0.131%
+     - 0.132%
+     - top
+   * - Scan shift
+     - every chain
+     - 12 chains, 7,721 flops
+     - 12 chains, 7,755 flops
+     - ``checks/scan_shift.py``
+   * - Mutants caught at the top, all
+     - >= 26 of 30
+     - 28
+     - 29
+     - top
+
+Everything else that the README's targets table lists for run 34 holds in run 36 as well: DRC, LVS, antenna, routing, slew, capacitance and fanout clean, insertion and skew of hclk and rd_clk, the channel width, TopMetal2 spacing, the four-state reset simulation and the clock-gate equivalence of the partition.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Setup at the top falls from +0.960 ns to +0.665 ns. The worst path is now a copied cone: the period counter's incrementer, a ripple chain as synthesis left it, that the ECO repaired on estimates with 1.5 ns in hand. Hold at the top falls from +0.063 to +0.059 ns in shift at fast.
+- Net reuse takes a database net however far its driver stands from the new loads (row E13). In run 36 the first pass on extracted wires gave 11 touched nets an ``sg13g2_buf_8`` driver, several of them reused nets with edges over 2 ns before.
+- The new cells crowd the register bank's area (row E6); detailed routing closed, and no cap on local density was added.
+- New flops hang on the nearest leaf with room, up to about 100 um away, and 8 of the 15 leaves used now have 8 sinks, the fanout limit (row E9).
+- ``pps_wrap`` reaches 2^32 cycles only by a deposit into the RTL's counter, so it runs in ``make signoff`` as a project check and not on the netlists; the other release 1.2 tests run on the RTL and both netlists.
+- The top's own clock-to-output skew figure of the sign-off (``clock_skew_ns``) rose from 0.566 to 0.594 ns; the project's check holds the domain skew of every register to 0.8 ns.
+- Release 1.1's weaknesses stand, apart from its two surviving mutants, which the new ``blanking`` and ``threshold`` runs now catch when they are put in by hand.
+
+Runs for release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+- Seven trials of the ECO stage on a copy of run 34's build, without run numbers, led to the scripts of commit 998e6ac (run record 36, section Trials before the run). The last of them passed every sign-off check of the ECO's configuration but the record check, which had no row yet, and every project check.
+- Run 36 (commit 998e6ac, ``--record``): the release run, above. Then, on its layout: ``signoff run --release`` on ``ddc_channel`` (SIGNOFF PASS, 30 checks) and on ``weever_ddc_eco`` (SIGNOFF PASS, 32 checks with the record check and the frozen check); ``make handoff`` (PASS, 135 files, 201 MB, the three more than release 1.1 being release 1.1's LEF written again for the pin comparison, its log and the comparison); ``make report-cells`` from commit 1ff0822 (PASS).
+- ``make check-pps-wrap-bad``, the failing case of ``checks/pps_wrap.sh`` on release 1.1's RTL: the run fails as it must, with ``FAIL pps_wrap: last line 'BENCH FAIL 5 errors'`` (``PPS_PERIOD`` reads 0 where 8, 5 and 0x8000_015E are expected).
+- CI (``make ci``) from a clean clone of commit 1ff0822 with an empty HOME: all five parts passed (the two locked benches, release 1.2's lock, design and bench on the patched copy, the check self-tests with the reset and gating proofs, and the partition's flow) in 18 minutes, beside the release checks on run 36's layout.
+
+Not run for release 1.2: a run without ``--record`` to compare against run 36's row, release 1.1's own top configuration on run 36's rebuilt release 1.1 top (identical to run 34's, which passed it), the stricter antenna deck on run 36's GDS, and a second reading of the ECO's scripts after the review's fixes.
+
 Release 1.1
 -----------
 

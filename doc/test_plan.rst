@@ -252,7 +252,7 @@ The bench raises ``pps`` 3 ns after a rising edge of ``smp_clk``, so every edge 
      - ``trig_out`` pulses for every odd output and for nothing else, 50 pulses in 200 cycles.
      - Envelope and channel trigger (a hit needs ``env[m-1] <= THRESH``)
 
-``pps_wrap`` cannot wait 2^32 cycles, so it writes the ``CYCLES`` counter's state (``u_time_stamp.cycles``) in the RTL. That part is built only with ``+define+PPS_DEPOSIT``, and the test is not in the design file's list, so sign-off's runs on RTL and on both netlists never run it. Without the define, as on a netlist, it ends with ``BENCH FAIL``. It was run by hand on the patched RTL and passed. Every other new test uses the ports alone and runs at both netlist levels with the rest of the list.
+``pps_wrap`` cannot wait 2^32 cycles, so it writes the ``CYCLES`` counter's state (``u_time_stamp.cycles``) in the RTL. That part is built only with ``+define+PPS_DEPOSIT``, and the test is not in the design file's list, so sign-off's runs on RTL and on both netlists never run it. Without the define, as on a netlist, it ends with ``BENCH FAIL``. ``checks/pps_wrap.sh`` builds it with the define on the patched RTL and runs it in ``make signoff`` (PASS in run 36); ``make check-pps-wrap-bad`` runs it on release 1.1's RTL, where it must fail. Every other new test uses the ports alone and runs at both netlist levels with the rest of the list.
 
 The two survivors of release 1.1 (Survivors and equivalent mutants, Open points) are what ``blanking`` and ``threshold`` are for. Each was put by hand into a copy of the patched RTL and run with the test built for it. Both tests pass on the patched RTL.
 

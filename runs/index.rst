@@ -376,3 +376,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - as run 34
      - SIGNOFF PASS at both levels with the record check, every project check passing, exit 0 in 1 hour 6 minutes; final netlists, DEF and parasitics identical to run 34's
+   * - 36
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of 998e6ac: release 1.1 rebuilt, then the release 1.2 functional ECO on its top; then ``signoff run --release`` and ``make handoff``
+     - +0.097 ns (partition), +0.665 ns (top)
+     - 0
+     - +0.100 ns (partition), +0.059 ns (top)
+     - 0 (ECO: incremental global route of the touched nets)
+     - 0
+     - 274,551 um2 (partition), 317,504 um2 (top)
+     - SIGNOFF PASS at both levels with every goal (64.73 mW; 685 cells added, none moved); every project check passing but the cell-kinds report, so exit 2 in 2 hours 11 minutes; the report fixed in 1ff0822 and rerun on its layout (PASS); release 1.2 (run record 36)

@@ -29,3 +29,18 @@ weever_ddc,setup_slack_ns,0.959853
 weever_ddc,synth_cells,14352
 weever_ddc,timed_endpoints,14566
 weever_ddc,wire_length_um,1.96317e+06
+weever_ddc_eco,bench_event_cycles,8218
+weever_ddc_eco,bench_trigger_latency,10
+weever_ddc_eco,cell_area_um2,317504
+weever_ddc_eco,core_area_um2,6.63738e+06
+weever_ddc_eco,die_area_um2,6.73218e+06
+weever_ddc_eco,excepted_endpoints,5661
+weever_ddc_eco,exceptions,27
+weever_ddc_eco,hold_slack_ns,0.05906
+weever_ddc_eco,max_delays_ns,61.5
+weever_ddc_eco,period_ns,10
+weever_ddc_eco,power_mw,64.7325
+weever_ddc_eco,setup_slack_ns,0.665372
+weever_ddc_eco,synth_cells,14516
+weever_ddc_eco,timed_endpoints,14770
+weever_ddc_eco,wire_length_um,2.02144e+06

@@ -2,9 +2,11 @@
 
 Weever-DDC is the digital front end of one station of a cosmic-ray radio array, in IHP SG13G2 at 100 MHz. Four hardened channel partitions (`ddc_channel`) each mix their 200 MS/s ADC stream by a quarter of the sample rate, decimate it by 4 through a 20-tap polyphase low-pass to 50 MS/s complex, run an envelope trigger and keep a 2,048-sample pre-trigger ring in two SRAMs. The top (`weever_ddc`) forms the station trigger, stamps it against the GPS pulse per second, Huffman-codes the frozen rings and packs the codes into a packet buffer that the readout controller drains over a valid/ready stream. Registers sit behind a 32-bit AHB-Lite slave.
 
-![Routed top, run 34: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
+![Routed top of release 1.2, run 36: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: release 1.1.** Release 1.1 is commit 4bf55e8, the design and scripts of commit 15f7bd2 with run 34's figures in `runs/signoff.csv`: run 34, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 15f7bd2, exited 0 in 1 hour 16 minutes with SIGNOFF PASS for `ddc_channel` and `weever_ddc`, every goal met and every project check passing. `signoff run --release` passes on both levels of run 34's layout, and `make handoff` wrote and checked the hand-off from it. Commit 4bf55e8 differs from 15f7bd2 only in documents, run records, `runs/signoff.csv` and the pending list, which it empties, and the commits after it change documents only. Run 35, `make signoff` without `--record` from a clean checkout of commit d273ed3 (documents only after 4bf55e8), exited 0 in 1 hour 6 minutes with the record check passing and built final netlists, DEF and parasitics identical to run 34's. CI passed from a clean clone of commit e916128, which has every file of 4bf55e8 but five documents and one sign-off excerpt, with an empty HOME in 12 minutes. The release notes (Weever-DDC release notes, section Release 1.1) give what changed and why, the power before and after, every other figure against release 1.0, and the known weaknesses.
+**State: release 1.2.** Release 1.2 adds the `PPS_PERIOD` register (0x034), `STATUS` bit 3 and the `ID` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition) as a functional ECO on release 1.1's routed top, with the partition untouched. Release 1.2 is the commit that first carries this paragraph: the design and flow of commit 998e6ac, the cell-kinds report of commit 1ff0822, and run 36's figures in `runs/signoff.csv`. Run 36, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, rebuilt release 1.1 (the top's final netlist, DEF and database identical to run 34's), applied the ECO and signed off both levels: SIGNOFF PASS for `ddc_channel` and for the ECO's top `weever_ddc_eco`, every goal met and every project check passing but the cell-kinds report, which could not classify the ECO's 471 new gates and strong drivers, so the run exited 2 after 2 hours 11 minutes. Commit 1ff0822 gave that report the ECO's names and `make report-cells` from it passes on run 36's layout. On run 36's layout `signoff run --release` passes on both levels (30 checks for the partition, 32 for the ECO's top with the record check), and `make handoff` wrote and checked the hand-off with the ECO's top, its LEF pins equal to release 1.1's. The committed RTL, testbench, vectors and release 1.1's scripts are unchanged, and release 1.2's RTL, testbench and model changes are the patches in `eco/` that `make eco-src` applies to a copy under `build/`. The ECO is described in Weever-DDC release 1.2 ECO (`doc/eco.rst`), its review in rows E1 to E13 of the design review, and the release in Weever-DDC release notes, section Release 1.2, with every figure before and after the ECO and the known weaknesses. CI (`make ci`) passed from a clean clone of commit 1ff0822 with an empty HOME in 18 minutes; the commits after it change documents and run records only.
+
+Release 1.1 is commit 4bf55e8, the design and scripts of commit 15f7bd2 with run 34's figures: run 34, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 15f7bd2, exited 0 in 1 hour 16 minutes with SIGNOFF PASS for `ddc_channel` and `weever_ddc`, every goal met and every project check passing, and `signoff run --release` and `make handoff` passed on its layout. Run 35 repeated it without `--record` and built identical final netlists, DEF and parasitics. From release 1.2 on, `make signoff` signs off the ECO's top in place of release 1.1's; release 1.1's top configuration (`signoff/weever_ddc.toml`) reads the release 1.1 top that the same build makes first, and run 36 did not run it.
 
 Release 1.1 lowers the block's power at the workload without changing its function: 11.60 mW per partition and 64.51 mW for the whole block, against release 1.0's 13.70 and 77.40 mW (15.3% and 16.7% less; the goals are 12.3 and 69.6 mW). The saving comes from smaller clock-tree buffers without dummy loads at both levels, and from clock gates on the partition's registers that hold, which were read for faults against the requirements and the plan before they were built (rows P1 to P3 of the design review), are proved equal to release 1.0's RTL output by output, and pass the locked testbench, mutants and coverage. Throughput and trigger latency stay at 8,218 and 10 cycles. The analysis, the estimates and the runs are in the run record of runs 32 to 34 (Release 1.0's power at the workload, and the fixes for release 1.1).
 
@@ -12,37 +14,53 @@ Release 1.0 is commit 961541b (the design and scripts of commit eaa7128 with run
 
 ## Targets and results
 
-Each figure names its run. Run 34 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 15f7bd2, release 1.1) gives every figure below unless another run is named; its partition is identical to run 33's. "Partition" and "top" name the level's sign-off, a script the project's own check. The sign-off figures are in `runs/signoff.csv` (run 34), the excerpts in `runs/signoff/*_run34.txt` and the records in `runs/`.
+Each figure names its run. Run 36 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, release 1.2) gives every figure below unless another run is named; its partition is byte for byte run 34's. "Partition" and "top" name the level's sign-off (for release 1.2 the top is the ECO's configuration, `signoff/weever_ddc_eco.toml`), a script the project's check of that name on the run's layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles; release 1.1 goal 8,218 | 8,218 | bench, run `test=workload`, run 34 |
-| Station trigger latency | <= 30 smp_clk cycles; release 1.1 goal 10 | 10 | bench, run `test=workload`, run 34 |
-| Testbench runs | all pass | every run passes (18 bench items at the top, 15 in the partition), also on both levels' netlists (24 gatesim items each) | partition, top, run 34 |
-| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | 28 / 19 at both levels (survivors in Weever-DDC test plan) | partition, top, run 34 |
-| Line and branch coverage | >= 90% | 100% and 100% at both levels | partition, top, run 34 |
-| Cells | about 86,000 | 103,987 placed cells other than fill and macros: top 19,231, partition 20,939 each (by kind in Weever-DDC plan) | `make report-cells`, run 34 |
-| Partition standard-cell utilization | 52% | 52.0% as synthesized, in the outline frozen at 226 rows | floorplan check, run 34 |
-| Die area (goal) | partition <= 820,100 um2, top <= 6,733,000 um2 | 820,018 um2; 6,732,178 um2 | partition, top, run 34 |
-| Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, run 34 |
-| Setup, every mode and corner | >= 0 | partition +0.097 ns; top +0.960 ns | partition, top, run 34 |
-| Hold, every mode and corner | >= 0 | partition +0.100 ns; top +0.063 ns | partition, top, run 34 |
-| Setup and hold, flat across levels | >= 0 | setup +0.089 ns, hold +0.047 ns | `checks/flat_timing.py`, run 34 |
-| Hold buffers | < 8% of cell area per level | top 1.85%, partition 0.89% | `checks/hold_buffer_area.tcl`, run 34 |
-| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | top sinks 2.39 to 2.89 ns, partition sinks 2.42 to 2.91 ns | `checks/clock_tree.py`, run 34 |
-| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | at most 0.353 ns in a partition; 0.526 ns across the domain | `checks/clock_tree.py`, run 34 |
-| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.16 to 1.33 ns, 0.177 ns | `checks/clock_tree.py`, run 34 |
-| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.56 to 1.86 ns, 0.304 ns | `checks/clock_tree.py`, run 34 |
-| Shift window | every register within 0.8 ns of the scan_clk mean | 0.25 ns late, 0.49 ns early of the mean (slow) | `checks/clock_tree.py`, run 34 |
-| Clock-path slew | <= 0.5 ns at every corner and mode | 0.390 ns at slow in shift (`u_rd_clk_scan_delay.g_stage[0].u_delay/A`), 0.302 ns in func; partition 93 ps at its register clock pins (typical) | `checks/clock_tree.py`, partition, run 34 |
-| Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels | partition, top, run 34 |
-| Antenna, DRC, LVS | clean | clean at both levels | partition, top, run 34 |
-| Scan shift | every chain | 12 chains, 7,721 flops, and the partition's 2 chains of 1,353 flops, no error | `checks/scan_shift.py`, run 34 |
-| Power at the workload (goal) | partition <= 12.3 mW, whole block <= 69.6 mW | partition 11.60 mW, whole block 64.51 mW | partition, top, run 34 |
-| Static IR drop | 1.5% per level | partition 0.040%, top 0.131% | partition, top, run 34 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, run 34 |
-| Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples | `checks/reset_x.sh`, run 34 |
-| Clock gates equal to release 1.0 | every output of each gated module | 6 proofs pass | `checks/gating_equivalence.sh`, run 34 |
+| Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles; release 1.2 goal 8,218 | 8,218 | bench, run `test=workload`, run 36 |
+| Station trigger latency | <= 30 smp_clk cycles; release 1.2 goal 10 | 10 | bench, run `test=workload`, run 36 |
+| Testbench runs | all pass | every run passes (18 bench items at the top with the release 1.2 tests, 15 in the partition), also on both levels' netlists (24 gatesim items each); the 2^32-cycle case by `checks/pps_wrap.sh` | partition, top, `checks/pps_wrap.sh`, run 36 |
+| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 29 / 19, partition 28 / 19 (survivors in Weever-DDC test plan) | partition, top, run 36 |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | partition, top, run 36 |
+| Cells | about 86,000 | 103,374 placed cells other than fill and macros: top 19,618, partition 20,939 each (run 34's kinds in Weever-DDC plan) | `make report-cells` from commit 1ff0822 on run 36's layout |
+| Partition standard-cell utilization | 52% | 52.0% as synthesized, in the outline frozen at 226 rows | floorplan check, run 36 |
+| Die area (goal) | partition <= 820,100 um2, top <= 6,733,000 um2 | 820,018 um2; 6,732,178 um2 | partition, top, run 36 |
+| Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, run 36 |
+| Setup, every mode and corner | >= 0 | partition +0.097 ns; top +0.665 ns | partition, top, run 36 |
+| Hold, every mode and corner | >= 0 | partition +0.100 ns; top +0.059 ns | partition, top, run 36 |
+| Setup and hold, flat across levels | >= 0 | setup +0.089 ns, hold +0.044 ns | `checks/flat_timing.py`, run 36 |
+| Hold buffers | < 8% of cell area per level | top 1.81%, partition 0.89% | `checks/hold_buffer_area.tcl`, run 36 |
+| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | top sinks 2.41 to 2.91 ns, partition sinks 2.42 to 2.91 ns | `checks/clock_tree.py`, run 36 |
+| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | at most 0.353 ns in a partition; 0.506 ns across the domain | `checks/clock_tree.py`, run 36 |
+| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.16 to 1.33 ns, 0.175 ns | `checks/clock_tree.py`, run 36 |
+| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.56 to 1.86 ns, 0.297 ns | `checks/clock_tree.py`, run 36 |
+| Shift window | every register within 0.8 ns of the scan_clk mean | 0.24 ns late, 0.52 ns early of the mean (slow) | `checks/clock_tree.py`, run 36 |
+| Clock-path slew | <= 0.5 ns at every corner and mode | 0.402 ns at slow in shift (`u_rd_clk_scan_delay.g_stage[0].u_delay/A`), 0.302 ns in func; partition 93 ps at its register clock pins (typical) | `checks/clock_tree.py`, partition, run 36 |
+| Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels | partition, top, run 36 |
+| Antenna, DRC, LVS | clean | clean at both levels | partition, top, run 36 |
+| Scan shift | every chain | 12 chains, 7,755 flops, and the partition's 2 chains of 1,353 flops, no error | `checks/scan_shift.py`, run 36 |
+| Power at the workload (goal) | partition <= 12.3 mW, whole block <= 69.6 mW | partition 11.60 mW, whole block 64.73 mW | partition, top, run 36 |
+| Static IR drop | 1.5% per level | partition 0.040%, top 0.132% | partition, top, run 36 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, run 36 |
+| Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples, on the release 1.2 RTL | `checks/reset_x.sh`, run 36 |
+| Clock gates equal to release 1.0 | every output of each gated module | 6 proofs pass | `checks/gating_equivalence.sh`, run 36 |
+| ECO size (goals) | at most 1,400 cells added, none moved | 685 added, 316 removed, 13 resized in place, 0 moved, 1,902 nets rerouted | top's frozen check, run 36 |
+| Release 1.1 layout kept | ports, pins, pin order, outline, placement and clock tree of release 1.1's top | unchanged but for the listed removed cells and 34 new clock sinks | top's frozen check, run 36 |
+
+### Release 1.2 against release 1.1
+
+Run 36 against run 34 for the top figures that moved; the partition's are equal. The release notes list every other.
+
+| Target | Limit | Run 34 (release 1.1) | Run 36 (release 1.2) | Source |
+|---|---|---|---|---|
+| Power at the workload, whole block (goal) | <= 69.6 mW | 64.51 mW | 64.73 mW | top |
+| Setup / hold, every mode and corner | >= 0 | +0.960 / +0.063 ns | +0.665 / +0.059 ns | top |
+| Setup / hold, flat across levels | >= 0 | +0.089 / +0.047 ns | +0.089 / +0.044 ns | `checks/flat_timing.py` |
+| smp_clk top sinks / skew across the domain, slow | <= 3.0 ns / <= 0.8 ns | 1,723 sinks, 2.39 to 2.89 ns / 0.526 ns | 1,757 sinks, 2.41 to 2.91 ns / 0.506 ns | `checks/clock_tree.py` |
+| Shift window, early / late of the mean, slow | <= 0.8 ns | 0.49 / 0.25 ns | 0.52 / 0.24 ns | `checks/clock_tree.py` |
+| Placed cells / cell area, top | cells <= 36,000 | 19,231 / 311,335 um2 | 19,618 / 317,504 um2 | top |
+| Scan chains 8 and 9 | | 859 and 860 flops | 879 and 874 flops | `checks/scan_shift.py` |
 
 ### Release 1.1 against release 1.0
 
@@ -66,22 +84,24 @@ Run 34 against release 1.0's run 29, for the figures that release 1.1 set out to
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5, C1 to C12 and P1 to P6) and integration notes (`doc/integration.rst`, figures from run 34 where it is named, and otherwise from the run that each figure names).
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5, C1 to C12, P1 to P6 and E1 to E13), integration notes (`doc/integration.rst`, release 1.2's moved figures from run 36, others from run 34 where it is named, and otherwise from the run that each figure names) and the ECO plan (`doc/eco.rst`).
 - Full RTL of both levels at the sizes of the requirements: 8 single-port and 2 two-port SRAMs, 20 filter taps, frozen at commit 4a270f9; since then only the partition's clock gates of release 1.1 (commit d1d8f75), whose reason is the power report and which `checks/gating_equivalence.sh` proves equal to release 1.0's modules.
-- Bit-exact reference model and self-checking testbench, locked since release 1.1, with every reset case of the requirements mapped to a run in the test plan, and mutants and coverage above their bars at both levels, in CI.
+- Bit-exact reference model and self-checking testbench, locked since release 1.1, with every reset case of the requirements mapped to a run in the test plan, and mutants and coverage above their bars at both levels, in CI. Release 1.2's tests and model are `eco/tb.patch` and `eco/model.patch`, with runs for every case of the specification's release 1.2 addition and for release 1.1's two mutant survivors, which they catch.
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan, and clock paths held to 0.5 ns (derived in the plan, section Clock-path transition).
 - Release 1.0: commit 961541b, runs 29 and 31, `signoff run --release` and `make handoff` on run 31's layout.
 - Release 1.1: the power analysis of release 1.0 with each fix's estimate (`make report-power`, run record 32); power, throughput and latency goals in each level's configuration; smaller clock trees at both levels; seven more clock gates in the partition, with rows P1 to P5 of the design review (P6 for the far macro clock copies); the scan-only delay lines placed and sized once in the top's tree stage; far macro clock copies as `sg13g2_buf_16`; pin antenna areas in the partition abstract and both hand-off LEFs. Run 34 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 15f7bd2) exited 0 with SIGNOFF PASS at both levels and every project check; `signoff run --release` passes on both levels of its layout (30 and 31 checks) and `make handoff` passes on it (132 files, partition views within 0.020 ns of flat timing). `signoff/pending` is empty.
+- Release 1.2: the specification's addition, the RTL patch, the functional ECO on release 1.1's routed top (`flow/weever_ddc_eco`, `make signoff`), its review (rows E1 to E13), its sign-off configuration with the frozen release 1.1 layout and the ECO's size as goals, run 36, `signoff run --release` on both levels and `make handoff` on its layout, and CI.
 - CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit e916128 with an empty HOME in 12 minutes, beside the release checks on run 34's layout, and again of commit a660425 (documents only after 4bf55e8) in 17 minutes; before, from clean clones of commits 79ebf6f (21 minutes) and 19fac1a (15 minutes).
 
 Open:
 - The top's slow nets after routing (12 in run 29's first ECO pass, 31 in run 34's) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers and the partition-edge nets with their antenna diodes. A stronger port buffer changed the top's placement for the worse (runs 24, 25 and 32) and was taken back, so the ECO still mends them (rows C2 and P5).
 - The top's placement in runs 33 and 34 is 3% longer than release 1.0's, and global routing needs more extra rounds (43 in run 34 against 16 in run 31).
-- The locked testbench leaves two mutants alive that release 1.0's draw did not hold (one per level, listed in the test plan); the bench is locked, so no test was added.
+- The locked testbench of release 1.1 leaves two mutants alive (one per level, listed in the test plan); release 1.2's patched bench catches both, but the partition's own configuration still runs the locked bench.
 - The top's registers that hold, about 570 flops (2.4 mW by estimate), are not gated.
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand and not part of `make signoff`, marked one gate on release 1.0's top at a ratio of 200.16 against 200, which those notes let stand up to 220, and nothing on the tops of runs 33 and 34.
-- The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 103,987 over both levels in run 34, is above the requirements' "about 86,000"; the plan explains the difference by kind.
-- Weaknesses within the limits in run 34: the partition's setup is +0.097 ns on the ring read path behind its clock gate (row P1); flat hold is +0.047 ns in shift at fast; the shift window's early side is 0.49 of 0.8 ns; the widest channel between partitions is 39.84 um against 40.
+- The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 103,374 over both levels in run 36, is above the requirements' "about 86,000"; the plan explains the difference by kind.
+- Weaknesses within the limits in run 36: the partition's setup is +0.097 ns on the ring read path behind its clock gate (row P1); the top's setup fell to +0.665 ns on the ECO's copied period incrementer; flat hold is +0.044 ns in shift at fast; the shift window's early side is 0.52 of 0.8 ns; the widest channel between partitions is 39.84 um against 40.
+- Release 1.2's ECO reuses database nets however far their drivers stand (row E13), crowds the register bank's area (row E6) and fills 8 of the 15 smp_clk leaves it uses to 8 sinks (row E9); its passes on extracted wires gave 11 nets strong drivers in run 36. The 2^32-cycle case of `PPS_PERIOD` runs only on the RTL, as `checks/pps_wrap.sh`.
 
 ## Running
 
@@ -91,7 +111,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the testbench, mutants and coverage of both levels, the project's check self-tests and the four-state reset simulation, the partition's flow through global placement with the floorplan check, and `signoff run --early` on both levels.
+It runs the testbench, mutants and coverage of both levels, the lock, design and testbench of release 1.2's configuration on the patched copy, the project's check self-tests and the four-state reset simulation, the partition's flow through global placement with the floorplan check, and `signoff run --early` on both levels.
 
 Other targets:
 
@@ -99,11 +119,13 @@ Other targets:
 |---|---|
 | `make place-chan`, `make place-top` | synthesis and the project's stages through global placement |
 | `make gds-top`, `make views-chan` | each level to GDS, the partition with its timing views |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks, the partition's sign-off beside the top's flow (run 34 took 1 hour 16 minutes at eight threads, run 33 3 hours 25 minutes); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS, release 1.2's ECO on the top, then `signoff` on the partition and the ECO's top and the project's checks, the partition's sign-off beside the top's flow (run 36 took 2 hours 11 minutes at eight threads, run 34 for release 1.1 1 hour 16 minutes); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make eco-src`, `make gds-eco` | release 1.2's patched copy of RTL, testbench, model and vectors under `build/eco/src`, and the ECO on the top's final database to GDS (`build/flow/weever_ddc_eco`) |
+| `make check-pps-wrap`, `make check-pps-wrap-bad` | the 2^32-cycle `PPS_PERIOD` run on the patched RTL (part of `make signoff`), and its failing case on release 1.1's RTL |
 | `make report-paths`, `make report-cells` | the worst paths of each level and mode, and each level's placed cells by kind (both part of `make signoff`) |
 | `make report-power` | each level's power at the workload by kind, unit and register group, from its last sign-off (part of `make signoff`) |
 | `make check-gating-equivalence` | the partition modules with clock gates against their release 1.0 copies, output by output from reset (part of `make signoff` and CI) |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`, with the top timed against the partition's views |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` with release 1.2's top, timed against the partition's views, and its LEF pins compared with release 1.1's |
 | `make picture` | the layout pictures in `doc/images/` |
 
 ## Layout of the repository
@@ -111,7 +133,8 @@ Other targets:
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/lib/` holds the wrappers of SRAMs, clock gates, clock muxes and synchronizers |
-| `tb/`, `model/`, `tests/cases/` | testbench, reference model and the vectors it generates |
+| `tb/`, `model/`, `tests/cases/` | testbench, reference model and the vectors it generates (release 1.1's, locked) |
+| `eco/` | release 1.2's patches to the RTL, testbench and model, and the registers that the RTL patch changes and adds |
 | `flow/` | ORFS synthesis settings, SDC by level and mode, and the project's Tcl stages |
 | `checks/` | the project's own checks of what `signoff` does not measure |
 | `signoff/` | sign-off configurations and locked limits, with a pending list while anything is open |
