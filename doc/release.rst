@@ -151,6 +151,7 @@ Runs for release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
 - Seven trials of the ECO stage on a copy of run 34's build, without run numbers, led to the scripts of commit 998e6ac (run record 36, section Trials before the run). The last of them passed every sign-off check of the ECO's configuration but the record check, which had no row yet, and every project check.
+- A clean ``make signoff`` from commit 8559b4d, stopped 26 minutes in, during the partition's sign-off, when the trial of its ECO scripts stopped with RSZ-0074. It gave no figure and has no run number.
 - Run 36 (commit 998e6ac, ``--record``): the release run, above. Then, on its layout: ``signoff run --release`` on ``ddc_channel`` (SIGNOFF PASS, 30 checks) and on ``weever_ddc_eco`` (SIGNOFF PASS, 32 checks with the record check and the frozen check); ``make handoff`` (PASS, 135 files, 201 MB, the three more than release 1.1 being release 1.1's LEF written again for the pin comparison, its log and the comparison); ``make report-cells`` from commit 1ff0822 (PASS).
 - ``make check-pps-wrap-bad``, the failing case of ``checks/pps_wrap.sh`` on release 1.1's RTL: the run fails as it must, with ``FAIL pps_wrap: last line 'BENCH FAIL 5 errors'`` (``PPS_PERIOD`` reads 0 where 8, 5 and 0x8000_015E are expected).
 - CI (``make ci``) from a clean clone of commit 1ff0822 with an empty HOME: all five parts passed (the two locked benches, release 1.2's lock, design and bench on the patched copy, the check self-tests with the reset and gating proofs, and the partition's flow) in 18 minutes, beside the release checks on run 36's layout.

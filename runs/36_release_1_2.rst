@@ -27,7 +27,7 @@ Seven trials on a copy of run 34's build led to the stage as run. Each fix is in
 - Opening the incremental global route after the edit left 289 new nets without wires, which the project's clock check found as drivers without parasitics. The route is opened before the edit again, and every stage now stops on a net left without wires.
 - The copied period incrementer, a ripple chain, missed setup by 0.67 ns at slow once routed, and repair_timing after routing stopped with RSZ-0074. The edit stage now repairs setup on estimates with 1.5 ns in hand and gives strong drivers to touched nets near their slew limit before the first route.
 
-The trial with the scripts of commit 998e6ac passed every sign-off check of the ECO's configuration but the record check (no row yet) and every project check.
+A first clean run, from commit 8559b4d, was stopped 26 minutes in, during the partition's mutants, when the trial of the same scripts stopped with RSZ-0074; it gave no figure. The trial with the scripts of commit 998e6ac passed every sign-off check of the ECO's configuration but the record check (no row yet) and every project check.
 
 ECO stage
 ---------
