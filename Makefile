@@ -250,14 +250,27 @@ $(ECO)/cones.tcl: $(ECO_SYNTH) $(SYNTH)/weever_ddc/base/1_2_yosys.v $(TOP)/6_fin
 $(ECO)/7_1_edit.odb: $(ECO)/cones.tcl flow/weever_ddc_eco/edit.tcl $(ECO_SCRIPTS)
 	$(call eco_stage,edit,,edit)
 
-# Hold and slew at the touched endpoints, once a mode on extracted wires,
-# and func again after shift's changes.
+# Setup and hold at every endpoint on parasitics extracted as sign-off
+# extracts them, and slew on the touched nets, once a mode, and func again
+# after shift's changes.
 $(ECO)/7_4_func.odb: $(ECO)/7_1_edit.odb flow/weever_ddc_eco/repair.tcl $(ECO_SCRIPTS)
 	$(call eco_stage,repair,ECO_MODE=func ECO_IN=$(ECO)/7_1_edit.odb ECO_OUT=$(ECO)/7_2_func.odb,repair_func)
 	$(call eco_stage,repair,ECO_MODE=shift ECO_IN=$(ECO)/7_2_func.odb ECO_OUT=$(ECO)/7_3_shift.odb,repair_shift)
 	$(call eco_stage,repair,ECO_MODE=func ECO_LAST=1 ECO_IN=$(ECO)/7_3_shift.odb ECO_OUT=$(ECO)/7_4_func.odb,repair_final)
 
-$(ECO)/6_final.odb: $(ECO)/7_4_func.odb flow/weever_ddc_eco/finish.tcl flow/scripts/finish.tcl
+# Every endpoint in both modes at every corner, after the last pass.
+$(ECO)/check.txt: $(ECO)/7_4_func.odb flow/weever_ddc_eco/check.tcl $(ECO_SCRIPTS)
+	$(call eco_stage,check,ECO_MODE=func,check_func)
+	$(call eco_stage,check,ECO_MODE=shift,check_shift)
+	cat $(ECO)/check_func.txt $(ECO)/check_shift.txt > $@
+
+# The check must stop on constraints that the design does not meet.
+check-eco-timing-bad: $(ECO)/7_4_func.odb
+	! ECO_MODE=func ECO_CHECK_SDC=checks/eco_timing_bad.sdc LEVEL=weever_ddc THREADS=$(PNR_THREADS) \
+	    $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) flow/weever_ddc_eco/check.tcl > $(ECO)/check_bad_func.log 2>&1
+	grep "misses timing in func" $(ECO)/check_bad_func.log
+
+$(ECO)/6_final.odb: $(ECO)/7_4_func.odb $(ECO)/check.txt flow/weever_ddc_eco/finish.tcl flow/scripts/finish.tcl
 	$(call eco_stage,finish,,finish)
 
 $(ECO)/6_final.gds: $(ECO)/6_final.odb $(CHAN)/6_final.gds flow/scripts/stream.py
@@ -267,7 +280,7 @@ $(ECO)/6_final.gds: $(ECO)/6_final.odb $(CHAN)/6_final.gds flow/scripts/stream.p
 	    -rd gds_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_2P_1024x32_c2_bm_bist.gds $(CHAN)/6_final.gds" \
 	    2>&1 | tee $(ECO)/stream.log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: synth-eco edit-eco repair-eco final-eco gds-eco
+.PHONY: synth-eco edit-eco repair-eco final-eco gds-eco check-eco-timing-bad
 
 # CHECKS
 check-floorplan: $(CHAN)/3_place.odb

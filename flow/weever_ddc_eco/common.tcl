@@ -1,5 +1,28 @@
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# CHECKPOINTS
+# With ECO_CHECKPOINTS set to a folder, each step of a stage writes the
+# database, DEF and netlist there, numbered in order, with their MD5 sums
+# in checksums.txt, so that two builds from the same start can be compared
+# step by step, as in run record 37. Without it nothing is written.
+set checkpoint_count 0
+proc checkpoint {step} {
+    if {![info exists ::env(ECO_CHECKPOINTS)] || $::env(ECO_CHECKPOINTS) eq ""} return
+    set folder $::env(ECO_CHECKPOINTS)
+    file mkdir $folder
+    incr ::checkpoint_count
+    set base [format "%s/%s_%02d_%s" $folder $::checkpoint_stage $::checkpoint_count $step]
+    write_db $base.odb
+    write_def $base.def
+    write_verilog $base.v
+    set file [open $folder/checksums.txt a]
+    foreach suffix {odb def v} {
+        puts $file "[lindex [exec md5sum $base.$suffix] 0] [file tail $base.$suffix]"
+    }
+    close $file
+    puts "CHECKPOINT [file tail $base]"
+}
+
 # RELEASE 1.1 CELLS
 # The cells of release 1.1's final database keep their places. The ECO may
 # size one only where the new size fits in its place, and names every cell
@@ -185,6 +208,7 @@ proc legalise_and_route {cells nets stage} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    checkpoint ${stage}_legalised
     set moved 0
     foreach inst $locked {
         if {[lrange [dict get $cells [$inst getName]] 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
@@ -204,7 +228,9 @@ proc legalise_and_route {cells nets stage} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    checkpoint ${stage}_filled
     global_route -end_incremental
+    checkpoint ${stage}_global_route
     puts "ECO [llength $changed] nets to route again"
     set file [open build/flow/weever_ddc_eco/${stage}_routed_nets.txt w]
     puts $file [join [lsort [lmap net $changed {$net getName}]] "\n"]
@@ -212,6 +238,7 @@ proc legalise_and_route {cells nets stage} {
     if {[llength $changed]} {
         route_detailed $stage
     }
+    checkpoint ${stage}_detailed_route
 
     # Every signal net with two pins or more must have come out routed.
     set open {}
@@ -262,8 +289,9 @@ proc route_detailed {stage} {
         if {![llength $nets]} {
             error "DRT-1231 named no net with wires: $message"
         }
-        puts "ECO routing again after destroying the wires of [llength [lsort -unique $nets]] nets"
-        foreach net [lsort -unique $nets] {
+        set nets [lmap name [lsort -unique [lmap net $nets {$net getName}]] {$block findNet $name}]
+        puts "ECO routing again after destroying the wires of [llength $nets] nets"
+        foreach net $nets {
             odb::dbWire_destroy [$net getWire]
         }
     }
@@ -285,17 +313,27 @@ proc repair_antenna_rounds {stage} {
         set nets [net_state]
         global_route -start_incremental
         repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        checkpoint ${stage}_antenna$round
         legalise_and_route $cells $nets ${stage}_antenna$round
     }
     return [check_antennas -report_file $report]
 }
 
 # EXTRACTED PARASITICS
-# As in the release 1.1 hold ECO: slow and fast take the kit's nominal
-# rules 11% up and down, and every wire is copied before extraction and
-# put back after it, since extraction drops the router's patches.
+# As sign-off extracts them (its timing help, corners and parasitics, and
+# the headers of run 36's sign-off parasitics, C_UNIT 1.12 at slow and 0.88
+# at fast with R_UNIT 1): the kit's rules at nominal with the kit's via
+# resistances, then every capacitance 12% up at slow and down at fast and
+# the resistances as extracted. The typical view is the nominal extraction,
+# which came out byte for byte as sign-off's in run 36. Release 1.2 took
+# resistance and capacitance 11% up and down, as release 1.1's hold ECO
+# does; at fast that read hold up to 0.016 ns better than sign-off, and a
+# rebuild of release 1.2 missed hold by 0.020 ns where the stage read
+# -0.004 ns. Every wire is copied before extraction and put back after it,
+# since extraction drops the router's patches.
+set corner_cap_factors {slow 1.12 typ 1.0 fast 0.88}
 proc extract_corners {name} {
-    global platform block
+    global platform block corner_cap_factors
     define_process_corner -ext_model_index 0 nominal
     set saved {}
     foreach net [$block getNets] {
@@ -304,9 +342,10 @@ proc extract_corners {name} {
         $copy append [$net getWire]
         lappend saved $net $copy
     }
-    foreach {view factor} {slow 1.11 fast 0.89} {
+    foreach view $::corners {
+        set factor [dict get $corner_cap_factors $view]
         extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        adjust_rc -res_factor 1 -cc_factor $factor -gndc_factor $factor
         write_spef build/flow/weever_ddc_eco/${name}_$view.spef
         adjust_rc -res_factor 1 -cc_factor 1 -gndc_factor 1
     }
@@ -314,42 +353,45 @@ proc extract_corners {name} {
         odb::dbWire_destroy [$net getWire]
         $copy attach $net
     }
-    foreach view {slow fast} {
+    foreach view $::corners {
         read_spef -corner $view build/flow/weever_ddc_eco/${name}_$view.spef
     }
 }
 
-# TOUCHED ENDPOINTS
-# The register and macro inputs on the nets that the functional ECO
-# changed, as listed by its edit stage. Only these are repaired.
-proc touched_endpoints {} {
-    global block
-    set file [open build/flow/weever_ddc_eco/touched_nets.txt]
-    set names [split [string trim [read $file]] "\n"]
-    close $file
-    set pins {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {![string match sg13g2_sdfrbpq* [$master getName]] && ![$master isBlock]} continue
+# EVERY ENDPOINT
+# The data, scan and enable pins of every register and the inputs of every
+# macro and partition: the pins that sign-off's setup and hold checks end
+# on, bar the output ports, which the stage's check covers through the
+# worst slack of each mode and corner. Clock pins carry no check, so their
+# slack is infinite and no repair picks them.
+proc all_endpoints {} {
+    set macros [concat [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] [get_cells -quiet -filter "ref_name == ddc_channel"]]
+    if {![llength $macros]} {
+        error "no macros or partitions found for the endpoint list"
+    }
+    return [concat [all_registers -data_pins] [get_pins -of_objects $macros -filter "direction == input"]]
+}
 
-            # A register on a clock leaf that changed is judged at its data
-            # and scan pins, whose hold the leaf's new load moves.
-            set names [list [[$iterm getMTerm] getName]]
-            if {[lindex $names 0] eq "CLK"} {
-                set names {D SCD SCE}
-            }
-            foreach name $names {
-                set pin [get_pins -quiet "[$inst getName]/$name"]
-                if {[llength $pin]} {
-                    lappend pins $pin
-                }
-            }
+# Endpoints short of a slack, as "pin slack" strings, for the given check
+# (slack_min for hold, slack_max for setup).
+proc short_endpoints {endpoints property limit} {
+    set short {}
+    foreach pin $endpoints {
+        set slack [get_property $pin $property]
+        if {$slack < $limit} {
+            lappend short [format "%s %.3f" [get_full_name $pin] $slack]
         }
     }
-    return $pins
+    return $short
+}
+
+# Worst setup and hold of each mode's corner over every path end, output
+# ports included, in ns.
+proc worst_slacks {} {
+    set result {}
+    foreach name [sta::scenes] {
+        set scene [sta::find_scene $name]
+        dict set result $name [list [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+    }
+    return $result
 }

@@ -9,6 +9,7 @@ source flow/weever_ddc_eco/common.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set db [ord::get_db]
+set checkpoint_stage 7_1_edit
 
 # The edits open an incremental global route, closed once the cells are
 # legalised, so that only the changed nets are routed again.
@@ -120,6 +121,7 @@ proc eco_data {name id} {
 }
 
 source $eco/cones.tcl
+checkpoint cones
 puts "EDIT [llength $new_flops] flops and [llength $new_cells] gates added, [llength $old_data] data pins moved"
 
 # SWEEP
@@ -152,6 +154,19 @@ proc unread {net} {
     return 1
 }
 
+# Tcl names an OpenDB object by its address, which differs from one run to
+# the next, so sorting the objects themselves would destroy them in a
+# different order each run; the database hands the freed places to later
+# cells and nets in that order, and the runs then part (the first
+# difference of run 37's repeat builds). They are sorted by name instead.
+proc by_name {objects} {
+    set named [dict create]
+    foreach object $objects {
+        dict set named [$object getName] $object
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 set removed {}
 set dead_nets {}
 set swept_diodes 0
@@ -159,7 +174,7 @@ set swept_diode_names {}
 set pending $old_data
 while {[llength $pending]} {
     set next {}
-    foreach net [lsort -unique $pending] {
+    foreach net [by_name $pending] {
         if {[$net getFirstOutput] eq "NULL" || ![unread $net]} continue
         set inst [[$net getFirstOutput] getInst]
         if {![is_logic $inst] || [$inst isDoNotTouch]} continue
@@ -193,7 +208,7 @@ while {[llength $pending]} {
     set pending $next
 }
 set swept_nets 0
-foreach net [lsort -unique $dead_nets] {
+foreach net [by_name $dead_nets] {
     if {[llength [$net getITerms]] || [llength [$net getBTerms]]} {
         error "swept net [$net getName] still has pins"
     }
@@ -214,6 +229,7 @@ foreach inst [$block getInsts] {
 set file [open $eco/swept_diodes.txt w]
 puts $file [join $swept_diode_names "\n"]
 close $file
+checkpoint sweep
 puts "SWEEP [llength $removed] cells removed ($swept_diodes diodes), $swept_nets nets removed"
 set report [open $eco/removed_cells.txt w]
 puts $report [join [lsort $removed] "\n"]
@@ -307,10 +323,12 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+checkpoint seeded
 detailed_placement -max_displacement {200 40}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+checkpoint placed
 set moves {}
 foreach inst $new_insts {
     lassign [dict get $position [$inst getName]] x y
@@ -419,6 +437,8 @@ dict for {chain flops} $groups {
     puts "SCAN [llength $stretch] flops joined chain $chain ahead of [$next_flop getName]"
 }
 
+checkpoint scan
+
 # CLOCK
 # Each new flop hangs on the nearest leaf of the smp_clk tree of the left
 # leg that has fewer than eight sinks, the fanout limit of the cells'
@@ -458,6 +478,7 @@ dict for {name count} $hung {
     puts "CLOCK $count new flops on $name, [sinks [$block findNet $name]] sinks"
 }
 global_connect
+checkpoint clock
 
 # TOUCHED NETS
 # Every net whose pins changed or moved, for the repair stages.
@@ -484,6 +505,7 @@ foreach net $touched {
 }
 set held [hold_untouched $touched_names]
 repair_design -slew_margin 20 -cap_margin 30
+checkpoint repair_design
 
 # The copied cones were never timed, and the period counter's incrementer
 # is a ripple chain as synthesis left it. Once routed it read 0.7 ns worse
@@ -493,9 +515,11 @@ repair_design -slew_margin 20 -cap_margin 30
 # reroutes took the detailed router's slow tile iterations, have little
 # left to change.
 repair_timing -setup -setup_margin 1.5 -skip_gate_cloning -skip_buffer_removal
+checkpoint repair_timing
 release_held $held
 strengthen_slow_nets [dict keys $touched_names] 0.3
 set undone [undo_wide_resizes $start_cells]
+checkpoint strengthened
 puts "EDIT [llength $undone] resized release 1.1 cells put back to their size for want of room: [join $undone {, }]"
 
 # LEGALISE AND ROUTE

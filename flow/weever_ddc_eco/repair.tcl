@@ -1,4 +1,4 @@
-set corners {slow fast}
+set corners {slow typ fast}
 source flow/scripts/open.tcl
 set build build/flow/weever_ddc_eco
 set mode $::env(ECO_MODE)
@@ -13,88 +13,126 @@ source flow/weever_ddc_eco/common.tcl
 read_release_cells
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
+set checkpoint_stage $stage
 
 set ::clock_tree_built 1
 read_sdc flow/sdc/weever_ddc_$mode.sdc
-extract_corners ${stage}_before
-timing_reports ${stage}_before
-
-remove_fillers
-set cells [cell_state]
-set nets [net_state]
-global_route -start_incremental
-set endpoints [touched_endpoints]
-puts "ECO [llength $endpoints] register and macro inputs on touched nets in $mode"
-
-# SLOW EDGES
-# A touched net within 15% of a pin's own slew limit gets a strong driver.
 set file [open $build/touched_nets.txt]
 set touched [split [string trim [read $file]] "\n"]
 close $file
-strengthen_slow_nets $touched 0.15
+set pass_nets [net_state]
 
-# HOLD
-# Each touched endpoint within 0.05 ns of a hold miss, with setup to spare,
-# gets a delay cell at its pin, in up to three rounds. The same margin as
-# release 1.1's hold ECO left its endpoints at +0.06 ns or more at sign-off.
-set mended 0
-for {set round 0} {$round < 3} {incr round} {
-    set short {}
-    foreach pin $endpoints {
-        if {[get_property $pin slack_min] < 0.05 && [get_property $pin slack_max] > 1.5} {
-            lappend short $pin
+# ROUNDS
+# Each round times every endpoint of the top in this mode at the slow,
+# typical and fast corners on parasitics extracted as sign-off extracts
+# them, mends what misses with new cells in free sites beside the endpoint,
+# and routes the changed nets again. The pass ends when the extraction
+# after a round finds every endpoint meeting setup and hold, and stops with
+# an error when the third round still leaves one short.
+set hold_margin 0.05
+extract_corners ${stage}_before
+timing_reports ${stage}_before
+set endpoints [all_endpoints]
+puts "ECO [llength $endpoints] register, macro and partition inputs judged in $mode"
+for {set round 0} {1} {incr round} {
+    set name [expr {$round ? "${stage}_round$round" : $stage}]
+    remove_fillers
+    set cells [cell_state]
+    set nets [net_state]
+    global_route -start_incremental
+
+    # SLOW EDGES
+    # A touched net within 15% of a pin's own slew limit gets a strong
+    # driver.
+    if {$round == 0} {
+        strengthen_slow_nets $touched 0.15
+        checkpoint strengthened
+    }
+
+    # HOLD
+    # Each endpoint within 0.05 ns of a hold miss, with setup to spare,
+    # gets a delay cell at its pin, in up to three steps. The same margin as
+    # release 1.1's hold ECO left its endpoints at +0.06 ns or more at
+    # sign-off. An endpoint that misses hold without the setup to take a
+    # delay cell stops the pass.
+    set mended 0
+    for {set step 0} {$step < 3} {incr step} {
+        set short {}
+        set stuck {}
+        foreach pin $endpoints {
+            set hold [get_property $pin slack_min]
+            if {$hold >= $hold_margin} continue
+            if {[get_property $pin slack_max] > 1.5} {
+                lappend short $pin
+            } elseif {$hold < 0} {
+                lappend stuck [format "%s hold %.3f setup %.3f" [get_full_name $pin] $hold [get_property $pin slack_max]]
+            }
+        }
+        if {[llength $stuck]} {
+            error "endpoints miss hold in $mode with no setup to spare for a delay cell: [join $stuck {, }]"
+        }
+        if {![llength $short]} break
+        foreach pin $short {
+            puts "ECO hold mend at [get_full_name $pin]: [format %.3f [get_property $pin slack_min]] ns"
+            set location [lmap value [pin_center [sta::sta_to_db_pin $pin]] {expr {$value / double($micron)}}]
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
+                -buffer_name hold_mend -net_name hold_mend_net
+            incr mended
+        }
+        set endpoints [all_endpoints]
+    }
+    puts "ECO round $round: $mended delay cells put at endpoints"
+    checkpoint hold
+
+    # SETUP
+    # The edit stage repairs setup with 1.5 ns in hand, so every endpoint
+    # should meet setup here. Where one misses, the touched nets alone are
+    # repaired, and one that still misses stops the pass.
+    set late [short_endpoints $endpoints slack_max 0]
+    if {[llength $late]} {
+        set touched_names [dict create]
+        foreach net_name $touched {
+            dict set touched_names $net_name 1
+        }
+        set held [hold_untouched $touched_names]
+        repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
+        release_held $held
+        set undone [undo_wide_resizes $cells]
+        puts "ECO [llength $late] endpoints short of setup repaired on the touched nets; [llength $undone] release 1.1 resizes undone"
+        set endpoints [all_endpoints]
+    }
+    set late [short_endpoints $endpoints slack_max 0]
+    if {[llength $late]} {
+        error "endpoints miss setup in $mode: [join $late {, }]"
+    }
+    checkpoint setup
+
+    legalise_and_route $cells $nets $name
+    set violations [repair_antenna_rounds $name]
+    puts "FIGURE $name antenna_nets $violations"
+
+    # JUDGEMENT ON THE NEW WIRES
+    extract_corners $stage
+    set endpoints [all_endpoints]
+    set misses [concat [lmap item [short_endpoints $endpoints slack_min 0] {string cat "hold " $item}] \
+        [lmap item [short_endpoints $endpoints slack_max 0] {string cat "setup " $item}]]
+    dict for {scene slacks} [worst_slacks] {
+        lassign $slacks setup hold
+        puts [format "ECO round %d %s %s worst setup %.3f hold %.3f" $round $mode $scene $setup $hold]
+        if {$setup < 0 || $hold < 0} {
+            lappend misses [format "%s worst setup %.3f hold %.3f" $scene $setup $hold]
         }
     }
-    if {![llength $short]} break
-    foreach pin $short {
-        puts "ECO hold mend at [get_full_name $pin]: [format %.3f [get_property $pin slack_min]] ns"
-        set location [lmap value [pin_center [sta::sta_to_db_pin $pin]] {expr {$value / double($micron)}}]
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -location $location \
-            -buffer_name hold_mend -net_name hold_mend_net
-        incr mended
+    if {![llength $misses]} break
+    if {$round == 2} {
+        error "after three rounds endpoints still miss in $mode: [join $misses {, }]"
     }
-    set endpoints [touched_endpoints]
+    puts "ECO round $round left [llength $misses] misses: [join [lrange $misses 0 19] {, }]"
 }
-puts "ECO $mended delay cells put at touched endpoints"
-
-# SETUP
-# The edit stage repairs setup with 1.5 ns in hand, so a touched endpoint
-# should meet setup here. One that misses is repaired on the touched nets
-# alone, and one that still misses stops the pass.
-set late 0
-foreach pin $endpoints {
-    if {[get_property $pin slack_max] < 0} {
-        incr late
-    }
-}
-if {$late} {
-    set touched_names [dict create]
-    foreach name $touched {
-        dict set touched_names $name 1
-    }
-    set held [hold_untouched $touched_names]
-    repair_timing -setup -setup_margin 0.1 -skip_gate_cloning -skip_buffer_removal
-    release_held $held
-    set undone [undo_wide_resizes $cells]
-    puts "ECO $late touched endpoints short of setup repaired; [llength $undone] release 1.1 resizes undone"
-}
-set late {}
-foreach pin $endpoints {
-    if {[get_property $pin slack_max] < 0} {
-        lappend late "[get_full_name $pin] [format %.3f [get_property $pin slack_max]]"
-    }
-}
-if {[llength $late]} {
-    error "touched endpoints miss setup in $mode: [join $late {, }]"
-}
-
-legalise_and_route $cells $nets $stage
-set violations [repair_antenna_rounds $stage]
-puts "FIGURE $stage antenna_nets $violations"
 
 # The nets of this pass join the touched list for the next one.
 set file [open $build/touched_nets.txt a]
-foreach net [changed_nets $nets] {
+foreach net [changed_nets $pass_nets] {
     puts $file [$net getName]
 }
 close $file
@@ -142,5 +180,4 @@ if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)} {
 
 global_connect
 write_db $output
-extract_corners $stage
 timing_reports $stage
