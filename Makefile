@@ -317,7 +317,7 @@ eco: eco-chan eco-top
 # even when another one fails, each leaves its exit status in a file, and
 # the target fails if any did. It takes hours and stays out of CI.
 SIGNOFF_CHECKS ?= check-hold-area check-clock-tree check-flat-timing check-scan-chan check-scan-top \
-                  check-channels check-topmetal2 check-reset-x check-gating-equivalence check-pps-wrap check-hold-report \
+                  check-channels check-topmetal2 check-eco-clock-wires check-reset-x check-gating-equivalence check-pps-wrap check-hold-report \
                   report-paths report-cells
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
@@ -375,6 +375,11 @@ check-flat-timing:
 	python3 checks/flat_timing.py --top weever_ddc --netlist $(FINAL)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
 	    --out $(CHECKS_OUT)/flat_timing
 
+# Release 1.1's clock nets whose pins the ECO left as they were keep their
+# wires exactly. The check's self-test has a case with a rerouted trunk.
+check-eco-clock-wires:
+	python3 checks/eco_clock_wires.py --start $(TOP)/6_final.def --final $(ECO)/6_final.def
+
 check-hold-report:
 	python3 checks/hold_report.py --top weever_ddc --netlist $(FINAL)/6_final.v $(LEVEL_SPEF) $(BLOCK_SPEF) $(FLAT_SDC) \
 	    --odb weever_ddc=$(FINAL)/6_final.odb --odb ddc_channel=$(CHAN)/6_final.odb --pattern "hold_mend*" --out $(CHECKS_OUT)/hold_report
@@ -418,7 +423,7 @@ check-pps-wrap-bad: eco-src
 check-gating-equivalence: eco-src
 	bash checks/gating_equivalence.sh $(CHECKS_RTL)
 
-.PHONY: check-hold-area check-clock-tree check-flat-timing check-hold-report check-scan-chan check-scan-top \
+.PHONY: check-hold-area check-clock-tree check-flat-timing check-hold-report check-eco-clock-wires check-scan-chan check-scan-top \
         check-channels check-topmetal2 check-reset-x check-gating-equivalence check-pps-wrap check-pps-wrap-bad
 
 # Path and cell reports on the final layout, and the hand-off folder.

@@ -159,6 +159,12 @@ expect eco_cones "^FAIL cones: changed registers differ from .*expected\.txt: un
     --expected "$cases/cones/expected.txt" --liberty "${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib" \
     --out "$work/cones_case.tcl" --report "$work/cones_case.txt"
 
+# ECO CLOCK WIRES
+# A clock trunk with the same pins whose wire moved from Metal4 to Metal2
+# and Metal3, beside an untouched leaf and a rerouted data net
+expect eco_clock_wires "^FAIL eco_clock_wires: 2 clock nets of the start, 1 kept with their wires, 0 with changed sinks, 1 rerouted: trunk$" \
+    python3 "$here/checks/eco_clock_wires.py" --start "$cases/eco_clock_wires/start.def" --final "$cases/eco_clock_wires/final.def"
+
 # VERDICT
 if [ $failures -ne 0 ]; then
     echo "FAIL selftest: $failures checks did not fail as planted"

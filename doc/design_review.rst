@@ -1,7 +1,7 @@
 Weever-DDC design review
 ========================
 
-Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Rows E14 and E15 come from a rebuild of release 1.2 from a clean checkout that failed sign-off (run record 37), and row E16 from the two clean runs of the fix (run record 38). Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,18 @@ Before design work the plan was worked through concrete cases of normal operatio
      - medium
      - No bound on distance: the ECO's passes on extracted wires give each such net a strong driver. Listed as a weakness in the release notes.
      - Repair pass logs and sign-off's electrical check on the ECO's layout (passing, run 36)
+   * - E14
+     - Two builds of the ECO from the same start database parted. The edit stage swept the dead gates and nets in an order sorted on their Tcl names, which are memory addresses, and the database then handed the freed places to later cells and nets in a different order each run, so ``repair_design`` and everything after it came out differently; a rebuild of release 1.2 gave 686 cells added and +0.625 ns of setup against run 36's 685 and +0.665 ns.
+     - high
+     - The sweep sorts by object name (commit a4ae96a). ``ECO_CHECKPOINTS`` writes each step's database, DEF and netlist so that builds can be compared step by step.
+     - Two builds from run 36's start database, identical at all 50 checkpoints and in the final netlist, DEF and database (run 37); runs 38 and 39 from clean checkouts gave the same final netlist, DEF and database as those two builds
+   * - E15
+     - The ECO's passes judged only the endpoints on changed nets, on parasitics 11% up and down in resistance and capacitance, where sign-off scales capacitance alone by 12%. The rebuild's stage read -0.004 ns of hold at fast in func where sign-off read -0.020 ns (``accumulator[95]/SCD``), and -0.006 ns in shift where sign-off read -0.042 ns (a read pointer synchronizer), both on endpoints that the ECO did not touch, and the stage went on.
+     - high
+     - Every endpoint judged at slow, typical and fast on sign-off's extraction, in rounds until the routed result is clean, and a closing check in both modes that stops the build (commit a4ae96a).
+     - Closing check on run 36's database equal to run 36's sign-off hold at all six mode and corner pairs (run 37); the new passes mended both endpoints of the rebuild's misses in run 37's builds; ``make check-eco-timing-bad`` stops (run 37); SIGNOFF PASS for the ECO's top and flat timing passing in runs 38 and 39 (hold +0.0555 ns)
+   * - E16
+     - The detailed router rips up and routes again every net in a window with a violation, release 1.1's clock nets among them, whatever their dont-touch flag says. In runs 38 and 39 it rerouted 38 clock nets whose pins the ECO does not change; the upper leg's trunk came out on lower layers with a clock-path slew of 0.518 ns at slow at ``clktap_leg_upper/A``, over the project's limit of 0.5 ns (run 36's worst clock-path slew was 0.302 ns).
+     - high
+     - Open. ``checks/eco_clock_wires.py`` (``make check-eco-clock-wires``, in ``make signoff``) fails a layout that changes the wires of such a clock net. The dont-touch flag and special nets during the route were tried and do not keep them (run record 38).
+     - Project clock check failing in runs 38 and 39; ``checks/eco_clock_wires.py`` failing on run 38's and run 36's final DEF (38 and 35 nets rerouted) and on its self-test case

@@ -30,11 +30,13 @@ Repair and routing
 
 The stage opens an incremental global route before the edit. Repair on placement estimates runs on the changed nets only, every other signal net held. A release 1.1 cell that it resizes keeps the new size only where that fits in its place, and goes back to its own size otherwise. The changed nets then lose their wires and are routed again, with up to three antenna rounds.
 
-Three passes on extracted wires follow, func, shift and func again, as in release 1.1's hold ECO, but only at the register and macro inputs on the nets that the ECO changed, and at the data and scan pins of every register on a clock leaf that gained a sink. A touched net within 15% of its slew limit gets a stronger driver, and a touched endpoint within 0.05 ns of a hold miss gets a delay cell at its pin. A touched endpoint that misses setup stops the pass.
+Three passes on extracted wires follow, func, shift and func again, as in release 1.1's hold ECO. From release 1.2.1 on they judge every endpoint of the top: each register's data, scan and enable pins and every input of a macro or partition (11,140 pins), at the slow, typical and fast corners, on parasitics extracted as sign-off extracts them (the kit's rules at nominal, capacitance 12% up at slow and down at fast, resistance as extracted), and every path end, the output ports included, through each corner's worst slack. A touched net within 15% of its slew limit gets a stronger driver; an endpoint within 0.05 ns of a hold miss, with 1.5 ns of setup to spare, gets a delay cell at its pin, placed in the free sites beside it with every existing cell locked; and an endpoint that misses setup is repaired on the touched nets alone. After its changes are routed a pass extracts and judges every endpoint again, and mends in a further round what is still short, up to three rounds; a miss after the third stops the stage, as does a hold miss with no setup to spare. A closing check (``flow/weever_ddc_eco/check.tcl``) then times the last pass's database in func and in shift at all three corners, and stops the build on any endpoint short of setup or hold. ``make check-eco-timing-bad`` shows it stopping on constraints that the design does not meet.
+
+Release 1.2's passes judged only the endpoints on nets that the ECO changed, on parasitics with resistance and capacitance 11% up and down, which read hold at fast up to 0.016 ns better than sign-off. A rebuild of release 1.2 missed hold at sign-off on two endpoints that the passes never judged (run record 37). Its edit stage also swept cells and nets in an order taken from their memory addresses, so two builds from the same start parted; it now sweeps them in name order, and two builds from one start give the same database at every step.
 
 The top's sign-off configuration for release 1.2 (``signoff/weever_ddc_eco.toml``) includes release 1.1's limits and adds a ``[frozen]`` table on release 1.1's final database that keeps ports, pins, pin order, outline, placement and clock tree. Its exceptions, the removed cells and the new flops, are written by ``flow/weever_ddc_eco/frozen.py`` from the edit stage's lists.
 
 Size
 ----
 
-The trials on run 34's database added 672 to 700 cells: the 34 flops and 449 gates of the patch, about 170 repair buffers on placement estimates, and the strong drivers, delay cells and diodes of the passes on extracted wires. The plan's estimate is therefore about 700 cells added and none moved, and the sign-off configuration allows at most 1,400 cells added (twice the estimate) and no cell moved. Run 36 added 685 cells, removed 316, resized 13 in place, moved none and rerouted 1,902 nets (its run record has the stage's own figures).
+The trials on run 34's database added 672 to 700 cells: the 34 flops and 449 gates of the patch, about 170 repair buffers on placement estimates, and the strong drivers, delay cells and diodes of the passes on extracted wires. The plan's estimate is therefore about 700 cells added and none moved, and the sign-off configuration allows at most 1,400 cells added (twice the estimate) and no cell moved. Run 36 added 685 cells, removed 316, resized 13 in place, moved none and rerouted 1,902 nets (its run record has the stage's own figures). Runs 38 and 39, from commit a4ae96a, added 698 cells, removed 316, resized 13, moved none and rerouted 2,046 nets (run record 38).

@@ -1,6 +1,27 @@
 Weever-DDC release notes
 ========================
 
+Release 1.2.1 (not released)
+----------------------------
+
+Release 1.2.1 is to be release 1.2's function, partition and frozen release 1.1 layout, with an ECO stage that builds the same layout every time and passes every sign-off and project check. It has not been made. Release 1.2 (commit be8d7fc) fails sign-off when it is rebuilt, and the design that fixes that, commit a4ae96a, builds a layout that passes sign-off at both levels but misses the project's clock-path slew limit at one pin. Until release 1.2.1 is made, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's layout of run 36 passed, but its commit does not rebuild it, and its hand-off should not be used.
+
+Release 1.2 rebuilt
+~~~~~~~~~~~~~~~~~~~
+
+A rebuild of commit c4a1bd5, whose design and scripts are release 1.2's, from a clean checkout with an empty build folder (``make signoff PNR_THREADS=8``, 03:43 to 05:56 UTC on 2026-12-28) exited 2. Its partition passed with run 36's figures, and it rebuilt release 1.1's top exactly (the start database's checksums equal run 34's), but from the ECO's edit stage on it did not repeat run 36: 686 cells added against 685, 1,936 nets rerouted against 1,902, setup +0.625 ns against +0.665 ns. The ECO's top failed sign-off on hold at fast: -0.020 ns in func (``u_event_coder.u_packer.accumulator[94]`` to ``accumulator[95]/SCD``, 3 endpoints) and -0.042 ns in shift (``u_packet_buffer.u_reader.read_gray[1]`` to ``g_pointer_sync[1].u_read_sync.stage[0]/D``, 7 endpoints), and ``checks/flat_timing.py`` failed with them. The ECO stage had read -0.004 and -0.006 ns there and gone on. Release 1.2's layout from run 36 passed sign-off, but a release is what ``make signoff`` rebuilds from its commit, and release 1.2's commit does not rebuild a layout that passes.
+
+What changed so far, and why
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run record 37 has the evidence for the first two changes and run record 38 for the rest.
+
+- Repeatable ECO (commit a4ae96a). The edit stage swept the gates and nets that the ECO leaves driving nothing in an order sorted on their Tcl names, which are memory addresses. The database hands freed places to later cells and nets in the order they were freed, so two builds from the same start database parted at the sweep, and ``repair_design`` named and ordered its buffers differently from there on. The sweep now sorts by name. Two builds from one start database were identical at each of the stage's 50 steps, and two clean runs (runs 38 and 39) built the same final netlist, DEF and database as those two builds.
+- Every endpoint judged (commit a4ae96a). The repair passes judged only the endpoints on nets that the ECO changed; both misses of the rebuild were on endpoints that it did not touch. The passes now judge every register, macro and partition input (11,140 pins) and every path end through each corner's worst slack, at slow, typical and fast, on parasitics extracted as sign-off extracts them (capacitance alone 12% up and down; release 1.2 scaled resistance and capacitance by 11%), mend hold with a delay cell in free sites beside the endpoint, moving no cell, route the change and judge again, up to three rounds, and stop with an error on a miss that is left. A closing check in both modes stops the build on any endpoint short; ``make check-eco-timing-bad`` shows it stopping. In runs 38 and 39 sign-off passed with hold +0.0555 ns and setup +0.517 ns, and flat timing passed.
+- Release 1.1's clock wires (open). In runs 38 and 39 the detailed router rerouted 38 of release 1.1's clock nets whose pins the ECO does not change, among them the upper leg's trunk, which came out on lower layers with a clock-path slew of 0.518 ns at slow at ``clktap_leg_upper/A`` against the project's limit of 0.5 ns, so the project's clock check failed and both runs exited 2. ``checks/eco_clock_wires.py`` (``make check-eco-clock-wires``, in ``make signoff``) now fails any ECO layout that changes the wires of a clock net with unchanged pins. Two ways of keeping the wires were tried and neither is in the flow: the dont-touch flag, which the detailed router does not read, and making the clock nets special nets for the route, which left violations that the router could not clear (120 after 15 iterations on the edit stage's route; 146 after six, 124 of them on the kept clock nets) and stopped the router with DRT-0300 (preferred access point not found) at the end of its run.
+
+Release 1.2.1 will be made when a clean run keeps release 1.1's clock wires, or meets the clock limits without them, and two clean runs pass every check. ``ID`` stays 0x5744_4302, since the function is unchanged.
+
 Release 1.2
 -----------
 

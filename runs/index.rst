@@ -386,3 +386,33 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - 274,551 um2 (partition), 317,504 um2 (top)
      - SIGNOFF PASS at both levels with every goal (64.73 mW; 685 cells added, none moved); every project check passing but the cell-kinds report, so exit 2 in 2 hours 11 minutes; the report fixed in 1ff0822 and rerun on its layout (PASS); release 1.2 (run record 36)
+   * - 37
+     - top (ECO)
+     - ECO stage only, built twice side by side from run 36's start database, with release 1.2's sort, then with the fixed sort and the passes on every endpoint (commit a4ae96a)
+     - +0.517 ns
+     - 0
+     - +0.055 ns (shift)
+     - 0 (ECO: incremental global route)
+     -
+     - 317,752 um2
+     - with release 1.2's sort the builds parted at the sweep; with the fix, identical at all 50 steps and in the final netlist, DEF and database; the closing check equals run 36's sign-off hold at every mode and corner (run record 37)
+   * - 38
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of a4ae96a
+     - +0.097 ns (partition), +0.517 ns (top)
+     - 0
+     - +0.100 ns (partition), +0.0555 ns (top, shift)
+     - 0 (ECO: incremental global route)
+     - 0
+     - 274,551 um2 (partition), 317,752 um2 (top)
+     - SIGNOFF PASS at both levels with every goal (64.747 mW; 698 cells added, none moved); final netlist, DEF and database equal to run 37's builds; the project's clock check fails at one pin (0.518 ns at ``clktap_leg_upper/A``, a release 1.1 trunk that the router rerouted), so exit 2 in 3 hours 18 minutes beside run 39; ``--record`` rows not committed (run record 38)
+   * - 39
+     - both
+     - ``make signoff PNR_THREADS=8`` from a clean checkout of a4ae96a, beside run 38
+     - as run 38
+     - 0
+     - as run 38
+     - 0
+     - 0
+     - as run 38
+     - as run 38, with the record check against run 36's rows passing; final netlist, DEF and database equal to run 38's; exit 2 in 3 hours 24 minutes (run record 38)
