@@ -236,7 +236,9 @@ proc legalise_and_route {cells nets stage} {
     puts $file [join [lsort [lmap net $changed {$net getName}]] "\n"]
     close $file
     if {[llength $changed]} {
+        set copies [copy_clock_wires $changed]
         route_detailed $stage
+        restore_clock_wires $copies $stage
     }
     checkpoint ${stage}_detailed_route
 
@@ -251,6 +253,261 @@ proc legalise_and_route {cells nets stage} {
     }
     if {[llength $open]} {
         error "[llength $open] nets left without wires: [lrange $open 0 9]"
+    }
+}
+
+# RELEASE 1.1'S CLOCK WIRES
+# The detailed router rips up and routes again every net in a window that
+# holds a violation, whatever its dont-touch flag says. In runs 38 and 39
+# it rerouted 38 of release 1.1's clock nets whose pins the ECO does not
+# change, the upper leg's trunk among them, which came out on lower layers
+# with a clock-path slew of 0.518 ns at slow against the limit of 0.5 ns.
+# Special nets during the route did not keep them (run record 38). So each
+# such clock net's wire is copied before the route; after it, each one
+# that the router moved gets its copy back, the other nets whose wires
+# now come closer to it than 0.19 um on a layer that it uses (Metal2 to
+# Metal5 keep 0.21 um at least, Metal1 0.18 um) lose their wires,
+# and the router routes them again around the put-back wires, in up to
+# three rounds. Each clock net that was put back in a round stays held in
+# the later ones. A trial without holding the put-back wires saw the
+# router move the same 29 clock nets again in each round, and one that
+# held only the nets of the round moved the first round's 28 again. A clock net that is
+# still moved after that is logged, and the project's clock wires and
+# clock checks judge it.
+proc wire_boxes {wire {which all}} {
+    set boxes {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set pshape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {$which eq "all" && [$itr getNextPath $path]} {
+        while {[$itr getNextShape $pshape]} {
+            set shape [odb::dbWirePathShape_shape_get $pshape]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lappend boxes [list [[$via getBottomLayer] getName] {*}$box]
+                lappend boxes [list [[$via getTopLayer] getName] {*}$box]
+            } else {
+                lappend boxes [list [[$shape getTechLayer] getName] {*}$box]
+            }
+        }
+    }
+    # The path iterator leaves out the router's patches (RECT in DEF),
+    # coded as opcode 14 with four offsets from the current point in the
+    # data that follows; the decoder gives the point and the layer.
+    set indices {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$wire getOpcode $i] & 0x1F) == 14} {
+            lappend indices $i
+        }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set k 0
+    while {[set op [$decoder next]] != 12} {
+        if {$op == 4} {
+            set point [$decoder getPoint]
+        } elseif {$op == 5} {
+            set point [lrange [$decoder getPoint_ext] 0 1]
+        } elseif {$op == 8} {
+            set i [lindex $indices $k]
+            incr k
+            lassign $point x y
+            lappend boxes [list [[$decoder getLayer] getName] \
+                [expr {$x + [$wire getData $i]}] [expr {$y + [$wire getData [expr {$i + 1}]]}] \
+                [expr {$x + [$wire getData [expr {$i + 2}]]}] [expr {$y + [$wire getData [expr {$i + 3}]]}]]
+        }
+    }
+    if {$k != [llength $indices]} {
+        error "wire of [[$wire getNet] getName]: [llength $indices] patches coded, $k decoded"
+    }
+    return $boxes
+}
+
+# While the nets beside the put-back wires are routed again, those clock
+# nets are special nets whose special wires copy each shape of the wire,
+# and the wire itself is detached from the net, so that the router keeps
+# clear of them and cannot route them (with the wire left on the special
+# net the router still moved it). Their route guides are dropped, since
+# the router would read them for a net that it does not route and stop
+# (DRT-0218).
+proc hold_as_special {net} {
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set pshape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $pshape]} {
+            set shape [odb::dbWirePathShape_shape_get $pshape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+    }
+    foreach box [wire_boxes $wire patches] {
+        lassign $box layer x1 y1 x2 y2
+        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    return $wire
+}
+
+proc release_special {net wire} {
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+}
+
+proc wire_code {wire} {
+    set code {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        lappend code [$wire getOpcode $i] [$wire getData $i]
+    }
+    return $code
+}
+
+proc copy_clock_wires {changed} {
+    global block
+    set skip [dict create]
+    foreach net $changed {
+        dict set skip [$net getName] 1
+    }
+    set copies {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {[dict exists $skip [$net getName]]} continue
+        # The copy is made on a scratch net and detached from it, so that
+        # the router, which reads wires through their nets, does not see it.
+        set scratch [odb::dbNet_create $block eco_clock_copy]
+        set copy [odb::dbWire_create $scratch]
+        $copy append [$net getWire]
+        $copy detach
+        odb::dbNet_destroy $scratch
+        lappend copies [list $net $copy [wire_code [$net getWire]]]
+    }
+    return $copies
+}
+
+proc restore_clock_wires {copies stage} {
+    global block
+    set bloat 190
+    set grid 5000
+    set restored [dict create]
+    for {set round 0} {$round < 3} {incr round} {
+        set moved {}
+        foreach item $copies {
+            lassign $item net copy code
+            if {[$net getWire] eq "NULL" || [wire_code [$net getWire]] ne $code} {
+                lappend moved $item
+            }
+        }
+        puts "ECO round $round after the route: [llength $moved] of [llength $copies] kept clock nets moved"
+        if {![llength $moved]} break
+        # Put the copies back and bucket their shapes, grown by the bloat.
+        set buckets [dict create]
+        set own [dict create]
+        foreach item $copies {
+            dict set own [[lindex $item 0] getName] 1
+        }
+        foreach item $moved {
+            lassign $item net copy
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set scratch [odb::dbNet_create $block eco_clock_copy]
+            set wire [odb::dbWire_create $scratch]
+            $wire append $copy
+            $wire attach $net
+            odb::dbNet_destroy $scratch
+            if {[wire_code [$net getWire]] ne [lindex $item 2]} {
+                error "the copy of [$net getName]'s wire differs from its wire before the route"
+            }
+            foreach box [wire_boxes [$net getWire]] {
+                lassign $box layer x1 y1 x2 y2
+                set x1 [expr {$x1 - $bloat}]
+                set y1 [expr {$y1 - $bloat}]
+                set x2 [expr {$x2 + $bloat}]
+                set y2 [expr {$y2 + $bloat}]
+                for {set gx [expr {$x1 / $grid}]} {$gx <= $x2 / $grid} {incr gx} {
+                    for {set gy [expr {$y1 / $grid}]} {$gy <= $y2 / $grid} {incr gy} {
+                        dict lappend buckets "$layer $gx $gy" [list $x1 $y1 $x2 $y2]
+                    }
+                }
+            }
+        }
+        # Every other routed net with a shape in a grown clock shape.
+        set victims {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $own [$net getName]]} continue
+            set hit 0
+            foreach box [wire_boxes [$net getWire]] {
+                lassign $box layer x1 y1 x2 y2
+                for {set gx [expr {$x1 / $grid}]} {$gx <= $x2 / $grid && !$hit} {incr gx} {
+                    for {set gy [expr {$y1 / $grid}]} {$gy <= $y2 / $grid && !$hit} {incr gy} {
+                        if {![dict exists $buckets "$layer $gx $gy"]} continue
+                        foreach other [dict get $buckets "$layer $gx $gy"] {
+                            lassign $other a1 b1 a2 b2
+                            if {$x1 < $a2 && $a1 < $x2 && $y1 < $b2 && $b1 < $y2} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+                if {$hit} break
+            }
+            if {$hit} {
+                lappend victims $net
+            }
+        }
+        puts "ECO [llength $moved] clock wires put back, [llength $victims] nets beside them to route again: [lsort [lmap net $victims {$net getName}]]"
+        foreach net $victims {
+            odb::dbWire_destroy [$net getWire]
+        }
+        # Every clock net put back in this round or an earlier one is held.
+        foreach item $moved {
+            dict set restored [[lindex $item 0] getName] [lindex $item 0]
+        }
+        set held {}
+        foreach net [dict values $restored] {
+            lappend held $net [hold_as_special $net]
+        }
+        route_detailed ${stage}_clocks$round
+        foreach {net wire} $held {
+            release_special $net $wire
+        }
+    }
+    set moved {}
+    foreach item $copies {
+        lassign $item net copy code
+        if {[$net getWire] eq "NULL" || [wire_code [$net getWire]] ne $code} {
+            lappend moved [$net getName]
+        }
+        set scratch [odb::dbNet_create $block eco_clock_copy]
+        $copy attach $scratch
+        odb::dbNet_destroy $scratch
+    }
+    set file [open build/flow/weever_ddc_eco/${stage}_moved_clocks.txt w]
+    puts $file [join [lsort $moved] "\n"]
+    close $file
+    if {[llength $moved]} {
+        puts "ECO WARNING [llength $moved] kept clock nets still moved after three rounds: [lsort $moved]"
     }
 }
 
