@@ -333,9 +333,9 @@ proc wire_boxes {wire {which all}} {
 # nets are special nets whose special wires copy each shape of the wire,
 # and the wire itself is detached from the net, so that the router keeps
 # clear of them and cannot route them (with the wire left on the special
-# net the router still moved it). Their route guides are dropped, since
-# the router would read them for a net that it does not route and stop
-# (DRT-0218).
+# net the router still moved it). Their route guides are taken off while
+# they are held, since the router would read them for a net that it does
+# not route and stop (DRT-0218).
 proc hold_as_special {net} {
     set wire [$net getWire]
     set swire [odb::dbSWire_create $net ROUTED]
@@ -361,16 +361,37 @@ proc hold_as_special {net} {
         lassign $box layer x1 y1 x2 y2
         odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
     }
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
     $net clearGuides
     $wire detach
     $net setSpecial
-    return $wire
+    return [list $wire $guides]
 }
 
-proc release_special {net wire} {
+# The wire goes back on the net, and so do its route guides: a later route
+# reroutes a routed net that has none (a trial without them saw the
+# antenna round's route move all 28 clock nets held in the edit stage's
+# route again and leave one without wires).
+proc release_special {net held} {
+    lassign $held wire guides
     $net destroySWires
     $net clearSpecial
     $wire attach $net
+    foreach guide $guides {
+        lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+        set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        if {$jumper} {
+            $new setIsJumper 1
+        }
+        if {$connected} {
+            $new setIsConnectedToTerm 1
+        }
+    }
 }
 
 proc wire_code {wire} {
@@ -489,8 +510,8 @@ proc restore_clock_wires {copies stage} {
             lappend held $net [hold_as_special $net]
         }
         route_detailed ${stage}_clocks$round
-        foreach {net wire} $held {
-            release_special $net $wire
+        foreach {net hold} $held {
+            release_special $net $hold
         }
     }
     set moved {}
