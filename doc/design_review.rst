@@ -265,5 +265,5 @@ Before design work the plan was worked through concrete cases of normal operatio
    * - E16
      - The detailed router rips up and routes again every net in a window with a violation, release 1.1's clock nets among them, whatever their dont-touch flag says. In runs 38 and 39 it rerouted 38 clock nets whose pins the ECO does not change; the upper leg's trunk came out on lower layers with a clock-path slew of 0.518 ns at slow at ``clktap_leg_upper/A``, over the project's limit of 0.5 ns (run 36's worst clock-path slew was 0.302 ns).
      - high
-     - Open. ``checks/eco_clock_wires.py`` (``make check-eco-clock-wires``, in ``make signoff``) fails a layout that changes the wires of such a clock net. The dont-touch flag and special nets during the route were tried and do not keep them (run record 38).
+     - Open. ``checks/eco_clock_wires.py`` (``make check-eco-clock-wires``, in ``make signoff``) fails a layout that changes the wires of such a clock net. The dont-touch flag, special nets during the route, and putting the wires back after each route were tried; none keeps them without shorts, and none is in the flow (run record 38; commits dda17ff and ce94204 must not be used).
      - Project clock check failing in runs 38 and 39; ``checks/eco_clock_wires.py`` failing on run 38's and run 36's final DEF (38 and 35 nets rerouted) and on its self-test case

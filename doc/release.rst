@@ -18,7 +18,7 @@ Run record 37 has the evidence for the first two changes and run record 38 for t
 
 - Repeatable ECO (commit a4ae96a). The edit stage swept the gates and nets that the ECO leaves driving nothing in an order sorted on their Tcl names, which are memory addresses. The database hands freed places to later cells and nets in the order they were freed, so two builds from the same start database parted at the sweep, and ``repair_design`` named and ordered its buffers differently from there on. The sweep now sorts by name. Two builds from one start database were identical at each of the stage's 50 steps, and two clean runs (runs 38 and 39) built the same final netlist, DEF and database as those two builds.
 - Every endpoint judged (commit a4ae96a). The repair passes judged only the endpoints on nets that the ECO changed; both misses of the rebuild were on endpoints that it did not touch. The passes now judge every register, macro and partition input (11,140 pins) and every path end through each corner's worst slack, at slow, typical and fast, on parasitics extracted as sign-off extracts them (capacitance alone 12% up and down; release 1.2 scaled resistance and capacitance by 11%), mend hold with a delay cell in free sites beside the endpoint, moving no cell, route the change and judge again, up to three rounds, and stop with an error on a miss that is left. A closing check in both modes stops the build on any endpoint short; ``make check-eco-timing-bad`` shows it stopping. In runs 38 and 39 sign-off passed with hold +0.0555 ns and setup +0.517 ns, and flat timing passed.
-- Release 1.1's clock wires (open). In runs 38 and 39 the detailed router rerouted 38 of release 1.1's clock nets whose pins the ECO does not change, among them the upper leg's trunk, which came out on lower layers with a clock-path slew of 0.518 ns at slow at ``clktap_leg_upper/A`` against the project's limit of 0.5 ns, so the project's clock check failed and both runs exited 2. ``checks/eco_clock_wires.py`` (``make check-eco-clock-wires``, in ``make signoff``) now fails any ECO layout that changes the wires of a clock net with unchanged pins. Two ways of keeping the wires were tried and neither is in the flow: the dont-touch flag, which the detailed router does not read, and making the clock nets special nets for the route, which left violations that the router could not clear (120 after 15 iterations on the edit stage's route; 146 after six, 124 of them on the kept clock nets) and stopped the router with DRT-0300 (preferred access point not found) at the end of its run.
+- Release 1.1's clock wires (open). In runs 38 and 39 the detailed router rerouted 38 of release 1.1's clock nets whose pins the ECO does not change, among them the upper leg's trunk, which came out on lower layers with a clock-path slew of 0.518 ns at slow at ``clktap_leg_upper/A`` against the project's limit of 0.5 ns, so the project's clock check failed and both runs exited 2. ``checks/eco_clock_wires.py`` (``make check-eco-clock-wires``, in ``make signoff``) now fails any ECO layout that changes the wires of a clock net with unchanged pins. No way of keeping the wires has worked yet, and none is in the flow: the detailed router does not read the dont-touch flag; special nets for the whole route left violations that the router could not clear and stopped it with DRT-0300; and putting the wires back after each route, with the nets beside them routed again, left shorts between the put-back wires and other nets (275 and 1,278 overlaps in two trials), most likely because the router reads the design once in a session and did not see the wires put back. Commits dda17ff and ce94204 carry such a put-back, build layouts with shorts and must not be used; the commit after them takes it out. Run record 38 has the trials.
 
 Release 1.2.1 will be made when a clean run keeps release 1.1's clock wires, or meets the clock limits without them, and two clean runs pass every check. ``ID`` stays 0x5744_4302, since the function is unchanged.
 

@@ -61,15 +61,25 @@ Keeping release 1.1's clock wires: trials
 
 ``checks/eco_clock_wires.py`` (new) compares every clock net of release 1.1's final DEF whose connections are unchanged with the ECO's final DEF, wire for wire, and fails on any that differs; ``make check-eco-clock-wires`` runs it, and it is one of the project's checks in ``make signoff``. Its self-test case, a trunk moved to lower layers beside an untouched leaf and a rerouted data net, fails as planted. On run 38's and run 36's final DEF files it fails with 38 and 35 clock nets rerouted, and on a missing file it fails as unable to run.
 
-Two ways of keeping the wires through the ECO's detailed routes were tried on run 37's database after the edit stage's global route (1,137 nets to route again), and neither is in the flow:
+Several ways of keeping the wires through the ECO's detailed routes were tried on run 37's database after the edit stage's global route (1,137 nets to route again, 786 clock nets with unchanged pins, 801 clock nets in all). The first two are not in the flow:
 
-- The dont-touch flag on each clock net with unchanged pins (786 of them): 28 were still rerouted. The detailed router does not read the flag.
-- Each such clock net made a special net for the route, with special wires copying every shape of its wire: the segments and vias from the path iterator, and the router's patches, which the iterator leaves out and which were decoded from the wire's code (2,292 patches on the 801 clock nets, as many as the DEF has). The router has to read no route guides for a net it does not route, so they were dropped (with them it stopped with DRT-0218). It then left violations it could not clear: 120 after 15 iterations, where the flow's own route reaches none after seven, and in a second trial 146 after six iterations, 124 of them shorts and spacing on Metal2 between the kept clock nets (46 nets, 25 leaves and 21 above the leaves) and new or rerouted signal nets. At the end of its run the router stopped with DRT-0300 (preferred access point not found).
+- The dont-touch flag on each clock net with unchanged pins: 28 were still rerouted. The detailed router does not read the flag.
+- Each such clock net made a special net for the whole route, with special wires copying every shape of its wire: the segments and vias from the path iterator, and the router's patches, which the iterator leaves out and which were decoded from the wire's code (2,292 patches on the 801 clock nets, as many as the DEF has). The router reads route guides for every net, so they were dropped (with them it stopped with DRT-0218). It then left violations that it could not clear: 120 after 15 iterations, where the flow's own route reaches none after seven, and in a second trial 146 after six iterations, 124 of them shorts and spacing on Metal2 between the kept clock nets (46 nets, 25 leaves and 21 above the leaves) and new or rerouted signal nets. At the end of its run the router stopped with DRT-0300 (preferred access point not found).
 
-The design is therefore left as commit a4ae96a builds it, and release 1.2.1 is not made from runs 38 and 39. What is left to try is to put back, after each detailed route, the wires of each clock net that the router moved, and route again only the signal nets that then overlap them.
+The others put the wires back after the route. Each clock net that the route moved gets its wire back from a copy taken before the route (made on a scratch net and detached from it, so that the router, which reads wires through their nets, does not see it), and the nets whose wires come closer to it than 0.19 um on a layer that it uses lose their wires and are routed again (Metal2 to Metal5 keep 0.21 um at least, so a neighbour at a legal distance is not taken; a first trial with 0.3 um took 858 nets, other clock nets among them, and was stopped). The stage stops if a copy put back differs in its code from the wire before the route.
+
+- Put back only: the route moved 28 clock nets, and after each put-back the router, routing 400, 309 and 293 nets again in three rounds, moved 29 clock nets again, the same ones each time.
+- Put back and held as special nets during the rounds, with their wires left on them: the router still moved them (the upper leg's trunk came out with a 7.7 um jog down to Metal3).
+- Put back and held as special nets with their wires detached from them (commits dda17ff and ce94204): the stage's own count found no held net moved, and after the second round no clock net moved. An ECO-only build from run 37's start database with commit dda17ff stopped in the edit stage's antenna round with a clock net left without wires: the held nets had lost their route guides; commit ce94204 gives them back. Its ECO-only build then saw each later route (the antenna round's and the func pass's) move the same 28 clock nets again, and was stopped.
+- Put back and held by routing obstructions on each shape of the held wires from Metal2 up, the wires detached: after three rounds no clock net was moved.
+
+A count of overlaps, by a trial script that is not in the repository, between the put-back clock wires and the wires of every other net on the same layer (each wire's segments, vias as their outline on both metal layers, and patches) then showed the put-back layouts to be wrong. Release 1.1's final database gives 2 overlaps, both on Metal5 where a via's outline exceeds its top shape; the edit stage's database after the put-back with special nets gives 275 overlaps between 66 pairs of nets, and the one with obstructions 1,278 between 214 pairs, for example 12.9 um of ``eco_slew_drive_net10909`` on Metal2 over ``clknet_4_5__leaf_hclk_root``. The router had routed other nets through the put-back wires and reported no violation. The logs show why this is likely: in one OpenROAD session the detailed router reads the design once, at its first run (DRT-0150, "Reading design", appears once in each stage's log), and later runs re-read only the route guides, so special wires, obstructions and wires put back through the database after the first run are not seen by it. A put-back with a fresh read of the design (the held route in a session of its own, or a router reset, if the tool has one) is the next thing to try, and the overlap count above is the test that each trial must pass before a build.
+
+Commits dda17ff and ce94204 built layouts with shorts and must not be used; the put-back was taken out of the flow again in the commit after them, so the ECO is built as commit a4ae96a builds it, with release 1.1's clock nets rerouted where the router moves them.
 
 Not run or not checked
 ----------------------
 
 - ``signoff run --release`` and ``make handoff`` were not run on runs 38 and 39, since their layout misses a project check.
+- The trials ran on the edit stage's first route, and two ECO-only builds were stopped in their first stages; no ECO with the obstructions has been built through to sign-off, and no clean run of it has been made.
 - The clock-path slews of the other 37 rerouted clock nets were not listed one by one; the clock check found no other pin over the limit.
