@@ -4,7 +4,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top of release 1.2, run 36: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: release 1.2 fails when rebuilt; release 1.2.1 is not made yet.** Release 1.2 (commit be8d7fc) fails sign-off when `make signoff` rebuilds it from a clean checkout: its ECO did not repeat run 36 and missed hold at fast by 0.020 ns in func and 0.042 ns in shift (Weever-DDC release notes, section Release 1.2.1, and run record 37). Commit a4ae96a makes the ECO repeat (two ECO-only builds and two clean runs gave the same final netlist, DEF and database) and judge every endpoint at every corner on sign-off's parasitics. Its two clean runs at eight threads, runs 38 (with `--record`) and 39, gave SIGNOFF PASS for `ddc_channel` and `weever_ddc_eco` with every goal, hold +0.0555 ns and setup +0.517 ns, and every project check passed but the clock check: the detailed router had rerouted release 1.1's upper-leg clock trunk, whose clock-path slew at `clktap_leg_upper/A` is 0.518 ns at slow against the project's limit of 0.5 ns, so both exited 2 (run record 38). The new `make check-eco-clock-wires`, part of `make signoff`, fails on that layout as well, and the fix is open: the ways of keeping release 1.1's clock wires tried so far left violations or shorts, and none is in the flow (commits dda17ff and ce94204 carry one that builds shorts and must not be used). Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it and its hand-off should not be used. CI (`make ci`) passed from a clean clone of commit a4ae96a with an empty HOME in 18 minutes.
+**State: release 1.2 fails when rebuilt; release 1.2.1 is not made yet.** Release 1.2 (commit be8d7fc) fails sign-off when `make signoff` rebuilds it from a clean checkout: its ECO did not repeat run 36 and missed hold at fast by 0.020 ns in func and 0.042 ns in shift (Weever-DDC release notes, section Release 1.2.1, and run record 37). Commit a4ae96a makes the ECO repeat (two ECO-only builds and two clean runs gave the same final netlist, DEF and database) and judge every endpoint at every corner on sign-off's parasitics. Its two clean runs at eight threads, runs 38 (with `--record`) and 39, gave SIGNOFF PASS for `ddc_channel` and `weever_ddc_eco` with every goal, hold +0.0555 ns and setup +0.517 ns, and every project check passed but the clock check: the detailed router had rerouted release 1.1's upper-leg clock trunk, whose clock-path slew at `clktap_leg_upper/A` is 0.518 ns at slow against the project's limit of 0.5 ns, so both exited 2 (run record 38). The new `make check-eco-clock-wires`, part of `make signoff`, fails on that layout as well, and the fix is open: the ways of keeping release 1.1's clock wires tried so far left violations or shorts, and none is in the flow (commits dda17ff and ce94204 carry one that builds shorts and must not be used). Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it and its hand-off should not be used. CI (`make ci`) passed from clean clones with an empty HOME of commit a4ae96a in 18 minutes, of commit 1ff2f49 in 16 minutes and of commit 84cc98e, which takes the put-back out of the flow, in 17 minutes; the commits after it change documents only.
 
 Release 1.2, as made from run 36: Release 1.2 adds the `PPS_PERIOD` register (0x034), `STATUS` bit 3 and the `ID` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition) as a functional ECO on release 1.1's routed top, with the partition untouched. Release 1.2 is the commit that first carries this paragraph: the design and flow of commit 998e6ac, the cell-kinds report of commit 1ff0822, and run 36's figures in `runs/signoff.csv`. Run 36, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, rebuilt release 1.1 (the top's final netlist, DEF and database identical to run 34's), applied the ECO and signed off both levels: SIGNOFF PASS for `ddc_channel` and for the ECO's top `weever_ddc_eco`, every goal met and every project check passing but the cell-kinds report, which could not classify the ECO's 471 new gates and strong drivers, so the run exited 2 after 2 hours 11 minutes. Commit 1ff0822 gave that report the ECO's names and `make report-cells` from it passes on run 36's layout. On run 36's layout `signoff run --release` passes on both levels (30 checks for the partition, 32 for the ECO's top with the record check), and `make handoff` wrote and checked the hand-off with the ECO's top, its LEF pins equal to release 1.1's. The committed RTL, testbench, vectors and release 1.1's scripts are unchanged, and release 1.2's RTL, testbench and model changes are the patches in `eco/` that `make eco-src` applies to a copy under `build/`. The ECO is described in Weever-DDC release 1.2 ECO (`doc/eco.rst`), its review in rows E1 to E13 of the design review, and the release in Weever-DDC release notes, section Release 1.2, with every figure before and after the ECO and the known weaknesses. CI (`make ci`) passed from a clean clone of commit 1ff0822 with an empty HOME in 18 minutes; the commits after it change documents and run records only.
 
