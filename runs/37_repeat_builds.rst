@@ -1,5 +1,5 @@
 Run 37: the ECO built twice from one start, and its timing against sign-off's
-============================================================================
+=============================================================================
 
 Release 1.2 did not repeat. A rebuild of commit c4a1bd5 (documents only after release 1.2's commit be8d7fc) from a clean checkout with an empty build folder, ``make signoff PNR_THREADS=8`` from 03:43 to 05:56 UTC on 2026-12-28, exited 2. Its partition and its start database were run 36's (``start_checksums.txt`` equal to run 34's), its cone step wrote the same ``cones.tcl`` and its edit stage gave run 36's counts, yet from there its figures parted from run 36's: setup at slow +0.687 ns before the first pass (run 36: +0.689), 12 strong drivers and 131 rerouted nets in the func pass (11 and 129), 686 cells added (685), 1,936 nets rerouted (1,902), final setup +0.625 ns (+0.665) and 19,616 placed top cells (19,618). Sign-off failed the ECO's top on slack:
 

@@ -70,7 +70,20 @@ The others put the wires back after the route. Each clock net that the route mov
 
 - Put back only: the route moved 28 clock nets, and after each put-back the router, routing 400, 309 and 293 nets again in three rounds, moved 29 clock nets again, the same ones each time.
 - Put back and held as special nets during the rounds, with their wires left on them: the router still moved them (the upper leg's trunk came out with a 7.7 um jog down to Metal3).
-- Put back and held as special nets with their wires detached from them (commits dda17ff and ce94204): the stage's own count found no held net moved, and after the second round no clock net moved. An ECO-only build from run 37's start database with commit dda17ff stopped in the edit stage's antenna round with a clock net left without wires: the held nets had lost their route guides; commit ce94204 gives them back. Its ECO-only build then saw each later route (the antenna round's and the func pass's) move the same 28 clock nets again, and was stopped.
+- Put back and held as special nets with their wires detached from them (commits dda17ff and ce94204): the stage's own count found no held net moved, and after the second round no clock net moved. An ECO-only build from run 37's start database with commit dda17ff (run 40) stopped in the edit stage's antenna round with a clock net left without wires: the held nets had lost their route guides; commit ce94204 gives them back. Its ECO-only build (run 41) then saw each later route (the antenna round's and the func pass's) move the same 28 clock nets again, and was stopped. The stage's own lines from those builds (run 40 stopped itself, run 41 was stopped by hand)::
+
+     ECO round 0 after the route: 28 of 786 kept clock nets moved
+     ECO round 1 after the route: 1 of 786 kept clock nets moved
+     ECO round 2 after the route: 0 of 786 kept clock nets moved
+     ECO round 0 after the route: 28 of 796 kept clock nets moved
+     ECO round 1 after the route: 0 of 796 kept clock nets moved
+     Error: edit.tcl, 527 1 nets left without wires: clknet_leaf_57_clktap_leg_clock
+
+  and, with route guides given back, in the antenna round and again in the func pass::
+
+     ECO round 0 after the route: 28 of 796 kept clock nets moved
+     ECO round 0 after the route: 28 of 798 kept clock nets moved
+
 - Put back and held by routing obstructions on each shape of the held wires from Metal2 up, the wires detached: after three rounds no clock net was moved.
 
 A count of overlaps, by a trial script that is not in the repository, between the put-back clock wires and the wires of every other net on the same layer (each wire's segments, vias as their outline on both metal layers, and patches) then showed the put-back layouts to be wrong. Release 1.1's final database gives 2 overlaps, both on Metal5 where a via's outline exceeds its top shape; the edit stage's database after the put-back with special nets gives 275 overlaps between 66 pairs of nets, and the one with obstructions 1,278 between 214 pairs, for example 12.9 um of ``eco_slew_drive_net10909`` on Metal2 over ``clknet_4_5__leaf_hclk_root``. The router had routed other nets through the put-back wires and reported no violation. The logs show why this is likely: in one OpenROAD session the detailed router reads the design once, at its first run (DRT-0150, "Reading design", appears once in each stage's log), and later runs re-read only the route guides, so special wires, obstructions and wires put back through the database after the first run are not seen by it. One more trial read the obstruction trial's database (put-back wires and shorts) in a session of its own, so that the router read the put-back wires as routes, took the wires off the 3,515 nets that came closer than 0.19 um to any clock wire on a layer that it uses, and routed them: the router cleared every violation (11,079 after its first iteration, none after its fifth) by moving 48 clock nets, the upper leg's trunk ``clktap_leg_clock`` among them. Putting the wires back is therefore not enough by itself; the router moves a clock net that takes part in a violation. What is left to try is a hold that the router reads at the start of a session of its own (the held clock nets' shapes as obstructions or special wires from the first read, the wires detached), with the overlap count above as the test that each trial must pass before a build.
@@ -81,5 +94,5 @@ Not run or not checked
 ----------------------
 
 - ``signoff run --release`` and ``make handoff`` were not run on runs 38 and 39, since their layout misses a project check.
-- The trials ran on the edit stage's first route, and two ECO-only builds were stopped in their first stages; no ECO with the obstructions has been built through to sign-off, and no clean run of it has been made.
+- The trials ran on the edit stage's first route, and the two ECO-only builds (runs 40 and 41) stopped in their first stages; no ECO with a put-back has been built through to sign-off. Two clean runs started from commits dda17ff and ce94204 were stopped by hand in their first hour, before the ECO, once each commit was found wrong; they decided nothing.
 - The clock-path slews of the other 37 rerouted clock nets were not listed one by one; the clock check found no other pin over the limit.

@@ -416,3 +416,23 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0
      - as run 38
      - as run 38, with the record check against run 36's rows passing; final netlist, DEF and database equal to run 38's; exit 2 in 3 hours 24 minutes (run record 38)
+   * - 40
+     - top (ECO)
+     - ECO stage only from run 37's start database with commit dda17ff (release 1.1's clock wires put back after each route and held as special nets)
+     -
+     -
+     -
+     - 0 (ECO: incremental global route)
+     -
+     -
+     - stopped by the stage in the edit stage's antenna round: ``Error: edit.tcl, 527 1 nets left without wires: clknet_leaf_57_clktap_leg_clock``, the held clock nets having lost their route guides (run record 38)
+   * - 41
+     - top (ECO)
+     - ECO stage only from run 37's start database with commit ce94204 (route guides given back)
+     -
+     -
+     -
+     - 0 (ECO: incremental global route)
+     -
+     -
+     - stopped by hand in the func pass: every later route moved the same 28 clock nets again; an overlap count then found the put-back wires shorted to other nets, and the put-back was taken out of the flow (run record 38)

@@ -18,6 +18,8 @@ Release 1.0 is commit 961541b (the design and scripts of commit eaa7128 with run
 
 Each figure names its run. Run 36 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, release 1.2) gives every figure below unless another run is named; its partition is byte for byte run 34's. "Partition" and "top" name the level's sign-off (for release 1.2 the top is the ECO's configuration, `signoff/weever_ddc_eco.toml`), a script the project's check of that name on the run's layout.
 
+The current head builds the top with commit a4ae96a's ECO, which gives a different layout from run 36's: that of runs 38 and 39 (clean checkouts of a4ae96a), with setup +0.517 ns and hold +0.0555 ns (shift, fast) at sign-off, flat setup +0.089 ns and hold +0.040 ns, 64.747 mW for the whole block, 698 cells added, 316 removed, 13 resized, none moved, 2,046 nets rerouted and 19,639 placed top cells, SIGNOFF PASS at both levels, and the clock-path slew miss in the table below (run record 38).
+
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles; release 1.2 goal 8,218 | 8,218 | bench, run `test=workload`, run 36 |
@@ -38,7 +40,7 @@ Each figure names its run. Run 36 (`make signoff SIGNOFF_FLAGS=--record PNR_THRE
 | hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.16 to 1.33 ns, 0.175 ns | `checks/clock_tree.py`, run 36 |
 | rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.56 to 1.86 ns, 0.297 ns | `checks/clock_tree.py`, run 36 |
 | Shift window | every register within 0.8 ns of the scan_clk mean | 0.24 ns late, 0.52 ns early of the mean (slow) | `checks/clock_tree.py`, run 36 |
-| Clock-path slew | <= 0.5 ns at every corner and mode | 0.402 ns at slow in shift (`u_rd_clk_scan_delay.g_stage[0].u_delay/A`), 0.302 ns in func; partition 93 ps at its register clock pins (typical) | `checks/clock_tree.py`, partition, run 36 |
+| Clock-path slew | <= 0.5 ns at every corner and mode | 0.402 ns at slow in shift (`u_rd_clk_scan_delay.g_stage[0].u_delay/A`), 0.302 ns in func; partition 93 ps at its register clock pins (typical). Runs 38 and 39, whose flow the current head builds: 0.518 ns at slow in both modes at `clktap_leg_upper/A`, over the limit | `checks/clock_tree.py`, partition, runs 36, 38 and 39 |
 | Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels | partition, top, run 36 |
 | Antenna, DRC, LVS | clean | clean at both levels | partition, top, run 36 |
 | Scan shift | every chain | 12 chains, 7,755 flops, and the partition's 2 chains of 1,353 flops, no error | `checks/scan_shift.py`, run 36 |
