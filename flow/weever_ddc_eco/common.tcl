@@ -229,7 +229,16 @@ proc legalise_and_route {cells nets stage} {
         }
     }
     checkpoint ${stage}_filled
-    global_route -end_incremental
+    # Without -allow_congestion the incremental global route clears any
+    # overflow that the changed nets make by routing again nets that pass
+    # through the crowded cells, and it takes their wires off: on the edit
+    # stage's result of run 38 the func pass's first global route so took
+    # the wires off 108 nets that the ECO does not change, three of release
+    # 1.1's clock nets among them with the upper leg's trunk, which the
+    # detailed route then laid on lower layers (0.518 ns of clock-path slew
+    # against 0.5). With the flag it took the wires off none of them, and
+    # the detailed route resolves the overflow that is left.
+    global_route -end_incremental -allow_congestion
     checkpoint ${stage}_global_route
     puts "ECO [llength $changed] nets to route again"
     set file [open build/flow/weever_ddc_eco/${stage}_routed_nets.txt w]
