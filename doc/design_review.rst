@@ -1,7 +1,7 @@
 Weever-DDC design review
 ========================
 
-Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Rows E14 and E15 come from a rebuild of release 1.2 from a clean checkout that failed sign-off (run record 37), and row E16 from the two clean runs of the fix (run record 38). Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Rows E14 and E15 come from a rebuild of release 1.2 from a clean checkout that failed sign-off (run record 37), row E16 from the two clean runs of the fix (run record 38), and row E17 from the run of the fix for E16 and the trials at holding release 1.1's clock wires (run record 42). Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -265,5 +265,10 @@ Before design work the plan was worked through concrete cases of normal operatio
    * - E16
      - The detailed router rips up and routes again every net in a window with a violation, release 1.1's clock nets among them, whatever their dont-touch flag says. In runs 38 and 39 it rerouted 38 clock nets whose pins the ECO does not change; the upper leg's trunk came out on lower layers with a clock-path slew of 0.518 ns at slow at ``clktap_leg_upper/A``, over the project's limit of 0.5 ns (run 36's worst clock-path slew was 0.302 ns).
      - high
-     - Open. ``checks/eco_clock_wires.py`` (``make check-eco-clock-wires``, in ``make signoff``) fails a layout that changes the wires of such a clock net. The dont-touch flag, special nets during the route, and putting the wires back after each route were tried; none keeps them without shorts, and none is in the flow (run record 38; commits dda17ff and ce94204 must not be used).
-     - Project clock check failing in runs 38 and 39; ``checks/eco_clock_wires.py`` failing on run 38's and run 36's final DEF (38 and 35 nets rerouted) and on its self-test case
+     - The trunk's reroute came from the incremental global route, which cleared the overflow of the changed nets by taking the wires off 108 untouched nets, the trunk and two leaves among them; with ``-allow_congestion`` it takes the wires off none, and every incremental global route of the ECO now runs with it (commit abd19cb). ``checks/eco_clock_wires.py`` (``make check-eco-clock-wires``, in ``make signoff``) fails a layout that changes the wires of such a clock net; the detailed router's own moves are row E17.
+     - Project clock check failing in runs 38 and 39 and passing in run 42 (worst clock-path slew 0.302 ns in func and 0.412 ns in shift at slow; the trunk moved 7.68 um of Metal5 to Metal3 where run 38's had moved 246 um); ``checks/eco_clock_wires.py`` failing on run 38's and run 36's final DEF (38 and 35 nets rerouted) and on its self-test case
+   * - E17
+     - With the incremental global route fixed, the detailed router still moves release 1.1's clock nets where it clears a violation beside the ECO's new wires: 30 of them in run 42, none by more than 6.0 um of length, 14 by moving 8.7 to 51.4 um of Metal2 up to Metal4, the trunk by 7.68 um of Metal5 to Metal3. The clock check passes on that layout, but the project's check that release 1.1's clock wires are kept fails.
+     - medium
+     - Open. Two holds read by the router at the start of a session of its own, every clock net a special net with its wire's shapes and new cells kept clear of the held Metal2 wires, stalled at about 25 spacing violations between held clock wires and rerouted signal nets, from the DEF and from the database (where the router then crashed writing its access points); holding every routed net did worse (763 violations). None is in the flow, and release 1.2.1 is not made (run record 42).
+     - ``checks/eco_clock_wires.py`` failing on run 42's final DEF (30 nets rerouted); run 43's route report (24 violations)

@@ -4,7 +4,7 @@ Weever-DDC release notes
 Release 1.2.1 (not released)
 ----------------------------
 
-Release 1.2.1 is to be release 1.2's function, partition and frozen release 1.1 layout, with an ECO stage that builds the same layout every time and passes every sign-off and project check. It has not been made. Release 1.2 (commit be8d7fc) fails sign-off when it is rebuilt, and the design that fixes that, commit a4ae96a, builds a layout that passes sign-off at both levels but misses the project's clock-path slew limit at one pin. Until release 1.2.1 is made, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's layout of run 36 passed, but its commit does not rebuild it, and its hand-off should not be used.
+Release 1.2.1 is to be release 1.2's function, partition and frozen release 1.1 layout, with an ECO stage that builds the same layout every time and passes every sign-off and project check. It has not been made. Release 1.2 (commit be8d7fc) fails sign-off when it is rebuilt. The design that fixes that, commit a4ae96a, built a layout that passes sign-off at both levels but misses the project's clock-path slew limit at one pin; commit abd19cb removes the cause of that miss, and its clean run 42 passes sign-off at both levels and every project check but one, the check that release 1.1's clock wires are kept, which finds 30 clock nets moved by a few um each. Until release 1.2.1 is made, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's layout of run 36 passed, but its commit does not rebuild it, and its hand-off should not be used.
 
 Release 1.2 rebuilt
 ~~~~~~~~~~~~~~~~~~~
@@ -14,13 +14,15 @@ A rebuild of commit c4a1bd5, whose design and scripts are release 1.2's, from a 
 What changed so far, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run record 37 has the evidence for the first two changes and run record 38 for the rest.
+Run record 37 has the evidence for the first two changes, run record 38 for the third, and run record 42 for the last two.
 
 - Repeatable ECO (commit a4ae96a). The edit stage swept the gates and nets that the ECO leaves driving nothing in an order sorted on their Tcl names, which are memory addresses. The database hands freed places to later cells and nets in the order they were freed, so two builds from the same start database parted at the sweep, and ``repair_design`` named and ordered its buffers differently from there on. The sweep now sorts by name. Two builds from one start database were identical at each of the stage's 50 steps, and two clean runs (runs 38 and 39) built the same final netlist, DEF and database as those two builds.
 - Every endpoint judged (commit a4ae96a). The repair passes judged only the endpoints on nets that the ECO changed; both misses of the rebuild were on endpoints that it did not touch. The passes now judge every register, macro and partition input (11,140 pins) and every path end through each corner's worst slack, at slow, typical and fast, on parasitics extracted as sign-off extracts them (capacitance alone 12% up and down; release 1.2 scaled resistance and capacitance by 11%), mend hold with a delay cell in free sites beside the endpoint, moving no cell, route the change and judge again, up to three rounds, and stop with an error on a miss that is left. A closing check in both modes stops the build on any endpoint short; ``make check-eco-timing-bad`` shows it stopping. In runs 38 and 39 sign-off passed with hold +0.0555 ns and setup +0.517 ns, and flat timing passed.
 - Release 1.1's clock wires (open). In runs 38 and 39 the detailed router rerouted 38 of release 1.1's clock nets whose pins the ECO does not change, among them the upper leg's trunk, which came out on lower layers with a clock-path slew of 0.518 ns at slow at ``clktap_leg_upper/A`` against the project's limit of 0.5 ns, so the project's clock check failed and both runs exited 2. ``checks/eco_clock_wires.py`` (``make check-eco-clock-wires``, in ``make signoff``) now fails any ECO layout that changes the wires of a clock net with unchanged pins. No way of keeping the wires has worked yet, and none is in the flow: the detailed router does not read the dont-touch flag; special nets for the whole route left violations that the router could not clear and stopped it with DRT-0300; and putting the wires back after each route, with the nets beside them routed again, left shorts between the put-back wires and other nets (275 and 1,278 overlaps in two trials), most likely because the router reads the design once in a session and did not see the wires put back. Commits dda17ff and ce94204 carry such a put-back, build layouts with shorts and must not be used; the commit after them takes it out. Run record 38 has the trials.
+- Clock trunk (commit abd19cb). The trunk was not moved by the detailed router, as run record 38 supposed, but by the incremental global route that ends each pass's edits: where the changed nets made overflow it routed other nets again and took their wires off, 108 untouched nets on run 38's edit stage, the trunk and two clock leaves among them, and the detailed route then laid the trunk on lower layers. With ``-allow_congestion`` the global route takes the wires off none of them. Run 42, a clean run of commit abd19cb, gave SIGNOFF PASS at both levels with setup +0.507 ns and hold +0.0565 ns, and the clock check passed (worst clock-path slew 0.302 ns in func and 0.412 ns in shift, at slow).
+- Release 1.1's clock wires (still open). In run 42 the detailed router moved 30 of release 1.1's clock nets with unchanged pins where it cleared violations beside the ECO's wires, none by more than 6.0 um of length (mostly short pieces of Metal2 moved up to Metal4), so ``checks/eco_clock_wires.py`` failed and the run exited 2. Holding the clock wires as special wires in a route session of its own, from the DEF or from the database, stalled at about 25 violations between the held wires and rerouted signal nets, and is not in the flow (run record 42).
 
-Release 1.2.1 will be made when a clean run keeps release 1.1's clock wires, or meets the clock limits without them, and two clean runs pass every check. ``ID`` stays 0x5744_4302, since the function is unchanged.
+Release 1.2.1 will be made when two clean runs pass every sign-off and project check, the check that release 1.1's clock wires are kept among them. ``ID`` stays 0x5744_4302, since the function is unchanged.
 
 Release 1.2
 -----------

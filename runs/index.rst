@@ -436,3 +436,23 @@ One row for each run that decided something. Setup is the worst slack at the slo
      -
      -
      - stopped by hand in the func pass: every later route moved the same 28 clock nets again; an overlap count then found the put-back wires shorted to other nets, and the put-back was taken out of the flow (run record 38)
+   * - 42
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean checkout of abd19cb (every incremental global route of the ECO with ``-allow_congestion``)
+     - +0.507 ns (top, sign-off)
+     - 0
+     - +0.0565 ns (top, shift, fast)
+     - 0
+     - 0
+     - 317,460 um2 (top, 19,610 cells)
+     - SIGNOFF PASS at both levels; clock check passing (clock-path slew 0.302 ns in func and 0.412 ns in shift at slow); ``checks/eco_clock_wires.py`` failing with 30 of release 1.1's clock nets rerouted by a few um each, so exit 2 in 2 hours 7 minutes (run record 42)
+   * - 43
+     - top (ECO)
+     - edit stage only from run 42's start database, with a trial flow that holds every clock net as special wires in a detailed route started from the database, new cells kept clear of the held Metal2 wires
+     -
+     -
+     -
+     - 0 (ECO: incremental global route)
+     - 24 after 22 iterations
+     -
+     - the route stalled at 24 to 31 violations between held clock wires and rerouted signal nets, then the router stopped with a segmentation fault writing its access points; a trial holding every routed net reached 763 violations and was stopped (run record 42)
