@@ -87,6 +87,8 @@ Run record 38 ended with what was left to try: a hold that the router reads at t
 - From the DEF, on the edit stage of an earlier build of the same change: the route came down to about 25 violations and stayed there for 18 iterations. Routing afresh the nets named in the violations, in three rounds, gave 116, 42, 47 and 33 violations: no convergence.
 - From the database, so that the router keeps the pin access it stored (run 43, an ECO-only build of the edit stage from run 42's start): 5,531 violations after the first iteration (the flow's own route in run 42, without the blockages, had 4,183), then 2,630, 2,595, 203, 99 and 33, and from the eighth iteration on 24 to 31, ending at 24 after 22 iterations. 22 of the 24 were Metal2 spacing and 2 shorts, nearly all between a held clock wire and a signal net that the router had taken up and laid again, such as ``bridge_address[3]`` beside ``clknet_5_9__leaf_clktap_leg_clock`` and ``_00199_`` and ``u_packet_buffer.sram_write_data[18]`` beside ``clknet_5_15__leaf_clktap_leg_clock``, with overlaps of 0.02 to 0.2 um. The router then stopped with a segmentation fault while it wrote the pin access points back to the database (in ``drt::io::Writer::updateDbAccessPoints``), as the sign-off tool's notes on ECOs warn for a session started from the database.
 
+The special wires of two of the clock nets named in the violations, ``clknet_5_15__leaf_clktap_leg_clock`` and ``clknet_5_9__leaf_clktap_leg_clock``, were listed near the violations and compared with the DEF that the stage wrote before the route: they are exact copies of the nets' segments, with no shape added or moved, so the violations are true spacing misses between held wires and signal wires that the router laid beside them, and not an error of the copy. Why the router keeps laying them there, where the flow's own route clears the same windows by moving the clock net, was not found.
+
 A third form held every net with wires (18,268 nets), so that only the ECO's changed nets were routed: it had 2,672 violations after the first iteration and 763 after the twelfth, and was stopped.
 
 So the router, given release 1.1's clock wires as fixed shapes, cannot lay the ECO's nets and the nets that it takes up beside them without breaking spacing to those wires, on this change, in either kind of session; and left to move them, it moves 30 clock nets by a few um each. Neither trial is in the flow.
