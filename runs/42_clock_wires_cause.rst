@@ -1,5 +1,5 @@
-Runs 42 and 43: the cause of the clock trunk's reroute, and release 1.1's clock wires held in a session of their own
-==================================================================================================================
+Runs 42 to 44: the cause of the clock trunk's reroute, and release 1.1's clock wires held in a session of their own
+====================================================================================================================
 
 Run record 38 left two things open: why the ECO rerouted release 1.1's upper-leg clock trunk ``clktrunk_clktap_leg_upper_0_clock``, whose clock-path slew at ``clktap_leg_upper/A`` then read 0.518 ns at slow against the project's limit of 0.5 ns, and how to keep release 1.1's clock wires through the ECO's detailed routes. This record gives the cause of the first and the change that removes it (commit abd19cb), the clean run made with that change (run 42), and two more trials at holding every clock wire, the second of them an ECO-only build (run 43). Release 1.2.1 is not made from them: run 42 passes sign-off at both levels and every project check but ``checks/eco_clock_wires.py``, which finds 30 of release 1.1's clock nets rerouted, so it exited 2.
 
@@ -72,7 +72,7 @@ The excerpts are ``runs/signoff/weever_ddc_eco_run42.txt``, ``ddc_channel_run42.
      - 38
      - 35
 
-The final netlist, DEF and database of run 42 have the MD5 sums 4a9a9d7687c85dffa3c922ff967b532b (``6_final.v``), e0a018339bbfb586937d2543b6f0f777 (``6_final.def``) and a57b0ece0ae6207061ed2725d3f3f278 (``6_final.odb``). No second clean run of commit abd19cb was made, so its repeatability is not shown by a run of its own; it rests on run record 37's evidence for the stage's order and on the flag, which changes no order.
+The final netlist, DEF and database of run 42 have the MD5 sums 4a9a9d7687c85dffa3c922ff967b532b (``6_final.v``), e0a018339bbfb586937d2543b6f0f777 (``6_final.def``) and a57b0ece0ae6207061ed2725d3f3f278 (``6_final.odb``). Run 44 repeated run 42 without ``--record``: ``make signoff PNR_THREADS=8`` from a clean clone of commit abd19cb with an empty build folder, 23:35 on 2026-12-28 to 01:23 UTC on 2026-12-29, beside CI for part of it. Its final netlist, DEF and database have the same three MD5 sums as run 42's. It gave SIGNOFF PASS for ``ddc_channel`` (30 checks) and ``weever_ddc_eco`` (32 checks), the lock check passing (its clone stood beside the lock) and the record check passing against run 36's committed rows; the clock check and flat timing (+0.089 ns, +0.042 ns) passed, and ``checks/eco_clock_wires.py`` failed on the same 30 clock nets, so it exited 2 as well.
 
 The 30 rerouted clock nets, wire by wire
 ----------------------------------------
@@ -96,6 +96,6 @@ So the router, given release 1.1's clock wires as fixed shapes, cannot lay the E
 Not run or not checked
 ----------------------
 
-- No second clean run of commit abd19cb, and no ``signoff run --release`` or ``make handoff`` on run 42's layout, since it misses a project check. Release 1.2.1 is not made.
+- No ``signoff run --release`` or ``make handoff`` on run 42's layout, since it misses a project check. Release 1.2.1 is not made.
 - Run 43 built only the edit stage up to its detailed route; no ECO with a hold has been built through to sign-off.
 - The clock nets of run 42 were compared by length and vias on each layer, not by an extraction of each net; the clock check times all clock paths on sign-off's parasitics and found every limit met.

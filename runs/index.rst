@@ -456,3 +456,13 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 24 after 22 iterations
      -
      - the route stalled at 24 to 31 violations between held clock wires and rerouted signal nets, then the router stopped with a segmentation fault writing its access points; a trial holding every routed net reached 763 violations and was stopped (run record 42)
+   * - 44
+     - both
+     - ``make signoff PNR_THREADS=8`` from a clean checkout of abd19cb, after run 42
+     - as run 42
+     - 0
+     - as run 42
+     - 0
+     - 0
+     - as run 42
+     - final netlist, DEF and database equal to run 42's; SIGNOFF PASS at both levels with the lock and record checks passing; ``checks/eco_clock_wires.py`` failing on the same 30 clock nets, so exit 2 in 1 hour 48 minutes (run record 42)
