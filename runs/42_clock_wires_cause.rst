@@ -22,7 +22,7 @@ Run 42: a clean run of commit abd19cb
 
 - The start database was rebuilt exactly: ``start_checksums.txt`` gives run 34's sums (768c7e8f…, 39e9ccf4…, e0e3ca3d…). The edit stage's own lines equal those of runs 38 and 39 up to its global route: 34 flops and 449 gates added, 322 cells removed, 483 new cells legalised with a median move of 15.4 um, 1,137 nets to route again.
 - ``ddc_channel``: SIGNOFF PASS, 28 checks passed.
-- ``weever_ddc_eco``: SIGNOFF PASS, 30 checks passed, every goal met. The lock check had nothing to compare, since the clone stood in a folder beside which no lock is kept (its note: "there is no ../shared/lock, so nothing was compared"); ``signoff lock`` in the project's own checkout passes with 0 of 61 locked files missing or changed.
+- ``weever_ddc_eco``: SIGNOFF PASS, 30 checks passed, every goal met. The lock check had nothing to compare, since the clone stood in a folder beside which no lock is kept (its note says that nothing was compared); ``signoff lock`` in the project's own checkout passes with 0 of 61 locked files missing or changed.
 - Project checks: every one passes but ``checks/eco_clock_wires.py``. The clock check passes: the worst clock-path slew is 0.302 ns at slow in func (``u_chan0/u_trigger.u_previous_gate.u_gate/CLK``, as in run 36) and 0.412 ns at slow in shift (``u_rd_clk_scan_delay.g_stage[0].u_delay/A``), and ``clktap_leg_upper/A`` is within both. Flat timing passes with +0.089 ns of setup and +0.042 ns of hold.
 - ``checks/eco_clock_wires.py`` fails: of the 801 clock nets of release 1.1's final DEF, 756 keep their wires, 15 have sinks that the ECO changes, and 30 were rerouted.
 
