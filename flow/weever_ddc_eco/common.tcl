@@ -204,7 +204,11 @@ proc legalise_and_route {cells nets stage} {
             lappend locked $inst
         }
     }
+    set blockages [clock_wire_blockages]
     detailed_placement -max_displacement {200 40}
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
@@ -223,6 +227,7 @@ proc legalise_and_route {cells nets stage} {
     check_placement
 
     set changed [changed_nets $nets]
+    release_changed_clock_nets $changed
     foreach net $changed {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -245,7 +250,11 @@ proc legalise_and_route {cells nets stage} {
     puts $file [join [lsort [lmap net $changed {$net getName}]] "\n"]
     close $file
     if {[llength $changed]} {
+        restore_held_wires $stage
+        set held [held_clock_nets]
+        set_clock_wire_type $stage $held ROUTED FIXED
         route_detailed $stage
+        set_clock_wire_type $stage $held FIXED ROUTED
     }
     checkpoint ${stage}_detailed_route
 
@@ -261,6 +270,306 @@ proc legalise_and_route {cells nets stage} {
     if {[llength $open]} {
         error "[llength $open] nets left without wires: [lrange $open 0 9]"
     }
+}
+
+# RELEASE 1.1'S CLOCK WIRES HELD
+# The detailed router rips up and lays again every net in a window that
+# holds a violation, clock nets included, whatever their dont-touch flag
+# says: in runs 42 and 44, 30 of release 1.1's clock nets whose pins the
+# ECO left as they were moved so in the edit stage (run record 42). It does
+# not rip up a wire whose paths are of type FIXED, and it keeps a net that
+# it read as FIXED so for the rest of the session. The held clock nets are
+# the clock nets whose wires read in the block's DEF word for word as in
+# release 1.1's (the edit stage writes that DEF as 7_0_start.def before it
+# changes anything), named once a session; a held net whose pins change
+# is no longer held. Before each detailed route every held net's wire gets
+# FIXED paths, and after the route ROUTED paths again, code for code, so
+# that the database and its DEF read as before; a held wire of another
+# type at either point stops the stage. Clock nets whose sinks the ECO
+# changed are routed again as any other net, and the clock check judges
+# their edges.
+proc start_clock_routing {} {
+    if {![info exists ::start_clock_routing]} {
+        set ::start_clock_routing [def_routing build/flow/weever_ddc_eco/7_0_start.def]
+    }
+    return $::start_clock_routing
+}
+
+proc block_routing {} {
+    set path build/flow/weever_ddc_eco/block_routing.def
+    write_def $path
+    set routing [def_routing $path]
+    file delete $path
+    return $routing
+}
+
+proc held_clock_nets {} {
+    global block
+    if {[info exists ::held_wires]} {
+        return [lsort [dict keys $::held_wires]]
+    }
+    set start [start_clock_routing]
+    set routing [block_routing]
+    set ::held_wires [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        if {![dict exists $start $name] || ![dict exists $routing $name]} continue
+        lassign [dict get $start $name] start_type start_words
+        if {$start_type ne "ROUTED" || ![llength $start_words]} {
+            error "clock net $name has no ROUTED wires in the start's DEF"
+        }
+        if {[dict get $routing $name] ne [list ROUTED $start_words]} {
+            puts "ECO clock net $name no longer has release 1.1's wires"
+            continue
+        }
+        set copy [odb::dbWire_create $block]
+        $copy append [$net getWire]
+        dict set ::held_wires $name $copy
+    }
+    puts "ECO [dict size $::held_wires] clock nets hold release 1.1's wires"
+    return [lsort [dict keys $::held_wires]]
+}
+
+# A held net whose pins change is routed again and no longer held.
+proc release_changed_clock_nets {changed} {
+    if {![info exists ::held_wires]} return
+    foreach net $changed {
+        set name [$net getName]
+        if {[dict exists $::held_wires $name]} {
+            suppress_message ODB 62
+            odb::dbWire_destroy [dict get $::held_wires $name]
+            unsuppress_message ODB 62
+            dict unset ::held_wires $name
+            puts "ECO clock net $name has pins that changed and is routed again"
+        }
+    }
+}
+
+# The global router's antenna repair and its incremental route can take
+# the wires off a net that the ECO does not change: three held clock nets
+# lost them so in the edit stage's first antenna round of run 45, and once
+# the detailed router has read a net as FIXED it does not lay it again in
+# that session. Each held net without wires gets a copy of the wire that
+# it held when the session first named it, which is release 1.1's.
+proc restore_held_wires {stage} {
+    global block
+    set restored {}
+    dict for {name copy} $::held_wires {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} continue
+        set wire [odb::dbWire_create $block]
+        $wire append $copy
+        $wire attach $net
+        lappend restored $name
+    }
+    puts "ECO [llength $restored] held clock nets given back release 1.1's wires before the detailed route of $stage: [join $restored {, }]"
+}
+
+# The copies go before the database is written.
+proc drop_held_wires {} {
+    if {![info exists ::held_wires]} return
+    # A copy has no net, of which the database warns on each destroy.
+    suppress_message ODB 62
+    dict for {name copy} $::held_wires {
+        odb::dbWire_destroy $copy
+    }
+    unsuppress_message ODB 62
+    unset ::held_wires
+}
+
+# Each named net, whose wire must have paths of type $from only, gets
+# paths of type $to.
+proc set_clock_wire_type {stage names from to} {
+    global block
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "held clock net $name has no wires in $stage"
+        }
+        set types [wire_types [$net getWire]]
+        if {$types ne [list $from]} {
+            error "held clock net $name has wires of type $types, not $from, in $stage"
+        }
+        retype_wire $net $to
+    }
+    puts "ECO [llength $names] held clock nets given $to wires"
+}
+
+# The path types of a wire.
+proc wire_types {wire} {
+    set types {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != 12} {
+        if {$op in {0 1 2}} {
+            lappend types [$decoder getWireType]
+        }
+    }
+    return [lsort -unique $types]
+}
+
+# A net's wire coded again with paths of the given type, code for code:
+# the decoder's paths, junctions, points, vias, patches and terminals go
+# to the encoder in order, each junction to the copy of the point or via
+# that it names (decoder codes: PATH 0, JUNCTION 1, SHORT 2, POINT 4,
+# POINT_EXT 5, VIA 6, TECH_VIA 7, RECT 8, ITERM 9, BTERM 10, END 12; a
+# patch's four offsets are read from the wire's data after its code 14).
+# The copy must hold the same codes and data as the wire, bar the path
+# types, or the stage stops; it then takes the wire's place.
+proc retype_wire {net type} {
+    set name [$net getName]
+    set old [$net getWire]
+    set copy [odb::dbWire_create [$net getBlock]]
+    set length [$old length]
+    set rects {}
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$old getOpcode $i] & 0x1F) == 14} {
+            lappend rects $i
+        }
+    }
+    set decoder [odb::dbWireDecoder]
+    set encoder [odb::dbWireEncoder]
+    $decoder begin $old
+    $encoder begin $copy
+    set ids [dict create]
+    set k 0
+    while {[set op [$decoder next]] != 12} {
+        switch -- $op {
+            0 {
+                $encoder newPath [$decoder getLayer] $type
+            }
+            1 - 2 {
+                set junction [$decoder getJunctionValue]
+                if {![dict exists $ids $junction]} {
+                    error "wire of $name: junction $junction names no point or via before it"
+                }
+                if {$op == 1} {
+                    $encoder newPath [dict get $ids $junction] $type
+                } else {
+                    $encoder newPathShort [dict get $ids $junction] [$decoder getLayer] $type
+                }
+            }
+            4 {
+                dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+            }
+            5 {
+                dict set ids [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext]]
+            }
+            6 {
+                dict set ids [$decoder getJunctionId] [$encoder addVia [$decoder getVia]]
+            }
+            7 {
+                dict set ids [$decoder getJunctionId] [$encoder addTechVia [$decoder getTechVia]]
+            }
+            8 {
+                set i [lindex $rects $k]
+                incr k
+                $encoder addRect [$old getData $i] [$old getData [expr {$i + 1}]] \
+                    [$old getData [expr {$i + 2}]] [$old getData [expr {$i + 3}]]
+            }
+            9 {
+                $encoder addITerm [$decoder getITerm]
+            }
+            10 {
+                $encoder addBTerm [$decoder getBTerm]
+            }
+            default {
+                error "wire of $name: decoder code $op is not handled"
+            }
+        }
+    }
+    $encoder end
+    if {[$copy length] != $length} {
+        error "wire of $name: the copy has [$copy length] codes, not $length"
+    }
+    for {set i 0} {$i < $length} {incr i} {
+        set a [$old getOpcode $i]
+        set b [$copy getOpcode $i]
+        if {($a & 0x1F) != ($b & 0x1F) || [$old getData $i] != [$copy getData $i]} {
+            error "wire of $name: code $i differs in the copy"
+        }
+    }
+    odb::dbWire_destroy $old
+    $copy attach $net
+}
+
+# NEW CELLS CLEAR OF THE HELD CLOCK WIRES
+# The kit's pins are on Metal1, so a new cell with a pin under a held
+# Metal2 clock wire, or within a via landing and a spacing of it, cannot be
+# reached: a route of run 44's edit stage with release 1.1's clock wires
+# restored and held left 81 shorts and 21 spacing violations on Metal2
+# after four iterations, nearly all of them via landings of new cells' pins
+# on held clock wires. While cells are legalised, each Metal2 shape of a
+# held clock wire, via landings included, is a placement blockage grown by
+# 0.4 um on each side: the Metal2 spacing of 0.21 um plus half the 0.29 um
+# via landing, rounded up. The blockages go again after the legalisation.
+proc clock_wire_blockages {} {
+    global block
+    set micron [$block getDbUnitsPerMicron]
+    set margin [expr {round(0.4 * $micron)}]
+    set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+    set blockages {}
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set pshape [odb::dbWirePathShape]
+    held_clock_nets
+    dict for {name copy} $::held_wires {
+        $itr begin $copy
+        while {[$itr getNextPath $path]} {
+            while {[$itr getNextShape $pshape]} {
+                set shape [odb::dbWirePathShape_shape_get $pshape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    if {[$via getBottomLayer] ne $metal2 && [$via getTopLayer] ne $metal2} continue
+                } elseif {[$shape getTechLayer] ne $metal2} {
+                    continue
+                }
+                lappend blockages [odb::dbBlockage_create $block \
+                    [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                    [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+            }
+        }
+    }
+    puts "ECO [llength $blockages] placement blockages over Metal2 clock wires"
+    return $blockages
+}
+
+# The routing of each regular net in a DEF's NETS section, as net name ->
+# {type words}: ROUTED or FIXED, and the words after it
+# (empty for a net without wires).
+proc def_routing {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    if {![regexp -indices -line {^NETS [0-9]+ ;$} $text start] ||
+        ![regexp -indices -line {^END NETS$} $text end]} {
+        error "$path: no NETS section"
+    }
+    set section [string range $text [lindex $start 1]+1 [lindex $end 0]-1]
+    set routing [dict create]
+    foreach statement [split $section ";"] {
+        set statement [string trim $statement]
+        if {$statement eq ""} continue
+        if {[string range $statement 0 1] ne "- "} {
+            error "$path: unexpected text in NETS: [string range $statement 0 79]"
+        }
+        set name [lindex [split $statement] 1]
+        if {![regexp -indices {\+ (ROUTED|FIXED) } $statement at]} {
+            dict set routing $name [list {} {}]
+            continue
+        }
+        set type [string range $statement [lindex $at 0]+2 [lindex $at 1]-1]
+        set words [regexp -all -inline {\S+} [string range $statement [lindex $at 1]+1 end]]
+        if {[lsearch -exact $words +] >= 0} {
+            error "$path: net $name has words after its routing"
+        }
+        dict set routing $name [list $type $words]
+    }
+    return $routing
 }
 
 # A detailed route on a routed block can stop with DRT-1231 on nets that

@@ -3,6 +3,8 @@ source flow/scripts/open.tcl
 set eco build/flow/weever_ddc_eco
 file mkdir $eco
 read_db $build/6_final.odb
+# Release 1.1's wiring, which the held clock nets keep (common.tcl).
+write_def $eco/7_0_start.def
 source flow/scripts/parasitics.tcl
 source flow/scripts/clock_macros.tcl
 source flow/weever_ddc_eco/common.tcl
@@ -324,7 +326,11 @@ foreach inst [$block getInsts] {
     }
 }
 checkpoint seeded
+set blockages [clock_wire_blockages]
 detailed_placement -max_displacement {200 40}
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
@@ -527,6 +533,7 @@ legalise_and_route $start_cells $start_nets 7_1_edit
 set violations [repair_antenna_rounds 7_1_edit]
 puts "FIGURE 7_1_edit antenna_nets $violations"
 global_connect
+drop_held_wires
 write_db $eco/7_1_edit.odb
 
 # Every net that the stage changed, repair buffers and diodes included,

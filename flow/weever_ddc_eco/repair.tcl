@@ -179,5 +179,6 @@ if {[info exists ::env(ECO_LAST)] && $::env(ECO_LAST)} {
 }
 
 global_connect
+drop_held_wires
 write_db $output
 timing_reports $stage
