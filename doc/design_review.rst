@@ -270,5 +270,5 @@ Before design work the plan was worked through concrete cases of normal operatio
    * - E17
      - With the incremental global route fixed, the detailed router still moves release 1.1's clock nets where it clears a violation beside the ECO's new wires: 30 of them in run 42, none by more than 6.0 um of length, 14 by moving 8.7 to 51.4 um of Metal2 up to Metal4, the trunk by 7.68 um of Metal5 to Metal3. The clock check passes on that layout, but the project's check that release 1.1's clock wires are kept fails.
      - medium
-     - Open. Two holds read by the router at the start of a session of its own, every clock net a special net with its wire's shapes and new cells kept clear of the held Metal2 wires, stalled at about 25 spacing violations between held clock wires and rerouted signal nets, from the DEF and from the database (where the router then crashed writing its access points); holding every routed net did worse (763 violations). None is in the flow, and release 1.2.1 is not made (run record 42).
-     - ``checks/eco_clock_wires.py`` failing on run 42's final DEF (30 nets rerouted); run 43's route report (24 violations)
+     - Partly fixed in commit 0d9d0cc, not yet shown on a full build. In every detailed route, the held clock nets (clock nets that still have release 1.1's wires) get FIXED paths, which the router does not rip up. Every legalisation keeps cells clear of the held Metal2 wires. Held wires that the global router takes off are put back from copies. On the edit stage of run 45 the route ended with 0 violations and the check passed, with none rerouted. The earlier holds (run record 42) stalled, and the likely cause is new cells' pins under held Metal2 wires (run record 45). No clean run has been made, so release 1.2.1 is not made.
+     - ``checks/eco_clock_wires.py`` failing on run 42's final DEF (30 nets rerouted) and passing on run 45's edit-stage database (none rerouted); run 45's route log (0 violations)

@@ -28,7 +28,7 @@ Fill is taken out and every release 1.1 cell is locked. Each new cell starts at 
 Repair and routing
 ------------------
 
-The stage opens an incremental global route before the edit. Repair on placement estimates runs on the changed nets only, every other signal net held. A release 1.1 cell that it resizes keeps the new size only where that fits in its place, and goes back to its own size otherwise. The changed nets then lose their wires and are routed again, with up to three antenna rounds. The incremental global route that ends each edit runs with ``-allow_congestion``: without it, it cleared the changed nets' overflow by taking the wires off untouched nets, release 1.1's clock trunk among them, which the detailed route then laid on lower layers (run record 42). The detailed route still moves a few release 1.1 clock nets by some um where it clears a violation beside the new wires; ``checks/eco_clock_wires.py`` fails on that, and no hold that the router can route round has been found (run record 42).
+The stage opens an incremental global route before the edit. Repair on placement estimates runs on the changed nets only, every other signal net held. A release 1.1 cell that it resizes keeps the new size only where that fits in its place, and goes back to its own size otherwise. The changed nets then lose their wires and are routed again, with up to three antenna rounds. The incremental global route that ends each edit runs with ``-allow_congestion``: without it, it cleared the changed nets' overflow by taking the wires off untouched nets, release 1.1's clock trunk among them, which the detailed route then laid on lower layers (run record 42). Left alone, the detailed route moved 30 release 1.1 clock nets by a few um each where it cleared violations beside the new wires, and ``checks/eco_clock_wires.py`` failed (run record 42). From commit 0d9d0cc on, the clock nets that still have release 1.1's wires are held. Before each detailed route their wires get FIXED paths, which the router does not rip up, and after the route they get ROUTED paths again, code for code. Every legalisation keeps cells clear of the held Metal2 wires, since a Metal1 pin under one cannot be reached. A held wire that the global router's antenna repair or incremental route takes off is put back from a copy. Run 45 built the edit stage this way with no violation left and none of those clock nets rerouted (run record 45). No full build has been made yet.
 
 Three passes on extracted wires follow, func, shift and func again, as in release 1.1's hold ECO. From release 1.2.1 on they judge every endpoint of the top: each register's data, scan and enable pins and every input of a macro or partition (11,140 pins), at the slow, typical and fast corners, on parasitics extracted as sign-off extracts them (the kit's rules at nominal, capacitance 12% up at slow and down at fast, resistance as extracted), and every path end, the output ports included, through each corner's worst slack. A touched net within 15% of its slew limit gets a stronger driver; an endpoint within 0.05 ns of a hold miss, with 1.5 ns of setup to spare, gets a delay cell at its pin, placed in the free sites beside it with every existing cell locked; and an endpoint that misses setup is repaired on the touched nets alone. After its changes are routed a pass extracts and judges every endpoint again, and mends in a further round what is still short, up to three rounds; a miss after the third stops the stage, as does a hold miss with no setup to spare. A closing check (``flow/weever_ddc_eco/check.tcl``) then times the last pass's database in func and in shift at all three corners, and stops the build on any endpoint short of setup or hold. ``make check-eco-timing-bad`` shows it stopping on constraints that the design does not meet.
 

@@ -14,13 +14,15 @@ A rebuild of commit c4a1bd5, whose design and scripts are release 1.2's, from a 
 What changed so far, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run record 37 has the evidence for the first two changes, run record 38 for the third, and run record 42 for the last two.
+Run record 37 has the evidence for the first two changes, run record 38 for the third, run record 42 for the next two, and run record 45 for the last.
 
 - Repeatable ECO (commit a4ae96a). The edit stage swept the gates and nets that the ECO leaves driving nothing in an order sorted on their Tcl names, which are memory addresses. The database hands freed places to later cells and nets in the order they were freed, so two builds from the same start database parted at the sweep, and ``repair_design`` named and ordered its buffers differently from there on. The sweep now sorts by name. Two builds from one start database were identical at each of the stage's 50 steps, and two clean runs (runs 38 and 39) built the same final netlist, DEF and database as those two builds.
 - Every endpoint judged (commit a4ae96a). The repair passes judged only the endpoints on nets that the ECO changed; both misses of the rebuild were on endpoints that it did not touch. The passes now judge every register, macro and partition input (11,140 pins) and every path end through each corner's worst slack, at slow, typical and fast, on parasitics extracted as sign-off extracts them (capacitance alone 12% up and down; release 1.2 scaled resistance and capacitance by 11%), mend hold with a delay cell in free sites beside the endpoint, moving no cell, route the change and judge again, up to three rounds, and stop with an error on a miss that is left. A closing check in both modes stops the build on any endpoint short; ``make check-eco-timing-bad`` shows it stopping. In runs 38 and 39 sign-off passed with hold +0.0555 ns and setup +0.517 ns, and flat timing passed.
 - Release 1.1's clock wires (open). In runs 38 and 39 the detailed router rerouted 38 of release 1.1's clock nets whose pins the ECO does not change, among them the upper leg's trunk, which came out on lower layers with a clock-path slew of 0.518 ns at slow at ``clktap_leg_upper/A`` against the project's limit of 0.5 ns, so the project's clock check failed and both runs exited 2. ``checks/eco_clock_wires.py`` (``make check-eco-clock-wires``, in ``make signoff``) now fails any ECO layout that changes the wires of a clock net with unchanged pins. No way of keeping the wires has worked yet, and none is in the flow: the detailed router does not read the dont-touch flag; special nets for the whole route left violations that the router could not clear and stopped it with DRT-0300; and putting the wires back after each route, with the nets beside them routed again, left shorts between the put-back wires and other nets (275 and 1,278 overlaps in two trials), most likely because the router reads the design once in a session and did not see the wires put back. Commits dda17ff and ce94204 carry such a put-back, build layouts with shorts and must not be used; the commit after them takes it out. Run record 38 has the trials.
 - Clock trunk (commit abd19cb). The trunk was not moved by the detailed router, as run record 38 supposed, but by the incremental global route that ends each pass's edits: where the changed nets made overflow it routed other nets again and took their wires off, 108 untouched nets on run 38's edit stage, the trunk and two clock leaves among them, and the detailed route then laid the trunk on lower layers. With ``-allow_congestion`` the global route takes the wires off none of them. Run 42, a clean run of commit abd19cb, gave SIGNOFF PASS at both levels with setup +0.507 ns and hold +0.0565 ns, and the clock check passed (worst clock-path slew 0.302 ns in func and 0.412 ns in shift, at slow).
 - Release 1.1's clock wires (still open). In run 42 the detailed router moved 30 of release 1.1's clock nets with unchanged pins where it cleared violations beside the ECO's wires, none by more than 6.0 um of length (mostly short pieces of Metal2 moved up to Metal4), so ``checks/eco_clock_wires.py`` failed and the run exited 2. Holding the clock wires as special wires in a route session of its own, from the DEF or from the database, stalled at about 25 violations between the held wires and rerouted signal nets, and is not in the flow (run record 42).
+
+- Release 1.1's clock wires held (commit 0d9d0cc, not yet shown on a full build). Before each detailed route, the clock nets that still have release 1.1's wires get FIXED paths, which the router does not rip up, and ROUTED paths again after the route. New and moved cells are legalised clear of the held Metal2 wires. Held wires that the global router takes off are put back. On run 45, an ECO-only build of the edit stage, the route ended with 0 violations, and ``checks/eco_clock_wires.py`` found 784 clock nets kept, 17 with changed sinks and none rerouted (run record 45). No clean run of commit 0d9d0cc has been made.
 
 Release 1.2.1 will be made when two clean runs pass every sign-off and project check, the check that release 1.1's clock wires are kept among them. ``ID`` stays 0x5744_4302, since the function is unchanged.
 

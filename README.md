@@ -4,7 +4,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top of release 1.2, run 36: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: release 1.2 fails when rebuilt; release 1.2.1 is not made yet.** Release 1.2 (commit be8d7fc) fails sign-off when `make signoff` rebuilds it from a clean checkout: its ECO did not repeat run 36 and missed hold at fast by 0.020 ns in func and 0.042 ns in shift (Weever-DDC release notes, section Release 1.2.1, and run record 37). Commit a4ae96a makes the ECO repeat and judge every endpoint at every corner on sign-off's parasitics; its clean runs 38 and 39 passed sign-off at both levels but rerouted release 1.1's upper-leg clock trunk to a clock-path slew of 0.518 ns against the project's limit of 0.5 ns (run record 38). Commit abd19cb removes the cause: the incremental global route that ends each of the ECO's edits took the wires off untouched nets, the trunk among them, and now runs with `-allow_congestion`. Its clean run 42 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`) gave SIGNOFF PASS for `ddc_channel` and `weever_ddc_eco` with every goal, setup +0.507 ns and hold +0.0565 ns, and every project check passed, the clock check included (worst clock-path slew 0.302 ns in func and 0.412 ns in shift at slow), but one: `make check-eco-clock-wires` found 30 of release 1.1's clock nets with unchanged pins moved by the detailed router, none by more than 6.0 um of length, so the run exited 2 (run record 42). Run 44 repeated it from another clean checkout with the same final netlist, DEF and database and the same result. Holding those wires through the route has not worked and is not in the flow. Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it and its hand-off should not be used. CI (`make ci`) passed from clean clones with an empty HOME of commit a4ae96a in 18 minutes, of commit 1ff2f49 in 16 minutes and of commit 84cc98e in 17 minutes, and of commit abd19cb in 13 minutes; the commits after it change documents only.
+**State: release 1.2 fails when rebuilt; release 1.2.1 is not made yet.** Release 1.2 (commit be8d7fc) fails sign-off when `make signoff` rebuilds it from a clean checkout: its ECO did not repeat run 36 and missed hold at fast by 0.020 ns in func and 0.042 ns in shift (Weever-DDC release notes, section Release 1.2.1, and run record 37). Commit a4ae96a makes the ECO repeat and judge every endpoint at every corner on sign-off's parasitics; its clean runs 38 and 39 passed sign-off at both levels but rerouted release 1.1's upper-leg clock trunk to a clock-path slew of 0.518 ns against the project's limit of 0.5 ns (run record 38). Commit abd19cb removes the cause: the incremental global route that ends each of the ECO's edits took the wires off untouched nets, the trunk among them, and now runs with `-allow_congestion`. Its clean run 42 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`) gave SIGNOFF PASS for `ddc_channel` and `weever_ddc_eco` with every goal, setup +0.507 ns and hold +0.0565 ns, and every project check passed, the clock check included (worst clock-path slew 0.302 ns in func and 0.412 ns in shift at slow), but one: `make check-eco-clock-wires` found 30 of release 1.1's clock nets with unchanged pins moved by the detailed router, none by more than 6.0 um of length, so the run exited 2 (run record 42). Run 44 repeated it from another clean checkout with the same final netlist, DEF and database and the same result. Commit 0d9d0cc holds those wires through the ECO's detailed routes. The held clock nets get FIXED paths, which the router does not rip up, and cells are kept clear of the held Metal2 wires. On run 45, an ECO-only build of the edit stage, the route ended with 0 violations and `make check-eco-clock-wires` passed on the stage's database (784 kept, none rerouted; run record 45). No clean run of commit 0d9d0cc, and no repair pass or sign-off with it, has been recorded yet. Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it and its hand-off should not be used. CI (`make ci`) passed from clean clones with an empty HOME of commit a4ae96a in 18 minutes, of commit 1ff2f49 in 16 minutes and of commit 84cc98e in 17 minutes, and of commit abd19cb in 13 minutes; the commits after it change documents only.
 
 Release 1.2, as made from run 36: Release 1.2 adds the `PPS_PERIOD` register (0x034), `STATUS` bit 3 and the `ID` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition) as a functional ECO on release 1.1's routed top, with the partition untouched. Release 1.2 is the commit that first carries this paragraph: the design and flow of commit 998e6ac, the cell-kinds report of commit 1ff0822, and run 36's figures in `runs/signoff.csv`. Run 36, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, rebuilt release 1.1 (the top's final netlist, DEF and database identical to run 34's), applied the ECO and signed off both levels: SIGNOFF PASS for `ddc_channel` and for the ECO's top `weever_ddc_eco`, every goal met and every project check passing but the cell-kinds report, which could not classify the ECO's 471 new gates and strong drivers, so the run exited 2 after 2 hours 11 minutes. Commit 1ff0822 gave that report the ECO's names and `make report-cells` from it passes on run 36's layout. On run 36's layout `signoff run --release` passes on both levels (30 checks for the partition, 32 for the ECO's top with the record check), and `make handoff` wrote and checked the hand-off with the ECO's top, its LEF pins equal to release 1.1's. The committed RTL, testbench, vectors and release 1.1's scripts are unchanged, and release 1.2's RTL, testbench and model changes are the patches in `eco/` that `make eco-src` applies to a copy under `build/`. The ECO is described in Weever-DDC release 1.2 ECO (`doc/eco.rst`), its review in rows E1 to E13 of the design review, and the release in Weever-DDC release notes, section Release 1.2, with every figure before and after the ECO and the known weaknesses. CI (`make ci`) passed from a clean clone of commit 1ff0822 with an empty HOME in 18 minutes; the commits after it change documents and run records only.
 
@@ -105,7 +105,7 @@ Open:
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand and not part of `make signoff`, marked one gate on release 1.0's top at a ratio of 200.16 against 200, which those notes let stand up to 220, and nothing on the tops of runs 33 and 34.
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 103,374 over both levels in run 36, is above the requirements' "about 86,000"; the plan explains the difference by kind.
 - Weaknesses within the limits in run 36: the partition's setup is +0.097 ns on the ring read path behind its clock gate (row P1); the top's setup fell to +0.665 ns on the ECO's copied period incrementer; flat hold is +0.044 ns in shift at fast; the shift window's early side is 0.52 of 0.8 ns; the widest channel between partitions is 39.84 um against 40.
-- Release 1.2.1 (rows E16 and E17, run records 38 and 42): the upper-leg trunk's slew miss of runs 38 and 39 is gone with commit abd19cb, but the ECO's detailed routes still move release 1.1's clock nets whose pins they do not change (30 in run 42, by a few um each), and `make check-eco-clock-wires` fails until they are kept. The dont-touch flag, putting the wires back after each route, and special wires in a route session of its own, from the DEF or from the database, did not keep them without violations or shorts. Two clean runs of commit abd19cb, runs 42 and 44, built the same final netlist, DEF and database and fail only that check; `signoff run --release` and `make handoff` were not run on runs 38, 39, 42 and 44.
+- Release 1.2.1 (rows E16 and E17, run records 38, 42 and 45): commit abd19cb removed the upper-leg trunk's slew miss of runs 38 and 39. The ECO's detailed routes moved release 1.1's clock nets whose pins they do not change (30 in runs 42 and 44, by a few um each), and `make check-eco-clock-wires` failed. Commit 0d9d0cc holds those wires as FIXED paths, with cells kept clear of them. Only its edit stage has been built (run 45, none rerouted). Two clean runs, `--release` and the hand-off are still to be done. The dont-touch flag, putting the wires back after each route, and special wires in a route session of its own, from the DEF or from the database, did not keep them without violations or shorts. Two clean runs of commit abd19cb, runs 42 and 44, built the same final netlist, DEF and database and fail only that check; `signoff run --release` and `make handoff` were not run on runs 38, 39, 42 and 44.
 - Release 1.2's ECO reuses database nets however far their drivers stand (row E13), crowds the register bank's area (row E6) and fills 8 of the 15 smp_clk leaves it uses to 8 sinks (row E9); its passes on extracted wires gave 11 nets strong drivers in run 36. The 2^32-cycle case of `PPS_PERIOD` runs only on the RTL, as `checks/pps_wrap.sh`.
 
 ## Running
