@@ -35,11 +35,19 @@ Run 45 was ``make edit-eco PNR_THREADS=8`` in a clone of the change, run from 06
 - Antenna round 0 had 11 violations and put in 15 diodes. Three held nets were given back their wires, 14 nets were routed again, and the route ended with 0 violations. Round 1 had 1 violation, 1 net was routed again, and the route ended with 0 violations. 0 antenna violations were left.
 - ``checks/eco_clock_wires.py`` on the edit stage's database, written out as DEF, passed: 801 clock nets of the start, 784 kept with their wires, 17 with changed sinks, none rerouted.
 
-At 09:22 the same clone went on with ``make signoff PNR_THREADS=6``, through the repair passes, the closing check and sign-off. That build was still running when this record was written. Its result is not in this record.
+At 09:22 the same clone went on with ``make signoff PNR_THREADS=6`` from the edit stage's database, through the repair passes, the closing check, the finish stage and sign-off. By 09:43 the results were these:
+
+- In every repair pass and antenna round, all 784 held nets kept their wires. No held net was given back a wire after the edit stage, and every detailed route ended with its violation report empty.
+- The closing check (``check.txt``) found every one of the 11,140 endpoints meeting setup and hold in both modes. In func, the worst setup was +0.384 ns at slow (run 42: +0.507 ns), and the worst hold was +0.077 ns at fast. In shift, the worst hold was +0.062 ns at fast (run 42: +0.0565 ns).
+- ``checks/eco_clock_wires.py`` on the final DEF passed: 801 clock nets of the start, 784 kept with their wires, 17 with changed sinks, none rerouted.
+- ``ddc_channel``: SIGNOFF PASS, 29 checks passed.
+- The MD5 sums of the final netlist and DEF were d8b9c9fb60a6b9ebb622244805d89870 (``6_final.v``) and 112f9cc2f5a4f55f2251525e2d14f523 (``6_final.def``).
+
+The sign-off of ``weever_ddc_eco`` and the other project checks were still running when the session stopped. Their results are not known, and this record does not claim them.
 
 Not run or not checked
 ----------------------
 
 - No clean run of commit 0d9d0cc. Two were started at 09:22 and stopped at 09:23, because they could not finish before the end of the session. Items 3 and 4 of release 1.2.1 (two clean runs, ``--release`` and hand-off) are not done.
-- The repair passes, the closing check, sign-off and the project checks on a layout built with the held wires are not in this record. The blockages change where the new cells stand, so setup, hold, cell counts and nets rerouted will differ from run 42's.
+- Sign-off of the ECO's top and the project checks other than ``checks/eco_clock_wires.py`` on run 45's layout did not finish. Cells added and nets rerouted were not counted. The blockages change where the new cells stand: setup at slow fell from +0.507 to +0.384 ns.
 - Each held net without wires gets its copy back without a check of the space around it. The router's report after the route is the check on that.

@@ -468,11 +468,11 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - final netlist, DEF and database equal to run 42's; SIGNOFF PASS at both levels with the lock and record checks passing; ``checks/eco_clock_wires.py`` failing on the same 30 clock nets, so exit 2 in 1 hour 48 minutes (run record 42)
    * - 45
      - top (ECO)
-     - ``make edit-eco PNR_THREADS=8`` from run 42's start database, commit 0d9d0cc's flow (held clock nets FIXED in each detailed route, new cells kept clear of held Metal2 clock wires, held wires put back where the global router took them off)
+     - ``make edit-eco PNR_THREADS=8`` from run 42's start database, then ``make signoff PNR_THREADS=6``, commit 0d9d0cc's flow (held clock nets FIXED in each detailed route, new cells kept clear of held Metal2 clock wires, held wires put back where the global router took them off)
      -
      -
      -
      - 0 (ECO: incremental global route)
      - 0 after 18 iterations; antenna rounds 0
      -
-     - ``checks/eco_clock_wires.py`` on the edit stage's database passing: 784 clock nets kept, 17 with changed sinks, none rerouted; repair passes and sign-off not recorded (run record 45)
+     - then ``make signoff PNR_THREADS=6`` in the same clone: closing check with every endpoint met (func setup +0.384 ns at slow, shift hold +0.062 ns at fast); ``checks/eco_clock_wires.py`` passing on the final DEF (784 kept, 17 with changed sinks, none rerouted); ``ddc_channel`` SIGNOFF PASS; the top's sign-off not finished at the stop (run record 45)

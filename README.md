@@ -4,7 +4,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top of release 1.2, run 36: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: release 1.2 fails when rebuilt; release 1.2.1 is not made yet.** Release 1.2 (commit be8d7fc) fails sign-off when `make signoff` rebuilds it from a clean checkout: its ECO did not repeat run 36 and missed hold at fast by 0.020 ns in func and 0.042 ns in shift (Weever-DDC release notes, section Release 1.2.1, and run record 37). Commit a4ae96a makes the ECO repeat and judge every endpoint at every corner on sign-off's parasitics; its clean runs 38 and 39 passed sign-off at both levels but rerouted release 1.1's upper-leg clock trunk to a clock-path slew of 0.518 ns against the project's limit of 0.5 ns (run record 38). Commit abd19cb removes the cause: the incremental global route that ends each of the ECO's edits took the wires off untouched nets, the trunk among them, and now runs with `-allow_congestion`. Its clean run 42 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`) gave SIGNOFF PASS for `ddc_channel` and `weever_ddc_eco` with every goal, setup +0.507 ns and hold +0.0565 ns, and every project check passed, the clock check included (worst clock-path slew 0.302 ns in func and 0.412 ns in shift at slow), but one: `make check-eco-clock-wires` found 30 of release 1.1's clock nets with unchanged pins moved by the detailed router, none by more than 6.0 um of length, so the run exited 2 (run record 42). Run 44 repeated it from another clean checkout with the same final netlist, DEF and database and the same result. Commit 0d9d0cc holds those wires through the ECO's detailed routes. The held clock nets get FIXED paths, which the router does not rip up, and cells are kept clear of the held Metal2 wires. On run 45, an ECO-only build of the edit stage, the route ended with 0 violations and `make check-eco-clock-wires` passed on the stage's database (784 kept, none rerouted; run record 45). No clean run of commit 0d9d0cc, and no repair pass or sign-off with it, has been recorded yet. Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it and its hand-off should not be used. CI (`make ci`) passed from clean clones with an empty HOME of commit a4ae96a in 18 minutes, of commit 1ff2f49 in 16 minutes and of commit 84cc98e in 17 minutes, and of commit abd19cb in 13 minutes; the commits after it change documents only.
+**State: release 1.2 fails when rebuilt; release 1.2.1 is not made yet.** Release 1.2 (commit be8d7fc) fails sign-off when `make signoff` rebuilds it from a clean checkout: its ECO did not repeat run 36 and missed hold at fast by 0.020 ns in func and 0.042 ns in shift (Weever-DDC release notes, section Release 1.2.1, and run record 37). Commit a4ae96a makes the ECO repeat and judge every endpoint at every corner on sign-off's parasitics; its clean runs 38 and 39 passed sign-off at both levels but rerouted release 1.1's upper-leg clock trunk to a clock-path slew of 0.518 ns against the project's limit of 0.5 ns (run record 38). Commit abd19cb removes the cause: the incremental global route that ends each of the ECO's edits took the wires off untouched nets, the trunk among them, and now runs with `-allow_congestion`. Its clean run 42 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`) gave SIGNOFF PASS for `ddc_channel` and `weever_ddc_eco` with every goal, setup +0.507 ns and hold +0.0565 ns, and every project check passed, the clock check included (worst clock-path slew 0.302 ns in func and 0.412 ns in shift at slow), but one: `make check-eco-clock-wires` found 30 of release 1.1's clock nets with unchanged pins moved by the detailed router, none by more than 6.0 um of length, so the run exited 2 (run record 42). Run 44 repeated it from another clean checkout with the same final netlist, DEF and database and the same result. Commit 0d9d0cc holds those wires through the ECO's detailed routes. The held clock nets get FIXED paths, which the router does not rip up, and cells are kept clear of the held Metal2 wires. On run 45, an ECO-only build of the edit stage, the route ended with 0 violations and `make check-eco-clock-wires` passed on the stage's database (784 kept, none rerouted; run record 45). The same build then went through the repair passes and the closing check. Every endpoint met setup and hold in both modes (setup +0.384 ns, hold +0.062 ns), and the check passed on the final DEF. The top's sign-off on that layout did not finish before the session stopped, and no clean run of commit 0d9d0cc has been made. CI (`make ci`) passed from a clean clone of commit 0d9d0cc with an empty HOME in 20 minutes. Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it and its hand-off should not be used. CI (`make ci`) passed from clean clones with an empty HOME of commit a4ae96a in 18 minutes, of commit 1ff2f49 in 16 minutes and of commit 84cc98e in 17 minutes, and of commit abd19cb in 13 minutes; the commits after it change documents only.
 
 Release 1.2, as made from run 36: Release 1.2 adds the `PPS_PERIOD` register (0x034), `STATUS` bit 3 and the `ID` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition) as a functional ECO on release 1.1's routed top, with the partition untouched. Release 1.2 is the commit that first carries this paragraph: the design and flow of commit 998e6ac, the cell-kinds report of commit 1ff0822, and run 36's figures in `runs/signoff.csv`. Run 36, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, rebuilt release 1.1 (the top's final netlist, DEF and database identical to run 34's), applied the ECO and signed off both levels: SIGNOFF PASS for `ddc_channel` and for the ECO's top `weever_ddc_eco`, every goal met and every project check passing but the cell-kinds report, which could not classify the ECO's 471 new gates and strong drivers, so the run exited 2 after 2 hours 11 minutes. Commit 1ff0822 gave that report the ECO's names and `make report-cells` from it passes on run 36's layout. On run 36's layout `signoff run --release` passes on both levels (30 checks for the partition, 32 for the ECO's top with the record check), and `make handoff` wrote and checked the hand-off with the ECO's top, its LEF pins equal to release 1.1's. The committed RTL, testbench, vectors and release 1.1's scripts are unchanged, and release 1.2's RTL, testbench and model changes are the patches in `eco/` that `make eco-src` applies to a copy under `build/`. The ECO is described in Weever-DDC release 1.2 ECO (`doc/eco.rst`), its review in rows E1 to E13 of the design review, and the release in Weever-DDC release notes, section Release 1.2, with every figure before and after the ECO and the known weaknesses. CI (`make ci`) passed from a clean clone of commit 1ff0822 with an empty HOME in 18 minutes; the commits after it change documents and run records only.
 
