@@ -28,9 +28,10 @@ set micron [$block getDbUnitsPerMicron]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # EXTRACTED PARASITICS
-# The kit's rules are nominal, so slow and fast take them 11% up and down,
-# as in the final stage. Extraction rewrites the wires it reads, which drops
-# the router's patches and leaves bent segments that the detailed router
+# As sign-off extracts them, as in the final stage: the kit's rules at
+# nominal, every capacitance 12% up at slow and down at fast, and the
+# resistances as extracted. Extraction rewrites the wires it reads, which
+# drops the router's patches and leaves bent segments that the detailed router
 # refuses (DRT-1010), so every wire is copied before and put back after.
 define_process_corner -ext_model_index 0 nominal
 proc extract_corners {name} {
@@ -42,9 +43,9 @@ proc extract_corners {name} {
         $copy append [$net getWire]
         lappend saved $net $copy
     }
-    foreach {view factor} {slow 1.11 fast 0.89} {
+    foreach {view factor} {slow 1.12 fast 0.88} {
         extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+        adjust_rc -res_factor 1 -cc_factor $factor -gndc_factor $factor
         write_spef $build/${name}_$view.spef
 
         # adjust_rc applies its factor over the previous one, even after a

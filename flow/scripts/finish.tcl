@@ -12,14 +12,15 @@ write_verilog $build/6_final.v
 write_verilog -include_pwr_gnd $build/6_final_pg.v
 
 # PARASITICS
-# The kit's extraction rules are nominal. The slow and fast corners take
-# them 11% up and down, as sign-off's own extraction does. adjust_rc
-# scales by the ratio to the factor before it, even after a fresh
-# extraction, so the factor goes back to 1 after each corner.
+# As sign-off extracts them (its timing help, corners and parasitics): the
+# kit's rules at nominal, then every capacitance 12% up at slow and down at
+# fast, with the resistances as extracted. adjust_rc scales by the ratio to
+# the factor before it, even after a fresh extraction, so the factor goes
+# back to 1 after each corner.
 define_process_corner -ext_model_index 0 nominal
-foreach {view factor} {slow 1.11 typ 1.0 fast 0.89} {
+foreach {view factor} {slow 1.12 typ 1.0 fast 0.88} {
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    adjust_rc -res_factor 1 -cc_factor $factor -gndc_factor $factor
     write_spef $build/6_final_$view.spef
     adjust_rc -res_factor 1 -cc_factor 1 -gndc_factor 1
 }

@@ -1,8 +1,11 @@
 # WIRE PARASITICS
-# The platform's per-layer figures, taken 11% up at slow and down at fast as
-# the extraction of the final stage and of sign-off does. The platform's
-# Metal5 capacitance (0.086 fF/um) is half of what extraction gives: fitted
-# over the routed nets of run 14 it came out at 0.178 fF/um in the
+# The platform's per-layer figures, resistance and capacitance taken 11% up
+# at slow and down at fast. These are estimates, not extraction: sign-off's
+# extraction, which the final stage and the hold ECO use, scales
+# capacitance alone by 12% and leaves resistance as extracted, so the
+# estimates carry 11% more resistance at slow and 11% less at fast. The
+# platform's Metal5 capacitance (0.086 fF/um) is half of what extraction
+# gives: fitted over the routed nets of run 14 it came out at 0.178 fF/um in the
 # partition and 0.194 fF/um at the top, nominal. The top runs a third of
 # its long nets on Metal5, so estimates put their edges at a third of the
 # extracted figure (0.28 against 0.89 ns at slow) and the ECO met 41 slow
