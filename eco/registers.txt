@@ -1,6 +1,8 @@
 # Registers that release 1.2's RTL patch changes or adds, for the ECO's cone script
 changed u_ahb_slave.hrdata[0]
 changed u_ahb_slave.hrdata[1]
+changed u_register_bank.bridge_acknowledge
+changed u_register_bank.bridge_error
 changed u_register_bank.bridge_rdata[0]
 changed u_register_bank.bridge_rdata[10]
 changed u_register_bank.bridge_rdata[11]
@@ -33,6 +35,9 @@ changed u_register_bank.bridge_rdata[6]
 changed u_register_bank.bridge_rdata[7]
 changed u_register_bank.bridge_rdata[8]
 changed u_register_bank.bridge_rdata[9]
+changed u_register_bank.partition_wait[0]
+changed u_register_bank.partition_wait[1]
+new u_register_bank.request_open
 new u_time_stamp.edge_seen
 new u_time_stamp.period_valid
 new u_time_stamp.pps_period[0]

@@ -30,7 +30,33 @@ diff -ru a/rtl/top/register_bank.sv b/rtl/top/register_bank.sv
  
    logic        request;
    logic        start;
-@@ -172,11 +175,12 @@
+@@ -61,7 +64,9 @@
+   logic [16:0] huff_write;
+   logic [16:0] huff_clk;
+   logic [31:0] read_value;
+-  logic [1:0]  partition_wait;      // cycles until cfg_rdata returns
++  logic [1:0]  partition_wait;      // 01, 10, 11 until cfg_rdata returns
++  logic        request_open;        // request not yet started
++  logic        answer_load;
+   logic        partition_coefficient;
+ 
+   sync_bit u_request_sync (
+@@ -74,6 +79,14 @@
+   // BRIDGE DECODE
+   assign start = request & !bridge_acknowledge & (partition_wait == 2'd0) & hclk_ready;
+ 
++  // An asynchronous smp_rst_n can clear bridge_acknowledge before the
++  // request and hclk_ready synchronizers, and so raise start while hclk
++  // takes the answer. The answer and the acknowledge therefore load only
++  // from terms that a reset can lower and never raise: request_open
++  // resets low, and partition_wait counts 01, 10, 11, a code that clearing
++  // bits never reaches.
++  assign answer_load = request & request_open & (partition_wait == 2'd0) & hclk_ready;
++
+   assign huff_access       = (bridge_address[9:6] == 4'b0001) && (bridge_address[5:0] <= 6'd16);
+   assign huff_index        = bridge_address[4:0];
+   assign huff_length_legal = (bridge_wdata[20:16] != 5'd0) && (bridge_wdata[20:16] <= 5'd16);
+@@ -172,11 +185,12 @@
        CHAN_CTRL_WORD:   read_value = {28'd0, chan_enable};
        TRIG_CTRL_WORD:   read_value = {15'd0, capture_enable, 5'd0, min_count, window};
        POST_TRIG_WORD:   read_value = {21'd0, post_trig};
@@ -43,6 +69,53 @@ diff -ru a/rtl/top/register_bank.sv b/rtl/top/register_bank.sv
 +      PPS_PERIOD_WORD:  read_value = pps_period;
        default:          ;
      endcase
+   end
+@@ -191,6 +205,7 @@
+       partition_wait        <= 2'd0;
+       partition_coefficient <= 1'b0;
+       bridge_acknowledge    <= 1'b0;
++      request_open          <= 1'b0;
+     end else begin
+       cfg_sel <= 4'd0;
+       if (start && partition_access && !partition_refused) begin
+@@ -202,16 +217,22 @@
+       end
+ 
+       if (start && partition_access && !bridge_write) begin
+-        partition_wait <= 2'd3;
++        partition_wait <= 2'b01;
+       end else if (partition_wait != 2'd0) begin
+-        partition_wait <= partition_wait - 2'd1;
++        partition_wait <= partition_wait + 2'd1;
++      end
++
++      if (!request) begin
++        request_open <= 1'b1;
++      end else if (start) begin
++        request_open <= 1'b0;
+       end
+ 
+       if (!hclk_ready) begin
+         bridge_acknowledge <= 1'b0;
+       end else if (start && !(partition_access && !bridge_write)) begin
+         bridge_acknowledge <= 1'b1;
+-      end else if (partition_wait == 2'd1) begin
++      end else if (partition_wait == 2'b11) begin
+         bridge_acknowledge <= 1'b1;
+       end else if (!request) begin
+         bridge_acknowledge <= 1'b0;
+@@ -222,10 +243,10 @@
+   // RESPONSE HOLDING REGISTERS
+   // No reset, because the hclk side reads them only after the acknowledge.
+   always_ff @(posedge smp_clk) begin
+-    if (start) begin
++    if (answer_load) begin
+       bridge_rdata <= bridge_write ? 32'd0 : read_value;
+       bridge_error <= refused;
+-    end else if (partition_wait == 2'd1) begin
++    end else if (partition_wait == 2'b11) begin
+       bridge_rdata <= {partition_coefficient ? {16{cfg_rdata[15]}} : 16'd0, cfg_rdata};
+     end
    end
 diff -ru a/rtl/top/time_stamp.sv b/rtl/top/time_stamp.sv
 --- a/rtl/top/time_stamp.sv
