@@ -557,7 +557,7 @@ The chip's constraints must carry every exception below when the block is timed 
      - the clocks are asynchronous, and every crossing ends on a synchronizer or on a register that a synchronized handshake or Gray pointer qualifies. The bound is the faster period of each pair. No path runs between ``hclk`` and ``rd_clk``.
    * - ``set_max_delay 5.0 -ignore_clock_latency`` from ``u_packet_buffer.u_writer.write_gray*`` and ``queue_write_gray*`` to the first stage of their synchronizers
      - top func
-     - the read side takes the end-address queue's count as proof that the write pointer covers the event's last word, so the two Gray pointers must arrive within one ``smp_clk`` period of each other
+     - the queue entry and its Gray count load at the same ``smp_clk`` edge, and the write pointer that exposes the event's last word follows two cycles (20 ns) later. The read side must see the count first, so the count must still lead by more than one ``rd_clk`` period (12.5 ns) at the synchronizers. With both pointers bounded to 5 ns the lead is at least 15 ns, where the 10 ns clock-pair bound would leave 10 ns.
    * - ``set_max_delay 14.0 -ignore_clock_latency`` from ``hresetn`` to ``smp_clk``
      - top func
      - ``hresetn`` enters the smp_clk domain through a synchronizer, and its AHB budget already takes 11 ns of the ``hclk`` period, which leaves 3 ns of wire

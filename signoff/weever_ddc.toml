@@ -79,19 +79,19 @@ reason = "Gray-coded pointers of the packet buffer and of its end-address queue"
 scheme = "qualified"
 from = ["u_ahb_slave.bridge_address", "u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata"]
 modes = ["func"]
-reason = "holding registers of the register bridge, written in hclk before the request rises and read in smp_clk only after the synchronized request"
+reason = "holding registers of the register bridge, loaded at the hclk edge at which bridge_request rises and read in smp_clk only once the request has passed its two-flop synchronizer, at least two smp_clk periods (20 ns) after that edge, while their paths are bounded to 10 ns"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_bank.bridge_rdata", "u_register_bank.bridge_error"]
 modes = ["func"]
-reason = "read data and error of the register bridge, set in smp_clk before the acknowledge rises and taken in hclk only after the synchronized acknowledge"
+reason = "read data and error of the register bridge, loaded at the smp_clk edge at which bridge_acknowledge rises and taken in hclk only once the acknowledge has passed its two-flop synchronizer, at least two hclk periods (40 ns) after that edge, while their paths are bounded to 10 ns"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_packet_buffer.u_writer.queue_entry"]
 modes = ["func"]
-reason = "end-address queue entries, written in smp_clk two cycles before the queue's Gray count moves and read in rd_clk only while that count holds them"
+reason = "end-address queue entries, loaded at the smp_clk edge at which the queue's Gray count moves and read in rd_clk only once that count has passed its three-flop synchronizer, at least three rd_clk periods (37.5 ns) after that edge, while their paths are bounded to 10 ns"
 
 # UNREAD INPUTS
 [[allow]]

@@ -135,10 +135,12 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rd_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks smp_clk]
 
 # PACKET BUFFER POINTERS
-# The read side takes the end-address queue's count as a sign that the
-# event's last word is already covered by the write pointer, so the two
-# Gray pointers must arrive within one smp_clk period of each other. Both
-# are bounded to 5 ns, well inside the 10 ns clock-pair bound above.
+# The queue entry and its Gray count load at the same smp_clk edge, and the
+# write pointer that exposes the event's last word follows two cycles
+# (20 ns) later. The read side must see the count first, so the count must
+# still lead by more than one rd_clk period (12.5 ns) at the synchronizers.
+# Both pointers are bounded to 5 ns, which keeps a lead of at least 15 ns,
+# where the 10 ns clock-pair bound above would leave 10 ns.
 set_max_delay 5.0 -ignore_clock_latency \
     -from [get_cells {u_packet_buffer.u_writer.write_gray*}] \
     -to [get_pins {u_packet_buffer.g_pointer_sync*.u_write_sync.stage[0]*/D}]
