@@ -440,7 +440,7 @@ Every reset is active low and asserted asynchronously. Each must stay low for at
      - Clears the readout and the packet buffer and drops the event in flight. The configuration is kept, and no abort word is sent.
    * - ``hresetn``
      - synchronously to ``hclk``, as AHB-Lite requires. It is timed as an AHB input (11 ns, minimum 1 ns).
-     - Clears the AHB slave and the bridge. The smp_clk registers keep their values, and a write in flight has an unknown outcome. ``BRIDGE_STATUS`` bit 0 reads 0 for two ``hclk`` cycles after the release.
+     - Clears the AHB slave and the bridge. The smp_clk registers keep their values, and a write in flight has an unknown outcome. ``BRIDGE_STATUS`` bit 0 reads 0 for an address phase in the ``hclk`` cycle in which ``hresetn`` rises and in the next one.
 
 ``rd_valid`` stays low until both ``smp_rst_n`` and ``rd_rst_n`` are released, and software polls ``BRIDGE_STATUS`` bit 0 before it reaches registers from 0x010 up. The section Resets of Weever-DDC interface gives the full effect of each reset.
 

@@ -222,7 +222,7 @@ Envelope and channel trigger
 
 ``env[m] = max(|zI[m]|, |zQ[m]|) + (min(|zI[m]|, |zQ[m]|) >> 1)``, an unsigned 16-bit value (at most 49,152). ``env[-1]`` is zero.
 
-Output ``m`` is a hit when ``env[m] > THRESH`` and ``env[m-1] <= THRESH``, while ``cfg_enable`` is high and ``trig_blank`` is low. ``trig_hit`` is high for one cycle for each hit.
+Output ``m`` is a hit when ``env[m] > THRESH`` and ``env[m-1] <= THRESH``, while ``cfg_enable`` is high in cycle ``w(m)`` and ``trig_blank`` is low in cycle ``w(m) + 1``. ``trig_hit`` is high for one cycle for each hit.
 
 When ``cfg_enable`` rises, ``trig_blank`` is high for the 32 cycles that follow the first rising edge at which the partition samples it high. This covers the filter's history and pipeline at every ``TAPS``, so a filter loaded while the channel was disabled never triggers on older data.
 
@@ -243,7 +243,7 @@ A read is issued by holding ``ring_rd_en`` high for one cycle with ``ring_rd_add
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-An access is one cycle with ``cfg_sel`` high. A write takes effect at the end of the cycle that follows it. For a read, ``cfg_rdata`` carries the register exactly two cycles after the access cycle, for one cycle, and is zero otherwise.
+An access is one cycle with ``cfg_sel`` high. A write takes effect at the end of the cycle that follows it. For a read, ``cfg_rdata`` carries the value that the register holds in the cycle after the access, exactly two cycles after the access cycle and for one cycle, and is zero otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +270,9 @@ The partition accepts every access. The top refuses coefficient and threshold wr
 Station trigger and time stamp
 ------------------------------
 
-Each channel's hit, counted only while its ``CHAN_EN`` bit is set, starts or restarts a stretch of ``WINDOW`` cycles (``WINDOW`` = 0 acts as 1): a hit sampled at the end of cycle ``c`` makes the stretch active in cycles ``c+1`` to ``c+WINDOW``. The coincidence condition holds in a cycle when at least ``MIN_COUNT`` stretches are active and ``MIN_COUNT`` is not zero. A station coincidence is a cycle in which the condition holds and did not hold in the cycle before. ``trig_out`` is high in the cycle that follows each coincidence cycle, whether or not an event is captured. For a hit of output ``m`` in a coincidence that it completes, ``trig_out`` is therefore high in cycle ``w(m) + 4``.
+Each channel's hit, counted only while its ``CHAN_EN`` bit is set, starts or restarts a stretch of ``WINDOW`` cycles (``WINDOW`` = 0 acts as 1): a hit sampled at the end of cycle ``c`` makes the stretch active in cycles ``c+1`` to ``c+WINDOW``. A running stretch keeps the ``WINDOW`` of the hit that started it, and runs on when its ``CHAN_EN`` bit is cleared. The coincidence condition holds in a cycle when at least ``MIN_COUNT`` stretches are active and ``MIN_COUNT`` is not zero. A station coincidence is a cycle in which the condition holds and did not hold in the cycle before. ``trig_out`` is high in the cycle that follows each coincidence cycle, whether or not an event is captured. For a hit of output ``m`` in a coincidence that it completes, ``trig_out`` is therefore high in cycle ``w(m) + 4``.
 
-``pps`` passes a two-flop synchronizer and a rising-edge detector. The seconds counter ``SECONDS`` increments and the cycle counter ``CYCLES`` is cleared in the cycle in which the edge is detected, and ``CYCLES`` increments in every other cycle. The edge is detected three or four smp_clk cycles after it reaches the pin. The synchronizer leaves reset high, so a pulse that is already high when ``smp_rst_n`` is released is not counted.
+``pps`` passes a two-flop synchronizer and a rising-edge detector. The seconds counter ``SECONDS`` increments and the cycle counter ``CYCLES`` is cleared in the cycle in which the edge is detected, and ``CYCLES`` increments in every other cycle. The edge is detected in the cycle that begins at the third rising edge of smp_clk after the pin rises, and ``SECONDS`` and ``CYCLES`` show their new values from the fourth. The synchronizer leaves reset high, so a pulse that is already high at the third rising edge of smp_clk that samples ``smp_rst_n`` high is not counted.
 
 Event sequencer
 ---------------
@@ -280,9 +280,9 @@ Event sequencer
 A trigger is a station coincidence (in the cycle in which ``trig_out`` rises) or a software trigger (a write of ``SW_TRIG`` with bit 0 set, in the cycle after the one in which the write reaches the smp_clk domain). The sequencer has four states.
 
 - Idle. The fill count counts ``ring_wr`` cycles of partition 0, saturating at 2,048. It restarts from zero after reset, after each release and in every cycle in which any ``trig_blank`` is high. The sequencer is armed while ``CAPTURE_EN`` is set, the fill count is at least 2,048 - ``POST_TRIG``, and the end-address queue is not full.
-- Post-trigger. The first trigger while armed is accepted. The event number (``EVENT_COUNT``), the read mask (``CHAN_EN``), the trigger mask (the channels whose stretch is active in the coincidence cycle, the cycle before ``trig_out`` rises, and zero for a software trigger) and the time stamp (``SECONDS`` and ``CYCLES`` in the acceptance cycle) are latched from it alone. ``EVENT_COUNT`` increments. The sequencer then counts ``ring_wr`` cycles, the acceptance cycle included. In the cycle that follows the ``(POST_TRIG+1)``-th, ``ring_freeze`` rises on all four partitions. For a coincidence completed by output ``m``, every ring therefore holds outputs ``m + POST_TRIG + 2 - 2047`` to ``m + POST_TRIG + 2``.
+- Post-trigger. The first trigger while armed is accepted. The event number (``EVENT_COUNT`` before the increment, 0 for the first event after reset), the read mask (``CHAN_EN``), the trigger mask (the channels whose stretch is active in the coincidence cycle, the cycle before ``trig_out`` rises, and zero for a software trigger) and the time stamp (``SECONDS`` and ``CYCLES`` in the acceptance cycle) are latched from it alone. ``EVENT_COUNT`` increments. The sequencer then counts ``ring_wr`` cycles, the acceptance cycle included. In the cycle that follows the ``(POST_TRIG+1)``-th, ``ring_freeze`` rises on all four partitions. For a coincidence completed by output ``m``, every ring therefore holds outputs ``m + POST_TRIG + 2 - 2047`` to ``m + POST_TRIG + 2``.
 - Read. The rings of the read mask are read in ascending channel order, each from its oldest word to its newest, one word per cycle while the packet buffer has room (below). The two header words go to the packer first.
-- Flush. After the last sample is coded, the packer pads the event to a word boundary and pushes the last word's address into the end-address queue. When the last ring read is issued in cycle ``c``, its data return in cycle ``c+3`` and ``ring_freeze`` is low from cycle ``c+4``, which restarts the fill count. The sequencer is back in idle when the flush word is written.
+- Flush. After the last sample is coded, the packer pads the event to a word boundary and pushes the last word's address into the end-address queue. When the last ring read is issued in cycle ``c``, its data return in cycle ``c+3`` and ``ring_freeze`` is low from cycle ``c+4``, which restarts the fill count. An event with an empty read mask has its post-trigger count and freeze like any other, and its second header word takes the place of the last ring read. The sequencer is back in idle when the flush word is written.
 
 Every trigger that is not accepted, in any state and also while ``CAPTURE_EN`` is clear, increments ``DROP_COUNT``. ``POST_TRIG`` is latched at acceptance, so a later write changes only the next event.
 
@@ -336,14 +336,14 @@ Packet buffer and readout
 
 The packet buffer holds 1,024 words of 64 bits. The sequencer issues no ring read while its free space, as seen in smp_clk, is under 32 words, which covers the read, coder and packer pipeline. Because every sample codes to at most 64 bits, no stage needs a stall.
 
-The end of an event crosses beside the data. At each flush the write side pushes the last word's address into the end-address queue (four entries), whose count crosses to rd_clk as a Gray pointer. The entry is published at least two smp_clk cycles before the write pointer exposes the last word, and the two crossings are bounded to less than one smp_clk period of skew, so the read side always holds the entry when it reaches the word. ``rd_last`` is high when the read address equals the head entry.
+The end of an event crosses beside the data. At each flush the write side pushes the last word's address into the end-address queue (four entries), whose count crosses to rd_clk as a Gray pointer. The entry is published at least two smp_clk cycles before the write pointer exposes the last word, and the two crossings are bounded to less than one smp_clk period of skew, so the read side always holds the entry when it reaches the word. ``rd_last`` is high when the read address equals the head entry. An entry leaves the queue when the read side fetches the event's last word, up to five words before the controller takes it, so more than four short events can wait while ``rd_ready`` is low.
 
 A word is transferred at a rising edge of rd_clk at which ``rd_valid`` and ``rd_ready`` are both high. Once ``rd_valid`` is high, it and ``rd_data`` and ``rd_last`` hold until the transfer, except at a reset. Words leave in the order in which they were written.
 
 Register map
 ------------
 
-The slave decodes ``haddr[11:0]``. Only word transfers (``hsize`` = 2, ``haddr[1:0]`` = 0) are accepted. Any other size or alignment ends with an ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY response. An unmapped address reads zero and ignores writes, with an OKAY response.
+The slave decodes ``haddr[11:0]``. Only word transfers (``hsize`` = 2, ``haddr[1:0]`` = 0) are accepted. Any other size or alignment ends with an ERROR response and has no effect. IDLE and BUSY transfers get a zero-wait OKAY response. An unmapped address reads zero and ignores writes, with an OKAY response unless a rule of Refused accesses applies.
 
 Registers of the hclk domain answer with no wait state. Registers of the smp_clk domain are reached through a request and acknowledge bridge with two-flop synchronizers each way, and the response waits for the acknowledge (about five hclk cycles). While ``hreadyout`` is low, ``hrdata`` holds its value, so a monitor that samples it before the last cycle of a read sees no change.
 
@@ -389,7 +389,7 @@ Registers of the hclk domain answer with no wait state. Registers of the smp_clk
      - ``STATUS``
      - RO
      - 0
-     - 0 armed, 1 busy (acceptance to the flush word), 2 frozen
+     - 0 armed, 1 busy (from the cycle after acceptance to the flush word), 2 frozen
    * - 0x024
      - ``EVENT_COUNT``
      - RO
@@ -437,9 +437,9 @@ These end with the two-cycle ERROR response (``hreadyout`` low with ``hresp`` hi
 
 - a transfer of another size, or an unaligned one;
 - a write of ``HUFF[c]`` with ``LENGTH`` outside 1 to 16;
-- a write of ``HUFF[c]`` while the sequencer is busy (from acceptance to the flush word);
+- a write of ``HUFF[c]`` while the sequencer is busy (from the cycle after acceptance to the flush word);
 - a write to any register of a channel (0x400 + 0x100ch to 0x47C + 0x100ch) whose ``CHAN_EN`` bit is set, or while the sequencer is busy;
-- any access from 0x010 up while the smp_clk domain is in reset or leaving it (``BRIDGE_STATUS`` bit 0 low), including an access that is already waiting on the bridge when ``smp_rst_n`` is asserted.
+- any access from 0x010 up, unmapped addresses included, while the smp_clk domain is in reset or leaving it (``BRIDGE_STATUS`` bit 0 low), including an access that is already waiting on the bridge when ``smp_rst_n`` is asserted.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -473,9 +473,9 @@ The packet buffer's pointers, their synchronizers, the end-address queue, the se
    * - ``smp_rst_n``
      - All smp_clk state, the configuration included, returns to reset. The event in flight is lost and the rings restart empty. The readout side is cleared, ``rd_valid`` falls, and words still in the buffer are lost. If the readout controller has taken words of an event but not its last, the readout sends the abort word with ``rd_last`` once both domains are out of reset, before any new event. AHB accesses to the smp_clk domain end with ERROR until ``BRIDGE_STATUS`` bit 0 is set again.
    * - ``rd_rst_n``
-     - The readout registers and the buffer's read side return to reset. The smp_clk side of the island is cleared: the event in flight is lost, the rings are released and the fill count restarts, and the configuration is kept. No abort word is sent, because the controller shares this reset. The same holds when ``smp_rst_n`` and ``rd_rst_n`` are asserted together.
+     - The readout registers and the buffer's read side return to reset. The smp_clk side of the island is cleared: the event in flight is lost, the rings are released and the fill count restarts, and the configuration is kept. No abort word is sent, because the controller shares this reset. The same holds when ``smp_rst_n`` and ``rd_rst_n`` are asserted together. An abort word still owed for an earlier ``smp_rst_n`` is dropped.
    * - ``hresetn``
-     - ``BRIDGE_STATUS`` bit 0 reads 0 for the first two hclk cycles after the release, and an access from 0x010 up in those cycles ends with ERROR. The AHB slave and the bridge's hclk side return to reset, and the bridge's smp_clk side clears its request. A write already passed to the smp_clk domain when the clear arrives completes whole, and otherwise it has no effect. Software must treat its outcome as unknown. Registers of the smp_clk domain keep their values.
+     - ``BRIDGE_STATUS`` bit 0 reads 0, and an access from 0x010 up ends with ERROR, for an address phase in the hclk cycle in which ``hresetn`` rises and in the next one. The AHB slave and the bridge's hclk side return to reset, and the bridge's smp_clk side clears its request. A write already passed to the smp_clk domain when the clear arrives completes whole, and otherwise it has no effect. Software must treat its outcome as unknown. Registers of the smp_clk domain keep their values.
 
 ``rd_valid`` stays low until both ``smp_rst_n`` and ``rd_rst_n`` are released and the island is clear. No port accepts a transfer while the logic behind it is in reset: the AHB slave answers only once ``hresetn`` is high, and ``rd_ready`` is ignored while ``rd_valid`` is low.
 

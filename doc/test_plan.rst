@@ -34,7 +34,7 @@ Some checks run in every cycle of every run, whatever the test does:
 - ``trig_out`` is known after reset and never high in two cycles running;
 - after ``hresetn``, the AHB response is known in every cycle, and ``hrdata`` holds across every ``hclk`` edge at which the slave stays in a wait state.
 
-The last rule goes beyond AHB-Lite, which reads ``hrdata`` only in the last cycle of a read, and Weever-DDC interface does not state it. We keep it because an interconnect or bus monitor that samples ``hrdata`` early would otherwise see it change before the response, and the slave is built to hold it.
+The last rule goes beyond AHB-Lite, which reads ``hrdata`` only in the last cycle of a read. Weever-DDC interface states it in section Register map, so that an interconnect or bus monitor that samples ``hrdata`` early sees no change before the response.
 
 Runs
 ----
@@ -109,7 +109,7 @@ Weever-DDC interface gives each reset's effect alone and its minimum length of 6
      - Three ``hclk`` cycles (60.3 to 60.4 ns, since it is released at an ``hclk`` edge), 24 times over bridge transfers and twice in ``resets_alone``.
    * - All resets together at their minimum
      - ``resets_all +seed=1``, ``resets_all +seed=2``
-     - All three asserted in one instant and held for three ``hclk`` cycles (60.0 to 60.5 ns). ``ID`` is read in the first cycle after the release, every register reads its reset value, and a word in flight may end with the abort word or without it, as the specification leaves open.
+     - All three asserted in one instant and held for three ``hclk`` cycles (60.0 to 60.5 ns). ``ID`` is read in the first cycle after the release, and every register reads its reset value. No abort word is sent (Weever-DDC interface, section Resets). Where the sink has taken part of an event, the bench still accepts one abort word, so the run does not check this rule there.
    * - All resets together from a random start state
      - ``resets_all +seed=1``, ``resets_all +seed=2``
      - The reset point is drawn anywhere in the post-trigger count, ring read or readout of an event, with a random channel mask, ``rd_ready`` mode and clock detuning, and with a bridge read waiting. In the second and third pass ``smp_rst_n`` or ``rd_rst_n`` is released up to 40 ns after the others. Sign-off's gate-level check also starts every run from three random states and from all ones.
@@ -298,5 +298,4 @@ Open points
 - Since release 1.1 the testbench and its vectors are locked, and two mutants drawn after the partition's trigger file changed survive with no test added for them. ``u_trigger.previous_envelope[1]`` stuck at 1 in the comparison with the threshold (partition level) can change ``trig_hit`` where the previous envelope's bit 1 decides the comparison, and no run of the testbench shows the difference. ``u_chan2.u_trigger.blank_count[2]`` stuck at 1 in the test for the count's end (top level) ends blanking four cycles early, at count 27, and no run of the testbench shows the shorter blanking. Both can change a port, so neither is equivalent. The mutant figures stay above their bars (28 of 30 and 19 of 20 at each level in runs 33 and 34, and in CI on commit 79ebf6f for the top).
 
 - The release skew between ``smp_rst_n`` and ``rd_rst_n`` is drawn at random, four draws over the two ``resets_all`` seeds, and not stepped cycle by cycle.
-- The ``hrdata`` rule of the testbench should be stated in Weever-DDC interface.
 - The figures above are from RTL simulation. The gate-level runs of the changed bench (sign-off's gatesim on the synthesized and final netlists) run with ``make signoff`` and were not part of these runs.
