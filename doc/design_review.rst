@@ -103,7 +103,7 @@ Before design work the plan was worked through concrete cases of normal operatio
      - A clock-path limit of 0.5 ns, derived in the section Clock-path transition of Weever-DDC plan, set with ``set_max_transition -clock_path`` in both modes at both levels. The top's trees are built to 0.4 ns on estimates: a tree buffer whose loads lie together far away moves halfway toward them, and farther loads get repeaters at most 700 um apart.
      - ``checks/clock_tree.py`` at every corner and mode against the SDC's limit. On run 14's layout with the new SDC it fails (0.812 ns at 11 pins at slow). Run 16, on the database of the ECO's shift pass, flat at slow and fast: worst clock-path edge 0.488 ns over 13,343 clock pins (passing). Run 22, flat: 0.516 ns in func at ``clkbuf_0_u_register_bank.config_clk/A``, the root of a gated tree far from its clock gate, and 1.347 ns in shift at the rd_clk scan-only delay input, behind an ``sg13g2_buf_1`` 440 um away (failing). Commit 6f113af moves gated roots beside their gates and upsizes the buffer ahead of each delay line. Run 23 on that commit: both gone, and the worst edge is 0.522 ns at ``clkbuf_leaf_108_clktap_leg_clock/A``, a leaf that was moved to its registers and then adopted far from its driver. The tree stage now checks the nets of such leaves again (commit 4b471f1). Run 26: func 0.361 ns, but in shift 0.800 ns at ``u_rd_clk_mux.u_mux/A1``, where the last scan-only delay cell, kept a delay cell since that commit (row C11), drives a 650 um run (failing). A trial that moved each delay line beside its mux in the ECO (run 28) brought that edge to 0.072 ns and the worst to 0.348 ns, but the rd_clk registers then reached ``scan_clk`` 0.869 ns before the mean, so it was taken back until the line is resized with the move. Commit eaa7128 makes the move and turns the first rd_clk stage back into the longest delay cell. Run 29, clean checkout: worst clock-path edge 0.347 ns in both modes at slow, the shift window 0.488 ns early and 0.279 ns late of the mean (passing)
    * - C2
-     - The ECO gave a strong driver to every net with a pin over 0.85 ns on extracted wires (41 nets in run 14), and SRAM inputs, whose own limit is 0.595 ns at slow and 0.38 ns at fast, relied on repair margin alone. The cause was in the wire estimates. The platform's Metal5 capacitance is 0.086 fF/um, against 0.178 fF/um in the partition and 0.194 fF/um at the top fitted over run 14's extracted nets, and the top runs a third of its long wires on Metal5. Estimates were also nominal while the corners take extraction 11% up and down.
+     - The ECO gave a strong driver to every net with a pin over 0.85 ns on extracted wires (41 nets in run 14), and SRAM inputs, whose own limit is 0.595 ns at slow and 0.38 ns at fast, relied on repair margin alone. The cause was in the wire estimates. The platform's Metal5 capacitance is 0.086 fF/um, against 0.178 fF/um in the partition and 0.194 fF/um at the top fitted over run 14's extracted nets, and the top runs a third of its long wires on Metal5. Estimates were also nominal while sign-off's extraction takes capacitance 12% up and down at the corners.
      - medium
      - Wire estimates per corner, 11% up at slow and down at fast, with Metal5 at 0.185 fF/um, in every stage that estimates. The ECO's threshold is 15% under each pin's own limit, read from the slew check net by net.
      - ECO counts: run 14's routed top before its ECO, under the new threshold, 56 slow nets. Partition: none in runs 15 to 19. Top: 35, 30 and 48 in the three passes of run 16 and 50 in the first pass of run 19, most of them partition output pins (``ring_rd_data``, ``cfg_rdata``) and the partition-edge nets with their antenna diodes. The estimate did not lower the count at the top. Run 22: 26 slow nets in the first pass and none in the shift and last passes. Most of the top's slow nets are driven by the partition's output port buffers, ``sg13g2_buf_1`` cells sized for the SDC's 20 fF load. An ``sg13g2_buf_4`` there (runs 24 and 25) changed the top's timing-driven placement, which came out 6% longer and overflowed global routing, so it was taken back (commit c9d302b) and the ECO still mends these nets. Run 26: 12, 0 and 0 slow nets in the three passes, after run 23's 36, 3 and 0. Run 29: 12, 1 and 0 (open at its cause)

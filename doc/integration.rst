@@ -591,7 +591,7 @@ Hand-off views
      - ``weever_ddc.v`` with the scan chains, ``weever_ddc_pg.v`` with supply pins for LVS
      - ``ddc_channel.v``, ``ddc_channel_pg.v``
    * - SPEF
-     - ``weever_ddc_{slow,typ,fast}.spef`` (extraction scaled by 1.11, 1.0 and 0.89)
+     - ``weever_ddc_{slow,typ,fast}.spef`` (capacitance scaled by 1.12, 1.0 and 0.88, resistance as extracted, as sign-off extracts)
      - ``ddc_channel_{slow,typ,fast}.spef``
    * - SDC
      - ``weever_ddc_{func,shift}_{slow,typ,fast}.sdc``, standalone
