@@ -318,7 +318,7 @@ eco: eco-chan eco-top
 # the target fails if any did. It takes hours and stays out of CI.
 SIGNOFF_CHECKS ?= check-hold-area check-clock-tree check-flat-timing check-scan-chan check-scan-top \
                   check-channels check-topmetal2 check-eco-clock-wires check-reset-x check-gating-equivalence check-pps-wrap check-hold-report \
-                  report-paths report-cells
+                  check-bridge-reset report-paths report-cells
 
 # SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
@@ -418,13 +418,30 @@ check-pps-wrap-bad: eco-src
 	cat build/checks/pps_wrap_bad/result.txt
 	grep -q "^FAIL pps_wrap: last line 'BENCH FAIL" build/checks/pps_wrap_bad/result.txt
 
+# Bridge accesses cut by smp_rst_n that reaches bridge_acknowledge 0.3 ns
+# before the request and hclk_ready synchronizers, which a zero-delay run
+# cannot show. The second target is its failing case: release 1.1's RTL,
+# whose answer reloads as the reset clears the acknowledge.
+check-bridge-reset: eco-src
+	bash checks/bridge_reset_skew.sh $(ECO_SRC)
+
+check-bridge-reset-bad:
+	rm -rf build/checks/bridge_reset_bad
+	mkdir -p build/checks/bridge_reset_bad
+	BRIDGE_RESET_WORK=build/checks/bridge_reset_bad/work bash checks/bridge_reset_skew.sh . \
+	    > build/checks/bridge_reset_bad/result.txt; test $$? -ne 0
+	cat build/checks/bridge_reset_bad/result.txt
+	grep -q "^FAIL bridge_reset_skew acknowledged_read: OKAY with 00000000 " build/checks/bridge_reset_bad/result.txt
+	grep -q "^FAIL bridge_reset_skew acknowledged_write: OKAY " build/checks/bridge_reset_bad/result.txt
+
 # Each partition module with clock gates added in release 1.1 against its
 # release 1.0 copy, output by output from reset.
 check-gating-equivalence: eco-src
 	bash checks/gating_equivalence.sh $(CHECKS_RTL)
 
 .PHONY: check-hold-area check-clock-tree check-flat-timing check-hold-report check-eco-clock-wires check-scan-chan check-scan-top \
-        check-channels check-topmetal2 check-reset-x check-gating-equivalence check-pps-wrap check-pps-wrap-bad
+        check-channels check-topmetal2 check-reset-x check-gating-equivalence check-pps-wrap check-pps-wrap-bad \
+        check-bridge-reset check-bridge-reset-bad
 
 # Path and cell reports on the final layout, and the hand-off folder.
 include flow/reports.mk flow/handoff.mk
@@ -447,10 +464,11 @@ ci-bench-chan:
 ci-bench-eco: eco-src
 	$(SIGNOFF) run signoff/weever_ddc_eco.toml --only lock,design,bench --out $(CI_OUT)/weever_ddc_eco -j $(THREADS)
 
-ci-checks:
+ci-checks: eco-src
 	bash checks/selftest.sh
 	bash checks/reset_x.sh
 	bash checks/gating_equivalence.sh
+	bash checks/bridge_reset_skew.sh $(ECO_SRC)
 
 ci:
 	$(MAKE) --no-print-directory -j 5 ci-bench-top ci-bench-chan ci-bench-eco ci-checks ci-flow

@@ -292,6 +292,36 @@ Three faults in the new time-stamp logic were run the same way against the ``pps
 
 The RTL was built with the design file's Verilator options from the patched sources, and each faulty copy differs from them only in the line named.
 
+The release 1.2 RTL patch also changes what loads the bridge's answer. In release 1.1 ``bridge_rdata`` and ``bridge_error`` load while ``start`` is high, and ``start`` rises when ``smp_rst_n`` clears ``bridge_acknowledge`` before the request and ``hclk_ready`` synchronizers. A read that the hclk side is already taking then returns 0, and a write that ``CHAN_EN`` refuses ends OKAY. A zero-delay run clears the three flops together, so no run of the bench shows it. ``checks/bridge_reset_skew.sh`` runs the top in Icarus with the synchronized reset reaching ``u_register_bank.u_request_sync`` and ``u_hclk_ready_smp`` 0.3 ns after every other flop. Icarus merges a port with the net that it connects, so the two synchronizers' flops are held for those 0.3 ns instead of their ``rst_n`` being delayed.
+
+We assert ``smp_rst_n`` for 60 ns at 0.1, 0.2 and 5.0 ns before each ``smp_clk`` edge from the one before the acknowledge to the ninth after it, with ``hclk`` edges 2.5 ns and then 7.5 ns after ``smp_clk`` edges. The access is either a read of ``EVENT_COUNT`` after one software-triggered event, which reads 1, or a write of channel 0's ``THRESH`` with its ``CHAN_EN`` bit set. The check fails on any of these:
+
+- a read that ends other than OKAY with 1 or the two-cycle ERROR, or ends OKAY more than three ``hclk`` cycles after the assertion;
+- a read that ends other than OKAY with 1 at 0.1 ns before the second edge after the acknowledge, where the acknowledge is already in the hclk synchronizer;
+- a write that ends other than with the two-cycle ERROR;
+- an ERROR with ``hreadyout`` high in its first cycle;
+- no ``smp_clk`` edge inside the 0.3 ns with ``start`` high, which would mean that the sweep missed the window.
+
+``make check-bridge-reset`` runs it on the patched RTL in ``make signoff`` and in CI (about 6 s), and ``make check-bridge-reset-bad`` on release 1.1's RTL, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Reads (66)
+     - Writes (66)
+     - Edges with ``start`` high inside the skew, reads and writes
+   * - Release 1.2 patch
+     - 47 OKAY with 1, 19 ERROR
+     - 66 ERROR
+     - 32 and 32
+   * - Release 1.1
+     - 31 OKAY with 1, 19 ERROR, 16 OKAY with 0 (edges 2 to 5 at 0.1 and 0.2 ns, both phases)
+     - 50 ERROR, 16 OKAY at the same points
+     - 32 and 32
+
+With the skew set to zero, release 1.1 ends every access as specified, and the check then fails only because ``start`` is never high inside the skew.
+
 Open points
 -----------
 

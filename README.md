@@ -129,6 +129,7 @@ Other targets:
 | `make check-eco-timing-bad` | the ECO's closing check on constraints with 0.35 ns of hold uncertainty, which it must fail |
 | `make check-eco-clock-wires` | release 1.1's clock nets whose pins the ECO does not change, wire for wire against the ECO's final DEF (part of `make signoff`) |
 | `make check-pps-wrap`, `make check-pps-wrap-bad` | the 2^32-cycle `PPS_PERIOD` run on the patched RTL (part of `make signoff`), and its failing case on release 1.1's RTL |
+| `make check-bridge-reset`, `make check-bridge-reset-bad` | bridge accesses cut by an `smp_rst_n` that reaches `bridge_acknowledge` 0.3 ns before the request and `hclk_ready` synchronizers, on the patched RTL (part of `make signoff` and CI), and its failing case on release 1.1's RTL |
 | `make report-paths`, `make report-cells` | the worst paths of each level and mode, and each level's placed cells by kind (both part of `make signoff`) |
 | `make report-power` | each level's power at the workload by kind, unit and register group, from its last sign-off (part of `make signoff`) |
 | `make check-gating-equivalence` | the partition modules with clock gates against their release 1.0 copies, output by output from reset (part of `make signoff` and CI) |
