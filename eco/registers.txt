@@ -35,7 +35,6 @@ changed u_register_bank.bridge_rdata[6]
 changed u_register_bank.bridge_rdata[7]
 changed u_register_bank.bridge_rdata[8]
 changed u_register_bank.bridge_rdata[9]
-changed u_register_bank.partition_wait[0]
 changed u_register_bank.partition_wait[1]
 new u_register_bank.request_open
 new u_time_stamp.edge_seen
