@@ -8,12 +8,14 @@ Patch
 
 The RTL patch adds to ``time_stamp`` the 32-bit ``pps_period`` register, ``period_valid`` and ``edge_seen`` (which marks the first counted edge after reset), all cleared by the synchronized ``smp_rst_n`` and loaded only in a cycle with ``pps_edge`` high and no ``SECONDS`` write. ``register_bank`` reads ``pps_period`` at word 0x00D and ``period_valid`` as ``STATUS`` bit 3, and ``ahb_slave`` returns 0x5744_4302 for ``ID``. No clock gate is added: the period register loads once a second, and a gate would add a branch to a balanced tree for 34 clock pins.
 
+In ``register_bank`` the bridge's answer (``bridge_rdata``, ``bridge_error``) loads only from ``request_open``, a flop that resets low and marks a request not yet started, in place of ``!bridge_acknowledge``, and ``partition_wait`` counts 01, 10, 11 so that the code that loads a partition's answer and raises the acknowledge cannot appear when a reset clears some of its bits first. An ``smp_rst_n`` assertion that reaches ``bridge_acknowledge`` before the request and ``hclk_ready`` synchronizers therefore cannot reload the answer that the hclk side is taking. ``checks/bridge_reset_skew.sh`` gives the reset that skew.
+
 The ECO stage derives the gate-level patch from the patched RTL, synthesized with release 1.1's settings (``flow/weever_ddc_eco.mk``), in ``flow/weever_ddc_eco/cones.py``:
 
 - Release 1.1's synthesized netlist and the new one are compared in one miter, with register outputs, ports and macro outputs as shared inputs matched by name. Every register and clock-gate input, macro input and output port is one output of the miter. ABC's SAT sweep reduces to zero every output where the two netlists agree, and each output that is left is solved alone with no conflict limit. A register whose data input is proved different is a changed register, and registers of the new netlist alone are new. Any other proved difference, or an output that is neither proved equal nor different, stops the stage.
-- The changed and new registers must be exactly those listed in ``eco/registers.txt``: 34 changed (``u_ahb_slave.hrdata[1:0]`` for ``ID`` and ``u_register_bank.bridge_rdata[31:0]`` for the read multiplexer) and 34 new (``pps_period[31:0]``, ``period_valid``, ``edge_seen``).
+- The changed and new registers must be exactly those listed in ``eco/registers.txt``: 37 changed (``u_ahb_slave.hrdata[1:0]`` for ``ID``, ``u_register_bank.bridge_rdata[31:0]`` for the read multiplexer and the answer's load, and ``bridge_error``, ``bridge_acknowledge`` and ``partition_wait[1]`` for the loads that an ``smp_rst_n`` assertion must not raise) and 35 new (``pps_period[31:0]``, ``period_valid``, ``edge_seen`` and ``u_register_bank.request_open``).
 - The fan-in cones of those 68 registers in the new netlist run back to register outputs, ports and macro outputs, 1,049 gates without the synthesis buffers, which the floorplan stage of the flow removes as well. Where a net inside the cones has a net of the routed database with the same function, or its complement, the database's net is used, behind a new inverter for a complement. Candidates share a random-simulation signature over the same inputs and each is proved by ABC before it is used. 558 of the 1,049 nets are found so, and 449 gates are copied.
-- The data pins of the 34 changed registers move to their new cones. The gates that are then left driving nothing are swept back through their inputs until no more go, with the diodes on their nets, and the stage stops if any cell is left driving nothing.
+- The data pins of the 37 changed registers move to their new cones. The gates that are then left driving nothing are swept back through their inputs until no more go, with the diodes on their nets, and the stage stops if any cell is left driving nothing.
 
 Placement, clock, reset and scan
 --------------------------------
