@@ -191,8 +191,10 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(CHAN)/6_final.gds flow/scripts/stream.p
 # Release 1.2's changes to the RTL, the testbench, the reference model and
 # the vectors are patches in eco/, applied here to a copy of the committed
 # release 1.1 files. The committed files stay as release 1.1 builds them.
+# Release 1.2's own cases are then written into the copy by its generator.
 ECO_SRC = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_CASES = full_scale
 
 eco-src: $(ECO_SRC)/applied
 
@@ -202,6 +204,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv rtl/*/*.sv tb/* model/*.p
 	cp -r rtl tb model tests $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_SRC) -p1 --batch --no-backup-if-mismatch < $$patch || exit 1; done
+	python3 $(ECO_SRC)/model/gen_cases.py $(ECO_CASES)
 	echo "$(ECO_PATCHES)" > $@
 
 .PHONY: eco-src
@@ -333,7 +336,7 @@ signoff:
 	    echo "$$part: exit $$(cat $(STATUS)/$$part 2>/dev/null || echo missing)"; done
 	@test "$$(cat $(STATUS)/ddc_channel $(STATUS)/weever_ddc $(STATUS)/checks $(STATUS)/power 2>/dev/null)" = "$$(printf '0\n0\n0\n0')"
 
-signoff-chan: gds-chan views-chan
+signoff-chan: gds-chan views-chan eco-src
 	$(SIGNOFF) run signoff/ddc_channel.toml --out build/signoff/ddc_channel -j $(PNR_THREADS) $(SIGNOFF_FLAGS); \
 	    echo $$? > $(STATUS)/ddc_channel
 
@@ -457,7 +460,8 @@ CI_OUT = build/signoff/ci
 ci-bench-top:
 	$(SIGNOFF) run signoff/weever_ddc.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/weever_ddc -j $(THREADS)
 
-ci-bench-chan:
+# The partition is tested inside release 1.2's top, with the patched bench.
+ci-bench-chan: eco-src
 	$(SIGNOFF) run signoff/ddc_channel.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/ddc_channel -j $(THREADS)
 
 # Release 1.2's patched copy: lock, design and bench of its configuration.

@@ -8,19 +8,19 @@
   "reset": {"port": "smp_rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "weever_ddc_tb",
-    "files": ["rtl/top/*.sv", "rtl/weever_ddc.sv", "tb/weever_ddc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": ["build/eco/src/rtl/top/*.sv", "build/eco/src/rtl/weever_ddc.sv", "build/eco/src/tb/weever_ddc_tb.sv"],
+    "inc": ["build/eco/src/tb"],
+    "data": ["build/eco/src/tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 40,
     "instance": "dut.u_chan0",
     "plusargs": [
       "+test=workload",
-      "+test=regs",
-      "+test=events",
-      "+test=reload",
+      "+test=regs,pps_period,pps_meeting",
+      "+test=events,blanking,threshold",
+      "+test=reload,full_scale",
       "+test=incompressible",
-      "+test=resets_alone",
+      "+test=resets_alone,pps_resets",
       "+test=resets_all +seed=1",
       "+test=resets_all +seed=2",
       "+test=sweep_bridge",

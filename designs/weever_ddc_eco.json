@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=regs,pps_period,pps_meeting",
       "+test=events,blanking,threshold",
-      "+test=reload",
+      "+test=reload,full_scale",
       "+test=incompressible",
       "+test=resets_alone,pps_resets",
       "+test=resets_all +seed=1",

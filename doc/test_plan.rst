@@ -1,7 +1,7 @@
 Weever-DDC test plan
 ====================
 
-Weever-DDC is verified at its top ports by one self-checking testbench, written from Weever-DDC interface. The testbench drives ``weever_ddc`` as the ADC, the AHB-Lite master, the readout controller and the tester would, and checks every word, response and pulse that comes back. The channel partition has no bench of its own. It is tested where it stands, as ``u_chan0`` to ``u_chan3``, and the partition's sign-off configuration runs the same bench.
+Weever-DDC is verified at its top ports by one self-checking testbench, written from Weever-DDC interface. The testbench drives ``weever_ddc`` as the ADC, the AHB-Lite master, the readout controller and the tester would, and checks every word, response and pulse that comes back. The channel partition has no bench of its own. It is tested where it stands, as ``u_chan0`` to ``u_chan3``, and the partition's sign-off configuration runs release 1.2's bench on release 1.2's top RTL, as the top's release 1.2 configuration does (section Release 1.2 tests). Only the partition's own RTL comes from the committed files.
 
 Expected data come from the bit-exact reference model. ``model/gen_cases.py`` builds each case with ``model/weever_ddc.py`` and writes the ADC vectors, the register writes, the coded event bodies and the expected trigger cycles into ``tests/cases``. For events of zero data the model gives only the coded body, since every sample then codes to the same bits.
 
@@ -39,7 +39,7 @@ The last rule goes beyond AHB-Lite, which reads ``hrdata`` only in the last cycl
 Runs
 ----
 
-The runs are listed in the bench entry of each level's design file, and the same twelve run at both levels.
+The runs are listed in the bench entry of each design file. Release 1.1's top runs the twelve below. The partition and release 1.2's top run the same twelve from the patched bench, with release 1.2's tests chained onto four of them.
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +135,7 @@ Weever-DDC interface gives each reset's effect alone and its minimum length of 6
 Mutants and coverage
 --------------------
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic, and the bench must catch at least 85% and 70% of them. Lines and branches must each reach 90%. Both levels run the same bench, so each level's draw is judged by the same runs.
+Sign-off draws 30 mutants over all modules and 20 more in control logic, and the bench must catch at least 85% and 70% of them. Lines and branches must each reach 90%. Both levels ran the locked bench for the table below. The partition now runs release 1.2's bench, and its figures with that bench are in section Release 1.2 tests.
 
 The figures below come from ``signoff run CONFIG --only lock,design,bench,mutants,coverage`` at three threads. "Before" is the bench of commit 345463f: at the top a run on a clean export of that commit (lock left out, since the export has no lock copy beside it), and at the partition run 14's sign-off, whose bench and RTL are the same. "After" is the bench of commit 9064658.
 
@@ -214,9 +214,9 @@ The hrdata mutant that survived at the top (``u_ahb_slave.hrdata[28]`` inverted 
 Release 1.2 tests
 -----------------
 
-Release 1.2 adds ``PPS_PERIOD``, ``STATUS`` bit 3 and a new ``ID`` (Weever-DDC interface, section Release 1.2 addition). Its bench is the locked bench with ``eco/tb.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``, and ``eco/model.patch`` gives the model the register, its ``STATUS`` bit and the new ``ID``. No vector changes: no case reads the new register, and ``model/gen_cases.py`` with the patched model writes the files of ``tests/cases`` unchanged.
+Release 1.2 adds ``PPS_PERIOD``, ``STATUS`` bit 3 and a new ``ID`` (Weever-DDC interface, section Release 1.2 addition). Its bench is the locked bench with ``eco/tb.patch``, which ``make eco-src`` applies to a copy in ``build/eco/src``, and ``eco/model.patch`` gives the model the register, its ``STATUS`` bit and the new ``ID``. The model patch also adds the case ``full_scale`` to ``model/gen_cases.py``, and ``make eco-src`` runs the patched generator for that case alone, which writes its files into the copy's ``tests/cases``. Run in full, the patched generator writes the files of ``tests/cases`` unchanged. Sign-off runs the bench from the project's root, so ``full_scale`` reads its files from ``build/eco/src/tests/cases``, and the other tests read the committed ones.
 
-The patch sets ``ID_VALUE`` to 0x5744_4302, which five of the twelve runs read, and leaves every release 1.1 test as it was. Sign-off allows twelve runs, so a run may now chain tests (``+test=regs,pps_period,pps_meeting``), and the new tests follow three of the existing ones in the design file's list. Each can also run alone under its own name. Note that ``regs`` still writes 0x034 as an unmapped address and expects 0 back. In release 1.2 that is ``PPS_PERIOD``, which reads 0 there because no second has been measured yet.
+The patch sets ``ID_VALUE`` to 0x5744_4302, which five of the twelve runs read, and leaves every release 1.1 test as it was. Sign-off allows twelve runs, so a run may now chain tests (``+test=regs,pps_period,pps_meeting``), and the new tests follow four of the existing ones in the design file's list. Each can also run alone under its own name. Note that ``regs`` still writes 0x034 as an unmapped address and expects 0 back. In release 1.2 that is ``PPS_PERIOD``, which reads 0 there because no second has been measured yet.
 
 The bench raises ``pps`` 3 ns after a rising edge of ``smp_clk``, so every edge is detected a fixed number of cycles after its pin cycle and a second's length is the distance between pin cycles. Tests that place a request in a chosen cycle first put ``hclk`` back at twice the ``smp_clk`` period and at its starting phase, so that a request reaches ``smp_clk`` a fixed number of cycles after its address phase.
 
@@ -251,6 +251,55 @@ The bench raises ``pps`` 3 ns after a rising edge of ``smp_clk``, so every edge 
      - Each channel alone, with envelopes that alternate between 1,000 and 1,002, 1,001 and 1,002, and 999 and 1,002 against ``THRESH`` 1,001.
      - ``trig_out`` pulses for every odd output and for nothing else, 50 pulses in 200 cycles.
      - Envelope and channel trigger (a hit needs ``env[m-1] <= THRESH``)
+   * - ``full_scale``
+     - Every ADC pair has e = o = -2048, so the mixer gives I = -2048 in even pairs and Q = -2048 in odd ones. The first event has channel 0 alone with ``h[2]`` = ``h[3]`` = -32768 and every other coefficient 0. The second clears those and sets ``h[6]`` and ``h[7]`` on channel 0, ``h[10]`` and ``h[11]`` on channel 1, ``h[14]`` and ``h[15]`` on channel 2 and ``h[18]`` and ``h[19]`` on channel 3 to -32768, with all four channels enabled. These are the coefficients that meet a sample of -2048 (``h[2j]`` and ``h[2j+1]`` with j odd). Both events use ``POST_TRIG`` 0, the reset table and a software trigger once armed.
+     - The header and every coded word of both events against the model's bodies, in which every product is +2^26 and every ring word 0x7FFF_7FFF. The time stamps, ``EVENT_COUNT`` 2 and ``DROP_COUNT`` 0.
+     - Polyphase decimator (the sums are exact)
+
+``full_scale`` is not part of the release 1.2 addition. It checks a rule of release 1.1 that no locked case reaches, the largest product (-32768) x (-2048), so it can only go into the patch. The first coded word of its first event is 0x7FFF_F7FF_FF00_0000. A product that wrapped to -2^26 would make the ring words 0x8000_8000 and that word 0x83FF_FC1F_FFC0_0000. The second event gives every other pair of coefficients that meets -2048 on both I and Q the same product.
+
+The test was run on a copy of the patched sources whose decimator forms its products 27 bits wide, as the partition's RTL did before it was mended, and on the sources as they are. Both levels' configurations ran ``--only lock,design,bench``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``ddc_channel``
+     - ``weever_ddc_eco``
+     - First failing line
+   * - Products 27 bits wide
+     - ``test=reload,full_scale`` fails, 11 other runs pass
+     - ``test=reload,full_scale`` fails, 11 other runs pass
+     - ``full_scale: word 2 of event 2 is 83fffc1fffc00000 last 0, expected 7ffff7ffff000000 last 0``
+   * - Products 28 bits wide
+     - 12 of 12 runs pass
+     - 12 of 12 runs pass
+     -
+
+The run counts its events from the start, so event 2 is the first event of ``full_scale``, after the two of ``reload``, and word 2 is its first coded word. Both events fail, and the bench stops at its limit of 20 errors.
+
+With release 1.2's bench, ``signoff run signoff/ddc_channel.toml --only lock,design,bench,mutants,coverage`` at four threads (69 minutes on a shared machine, lock not applicable in a clone without the lock copy) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - ``ddc_channel``
+   * - runs passing
+     - all
+     - 12 of 12
+   * - mutants caught, all
+     - 85%
+     - 29 of 30 (96.7%)
+   * - mutants caught, control
+     - 70%
+     - 19 of 20 (95.0%)
+   * - lines, branches
+     - 90%
+     - 230 of 230, 93 of 93
+
+The two survivors are ``u_registers.g_coefficient[4].u_gate`` with its clock inverted and ``u_ring.read_returning`` never reset, both in the table of section Survivors and equivalent mutants.
 
 ``pps_wrap`` cannot wait 2^32 cycles, so it writes the ``CYCLES`` counter's state (``u_time_stamp.cycles``) in the RTL. That part is built only with ``+define+PPS_DEPOSIT``, and the test is not in the design file's list, so sign-off's runs on RTL and on both netlists never run it. Without the define, as on a netlist, it ends with ``BENCH FAIL``. ``checks/pps_wrap.sh`` builds it with the define on the patched RTL and runs it in ``make signoff`` (PASS in run 36); ``make check-pps-wrap-bad`` runs it on release 1.1's RTL, where it must fail. Every other new test uses the ports alone and runs at both netlist levels with the rest of the list.
 

@@ -92,7 +92,7 @@ diff -ru a/tb/weever_ddc_tb.sv b/tb/weever_ddc_tb.sv
      fork
        begin
          #(limit_us * 1000.0);
-@@ -743,20 +806,29 @@
+@@ -743,20 +806,30 @@
          finish_run();
        end
      join_none
@@ -130,6 +130,7 @@ diff -ru a/tb/weever_ddc_tb.sv b/tb/weever_ddc_tb.sv
 +        "pps_wrap":       test_pps_wrap();
 +        "blanking":       test_blanking();
 +        "threshold":      test_threshold();
++        "full_scale":     test_full_scale();
 +        default:          fail($sformatf("no test %s", test_name));
 +      endcase
 +    end
@@ -139,7 +140,7 @@ diff -ru a/tb/weever_ddc_tb.sv b/tb/weever_ddc_tb.sv
 diff -ru a/tb/weever_ddc_tb_tests.svh b/tb/weever_ddc_tb_tests.svh
 --- a/tb/weever_ddc_tb_tests.svh
 +++ b/tb/weever_ddc_tb_tests.svh
-@@ -1332,3 +1332,568 @@
+@@ -1332,3 +1332,597 @@
      check_reg(ID, ID_VALUE, "ID after scan mode");
      check_reg(CHAN_CTRL, 32'd0, "after scan mode");
    endtask
@@ -707,4 +708,33 @@ diff -ru a/tb/weever_ddc_tb_tests.svh b/tb/weever_ddc_tb_tests.svh
 +      threshold_case(ch, 999, 1002, 1001);
 +      write_ok(coef(ch, 0), 32'd0);
 +    end
++  endtask
++
++  // FULL-SCALE PRODUCTS
++  // Every pair is e = o = -2048, and one channel's two coefficients that meet those samples are
++  // -32768 (h[2] and h[3] on channel 0 in the first event, the other multipliers in the second), so
++  // each product is +2^26 and the expected rings come from the model. The case files exist only in
++  // the patched copy, and the bench runs from the project's root, so they are read from there.
++  localparam string FULL_SCALE_CASE = "build/eco/src/tests/cases/full_scale_";
++
++  task automatic test_full_scale();
++    $readmemh({FULL_SCALE_CASE, "info.hex"}, info);
++    $readmemh({FULL_SCALE_CASE, "adc.hex"}, adc_mem, 0, info[0] - 1);
++    adc_length = info[0];
++    adc_mode = 2;
++    rd_mode = 0;
++    start_all();
++    stamp_q.delete();
++    for (int e = 0; e < 2; e++) begin
++      configure({FULL_SCALE_CASE, $sformatf("cfg%0d.hex", e + 1)});
++      wait_status(0, 1'b1, 3000, "arming with full-scale coefficients");
++      software_trigger();
++      expect_header(info[1 + 2 * e][3:0], 4'd0, 1'b1, e, 32'd0, -1, 1'b0);
++      expect_body({FULL_SCALE_CASE, $sformatf("body%0d.hex", e + 1)}, info[2 + 2 * e]);
++      wait_drained(30000, $sformatf("full-scale event %0d", e + 1));
++      check_stamp(sw_first, sw_last, 32'd0, $sformatf("full-scale event %0d", e + 1));
++      wait_status(1, 1'b0, 100, "end of a full-scale event");
++    end
++    check_reg(EVENT_COUNT, 32'd2, "full-scale events");
++    check_reg(DROP_COUNT, 32'd0, "full-scale events");
 +  endtask

@@ -100,7 +100,7 @@ Closed:
 Open:
 - The top's slow nets after routing (12 in run 29's first ECO pass, 31 in run 34's) are mostly the partition's output pins behind `sg13g2_buf_1` port buffers and the partition-edge nets with their antenna diodes. A stronger port buffer changed the top's placement for the worse (runs 24, 25 and 32) and was taken back, so the ECO still mends them (rows C2 and P5).
 - The top's placement in runs 33 and 34 is 3% longer than release 1.0's, and global routing needs more extra rounds (43 in run 34 against 16 in run 31).
-- The locked testbench of release 1.1 leaves two mutants alive (one per level, listed in the test plan); release 1.2's patched bench catches both, but the partition's own configuration still runs the locked bench.
+- The locked testbench of release 1.1 leaves two mutants alive (one per level, listed in the test plan); release 1.2's patched bench catches both, and the partition's configuration and release 1.2's top run it, while release 1.1's top still runs the locked bench.
 - The top's registers that hold, about 570 flops (2.4 mW by estimate), are not gated.
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand and not part of `make signoff`, marked one gate on release 1.0's top at a ratio of 200.16 against 200, which those notes let stand up to 220, and nothing on the tops of runs 33 and 34.
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 103,374 over both levels in run 36, is above the requirements' "about 86,000"; the plan explains the difference by kind.
