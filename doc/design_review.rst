@@ -1,7 +1,7 @@
 Weever-DDC design review
 ========================
 
-Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Rows E14 and E15 come from a rebuild of release 1.2 from a clean checkout that failed sign-off (run record 37), row E16 from the two clean runs of the fix (run record 38), and row E17 from the run of the fix for E16 and the trials at holding release 1.1's clock wires (run record 42). Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Rows E14 and E15 come from a rebuild of release 1.2 from a clean checkout that failed sign-off (run record 37), row E16 from the two clean runs of the fix (run record 38), and row E17 from the run of the fix for E16 and the trials at holding release 1.1's clock wires (run record 42). Rows E18 and E19 come from failing cases of the partition's filter and of the bridge under reset skew, E20 and E21 from a reading of the crossing reasons and the extraction scaling against the RTL and sign-off, and E22 from run 46 (run record 46). Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +272,28 @@ Before design work the plan was worked through concrete cases of normal operatio
      - medium
      - Partly fixed in commit 0d9d0cc, not yet shown on a full build. In every detailed route, the held clock nets (clock nets that still have release 1.1's wires) get FIXED paths, which the router does not rip up. Every legalisation keeps cells clear of the held Metal2 wires. Held wires that the global router takes off are put back from copies. On the edit stage of run 45 the route ended with 0 violations and the check passed, with none rerouted. The earlier holds (run record 42) stalled, and the likely cause is new cells' pins under held Metal2 wires (run record 45). No clean run has been made, so release 1.2.1 is not made.
      - ``checks/eco_clock_wires.py`` failing on run 42's final DEF (30 nets rerouted) and passing on run 45's edit-stage database (none rerouted); run 45's route log (0 violations)
+   * - E18
+     - The decimator truncated each product to 27 bits, sized on ``|h| <= 2^15`` and ``|I|, |Q| <= 2^11``, but (-2^15) x (-2^11) = +2^26 needs 28 bits, so it wrapped to -2^26. With ``COEF[2] = COEF[3] = 0x8000`` and ``adc_data`` held at 0x800800, every ring word read 0x8000_8000 where the specification gives 0x7FFF_7FFF, and an envelope trigger could fire or miss on it. It is the only multiplier, and the partial and full sums hold their worst cases (2^28 - 4,096 and 14 products of 2^26).
+     - high
+     - ``PRODUCT_WIDTH`` = 28 in ``channel_decimator``. The partition needs a new layout and sign-off.
+     - ``+test=reload,full_scale`` failing at both levels with 27-bit products (first coded word 0x83FF_FC1F_FFC0_0000 against the model's 0x7FFF_F7FF_FF00_0000) and passing with 28; partition sign-off of run 46 passing but for the record check
+   * - E19
+     - After an acknowledge, only ``!bridge_acknowledge`` held the bridge's ``start`` low. An ``smp_rst_n`` assertion that reached ``bridge_acknowledge`` before the request and ``hclk_ready`` synchronizers raised ``start``, and the answer registers, which have no reset, loaded again while hclk took them: a read ended OKAY with 0 and a refused write ended OKAY. A partial clear of ``partition_wait`` from 3 could also give the code 1 that loads a partition's answer and sets the acknowledge.
+     - high
+     - In release 1.2's RTL patch the answer loads from ``request_open``, which resets low, and ``partition_wait`` counts 01, 10, 11. The other registers that load from ``start`` are cleared by the same reset. The opposite skew, with the reset reaching the register that is read before ``bridge_acknowledge`` in the cycle in which the request arrives, is not modelled.
+     - ``checks/bridge_reset_skew.sh`` (``make check-bridge-reset``, in ``make signoff`` and CI) passing on the patched RTL, and failing on release 1.1's RTL with the reported read and write (``make check-bridge-reset-bad``); ECO cone script on the synthesized netlists listing 37 changed and 35 new registers
+   * - E20
+     - Three qualified crossing reasons said that the bridge's holding registers, its answer and the queue entries load before the request, the acknowledge and the queue count, where the RTL loads them at the same edge. The pointer bounds' comment and the integration notes gave the queue count's order the wrong way round.
+     - low
+     - Each reason states the same-edge load, the synchronizer latency after it and the 10 ns bound. The 5 ns pointer bounds are derived from the count's 20 ns lead over the write pointer and the 12.5 ns ``rd_clk`` period.
+     - Sign-off's crossing check reads the reasons; not yet run on a top of the head
+   * - E21
+     - The final parasitics of both levels and the hold ECO's took resistance and capacitance 11% up and down, where sign-off's extraction scales capacitance alone by 12%. They feed the partition's views, the hand-off, the flat timing and hold-report checks.
+     - medium
+     - Capacitance 12% up and down and resistance as extracted in ``finish.tcl`` and ``eco.tcl``. The wire estimates keep 11% on both and say that they are estimates.
+     - Partition sign-off of run 46 (views written with the new scaling); the top was not built
+   * - E22
+     - On the partition's new views, release 1.1's top flow placed 3.1% longer than run 34 (legalized HPWL 1,684,448 um), and its global route detoured three ``clktap_above`` tree nets in the strip above the partitions to guides of about 4,100 um against 340 to 446 um. Hold at the global route fell to -5.32 ns at 184 endpoints and setup to -6.05 ns, as in run 32. Views extracted at the old scaling placed longer still (1,700,743 um).
+     - high
+     - Open. The top's tree nets need routes that do not depend on the strip's congestion, since the placement moves by several percent with small changes of the partition's timing.
+     - Run 46 (stopped at the top's detailed route) and its trial with the old scaling

@@ -4,7 +4,7 @@ Weever-DDC release notes
 Release 1.2.1 (not released)
 ----------------------------
 
-Release 1.2.1 is to be release 1.2's function, partition and frozen release 1.1 layout, with an ECO stage that builds the same layout every time and passes every sign-off and project check. It has not been made. Release 1.2 (commit be8d7fc) fails sign-off when it is rebuilt. The design that fixes that, commit a4ae96a, built a layout that passes sign-off at both levels but misses the project's clock-path slew limit at one pin; commit abd19cb removes the cause of that miss, and its clean run 42 passes sign-off at both levels and every project check but one, the check that release 1.1's clock wires are kept, which finds 30 clock nets moved by a few um each. Until release 1.2.1 is made, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's layout of run 36 passed, but its commit does not rebuild it, and its hand-off should not be used.
+Release 1.2.1 is to be release 1.2's function with two faults mended, the decimator's product width and the bridge's answer under reset skew, a new partition layout, and release 1.1's top flow followed by an ECO stage that builds the same layout every time and passes every sign-off and project check. It has not been made. The head's partition signs off but for its record figures, and release 1.1's top flow on the new partition's views does not get through global routing (run record 46). Release 1.2 (commit be8d7fc) fails sign-off when it is rebuilt. The design that fixes that, commit a4ae96a, built a layout that passes sign-off at both levels but misses the project's clock-path slew limit at one pin; commit abd19cb removes the cause of that miss, and its clean run 42 passes sign-off at both levels and every project check but one, the check that release 1.1's clock wires are kept, which finds 30 clock nets moved by a few um each. Until release 1.2.1 is made, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's layout of run 36 passed, but its commit does not rebuild it, and its hand-off should not be used.
 
 Release 1.2 rebuilt
 ~~~~~~~~~~~~~~~~~~~
@@ -14,7 +14,7 @@ A rebuild of commit c4a1bd5, whose design and scripts are release 1.2's, from a 
 What changed so far, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run record 37 has the evidence for the first two changes, run record 38 for the third, run record 42 for the next two, and run record 45 for the last.
+Run record 37 has the evidence for the first two changes, run record 38 for the third, run record 42 for the next two, run record 45 for the sixth, and run record 46 for the rest.
 
 - Repeatable ECO (commit a4ae96a). The edit stage swept the gates and nets that the ECO leaves driving nothing in an order sorted on their Tcl names, which are memory addresses. The database hands freed places to later cells and nets in the order they were freed, so two builds from the same start database parted at the sweep, and ``repair_design`` named and ordered its buffers differently from there on. The sweep now sorts by name. Two builds from one start database were identical at each of the stage's 50 steps, and two clean runs (runs 38 and 39) built the same final netlist, DEF and database as those two builds.
 - Every endpoint judged (commit a4ae96a). The repair passes judged only the endpoints on nets that the ECO changed; both misses of the rebuild were on endpoints that it did not touch. The passes now judge every register, macro and partition input (11,140 pins) and every path end through each corner's worst slack, at slow, typical and fast, on parasitics extracted as sign-off extracts them (capacitance alone 12% up and down; release 1.2 scaled resistance and capacitance by 11%), mend hold with a delay cell in free sites beside the endpoint, moving no cell, route the change and judge again, up to three rounds, and stop with an error on a miss that is left. A closing check in both modes stops the build on any endpoint short; ``make check-eco-timing-bad`` shows it stopping. In runs 38 and 39 sign-off passed with hold +0.0555 ns and setup +0.517 ns, and flat timing passed.
@@ -23,6 +23,11 @@ Run record 37 has the evidence for the first two changes, run record 38 for the 
 - Release 1.1's clock wires (still open). In run 42 the detailed router moved 30 of release 1.1's clock nets with unchanged pins where it cleared violations beside the ECO's wires, none by more than 6.0 um of length (mostly short pieces of Metal2 moved up to Metal4), so ``checks/eco_clock_wires.py`` failed and the run exited 2. Holding the clock wires as special wires in a route session of its own, from the DEF or from the database, stalled at about 25 violations between the held wires and rerouted signal nets, and is not in the flow (run record 42).
 
 - Release 1.1's clock wires held (commit 0d9d0cc, not yet shown on a full build). Before each detailed route, the clock nets that still have release 1.1's wires get FIXED paths, which the router does not rip up, and ROUTED paths again after the route. New and moved cells are legalised clear of the held Metal2 wires. Held wires that the global router takes off are put back. On run 45, an ECO-only build of the edit stage, the route ended with 0 violations, and ``checks/eco_clock_wires.py`` found 784 clock nets kept, 17 with changed sinks and none rerouted (run record 45). No clean run of commit 0d9d0cc has been made.
+- Decimator products (commit 2c12bec). The decimator truncated each product to 27 bits, so a coefficient of -32768 times a sample of -2048 (+2^26) wrapped to -2^26, and with ``COEF[2] = COEF[3] = 0x8000`` and ``adc_data`` held at 0x800800 every ring word read 0x8000_8000 where Weever-DDC interface, section Polyphase decimator, gives 0x7FFF_7FFF. The products are now 28 bits wide. The partition's RTL changes, so the partition gets a new layout. Release 1.2's bench gains ``+test=reload,full_scale``, checked against the model at both levels, and the partition's configuration now runs release 1.2's bench.
+- Bridge answer under reset skew (release 1.2's RTL patch, commit fabc0fc). An ``smp_rst_n`` assertion that reached ``bridge_acknowledge`` 0.3 ns before the request and ``hclk_ready`` synchronizers reloaded the answer that hclk was taking, so a read ended OKAY with 0 and a refused write OKAY. The answer now loads only from terms that a reset can lower and never raise. ``checks/bridge_reset_skew.sh`` passes on the patched RTL and fails on release 1.1's.
+- Crossing reasons and pointer bounds (commit 8f01646). The reasons now state that the bridge's holding registers, its answer and the queue entries load at the same edge as the request, the acknowledge and the queue count, and the bound that each relies on. The 5 ns pointer bounds are derived from the queue count's 20 ns lead over the write pointer.
+- Parasitics (commit 2c12bec). The final and hold-ECO parasitics are scaled as sign-off extracts them: capacitance 12% up and down, resistance as extracted, in place of 11% on both.
+- The top on the new partition (open). Run 46 built the new partition, which signed off with setup +0.166 ns, hold +0.103 ns and 11.70 mW and failed only the record check on a moved count. Release 1.1's top flow on its views placed 3.1% longer than run 34, and its global route detoured three tree nets of ``clktap_above`` to about 4,100 um each, so hold fell to -5.32 ns and setup to -6.05 ns, and the run was stopped (run record 46). The ECO's frozen exceptions must also be written again from the next build's edit stage.
 
 Release 1.2.1 will be made when two clean runs pass every sign-off and project check, the check that release 1.1's clock wires are kept among them. ``ID`` stays 0x5744_4302, since the function is unchanged.
 

@@ -476,3 +476,23 @@ One row for each run that decided something. Setup is the worst slack at the slo
      - 0 after 18 iterations; antenna rounds 0
      -
      - then ``make signoff PNR_THREADS=6`` in the same clone: closing check with every endpoint met (func setup +0.384 ns at slow, shift hold +0.062 ns at fast); ``checks/eco_clock_wires.py`` passing on the final DEF (784 kept, 17 with changed sinks, none rerouted); ``ddc_channel`` SIGNOFF PASS; the top's sign-off not finished at the stop (run record 45)
+   * - 46
+     - ddc_channel
+     - ``make signoff PNR_THREADS=8`` from commit 2c12bec (28-bit decimator products, sign-off's extraction scaling), sign-off
+     - +0.166 ns
+     - 0
+     - +0.103 ns (shift)
+     - 0
+     - 0
+     - 276,210 um2
+     - SIGNOFF FAIL only on the record check (excepted endpoints 2,737 against 2,721 recorded); 11.70 mW; locked bench, lock not compared (run record 46)
+   * - 46
+     - weever_ddc
+     - release 1.1's flow on the new partition's views, stopped in the detailed route
+     - -6.050 ns after the global-route stage
+     - -163.9 ns
+     - +0.053 ns at the stage's end; -5.320 ns (slow) before its repair
+     - 0 after 20 extra rounds
+     -
+     - 314,936 um2
+     - placed 3.1% longer than run 34 (1,684,448 um); three ``clktap_above`` tree nets detoured to about 4,100 um of guides; 705 hold buffers; a trial with the partition's views at the old extraction scaling placed at 1,700,743 um (run record 46)

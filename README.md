@@ -4,7 +4,9 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 ![Routed top of release 1.2, run 36: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: release 1.2 fails when rebuilt; release 1.2.1 is not made yet.** Release 1.2 (commit be8d7fc) fails sign-off when `make signoff` rebuilds it from a clean checkout: its ECO did not repeat run 36 and missed hold at fast by 0.020 ns in func and 0.042 ns in shift (Weever-DDC release notes, section Release 1.2.1, and run record 37). Commit a4ae96a makes the ECO repeat and judge every endpoint at every corner on sign-off's parasitics; its clean runs 38 and 39 passed sign-off at both levels but rerouted release 1.1's upper-leg clock trunk to a clock-path slew of 0.518 ns against the project's limit of 0.5 ns (run record 38). Commit abd19cb removes the cause: the incremental global route that ends each of the ECO's edits took the wires off untouched nets, the trunk among them, and now runs with `-allow_congestion`. Its clean run 42 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`) gave SIGNOFF PASS for `ddc_channel` and `weever_ddc_eco` with every goal, setup +0.507 ns and hold +0.0565 ns, and every project check passed, the clock check included (worst clock-path slew 0.302 ns in func and 0.412 ns in shift at slow), but one: `make check-eco-clock-wires` found 30 of release 1.1's clock nets with unchanged pins moved by the detailed router, none by more than 6.0 um of length, so the run exited 2 (run record 42). Run 44 repeated it from another clean checkout with the same final netlist, DEF and database and the same result. Commit 0d9d0cc holds those wires through the ECO's detailed routes. The held clock nets get FIXED paths, which the router does not rip up, and cells are kept clear of the held Metal2 wires. On run 45, an ECO-only build of the edit stage, the route ended with 0 violations and `make check-eco-clock-wires` passed on the stage's database (784 kept, none rerouted; run record 45). The same build then went through the repair passes and the closing check. Every endpoint met setup and hold in both modes (setup +0.384 ns, hold +0.062 ns), and the check passed on the final DEF. The top's sign-off on that layout did not finish before the session stopped, and no clean run of commit 0d9d0cc has been made. CI (`make ci`) passed from a clean clone of commit 0d9d0cc with an empty HOME in 20 minutes. Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it and its hand-off should not be used. CI (`make ci`) passed from clean clones with an empty HOME of commit a4ae96a in 18 minutes, of commit 1ff2f49 in 16 minutes and of commit 84cc98e in 17 minutes, and of commit abd19cb in 13 minutes; the commits after it change documents only.
+**State: the head carries two design mends that are not yet laid out; release 1.2.1 is not made.** The decimator's products are now 28 bits wide, because (-32768) x (-2048) = +2^26 wrapped to -2^26 at 27 bits and turned positive full scale into negative (commit 2c12bec, a change of the locked partition RTL). Release 1.2's RTL patch now loads the bridge's answer and acknowledge only from terms that an `smp_rst_n` assertion cannot raise, because a reset that reached `bridge_acknowledge` first reloaded the answer that hclk was taking (commit fabc0fc, `make check-bridge-reset`). The crossing reasons state the same-edge loads that the RTL has (commit 8f01646), and the final and hold-ECO parasitics are scaled as sign-off extracts them (commit 2c12bec). Run 46, `make signoff PNR_THREADS=8` from commit 2c12bec, built the new partition: it passed every sign-off check but the record check, whose excepted-endpoint count moved from 2,721 to 2,737, with setup +0.166 ns, hold +0.103 ns and 11.70 mW. Release 1.1's top flow on the partition's new views placed 3.1% longer than run 34 and its global route detoured three `clktap_above` tree nets to about 4,100 um each, so hold fell to -5.32 ns, and the run was stopped in the top's detailed route (run record 46). No layout of the head's top exists, no clean run of the head has been made, and `--release` and the hand-off were not run. Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it, and both carry the two faults above.
+
+Before these mends, commit 0d9d0cc held release 1.1's clock wires through the ECO's detailed routes (run record 45), after commit a4ae96a made the ECO repeat and judge every endpoint (run record 37) and commit abd19cb kept the incremental global route off untouched nets (run record 42). The figures in the tables below are release 1.2's run 36 and describe no layout of the head.
 
 Release 1.2, as made from run 36: Release 1.2 adds the `PPS_PERIOD` register (0x034), `STATUS` bit 3 and the `ID` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition) as a functional ECO on release 1.1's routed top, with the partition untouched. Release 1.2 is the commit that first carries this paragraph: the design and flow of commit 998e6ac, the cell-kinds report of commit 1ff0822, and run 36's figures in `runs/signoff.csv`. Run 36, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, rebuilt release 1.1 (the top's final netlist, DEF and database identical to run 34's), applied the ECO and signed off both levels: SIGNOFF PASS for `ddc_channel` and for the ECO's top `weever_ddc_eco`, every goal met and every project check passing but the cell-kinds report, which could not classify the ECO's 471 new gates and strong drivers, so the run exited 2 after 2 hours 11 minutes. Commit 1ff0822 gave that report the ECO's names and `make report-cells` from it passes on run 36's layout. On run 36's layout `signoff run --release` passes on both levels (30 checks for the partition, 32 for the ECO's top with the record check), and `make handoff` wrote and checked the hand-off with the ECO's top, its LEF pins equal to release 1.1's. The committed RTL, testbench, vectors and release 1.1's scripts are unchanged, and release 1.2's RTL, testbench and model changes are the patches in `eco/` that `make eco-src` applies to a copy under `build/`. The ECO is described in Weever-DDC release 1.2 ECO (`doc/eco.rst`), its review in rows E1 to E13 of the design review, and the release in Weever-DDC release notes, section Release 1.2, with every figure before and after the ECO and the known weaknesses. CI (`make ci`) passed from a clean clone of commit 1ff0822 with an empty HOME in 18 minutes; the commits after it change documents and run records only.
 
@@ -18,7 +20,7 @@ Release 1.0 is commit 961541b (the design and scripts of commit eaa7128 with run
 
 Each figure names its run. Run 36 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, release 1.2) gives every figure below unless another run is named; its partition is byte for byte run 34's. "Partition" and "top" name the level's sign-off (for release 1.2 the top is the ECO's configuration, `signoff/weever_ddc_eco.toml`), a script the project's check of that name on the run's layout.
 
-The current head builds the top with commit abd19cb's ECO, which gives a different layout from run 36's: that of run 42 (a clean checkout of abd19cb), with setup +0.507 ns and hold +0.0565 ns (shift, fast) at sign-off, flat setup +0.089 ns and hold +0.042 ns, 64.740 mW for the whole block, 685 cells added, 316 removed, 13 resized, none moved, 1,853 nets rerouted and 19,610 placed top cells, SIGNOFF PASS at both levels, the clock check passing, and `make check-eco-clock-wires` failing on 30 moved clock nets (run record 42).
+The head builds a different layout from run 36's at both levels, and none of it has been signed off. Run 46 gives the head's partition: setup +0.166 ns (slow, func), hold +0.103 ns (fast, shift), 11.70 mW at the workload, 21,014 placed cells and 820,018 um2, every sign-off check passing but the record check (run record 46). Run 42, a clean run of commit abd19cb before the mends, gave the top built by the ECO of that time setup +0.507 ns and hold +0.0565 ns at sign-off, and 64.740 mW for the whole block (run record 42).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -88,7 +90,7 @@ Run 34 against release 1.0's run 29, for the figures that release 1.1 set out to
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5, C1 to C12, P1 to P6 and E1 to E17), integration notes (`doc/integration.rst`, release 1.2's moved figures from run 36, others from run 34 where it is named, and otherwise from the run that each figure names) and the ECO plan (`doc/eco.rst`).
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5, C1 to C12, P1 to P6 and E1 to E22), integration notes (`doc/integration.rst`, release 1.2's moved figures from run 36, others from run 34 where it is named, and otherwise from the run that each figure names) and the ECO plan (`doc/eco.rst`).
 - Full RTL of both levels at the sizes of the requirements: 8 single-port and 2 two-port SRAMs, 20 filter taps, frozen at commit 4a270f9; since then only the partition's clock gates of release 1.1 (commit d1d8f75), whose reason is the power report and which `checks/gating_equivalence.sh` proves equal to release 1.0's modules.
 - Bit-exact reference model and self-checking testbench, locked since release 1.1, with every reset case of the requirements mapped to a run in the test plan, and mutants and coverage above their bars at both levels, in CI. Release 1.2's tests and model are `eco/tb.patch` and `eco/model.patch`, with runs for every case of the specification's release 1.2 addition and for release 1.1's two mutant survivors, which they catch.
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan, and clock paths held to 0.5 ns (derived in the plan, section Clock-path transition).
@@ -105,6 +107,8 @@ Open:
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand and not part of `make signoff`, marked one gate on release 1.0's top at a ratio of 200.16 against 200, which those notes let stand up to 220, and nothing on the tops of runs 33 and 34.
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 103,374 over both levels in run 36, is above the requirements' "about 86,000"; the plan explains the difference by kind.
 - Weaknesses within the limits in run 36: the partition's setup is +0.097 ns on the ring read path behind its clock gate (row P1); the top's setup fell to +0.665 ns on the ECO's copied period incrementer; flat hold is +0.044 ns in shift at fast; the shift window's early side is 0.52 of 0.8 ns; the widest channel between partitions is 39.84 um against 40.
+- The head's top (row E22, run record 46): release 1.1's top flow on the new partition's views places 3.1% longer than run 34, and its global route detours three `clktap_above` tree nets in the strip above the partitions, so hold at the global route falls to -5.32 ns. The top's tree nets need routes that do not depend on the strip's congestion. After that, the ECO's frozen exceptions must be written again from the new edit stage (`flow/weever_ddc_eco/frozen.py`), and two clean runs, `--release` and the hand-off made. The partition's record figures are not renewed.
+- The bridge check gives the reset the skew of the fault (the synchronizers late). The opposite skew, with the reset reaching the register that is read before `bridge_acknowledge` in the cycle in which the request arrives, could end a read OKAY with the cleared value and is not modelled (row E19).
 - Release 1.2.1 (rows E16 and E17, run records 38, 42 and 45): commit abd19cb removed the upper-leg trunk's slew miss of runs 38 and 39. The ECO's detailed routes moved release 1.1's clock nets whose pins they do not change (30 in runs 42 and 44, by a few um each), and `make check-eco-clock-wires` failed. Commit 0d9d0cc holds those wires as FIXED paths, with cells kept clear of them. Only its edit stage has been built (run 45, none rerouted). Two clean runs, `--release` and the hand-off are still to be done. The dont-touch flag, putting the wires back after each route, and special wires in a route session of its own, from the DEF or from the database, did not keep them without violations or shorts. Two clean runs of commit abd19cb, runs 42 and 44, built the same final netlist, DEF and database and fail only that check; `signoff run --release` and `make handoff` were not run on runs 38, 39, 42 and 44.
 - Release 1.2's ECO reuses database nets however far their drivers stand (row E13), crowds the register bank's area (row E6) and fills 8 of the 15 smp_clk leaves it uses to 8 sinks (row E9); its passes on extracted wires gave 11 nets strong drivers in run 36. The 2^32-cycle case of `PPS_PERIOD` runs only on the RTL, as `checks/pps_wrap.sh`.
 
