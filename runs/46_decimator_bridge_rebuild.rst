@@ -86,6 +86,7 @@ We checked whether the new extraction scaling of the partition's views moved the
 Not run or not checked
 ----------------------
 
+- The clock-gating equivalence check (``checks/gating_equivalence.sh``) compares the partition's gated modules with release 1.0's copies. With the wider products its decimator proof failed in CI on commit d21bae7 (``assert (word_new == word_old) fails at step 18``), because the release 1.0 copy kept 27-bit products. That copy now has the same 28-bit products, and the six proofs pass again (decimator: k-induction at 64 steps).
 - The top was not built, so neither the top's sign-off, the ECO on the patched RTL, the project checks on the layout, ``--release`` nor the hand-off was run. No clean run of the head has been made. The frozen check's exception list in ``signoff/weever_ddc_eco.toml`` is release 1.2's. The ECO's new cones remove other gates, so the list must be written again from the edit stage of the next build (``flow/weever_ddc_eco/frozen.py``).
 - The partition's record figures were not renewed. Its sign-off here ran the locked bench and compared no lock.
 - We did not find why the top placed longer. Its sources and scripts are release 1.1's, so the partition's views are what changed under it. Run 34 was built on another machine, and the tools of run 34 were not checked against these.
