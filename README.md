@@ -6,7 +6,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 **State: the head carries two design mends that are not yet laid out; release 1.2.1 is not made.** The decimator's products are now 28 bits wide, because (-32768) x (-2048) = +2^26 wrapped to -2^26 at 27 bits and turned positive full scale into negative (commit 2c12bec, a change of the locked partition RTL). Release 1.2's RTL patch now loads the bridge's answer and acknowledge only from terms that an `smp_rst_n` assertion cannot raise, because a reset that reached `bridge_acknowledge` first reloaded the answer that hclk was taking (commit fabc0fc, `make check-bridge-reset`). The crossing reasons state the same-edge loads that the RTL has (commit 8f01646), and the final and hold-ECO parasitics are scaled as sign-off extracts them (commit 2c12bec). Run 46, `make signoff PNR_THREADS=8` from commit 2c12bec, built the new partition: it passed every sign-off check but the record check, whose excepted-endpoint count moved from 2,721 to 2,737, with setup +0.166 ns, hold +0.103 ns and 11.70 mW. Release 1.1's top flow on the partition's new views placed 3.1% longer than run 34 and its global route detoured three `clktap_above` tree nets to about 4,100 um each, so hold fell to -5.32 ns, and the run was stopped in the top's detailed route (run record 46). No layout of the head's top exists, no clean run of the head has been made, and `--release` and the hand-off were not run. Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it, and both carry the two faults above.
 
-Before these mends, commit 0d9d0cc held release 1.1's clock wires through the ECO's detailed routes (run record 45), after commit a4ae96a made the ECO repeat and judge every endpoint (run record 37) and commit abd19cb kept the incremental global route off untouched nets (run record 42). The figures in the tables below are release 1.2's run 36 and describe no layout of the head.
+Before these mends, commit 0d9d0cc held release 1.1's clock wires through the ECO's detailed routes (run record 45), after commit a4ae96a made the ECO repeat and judge every endpoint (run record 37) and commit abd19cb kept the incremental global route off untouched nets (run record 42). The figures in the tables below are release 1.2's run 36 and describe no layout of the head. CI (`make ci`) from a clean clone of commit d21bae7 with an empty HOME failed only the clock-gating equivalence proof of the decimator, whose release 1.0 reference still had 27-bit products. Commit bf44811 mends the reference, and `make ci-checks` passes on it. The other parts passed, but the run took 64 minutes, because the partition's configuration now runs release 1.2's whole run list under its mutants.
 
 Release 1.2, as made from run 36: Release 1.2 adds the `PPS_PERIOD` register (0x034), `STATUS` bit 3 and the `ID` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition) as a functional ECO on release 1.1's routed top, with the partition untouched. Release 1.2 is the commit that first carries this paragraph: the design and flow of commit 998e6ac, the cell-kinds report of commit 1ff0822, and run 36's figures in `runs/signoff.csv`. Run 36, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, rebuilt release 1.1 (the top's final netlist, DEF and database identical to run 34's), applied the ECO and signed off both levels: SIGNOFF PASS for `ddc_channel` and for the ECO's top `weever_ddc_eco`, every goal met and every project check passing but the cell-kinds report, which could not classify the ECO's 471 new gates and strong drivers, so the run exited 2 after 2 hours 11 minutes. Commit 1ff0822 gave that report the ECO's names and `make report-cells` from it passes on run 36's layout. On run 36's layout `signoff run --release` passes on both levels (30 checks for the partition, 32 for the ECO's top with the record check), and `make handoff` wrote and checked the hand-off with the ECO's top, its LEF pins equal to release 1.1's. The committed RTL, testbench, vectors and release 1.1's scripts are unchanged, and release 1.2's RTL, testbench and model changes are the patches in `eco/` that `make eco-src` applies to a copy under `build/`. The ECO is described in Weever-DDC release 1.2 ECO (`doc/eco.rst`), its review in rows E1 to E13 of the design review, and the release in Weever-DDC release notes, section Release 1.2, with every figure before and after the ECO and the known weaknesses. CI (`make ci`) passed from a clean clone of commit 1ff0822 with an empty HOME in 18 minutes; the commits after it change documents and run records only.
 
