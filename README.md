@@ -108,6 +108,7 @@ Open:
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 103,374 over both levels in run 36, is above the requirements' "about 86,000"; the plan explains the difference by kind.
 - Weaknesses within the limits in run 36: the partition's setup is +0.097 ns on the ring read path behind its clock gate (row P1); the top's setup fell to +0.665 ns on the ECO's copied period incrementer; flat hold is +0.044 ns in shift at fast; the shift window's early side is 0.52 of 0.8 ns; the widest channel between partitions is 39.84 um against 40.
 - The head's top (row E22, run record 46): release 1.1's top flow on the new partition's views places 3.1% longer than run 34, and its global route detours three `clktap_above` tree nets in the strip above the partitions, so hold at the global route falls to -5.32 ns. The top's tree nets need routes that do not depend on the strip's congestion. After that, the ECO's frozen exceptions must be written again from the new edit stage (`flow/weever_ddc_eco/frozen.py`), and two clean runs, `--release` and the hand-off made. The partition's record figures are not renewed.
+- `signoff/pending` lists the head's two sign-off misses: the partition's record figure of excepted endpoints (2,737 against 2,721, renewed by the next recorded clean run) and the whole of the ECO's top, which has no layout of the head (run 46).
 - The bridge check gives the reset the skew of the fault (the synchronizers late). The opposite skew, with the reset reaching the register that is read before `bridge_acknowledge` in the cycle in which the request arrives, could end a read OKAY with the cleared value and is not modelled (row E19).
 - Release 1.2.1 (rows E16 and E17, run records 38, 42 and 45): commit abd19cb removed the upper-leg trunk's slew miss of runs 38 and 39. The ECO's detailed routes moved release 1.1's clock nets whose pins they do not change (30 in runs 42 and 44, by a few um each), and `make check-eco-clock-wires` failed. Commit 0d9d0cc holds those wires as FIXED paths, with cells kept clear of them. Only its edit stage has been built (run 45, none rerouted). Two clean runs, `--release` and the hand-off are still to be done. The dont-touch flag, putting the wires back after each route, and special wires in a route session of its own, from the DEF or from the database, did not keep them without violations or shorts. Two clean runs of commit abd19cb, runs 42 and 44, built the same final netlist, DEF and database and fail only that check; `signoff run --release` and `make handoff` were not run on runs 38, 39, 42 and 44.
 - Release 1.2's ECO reuses database nets however far their drivers stand (row E13), crowds the register bank's area (row E6) and fills 8 of the 15 smp_clk leaves it uses to 8 sinks (row E9); its passes on extracted wires gave 11 nets strong drivers in run 36. The 2^32-cycle case of `PPS_PERIOD` runs only on the RTL, as `checks/pps_wrap.sh`.
