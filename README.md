@@ -95,7 +95,7 @@ Closed:
 - Bit-exact reference model and self-checking testbench, locked since release 1.1, with every reset case of the requirements mapped to a run in the test plan, and mutants and coverage above their bars at both levels, in CI. Release 1.2's tests and model are `eco/tb.patch` and `eco/model.patch`, with runs for every case of the specification's release 1.2 addition and for release 1.1's two mutant survivors, which they catch.
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan, and clock paths held to 0.5 ns (derived in the plan, section Clock-path transition).
 - Release 1.0: commit 961541b, runs 29 and 31, `signoff run --release` and `make handoff` on run 31's layout.
-- Release 1.1: the power analysis of release 1.0 with each fix's estimate (`make report-power`, run record 32); power, throughput and latency goals in each level's configuration; smaller clock trees at both levels; seven more clock gates in the partition, with rows P1 to P5 of the design review (P6 for the far macro clock copies); the scan-only delay lines placed and sized once in the top's tree stage; far macro clock copies as `sg13g2_buf_16`; pin antenna areas in the partition abstract and both hand-off LEFs. Run 34 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 15f7bd2) exited 0 with SIGNOFF PASS at both levels and every project check; `signoff run --release` passes on both levels of its layout (30 and 31 checks) and `make handoff` passes on it (132 files, partition views within 0.020 ns of flat timing). `signoff/pending` is empty.
+- Release 1.1: the power analysis of release 1.0 with each fix's estimate (`make report-power`, run record 32); power, throughput and latency goals in each level's configuration; smaller clock trees at both levels; seven more clock gates in the partition, with rows P1 to P5 of the design review (P6 for the far macro clock copies); the scan-only delay lines placed and sized once in the top's tree stage; far macro clock copies as `sg13g2_buf_16`; pin antenna areas in the partition abstract and both hand-off LEFs. Run 34 (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit 15f7bd2) exited 0 with SIGNOFF PASS at both levels and every project check; `signoff run --release` passes on both levels of its layout (30 and 31 checks) and `make handoff` passes on it (132 files, partition views within 0.020 ns of flat timing). `signoff/pending` was empty at that release.
 - Release 1.2: the specification's addition, the RTL patch, the functional ECO on release 1.1's routed top (`flow/weever_ddc_eco`, `make signoff`), its review (rows E1 to E13), its sign-off configuration with the frozen release 1.1 layout and the ECO's size as goals, run 36, `signoff run --release` on both levels and `make handoff` on its layout, and CI.
 - CI (`make ci`) on the release 1.1 changes: passed from a clean clone of commit e916128 with an empty HOME in 12 minutes, beside the release checks on run 34's layout, and again of commit a660425 (documents only after 4bf55e8) in 17 minutes; before, from clean clones of commits 79ebf6f (21 minutes) and 19fac1a (15 minutes).
 
