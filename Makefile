@@ -166,7 +166,7 @@ gds-top: $(TOP)/6_final.gds
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb flow/weever_ddc/cts.tcl $(COMMON) flow/scripts/clock_macros.tcl flow/scripts/clock_balance.tcl flow/scripts/reports.tcl $(TOP_SDC)
 	$(call stage,weever_ddc,cts,THREADS=$(PNR_THREADS))
 
-$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/weever_ddc/grt.tcl $(COMMON)
+$(TOP)/5_1_grt.odb: $(TOP)/4_cts.odb flow/weever_ddc/grt.tcl flow/weever_ddc/grt_layers.tcl flow/weever_ddc/clock_route.tcl $(COMMON)
 	$(call stage,weever_ddc,grt,THREADS=$(PNR_THREADS))
 
 $(TOP)/5_2_route.odb: $(TOP)/5_1_grt.odb flow/weever_ddc/route.tcl flow/scripts/route.tcl

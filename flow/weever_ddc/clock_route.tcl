@@ -1,0 +1,19 @@
+# Global route of the top's clock nets alone, on the empty grid, from the
+# global-route stage's database after its partition antennas. The stage
+# (grt.tcl) runs it in a session of its own, because the list of nets that
+# set_nets_to_route gives the router stays for the rest of a session, and
+# takes from it the route of each clock net whose route among the signals
+# came out much longer.
+source flow/scripts/open.tcl
+read_db $build/5_1_clock_input.odb
+source flow/weever_ddc/grt_layers.tcl
+set names {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend names [$net getName]
+    }
+}
+puts "CLOCK ROUTE [llength $names] clock nets"
+set_nets_to_route $names
+global_route -verbose
+write_global_route_segments $build/5_1_clock.seg
