@@ -11,7 +11,7 @@ diff -ru a/tb/weever_ddc_tb.sv b/tb/weever_ddc_tb.sv
    localparam logic [63:0] ABORT_WORD    = 64'hA5E1_0000_0000_0000;
    localparam int          RING_WORDS    = 2048;
  
-@@ -725,17 +726,79 @@
+@@ -725,17 +726,220 @@
      adc_mem[k] = 96'(24'hC18);
    endtask
  
@@ -68,6 +68,147 @@ diff -ru a/tb/weever_ddc_tb.sv b/tb/weever_ddc_tb.sv
    // TESTS
    `include "weever_ddc_tb_tests.svh"
  
++  // TEST PROCESSES
++  // Each test runs in an initial block of its own, because Verilator inlines every task into its
++  // caller and one block calling all tests compiled as a single C++ function for about 20 minutes.
++  // The dispatcher hands a test over through test_request and waits for it to be cleared, all in one
++  // time step. Every process waits on @(test_request), since a wait() condition for each test kept
++  // waking the idle processes in Verilator and slowed the runs by about 40%.
++  typedef enum {
++    TEST_NONE, TEST_WORKLOAD, TEST_REGS, TEST_EVENTS, TEST_RELOAD, TEST_INCOMPRESSIBLE,
++    TEST_RESETS_ALONE, TEST_RESETS_ALL, TEST_SWEEP_BRIDGE, TEST_SWEEP_POINTER, TEST_PHASE,
++    TEST_SCAN_RESET, TEST_PPS_PERIOD, TEST_PPS_MEETING, TEST_PPS_RESETS, TEST_PPS_WRAP, TEST_BLANKING,
++    TEST_THRESHOLD, TEST_FULL_SCALE
++  } test_t;
++
++  test_t test_request = TEST_NONE;
++
++  initial forever begin
++    while (test_request != TEST_WORKLOAD)
++      @(test_request);
++    test_workload();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_REGS)
++      @(test_request);
++    test_regs();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_EVENTS)
++      @(test_request);
++    test_events();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_RELOAD)
++      @(test_request);
++    test_reload();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_INCOMPRESSIBLE)
++      @(test_request);
++    test_incompressible();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_RESETS_ALONE)
++      @(test_request);
++    test_resets_alone();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_RESETS_ALL)
++      @(test_request);
++    test_resets_all();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_SWEEP_BRIDGE)
++      @(test_request);
++    test_sweep_bridge();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_SWEEP_POINTER)
++      @(test_request);
++    test_sweep_pointer();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_PHASE)
++      @(test_request);
++    test_phase();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_SCAN_RESET)
++      @(test_request);
++    test_scan_reset();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_PPS_PERIOD)
++      @(test_request);
++    test_pps_period();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_PPS_MEETING)
++      @(test_request);
++    test_pps_meeting();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_PPS_RESETS)
++      @(test_request);
++    test_pps_resets();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_PPS_WRAP)
++      @(test_request);
++    test_pps_wrap();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_BLANKING)
++      @(test_request);
++    test_blanking();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_THRESHOLD)
++      @(test_request);
++    test_threshold();
++    test_request = TEST_NONE;
++  end
++
++  initial forever begin
++    while (test_request != TEST_FULL_SCALE)
++      @(test_request);
++    test_full_scale();
++    test_request = TEST_NONE;
++  end
++
 +  // A run may chain tests, as in +test=regs,pps_period, each with its own watchdog share.
 +  string tests [$];
 +
@@ -92,7 +233,7 @@ diff -ru a/tb/weever_ddc_tb.sv b/tb/weever_ddc_tb.sv
      fork
        begin
          #(limit_us * 1000.0);
-@@ -743,20 +806,30 @@
+@@ -743,20 +947,32 @@
          finish_run();
        end
      join_none
@@ -113,26 +254,28 @@ diff -ru a/tb/weever_ddc_tb.sv b/tb/weever_ddc_tb.sv
 +    foreach (tests[i]) begin
 +      test_name = tests[i];
 +      case (test_name)
-+        "workload":       test_workload();
-+        "regs":           test_regs();
-+        "events":         test_events();
-+        "reload":         test_reload();
-+        "incompressible": test_incompressible();
-+        "resets_alone":   test_resets_alone();
-+        "resets_all":     test_resets_all();
-+        "sweep_bridge":   test_sweep_bridge();
-+        "sweep_pointer":  test_sweep_pointer();
-+        "phase":          test_phase();
-+        "scan_reset":     test_scan_reset();
-+        "pps_period":     test_pps_period();
-+        "pps_meeting":    test_pps_meeting();
-+        "pps_resets":     test_pps_resets();
-+        "pps_wrap":       test_pps_wrap();
-+        "blanking":       test_blanking();
-+        "threshold":      test_threshold();
-+        "full_scale":     test_full_scale();
++        "workload":       test_request = TEST_WORKLOAD;
++        "regs":           test_request = TEST_REGS;
++        "events":         test_request = TEST_EVENTS;
++        "reload":         test_request = TEST_RELOAD;
++        "incompressible": test_request = TEST_INCOMPRESSIBLE;
++        "resets_alone":   test_request = TEST_RESETS_ALONE;
++        "resets_all":     test_request = TEST_RESETS_ALL;
++        "sweep_bridge":   test_request = TEST_SWEEP_BRIDGE;
++        "sweep_pointer":  test_request = TEST_SWEEP_POINTER;
++        "phase":          test_request = TEST_PHASE;
++        "scan_reset":     test_request = TEST_SCAN_RESET;
++        "pps_period":     test_request = TEST_PPS_PERIOD;
++        "pps_meeting":    test_request = TEST_PPS_MEETING;
++        "pps_resets":     test_request = TEST_PPS_RESETS;
++        "pps_wrap":       test_request = TEST_PPS_WRAP;
++        "blanking":       test_request = TEST_BLANKING;
++        "threshold":      test_request = TEST_THRESHOLD;
++        "full_scale":     test_request = TEST_FULL_SCALE;
 +        default:          fail($sformatf("no test %s", test_name));
 +      endcase
++      while (test_request != TEST_NONE)
++        @(test_request);
 +    end
      finish_run();
    end
