@@ -7,13 +7,17 @@
 source flow/scripts/open.tcl
 read_db $build/5_1_clock_input.odb
 source flow/weever_ddc/grt_layers.tcl
-set names {}
+# The nets go to the router as database objects: set_nets_to_route takes
+# names and looks them up in the timing graph, which does not find the
+# database's escaped names (the gated HUFF clocks, u_register_bank.g_huff\[0\]
+# and the like), and leaves those nets out with an STA-0361 warning.
+set count 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK"} {
-        lappend names [$net getName]
+        grt::add_net_to_route $net
+        incr count
     }
 }
-puts "CLOCK ROUTE [llength $names] clock nets"
-set_nets_to_route $names
+puts "CLOCK ROUTE $count clock nets"
 global_route -verbose
 write_global_route_segments $build/5_1_clock.seg
