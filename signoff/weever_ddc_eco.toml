@@ -131,17 +131,20 @@ text = ["default: begin"]
 reason = "the response state only takes its five named codes, and no input leads to the other three"
 
 # FROZEN RELEASE 1.1 LAYOUT
-# The functional ECO starts from release 1.1's final routed top, as make
-# rebuilds it. It adds cells in free sites, reroutes nets, sizes cells in
-# place and removes the gates of the replaced cones, but moves nothing and
-# leaves the ports, pins, outline and clock tree as they are, apart from
-# the clock tree's 34 new sinks.
+# The functional ECO starts from the top's final routed database, as make
+# builds it with release 1.1's top flow (since run record 47 with the clock
+# routes of its global-route stage and the changes to its timing passes).
+# It adds cells in free sites, reroutes nets, sizes cells in place and
+# removes the gates of the replaced cones, but moves nothing and leaves the
+# ports, pins, outline and clock tree as they are, apart from the clock
+# tree's 35 new sinks.
 [frozen]
 start = "build/flow/weever_ddc/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO removes the gates of the replaced read multiplexer and ID cones, with the diodes on their nets, once the changed registers take their new cones, and hangs the 34 new flops on existing smp_clk leaves"
+reason = "the ECO removes the gates of the replaced read multiplexer, ID and bridge answer cones, with the diodes on their nets, once the changed registers take their new cones, and hangs the 35 new flops on existing smp_clk leaves"
 # BEGIN EXCEPTIONS written by python3 flow/weever_ddc_eco/frozen.py, do not edit
 except = [
+    "u_register_bank.request_open$_DFFE_PN0P_",
     "u_time_stamp.edge_seen$_DFFE_PN0P_",
     "u_time_stamp.period_valid$_DFFE_PN0P_",
     "u_time_stamp.pps_period[0]$_DFFE_PN0P_",
@@ -176,6 +179,11 @@ except = [
     "u_time_stamp.pps_period[7]$_DFFE_PN0P_",
     "u_time_stamp.pps_period[8]$_DFFE_PN0P_",
     "u_time_stamp.pps_period[9]$_DFFE_PN0P_",
+    "_18192_",
+    "_18193_",
+    "_18195_",
+    "_18199_",
+    "_18200_",
     "_18203_",
     "_18204_",
     "_18212_",
@@ -183,6 +191,7 @@ except = [
     "_18217_",
     "_18219_",
     "_18222_",
+    "_18223_",
     "_18225_",
     "_18226_",
     "_18228_",
@@ -254,6 +263,7 @@ except = [
     "_18485_",
     "_18486_",
     "_18487_",
+    "_18488_",
     "_18489_",
     "_18506_",
     "_18509_",
@@ -264,6 +274,7 @@ except = [
     "_18514_",
     "_18515_",
     "_18516_",
+    "_18530_",
     "_18531_",
     "_18532_",
     "_18533_",
@@ -272,7 +283,6 @@ except = [
     "_18536_",
     "_18537_",
     "_18538_",
-    "_18554_",
     "_18555_",
     "_18556_",
     "_18557_",
@@ -287,6 +297,7 @@ except = [
     "_18585_",
     "_18586_",
     "_18587_",
+    "_18592_",
     "_18611_",
     "_18613_",
     "_18615_",
@@ -294,19 +305,16 @@ except = [
     "_18617_",
     "_18618_",
     "_18619_",
+    "_18622_",
     "_18625_",
     "_18626_",
     "_18627_",
     "_18628_",
     "_18629_",
-    "_18630_",
-    "_18633_",
-    "_18643_",
-    "_18644_",
-    "_18645_",
     "_18646_",
     "_18647_",
     "_18648_",
+    "_18651_",
     "_18661_",
     "_18662_",
     "_18663_",
@@ -323,8 +331,7 @@ except = [
     "_18674_",
     "_18675_",
     "_18676_",
-    "_18693_",
-    "_18694_",
+    "_18679_",
     "_18696_",
     "_18698_",
     "_18699_",
@@ -333,12 +340,8 @@ except = [
     "_18702_",
     "_18703_",
     "_18704_",
+    "_18707_",
     "_18708_",
-    "_18711_",
-    "_18712_",
-    "_18719_",
-    "_18723_",
-    "_18724_",
     "_18726_",
     "_18727_",
     "_18729_",
@@ -353,6 +356,7 @@ except = [
     "_18756_",
     "_18757_",
     "_18758_",
+    "_18761_",
     "_18779_",
     "_18780_",
     "_18781_",
@@ -361,8 +365,6 @@ except = [
     "_18784_",
     "_18787_",
     "_18789_",
-    "_18805_",
-    "_18806_",
     "_18807_",
     "_18808_",
     "_18809_",
@@ -370,6 +372,7 @@ except = [
     "_18811_",
     "_18812_",
     "_18813_",
+    "_18814_",
     "_18816_",
     "_18817_",
     "_18818_",
@@ -392,72 +395,109 @@ except = [
     "_18875_",
     "_18876_",
     "_18877_",
+    "_18880_",
     "_18883_",
     "_18884_",
     "_18885_",
+    "_18886_",
+    "_18902_",
     "_18904_",
     "_18905_",
     "_18906_",
     "_18907_",
     "_18908_",
     "_18909_",
+    "_21888_",
+    "_21890_",
+    "_21917_",
     "_21935_",
     "_21937_",
     "_21938_",
     "_21939_",
+    "_21940_",
+    "_21941_",
     "_22410_",
     "_22411_",
     "_22412_",
     "_22413_",
     "_22414_",
     "_22415_",
-    "place5960",
-    "place6108",
+    "place5917",
+    "place6117",
+    "place6118",
+    "place6152",
+    "place6153",
     "place6155",
-    "place6189",
-    "place6190",
-    "place6191",
-    "place6192",
-    "place6193",
-    "place6194",
-    "place6195",
-    "place6196",
-    "place6197",
+    "place6156",
+    "place6157",
+    "place6158",
+    "place6166",
+    "place6201",
+    "place6202",
+    "place6203",
+    "place6204",
+    "place6205",
+    "place6206",
     "place6207",
-    "place6239",
-    "place6242",
-    "place6243",
-    "place6244",
-    "place6245",
-    "place6246",
-    "place6247",
+    "place6208",
+    "place6209",
     "place6248",
-    "place6249",
-    "place6250",
-    "place6287",
-    "place6290",
-    "place6331",
-    "place6332",
-    "place6506",
-    "place6507",
-    "place6742",
-    "place6743",
-    "place6744",
-    "place6998",
-    "place6999",
-    "place7000",
-    "place7001",
-    "place7002",
-    "place7003",
-    "place7004",
-    "place7005",
-    "place7006",
-    "place7007",
-    "place7008",
-    "place7010",
-    "place7011",
-    "place7012",
-    "place7013",
+    "place6291",
+    "place6292",
+    "place6464",
+    "place6465",
+    "place6466",
+    "place6708",
+    "place6709",
+    "place6710",
+    "place6970",
+    "place6971",
+    "place6972",
+    "place6973",
+    "place6974",
+    "place6975",
+    "place6976",
+    "place6977",
+    "place6978",
+    "place6979",
+    "place6980",
+    "place6981",
+    "place7037",
+    "place7038",
+    "place7041",
+    "place7042",
+    "place7142",
+    "place7143",
+    "place7144",
+    "place7145",
+    "place7146",
+    "place7147",
+    "place7148",
+    "place7149",
+    "place7150",
+    "place7151",
+    "place7152",
+    "place7153",
+    "place7154",
+    "place7155",
+    "place7156",
+    "place7157",
+    "place7158",
+    "place7159",
+    "place7160",
+    "place7161",
+    "place7162",
+    "place7163",
+    "place7164",
+    "place7165",
+    "place7166",
+    "place7167",
+    "place7168",
+    "place7169",
+    "place7170",
+    "place7171",
+    "place7172",
+    "place7173",
     "place7174",
     "place7175",
     "place7176",
@@ -468,30 +508,45 @@ except = [
     "place7181",
     "place7182",
     "place7183",
+    "place7184",
+    "place7185",
+    "place7186",
     "place7187",
     "place7188",
     "place7189",
-    "place7205",
-    "place7206",
-    "place7207",
-    "place7208",
-    "place7209",
-    "place7210",
-    "place7211",
-    "place7212",
-    "place7213",
-    "place7214",
-    "place7215",
-    "place7216",
-    "place8092",
-    "wire10442",
-    "wire10485",
-    "wire10486",
-    "wire10487",
-    "wire9695",
-    "wire9696",
-    "wire9697",
-    "wire9698",
+    "place7190",
+    "place7191",
+    "place7192",
+    "place7193",
+    "place8035",
+    "wire10419",
+    "wire10420",
+    "wire10421",
+    "wire10422",
+    "wire10529",
+    "wire10534",
+    "wire10535",
+    "wire10536",
+    "wire10537",
+    "wire10538",
+    "wire10539",
+    "wire10540",
+    "wire10541",
+    "wire10542",
+    "wire10543",
+    "wire10544",
+    "wire10545",
+    "wire10546",
+    "wire10547",
+    "wire10548",
+    "wire10549",
+    "wire9664",
+    "wire9665",
+    "wire9666",
+    "wire9667",
+    "wire9668",
+    "wire9669",
+    "wire9670",
 ]
 # END EXCEPTIONS
 
