@@ -1,7 +1,7 @@
 Weever-DDC design review
 ========================
 
-Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Rows E14 and E15 come from a rebuild of release 1.2 from a clean checkout that failed sign-off (run record 37), row E16 from the two clean runs of the fix (run record 38), and row E17 from the run of the fix for E16 and the trials at holding release 1.1's clock wires (run record 42). Rows E18 and E19 come from failing cases of the partition's filter and of the bridge under reset skew, E20 and E21 from a reading of the crossing reasons and the extraction scaling against the RTL and sign-off, and E22 from run 46 (run record 46). Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Rows E14 and E15 come from a rebuild of release 1.2 from a clean checkout that failed sign-off (run record 37), row E16 from the two clean runs of the fix (run record 38), and row E17 from the run of the fix for E16 and the trials at holding release 1.1's clock wires (run record 42). Rows E18 and E19 come from failing cases of the partition's filter and of the bridge under reset skew, E20 and E21 from a reading of the crossing reasons and the extraction scaling against the RTL and sign-off, E22 from run 46 (run record 46), and E23 from the development build of run record 47. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -295,5 +295,10 @@ Before design work the plan was worked through concrete cases of normal operatio
    * - E22
      - On the partition's new views, release 1.1's top flow placed 3.1% longer than run 34 (legalized HPWL 1,684,448 um), and its global route detoured three ``clktap_above`` tree nets in the strip above the partitions to guides of about 4,100 um against 340 to 446 um. Hold at the global route fell to -5.32 ns at 184 endpoints and setup to -6.05 ns, as in run 32. Views extracted at the old scaling placed longer still (1,700,743 um).
      - high
-     - Open. The top's tree nets need routes that do not depend on the strip's congestion, since the placement moves by several percent with small changes of the partition's timing.
-     - Run 46 (stopped at the top's detailed route) and its trial with the old scaling
+     - The top's global-route stage also routes every clock net alone on the empty grid, in an OpenROAD session of its own, and a clock net whose route among the signals is longer than 1.25 times its route alone plus 20 um takes the route alone (commits 9c162a9 and 0075cd0). The edges that these routes leave over capacity are cleared by the detailed router, so the stage's last incremental global route and those of the top's timing passes allow congestion (commit ff38964). The top's flow is therefore no longer release 1.1's from the global-route stage on.
+     - On run 47's tree-stage database (commit 0075cd0) 10 of 706 clock nets take their route alone, the three ``clktap_above`` nets at 338 to 461 um; hold before repair has 2 violating endpoints (184 at -5.32 ns), the stage ends at setup +0.705 ns with 229 hold buffers (705), and the detailed route ends with 0 violations (run record 47).
+   * - E23
+     - ``repair_design`` counts antenna diodes as fanout, and the tree's straggler leaves count them as registers. In the top's timing passes of the development build of run record 47 they left five buffers driving only diodes (``fanout10679``, ``fanout10681`` and ``clkbuf_straggler_17`` to ``19``), and the ECO's edit stage stopped on the first of them.
+     - medium
+     - After each ``repair_design`` of the top's passes, a buffer that drives only diodes is removed and its diodes go back to the net that feeds it (commit 93d751c). The shared scripts, which the partition also runs, are unchanged.
+     - The sweep removes the five buffers on the development build's shift-pass database and finds none in a second call.

@@ -14,7 +14,7 @@ A rebuild of commit c4a1bd5, whose design and scripts are release 1.2's, from a 
 What changed so far, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run record 37 has the evidence for the first two changes, run record 38 for the third, run record 42 for the next two, run record 45 for the sixth, and run record 46 for the rest.
+Run record 37 has the evidence for the first two changes, run record 38 for the third, run record 42 for the next two, run record 45 for the sixth, run record 46 for the next five, and run record 47 for the last two.
 
 - Repeatable ECO (commit a4ae96a). The edit stage swept the gates and nets that the ECO leaves driving nothing in an order sorted on their Tcl names, which are memory addresses. The database hands freed places to later cells and nets in the order they were freed, so two builds from the same start database parted at the sweep, and ``repair_design`` named and ordered its buffers differently from there on. The sweep now sorts by name. Two builds from one start database were identical at each of the stage's 50 steps, and two clean runs (runs 38 and 39) built the same final netlist, DEF and database as those two builds.
 - Every endpoint judged (commit a4ae96a). The repair passes judged only the endpoints on nets that the ECO changed; both misses of the rebuild were on endpoints that it did not touch. The passes now judge every register, macro and partition input (11,140 pins) and every path end through each corner's worst slack, at slow, typical and fast, on parasitics extracted as sign-off extracts them (capacitance alone 12% up and down; release 1.2 scaled resistance and capacitance by 11%), mend hold with a delay cell in free sites beside the endpoint, moving no cell, route the change and judge again, up to three rounds, and stop with an error on a miss that is left. A closing check in both modes stops the build on any endpoint short; ``make check-eco-timing-bad`` shows it stopping. In runs 38 and 39 sign-off passed with hold +0.0555 ns and setup +0.517 ns, and flat timing passed.
@@ -27,7 +27,9 @@ Run record 37 has the evidence for the first two changes, run record 38 for the 
 - Bridge answer under reset skew (release 1.2's RTL patch, commit fabc0fc). An ``smp_rst_n`` assertion that reached ``bridge_acknowledge`` 0.3 ns before the request and ``hclk_ready`` synchronizers reloaded the answer that hclk was taking, so a read ended OKAY with 0 and a refused write OKAY. The answer now loads only from terms that a reset can lower and never raise. ``checks/bridge_reset_skew.sh`` passes on the patched RTL and fails on release 1.1's.
 - Crossing reasons and pointer bounds (commit 8f01646). The reasons now state that the bridge's holding registers, its answer and the queue entries load at the same edge as the request, the acknowledge and the queue count, and the bound that each relies on. The 5 ns pointer bounds are derived from the queue count's 20 ns lead over the write pointer.
 - Parasitics (commit 2c12bec). The final and hold-ECO parasitics are scaled as sign-off extracts them: capacitance 12% up and down, resistance as extracted, in place of 11% on both.
-- The top on the new partition (open). Run 46 built the new partition, which signed off with setup +0.166 ns, hold +0.103 ns and 11.70 mW and failed only the record check on a moved count. Release 1.1's top flow on its views placed 3.1% longer than run 34, and its global route detoured three tree nets of ``clktap_above`` to about 4,100 um each, so hold fell to -5.32 ns and setup to -6.05 ns, and the run was stopped (run record 46). The ECO's frozen exceptions must also be written again from the next build's edit stage.
+- The top on the new partition. Run 46 built the new partition, which signed off with setup +0.166 ns, hold +0.103 ns and 11.70 mW and failed only the record check on a moved count. Release 1.1's top flow on its views placed 3.1% longer than run 34, and its global route detoured three tree nets of ``clktap_above`` to about 4,100 um each, so hold fell to -5.32 ns and setup to -6.05 ns, and the run was stopped (run record 46).
+- Clock routes taken alone (commits 9c162a9 and 0075cd0). The top's global-route stage also routes every clock net alone on the empty grid, in a session of its own, and a clock net whose route among the signals is longer than 1.25 times its route alone plus 20 um takes the route alone. 10 of 706 clock nets do so, the three ``clktap_above`` nets at 338 to 461 um; hold before repair has 2 violating endpoints where it had 184, the stage ends at setup +0.705 ns with 229 hold buffers where it had 705, and the detailed route ends with 0 violations (run record 47). From this stage on, the top's base flow is no longer release 1.1's.
+- The top's timing passes (commits ff38964 and 93d751c). Their incremental global routes allow the congestion that the alone clock routes leave and that the detailed route clears, and after each ``repair_design`` a buffer that drives only antenna diodes is removed, with its diodes put back on the net that feeds it. The ECO's frozen exceptions are written again from the head's edit stage (commit 2b39f16): 35 new flops and 368 removed cells.
 
 Release 1.2.1 will be made when two clean runs pass every sign-off and project check, the check that release 1.1's clock wires are kept among them. ``ID`` stays 0x5744_4302, since the function is unchanged.
 

@@ -90,7 +90,7 @@ Run 34 against release 1.0's run 29, for the figures that release 1.1 set out to
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5, C1 to C12, P1 to P6 and E1 to E22), integration notes (`doc/integration.rst`, release 1.2's moved figures from run 36, others from run 34 where it is named, and otherwise from the run that each figure names) and the ECO plan (`doc/eco.rst`).
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5, C1 to C12, P1 to P6 and E1 to E23), integration notes (`doc/integration.rst`, release 1.2's moved figures from run 36, others from run 34 where it is named, and otherwise from the run that each figure names) and the ECO plan (`doc/eco.rst`).
 - Full RTL of both levels at the sizes of the requirements: 8 single-port and 2 two-port SRAMs, 20 filter taps, frozen at commit 4a270f9; since then only the partition's clock gates of release 1.1 (commit d1d8f75), whose reason is the power report and which `checks/gating_equivalence.sh` proves equal to release 1.0's modules.
 - Bit-exact reference model and self-checking testbench, locked since release 1.1, with every reset case of the requirements mapped to a run in the test plan, and mutants and coverage above their bars at both levels, in CI. Release 1.2's tests and model are `eco/tb.patch` and `eco/model.patch`, with runs for every case of the specification's release 1.2 addition and for release 1.1's two mutant survivors, which they catch.
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan, and clock paths held to 0.5 ns (derived in the plan, section Clock-path transition).
