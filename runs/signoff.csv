@@ -1,19 +1,19 @@
 name,figure,value
 ddc_channel,bench_event_cycles,8218
 ddc_channel,bench_trigger_latency,10
-ddc_channel,cell_area_um2,274551
+ddc_channel,cell_area_um2,276210
 ddc_channel,core_area_um2,797556
 ddc_channel,die_area_um2,820018
-ddc_channel,excepted_endpoints,2721
+ddc_channel,excepted_endpoints,2737
 ddc_channel,exceptions,5
-ddc_channel,hold_slack_ns,0.099733
+ddc_channel,hold_slack_ns,0.102882
 ddc_channel,max_delays_ns,20
 ddc_channel,period_ns,10
-ddc_channel,power_mw,11.6002
-ddc_channel,setup_slack_ns,0.096504
-ddc_channel,synth_cells,19476
-ddc_channel,timed_endpoints,8412
-ddc_channel,wire_length_um,729812
+ddc_channel,power_mw,11.7001
+ddc_channel,setup_slack_ns,0.165529
+ddc_channel,synth_cells,19622
+ddc_channel,timed_endpoints,8475
+ddc_channel,wire_length_um,726976
 weever_ddc,bench_event_cycles,8218
 weever_ddc,bench_trigger_latency,10
 weever_ddc,cell_area_um2,311335
