@@ -296,9 +296,9 @@ Before design work the plan was worked through concrete cases of normal operatio
      - On the partition's new views, release 1.1's top flow placed 3.1% longer than run 34 (legalized HPWL 1,684,448 um), and its global route detoured three ``clktap_above`` tree nets in the strip above the partitions to guides of about 4,100 um against 340 to 446 um. Hold at the global route fell to -5.32 ns at 184 endpoints and setup to -6.05 ns, as in run 32. Views extracted at the old scaling placed longer still (1,700,743 um).
      - high
      - The top's global-route stage also routes every clock net alone on the empty grid, in an OpenROAD session of its own, and a clock net whose route among the signals is longer than 1.25 times its route alone plus 20 um takes the route alone (commits 9c162a9 and 0075cd0). The edges that these routes leave over capacity are cleared by the detailed router, so the stage's last incremental global route and those of the top's timing passes allow congestion (commit ff38964). The top's flow is therefore no longer release 1.1's from the global-route stage on.
-     - On run 47's tree-stage database (commit 0075cd0) 10 of 706 clock nets take their route alone, the three ``clktap_above`` nets at 338 to 461 um; hold before repair has 2 violating endpoints (184 at -5.32 ns), the stage ends at setup +0.705 ns with 229 hold buffers (705), and the detailed route ends with 0 violations (run record 47).
+     - On run 47's tree-stage database (commit 0075cd0) 10 of 706 clock nets take their route alone, the three ``clktap_above`` nets at 338 to 461 um; hold before repair has 2 violating endpoints (184 at -5.32 ns), the stage ends at setup +0.705 ns with 229 hold buffers (705), and the detailed route ends with 0 violations (run record 47). Run 49: hold +0.0597 ns and setup +0.187 ns at the top's sign-off; the top fails sign-off on one register's clock slew, whose cause is in the tree stage, not in the clock routes taken alone.
    * - E23
      - ``repair_design`` counts antenna diodes as fanout, and the tree's straggler leaves count them as registers. In the top's timing passes of the development build of run record 47 they left five buffers driving only diodes (``fanout10679``, ``fanout10681`` and ``clkbuf_straggler_17`` to ``19``), and the ECO's edit stage stopped on the first of them.
      - medium
      - After each ``repair_design`` of the top's passes, a buffer that drives only diodes is removed and its diodes go back to the net that feeds it (commit 93d751c). The shared scripts, which the partition also runs, are unchanged.
-     - The sweep removes the five buffers on the development build's shift-pass database and finds none in a second call.
+     - The sweep removes the five buffers on the development build's shift-pass database and finds none in a second call. In run 49 the first pass removed three straggler buffers, and the ECO's edit stage passed.

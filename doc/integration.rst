@@ -5,7 +5,7 @@ Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK
 
 Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Coordinates are in um from the lower-left corner of the block.
 
-These notes describe release 1.2, a functional ECO on release 1.1's routed top (Weever-DDC release 1.2 ECO). It adds the ``PPS_PERIOD`` register at 0x034, ``STATUS`` bit 3 and the ``ID`` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition). Ports, pins and their shapes, outline, power grid, constraints and the partition are release 1.1's, and the partition's views are unchanged. The top gains 34 smp_clk flops, which hang on existing leaves of the left leg's tree and lengthen scan chains 8 and 9 (see Scan), and its cells, wires and timing moved by the amounts listed in the release notes, section Release 1.2. The section Release 1.2 at the end gives run 36's figures for the top wherever they moved. Elsewhere the figures below are release 1.1's, of run 34, as named.
+These notes describe release 1.2, of run 36. The head's layout (run 49, run record 47) differs at both levels: a new partition with 28-bit decimator products, and a top whose global-route stage routes some clock nets alone; it is not signed off, and none of its figures are given here. Release 1.2 is a functional ECO on release 1.1's routed top (Weever-DDC release 1.2 ECO). It adds the ``PPS_PERIOD`` register at 0x034, ``STATUS`` bit 3 and the ``ID`` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition). Ports, pins and their shapes, outline, power grid, constraints and the partition are release 1.1's, and the partition's views are unchanged. The top gains 34 smp_clk flops, which hang on existing leaves of the left leg's tree and lengthen scan chains 8 and 9 (see Scan), and its cells, wires and timing moved by the amounts listed in the release notes, section Release 1.2. The section Release 1.2 at the end gives run 36's figures for the top wherever they moved. Elsewhere the figures below are release 1.1's, of run 34, as named.
 
 Release 1.1 lowers the power at the workload. Against release 1.0 it builds the clock trees of both levels from smaller buffers without dummy loads, gates seven more register groups in the partition, places and sizes the scan-only delay lines in the top's tree stage, and states each pin's antenna areas in the partition's abstract and in both levels' hand-off LEFs. Ports, pins, constraints, outlines and power grid are unchanged.
 

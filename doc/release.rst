@@ -4,7 +4,7 @@ Weever-DDC release notes
 Release 1.2.1 (not released)
 ----------------------------
 
-Release 1.2.1 is to be release 1.2's function with two faults mended, the decimator's product width and the bridge's answer under reset skew, a new partition layout, and release 1.1's top flow followed by an ECO stage that builds the same layout every time and passes every sign-off and project check. It has not been made. The head's partition signs off but for its record figures, and release 1.1's top flow on the new partition's views does not get through global routing (run record 46). Release 1.2 (commit be8d7fc) fails sign-off when it is rebuilt. The design that fixes that, commit a4ae96a, built a layout that passes sign-off at both levels but misses the project's clock-path slew limit at one pin; commit abd19cb removes the cause of that miss, and its clean run 42 passes sign-off at both levels and every project check but one, the check that release 1.1's clock wires are kept, which finds 30 clock nets moved by a few um each. Until release 1.2.1 is made, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's layout of run 36 passed, but its commit does not rebuild it, and its hand-off should not be used.
+Release 1.2.1 is to be release 1.2's function with two faults mended, the decimator's product width and the bridge's answer under reset skew, a new partition layout, and release 1.1's top flow followed by an ECO stage that builds the same layout every time and passes every sign-off and project check. It has not been made. Run 49, the first clean run of the head (run record 47), signed off the new partition, and its top, built by release 1.1's top flow with the clock routes of the global-route stage taken alone and then by the ECO, failed sign-off only on the clock slew at one register (193.33 ps at typical against 150 ps), while the project's clock check failed on the partition's smp_clk skew (0.888 ns against 0.6 ns). Release 1.2 (commit be8d7fc) fails sign-off when it is rebuilt. The design that fixes that, commit a4ae96a, built a layout that passes sign-off at both levels but misses the project's clock-path slew limit at one pin; commit abd19cb removes the cause of that miss, and its clean run 42 passes sign-off at both levels and every project check but one, the check that release 1.1's clock wires are kept, which finds 30 clock nets moved by a few um each. Until release 1.2.1 is made, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's layout of run 36 passed, but its commit does not rebuild it, and its hand-off should not be used.
 
 Release 1.2 rebuilt
 ~~~~~~~~~~~~~~~~~~~

@@ -134,7 +134,15 @@ Run 49
 - Top, timing passes: the first removed three straggler buffers that drove only a diode each, added 204 cells and resized 172; the second (shift) found no buffer to remove and added 114 cells; the third added 1. The top ended at setup +0.897 ns (slow, func) and hold +0.100 ns (fast, func) and +0.080 ns (fast, shift), with 346 hold buffers (1.79% of cell area).
 - ECO edit stage: 35 flops and 485 gates added, 37 data pins moved, 377 cells removed (9 of them diodes), 8 resized cells put back to their size for want of room.
 
-The run was in the ECO's repair passes when this section was written; its sign-off is not recorded here.
+- ECO's top: SIGNOFF FAIL on one check, 30 passed::
+
+      fail slew/func/typ_1p20V_25C: 193.33 ps (at most 150), u_event_coder.tag_valid[1]$_DFF_PN0_/CLK; 1 of 2344 pins over
+      fail slew/shift/typ_1p20V_25C: 193.33 ps (at most 150), u_event_coder.tag_valid[1]$_DFF_PN0_/CLK; 1 of 2344 pins over
+      SIGNOFF FAIL weever_ddc_eco (not signed off): 30 passed; failed: clocks; not applicable: rebuilt, faults, record
+
+  Setup +0.187 ns, hold +0.0597 ns, 66.20 mW for the whole block (goal 69.6 mW), 322,776 um2 of cell area; bench 18 of 18, frozen check passing with the new exceptions, crossings passing with the reasons of commit 8f01646. The register hangs on leaf ``clknet_5_1__leaf_clktap_above_clock``, whose ``sg13g2_buf_16`` stands at (1,549.9, 1,349.5) um beside its three other sinks, while the register stands at (859.7, 1,066.0) um, about 970 um away. It is so in the tree stage's database already, so the cause is the top's tree stage on this placement, not the clock routes taken alone.
+- Project checks: all pass but ``checks/clock_tree.py``, which finds the partition's smp_clk skew at 0.888 ns against 0.6 ns, and 1.078 ns across the domain against 0.8 ns, at slow in func. In each partition the earliest sink is the ring's ``g_bank[1]`` SRAM clock (2.18 to 2.37 ns) and the latest ``u_registers.g_coefficient[12].value[5]`` (3.07 to 3.26 ns). The partition's layout is run 46's, and the partition's own sign-off has no skew limit, so run 49 is the first to read it. Passing: flat timing (setup +0.115 ns, hold +0.011 ns), hold-buffer area (1.76%), both scan shifts (12 chains of 7,800 flops; 2 of 1,364), partition channels (39.84 um), TopMetal2 spacing, release 1.1's clock wires kept (810 of 829 with their wires, 19 with changed sinks, none rerouted), reset to unknown, clock-gating proofs, ``PPS_PERIOD`` wrap, the bridge under reset skew, hold and path reports, and the cell kinds (top 19,874, partition 21,014).
+- The run exited 2 at 19:58 UTC, after 5 hours 31 minutes. Its partition figures are in ``runs/signoff.csv``, and its sign-off and check result lines in ``runs/signoff/summary_run49.txt``; the top's are not, since its sign-off failed, so the top's rows stay run 36's. ``signoff/pending`` lists the top's failure.
 
 Run 50
 ------
@@ -144,7 +152,7 @@ The same build without sign-off (``make gds-chan views-chan eco-src gds-eco PNR_
 Not run or not checked
 ----------------------
 
-- A second clean run of the head: not made (run 50 stopped). Item of release 1.2.1 still open.
+- Neither miss of run 49 was mended: both need a new build of a level (the top's tree stage, and the partition's tree), which could not be made in the session. A second clean run of the head: not made (run 50 stopped).
 - ``signoff run --release`` on either level and ``make handoff``: not run on run 49's layout.
 - The global route's overflow after the clock routes are merged: not measured (above).
 - The capacity trial was stopped at GRT-0116; its detailed route was not tried.

@@ -496,3 +496,43 @@ One row for each run that decided something. Setup is the worst slack at the slo
      -
      - 314,936 um2
      - placed 3.1% longer than run 34 (1,684,448 um); three ``clktap_above`` tree nets detoured to about 4,100 um of guides; 705 hold buffers; a trial with the partition's views at the old extraction scaling placed at 1,700,743 um (run record 46)
+   * - 47, 48
+     - weever_ddc
+     - ``make signoff --record`` and a build, from clean clones of d928826 (clock routes taken alone), stopped at the top's global-route stage
+     - +0.705 ns at the stage's end
+     - 0
+     - +0.053 ns at the stage's end
+     - not measured
+     -
+     - 307,824 um2
+     - the stage's log check failed on 124 STA-0361 warnings: ``set_nets_to_route`` did not find the gated HUFF clocks by name (run record 47)
+   * - 49
+     - ddc_channel
+     - ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean clone of 0075cd0, with ff38964, 93d751c and 2b39f16 pulled in before the stages that read them
+     - +0.166 ns
+     - 0
+     - +0.103 ns (shift)
+     - 0
+     - 0
+     - 276,210 um2
+     - SIGNOFF PASS, lock compared, 11.70 mW; the project's clock check fails on the partition's smp_clk skew, 0.888 ns against 0.6 ns (run record 47)
+   * - 49
+     - weever_ddc_eco
+     - as above, the ECO's top, sign-off
+     - +0.187 ns
+     - 0
+     - +0.0597 ns
+     - not measured
+     - 0
+     - 322,776 um2
+     - SIGNOFF FAIL on one register clock pin's slew at typical, 193.33 ps against 150 ps, its leaf buffer about 970 um away; every other sign-off and project check passing but the clock check; 66.20 mW (run record 47)
+   * - 50
+     - both
+     - the same build from a second clean clone of 0075cd0, stopped in the top's detailed route
+     -
+     -
+     -
+     -
+     -
+     -
+     - stopped to free the cores once the top's first timing pass was found not to end without ff38964 (run record 47)

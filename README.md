@@ -2,11 +2,11 @@
 
 Weever-DDC is the digital front end of one station of a cosmic-ray radio array, in IHP SG13G2 at 100 MHz. Four hardened channel partitions (`ddc_channel`) each mix their 200 MS/s ADC stream by a quarter of the sample rate, decimate it by 4 through a 20-tap polyphase low-pass to 50 MS/s complex, run an envelope trigger and keep a 2,048-sample pre-trigger ring in two SRAMs. The top (`weever_ddc`) forms the station trigger, stamps it against the GPS pulse per second, Huffman-codes the frozen rings and packs the codes into a packet buffer that the readout controller drains over a valid/ready stream. Registers sit behind a 32-bit AHB-Lite slave.
 
-![Routed top of release 1.2, run 36: the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
+![Routed top of the head, run 49 (ECO's final layout, not signed off): the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: the head carries two design mends that are not yet laid out; release 1.2.1 is not made.** The decimator's products are now 28 bits wide, because (-32768) x (-2048) = +2^26 wrapped to -2^26 at 27 bits and turned positive full scale into negative (commit 2c12bec, a change of the locked partition RTL). Release 1.2's RTL patch now loads the bridge's answer and acknowledge only from terms that an `smp_rst_n` assertion cannot raise, because a reset that reached `bridge_acknowledge` first reloaded the answer that hclk was taking (commit fabc0fc, `make check-bridge-reset`). The crossing reasons state the same-edge loads that the RTL has (commit 8f01646), and the final and hold-ECO parasitics are scaled as sign-off extracts them (commit 2c12bec). Run 46, `make signoff PNR_THREADS=8` from commit 2c12bec, built the new partition: it passed every sign-off check but the record check, whose excepted-endpoint count moved from 2,721 to 2,737, with setup +0.166 ns, hold +0.103 ns and 11.70 mW. Release 1.1's top flow on the partition's new views placed 3.1% longer than run 34 and its global route detoured three `clktap_above` tree nets to about 4,100 um each, so hold fell to -5.32 ns, and the run was stopped in the top's detailed route (run record 46). No layout of the head's top exists, no clean run of the head has been made, and `--release` and the hand-off were not run. Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it, and both carry the two faults above.
+**State: the head has a layout of both levels, but its top misses sign-off at one pin; release 1.2.1 is not made.** The head carries two design mends: the decimator's products are 28 bits wide, because (-32768) x (-2048) = +2^26 wrapped to -2^26 at 27 bits (commit 2c12bec, a change of the locked partition RTL), and release 1.2's RTL patch loads the bridge's answer and acknowledge only from terms that an `smp_rst_n` assertion cannot raise (commit fabc0fc, `make check-bridge-reset`). The crossing reasons state the same-edge loads that the RTL has (commit 8f01646), and the final and hold-ECO parasitics are scaled as sign-off extracts them (commit 2c12bec). On the new partition, release 1.1's top flow detoured three `clktap_above` tree nets in global routing (run 46), so the top's global-route stage now also routes every clock net alone and gives a clock net the route alone where its route among the signals is much longer (commits 9c162a9 and 0075cd0), and the top's timing passes were mended for the consequences (commits ff38964 and 93d751c; run record 47). Run 49, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean clone of commit 0075cd0 with those two commits and the ECO's new frozen exceptions (commit 2b39f16) pulled in before the stages that read them, exited 2 after 5 hours 31 minutes: SIGNOFF PASS for `ddc_channel` with the lock compared (setup +0.166 ns, hold +0.103 ns, 11.70 mW), and SIGNOFF FAIL for the ECO's top on one check, the clock slew at `u_event_coder.tag_valid[1]` (193.33 ps at typical against 150 ps; its leaf buffer stands about 970 um away), with setup +0.187 ns, hold +0.0597 ns and 66.20 mW. Every project check passed but `checks/clock_tree.py`, which finds the partition's smp_clk skew at 0.888 ns against 0.6 ns. No second clean run of the head was finished, and `--release` and the hand-off were not run. Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it, and both carry the two faults above.
 
-Before these mends, commit 0d9d0cc held release 1.1's clock wires through the ECO's detailed routes (run record 45), after commit a4ae96a made the ECO repeat and judge every endpoint (run record 37) and commit abd19cb kept the incremental global route off untouched nets (run record 42). The figures in the tables below are release 1.2's run 36 and describe no layout of the head. CI (`make ci`) from a clean clone of commit d21bae7 with an empty HOME failed only the clock-gating equivalence proof of the decimator, whose release 1.0 reference still had 27-bit products. Commit bf44811 mends the reference, and `make ci-checks` passes on it. The other parts passed, but the run took 64 minutes, because the partition's configuration now runs release 1.2's whole run list under its mutants.
+Before these mends, commit 0d9d0cc held release 1.1's clock wires through the ECO's detailed routes (run record 45), after commit a4ae96a made the ECO repeat and judge every endpoint (run record 37) and commit abd19cb kept the incremental global route off untouched nets (run record 42). The figures in the tables below are release 1.2's run 36 and describe no layout of the head; run 49's are in run record 47, and its partition figures are in `runs/signoff.csv`. CI (`make ci` through `.ci/run`) passed from a clean clone of commit 93d751c with an empty HOME in 23 minutes, run at the lowest CPU priority beside run 49; commit 23e67b9 gave each release 1.2 test an initial block of its own, which took the ECO bench's compile from about 20 minutes to 76 s.
 
 Release 1.2, as made from run 36: Release 1.2 adds the `PPS_PERIOD` register (0x034), `STATUS` bit 3 and the `ID` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition) as a functional ECO on release 1.1's routed top, with the partition untouched. Release 1.2 is the commit that first carries this paragraph: the design and flow of commit 998e6ac, the cell-kinds report of commit 1ff0822, and run 36's figures in `runs/signoff.csv`. Run 36, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, rebuilt release 1.1 (the top's final netlist, DEF and database identical to run 34's), applied the ECO and signed off both levels: SIGNOFF PASS for `ddc_channel` and for the ECO's top `weever_ddc_eco`, every goal met and every project check passing but the cell-kinds report, which could not classify the ECO's 471 new gates and strong drivers, so the run exited 2 after 2 hours 11 minutes. Commit 1ff0822 gave that report the ECO's names and `make report-cells` from it passes on run 36's layout. On run 36's layout `signoff run --release` passes on both levels (30 checks for the partition, 32 for the ECO's top with the record check), and `make handoff` wrote and checked the hand-off with the ECO's top, its LEF pins equal to release 1.1's. The committed RTL, testbench, vectors and release 1.1's scripts are unchanged, and release 1.2's RTL, testbench and model changes are the patches in `eco/` that `make eco-src` applies to a copy under `build/`. The ECO is described in Weever-DDC release 1.2 ECO (`doc/eco.rst`), its review in rows E1 to E13 of the design review, and the release in Weever-DDC release notes, section Release 1.2, with every figure before and after the ECO and the known weaknesses. CI (`make ci`) passed from a clean clone of commit 1ff0822 with an empty HOME in 18 minutes; the commits after it change documents and run records only.
 
@@ -20,7 +20,7 @@ Release 1.0 is commit 961541b (the design and scripts of commit eaa7128 with run
 
 Each figure names its run. Run 36 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, release 1.2) gives every figure below unless another run is named; its partition is byte for byte run 34's. "Partition" and "top" name the level's sign-off (for release 1.2 the top is the ECO's configuration, `signoff/weever_ddc_eco.toml`), a script the project's check of that name on the run's layout.
 
-The head builds a different layout from run 36's at both levels, and none of it has been signed off. Run 46 gives the head's partition: setup +0.166 ns (slow, func), hold +0.103 ns (fast, shift), 11.70 mW at the workload, 21,014 placed cells and 820,018 um2, every sign-off check passing but the record check (run record 46). Run 42, a clean run of commit abd19cb before the mends, gave the top built by the ECO of that time setup +0.507 ns and hold +0.0565 ns at sign-off, and 64.740 mW for the whole block (run record 42).
+The head builds a different layout from run 36's at both levels. Run 49 gives the head's partition, signed off: setup +0.166 ns (slow, func), hold +0.103 ns (fast, shift), 11.70 mW at the workload, 21,014 placed cells and 820,018 um2. Its top failed sign-off on one pin's clock slew, with setup +0.187 ns, hold +0.0597 ns, 66.20 mW for the whole block, flat setup +0.115 ns and hold +0.011 ns, and hold buffers at 1.76% (run record 47). Run 42, a clean run of commit abd19cb before the mends, gave the top built by the ECO of that time setup +0.507 ns and hold +0.0565 ns at sign-off, and 64.740 mW for the whole block (run record 42).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -107,8 +107,9 @@ Open:
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand and not part of `make signoff`, marked one gate on release 1.0's top at a ratio of 200.16 against 200, which those notes let stand up to 220, and nothing on the tops of runs 33 and 34.
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 103,374 over both levels in run 36, is above the requirements' "about 86,000"; the plan explains the difference by kind.
 - Weaknesses within the limits in run 36: the partition's setup is +0.097 ns on the ring read path behind its clock gate (row P1); the top's setup fell to +0.665 ns on the ECO's copied period incrementer; flat hold is +0.044 ns in shift at fast; the shift window's early side is 0.52 of 0.8 ns; the widest channel between partitions is 39.84 um against 40.
-- The head's top (row E22, run record 46): release 1.1's top flow on the new partition's views places 3.1% longer than run 34, and its global route detours three `clktap_above` tree nets in the strip above the partitions, so hold at the global route falls to -5.32 ns. The top's tree nets need routes that do not depend on the strip's congestion. After that, the ECO's frozen exceptions must be written again from the new edit stage (`flow/weever_ddc_eco/frozen.py`), and two clean runs, `--release` and the hand-off made. The partition's record figures are not renewed.
-- `signoff/pending` lists the head's two sign-off misses: the partition's record figure of excepted endpoints (2,737 against 2,721, renewed by the next recorded clean run) and the whole of the ECO's top, which has no layout of the head (run 46).
+- The head's layout (run 49, run record 47): the top's sign-off fails on the clock slew at `u_event_coder.tag_valid[1]` (193.33 ps at typical against 150 ps), because the top's tree stage hangs the register on a leaf whose buffer stands about 970 um away; `checks/clock_tree.py` fails on the partition's smp_clk skew (0.888 ns against 0.6 ns, 1.078 ns across the domain against 0.8 ns) between the ring's SRAM clock and a coefficient register. Both need a new build of a level. Then two clean runs, `--release` and the hand-off are still to be made.
+- `signoff/pending` lists the top's clock-slew failure of run 49 (two items, func and shift). The top's rows in `runs/signoff.csv` are still run 36's.
+- From the global-route stage on, the top's base flow is no longer release 1.1's (row E22): the clock routes taken alone leave global-routing edges over capacity, which the detailed router clears, and the overflow after the merge has not been measured.
 - The bridge check gives the reset the skew of the fault (the synchronizers late). The opposite skew, with the reset reaching the register that is read before `bridge_acknowledge` in the cycle in which the request arrives, could end a read OKAY with the cleared value and is not modelled (row E19).
 - Release 1.2.1 (rows E16 and E17, run records 38, 42 and 45): commit abd19cb removed the upper-leg trunk's slew miss of runs 38 and 39. The ECO's detailed routes moved release 1.1's clock nets whose pins they do not change (30 in runs 42 and 44, by a few um each), and `make check-eco-clock-wires` failed. Commit 0d9d0cc holds those wires as FIXED paths, with cells kept clear of them. Only its edit stage has been built (run 45, none rerouted). Two clean runs, `--release` and the hand-off are still to be done. The dont-touch flag, putting the wires back after each route, and special wires in a route session of its own, from the DEF or from the database, did not keep them without violations or shorts. Two clean runs of commit abd19cb, runs 42 and 44, built the same final netlist, DEF and database and fail only that check; `signoff run --release` and `make handoff` were not run on runs 38, 39, 42 and 44.
 - Release 1.2's ECO reuses database nets however far their drivers stand (row E13), crowds the register bank's area (row E6) and fills 8 of the 15 smp_clk leaves it uses to 8 sinks (row E9); its passes on extracted wires gave 11 nets strong drivers in run 36. The 2^32-cycle case of `PPS_PERIOD` runs only on the RTL, as `checks/pps_wrap.sh`.
