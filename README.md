@@ -42,7 +42,7 @@ The head builds a different layout from run 36's at both levels. Run 49 gives th
 | hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.16 to 1.33 ns, 0.175 ns | `checks/clock_tree.py`, run 36 |
 | rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.56 to 1.86 ns, 0.297 ns | `checks/clock_tree.py`, run 36 |
 | Shift window | every register within 0.8 ns of the scan_clk mean | 0.24 ns late, 0.52 ns early of the mean (slow) | `checks/clock_tree.py`, run 36 |
-| Clock-path slew | <= 0.5 ns at every corner and mode | 0.402 ns at slow in shift (`u_rd_clk_scan_delay.g_stage[0].u_delay/A`), 0.302 ns in func; partition 93 ps at its register clock pins (typical). Runs 38 and 39 (commit a4ae96a): 0.518 ns at slow in both modes at `clktap_leg_upper/A`, over the limit. Run 42, whose flow the current head builds: 0.302 ns in func and 0.412 ns in shift at slow | `checks/clock_tree.py`, partition, runs 36, 38, 39 and 42 |
+| Clock-path slew | <= 0.5 ns at every corner and mode | 0.402 ns at slow in shift (`u_rd_clk_scan_delay.g_stage[0].u_delay/A`), 0.302 ns in func; partition 93 ps at its register clock pins (typical). Runs 38 and 39 (commit a4ae96a): 0.518 ns at slow in both modes at `clktap_leg_upper/A`, over the limit. Run 42 (commit abd19cb): 0.302 ns in func and 0.412 ns in shift at slow | `checks/clock_tree.py`, partition, runs 36, 38, 39 and 42 |
 | Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels | partition, top, run 36 |
 | Antenna, DRC, LVS | clean | clean at both levels | partition, top, run 36 |
 | Scan shift | every chain | 12 chains, 7,755 flops, and the partition's 2 chains of 1,353 flops, no error | `checks/scan_shift.py`, run 36 |
