@@ -105,6 +105,113 @@ proc clock_adopt_stragglers {reach master} {
     return $count
 }
 
+# OUTLYING REGISTERS
+# The tree builder can hang a register on a leaf among others that lie a
+# millimetre away, and leaf placement then pulls the leaf buffer toward
+# it: in run 49 u_event_coder.tag_valid[1] stood 970 um from the
+# sg13g2_buf_16 of clknet_5_1__leaf_clktap_above_clock and saw 193 ps at
+# typical against the 150 ps limit at register clock pins. Each register
+# farther than the reach from the median of its leaf's registers moves to
+# the leaf of the same clock root whose registers lie nearest to it and
+# whose net has room under the fanout limit, or, where none lies within
+# the reach, to a copy of its leaf buffer beside it. The root is the net
+# above the tree's chain of buffers: a clock mux's output or a clock
+# gate's.
+proc clock_root {inst} {
+    while 1 {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set inst [$driver getInst]
+    }
+}
+
+proc clock_median {iterms} {
+    set xs [lsort -integer [lmap iterm $iterms {lindex [pin_center $iterm] 0}]]
+    set ys [lsort -integer [lmap iterm $iterms {lindex [pin_center $iterm] 1}]]
+    set middle [expr {[llength $iterms] / 2}]
+    return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+proc clock_adopt_outliers {reach limit} {
+    set block [ord::get_db_block]
+    set distance [expr {$reach * [$block getDbUnitsPerMicron]}]
+
+    # The register leaves: clock nets that a tree buffer drives and whose
+    # loads are registers only.
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match "clkbuf_*" [[$driver getInst] getName]]} continue
+        if {![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            set inst [$iterm getInst]
+            if {[string match "clkbuf_*" [$inst getName]] || [[$inst getMaster] isBlock]} {
+                set loads {}
+                break
+            }
+            lappend loads $iterm
+        }
+        if {![llength $loads]} continue
+        dict set leaves $net [list $driver [clock_root [$driver getInst]] $loads]
+    }
+
+    set moved 0
+    set copied 0
+    dict for {net leaf} $leaves {
+        lassign $leaf driver root loads
+        if {[llength $loads] < 2} continue
+        lassign [clock_median $loads] mx my
+        foreach iterm $loads {
+            lassign [pin_center $iterm] x y
+            if {abs($x - $mx) + abs($y - $my) <= $distance} continue
+            set best ""
+            set best_distance $distance
+            dict for {other entry} $leaves {
+                if {$other eq $net} continue
+                lassign $entry other_driver other_root other_loads
+                if {$other_root ne $root || [llength [$other getITerms]] > $limit} continue
+                lassign [clock_median $other_loads] ox oy
+                set apart [expr {abs($x - $ox) + abs($y - $oy)}]
+                if {$apart < $best_distance} {
+                    set best $other
+                    set best_distance $apart
+                }
+            }
+            set name [[$iterm getInst] getName]
+            $iterm disconnect
+            if {$best ne ""} {
+                $iterm connect $best
+                incr moved
+                puts [format "CLOCK %s moves from [$net getName] to [$best getName], %.0f um from its registers" $name \
+                    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+                continue
+            }
+            set cell [$driver getInst]
+            set copy [odb::dbInst_create $block [$cell getMaster] "[$cell getName]_outlier[incr copied]"]
+            [$copy findITerm A] connect [[$cell findITerm A] getNet]
+            set branch [odb::dbNet_create $block "[$copy getName]_clock"]
+            $branch setSigType CLOCK
+            [$copy findITerm [[$driver getMTerm] getName]] connect $branch
+            $iterm connect $branch
+            $copy setLocation {*}[[$iterm getInst] getLocation]
+            $copy setPlacementStatus PLACED
+            puts "CLOCK $name leaves [$net getName] for a copy of its leaf buffer beside it"
+        }
+    }
+    puts "CLOCK $moved registers far from their leaf's others moved to a nearer leaf, $copied on copies of their leaf buffer"
+    return [expr {$moved + $copied}]
+}
+
 # WIDE NETS
 # The tree builder can join a tap's root straight to sixteen buffers of
 # its fourth level, twice the kit's fanout limit. Such a net's loads are

@@ -27,7 +27,11 @@ proc clock_macros_attach {detached} {
 
         # Nearest leaf buffer of the pin's own tree whose input net has room
         # for one more load. A macro with two clocks must not take the other
-        # clock's tree.
+        # clock's tree. A buffer that drives clock gates, clock inverters or
+        # a macro is no leaf here, since the registers behind those come a
+        # stage later: in run 49 the partition's second ring macro took a
+        # buffer of four clock gates and reached A_CLK 0.72 ns before the
+        # mean of the registers at slow (0.878 ns of skew against 0.6).
         set best ""
         set best_distance 1e30
         foreach inst [$block getInsts] {
@@ -36,7 +40,11 @@ proc clock_macros_attach {detached} {
             if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
             set leaf 1
             foreach load [[$output getNet] getITerms] {
-                if {$load ne $output && [string match "clkbuf_*" [[$load getInst] getName]]} {
+                if {$load eq $output} continue
+                set cell [$load getInst]
+                set kind [[$cell getMaster] getName]
+                if {[string match "clkbuf_*" [$cell getName]] || [[$cell getMaster] isBlock]
+                        || [string match "sg13g2_*lgcp*" $kind] || [string match "sg13g2_inv_*" $kind]} {
                     set leaf 0
                     break
                 }

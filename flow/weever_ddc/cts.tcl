@@ -133,6 +133,10 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_4 sg1
     -distance_between_buffers 250 -apply_ndr none
 clock_macros_attach $buffers
 source flow/scripts/clock_balance.tcl
+# A register over 300 um from the others of its leaf moves to a leaf near
+# it with room under the fanout limit of 8; run 49 had four, 360 to 1,220
+# um from their leaf's median, which a leaf cluster of 60 um never needs.
+clock_adopt_outliers 300 8
 clock_place_leaves 100
 clock_gate_roots
 clock_adopt_stragglers 150 sg13g2_buf_4
