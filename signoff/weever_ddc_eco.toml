@@ -422,87 +422,57 @@ except = [
     "_22413_",
     "_22414_",
     "_22415_",
-    "place5917",
-    "place6117",
-    "place6118",
-    "place6152",
-    "place6153",
-    "place6155",
-    "place6156",
-    "place6157",
+    "place6075",
+    "place6124",
+    "place6125",
     "place6158",
-    "place6166",
-    "place6201",
-    "place6202",
-    "place6203",
-    "place6204",
-    "place6205",
-    "place6206",
-    "place6207",
-    "place6208",
+    "place6159",
+    "place6161",
+    "place6162",
+    "place6163",
+    "place6164",
+    "place6174",
     "place6209",
-    "place6248",
-    "place6291",
-    "place6292",
-    "place6464",
-    "place6465",
-    "place6466",
-    "place6708",
-    "place6709",
-    "place6710",
-    "place6970",
-    "place6971",
-    "place6972",
-    "place6973",
-    "place6974",
-    "place6975",
-    "place6976",
-    "place6977",
-    "place6978",
-    "place6979",
-    "place6980",
-    "place6981",
-    "place7037",
-    "place7038",
-    "place7041",
-    "place7042",
-    "place7142",
-    "place7143",
-    "place7144",
-    "place7145",
-    "place7146",
-    "place7147",
-    "place7148",
-    "place7149",
-    "place7150",
-    "place7151",
-    "place7152",
-    "place7153",
-    "place7154",
-    "place7155",
-    "place7156",
-    "place7157",
-    "place7158",
-    "place7159",
-    "place7160",
-    "place7161",
-    "place7162",
-    "place7163",
-    "place7164",
-    "place7165",
-    "place7166",
-    "place7167",
-    "place7168",
-    "place7169",
-    "place7170",
-    "place7171",
-    "place7172",
-    "place7173",
-    "place7174",
-    "place7175",
-    "place7176",
-    "place7177",
-    "place7178",
+    "place6210",
+    "place6211",
+    "place6212",
+    "place6213",
+    "place6214",
+    "place6215",
+    "place6216",
+    "place6217",
+    "place6253",
+    "place6256",
+    "place6296",
+    "place6297",
+    "place6481",
+    "place6482",
+    "place6483",
+    "place6724",
+    "place6725",
+    "place6726",
+    "place6989",
+    "place6990",
+    "place6991",
+    "place6992",
+    "place6993",
+    "place6994",
+    "place6995",
+    "place6996",
+    "place6997",
+    "place6998",
+    "place6999",
+    "place7000",
+    "place7001",
+    "place7002",
+    "place7003",
+    "place7004",
+    "place7005",
+    "place7006",
+    "place7064",
+    "place7065",
+    "place7074",
+    "place7075",
     "place7179",
     "place7180",
     "place7181",
@@ -518,35 +488,48 @@ except = [
     "place7191",
     "place7192",
     "place7193",
-    "place8035",
-    "wire10419",
-    "wire10420",
-    "wire10421",
-    "wire10422",
-    "wire10529",
-    "wire10534",
-    "wire10535",
-    "wire10536",
-    "wire10537",
-    "wire10538",
-    "wire10539",
-    "wire10540",
-    "wire10541",
-    "wire10542",
-    "wire10543",
-    "wire10544",
-    "wire10545",
-    "wire10546",
-    "wire10547",
-    "wire10548",
-    "wire10549",
-    "wire9664",
-    "wire9665",
-    "wire9666",
-    "wire9667",
-    "wire9668",
-    "wire9669",
-    "wire9670",
+    "place7194",
+    "place7195",
+    "place7196",
+    "place7197",
+    "place7198",
+    "place7199",
+    "place7200",
+    "place7201",
+    "place7202",
+    "place7203",
+    "place7204",
+    "place7205",
+    "place7206",
+    "place7207",
+    "place7208",
+    "place7209",
+    "place7210",
+    "place7211",
+    "place7212",
+    "place7213",
+    "place7214",
+    "place7215",
+    "place7216",
+    "place7217",
+    "place7218",
+    "place7219",
+    "place7220",
+    "place7221",
+    "place7222",
+    "place7223",
+    "place7224",
+    "place7225",
+    "place7226",
+    "place7227",
+    "place8067",
+    "wire10301",
+    "wire10361",
+    "wire10362",
+    "wire9649",
+    "wire9650",
+    "wire9651",
+    "wire9652",
 ]
 # END EXCEPTIONS
 
