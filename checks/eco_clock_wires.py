@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Release 1.1's clock nets after the ECO: every clock net of the start DEF
 whose pins the ECO left as they were must keep its wires exactly. A clock
-net that gained or lost a sink is listed as changed and not judged here,
-since the ECO routes it again; the clock check judges its edges."""
+net that gained or lost a sink, or whose driver or sink changed its cell,
+place or orientation (a sink resized in place moves its pin), is listed as
+changed and not judged here, since the ECO routes it again; the clock
+check judges its edges."""
 import argparse
 import re
 import sys
@@ -12,12 +14,31 @@ class CannotRun(Exception):
     pass
 
 
+def components(text, path):
+    """Instance name -> its statement's words after the name (cell, status,
+    place and orientation), from the COMPONENTS section."""
+    match = re.search(r"^COMPONENTS (\d+) ;\s*$(.*?)^END COMPONENTS\s*$", text, re.M | re.S)
+    if not match:
+        raise CannotRun(f"{path}: no COMPONENTS section")
+    cells = {}
+    for statement in match.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise CannotRun(f"{path}: unexpected text in COMPONENTS: {statement.strip()[:80]}")
+        cells[words[1]] = tuple(words[2:])
+    return cells
+
+
 def clock_nets(path):
-    """Net name -> (connections, routing) for every net with USE CLOCK."""
+    """Net name -> (connections with each instance's cell and place, routing)
+    for every net with USE CLOCK."""
     try:
         text = open(path).read()
     except OSError as error:
         raise CannotRun(f"cannot read {path}: {error}")
+    cells = components(text, path)
     match = re.search(r"^NETS (\d+) ;\s*$(.*?)^END NETS\s*$", text, re.M | re.S)
     if not match:
         raise CannotRun(f"{path}: no NETS section")
@@ -33,7 +54,11 @@ def clock_nets(path):
         if "+ USE CLOCK" not in " ".join(words):
             continue
         head, _, routing = statement.partition("+ ROUTED")
-        connections = tuple(sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.split("+")[0])))
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head.split("+")[0])
+        for instance, _ in pins:
+            if instance != "PIN" and instance not in cells:
+                raise CannotRun(f"{path}: net {name} names {instance}, which COMPONENTS lacks")
+        connections = tuple(sorted((instance, pin, cells.get(instance, ())) for instance, pin in pins))
         routing = " ".join(routing.split())
         nets[name] = (connections, routing)
     if not nets:

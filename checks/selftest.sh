@@ -164,6 +164,13 @@ expect eco_cones "^FAIL cones: changed registers differ from .*expected\.txt: un
 # and Metal3, beside an untouched leaf and a rerouted data net
 expect eco_clock_wires "^FAIL eco_clock_wires: 2 clock nets of the start, 1 kept with their wires, 0 with changed sinks, 1 rerouted: trunk$" \
     python3 "$here/checks/eco_clock_wires.py" --start "$cases/eco_clock_wires/start.def" --final "$cases/eco_clock_wires/final.def"
+# The same with the flop resized in place and its leaf routed again: the
+# leaf counts as changed, and the trunk still fails.
+expect eco_clock_wires_resized "^FAIL eco_clock_wires: 2 clock nets of the start, 0 kept with their wires, 1 with changed sinks, 1 rerouted: trunk$" \
+    python3 "$here/checks/eco_clock_wires.py" --start "$cases/eco_clock_wires/start.def" --final "$cases/eco_clock_wires/final_resized.def"
+# A DEF without its COMPONENTS section cannot be judged.
+expect eco_clock_wires_no_components "^FAIL eco_clock_wires: cannot run: .*final_no_components.def: no COMPONENTS section$" \
+    python3 "$here/checks/eco_clock_wires.py" --start "$cases/eco_clock_wires/start.def" --final "$cases/eco_clock_wires/final_no_components.def"
 
 # VERDICT
 if [ $failures -ne 0 ]; then

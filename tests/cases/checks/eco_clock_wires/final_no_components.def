@@ -1,0 +1,16 @@
+VERSION 5.8 ;
+DESIGN clock_wires_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 100000 100000 ) ;
+NETS 3 ;
+    - trunk ( root X ) ( leaf_a A ) + USE CLOCK
+      + ROUTED Metal2 ( 10000 50000 ) ( * 52000 )
+      NEW Metal3 ( 10000 52000 ) ( 90000 * )
+      NEW Metal2 ( 90000 50000 ) ( * 52000 ) ;
+    - leaf ( leaf_a X ) ( flop_a CLK ) + USE CLOCK
+      + ROUTED Metal2 ( 20000 20000 ) ( * 30000 )
+      NEW Metal2 ( 20000 20000 ) RECT ( -100 -570 100 0 ) ;
+    - data ( flop_a Q ) ( flop_b D ) + USE SIGNAL
+      + ROUTED Metal2 ( 30000 20000 ) ( * 42000 ) ;
+END NETS
+END DESIGN
