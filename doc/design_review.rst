@@ -1,7 +1,7 @@
 Weever-DDC design review
 ========================
 
-Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Rows E14 and E15 come from a rebuild of release 1.2 from a clean checkout that failed sign-off (run record 37), row E16 from the two clean runs of the fix (run record 38), and row E17 from the run of the fix for E16 and the trials at holding release 1.1's clock wires (run record 42). Rows E18 and E19 come from failing cases of the partition's filter and of the bridge under reset skew, E20 and E21 from a reading of the crossing reasons and the extraction scaling against the RTL and sign-off, E22 from run 46 (run record 46), and E23 from the development build of run record 47. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
+Before design work the plan was worked through concrete cases of normal operation, limits, mode changes and budgets, and every fault that could be shown with a failing case was fixed in the plan or in Weever-DDC interface. Rows R1 to R12 come from the first reading and S1 to S5 from a second reading of the fixed plan. Rows C1 to C8 come from a reading of the signed-off layout of run 14 and of its hand-off views, C9 and C10 from runs 19 and 20, and C11 and C12 from runs 22 and 23. Rows P1 to P3 come from a reading of release 1.1's clock gates, separate from their design, against the requirements and the plan, and P4 and P5 from the runs of that release. Rows E1 to E13 come from a reading of release 1.2's ECO plan, its RTL patch, scripts and first trials on release 1.1's routed top, separate from their design. Rows E14 and E15 come from a rebuild of release 1.2 from a clean checkout that failed sign-off (run record 37), row E16 from the two clean runs of the fix (run record 38), and row E17 from the run of the fix for E16 and the trials at holding release 1.1's clock wires (run record 42). Rows E18 and E19 come from failing cases of the partition's filter and of the bridge under reset skew, E20 and E21 from a reading of the crossing reasons and the extraction scaling against the RTL and sign-off, E22 from run 46 (run record 46), E23 from the development build of run record 47, and E24 and E25 from run 49 (run record 47), fixed in run record 48. Testbench runs are named by their ``+test`` plusarg, and sign-off checks by the check or script. A run marked passing passes in the current testbench, and a check marked passing or failing names the run that gave it.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +302,13 @@ Before design work the plan was worked through concrete cases of normal operatio
      - medium
      - After each ``repair_design`` of the top's passes, a buffer that drives only diodes is removed and its diodes go back to the net that feeds it (commit 93d751c). The shared scripts, which the partition also runs, are unchanged.
      - The sweep removes the five buffers on the development build's shift-pass database and finds none in a second call. In run 49 the first pass removed three straggler buffers, and the ECO's edit stage passed.
+   * - E24
+     - The tree stage joins each ring macro's clock to a copy of the nearest leaf buffer, and took any tree buffer that drives no other tree buffer for a leaf. In run 49 the partition's second ring macro took a buffer that drives four clock gates, a stage before the registers behind them, and its ``A_CLK`` came 0.72 ns before the mean of the registers at slow: 0.878 ns of skew inside the partition against 0.6 ns, and 1.078 ns across the domain against 0.8 ns. The partition's sign-off has no skew limit; the project's clock check found it.
+     - medium
+     - A macro joins only a leaf whose loads are registers: a buffer that drives clock gates, clock inverters or a macro is passed over (commit 801e1be). The rule is in the shared script, so the top's packet buffer macros follow it too.
+     - The partition's tree stage rerun on run 49's placement attaches the macro to ``clkbuf_leaf_52_smp_clk_regs``, 182.9 um away, and gives 0.370 ns of skew at slow (0.878 ns before). Run 51: 0.384 ns in each partition and 0.736 ns across the domain at slow, and ``checks/clock_tree.py`` passes (passing, run record 48).
+   * - E25
+     - The top's tree builder hung ``u_event_coder.tag_valid[1]`` on a leaf with three registers about a millimetre away, and leaf placement, which moves a leaf buffer to its registers' centroid, left the buffer 970 um from it. The straggler check looks only at nets between tree levels. Routed, the register's clock pin saw 193.33 ps at typical against sign-off's 150 ps (run 49). Two more registers of run 49's top stood 540 and 940 um from their leaf's others.
+     - high
+     - Before leaf placement, a register more than 300 um from the median of its leaf's registers moves to the leaf of the same clock root whose registers lie nearest to it and whose net has room under the fanout limit of 8, or to a copy of its leaf buffer beside it where no such leaf lies within 300 um (commit 801e1be, top only).
+     - The top's tree stage rerun on run 49's placement moves six registers to nearer leaves and one to a copy of its leaf buffer; on placement estimates at slow the register clock-pin slew of ``tag_valid[1]`` falls from 0.340 to 0.074 ns and the worst of the top's register clock pins is 0.114 ns (0.340 ns before). Run 51, on its own placement: two registers moved to nearer leaves and none to a copy; the top's worst register clock pin is 82.4 ps at typical, and the top's sign-off passes on that layout (passing, run record 48).

@@ -5,7 +5,7 @@ Weever-DDC is delivered as one hard block, ``weever_ddc``, in the IHP SG13G2 PDK
 
 Ports, registers and reset behaviour are specified in Weever-DDC interface, and sizes, clocking and budgets are derived in Weever-DDC plan. Coordinates are in um from the lower-left corner of the block.
 
-These notes describe release 1.2, of run 36. The head's layout (run 49, run record 47) differs at both levels: a new partition with 28-bit decimator products, and a top whose global-route stage routes some clock nets alone; it is not signed off, and none of its figures are given here. Release 1.2 is a functional ECO on release 1.1's routed top (Weever-DDC release 1.2 ECO). It adds the ``PPS_PERIOD`` register at 0x034, ``STATUS`` bit 3 and the ``ID`` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition). Ports, pins and their shapes, outline, power grid, constraints and the partition are release 1.1's, and the partition's views are unchanged. The top gains 34 smp_clk flops, which hang on existing leaves of the left leg's tree and lengthen scan chains 8 and 9 (see Scan), and its cells, wires and timing moved by the amounts listed in the release notes, section Release 1.2. The section Release 1.2 at the end gives run 36's figures for the top wherever they moved. Elsewhere the figures below are release 1.1's, of run 34, as named.
+These notes describe release 1.2, of run 36. The head's layout (run 51, run record 48) differs at both levels: a new partition with 28-bit decimator products and its ring macros on register leaves, and a top whose global-route stage routes some clock nets alone and whose tree stage moves far registers to near leaves. It passes sign-off at both levels and every project check, but is not yet a release; the section The head's layout at the end gives its figures that moved. Release 1.2 is a functional ECO on release 1.1's routed top (Weever-DDC release 1.2 ECO). It adds the ``PPS_PERIOD`` register at 0x034, ``STATUS`` bit 3 and the ``ID`` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition). Ports, pins and their shapes, outline, power grid, constraints and the partition are release 1.1's, and the partition's views are unchanged. The top gains 34 smp_clk flops, which hang on existing leaves of the left leg's tree and lengthen scan chains 8 and 9 (see Scan), and its cells, wires and timing moved by the amounts listed in the release notes, section Release 1.2. The section Release 1.2 at the end gives run 36's figures for the top wherever they moved. Elsewhere the figures below are release 1.1's, of run 34, as named.
 
 Release 1.1 lowers the power at the workload. Against release 1.0 it builds the clock trees of both levels from smaller buffers without dummy loads, gates seven more register groups in the partition, places and sizes the scan-only delay lines in the top's tree stage, and states each pin's antenna areas in the partition's abstract and in both levels' hand-off LEFs. Ports, pins, constraints, outlines and power grid are unchanged.
 
@@ -745,3 +745,50 @@ Run 36 (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 
      - 0.132%
 
 The 34 new flops take their clock from 15 leaves of the left leg's smp_clk tree, 8 of which now drive 8 sinks, and their reset from the nearest register on the smp_clk domain's reset tree, so ``scan_mode`` bypasses their synchronizer as for every other register. The partition's figures, views and hand-off files are release 1.1's. ``make handoff`` on run 36's layout (PASS) writes the top's views from the ECO's database: they are within 0.020 ns of flat timing, and the top's LEF has every pin of release 1.1's in the same order and shapes. Its one other difference is the gate area that ``hresetn`` reaches, 0.9061 um2 on Metal3 against 0.3614 um2 in release 1.1. The view and hold tables of section Hand-off views are run 34's.
+
+The head's layout
+-----------------
+
+Run 51 (``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean clone of commit 801e1be; the top judged again on the same layout from commit bd64bd2, run record 48) is not yet a release. Ports, pins and their shapes, outline, power grid and constraints are release 1.2's; the partition has a new layout and new views. Its figures that moved against run 36:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 36
+     - Run 51
+   * - Partition setup / hold, worst of every mode and corner
+     - +0.097 / +0.100 ns
+     - +0.251 / +0.100 ns
+   * - Top setup / hold, worst of every mode and corner
+     - +0.665 / +0.059 ns
+     - +0.143 / +0.0578 ns
+   * - Flat setup / hold
+     - +0.089 / +0.044 ns
+     - +0.069 / +0.013 ns
+   * - smp_clk at slow: top sinks, partition sinks, skew in a partition, skew across the domain
+     - 2.41 to 2.91 ns, 2.42 to 2.91 ns, 0.353 ns, 0.506 ns
+     - 2.26 to 2.80 ns, 2.37 to 3.00 ns, 0.384 ns, 0.736 ns
+   * - hclk and rd_clk at slow: insertion and skew
+     - 1.16 to 1.33 ns, 0.175 ns; 1.56 to 1.86 ns, 0.297 ns
+     - 1.16 to 1.30 ns, 0.146 ns; 1.34 to 1.61 ns, 0.271 ns
+   * - Shift window at slow, early / late of the mean
+     - 0.52 / 0.24 ns
+     - 0.66 / 0.39 ns
+   * - Worst clock-path slew at slow
+     - 0.402 ns (shift), 0.302 ns (func)
+     - 0.450 ns in both modes, at the partition's envelope clock gate
+   * - Hold cells, top / partition
+     - 1.81% / 0.89% of cell area
+     - 1.85% / 0.70%
+   * - Power at the workload, partition / whole block
+     - 11.60 / 64.73 mW
+     - 11.71 / 64.21 mW
+   * - Static IR drop, partition / top
+     - 0.040% / 0.132%
+     - 0.035% / 0.092%
+   * - Placed cells, top / partition
+     - 19,618 / 20,939
+     - 19,545 / 21,045
+
+``make handoff`` on run 51's layout (PASS) writes 135 files: the top's views are within 0.025 ns of flat timing, at the check's tolerance in shift at slow, and the top's LEF has the 286 pins of the base top in the same name, order, direction, use and shapes; the base top's floorplan, macro and pin scripts and RTL are release 1.1's unchanged. The view and hold tables of section Hand-off views are run 34's.

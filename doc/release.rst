@@ -4,7 +4,7 @@ Weever-DDC release notes
 Release 1.2.1 (not released)
 ----------------------------
 
-Release 1.2.1 is to be release 1.2's function with two faults mended, the decimator's product width and the bridge's answer under reset skew, a new partition layout, and release 1.1's top flow followed by an ECO stage that builds the same layout every time and passes every sign-off and project check. It has not been made. Run 49, the first clean run of the head (run record 47), signed off the new partition, and its top, built by release 1.1's top flow with the clock routes of the global-route stage taken alone and then by the ECO, failed sign-off only on the clock slew at one register (193.33 ps at typical against 150 ps), while the project's clock check failed on the partition's smp_clk skew (0.888 ns against 0.6 ns). Release 1.2 (commit be8d7fc) fails sign-off when it is rebuilt. The design that fixes that, commit a4ae96a, built a layout that passes sign-off at both levels but misses the project's clock-path slew limit at one pin; commit abd19cb removes the cause of that miss, and its clean run 42 passes sign-off at both levels and every project check but one, the check that release 1.1's clock wires are kept, which finds 30 clock nets moved by a few um each. Until release 1.2.1 is made, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's layout of run 36 passed, but its commit does not rebuild it, and its hand-off should not be used.
+Release 1.2.1 is to be release 1.2's function with two faults mended, the decimator's product width and the bridge's answer under reset skew, a new partition layout, and release 1.1's top flow followed by an ECO stage that builds the same layout every time and passes every sign-off and project check. It has not been declared. Run 51, the recorded clean run of commit 801e1be (run record 48), built a partition that passed sign-off in the run, and a top whose sign-off failed only on two rows of the pending list that named run 49's clock-slew miss, which run 51 no longer has, while the project's clock-wire check failed on a net whose sink the ECO had sized up in place. Commit bd64bd2 mends both without changing a file that builds the layout. On run 51's layout from that commit both levels give SIGNOFF PASS, every project check passes, ``signoff run --release`` passes on both levels and ``make handoff`` passes; run 52, a second clean run of commit 801e1be, built identical final netlists, DEF and databases. Release 1.2.1 will be the commit whose recorded clean run exits 0. Release 1.2 (commit be8d7fc) fails sign-off when it is rebuilt. Until release 1.2.1 is declared, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's layout of run 36 passed, but its commit does not rebuild it, and its hand-off should not be used.
 
 Release 1.2 rebuilt
 ~~~~~~~~~~~~~~~~~~~
@@ -14,7 +14,7 @@ A rebuild of commit c4a1bd5, whose design and scripts are release 1.2's, from a 
 What changed so far, and why
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run record 37 has the evidence for the first two changes, run record 38 for the third, run record 42 for the next two, run record 45 for the sixth, run record 46 for the next five, and run record 47 for the last two.
+Run record 37 has the evidence for the first two changes, run record 38 for the third, run record 42 for the next two, run record 45 for the sixth, run record 46 for the next five, run record 47 for the next two, and run record 48 for the last two.
 
 - Repeatable ECO (commit a4ae96a). The edit stage swept the gates and nets that the ECO leaves driving nothing in an order sorted on their Tcl names, which are memory addresses. The database hands freed places to later cells and nets in the order they were freed, so two builds from the same start database parted at the sweep, and ``repair_design`` named and ordered its buffers differently from there on. The sweep now sorts by name. Two builds from one start database were identical at each of the stage's 50 steps, and two clean runs (runs 38 and 39) built the same final netlist, DEF and database as those two builds.
 - Every endpoint judged (commit a4ae96a). The repair passes judged only the endpoints on nets that the ECO changed; both misses of the rebuild were on endpoints that it did not touch. The passes now judge every register, macro and partition input (11,140 pins) and every path end through each corner's worst slack, at slow, typical and fast, on parasitics extracted as sign-off extracts them (capacitance alone 12% up and down; release 1.2 scaled resistance and capacitance by 11%), mend hold with a delay cell in free sites beside the endpoint, moving no cell, route the change and judge again, up to three rounds, and stop with an error on a miss that is left. A closing check in both modes stops the build on any endpoint short; ``make check-eco-timing-bad`` shows it stopping. In runs 38 and 39 sign-off passed with hold +0.0555 ns and setup +0.517 ns, and flat timing passed.
@@ -29,9 +29,11 @@ Run record 37 has the evidence for the first two changes, run record 38 for the 
 - Parasitics (commit 2c12bec). The final and hold-ECO parasitics are scaled as sign-off extracts them: capacitance 12% up and down, resistance as extracted, in place of 11% on both.
 - The top on the new partition. Run 46 built the new partition, which signed off with setup +0.166 ns, hold +0.103 ns and 11.70 mW and failed only the record check on a moved count. Release 1.1's top flow on its views placed 3.1% longer than run 34, and its global route detoured three tree nets of ``clktap_above`` to about 4,100 um each, so hold fell to -5.32 ns and setup to -6.05 ns, and the run was stopped (run record 46).
 - Clock routes taken alone (commits 9c162a9 and 0075cd0). The top's global-route stage also routes every clock net alone on the empty grid, in a session of its own, and a clock net whose route among the signals is longer than 1.25 times its route alone plus 20 um takes the route alone. 10 of 706 clock nets do so, the three ``clktap_above`` nets at 338 to 461 um; hold before repair has 2 violating endpoints where it had 184, the stage ends at setup +0.705 ns with 229 hold buffers where it had 705, and the detailed route ends with 0 violations (run record 47). From this stage on, the top's base flow is no longer release 1.1's.
-- The top's timing passes (commits ff38964 and 93d751c). Their incremental global routes allow the congestion that the alone clock routes leave and that the detailed route clears, and after each ``repair_design`` a buffer that drives only antenna diodes is removed, with its diodes put back on the net that feeds it. The ECO's frozen exceptions are written again from the head's edit stage (commit 2b39f16): 35 new flops and 368 removed cells.
+- The top's timing passes (commits ff38964 and 93d751c). Their incremental global routes allow the congestion that the alone clock routes leave and that the detailed route clears, and after each ``repair_design`` a buffer that drives only antenna diodes is removed, with its diodes put back on the net that feeds it. The ECO's frozen exceptions are written again from the head's edit stage (commit 2b39f16, and again from run 51's in commit 7eb8c88: 35 new flops and 351 removed cells).
+- Clock trees (commit 801e1be). A ring or packet buffer macro joins only a leaf that drives registers: in run 49 the partition's second ring macro took a buffer that drives four clock gates, so its clock came 0.72 ns before the mean of the registers and the partition's smp_clk skew was 0.888 ns against 0.6 ns (0.384 ns in run 51). The top's tree stage moves a register that stands more than 300 um from the others of its leaf to a nearby leaf of the same clock root: in run 49 ``u_event_coder.tag_valid[1]`` hung 970 um from its leaf buffer and saw 193.33 ps at typical against sign-off's 150 ps (the top's worst register clock pin is 82.4 ps in run 51).
+- Clock-wire check (commit bd64bd2). ``checks/eco_clock_wires.py`` counts a clock net as changed also where its driver or a sink changed cell, place or orientation, as the ECO's own rule does: in run 51 the ECO sized ``u_register_bank.partition_coefficient`` up in place, routed its leaf again, and the check, reading pin names only, failed on it.
 
-Release 1.2.1 will be made when two clean runs pass every sign-off and project check, the check that release 1.1's clock wires are kept among them. ``ID`` stays 0x5744_4302, since the function is unchanged.
+Release 1.2.1 will be the commit whose recorded clean run exits 0 with every sign-off and project check passing, the check that release 1.1's clock wires are kept among them; two clean runs of commit 801e1be, runs 51 and 52, already build the same layout. ``ID`` stays 0x5744_4302, since the function is unchanged.
 
 Release 1.2
 -----------

@@ -536,3 +536,33 @@ One row for each run that decided something. Setup is the worst slack at the slo
      -
      -
      - stopped to free the cores once the top's first timing pass was found not to end without ff38964 (run record 47)
+   * - 51
+     - ddc_channel
+     - ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8`` from a clean clone of 801e1be (ring macros on register leaves, far registers moved at the top), 7eb8c88 pulled in before the top's sign-off
+     - +0.251 ns
+     - 0
+     - +0.100 ns
+     - 0
+     - 0
+     - 276,716 um2
+     - SIGNOFF PASS, lock compared, 11.71 mW; smp_clk skew 0.384 ns in the partition (0.888 ns in run 49); ``signoff run --release`` passes (run record 48)
+   * - 51
+     - weever_ddc_eco
+     - as above, the ECO's top, sign-off; judged again on the same layout from bd64bd2 (pending list emptied, clock-wire check reads resized sinks)
+     - +0.143 ns
+     - 0
+     - +0.0578 ns
+     - 0 in the full route; after the alone clock routes are merged the router reports congestion (GRT-0115), not measured
+     - 0
+     - 314,361 um2
+     - in the run SIGNOFF FAIL on the two stale pending rows alone and the clock-wire check failing on a resized sink, exit 2; from bd64bd2 SIGNOFF PASS (31 checks), every project check passing, ``--release`` and ``make handoff`` passing; 64.21 mW (run record 48)
+   * - 52
+     - both
+     - ``nice -n 19 make signoff PNR_THREADS=8`` from a second clean clone of 801e1be, 7eb8c88 pulled in as in run 51
+     - +0.143 ns
+     - 0
+     - +0.0578 ns
+     - 0 in the full route; after the alone clock routes are merged the router reports congestion (GRT-0115), not measured
+     - 0
+     - 314,361 um2
+     - final netlists, DEF and databases identical to run 51's at both levels; the top's sign-off failed as run 51's, and on the record check against run 36's rows, exit 2 (run record 48)

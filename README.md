@@ -2,11 +2,11 @@
 
 Weever-DDC is the digital front end of one station of a cosmic-ray radio array, in IHP SG13G2 at 100 MHz. Four hardened channel partitions (`ddc_channel`) each mix their 200 MS/s ADC stream by a quarter of the sample rate, decimate it by 4 through a 20-tap polyphase low-pass to 50 MS/s complex, run an envelope trigger and keep a 2,048-sample pre-trigger ring in two SRAMs. The top (`weever_ddc`) forms the station trigger, stamps it against the GPS pulse per second, Huffman-codes the frozen rings and packs the codes into a packet buffer that the readout controller drains over a valid/ready stream. Registers sit behind a 32-bit AHB-Lite slave.
 
-![Routed top of the head, run 49 (ECO's final layout, not signed off): the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
+![Routed top of the head, run 51 (the ECO's final layout, signed off): the L outline with the four partitions above the ADC notch and the packet buffer in the left leg](doc/images/weever_ddc_routed.png)
 
-**State: the head has a layout of both levels, but its top misses sign-off at one pin; release 1.2.1 is not made.** The head carries two design mends: the decimator's products are 28 bits wide, because (-32768) x (-2048) = +2^26 wrapped to -2^26 at 27 bits (commit 2c12bec, a change of the locked partition RTL), and release 1.2's RTL patch loads the bridge's answer and acknowledge only from terms that an `smp_rst_n` assertion cannot raise (commit fabc0fc, `make check-bridge-reset`). The crossing reasons state the same-edge loads that the RTL has (commit 8f01646), and the final and hold-ECO parasitics are scaled as sign-off extracts them (commit 2c12bec). On the new partition, release 1.1's top flow detoured three `clktap_above` tree nets in global routing (run 46), so the top's global-route stage now also routes every clock net alone and gives a clock net the route alone where its route among the signals is much longer (commits 9c162a9 and 0075cd0), and the top's timing passes were mended for the consequences (commits ff38964 and 93d751c; run record 47). Run 49, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean clone of commit 0075cd0 with those two commits and the ECO's new frozen exceptions (commit 2b39f16) pulled in before the stages that read them, exited 2 after 5 hours 31 minutes: SIGNOFF PASS for `ddc_channel` with the lock compared (setup +0.166 ns, hold +0.103 ns, 11.70 mW), and SIGNOFF FAIL for the ECO's top on one check, the clock slew at `u_event_coder.tag_valid[1]` (193.33 ps at typical against 150 ps; its leaf buffer stands about 970 um away), with setup +0.187 ns, hold +0.0597 ns and 66.20 mW. Every project check passed but `checks/clock_tree.py`, which finds the partition's smp_clk skew at 0.888 ns against 0.6 ns. No second clean run of the head was finished, and `--release` and the hand-off were not run. Until release 1.2.1 passes, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it, and both carry the two faults above.
+**State: the head's layout passes sign-off at both levels and every project check, `signoff run --release` and `make handoff` pass on it, and two clean runs build it identically; release 1.2.1 is not yet declared, because the recorded clean run exited 2 on two items that were then mended in files that build nothing.** The head carries two design mends: the decimator's products are 28 bits wide, because (-32768) x (-2048) = +2^26 wrapped to -2^26 at 27 bits (commit 2c12bec, a change of the locked partition RTL), and release 1.2's RTL patch loads the bridge's answer and acknowledge only from terms that an `smp_rst_n` assertion cannot raise (commit fabc0fc, `make check-bridge-reset`). The crossing reasons state the same-edge loads that the RTL has (commit 8f01646), and the final and hold-ECO parasitics are scaled as sign-off extracts them (commit 2c12bec). The top's global-route stage routes every clock net alone and gives a clock net the route alone where its route among the signals is much longer, and the top's timing passes were mended for the consequences (commits 9c162a9, 0075cd0, ff38964 and 93d751c; run record 47). Commit 801e1be mends the two misses of run 49 in the tree stages: a ring or packet buffer macro joins only a leaf that drives registers, not one that drives clock gates (the partition's smp_clk skew fell from 0.888 to 0.384 ns, design review row E24), and the top's tree stage moves a register that stands far from the others of its leaf to a leaf near it (run 49's 193.33 ps clock slew at `u_event_coder.tag_valid[1]`, row E25). Run 51, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean clone of commit 801e1be, with the ECO's frozen exceptions of commit 7eb8c88 pulled in before the top's sign-off, exited 2 after 3 hours 50 minutes. The partition passed (SIGNOFF PASS, setup +0.251 ns, hold +0.100 ns, 11.71 mW). The ECO's top failed only `clocks`, on the two rows of `signoff/pending` that still listed run 49's slew miss, which run 51 no longer has (worst register clock pin 82.4 ps at typical), and `checks/eco_clock_wires.py` failed on one clock net whose sink the ECO had sized up in place, which the check, reading pin names only, took for a rerouted net. Commit bd64bd2 empties the pending list and makes the check count such a net as changed, as the ECO does; it changes no file that builds the layout. On run 51's layout from commit bd64bd2 the ECO's top gives SIGNOFF PASS with 31 checks (setup +0.143 ns, hold +0.0578 ns, 64.21 mW for the whole block), the clock-wire check passes, `signoff run --release` passes on both levels, and `make handoff` passes with the top's LEF pins equal to those of the base top. Run 52, a second clean run of commit 801e1be, built the same final netlists, DEF and databases at both levels. Release 1.2.1 is declared once a recorded clean run of the head exits 0 (run record 48). Until then, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it, and both carry the two faults above.
 
-Before these mends, commit 0d9d0cc held release 1.1's clock wires through the ECO's detailed routes (run record 45), after commit a4ae96a made the ECO repeat and judge every endpoint (run record 37) and commit abd19cb kept the incremental global route off untouched nets (run record 42). The figures in the tables below are release 1.2's run 36 and describe no layout of the head; run 49's are in run record 47, and its partition figures are in `runs/signoff.csv`. CI (`make ci` through `.ci/run`) passed from a clean clone of commit 93d751c with an empty HOME in 23 minutes, run at the lowest CPU priority beside run 49; commit 23e67b9 gave each release 1.2 test an initial block of its own, which took the ECO bench's compile from about 20 minutes to 76 s.
+Before these mends, commit 0d9d0cc held release 1.1's clock wires through the ECO's detailed routes (run record 45), after commit a4ae96a made the ECO repeat and judge every endpoint (run record 37) and commit abd19cb kept the incremental global route off untouched nets (run record 42). CI (`make ci` through `.ci/run`) passed 5 of 5 parts from a clean clone of commit 3c17a69 (run 51's figures, after the flow and check changes of commits 801e1be and bd64bd2) with an empty HOME in 25 minutes, beside the top's `--release` run; the commits after it change documents and run records only. Commit 23e67b9 gave each release 1.2 test an initial block of its own, which took the ECO bench's compile from about 20 minutes to 76 s.
 
 Release 1.2, as made from run 36: Release 1.2 adds the `PPS_PERIOD` register (0x034), `STATUS` bit 3 and the `ID` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition) as a functional ECO on release 1.1's routed top, with the partition untouched. Release 1.2 is the commit that first carries this paragraph: the design and flow of commit 998e6ac, the cell-kinds report of commit 1ff0822, and run 36's figures in `runs/signoff.csv`. Run 36, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, rebuilt release 1.1 (the top's final netlist, DEF and database identical to run 34's), applied the ECO and signed off both levels: SIGNOFF PASS for `ddc_channel` and for the ECO's top `weever_ddc_eco`, every goal met and every project check passing but the cell-kinds report, which could not classify the ECO's 471 new gates and strong drivers, so the run exited 2 after 2 hours 11 minutes. Commit 1ff0822 gave that report the ECO's names and `make report-cells` from it passes on run 36's layout. On run 36's layout `signoff run --release` passes on both levels (30 checks for the partition, 32 for the ECO's top with the record check), and `make handoff` wrote and checked the hand-off with the ECO's top, its LEF pins equal to release 1.1's. The committed RTL, testbench, vectors and release 1.1's scripts are unchanged, and release 1.2's RTL, testbench and model changes are the patches in `eco/` that `make eco-src` applies to a copy under `build/`. The ECO is described in Weever-DDC release 1.2 ECO (`doc/eco.rst`), its review in rows E1 to E13 of the design review, and the release in Weever-DDC release notes, section Release 1.2, with every figure before and after the ECO and the known weaknesses. CI (`make ci`) passed from a clean clone of commit 1ff0822 with an empty HOME in 18 minutes; the commits after it change documents and run records only.
 
@@ -18,41 +18,42 @@ Release 1.0 is commit 961541b (the design and scripts of commit eaa7128 with run
 
 ## Targets and results
 
-Each figure names its run. Run 36 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, release 1.2) gives every figure below unless another run is named; its partition is byte for byte run 34's. "Partition" and "top" name the level's sign-off (for release 1.2 the top is the ECO's configuration, `signoff/weever_ddc_eco.toml`), a script the project's check of that name on the run's layout.
-
-The head builds a different layout from run 36's at both levels. Run 49 gives the head's partition, signed off: setup +0.166 ns (slow, func), hold +0.103 ns (fast, shift), 11.70 mW at the workload, 21,014 placed cells and 820,018 um2. Its top failed sign-off on one pin's clock slew, with setup +0.187 ns, hold +0.0597 ns, 66.20 mW for the whole block, flat setup +0.115 ns and hold +0.011 ns, and hold buffers at 1.76% (run record 47). Run 42, a clean run of commit abd19cb before the mends, gave the top built by the ECO of that time setup +0.507 ns and hold +0.0565 ns at sign-off, and 64.740 mW for the whole block (run record 42).
+Each figure names its run. Run 51 (`make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean clone of commit 801e1be, run record 48) gives every figure below unless another run is named. Its partition figures come from the run's own sign-off; the top's sign-off figures and the clock-wire check come from the same layout judged again from commit bd64bd2, which changes the pending list and that check only. "Partition" and "top" name the level's sign-off (the top is the ECO's configuration, `signoff/weever_ddc_eco.toml`), a script the project's check of that name on the run's layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles; release 1.2 goal 8,218 | 8,218 | bench, run `test=workload`, run 36 |
-| Station trigger latency | <= 30 smp_clk cycles; release 1.2 goal 10 | 10 | bench, run `test=workload`, run 36 |
-| Testbench runs | all pass | every run passes (18 bench items at the top with the release 1.2 tests, 15 in the partition), also on both levels' netlists (24 gatesim items each); the 2^32-cycle case by `checks/pps_wrap.sh` | partition, top, `checks/pps_wrap.sh`, run 36 |
-| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 29 / 19, partition 28 / 19 (survivors in Weever-DDC test plan) | partition, top, run 36 |
-| Line and branch coverage | >= 90% | 100% and 100% at both levels | partition, top, run 36 |
-| Cells | about 86,000 | 103,374 placed cells other than fill and macros: top 19,618, partition 20,939 each (run 34's kinds in Weever-DDC plan) | `make report-cells` from commit 1ff0822 on run 36's layout |
-| Partition standard-cell utilization | 52% | 52.0% as synthesized, in the outline frozen at 226 rows | floorplan check, run 36 |
-| Die area (goal) | partition <= 820,100 um2, top <= 6,733,000 um2 | 820,018 um2; 6,732,178 um2 | partition, top, run 36 |
-| Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, run 36 |
-| Setup, every mode and corner | >= 0 | partition +0.097 ns; top +0.665 ns | partition, top, run 36 |
-| Hold, every mode and corner | >= 0 | partition +0.100 ns; top +0.059 ns | partition, top, run 36 |
-| Setup and hold, flat across levels | >= 0 | setup +0.089 ns, hold +0.044 ns | `checks/flat_timing.py`, run 36 |
-| Hold buffers | < 8% of cell area per level | top 1.81%, partition 0.89% | `checks/hold_buffer_area.tcl`, run 36 |
-| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | top sinks 2.41 to 2.91 ns, partition sinks 2.42 to 2.91 ns | `checks/clock_tree.py`, run 36 |
-| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | at most 0.353 ns in a partition; 0.506 ns across the domain | `checks/clock_tree.py`, run 36 |
-| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.16 to 1.33 ns, 0.175 ns | `checks/clock_tree.py`, run 36 |
-| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.56 to 1.86 ns, 0.297 ns | `checks/clock_tree.py`, run 36 |
-| Shift window | every register within 0.8 ns of the scan_clk mean | 0.24 ns late, 0.52 ns early of the mean (slow) | `checks/clock_tree.py`, run 36 |
-| Clock-path slew | <= 0.5 ns at every corner and mode | 0.402 ns at slow in shift (`u_rd_clk_scan_delay.g_stage[0].u_delay/A`), 0.302 ns in func; partition 93 ps at its register clock pins (typical). Runs 38 and 39 (commit a4ae96a): 0.518 ns at slow in both modes at `clktap_leg_upper/A`, over the limit. Run 42 (commit abd19cb): 0.302 ns in func and 0.412 ns in shift at slow | `checks/clock_tree.py`, partition, runs 36, 38, 39 and 42 |
-| Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels | partition, top, run 36 |
-| Antenna, DRC, LVS | clean | clean at both levels | partition, top, run 36 |
-| Scan shift | every chain | 12 chains, 7,755 flops, and the partition's 2 chains of 1,353 flops, no error | `checks/scan_shift.py`, run 36 |
-| Power at the workload (goal) | partition <= 12.3 mW, whole block <= 69.6 mW | partition 11.60 mW, whole block 64.73 mW | partition, top, run 36 |
-| Static IR drop | 1.5% per level | partition 0.040%, top 0.132% | partition, top, run 36 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, run 36 |
-| Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples, on the release 1.2 RTL | `checks/reset_x.sh`, run 36 |
-| Clock gates equal to release 1.0 | every output of each gated module | 6 proofs pass | `checks/gating_equivalence.sh`, run 36 |
-| ECO size (goals) | at most 1,400 cells added, none moved | 685 added, 316 removed, 13 resized in place, 0 moved, 1,902 nets rerouted | top's frozen check, run 36 |
-| Release 1.1 layout kept | ports, pins, pin order, outline, placement and clock tree of release 1.1's top | unchanged but for the listed removed cells and 34 new clock sinks | top's frozen check, run 36 |
+| Event encode time, 4 x 2,048 samples | <= 8,400 smp_clk cycles; release 1.2 goal 8,218 | 8,218 | bench, run `test=workload`, run 51 |
+| Station trigger latency | <= 30 smp_clk cycles; release 1.2 goal 10 | 10 | bench, run `test=workload`, run 51 |
+| Testbench runs | all pass | every run passes (18 bench items at the top with the release 1.2 tests and `full_scale`, 15 in the partition), also on both levels' netlists (24 gatesim items each); the 2^32-cycle case by `checks/pps_wrap.sh` | partition, top, `checks/pps_wrap.sh`, run 51 |
+| Mutants caught, all / control | >= 26 of 30 / >= 14 of 20 | top 29 / 19, partition 29 / 19 (survivors in Weever-DDC test plan) | partition, top, run 51 |
+| Line and branch coverage | >= 90% | 100% and 100% at both levels | partition, top, run 51 |
+| Cells | about 86,000 | 103,725 placed cells other than fill and macros: top 19,545, partition 21,045 each | `make report-cells`, run 51 |
+| Partition standard-cell utilization | 52% | 53.0% as synthesized by the floorplan check's measure (its band is 51 to 53%), in the outline frozen at 226 rows; the 28-bit products added the cells (CI on commit bc5a50e, the head's partition RTL and placement flow) | floorplan check |
+| Die area (goal) | partition <= 820,100 um2, top <= 6,733,000 um2 | 820,018 um2; 6,732,178 um2 | partition, top, run 51 |
+| Channels between partitions | <= 40 um | 39.84 um | `checks/partition_channels.tcl`, run 51 |
+| Setup, every mode and corner | >= 0 | partition +0.251 ns; top +0.143 ns | partition, top, run 51 |
+| Hold, every mode and corner | >= 0 | partition +0.100 ns; top +0.0578 ns | partition, top, run 51 |
+| Setup and hold, flat across levels | >= 0 | setup +0.069 ns, hold +0.013 ns | `checks/flat_timing.py`, run 51 |
+| Hold buffers | < 8% of cell area per level | top 1.85%, partition 0.70% | `checks/hold_buffer_area.tcl`, run 51 |
+| smp_clk insertion | top sinks <= 3.0 ns, partition sinks <= 5.0 ns | top sinks 2.26 to 2.80 ns, partition sinks 2.37 to 3.00 ns (slow) | `checks/clock_tree.py`, run 51 |
+| smp_clk skew | <= 0.6 ns in a partition, <= 0.8 ns across the domain | 0.384 ns in each partition; 0.736 ns across the domain (slow) | `checks/clock_tree.py`, run 51 |
+| hclk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.16 to 1.30 ns, 0.146 ns | `checks/clock_tree.py`, run 51 |
+| rd_clk insertion and skew | <= 2.7 ns, <= 0.5 ns | 1.34 to 1.61 ns, 0.271 ns | `checks/clock_tree.py`, run 51 |
+| Shift window | every register within 0.8 ns of the scan_clk mean | 0.39 ns late, 0.66 ns early of the mean (slow) | `checks/clock_tree.py`, run 51 |
+| Clock-path slew | <= 0.5 ns at every corner and mode; 150 ps at register clock pins at typical (sign-off) | 0.450 ns at slow in both modes, at the partition's envelope clock gate (`u_chan0/u_envelope.u_order_gate.u_gate/CLK`); register clock pins at typical 82.4 ps at the top, 106.25 ps in the partition | `checks/clock_tree.py`, partition, top, run 51 |
+| Slew, capacitance, fanout | within the SDC and Liberty limits | clean at both levels | partition, top, run 51 |
+| Antenna, DRC, LVS | clean | clean at both levels | partition, top, run 51 |
+| Scan shift | every chain | 12 chains, 7,800 flops, and the partition's 2 chains of 1,364 flops, no error | `checks/scan_shift.py`, run 51 |
+| Power at the workload (goal) | partition <= 12.3 mW, whole block <= 69.6 mW | partition 11.71 mW, whole block 64.21 mW | partition, top, run 51 |
+| Static IR drop | 1.5% per level | partition 0.035%, top 0.092% | partition, top, run 51 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | no line over 5 um wide | `checks/topmetal2_spacing.py`, run 51 |
+| Four-state reset simulation | no unknown control output | 0 unknown in 1,403,832 samples, on the release 1.2 RTL | `checks/reset_x.sh`, run 51 |
+| Clock gates equal to release 1.0 | every output of each gated module | 6 proofs pass | `checks/gating_equivalence.sh`, run 51 |
+| Bridge under reset skew | every read OKAY with its value or the two-cycle ERROR | passes on the patched RTL | `checks/bridge_reset_skew.sh`, run 51 |
+| ECO size (goals) | at most 1,400 cells added, none moved | 825 added, 0 moved; 355 removed by the edit stage | top, ECO's edit log, run 51 |
+| Start layout kept | ports, pins, pin order, outline, placement and clock tree of the top that the base flow builds | unchanged but for the 351 listed removed cells and 35 new clock sinks; of its 763 clock nets 745 keep their wires and 18 changed sinks | top's frozen check, `checks/eco_clock_wires.py`, run 51 |
+| Two clean runs | the same final netlists and DEF | runs 51 and 52 (commit 801e1be): final netlists, DEF and databases identical at both levels, GDS equal by `strmcmp` | run record 48 |
+| Hand-off | views within 0.025 ns of flat timing, LEF pins as release 1.1's | 135 files, 199 MB; views optimistic by at most 0.025 ns; 286 pins equal in name, order, direction, use and shapes to the base top's, whose floorplan, macro and pin scripts and RTL are release 1.1's unchanged | `make handoff`, run 51 |
 
 ### Release 1.2 against release 1.1
 
@@ -90,7 +91,7 @@ Run 34 against release 1.0's run 29, for the figures that release 1.1 set out to
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5, C1 to C12, P1 to P6 and E1 to E23), integration notes (`doc/integration.rst`, release 1.2's moved figures from run 36, others from run 34 where it is named, and otherwise from the run that each figure names) and the ECO plan (`doc/eco.rst`).
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), test plan (`doc/test_plan.rst`), design review table (`doc/design_review.rst`, rows R1 to R12, S1 to S5, C1 to C12, P1 to P6 and E1 to E25), integration notes (`doc/integration.rst`, the head's moved figures from run 51, release 1.2's from run 36, others from run 34 where it is named, and otherwise from the run that each figure names) and the ECO plan (`doc/eco.rst`).
 - Full RTL of both levels at the sizes of the requirements: 8 single-port and 2 two-port SRAMs, 20 filter taps, frozen at commit 4a270f9; since then only the partition's clock gates of release 1.1 (commit d1d8f75), whose reason is the power report and which `checks/gating_equivalence.sh` proves equal to release 1.0's modules.
 - Bit-exact reference model and self-checking testbench, locked since release 1.1, with every reset case of the requirements mapped to a run in the test plan, and mutants and coverage above their bars at both levels, in CI. Release 1.2's tests and model are `eco/tb.patch` and `eco/model.patch`, with runs for every case of the specification's release 1.2 addition and for release 1.1's two mutant survivors, which they catch.
 - Constraints for both levels in both modes, with every timing exception and its reason listed in the plan, and clock paths held to 0.5 ns (derived in the plan, section Clock-path transition).
@@ -107,8 +108,9 @@ Open:
 - The stricter copy of the kit's antenna deck (section ihp-sg13g2 of the sign-off command's notes on closing), run by hand and not part of `make signoff`, marked one gate on release 1.0's top at a ratio of 200.16 against 200, which those notes let stand up to 220, and nothing on the tops of runs 33 and 34.
 - The locked cell limits (36,000 and 28,000 per level) are twice the requirements' estimates of 18,000 and 14,000, and so looser than the requirements; they are locked and unchanged. The placed count, 103,374 over both levels in run 36, is above the requirements' "about 86,000"; the plan explains the difference by kind.
 - Weaknesses within the limits in run 36: the partition's setup is +0.097 ns on the ring read path behind its clock gate (row P1); the top's setup fell to +0.665 ns on the ECO's copied period incrementer; flat hold is +0.044 ns in shift at fast; the shift window's early side is 0.52 of 0.8 ns; the widest channel between partitions is 39.84 um against 40.
-- The head's layout (run 49, run record 47): the top's sign-off fails on the clock slew at `u_event_coder.tag_valid[1]` (193.33 ps at typical against 150 ps), because the top's tree stage hangs the register on a leaf whose buffer stands about 970 um away; `checks/clock_tree.py` fails on the partition's smp_clk skew (0.888 ns against 0.6 ns, 1.078 ns across the domain against 0.8 ns) between the ring's SRAM clock and a coefficient register. Both need a new build of a level. Then two clean runs, `--release` and the hand-off are still to be made.
-- `signoff/pending` lists the top's clock-slew failure of run 49 (two items, func and shift). The top's rows in `runs/signoff.csv` are still run 36's.
+- Release 1.2.1 is not declared: run 51, the recorded clean run of commit 801e1be, exited 2, on two stale pending rows and on the clock-wire check's reading of a resized sink, both mended in commit bd64bd2, which builds nothing (run record 48). Its layout passes from commit bd64bd2, and run 52 builds it identically, but no recorded clean run of the head has yet exited 0.
+- Weaknesses within the limits in run 51: the top's setup is +0.143 ns, on the bridge's answer from a partition's `cfg_rdata` (`u_chan0/cfg_rdata[15]` to `u_register_bank.bridge_rdata[27]`), against +0.665 ns in run 36; flat hold is +0.013 ns; the worst clock-path slew is 0.450 ns of 0.5 at the partition's envelope clock gate, which the partition's tree hangs on one leaf with three other clock gates, 429 um from their median (run 51's final database); the shift window's early side is 0.66 of 0.8 ns; the domain's smp_clk skew is 0.736 of 0.8 ns; the hand-off views are optimistic by up to 0.025 ns, the check's tolerance, in shift at slow; the partition's utilization as synthesized is 53.0%, at the edge of the floorplan check's band around the requirements' 52%.
+- `clock_adopt_outliers` measures a register against the median of its leaf's registers, so on a leaf of two groups of equal size the group that the median does not fall in moves (one register of run 49's placement went to a copy of its leaf buffer so); it runs on the top only.
 - From the global-route stage on, the top's base flow is no longer release 1.1's (row E22): the clock routes taken alone leave global-routing edges over capacity, which the detailed router clears, and the overflow after the merge has not been measured.
 - The bridge check gives the reset the skew of the fault (the synchronizers late). The opposite skew, with the reset reaching the register that is read before `bridge_acknowledge` in the cycle in which the request arrives, could end a read OKAY with the cleared value and is not modelled (row E19).
 - Release 1.2.1 (rows E16 and E17, run records 38, 42 and 45): commit abd19cb removed the upper-leg trunk's slew miss of runs 38 and 39. The ECO's detailed routes moved release 1.1's clock nets whose pins they do not change (30 in runs 42 and 44, by a few um each), and `make check-eco-clock-wires` failed. Commit 0d9d0cc holds those wires as FIXED paths, with cells kept clear of them. Only its edit stage has been built (run 45, none rerouted). Two clean runs, `--release` and the hand-off are still to be done. The dont-touch flag, putting the wires back after each route, and special wires in a route session of its own, from the DEF or from the database, did not keep them without violations or shorts. Two clean runs of commit abd19cb, runs 42 and 44, built the same final netlist, DEF and database and fail only that check; `signoff run --release` and `make handoff` were not run on runs 38, 39, 42 and 44.
@@ -130,7 +132,7 @@ Other targets:
 |---|---|
 | `make place-chan`, `make place-top` | synthesis and the project's stages through global placement |
 | `make gds-top`, `make views-chan` | each level to GDS, the partition with its timing views |
-| `make signoff` | every level from a clean checkout to GDS, release 1.2's ECO on the top, then `signoff` on the partition and the ECO's top and the project's checks, the partition's sign-off beside the top's flow (run 36 took 2 hours 11 minutes at eight threads, run 34 for release 1.1 1 hour 16 minutes); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
+| `make signoff` | every level from a clean checkout to GDS, release 1.2's ECO on the top, then `signoff` on the partition and the ECO's top and the project's checks, the partition's sign-off beside the top's flow (run 51 took 3 hours 50 minutes at eight threads, run 36 2 hours 11 minutes, run 34 for release 1.1 1 hour 16 minutes); `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make eco-src`, `make gds-eco` | release 1.2's patched copy of RTL, testbench, model and vectors under `build/eco/src`, and the ECO on the top's final database to GDS (`build/flow/weever_ddc_eco`) |
 | `make check-eco-timing-bad` | the ECO's closing check on constraints with 0.35 ns of hold uncertainty, which it must fail |
 | `make check-eco-clock-wires` | release 1.1's clock nets whose pins the ECO does not change, wire for wire against the ECO's final DEF (part of `make signoff`) |
