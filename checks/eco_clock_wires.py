@@ -14,19 +14,31 @@ class CannotRun(Exception):
     pass
 
 
+def statements(text, path, section):
+    """The statements of a DEF section, each stripped and starting with a
+    dash, or CannotRun where the section is missing or holds other text."""
+    match = re.search(rf"^{section} (\d+) ;\s*$(.*?)^END {section}\s*$", text, re.M | re.S)
+    if not match:
+        raise CannotRun(f"{path}: no {section} section")
+    found = []
+    for statement in match.group(2).split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        if not statement.startswith("- ") or len(statement.split()) < 2:
+            raise CannotRun(f"{path}: unexpected text in {section}: {statement[:80]}")
+        found.append(statement)
+    return found
+
+
 def components(text, path):
     """Instance name -> its statement's words after the name (cell, status,
     place and orientation), from the COMPONENTS section."""
-    match = re.search(r"^COMPONENTS (\d+) ;\s*$(.*?)^END COMPONENTS\s*$", text, re.M | re.S)
-    if not match:
-        raise CannotRun(f"{path}: no COMPONENTS section")
     cells = {}
-    for statement in match.group(2).split(";"):
+    for statement in statements(text, path, "COMPONENTS"):
         words = statement.split()
-        if not words:
-            continue
-        if words[0] != "-" or len(words) < 3:
-            raise CannotRun(f"{path}: unexpected text in COMPONENTS: {statement.strip()[:80]}")
+        if len(words) < 3:
+            raise CannotRun(f"{path}: unexpected text in COMPONENTS: {statement[:80]}")
         cells[words[1]] = tuple(words[2:])
     return cells
 
@@ -39,16 +51,8 @@ def clock_nets(path):
     except OSError as error:
         raise CannotRun(f"cannot read {path}: {error}")
     cells = components(text, path)
-    match = re.search(r"^NETS (\d+) ;\s*$(.*?)^END NETS\s*$", text, re.M | re.S)
-    if not match:
-        raise CannotRun(f"{path}: no NETS section")
     nets = {}
-    for statement in match.group(2).split(";"):
-        statement = statement.strip()
-        if not statement:
-            continue
-        if not statement.startswith("- "):
-            raise CannotRun(f"{path}: unexpected text in NETS: {statement[:80]}")
+    for statement in statements(text, path, "NETS"):
         words = statement.split()
         name = words[1]
         if "+ USE CLOCK" not in " ".join(words):
