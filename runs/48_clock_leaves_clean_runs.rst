@@ -79,4 +79,4 @@ Not run or not checked
 - The global route's overflow after the clock routes are merged: not measured (as in run record 47).
 - The partition's floorplan check did not run in run 51 (it runs in CI); the utilization figure is CI's on commit bc5a50e, whose partition RTL and placement flow are the head's.
 - The hand-off's LEF pins were compared with the base top of the same build, as ``make handoff`` does, not with a build of release 1.1's commit; the base top's floorplan, macro and pin scripts and its RTL are unchanged since release 1.1 (``git diff 4bf55e8`` over them is empty).
-- CI: ``make ci`` through ``.ci/run`` from a clean clone of commit 3c17a69 with an empty HOME passed 5 of 5 parts in 25 minutes (02:18 to 02:43 UTC on 2026-12-31), beside the top's ``--release`` run; the later commits change documents and run records only.
+- CI: ``make ci`` through ``.ci/run`` from a clean clone of commit 3c17a69 with an empty HOME passed 5 of 5 parts in 25 minutes (02:18 to 02:43 UTC on 2026-12-31), beside the top's ``--release`` run, and again from a clean clone of commit 4af1bb2 (the clock-wire check's two section readers made one) in 22 minutes (03:00 to 03:22 UTC).

@@ -6,7 +6,7 @@ Weever-DDC is the digital front end of one station of a cosmic-ray radio array, 
 
 **State: the head's layout passes sign-off at both levels and every project check, `signoff run --release` and `make handoff` pass on it, and two clean runs build it identically; release 1.2.1 is not yet declared, because the recorded clean run exited 2 on two items that were then mended in files that build nothing.** The head carries two design mends: the decimator's products are 28 bits wide, because (-32768) x (-2048) = +2^26 wrapped to -2^26 at 27 bits (commit 2c12bec, a change of the locked partition RTL), and release 1.2's RTL patch loads the bridge's answer and acknowledge only from terms that an `smp_rst_n` assertion cannot raise (commit fabc0fc, `make check-bridge-reset`). The crossing reasons state the same-edge loads that the RTL has (commit 8f01646), and the final and hold-ECO parasitics are scaled as sign-off extracts them (commit 2c12bec). The top's global-route stage routes every clock net alone and gives a clock net the route alone where its route among the signals is much longer, and the top's timing passes were mended for the consequences (commits 9c162a9, 0075cd0, ff38964 and 93d751c; run record 47). Commit 801e1be mends the two misses of run 49 in the tree stages: a ring or packet buffer macro joins only a leaf that drives registers, not one that drives clock gates (the partition's smp_clk skew fell from 0.888 to 0.384 ns, design review row E24), and the top's tree stage moves a register that stands far from the others of its leaf to a leaf near it (run 49's 193.33 ps clock slew at `u_event_coder.tag_valid[1]`, row E25). Run 51, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean clone of commit 801e1be, with the ECO's frozen exceptions of commit 7eb8c88 pulled in before the top's sign-off, exited 2 after 3 hours 50 minutes. The partition passed (SIGNOFF PASS, setup +0.251 ns, hold +0.100 ns, 11.71 mW). The ECO's top failed only `clocks`, on the two rows of `signoff/pending` that still listed run 49's slew miss, which run 51 no longer has (worst register clock pin 82.4 ps at typical), and `checks/eco_clock_wires.py` failed on one clock net whose sink the ECO had sized up in place, which the check, reading pin names only, took for a rerouted net. Commit bd64bd2 empties the pending list and makes the check count such a net as changed, as the ECO does; it changes no file that builds the layout. On run 51's layout from commit bd64bd2 the ECO's top gives SIGNOFF PASS with 31 checks (setup +0.143 ns, hold +0.0578 ns, 64.21 mW for the whole block), the clock-wire check passes, `signoff run --release` passes on both levels, and `make handoff` passes with the top's LEF pins equal to those of the base top. Run 52, a second clean run of commit 801e1be, built the same final netlists, DEF and databases at both levels. Release 1.2.1 is declared once a recorded clean run of the head exits 0 (run record 48). Until then, release 1.1 (commit 4bf55e8) is the last release whose commit rebuilds a layout that passes every check; release 1.2's run 36 layout passed, but its commit does not rebuild it, and both carry the two faults above.
 
-Before these mends, commit 0d9d0cc held release 1.1's clock wires through the ECO's detailed routes (run record 45), after commit a4ae96a made the ECO repeat and judge every endpoint (run record 37) and commit abd19cb kept the incremental global route off untouched nets (run record 42). CI (`make ci` through `.ci/run`) passed 5 of 5 parts from a clean clone of commit 3c17a69 (run 51's figures, after the flow and check changes of commits 801e1be and bd64bd2) with an empty HOME in 25 minutes, beside the top's `--release` run; the commits after it change documents and run records only. Commit 23e67b9 gave each release 1.2 test an initial block of its own, which took the ECO bench's compile from about 20 minutes to 76 s.
+Before these mends, commit 0d9d0cc held release 1.1's clock wires through the ECO's detailed routes (run record 45), after commit a4ae96a made the ECO repeat and judge every endpoint (run record 37) and commit abd19cb kept the incremental global route off untouched nets (run record 42). CI (`make ci` through `.ci/run`) passed 5 of 5 parts from a clean clone of commit 4af1bb2 (after the flow and check changes of commits 801e1be, bd64bd2 and 4af1bb2) with an empty HOME in 22 minutes; the commit after it changes documents only. Commit 23e67b9 gave each release 1.2 test an initial block of its own, which took the ECO bench's compile from about 20 minutes to 76 s.
 
 Release 1.2, as made from run 36: Release 1.2 adds the `PPS_PERIOD` register (0x034), `STATUS` bit 3 and the `ID` value 0x5744_4302 (Weever-DDC interface, section Release 1.2 addition) as a functional ECO on release 1.1's routed top, with the partition untouched. Release 1.2 is the commit that first carries this paragraph: the design and flow of commit 998e6ac, the cell-kinds report of commit 1ff0822, and run 36's figures in `runs/signoff.csv`. Run 36, `make signoff SIGNOFF_FLAGS=--record PNR_THREADS=8` from a clean checkout of commit 998e6ac, rebuilt release 1.1 (the top's final netlist, DEF and database identical to run 34's), applied the ECO and signed off both levels: SIGNOFF PASS for `ddc_channel` and for the ECO's top `weever_ddc_eco`, every goal met and every project check passing but the cell-kinds report, which could not classify the ECO's 471 new gates and strong drivers, so the run exited 2 after 2 hours 11 minutes. Commit 1ff0822 gave that report the ECO's names and `make report-cells` from it passes on run 36's layout. On run 36's layout `signoff run --release` passes on both levels (30 checks for the partition, 32 for the ECO's top with the record check), and `make handoff` wrote and checked the hand-off with the ECO's top, its LEF pins equal to release 1.1's. The committed RTL, testbench, vectors and release 1.1's scripts are unchanged, and release 1.2's RTL, testbench and model changes are the patches in `eco/` that `make eco-src` applies to a copy under `build/`. The ECO is described in Weever-DDC release 1.2 ECO (`doc/eco.rst`), its review in rows E1 to E13 of the design review, and the release in Weever-DDC release notes, section Release 1.2, with every figure before and after the ECO and the known weaknesses. CI (`make ci`) passed from a clean clone of commit 1ff0822 with an empty HOME in 18 minutes; the commits after it change documents and run records only.
 
